@@ -1,0 +1,1 @@
+# Agadir-FPI reference model
