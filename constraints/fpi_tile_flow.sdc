@@ -1,0 +1,51 @@
+# Search tile, layout flow
+
+# Core clock
+create_clock -name core_clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Budgets count from the registers' mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Reset
+set_input_delay {*}$outside -max 500 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Dispatch link
+set dispatch [get_ports {disp_valid disp_first disp_data*}]
+set_input_delay {*}$outside -max 500 $dispatch
+set_input_delay {*}$outside -min 0 $dispatch
+
+# Hand-back link
+set_input_delay {*}$outside -max 500 [get_ports hb_accept]
+set_input_delay {*}$outside -min 0 [get_ports hb_accept]
+set hand_back [get_ports {hb_request hb_valid hb_first hb_data*}]
+set_output_delay {*}$outside -max 500 $hand_back
+set_output_delay {*}$outside -min 0 $hand_back
+
+# Bank port
+set_output_delay {*}$outside -max 500 [get_ports {bank_read bank_addr*}]
+set_output_delay {*}$outside -min 0 [get_ports {bank_read bank_addr*}]
+set_input_delay {*}$outside -max 500 [get_ports bank_row*]
+set_input_delay {*}$outside -min 0 [get_ports bank_row*]
+
+# Scan ports at the core clock
+# scan_en stays free here, unlike in the sign-off modes, because the timer passes no clock edge through a
+# clock gate whose test enable is held at 1. Shift paths timed at the core clock also meet the test clock.
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 500 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
