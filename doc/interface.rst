@@ -469,8 +469,8 @@ Search tile ports
 =================
 
 Each tile port is driven straight from a register or goes straight into one, so no combinational path crosses
-the tile's boundary. Each side of the boundary has half a cycle: 500 ps outside the tile in ``func`` and 5.0
-ns in ``shift``, with minimum delays of 0.
+the tile's boundary. In ``func`` each side of the boundary has half a cycle, so every tile port has 500 ps
+outside the tile. In ``shift`` every tile port has 3.0 ns outside, as at the top. Minimum delays are 0.
 
 .. list-table::
    :header-rows: 1
