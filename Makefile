@@ -1,0 +1,113 @@
+# Agadir-FPI implementation
+
+LEVELS := fpi_tile fpi_top
+LEVEL ?= fpi_tile
+BUILD := build/impl
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+
+.PHONY: all synth-tile synth-top place-tile synth floorplan power scan global stitch place views picture \
+        check-floorplan early clean-level FORCE
+.SECONDARY:
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+all: place-tile synth-top
+
+# Sources of each level
+RTL_COMMON := rtl/common/fpi_pkg.sv $(filter-out rtl/common/fpi_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_fpi_tile := $(RTL_COMMON) $(sort $(wildcard rtl/tile/*.sv))
+RTL_fpi_top := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
+
+# Hardened blocks inside each level
+BLOCKS_fpi_tile :=
+BLOCKS_fpi_top := fpi_tile
+block_libs = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block)_SS.lib)
+block_lefs = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block).lef)
+
+# Parameters of a trial synthesis, for example PARAMETERS=CONTEXTS=6
+PARAMETERS ?=
+
+# A stage reruns when the sum of its inputs' content changes, not their dates
+define update_sum
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new
+@echo '$(2) $(TOOL_VERSIONS)' >> $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
+endef
+
+# Synthesis
+SYNTHESIS_INPUTS = $(RTL_$(1)) constraints/$(1)_flow.sdc $(SYNTHESIS_SCRIPT) flow/asap7.tcl $(call block_libs,$(1))
+
+$(BUILD)/%/synth/inputs.sum: $$(call block_libs,$$*) FORCE
+	$(call update_sum,$(call SYNTHESIS_INPUTS,$*),$(PARAMETERS) $(SYNTHESIS_EFFORT) $(SYNTHESIS_LEAK_PRICE))
+
+$(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth/inputs.sum
+	@echo "synthesis of $*"
+	LEVEL=$* OUT=$(@D) RTL="$(RTL_$*)" SDC=constraints/$*_flow.sdc PARAMETERS="$(PARAMETERS)" \
+	BLOCK_LIBS="$(call block_libs,$*)" THREADS=$(SYNTHESIS_THREADS) EFFORT=$(SYNTHESIS_EFFORT) \
+	LEAK_PRICE=$(SYNTHESIS_LEAK_PRICE) $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	python3 flow/cell_mix.py $@ --lef $(CELL_LEFS) | tee $(@D)/cell_mix.txt
+
+CELL_LEFS := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+# Layout stages, each from the one before, in build/impl/LEVEL/STAGE/
+STAGES := floorplan power scan global stitch place
+script_floorplan := flow/floorplan.tcl
+script_power := flow/power.tcl
+script_scan := flow/scan_swap.tcl
+script_global := flow/global_place.tcl
+script_stitch := flow/scan_stitch.tcl
+script_place := flow/place.tcl
+before_power := floorplan
+before_scan := power
+before_global := scan
+before_stitch := global
+before_place := stitch
+
+level_of = $(word 1,$(subst /, ,$(1)))
+stage_of = $(word 2,$(subst /, ,$(1)))
+stage_input = $(if $(before_$(call stage_of,$(1))),$(BUILD)/$(call level_of,$(1))/$(before_$(call stage_of,$(1)))/layout.odb,$(BUILD)/$(call level_of,$(1))/synth/netlist.v)
+stage_files = $(call stage_input,$(1)) $(script_$(call stage_of,$(1))) flow/open.tcl flow/asap7.tcl \
+              flow/$(call level_of,$(1)).tcl constraints/$(call level_of,$(1))_flow.sdc \
+              $(call block_libs,$(call level_of,$(1))) $(call block_lefs,$(call level_of,$(1)))
+
+$(BUILD)/%/inputs.sum: $$(call stage_input,$$*) $$(call block_libs,$$(call level_of,$$*)) FORCE
+	$(call update_sum,$(call stage_files,$*))
+
+$(BUILD)/%/layout.odb: $(BUILD)/%/inputs.sum
+	@echo "$(call stage_of,$*) of $(call level_of,$*)"
+	LEVEL=$(call level_of,$*) OUT=$(@D) SDC=constraints/$(call level_of,$*)_flow.sdc \
+	NETLIST=$(BUILD)/$(call level_of,$*)/synth/netlist.v \
+	IN_DB=$(if $(before_$(call stage_of,$*)),$(call stage_input,$*)) \
+	BLOCK_LIBS="$(call block_libs,$(call level_of,$*))" BLOCK_LEFS="$(call block_lefs,$(call level_of,$*))" \
+	$(LAYOUT) -log $(@D)/stage.log $(script_$(call stage_of,$*)) > /dev/null 2>&1 || (tail -30 $(@D)/stage.log; false)
+	@test -f $@
+
+# Targets by level
+synth: $(BUILD)/$(LEVEL)/synth/netlist.v
+$(STAGES): %: $(BUILD)/$(LEVEL)/%/layout.odb
+synth-tile:
+	$(MAKE) synth LEVEL=fpi_tile
+synth-top:
+	$(MAKE) synth LEVEL=fpi_top
+place-tile:
+	$(MAKE) place LEVEL=fpi_tile
+
+# Picture of the placed level
+picture: $(BUILD)/$(LEVEL)/place/layout.png
+$(BUILD)/%/place/layout.png: $(BUILD)/%/place/layout.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$*/place/layout.def IMAGE=$@ \
+	openroad -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; false)
+
+# Floorplan and scan targets of the placed level
+check-floorplan: $(BUILD)/$(LEVEL)/place/layout.odb
+	python3 scripts/check_floorplan.py $(LEVEL) --build $(BUILD)
+
+# Constraints and taps of the placed level, before routing
+early: $(BUILD)/$(LEVEL)/place/layout.odb
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/$(LEVEL)/place/layout.def --out $(BUILD)/$(LEVEL)/early
+
+FORCE:

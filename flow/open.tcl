@@ -1,0 +1,54 @@
+# Stage set-up
+
+set level $::env(LEVEL)
+set out $::env(OUT)
+source flow/asap7.tcl
+source flow/$level.tcl
+file mkdir $out
+
+# Views
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs $::env(BLOCK_LEFS)] {
+  read_lef $lef
+}
+foreach lib [concat $cell_libs(SS) $macro_libs $::env(BLOCK_LIBS)] {
+  read_liberty $lib
+}
+
+# Design from the netlist or the last stage
+if {$::env(IN_DB) eq ""} {
+  read_verilog $::env(NETLIST)
+  link_design $level
+} else {
+  read_db $::env(IN_DB)
+}
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Timing at the slow corner
+read_sdc $::env(SDC)
+source $rc_file
+set_dont_use $dont_use_cells
+if {$::env(IN_DB) ne ""} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Database and DEF of each stage
+proc save_stage {} {
+  write_db $::out/layout.odb
+  write_def $::out/layout.def
+}
+
+# Slack figures of each stage
+proc report_stage {} {
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1 > $::out/slack.txt
+  report_tns -digits 1 >> $::out/slack.txt
+  report_worst_slack -min -digits 1 >> $::out/slack.txt
+  report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $::out/endpoints.txt
+  report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $::out/paths.txt
+  report_design_area > $::out/area.txt
+  set file [open $::out/slack.txt]
+  puts [read $file]
+  close $file
+}

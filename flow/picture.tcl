@@ -1,0 +1,9 @@
+# Picture of a layout
+
+source flow/asap7.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(DEF)
+save_image -width 1600 $::env(IMAGE)

@@ -1,0 +1,248 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check"""
+
+import argparse
+import math
+import os
+import re
+import sys
+
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+LEF_DIR = os.path.join(FLOW_HOME, "platforms/asap7/lef")
+CELL_LEFS = [os.path.join(LEF_DIR, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")]
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+VERTICAL_LAYERS = {"M1", "M3", "M5", "M7", "M9"}
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+failures = []
+
+
+def check(passed, text):
+    print(("pass  " if passed else "FAIL  ") + text)
+    if not passed:
+        failures.append(text)
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as file:
+        for line in file:
+            match = re.match(r"^set (\w+) (.*)$", line.strip())
+            if match:
+                value = match.group(2)
+                expression = re.match(r"^\[expr \{(.*)\}\]$", value)
+                if expression:
+                    value = str(eval(expression.group(1), {"__builtins__": {}}))
+                settings[match.group(1)] = value.strip("{}")
+    return settings
+
+
+def read_sizes():
+    sizes = {}
+    for path in CELL_LEFS:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif macro and words[:1] == ["SIZE"]:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def read_def(path):
+    with open(path) as file:
+        text = file.read()
+    layout = {}
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    layout["units"] = units
+    die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    layout["die"] = die
+
+    # Rows give the core
+    rows = re.findall(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\S+) 0", text, re.M)
+    xs = [float(x) / units for x, _, _, _ in rows]
+    ys = [float(y) / units for _, y, _, _ in rows]
+    ends = [(float(x) + int(count) * float(step)) / units for x, _, count, step in rows]
+    layout["core"] = (min(xs), min(ys), max(ends), max(ys) + 0.27) if rows else None
+
+    # Components
+    layout["cells"] = re.findall(r"^\s+- (\S+) (\S+)", section(text, "COMPONENTS"), re.M)
+
+    # Pins with layer and place
+    pins = []
+    for block in section(text, "PINS").split(";"):
+        name = re.search(r"- (\S+) \+ NET", block)
+        if not name:
+            continue
+        special = "+ SPECIAL" in block or "USE POWER" in block or "USE GROUND" in block
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", block)
+        for layer, x1, y1, x2, y2 in re.findall(r"LAYER (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", block):
+            pins.append({
+                "name": name.group(1).replace("\\", ""),
+                "special": special,
+                "layer": layer,
+                "x": float(place.group(1)) / units if place else None,
+                "y": float(place.group(2)) / units if place else None,
+                "box": [float(value) / units for value in (x1, y1, x2, y2)],
+            })
+    layout["pins"] = pins
+
+    # Blockages
+    layout["blockages"] = [
+        (layer, [float(value) / units for value in box])
+        for layer, *box in re.findall(r"- LAYER (\S+).*?RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", section(text, "BLOCKAGES"))
+    ]
+
+    # Supply stripes
+    stripes = []
+    for net, body in re.findall(r"^\s+- (\S+) .*?\n(.*?);", section(text, "SPECIALNETS"), re.S | re.M):
+        for layer, width, x1, y1, x2, y2 in re.findall(
+                r"(M\d) (\d+) \+ SHAPE STRIPE \( (\S+) (\S+) \) \( (\S+) (\S+) \)", body):
+            stripes.append((net, layer, float(width) / units,
+                            [float(value) / units for value in (x1, y1, x2, y2)]))
+    layout["stripes"] = stripes
+    layout["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d|Pad)", section(text, "SPECIALNETS")))
+
+    # Signal nets as lists of instance pins and ports
+    nets = {}
+    for name, body in re.findall(r"^\s+- (\S+)(.*?);", section(text, "NETS"), re.S | re.M):
+        nets[name.replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", body)]
+    layout["nets"] = nets
+    layout["wire_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d|Pad)", section(text, "NETS")))
+    return layout
+
+
+def trace_chains(layout, chains):
+    masters = dict((name.replace("\\", ""), master) for name, master in layout["cells"])
+    scan_flops = {name for name, master in masters.items() if master.startswith("SDF")}
+    repeaters = {name for name, master in masters.items() if re.match(r"^(BUF|INV|HB)", master)}
+    net_of_pin = {}
+    for net, members in layout["nets"].items():
+        for member in members:
+            net_of_pin[member] = net
+
+    # Follow each net through buffers and inverters that repair put in, to the next scan input or port
+    def next_stage(net, chain):
+        reached, pending, visited = [], [net], set()
+        while pending:
+            current = pending.pop()
+            if current in visited:
+                continue
+            visited.add(current)
+            for inst, pin in layout["nets"][current]:
+                if inst == "PIN" and pin == f"scan_out[{chain}]":
+                    reached.append(("PIN", pin))
+                elif pin == "SI" and inst in scan_flops:
+                    reached.append((inst, pin))
+                elif inst in repeaters and pin == "A" and (inst, "Y") in net_of_pin:
+                    pending.append(net_of_pin[(inst, "Y")])
+        return reached
+
+    found = []
+    for chain in range(chains):
+        net = net_of_pin.get(("PIN", f"scan_in[{chain}]"))
+        length = 0
+        members = set()
+        complete = False
+        while net is not None:
+            reached = next_stage(net, chain)
+            if ("PIN", f"scan_out[{chain}]") in reached:
+                complete = True
+                break
+            flops = [inst for inst, pin in reached if inst != "PIN" and inst not in members]
+            if len(flops) != 1:
+                break
+            members.add(flops[0])
+            length += 1
+            net = net_of_pin.get((flops[0], "QN"))
+        found.append((chain, complete, length, members))
+    return scan_flops, found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level")
+    parser.add_argument("--build", default="build/impl")
+    parser.add_argument("--settings", help="level settings, default flow/LEVEL.tcl")
+    args = parser.parse_args()
+    settings_path = args.settings or f"flow/{args.level}.tcl"
+    stage = lambda name: os.path.join(args.build, args.level, name, "layout.def")
+
+    print(f"settings {settings_path}")
+    settings = read_settings(settings_path)
+    check(math.isclose(float(settings["utilization"]), 0.58), f"starting utilization set to {settings['utilization']}")
+    check(math.isclose(float(settings["aspect"]), 1.5), f"aspect set to {settings['aspect']}")
+    check(math.isclose(float(settings["band_share"]), 1 / 3, rel_tol=1e-3), f"M6 band share set to {float(settings['band_share']):.3f}")
+    check(int(settings["chains"]) == 8, f"chains set to {settings['chains']}")
+    top_signal = settings["signal_layers"].split("-")[-1]
+    check(LAYER_ORDER.index(top_signal) <= LAYER_ORDER.index("M6"), f"signal layers {settings['signal_layers']}")
+
+    # Outline and starting utilization, from the swapped netlist before placement
+    print(f"layout after the scan swap {stage('scan')}")
+    swapped = read_def(stage("scan"))
+    x1, y1, x2, y2 = swapped["die"]
+    aspect = (x2 - x1) / (y2 - y1)
+    check(abs(aspect - 1.5) <= 0.005 * 1.5 and x2 - x1 > y2 - y1, f"outline {x2 - x1:.3f} x {y2 - y1:.3f} um, aspect {aspect:.4f}")
+    sizes = read_sizes()
+    area = sum(sizes[master][0] * sizes[master][1] for _, master in swapped["cells"]
+               if not PHYSICAL.match(master) and master in sizes)
+    unknown = sorted({master for _, master in swapped["cells"] if master not in sizes})
+    check(not unknown, "every cell has a size" + (f" (none for {' '.join(unknown[:5])})" if unknown else ""))
+    cx1, cy1, cx2, cy2 = swapped["core"]
+    utilization = area / ((cx2 - cx1) * (cy2 - cy1))
+    check(abs(utilization - 0.58) <= 0.01, f"starting utilization {100 * utilization:.1f}% of the core, cells at scan size")
+
+    # Placed layout
+    print(f"placed layout {stage('place')}")
+    placed = read_def(stage("place"))
+    x1, y1, x2, y2 = placed["die"]
+    signal_pins = [pin for pin in placed["pins"] if not pin["special"]]
+    check(len(signal_pins) > 0, f"{len(signal_pins)} signal pins")
+    off_edge = [pin["name"] for pin in signal_pins if pin["y"] is None or abs(pin["y"] - y2) > 0.2]
+    check(not off_edge, "signal pins only on the north edge" + (f" (not {' '.join(off_edge[:5])})" if off_edge else ""))
+    crosswise = [pin["name"] for pin in signal_pins if pin["layer"] not in VERTICAL_LAYERS]
+    check(not crosswise, "signal pins on vertical layers" + (f" (not {' '.join(crosswise[:5])})" if crosswise else ""))
+
+    # M6 band
+    band_bottom = y2 - (y2 - y1) * float(settings["band_share"])
+    in_band = [pin["name"] for pin in signal_pins if pin["layer"] == "M6"]
+    check(not in_band, "no signal pin on M6" + (f" ({' '.join(in_band[:5])})" if in_band else ""))
+    covered = any(layer == "M6" and box[0] <= x1 + 0.01 and box[2] >= x2 - 0.01
+                  and box[1] <= band_bottom + 0.01 and box[3] >= y2 - 0.01
+                  for layer, box in placed["blockages"])
+    check(covered, f"M6 band from y = {band_bottom:.2f} um is closed to signal routing")
+    pitch = float(dict(zip(*[iter(settings["m6_strap"].split())] * 2))["-pitch"])
+    for net in ("VDD", "VSS"):
+        levels = sorted(box[1] for name, layer, _, box in placed["stripes"] if name == net and layer == "M6" and box[1] >= band_bottom)
+        gaps = [upper - lower for lower, upper in zip(levels, levels[1:])]
+        check(all(gap >= pitch - 0.01 for gap in gaps),
+              f"{net} has {len(levels)} M6 straps in the band, none closer than the base pitch of {pitch} um")
+
+    # Layers
+    used = placed["special_layers"] | placed["wire_layers"] | {pin["layer"] for pin in placed["pins"]}
+    above = sorted(layer for layer in used if LAYER_ORDER.index(layer) > LAYER_ORDER.index("M6"))
+    check(not above, "nothing above M6" + (f" (found {' '.join(above)})" if above else ""))
+
+    # Scan chains
+    scan_flops, chains = trace_chains(placed, int(settings["chains"]))
+    check(len(scan_flops) > 0 and not any(master.startswith("DFF") for _, master in placed["cells"]),
+          f"{len(scan_flops)} scan flops and no plain flop")
+    stitched = set()
+    for chain, complete, length, members in chains:
+        check(complete and length > 0, f"chain {chain}: scan_in[{chain}] to scan_out[{chain}] through {length} flops")
+        stitched |= members
+    check(stitched == scan_flops, f"{len(stitched)} of {len(scan_flops)} scan flops are on a chain")
+
+    print(f"{len(failures)} failed" if failures else "floorplan and scan targets met")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
