@@ -1,0 +1,23 @@
+# Tool commands
+
+SYNTHESIS_THREADS := 4
+LAYOUT_THREADS := 4
+SIMULATION_THREADS := 4
+EQUIVALENCE_THREADS := 4
+
+# Synthesis
+SYNTHESIZE := gatesyn tools/synth.tcl
+SYNTHESIS_SCRIPT := tools/synth.tcl
+SYNTHESIS_EFFORT := medium
+SYNTHESIS_LEAK_PRICE := 0.04
+
+# Place and route, running the OpenROAD scripts in flow/
+LAYOUT := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
+
+# Simulation and equivalence
+SIMULATE := poppy sim
+VERILATE := poppy verilate
+EQUIVALENCE := eqcheck --threads $(EQUIVALENCE_THREADS) --config
+
+# Versions, which count among every stage's inputs
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1 | tail -1)
