@@ -200,18 +200,20 @@ The search starts at the root row of the dispatched record, with the record's be
    list after every earlier row of the same search has been merged.
 4. When the stack is empty at a pop, the search ends and the tile hands the record back.
 
-The stack holds eight entries. A search also ends, with the error flag set, on the first of these exits:
+The stack holds eight entries. A search keeps at most one entry for each interior row on its current path, so
+a subtree of nine levels (a leaf eight rows below the root) fills the stack exactly, and only ten levels or more
+can overflow it. A search also ends, with the error flag set, on the first of these exits:
 
 ============ =====================================================================================
 exit         condition
 ============ =====================================================================================
 overflow     a push while the stack already holds eight entries
 fetch count  the search would fetch a 65th row (the root row counts, dropped pops do not)
-child range  an interior row (axis 0, 1 or 2) has a left child above row 62, row 63 included
+child range  an interior row (axis 0, 1 or 2) has a left child above row 62, or is row 63 itself
 ============ =====================================================================================
 
-The row that triggers the overflow or child range exit has been fetched and merged, so the list includes its
-points. The 65th row is never fetched. The record is handed back with the list as it stands.
+An interior row 63 is an error because its right child would wrap to row 0. The row that triggers the overflow
+or child range exit has been fetched and merged, so the list includes its points. The 65th row is never fetched. The record is handed back with the list as it stands.
 
 
 Upper walk in the top
@@ -247,7 +249,8 @@ bits and gives (q, e).
    q = floor(2^31 / n)                                             (2^15 < q <= 2^16, 17 bits)
    so 1/v is about q * 2^-(16+e)
 
-For a completed query with list B, where entry i is valid when it is not the empty encoding:
+For a completed query with list B, where entry i is empty when its distance is 26'h3FF_FFFF and valid
+otherwise:
 
 .. code-block:: text
 
