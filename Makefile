@@ -24,8 +24,8 @@ RTL_fpi_top := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
 # Hardened blocks inside each level
 BLOCKS_fpi_tile :=
 BLOCKS_fpi_top := fpi_tile
-block_libs = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block)_SS.lib)
-block_lefs = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block).lef)
+block_libs = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/SS.lib)
+block_lefs = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/abstract.lef)
 
 # Parameters of a trial synthesis, for example PARAMETERS=CONTEXTS=6
 PARAMETERS ?=
@@ -66,6 +66,8 @@ before_scan := power
 before_global := scan
 before_stitch := global
 before_place := stitch
+script_views := flow/views.tcl
+before_views := place
 
 level_of = $(word 1,$(subst /, ,$(1)))
 stage_of = $(word 2,$(subst /, ,$(1)))
@@ -86,9 +88,21 @@ $(BUILD)/%/layout.odb: $(BUILD)/%/inputs.sum
 	$(LAYOUT) -log $(@D)/stage.log $(script_$(call stage_of,$*)) > /dev/null 2>&1 || (tail -30 $(@D)/stage.log; false)
 	@test -f $@
 
+# Timing view and abstract of a hardened level
+# The view is written from constraints without port drivers, which would count into every arc.
+$(BUILD)/%/views/SS.lib: $(BUILD)/%/views/inputs.sum
+	@echo "views of $*"
+	grep -v '^set_driving_cell' constraints/$*_flow.sdc > $(@D)/views.sdc
+	LEVEL=$* OUT=$(@D) SDC=$(@D)/views.sdc NETLIST= IN_DB=$(BUILD)/$*/place/layout.odb BLOCK_LIBS= BLOCK_LEFS= \
+	$(LAYOUT) -log $(@D)/stage.log flow/views.tcl > /dev/null 2>&1 || (tail -30 $(@D)/stage.log; false)
+	@test -f $@
+$(BUILD)/%/views/abstract.lef: $(BUILD)/%/views/SS.lib
+	@test -f $@
+
 # Targets by level
 synth: $(BUILD)/$(LEVEL)/synth/netlist.v
 $(STAGES): %: $(BUILD)/$(LEVEL)/%/layout.odb
+views: $(BUILD)/$(LEVEL)/views/SS.lib
 synth-tile:
 	$(MAKE) synth LEVEL=fpi_tile
 synth-top:
