@@ -213,7 +213,8 @@ child range  an interior row (axis 0, 1 or 2) has a left child above row 62, or 
 ============ =====================================================================================
 
 An interior row 63 is an error because its right child would wrap to row 0. The row that triggers the overflow
-or child range exit has been fetched and merged, so the list includes its points. The 65th row is never fetched. The record is handed back with the list as it stands.
+or child range exit has been fetched and merged, so the list includes its points. The 65th row is never
+fetched. The record is handed back with the list as it stands.
 
 
 Upper walk in the top
