@@ -3,6 +3,7 @@
 
 import random
 import sys
+from pathlib import Path
 
 from fpi import formats, packets
 from fpi.builder import BuildError, build_tree
@@ -266,6 +267,67 @@ def load_unit_checks(rng):
           and decoded["best"] == [(5, 6), (7, 8), EMPTY_ENTRY] and record < 1 << 174)
 
 
+# committed cases
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def read_hex(path, digits):
+    lines = path.read_text().split()
+    if any(len(line) != digits for line in lines):
+        raise ValueError("%s has a line that is not %d hex digits" % (path, digits))
+    return [int(line, 16) for line in lines]
+
+
+def top_case_agrees(folder):
+    counts = read_hex(folder / "count.hex", 8)
+    beats = [(value >> 256, value & ((1 << 256) - 1)) for value in read_hex(folder / "load.hex", 65)]
+    queries = read_hex(folder / "query.hex", 16)
+    expect = read_hex(folder / "expect.hex", 69)
+    if counts != [len(beats), len(queries), len(expect)]:
+        return False, "count.hex disagrees with the files"
+    unit = apply_stream(beats)
+    for beat, wanted in zip(queries, expect):
+        tag = (beat >> 36) & 0xFFFF
+        query = (beat & 0xFFF, (beat >> 12) & 0xFFF, (beat >> 24) & 0xFFF)
+        outcome = run_query(unit.memory, tag, query)
+        data, error = result(outcome.best, outcome.error, unit.memory.feature)
+        value = (int(error) << 272) | (tag << 256) | formats.feature_row(data)
+        if value != wanted or beat >> 52:
+            return False, "tag %d differs" % tag
+    return True, "%d queries" % len(queries)
+
+
+def tile_case_agrees(folder):
+    counts = read_hex(folder / "count.hex", 8)
+    bank = read_hex(folder / "bank.hex", 64)
+    dispatched = read_hex(folder / "disp.hex", 48)
+    expect = read_hex(folder / "expect.hex", 48)
+    if counts != [len(dispatched), len(expect)] or len(bank) != 64:
+        return False, "count.hex or bank.hex disagrees"
+    for record, wanted in zip(dispatched, expect):
+        fields = formats.decode_record(record)
+        search = LowerSearch(lambda row: bank[row], fields["root"], fields["query"], fields["best"])
+        value = formats.encode_record(fields["tag"], fields["query"], 0, fields["leaf"], search.best,
+                                      search.error is not None)
+        if value != wanted:
+            return False, "tag %d differs" % fields["tag"]
+    return True, "%d records" % len(dispatched)
+
+
+def case_checks():
+    folders = sorted(CASES.glob("top/*/")) + sorted(CASES.glob("tile/*/"))
+    check("committed cases found", len(folders) > 0, "none under %s" % CASES)
+    for folder in folders:
+        agrees = top_case_agrees if folder.parent.name == "top" else tile_case_agrees
+        try:
+            same, detail = agrees(folder)
+        except (OSError, ValueError, LookupError) as error:
+            same, detail = False, str(error)
+        check("case %s/%s agrees with the model (%s)" % (folder.parent.name, folder.name, detail), same,
+              detail)
+
+
 def main():
     rng = random.Random(SEED)
     print("model self-check, seed %d" % SEED)
@@ -275,6 +337,7 @@ def main():
     weight_checks(rng)
     error_checks()
     load_unit_checks(rng)
+    case_checks()
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
 
