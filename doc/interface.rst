@@ -51,12 +51,12 @@ and every minimum delay is 0. In mode ``shift`` every port has 3.0 ns outside th
      - in
      - 32
      - scan chain inputs
-     - shift only
+     - 500 ps
    * - ``scan_out``
      - out
      - 32
      - scan chain outputs
-     - shift only
+     - 500 ps
    * - ``s_load_tvalid``
      - in
      - 1
@@ -621,7 +621,7 @@ Bank interface
 
 The tile's request register drives ``bank_read`` and ``bank_addr``, and the top passes them to the tile's bank.
 A request register loaded at edge E0 reaches the macro, which reads at edge E1, and the row is on ``bank_row``
-in time for the tile's row register to take it at edge E2. In cycles: when ``bank_read`` is high in cycle n,
+in time for the tile's row register to take it at edge E2. Counted in cycles, when ``bank_read`` is high in cycle n,
 ``bank_row`` holds row ``bank_addr`` of cycle n during cycle n+1. The row enters the distance lanes in the
 cycle after that. ``bank_read`` may be high in every cycle. The tile ignores ``bank_row`` in a cycle that does
 not follow a read, and a bank model for the tile's testbench can leave it unchanged then.
