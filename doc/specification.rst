@@ -160,14 +160,14 @@ entry's tile. Each tile has a credit counter that starts at ``CONTEXTS``, falls 
 beat of a hand-back. Hand-backs take free pool entries ahead of new queries. When the pool is full, the top grants
 a hand-back from tile t only as an exchange. An entry that waits for tile t is dispatched with the credit that the
 hand-back returns, and the handed-back record, held meanwhile in the receive register of tile t's link, takes the
-freed entry. The pool therefore always makes progress. Every lower search ends in a hand-back, each walk moves the
+freed entry. The pool always makes progress, because every lower search ends in a hand-back, each walk moves the
 query's leaf forward in depth-first order, and complete queries leave for the weight unit.
 
 The weight unit forms the four reciprocals of a result (three distances and their sum) with the normalization of
 the interface document. The feature store reads the rows of the three neighbours. Reads that fall on one macro
 are made one a cycle, and the three rows are held in registers so that the next result's reads overlap the
-current blend. The blend multiplies eight channels a cycle from each neighbour by their weights, so a result
-takes four cycles, which is the unit's floor of four cycles a result. The result egress holds one result and its
+current blend. The blend multiplies eight channels a cycle from each neighbour by their weights, so its floor is
+four cycles a result. The result egress holds one result and its
 tag until ``m_result_tready``, and results leave in completion order.
 
 
