@@ -10,3 +10,23 @@ sdc = ["constraints/fpi_tile_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/fpi_tile_shift.sdc"]
+
+# Links and bank port, half a cycle outside the tile on each side
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Drivers and loads at every port, the clock too
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
