@@ -1,0 +1,93 @@
+// Search tile dispatch receiver
+
+module fpi_tile_dispatch_rx
+  import fpi_pkg::*;
+#(
+  parameter int CONTEXT_COUNT = CONTEXTS,
+  parameter int CONTEXT_BITS = 3
+) (
+  input  logic                     clk,
+  input  logic                     reset,
+
+  // dispatch link
+  input  logic                     disp_valid,
+  input  logic                     disp_first,
+  input  logic [BEAT_BITS-1:0]     disp_data,
+
+  // context table
+  input  logic [CONTEXT_COUNT-1:0] is_free,
+  output logic                     load_query,
+  output logic                     load_best_low,
+  output logic                     load_best_high,
+  output logic [CONTEXT_BITS-1:0]  load_context,
+  output logic [BEAT_BITS-1:0]     beat
+);
+
+  typedef enum logic [1:0] {
+    EXPECT_FIRST,
+    EXPECT_SECOND,
+    EXPECT_THIRD
+  } expect_t;
+
+  logic                    beat_valid;
+  logic                    beat_first;
+  expect_t                 expected;
+  logic [CONTEXT_BITS-1:0] target;
+  logic [CONTEXT_BITS-1:0] free_context;
+  logic                    any_free;
+
+  // link input registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+      beat_first <= 1'b0;
+    end else begin
+      beat_valid <= disp_valid;
+      beat_first <= disp_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat <= disp_data;
+  end
+
+  // lowest free context
+  always_comb begin
+    free_context = '0;
+    for (int c = CONTEXT_COUNT - 1; c >= 0; c--) begin
+      if (is_free[c]) begin
+        free_context = CONTEXT_BITS'(c);
+      end
+    end
+  end
+
+  assign any_free = |is_free;
+
+  // beat decode
+  assign load_query = beat_valid && beat_first && any_free;
+  assign load_best_low = beat_valid && !beat_first && expected == EXPECT_SECOND;
+  assign load_best_high = beat_valid && !beat_first && expected == EXPECT_THIRD;
+  assign load_context = load_query ? free_context : target;
+
+  // A beat 0 always restarts the record, and a stray beat 1 or 2 is dropped.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      expected <= EXPECT_FIRST;
+    end else if (load_query) begin
+      expected <= EXPECT_SECOND;
+    end else if (beat_valid && beat_first) begin
+      expected <= EXPECT_FIRST;
+    end else if (load_best_low) begin
+      expected <= EXPECT_THIRD;
+    end else if (load_best_high) begin
+      expected <= EXPECT_FIRST;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_query) begin
+      target <= free_context;
+    end
+  end
+
+endmodule
