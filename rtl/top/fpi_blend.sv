@@ -1,0 +1,221 @@
+// Blend
+
+module fpi_blend (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         weights_valid,
+  output logic         weights_release,
+  input  logic [16:0]  weight0,
+  input  logic [16:0]  weight1,
+  input  logic [16:0]  weight2,
+  input  logic [2:0]   neighbour_valid,
+  input  logic [29:0]  neighbour_index,
+  input  logic [15:0]  result_tag,
+  input  logic         result_error,
+  input  logic         room,
+  output logic         reserve,
+  output logic         read_valid,
+  output logic [1:0]   read_slot,
+  output logic [9:0]   read_index,
+  input  logic [255:0] row0,
+  input  logic [255:0] row1,
+  input  logic [255:0] row2,
+  output logic         slice_valid,
+  output logic [1:0]   slice_index,
+  output logic [63:0]  slice_data,
+  output logic [15:0]  slice_tag,
+  output logic         slice_error
+);
+
+  // Eight channels of one neighbour's row, zero for an empty entry
+  function automatic logic [63:0] row_slice(input logic [255:0] row, input logic [1:0] index, input logic valid);
+    row_slice = valid ? row[64*index +: 64] : 64'd0;
+  endfunction
+
+  // Read the three rows on consecutive cycles, one result every four cycles at most
+  logic       reading;
+  logic [1:0] read_step;
+  logic       start;
+
+  assign start = weights_valid & room & ~reading;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reading <= 1'b0;
+      read_step <= 2'd0;
+    end else if (start) begin
+      reading <= 1'b1;
+      read_step <= 2'd1;
+    end else if (reading) begin
+      reading <= read_step != 2'd3;
+      read_step <= read_step + 2'd1;
+    end
+  end
+
+  // The step counter rests at zero, so it also names the slot of the starting read.
+  assign read_slot = read_step;
+  assign read_valid = (start | (reading & (read_step != 2'd3))) & neighbour_valid[read_slot];
+  assign read_index = neighbour_index[10*read_slot +: 10];
+  assign weights_release = reading & (read_step == 2'd2);
+  assign reserve = start;
+
+  // Take over the weights when the last read leaves
+  logic weights_clk;
+  logic [16:0] bank_weight0;
+  logic [16:0] bank_weight1;
+  logic [16:0] bank_weight2;
+  logic [2:0]  bank_valid;
+  logic [15:0] bank_tag;
+  logic        bank_error;
+
+  fpi_clock_gate u_weights_gate (
+    .clk        (clk),
+    .enable     (weights_release),
+    .reset      (rst),
+    .test_enable(scan_en),
+    .gated_clk  (weights_clk)
+  );
+
+  always_ff @(posedge weights_clk) begin
+    bank_weight0 <= weight0;
+    bank_weight1 <= weight1;
+    bank_weight2 <= weight2;
+    bank_valid <= neighbour_valid;
+    bank_tag <= result_tag;
+    bank_error <= result_error | ~neighbour_valid[0];
+  end
+
+  // Slice tokens, one bank a cycle behind the other
+  logic       token0_valid;
+  logic [1:0] token0_slice;
+  logic       token1_valid;
+  logic [1:0] token1_slice;
+  logic       token2_valid;
+  logic [1:0] token2_slice;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      token0_valid <= 1'b0;
+      token1_valid <= 1'b0;
+      token2_valid <= 1'b0;
+    end else begin
+      token0_valid <= weights_release | (token0_valid & (token0_slice != 2'd3));
+      token1_valid <= token0_valid;
+      token2_valid <= token1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    token0_slice <= weights_release ? 2'd0 : token0_slice + 2'd1;
+    token1_slice <= token0_slice;
+    token2_slice <= token1_slice;
+  end
+
+  // Hold the later banks' weights while the next result starts in bank 0
+  logic later1_open;
+  logic later1_clk;
+  logic later2_open;
+  logic later2_clk;
+  logic [16:0] late_weight1;
+  logic        late_valid1;
+  logic [16:0] late_weight2;
+  logic        late_valid2;
+
+  assign later1_open = token0_valid & (token0_slice == 2'd0);
+  assign later2_open = token1_valid & (token1_slice == 2'd0);
+
+  fpi_clock_gate u_later1_gate (
+    .clk        (clk),
+    .enable     (later1_open),
+    .reset      (rst),
+    .test_enable(scan_en),
+    .gated_clk  (later1_clk)
+  );
+
+  fpi_clock_gate u_later2_gate (
+    .clk        (clk),
+    .enable     (later2_open),
+    .reset      (rst),
+    .test_enable(scan_en),
+    .gated_clk  (later2_clk)
+  );
+
+  always_ff @(posedge later1_clk) begin
+    late_weight1 <= bank_weight1;
+    late_valid1 <= bank_valid[1];
+  end
+
+  always_ff @(posedge later2_clk) begin
+    late_weight2 <= bank_weight2;
+    late_valid2 <= bank_valid[2];
+  end
+
+  // Three multiply-add banks of eight channels. The weights sum to 2^16 and none is negative, so every
+  // partial sum stays within 24 signed bits and the rounded result within [-128, 127] without a clamp.
+  logic [63:0] feature0;
+  logic [63:0] feature1;
+  logic [63:0] feature2;
+  logic signed [17:0] signed_weight0;
+  logic signed [17:0] signed_weight1;
+  logic signed [17:0] signed_weight2;
+  logic sum0_clk;
+  logic sum1_clk;
+
+  assign feature0 = row_slice(row0, token0_slice, bank_valid[0]);
+  assign feature1 = row_slice(row1, token1_slice, late_valid1);
+  assign feature2 = row_slice(row2, token2_slice, late_valid2);
+  assign signed_weight0 = signed'({1'b0, bank_weight0});
+  assign signed_weight1 = signed'({1'b0, late_weight1});
+  assign signed_weight2 = signed'({1'b0, late_weight2});
+
+  fpi_clock_gate u_sum0_gate (
+    .clk        (clk),
+    .enable     (token0_valid),
+    .reset      (rst),
+    .test_enable(scan_en),
+    .gated_clk  (sum0_clk)
+  );
+
+  fpi_clock_gate u_sum1_gate (
+    .clk        (clk),
+    .enable     (token1_valid),
+    .reset      (rst),
+    .test_enable(scan_en),
+    .gated_clk  (sum1_clk)
+  );
+
+  for (genvar channel = 0; channel < 8; channel++) begin : g_channel
+    logic signed [7:0]  value0;
+    logic signed [7:0]  value1;
+    logic signed [7:0]  value2;
+    logic signed [23:0] partial0;
+    logic signed [23:0] partial1;
+    logic signed [23:0] sum0;
+    logic signed [23:0] sum1;
+
+    assign value0 = signed'(feature0[8*channel +: 8]);
+    assign value1 = signed'(feature1[8*channel +: 8]);
+    assign value2 = signed'(feature2[8*channel +: 8]);
+
+    // Add half of the last place ahead, so that the final shift rounds to nearest
+    assign partial0 = signed_weight0 * value0 + 24'sd32768;
+    assign partial1 = sum0 + signed_weight1 * value1;
+
+    always_ff @(posedge sum0_clk) begin
+      sum0 <= partial0;
+    end
+
+    always_ff @(posedge sum1_clk) begin
+      sum1 <= partial1;
+    end
+
+    assign slice_data[8*channel +: 8] = 8'((sum1 + signed_weight2 * value2) >>> 16);
+  end
+
+  assign slice_valid = token2_valid;
+  assign slice_index = token2_slice;
+  assign slice_tag = bank_tag;
+  assign slice_error = bank_error;
+
+endmodule
