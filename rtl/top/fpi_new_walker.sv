@@ -1,0 +1,113 @@
+// Walker for new queries
+
+module fpi_new_walker (
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              scan_en,
+  input  logic              start,
+  input  logic [4:0]        start_entry,
+  input  logic [35:0]       start_coords,
+  input  logic [63:1][1:0]  node_axis,
+  input  logic [63:1][11:0] node_split,
+  input  logic [63:0]       descriptor_valid,
+  input  logic [63:0][2:0]  descriptor_tile,
+  input  logic [63:0][5:0]  descriptor_root,
+  output logic              result_valid,
+  output logic [4:0]        result_entry,
+  output logic              result_dispatch,
+  output logic [2:0]        result_tile,
+  output logic [5:0]        result_root,
+  output logic [2:0]        result_depth,
+  output logic [5:0]        result_path
+);
+
+  logic        upper_done;
+  logic [2:0]  upper_depth;
+  logic [5:0]  upper_path;
+  logic        lower_valid;
+  logic [4:0]  lower_entry;
+  logic [35:0] lower_coords;
+  logic        lower_done;
+  logic [2:0]  lower_depth;
+  logic [5:0]  lower_path;
+  logic [2:0]  leaf_depth;
+  logic [5:0]  leaf_path;
+  logic        lower_clk;
+  logic        leaf_clk;
+
+  // Descend depths 0 to 2 from the root
+  fpi_walk_upper u_upper (
+    .start_depth(3'd0),
+    .start_path (6'd0),
+    .coords     (start_coords),
+    .node_axis  (node_axis[7:1]),
+    .node_split (node_split[7:1]),
+    .done       (upper_done),
+    .depth      (upper_depth),
+    .path       (upper_path)
+  );
+
+  fpi_clock_gate u_lower_gate (
+    .clk        (clk),
+    .enable     (start),
+    .reset      (reset),
+    .test_enable(scan_en),
+    .gated_clk  (lower_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lower_valid <= 1'b0;
+    end else begin
+      lower_valid <= start;
+    end
+  end
+
+  always_ff @(posedge lower_clk) begin
+    lower_entry <= start_entry;
+    lower_coords <= start_coords;
+    lower_done <= upper_done;
+    lower_depth <= upper_depth;
+    lower_path <= upper_path;
+  end
+
+  // Descend depths 3 to 5
+  fpi_walk_lower u_lower (
+    .start_done (lower_done),
+    .start_depth(lower_depth),
+    .start_path (lower_path),
+    .coords     (lower_coords),
+    .node_axis  (node_axis[63:8]),
+    .node_split (node_split[63:8]),
+    .depth      (leaf_depth),
+    .path       (leaf_path)
+  );
+
+  fpi_clock_gate u_leaf_gate (
+    .clk        (clk),
+    .enable     (lower_valid),
+    .reset      (reset),
+    .test_enable(scan_en),
+    .gated_clk  (leaf_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= lower_valid;
+    end
+  end
+
+  always_ff @(posedge leaf_clk) begin
+    result_entry <= lower_entry;
+    result_depth <= leaf_depth;
+    result_path <= leaf_path;
+  end
+
+  // Look up the leaf's descriptor; the path is the slot number
+  assign result_dispatch = descriptor_valid[result_path];
+  assign result_tile = descriptor_tile[result_path];
+  assign result_root = descriptor_root[result_path];
+
+endmodule
