@@ -1,0 +1,81 @@
+// Tile credits and hand-back grants
+
+module fpi_link_control (
+  input  logic       clk,
+  input  logic       reset,
+  input  logic [7:0] handback_request,
+  input  logic [7:0] receiver_idle,
+  input  logic [7:0] credit_return,
+  input  logic [7:0] waiting,
+  input  logic       spare,
+  input  logic       dispatch_pick,
+  input  logic [2:0] dispatch_tile,
+  output logic [7:0] tile_ready,
+  output logic [7:0] exchange_pending,
+  output logic [7:0] grant,
+  output logic       grant_normal
+);
+
+  logic [3:0] credit [8];
+  logic [1:0] busy   [8];
+  logic [7:0] dispatched;
+  logic [7:0] candidate;
+  logic [7:0] arbiter_grant;
+
+  always_comb begin
+    for (int tile = 0; tile < fpi_pkg::TILES; tile++) begin
+      dispatched[tile] = dispatch_pick & (dispatch_tile == 3'(tile));
+      tile_ready[tile] = (credit[tile] != 4'd0) & (busy[tile] == 2'd0);
+    end
+  end
+
+  // Count free contexts in each tile, and hold each transmitter for the two
+  // beats that follow a record's first
+  for (genvar tile = 0; tile < fpi_pkg::TILES; tile++) begin : g_tile
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        credit[tile] <= 4'(fpi_pkg::CONTEXTS);
+        busy[tile] <= 2'd0;
+      end else begin
+        credit[tile] <= credit[tile] - 4'(dispatched[tile]) + 4'(credit_return[tile]);
+        if (dispatched[tile]) begin
+          busy[tile] <= 2'd2;
+        end else if (busy[tile] != 2'd0) begin
+          busy[tile] <= busy[tile] - 2'd1;
+        end
+      end
+    end
+
+    credit_limit : assert property (@(posedge clk) disable iff (reset) credit[tile] <= 4'(fpi_pkg::CONTEXTS));
+  end
+
+  // Grant a hand-back against a spare pool entry, or, with the pool full, as an
+  // exchange: the tile has no credit and an entry waits for it, so the credit
+  // that the hand-back returns dispatches that entry and frees its slot.
+  always_comb begin
+    for (int tile = 0; tile < fpi_pkg::TILES; tile++) begin
+      candidate[tile] = handback_request[tile] & receiver_idle[tile] & (spare | (~exchange_pending[tile] & (credit[tile] == 4'd0) & waiting[tile]));
+    end
+  end
+
+  fpi_round_robin #(.WIDTH(8)) u_arbiter (
+    .clk    (clk),
+    .reset  (reset),
+    .request(candidate),
+    .advance(|candidate),
+    .grant  (arbiter_grant)
+  );
+
+  assign grant = arbiter_grant;
+  assign grant_normal = (|candidate) & spare;
+
+  // Settle an exchange with the tile's next dispatch
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      exchange_pending <= '0;
+    end else begin
+      exchange_pending <= (exchange_pending & ~dispatched) | (arbiter_grant & {8{~spare}});
+    end
+  end
+
+endmodule
