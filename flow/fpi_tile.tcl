@@ -32,8 +32,9 @@ set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
 # Added M5 straps over the distance lanes, halfway between the base straps
+# The five lanes are placed side by side along the pin edge, so the window spans most of the width.
 set lane_cells {*lane*}
-set lane_window {0.30 0.70}
+set lane_window {0.04 0.93}
 set lane_strap_offset 2.7
 
 # Placement

@@ -6,4 +6,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 read_def $::env(DEF)
-save_image -width 1600 $::env(IMAGE)
+
+# Cells and pins, without the supply straps and the band's blockage that would hide them
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Blockages/Routing false} -display_option {Tracks/Pref false} $::env(IMAGE)
