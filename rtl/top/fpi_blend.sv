@@ -21,16 +21,18 @@ module fpi_blend (
   input  logic [255:0] row0,
   input  logic [255:0] row1,
   input  logic [255:0] row2,
-  output logic         slice_valid,
-  output logic [1:0]   slice_index,
+  output logic [3:0]   slice_select,
   output logic [63:0]  slice_data,
   output logic [15:0]  slice_tag,
   output logic         slice_error
 );
 
-  // Eight channels of one neighbour's row, zero for an empty entry
-  function automatic logic [63:0] row_slice(input logic [255:0] row, input logic [1:0] index, input logic valid);
-    row_slice = valid ? row[64*index +: 64] : 64'd0;
+  // Eight channels of one neighbour's row by a one-hot select, zero for an empty entry
+  function automatic logic [63:0] row_slice(input logic [255:0] row, input logic [3:0] select, input logic valid);
+    row_slice = 64'd0;
+    for (int slice = 0; slice < 4; slice++) begin
+      row_slice = row_slice | ({64{select[slice] & valid}} & row[64*slice +: 64]);
+    end
   endfunction
 
   // Read the three rows on consecutive cycles, one result every four cycles at most
@@ -55,8 +57,23 @@ module fpi_blend (
 
   // The step counter rests at zero, so it also names the slot of the starting read.
   assign read_slot = read_step;
-  assign read_valid = (start | (reading & (read_step != 2'd3))) & neighbour_valid[read_slot];
-  assign read_index = neighbour_index[10*read_slot +: 10];
+
+  always_comb begin
+    case (read_step)
+      2'd0: read_valid = start & neighbour_valid[0];
+      2'd1: read_valid = neighbour_valid[1];
+      2'd2: read_valid = neighbour_valid[2];
+      default: read_valid = 1'b0;
+    endcase
+  end
+
+  always_comb begin
+    case (read_step)
+      2'd1: read_index = neighbour_index[19:10];
+      2'd2: read_index = neighbour_index[29:20];
+      default: read_index = neighbour_index[9:0];
+    endcase
+  end
   assign weights_release = reading & (read_step == 2'd2);
   assign reserve = start;
 
@@ -86,30 +103,21 @@ module fpi_blend (
     bank_error <= result_error | ~neighbour_valid[0];
   end
 
-  // Slice tokens, one bank a cycle behind the other
-  logic       token0_valid;
-  logic [1:0] token0_slice;
-  logic       token1_valid;
-  logic [1:0] token1_slice;
-  logic       token2_valid;
-  logic [1:0] token2_slice;
+  // One-hot slice tokens, one bank a cycle behind the other
+  logic [3:0] token0;
+  logic [3:0] token1;
+  logic [3:0] token2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      token0_valid <= 1'b0;
-      token1_valid <= 1'b0;
-      token2_valid <= 1'b0;
+      token0 <= 4'd0;
+      token1 <= 4'd0;
+      token2 <= 4'd0;
     end else begin
-      token0_valid <= weights_release | (token0_valid & (token0_slice != 2'd3));
-      token1_valid <= token0_valid;
-      token2_valid <= token1_valid;
+      token0 <= {token0[2:0], weights_release};
+      token1 <= token0;
+      token2 <= token1;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    token0_slice <= weights_release ? 2'd0 : token0_slice + 2'd1;
-    token1_slice <= token0_slice;
-    token2_slice <= token1_slice;
   end
 
   // Hold the later banks' weights while the next result starts in bank 0
@@ -122,8 +130,8 @@ module fpi_blend (
   logic [16:0] late_weight2;
   logic        late_valid2;
 
-  assign later1_open = token0_valid & (token0_slice == 2'd0);
-  assign later2_open = token1_valid & (token1_slice == 2'd0);
+  assign later1_open = token0[0];
+  assign later2_open = token1[0];
 
   fpi_clock_gate u_later1_gate (
     .clk        (clk),
@@ -162,16 +170,16 @@ module fpi_blend (
   logic sum0_clk;
   logic sum1_clk;
 
-  assign feature0 = row_slice(row0, token0_slice, bank_valid[0]);
-  assign feature1 = row_slice(row1, token1_slice, late_valid1);
-  assign feature2 = row_slice(row2, token2_slice, late_valid2);
+  assign feature0 = row_slice(row0, token0, bank_valid[0]);
+  assign feature1 = row_slice(row1, token1, late_valid1);
+  assign feature2 = row_slice(row2, token2, late_valid2);
   assign signed_weight0 = signed'({1'b0, bank_weight0});
   assign signed_weight1 = signed'({1'b0, late_weight1});
   assign signed_weight2 = signed'({1'b0, late_weight2});
 
   fpi_clock_gate u_sum0_gate (
     .clk        (clk),
-    .enable     (token0_valid),
+    .enable     (|token0),
     .reset      (rst),
     .test_enable(scan_en),
     .gated_clk  (sum0_clk)
@@ -179,7 +187,7 @@ module fpi_blend (
 
   fpi_clock_gate u_sum1_gate (
     .clk        (clk),
-    .enable     (token1_valid),
+    .enable     (|token1),
     .reset      (rst),
     .test_enable(scan_en),
     .gated_clk  (sum1_clk)
@@ -213,8 +221,7 @@ module fpi_blend (
     assign slice_data[8*channel +: 8] = 8'((sum1 + signed_weight2 * value2) >>> 16);
   end
 
-  assign slice_valid = token2_valid;
-  assign slice_index = token2_slice;
+  assign slice_select = token2;
   assign slice_tag = bank_tag;
   assign slice_error = bank_error;
 

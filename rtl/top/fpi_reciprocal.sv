@@ -14,15 +14,39 @@ module fpi_reciprocal (
 
   localparam int STAGES = 8;
 
-  // One restoring step: the next quotient bit and the next remainder.
-  // Twice the remainder minus n lies within 2^16 of zero, so 17 bits give its sign.
-  function automatic logic [16:0] divide_step(input logic [15:0] remainder, input logic [15:0] normal);
+  // Two restoring steps at once. The second step's trials from both outcomes of the first (4r - 3n
+  // and 4r - n) are formed beside the first trial, so the stage holds one carry chain, not two. Every
+  // trial lies within 2^16 of zero when its outcome is the one taken, so 17 bits give its sign.
+  function automatic logic [17:0] divide_pair(input logic [15:0] remainder, input logic [15:0] normal);
     logic [16:0] trial;
+    logic [16:0] after_one;
+    logic [16:0] after_zero;
     trial = {remainder, 1'b0} - {1'b0, normal};
-    if (trial[16]) begin
-      divide_step = {1'b0, remainder[14:0], 1'b0};
+    after_one = {remainder[14:0], 2'b00} - {normal, 1'b0} - {1'b0, normal};
+    after_zero = {remainder[14:0], 2'b00} - {1'b0, normal};
+    if (!trial[16] && !after_one[16]) begin
+      divide_pair = {2'b11, after_one[15:0]};
+    end else if (!trial[16]) begin
+      divide_pair = {2'b10, 16'({trial[15:0], 1'b0})};
+    end else if (!after_zero[16]) begin
+      divide_pair = {2'b01, after_zero[15:0]};
     end else begin
-      divide_step = {1'b1, trial[15:0]};
+      divide_pair = {2'b00, remainder[13:0], 2'b00};
+    end
+  endfunction
+
+  // The last two quotient bits by compares alone
+  function automatic logic [1:0] divide_last(input logic [15:0] remainder, input logic [15:0] normal);
+    logic first;
+    logic [17:0] four_remainder;
+    logic [17:0] three_normal;
+    first = {remainder, 1'b0} >= {1'b0, normal};
+    four_remainder = {remainder, 2'b00};
+    three_normal = {1'b0, normal, 1'b0} + {2'b00, normal};
+    if (first) begin
+      divide_last = {1'b1, four_remainder >= three_normal};
+    end else begin
+      divide_last = {1'b0, four_remainder >= {2'b00, normal}};
     end
   endfunction
 
@@ -61,53 +85,43 @@ module fpi_reciprocal (
     assign bits_out[stage] = 15'(bits);
 
     if (stage == 0) begin : g_first
-      logic [15:0] start;
-      logic [16:0] step;
+      logic first_bit;
       logic [15:0] remainder;
       logic [15:0] normal;
 
-      // Start from the remainder of 2^16 by n, since quotient bit 15 is always one
-      assign start = 16'(17'h10000 - {1'b0, in_normal});
-      assign step = divide_step(start, in_normal);
+      // Quotient bit 15 is always one, with remainder 2^16 - n. The next trial, 2^17 - 3n, is not
+      // negative exactly when n <= 43690, so the first stage needs only a compare and one subtraction.
+      assign first_bit = in_normal <= 16'd43690;
 
       always_ff @(posedge stage_clk[stage]) begin
-        remainder <= step[15:0];
+        remainder <= first_bit ? 16'(17'd0 - {in_normal, 1'b0} - {1'b0, in_normal}) : 16'(17'd0 - {in_normal, 1'b0});
         normal <= in_normal;
         exponent_held <= in_exponent;
-        bits <= step[16];
+        bits <= first_bit;
       end
 
       assign remainder_out[stage] = remainder;
       assign normal_out[stage] = normal;
-    end else begin : g_pair
-      logic [16:0] high_step;
-      logic low_bit;
+    end else if (stage < STAGES-1) begin : g_pair
+      logic [17:0] step;
+      logic [15:0] remainder;
+      logic [15:0] normal;
 
-      assign high_step = divide_step(remainder_out[stage-1], normal_out[stage-1]);
+      assign step = divide_pair(remainder_out[stage-1], normal_out[stage-1]);
 
       always_ff @(posedge stage_clk[stage]) begin
+        remainder <= step[15:0];
+        normal <= normal_out[stage-1];
         exponent_held <= exponent_out[stage-1];
-        bits <= {bits_out[stage-1][2*stage-2:0], high_step[16], low_bit};
+        bits <= {bits_out[stage-1][2*stage-2:0], step[17:16]};
       end
 
-      // Carry the remainder up to the last stage, which needs only a compare
-      if (stage < STAGES-1) begin : g_carry
-        logic [16:0] low_step;
-        logic [15:0] remainder;
-        logic [15:0] normal;
-
-        assign low_step = divide_step(high_step[15:0], normal_out[stage-1]);
-        assign low_bit = low_step[16];
-
-        always_ff @(posedge stage_clk[stage]) begin
-          remainder <= low_step[15:0];
-          normal <= normal_out[stage-1];
-        end
-
-        assign remainder_out[stage] = remainder;
-        assign normal_out[stage] = normal;
-      end else begin : g_last
-        assign low_bit = {high_step[15:0], 1'b0} >= {1'b0, normal_out[stage-1]};
+      assign remainder_out[stage] = remainder;
+      assign normal_out[stage] = normal;
+    end else begin : g_last
+      always_ff @(posedge stage_clk[stage]) begin
+        exponent_held <= exponent_out[stage-1];
+        bits <= {bits_out[stage-1][2*stage-2:0], divide_last(remainder_out[stage-1], normal_out[stage-1])};
       end
     end
   end

@@ -6,8 +6,7 @@ module fpi_result_egress (
   input  logic         scan_en,
   input  logic         reserve,
   output logic         room,
-  input  logic         slice_valid,
-  input  logic [1:0]   slice_index,
+  input  logic [3:0]   slice_select,
   input  logic [63:0]  slice_data,
   input  logic [15:0]  slice_tag,
   input  logic         slice_error,
@@ -55,7 +54,7 @@ module fpi_result_egress (
       logic slice_clk;
       logic [63:0] slice_held;
 
-      assign slice_open = slice_valid & (slice_index == 2'(slice)) & (write_select == 1'(buffer));
+      assign slice_open = slice_select[slice] & (write_select == 1'(buffer));
 
       fpi_clock_gate u_gate (
         .clk        (clk),
@@ -89,7 +88,7 @@ module fpi_result_egress (
       write_select <= 1'b0;
       read_select <= 1'b0;
     end else begin
-      if (slice_valid & (slice_index == 2'd3)) begin
+      if (slice_select[3]) begin
         complete[write_select] <= 1'b1;
         write_select <= ~write_select;
       end

@@ -39,8 +39,7 @@ module fpi_result_path (
   logic [255:0] row0;
   logic [255:0] row1;
   logic [255:0] row2;
-  logic         slice_valid;
-  logic [1:0]   slice_index;
+  logic [3:0]   slice_select;
   logic [63:0]  slice_data;
   logic [15:0]  slice_tag;
   logic         slice_error;
@@ -104,8 +103,7 @@ module fpi_result_path (
     .row0           (row0),
     .row1           (row1),
     .row2           (row2),
-    .slice_valid    (slice_valid),
-    .slice_index    (slice_index),
+    .slice_select   (slice_select),
     .slice_data     (slice_data),
     .slice_tag      (slice_tag),
     .slice_error    (slice_error)
@@ -117,8 +115,7 @@ module fpi_result_path (
     .scan_en        (scan_en),
     .reserve        (reserve),
     .room           (room),
-    .slice_valid    (slice_valid),
-    .slice_index    (slice_index),
+    .slice_select   (slice_select),
     .slice_data     (slice_data),
     .slice_tag      (slice_tag),
     .slice_error    (slice_error),

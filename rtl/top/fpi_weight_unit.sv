@@ -96,7 +96,7 @@ module fpi_weight_unit (
 
   // Normalize one distance a cycle in the first three cycles of a frame
   logic [DIST_BITS-1:0] selected;
-  logic [DIST_BITS-1:0] value;
+  logic zero;
   logic [4:0] leading;
   logic [15:0] aligned;
   logic normalize_open;
@@ -113,18 +113,18 @@ module fpi_weight_unit (
     endcase
   end
 
-  assign value = (selected == '0) ? DIST_BITS'(1) : selected;
-
   always_comb begin
     leading = 5'd0;
     for (int position = 1; position < DIST_BITS; position++) begin
-      if (value[position]) begin
+      if (selected[position]) begin
         leading = 5'(position);
       end
     end
   end
 
-  assign aligned = 16'((value << (5'(DIST_BITS - 1) - leading)) >> (DIST_BITS - 16));
+  // Distance 0 counts as 1, which is set at the register so that the zero test stays off the shifter.
+  assign zero = selected == '0;
+  assign aligned = 16'((selected << (5'(DIST_BITS - 1) - leading)) >> (DIST_BITS - 16));
   assign normalize_open = intake_full & (phase != 2'd3);
 
   fpi_clock_gate u_normalize_gate (
@@ -136,7 +136,7 @@ module fpi_weight_unit (
   );
 
   always_ff @(posedge normalize_clk) begin
-    normal <= aligned;
+    normal <= zero ? 16'h8000 : aligned;
     normal_exponent <= leading;
   end
 
@@ -337,8 +337,26 @@ module fpi_weight_unit (
     sum_scale <= exponent[1:0] + 2'd1;
   end
 
-  // Multiply the shares of entries 1 and 2 in turn, with the rounding term, and keep bits 32 to 15
+  // Stage the shares of entries 1 and 2 for the multiplier in turn
+  logic multiplicand_open;
+  logic multiplicand_clk;
   logic [16:0] multiplicand;
+
+  assign multiplicand_open = ((phase == 2'd0) | (phase == 2'd1)) & side_valid[FRAMES];
+
+  fpi_clock_gate u_multiplicand_gate (
+    .clk        (clk),
+    .enable     (multiplicand_open),
+    .reset      (rst),
+    .test_enable(scan_en),
+    .gated_clk  (multiplicand_clk)
+  );
+
+  always_ff @(posedge multiplicand_clk) begin
+    multiplicand <= (phase == 2'd0) ? share1[FRAMES] : share2[FRAMES];
+  end
+
+  // Multiply them with the rounding term, and keep bits 32 to 15
   logic [32:0] rounding;
   logic product_open;
   logic product_clk;
@@ -347,8 +365,6 @@ module fpi_weight_unit (
   logic weight1_open;
   logic weight1_clk;
   logic [16:0] held_weight1;
-
-  assign multiplicand = (phase == 2'd1) ? share1[FRAMES] : share2[FRAMES];
 
   always_comb begin
     case (sum_scale)
