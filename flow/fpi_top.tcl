@@ -1,0 +1,72 @@
+# Top settings
+
+# Routing layers
+# The tiles take M1 to M6 under them, except their M6 band, and the top routes up to M7.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Tile array
+# Two rows of four tiles along the spine, tile t in column t mod 4, the north row mirrored about the x axis.
+set tile_master fpi_tile
+set tile_columns 4
+set tile_gap 10.8
+set spine_height 90.18
+set tile_band_layer M6
+set tile_band_share [expr {1.0 / 3.0}]
+
+# Banks
+# The two banks of a column stand pin edge to pin edge around a channel under the tile's bank pins.
+set bank_master fakeram7_64x256
+set bank_tile_pins {bank_read bank_addr* bank_row*}
+set bank_channel 14.04
+set bank_spine_gap 2.16
+
+# Feature store
+# Two columns of two at the east end, pin edges facing each other across the blend strip.
+set feature_master fakeram7_256x256
+set blend_strip 30.24
+set east_margin 2.16
+
+# Halos and rows
+set macro_halo 2.16
+set row_min_width 14.0
+
+# Pins
+# Streams in and the test and clock ports on the west edge at the spine, results and scan outputs on the
+# east edge between the eastern feature macros.
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+set west_pins {clk rst_n scan_en scan_in* s_load_* s_query_*}
+set east_pins {m_result_* status_* scan_out*}
+
+# Placement guides by register name
+# Each column's load-bus stage has a guide of its own over that column, named with the column number.
+set west_units {u_reset* u_load_unit* u_query_ingress* u_stream_arbiter*}
+set center_units {u_upper_tree* u_new_walker* u_resume_walker* u_pool* u_link_control*}
+set east_units {u_result_path*}
+set column_units {g_column?%d?.*}
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set m7_strap {-width 0.544 -spacing 0.48 -pitch 9.72 -offset 2.0}
+set m8_strap {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0}
+set m9_strap {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0}
+# The SRAM grid's halo is narrower than the rows' so that the core straps reach the rail beside each macro.
+set sram_grid_halo 1.0
+set macro_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set upper_layer_resistance 0.01
+
+# Bumps
+set bump_pitch 50.0
+
+# Scan
+set chains 32
+set tile_chains 8
+
+# Placement
+set place_density 0.62

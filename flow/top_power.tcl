@@ -1,0 +1,69 @@
+# Top power grid
+
+source flow/open.tcl
+
+# Supplies of cells, banks, feature macros and tiles
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Resistance of the upper layers, which the kit leaves out
+# Without it the grid analysis stops on M8 and M9.
+foreach layer {M8 M9} {
+  set_layer_rc -layer $layer -resistance $upper_layer_resistance -capacitance 0
+}
+
+# Bump array at 50 um, centred on the die
+# Each bump row gets an M8 pair and each bump column an M9 pair, so every bump lands on a strap of its own net.
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set bump_columns [expr {int($die_width / $bump_pitch)}]
+set bump_rows [expr {int($die_height / $bump_pitch)}]
+set bump_x [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
+set bump_y [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
+puts [format "bumps: %d x %d from (%.2f, %.2f) um" $bump_columns $bump_rows $bump_x $bump_y]
+proc strap_offset {strap bump} {
+  set pair [expr {[dict get $strap -width] + [dict get $strap -spacing]}]
+  return [expr {fmod($bump - $pair / 2, [dict get $strap -pitch])}]
+}
+dict set m8_strap -offset [strap_offset $m8_strap $bump_y]
+dict set m9_strap -offset [strap_offset $m9_strap $bump_x]
+
+# Core grid: rails and lower straps in the top's own rows, M7 over the whole die, M8 and M9 meshes
+# Tiles carry M1 to M6 themselves, so the core straps below M7 stop at them.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 {*}$m5_strap
+add_pdn_stripe -grid core -layer M6 {*}$m6_strap
+add_pdn_stripe -grid core -layer M7 {*}$m7_strap -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 {*}$m8_strap -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 {*}$m9_strap -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# SRAM macros from their M4 pins through M5 straps to the core's M6
+define_pdn_grid -name sram -macro -cells [list $bank_master $feature_master] -voltage_domains CORE \
+  -halo $sram_grid_halo -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 {*}$macro_m5_strap
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+# Tiles from their M6 pins to the core's M7 straps
+define_pdn_grid -name tiles -macro -cells [list $tile_master] -voltage_domains CORE -halo 0 -grid_over_boundary
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+
+pdngen
+
+# Supply checks
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+save_stage
