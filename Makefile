@@ -69,10 +69,17 @@ before_place := stitch
 script_views := flow/views.tcl
 before_views := place
 
+# Stages that the top runs with scripts of its own
+script_floorplan_fpi_top := flow/top_floorplan.tcl
+script_power_fpi_top := flow/top_power.tcl
+script_global_fpi_top := flow/top_global_place.tcl
+script_stitch_fpi_top := flow/top_scan_stitch.tcl
+script_of = $(or $(script_$(call stage_of,$(1))_$(call level_of,$(1))),$(script_$(call stage_of,$(1))))
+
 level_of = $(word 1,$(subst /, ,$(1)))
 stage_of = $(word 2,$(subst /, ,$(1)))
 stage_input = $(if $(before_$(call stage_of,$(1))),$(BUILD)/$(call level_of,$(1))/$(before_$(call stage_of,$(1)))/layout.odb,$(BUILD)/$(call level_of,$(1))/synth/netlist.v)
-stage_files = $(call stage_input,$(1)) $(script_$(call stage_of,$(1))) flow/open.tcl flow/asap7.tcl \
+stage_files = $(call stage_input,$(1)) $(call script_of,$(1)) flow/open.tcl flow/asap7.tcl \
               flow/$(call level_of,$(1)).tcl constraints/$(call level_of,$(1))_flow.sdc \
               $(call block_libs,$(call level_of,$(1))) $(call block_lefs,$(call level_of,$(1)))
 
@@ -85,7 +92,7 @@ $(BUILD)/%/layout.odb: $(BUILD)/%/inputs.sum
 	NETLIST=$(BUILD)/$(call level_of,$*)/synth/netlist.v \
 	IN_DB=$(if $(before_$(call stage_of,$*)),$(call stage_input,$*)) \
 	BLOCK_LIBS="$(call block_libs,$(call level_of,$*))" BLOCK_LEFS="$(call block_lefs,$(call level_of,$*))" \
-	$(LAYOUT) -log $(@D)/stage.log $(script_$(call stage_of,$*)) > /dev/null 2>&1 || (tail -30 $(@D)/stage.log; false)
+	$(LAYOUT) -log $(@D)/stage.log $(call script_of,$*) > /dev/null 2>&1 || (tail -30 $(@D)/stage.log; false)
 	@test -f $@
 
 # Timing view and abstract of a hardened level
@@ -123,5 +130,12 @@ check-floorplan: $(BUILD)/$(LEVEL)/place/layout.odb
 # Constraints and taps of the placed level, before routing
 early: $(BUILD)/$(LEVEL)/place/layout.odb
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/$(LEVEL)/place/layout.def --out $(BUILD)/$(LEVEL)/early
+
+# Bump feed points of the top's supply analysis, from its power grid
+.PHONY: bumps
+bumps: signoff/fpi_top_bumps.toml
+signoff/fpi_top_bumps.toml: $(BUILD)/fpi_top/power/layout.odb flow/top_bumps.tcl flow/fpi_top.tcl
+	IN_DB=$< BUMPS=$@ $(LAYOUT) -log $(BUILD)/fpi_top/power/bumps.log flow/top_bumps.tcl > /dev/null 2>&1 \
+	|| (tail -20 $(BUILD)/fpi_top/power/bumps.log; false)
 
 FORCE:
