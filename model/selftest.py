@@ -5,7 +5,7 @@ import random
 import sys
 from pathlib import Path
 
-from fpi import formats, packets
+from fpi import casefiles, formats, packets
 from fpi.builder import BuildError, build_tree
 from fpi.formats import EMPTY_ENTRY, encode_row
 from fpi.load import apply_stream, first_load
@@ -272,39 +272,19 @@ def load_unit_checks(rng):
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
-def read_hex(path, digits):
-    lines = path.read_text().split()
-    if any(len(line) != digits for line in lines):
-        raise ValueError("%s has a line that is not %d hex digits" % (path, digits))
-    return [int(line, 16) for line in lines]
-
-
 def top_case_agrees(folder):
-    counts = read_hex(folder / "count.hex", 8)
-    beats = [(value >> 256, value & ((1 << 256) - 1)) for value in read_hex(folder / "load.hex", 65)]
-    queries = read_hex(folder / "query.hex", 16)
-    expect = read_hex(folder / "expect.hex", 69)
-    if counts != [len(beats), len(queries), len(expect)]:
-        return False, "count.hex disagrees with the files"
+    beats, queries, expect = casefiles.read_top(folder)
     unit = apply_stream(beats)
-    for beat, wanted in zip(queries, expect):
-        tag = (beat >> 36) & 0xFFFF
-        query = (beat & 0xFFF, (beat >> 12) & 0xFFF, (beat >> 24) & 0xFFF)
+    for (tag, query), wanted in zip(queries, expect):
         outcome = run_query(unit.memory, tag, query)
         data, error = result(outcome.best, outcome.error, unit.memory.feature)
-        value = (int(error) << 272) | (tag << 256) | formats.feature_row(data)
-        if value != wanted or beat >> 52:
+        if (int(error) << 272) | (tag << 256) | formats.feature_row(data) != wanted:
             return False, "tag %d differs" % tag
     return True, "%d queries" % len(queries)
 
 
 def tile_case_agrees(folder):
-    counts = read_hex(folder / "count.hex", 8)
-    bank = read_hex(folder / "bank.hex", 64)
-    dispatched = read_hex(folder / "disp.hex", 48)
-    expect = read_hex(folder / "expect.hex", 48)
-    if counts != [len(dispatched), len(expect)] or len(bank) != 64:
-        return False, "count.hex or bank.hex disagrees"
+    bank, dispatched, expect = casefiles.read_tile(folder)
     for record, wanted in zip(dispatched, expect):
         fields = formats.decode_record(record)
         search = LowerSearch(lambda row: bank[row], fields["root"], fields["query"], fields["best"])

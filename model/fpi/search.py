@@ -132,6 +132,7 @@ class QueryResult:
         self.best = empty_best()
         self.error = False
         self.visits = []
+        self.path = []
         self.walks = 0
         self.empty_leaves = 0
 
@@ -151,11 +152,13 @@ def run_query(memory, tag, query, stack_depth=STACK_DEPTH):
             result.visits.append({"leaf": leaf, "tile": tile, "root": root, "dispatched": dispatched,
                                   "search": search})
             result.best = search.best
+            result.path.append(("visit", len(result.visits) - 1))
             if search.error:
                 result.error = True
                 return result
         else:
             result.empty_leaves += 1
+            result.path.append(("empty", leaf))
         leaf = upper.resume(leaf, query, result.best)
         result.walks += 1
     return result
