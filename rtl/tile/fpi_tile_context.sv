@@ -48,7 +48,7 @@ module fpi_tile_context
 );
 
   localparam int BOUND_BITS = 2 * COORD_BITS;
-  localparam int STACK_BITS = ROW_BITS + BOUND_BITS;
+  localparam int STACK_BITS = ROW_BITS + BOUND_BITS - 1;
   localparam int FETCH_COUNT_BITS = 7;
   localparam int DEPTH_BITS = 4;
   localparam int FLIGHT_BITS = 2;
@@ -75,6 +75,8 @@ module fpi_tile_context
   logic [ENTRY_BITS-1:0]       best1;
   logic [ENTRY_BITS-1:0]       best2;
 
+  logic [BOUND_BITS-1:0]       top_bound;
+  logic                        unused_bound_bit;
   logic                        fetch_limit;
   logic                        stack_empty;
   logic                        drained;
@@ -100,7 +102,8 @@ module fpi_tile_context
   assign ready = state == STATE_FETCH || (state == STATE_POP && drained && !stack_empty);
 
   // prune comparator on the stack top
-  assign pruned = {2'b00, stack[0][BOUND_BITS-1:0]} > best2[ENTRY_BITS-1 -: DIST_BITS];
+  assign top_bound = {stack[0][BOUND_BITS-2:1], 1'b0, stack[0][0]};
+  assign pruned = {2'b00, top_bound} > best2[ENTRY_BITS-1 -: DIST_BITS];
 
   // decision when granted
   assign wants_row = state == STATE_FETCH || !pruned;
@@ -174,10 +177,12 @@ module fpi_tile_context
 
   assign best = {best2, best1, best0};
 
-  // stack, top at entry 0
+  // Stack, top at entry 0. Bit 1 of a bound is always zero, so it is not stored.
+  assign unused_bound_bit = push_bound[1];
+
   always_ff @(posedge stack_clk) begin
     if (push_write) begin
-      stack[0] <= {push_row, push_bound};
+      stack[0] <= {push_row, push_bound[BOUND_BITS-1:2], push_bound[0]};
       for (int i = 1; i < STACK_DEPTH; i++) begin
         stack[i] <= stack[i-1];
       end

@@ -35,17 +35,19 @@ module fpi_tile_descent
 
   localparam logic [ROW_BITS-1:0] LAST_ROW = '1;
 
-  logic                  leaf;
-  logic [COORD_BITS-1:0] coordinate;
-  logic                  below;
-  logic [ROW_BITS-1:0]   right;
-  logic                  bad_child;
-  logic                  overflow;
-  logic [ROW_BITS-1:0]   far_row;
-  logic [COORD_BITS-1:0] offset;
-  logic                  push_pending;
-  logic                  descent_clk;
-  logic                  push_clk;
+  logic                    leaf;
+  logic [COORD_BITS-1:0]   coordinate;
+  logic                    below;
+  logic [ROW_BITS-1:0]     right;
+  logic                    bad_child;
+  logic                    overflow;
+  logic [ROW_BITS-1:0]     far_row;
+  logic [COORD_BITS-1:0]   offset;
+  logic                    push_pending;
+  logic                    descent_clk;
+  logic                    push_clk;
+  logic [2*COORD_BITS-1:0] bound_terms;
+  logic [2*COORD_BITS-1:0] bound_cross;
 
   // child choice
   assign leaf = row_axis == AXIS_LEAF;
@@ -120,9 +122,12 @@ module fpi_tile_descent
   end
 
   fpi_tile_squarer u_bound (
-    .clk   (push_clk),
-    .value (offset),
-    .square(push_bound)
+    .clk         (push_clk),
+    .value       (offset),
+    .square_terms(bound_terms),
+    .cross_term  (bound_cross)
   );
+
+  assign push_bound = bound_terms + bound_cross;
 
 endmodule

@@ -13,19 +13,31 @@ module fpi_tile_distance_lane
   output logic [ENTRY_BITS-1:0]   candidate
 );
 
-  localparam int SQUARE_BITS = 2 * COORD_BITS;
+  logic [3:0]                     stage_clk;
+  logic [2:0][COORD_BITS-1:0]     offset;
+  logic [5:0][DIST_BITS-1:0]      term;
+  logic [1:0][DIST_BITS-1:0]      first_sum;
+  logic [1:0][DIST_BITS-1:0]      first_carry;
+  logic [DIST_BITS-1:0]           second_sum;
+  logic [DIST_BITS-1:0]           second_carry;
+  logic [DIST_BITS-1:0]           final_sum;
+  logic [DIST_BITS-1:0]           final_carry;
+  logic [DIST_BITS-1:0]           saved_sum;
+  logic [DIST_BITS-1:0]           saved_carry;
+  logic [INDEX_BITS-1:0]          offset_index;
+  logic [INDEX_BITS-1:0]          partial_index;
+  logic [INDEX_BITS-1:0]          saved_index;
+  logic                           offset_used;
+  logic                           partial_used;
+  logic                           saved_used;
 
-  logic [3:0]                  stage_clk;
-  logic [2:0][COORD_BITS-1:0]  offset;
-  logic [2:0][SQUARE_BITS-1:0] square;
-  logic [2:0][SQUARE_BITS-1:0] square_q;
-  logic [INDEX_BITS-1:0]       offset_index;
-  logic [INDEX_BITS-1:0]       partial_index;
-  logic [INDEX_BITS-1:0]       square_index;
-  logic                        offset_used;
-  logic                        partial_used;
-  logic                        square_used;
-  logic [DIST_BITS-1:0]        distance;
+  function automatic logic [DIST_BITS-1:0] majority(
+    input logic [DIST_BITS-1:0] a,
+    input logic [DIST_BITS-1:0] b,
+    input logic [DIST_BITS-1:0] c
+  );
+    return (a & b) | (a & c) | (b & c);
+  endfunction
 
   for (genvar s = 0; s < 4; s++) begin : g_gate
     fpi_clock_gate u_gate (
@@ -50,13 +62,20 @@ module fpi_tile_distance_lane
     offset_used <= slot_used;
   end
 
-  // stages 2 and 3: squares
+  // stage 2: partial products of the squares
   for (genvar a = 0; a < 3; a++) begin : g_square
+    logic [2*COORD_BITS-1:0] square_terms;
+    logic [2*COORD_BITS-1:0] cross_term;
+
     fpi_tile_squarer u_squarer (
-      .clk   (stage_clk[1]),
-      .value (offset[a]),
-      .square(square[a])
+      .clk         (stage_clk[1]),
+      .value       (offset[a]),
+      .square_terms(square_terms),
+      .cross_term  (cross_term)
     );
+
+    assign term[2*a] = DIST_BITS'(square_terms);
+    assign term[2*a+1] = DIST_BITS'(cross_term);
   end
 
   always_ff @(posedge stage_clk[1]) begin
@@ -64,18 +83,28 @@ module fpi_tile_distance_lane
     partial_used <= offset_used;
   end
 
-  always_ff @(posedge stage_clk[2]) begin
-    square_q <= square;
-    square_index <= partial_index;
-    square_used <= partial_used;
+  // stage 3: reduce the six terms to a sum and a carry word
+  for (genvar g = 0; g < 2; g++) begin : g_first
+    assign first_sum[g] = term[3*g] ^ term[3*g+1] ^ term[3*g+2];
+    assign first_carry[g] = majority(term[3*g], term[3*g+1], term[3*g+2]) << 1;
   end
 
-  // stage 4: three-term sum, with an unused slot as the empty entry
-  assign distance = DIST_BITS'(square_q[0]) + DIST_BITS'(square_q[1]) + DIST_BITS'(square_q[2]);
+  assign second_sum = first_sum[0] ^ first_carry[0] ^ first_sum[1];
+  assign second_carry = majority(first_sum[0], first_carry[0], first_sum[1]) << 1;
+  assign final_sum = second_sum ^ second_carry ^ first_carry[1];
+  assign final_carry = majority(second_sum, second_carry, first_carry[1]) << 1;
 
+  always_ff @(posedge stage_clk[2]) begin
+    saved_sum <= final_sum;
+    saved_carry <= final_carry;
+    saved_index <= partial_index;
+    saved_used <= partial_used;
+  end
+
+  // stage 4: distance, with an unused slot as the empty entry
   always_ff @(posedge stage_clk[3]) begin
-    if (square_used) begin
-      candidate <= {distance, square_index};
+    if (saved_used) begin
+      candidate <= {saved_sum + saved_carry, saved_index};
     end else begin
       candidate <= EMPTY_ENTRY;
     end

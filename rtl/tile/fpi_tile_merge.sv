@@ -24,54 +24,27 @@ module fpi_tile_merge
   output logic [3*ENTRY_BITS-1:0]     write_best
 );
 
-  logic [ENTRY_BITS-1:0] slot_entry [SLOTS];
-  logic                  slot_before [SLOTS][SLOTS];
-  logic [2:0]            slot_rank [SLOTS];
-  logic [ENTRY_BITS-1:0] row_best [3];
-  logic [ENTRY_BITS-1:0] new_best [3];
-  logic [ENTRY_BITS-1:0] old_best [3];
-  logic                  new_first [3][3];
-  logic [2:0]            old_position [3];
-  logic [2:0]            new_position [3];
-  logic                  merge_clk;
+  // The old three come first, so that they win ties against the row's points.
+  localparam int ENTRIES = 3 + SLOTS;
+
+  logic [ENTRIES-1:0][ENTRY_BITS-1:0] entry;
+  logic [ENTRIES-1:0][ENTRY_BITS-1:0] entry_q;
+  logic                               ahead [ENTRIES][ENTRIES];
+  logic                               ahead_q [ENTRIES][ENTRIES];
+  logic [2:0]                         rank [ENTRIES];
+  logic                               merge_clk;
 
   assign read_context = candidate_context;
+  assign entry = {candidates, read_best};
 
-  // stage 1: order the row's five candidates, ties to the lower slot
-  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
-    assign slot_entry[k] = candidates[k*ENTRY_BITS +: ENTRY_BITS];
-  end
-
+  // stage 1: compare every pair, ties to the lower position
   always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      for (int j = 0; j < SLOTS; j++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
         if (i < j) begin
-          slot_before[i][j] = !(slot_entry[j] < slot_entry[i]);
-        end else if (i > j) begin
-          slot_before[i][j] = slot_entry[i] < slot_entry[j];
+          ahead[i][j] = !(entry[j] < entry[i]);
         end else begin
-          slot_before[i][j] = 1'b0;
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      slot_rank[i] = '0;
-      for (int j = 0; j < SLOTS; j++) begin
-        slot_rank[i] = slot_rank[i] + 3'(slot_before[j][i]);
-      end
-    end
-  end
-
-  // keep the row's three nearest
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      row_best[k] = '0;
-      for (int i = 0; i < SLOTS; i++) begin
-        if (slot_rank[i] == 3'(k)) begin
-          row_best[k] = row_best[k] | slot_entry[i];
+          ahead[i][j] = 1'b0;
         end
       end
     end
@@ -95,50 +68,35 @@ module fpi_tile_merge
 
   always_ff @(posedge merge_clk) begin
     write_context <= candidate_context;
-    for (int k = 0; k < 3; k++) begin
-      new_best[k] <= row_best[k];
-      old_best[k] <= read_best[k*ENTRY_BITS +: ENTRY_BITS];
+    entry_q <= entry;
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = i + 1; j < ENTRIES; j++) begin
+        ahead_q[i][j] <= ahead[i][j];
+      end
     end
   end
 
-  // stage 2: merge two sorted lists of three, ties to the old list
+  // stage 2: rank each entry by the number of entries ahead of it
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      for (int j = 0; j < 3; j++) begin
-        if (i + j <= 2) begin
-          new_first[i][j] = new_best[j] < old_best[i];
-        end else begin
-          new_first[i][j] = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      rank[i] = '0;
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (j < i) begin
+          rank[i] = rank[i] + 3'(ahead_q[j][i]);
+        end else if (j > i) begin
+          rank[i] = rank[i] + 3'(!ahead_q[i][j]);
         end
       end
     end
   end
 
-  // Only pairs with i + j <= 2 are compared, which is exact for every position below 3.
+  // keep the three nearest
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      old_position[i] = 3'(i);
-      new_position[i] = 3'(i);
-    end
-    for (int i = 0; i < 3; i++) begin
-      for (int j = 0; j < 3; j++) begin
-        if (i + j <= 2) begin
-          old_position[i] = old_position[i] + 3'(new_first[i][j]);
-          new_position[j] = new_position[j] + 3'(!new_first[i][j]);
-        end
-      end
-    end
-  end
-
-  always_comb begin
+    write_best = '0;
     for (int k = 0; k < 3; k++) begin
-      write_best[k*ENTRY_BITS +: ENTRY_BITS] = '0;
-      for (int i = 0; i < 3; i++) begin
-        if (old_position[i] == 3'(k)) begin
-          write_best[k*ENTRY_BITS +: ENTRY_BITS] = write_best[k*ENTRY_BITS +: ENTRY_BITS] | old_best[i];
-        end
-        if (new_position[i] == 3'(k)) begin
-          write_best[k*ENTRY_BITS +: ENTRY_BITS] = write_best[k*ENTRY_BITS +: ENTRY_BITS] | new_best[i];
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (rank[i] == 3'(k)) begin
+          write_best[k*ENTRY_BITS +: ENTRY_BITS] = write_best[k*ENTRY_BITS +: ENTRY_BITS] | entry_q[i];
         end
       end
     end
