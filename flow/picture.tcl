@@ -5,6 +5,13 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
+
+# Abstracts of the hardened blocks inside the level
+if {[info exists ::env(BLOCK_LEFS)]} {
+  foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+  }
+}
 read_def $::env(DEF)
 
 # Cells and pins, without the supply straps and the band's blockage that would hide them
