@@ -120,7 +120,7 @@ place-tile:
 # Picture of the placed level
 picture: $(BUILD)/$(LEVEL)/place/layout.png
 $(BUILD)/%/place/layout.png: $(BUILD)/%/place/layout.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$*/place/layout.def IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$*/place/layout.def IMAGE=$@ BLOCK_LEFS="$(call block_lefs,$*)" \
 	openroad -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; false)
 
 # Floorplan and scan targets of the placed level
