@@ -27,7 +27,7 @@ module fpi_blend (
   output logic         slice_error
 );
 
-  // Eight channels of one neighbour's row by a one-hot select, zero for an empty entry
+  // Pick eight channels of a neighbour's row by a one-hot select, zero for an empty entry
   function automatic logic [63:0] row_slice(input logic [255:0] row, input logic [3:0] select, input logic valid);
     row_slice = 64'd0;
     for (int slice = 0; slice < 4; slice++) begin
@@ -103,7 +103,7 @@ module fpi_blend (
     bank_error <= result_error | ~neighbour_valid[0];
   end
 
-  // One-hot slice tokens, one bank a cycle behind the other
+  // Pass one-hot slice tokens from bank to bank
   logic [3:0] token0;
   logic [3:0] token1;
   logic [3:0] token2;
@@ -159,7 +159,7 @@ module fpi_blend (
     late_valid2 <= bank_valid[2];
   end
 
-  // Three multiply-add banks of eight channels. The weights sum to 2^16 and none is negative, so every
+  // Multiply and add in three banks of eight channels. The weights sum to 2^16 and none is negative, so every
   // partial sum stays within 24 signed bits and the rounded result within [-128, 127] without a clamp.
   logic [63:0] feature0;
   logic [63:0] feature1;

@@ -16,7 +16,7 @@ module fpi_feature_store (
   output logic [255:0] row2
 );
 
-  // Request register in front of the macros
+  // Register the read request in front of the macros
   logic       request_valid;
   logic [1:0] request_macro;
   logic [7:0] request_row;
@@ -36,7 +36,7 @@ module fpi_feature_store (
     request_slot <= read_slot;
   end
 
-  // Four macros, selected by point index bits 9:8
+  // Select the macro by point index bits 9:8
   logic [255:0] macro_data [4];
 
   for (genvar macro = 0; macro < 4; macro++) begin : g_macro

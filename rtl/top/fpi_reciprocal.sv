@@ -35,7 +35,7 @@ module fpi_reciprocal (
     end
   endfunction
 
-  // The last two quotient bits by compares alone
+  // Find the last two quotient bits by compares alone
   function automatic logic [1:0] divide_last(input logic [15:0] remainder, input logic [15:0] normal);
     logic first;
     logic [17:0] four_remainder;

@@ -38,7 +38,7 @@ module fpi_result_egress (
   assign room = count != 2'd3;
   assign busy = count != 2'd0;
 
-  // Two assembly buffers, filled a slice at a time
+  // Fill two assembly buffers a slice at a time
   logic [1:0] complete;
   logic       write_select;
   logic       read_select;
@@ -70,7 +70,7 @@ module fpi_result_egress (
 
       assign data[64*slice +: 64] = slice_held;
 
-      // The tag and error bit come with the first slice.
+      // Take the tag and error bit with the first slice
       if (slice == 0) begin : g_user
         always_ff @(posedge slice_clk) begin
           user <= {slice_error, slice_tag};
@@ -99,7 +99,7 @@ module fpi_result_egress (
     end
   end
 
-  // Output register, cleared whenever it holds no result
+  // Clear the output register whenever it holds no result
   logic output_open;
   logic output_clk;
 

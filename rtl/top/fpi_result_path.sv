@@ -126,7 +126,7 @@ module fpi_result_path (
     .busy           (egress_busy)
   );
 
-  // A result is always one beat.
+  // Mark every result as its own last beat
   assign m_result_tlast = m_result_tvalid;
   assign busy = weight_busy | egress_busy;
 

@@ -23,7 +23,7 @@ module fpi_weight_unit (
 
   import fpi_pkg::*;
 
-  // Frames of four cycles from the intake to the weights register
+  // Count the four-cycle frames from the intake to the weights register
   localparam int FRAMES = 6;
   localparam int INFO_BITS = 50;
 
@@ -46,7 +46,7 @@ module fpi_weight_unit (
     end
   end
 
-  // Intake register, loaded in the last cycle of a frame
+  // Take a completed query in the last cycle of a frame
   logic intake_full;
   logic intake_open;
   logic intake_clk;
@@ -91,7 +91,7 @@ module fpi_weight_unit (
     assign present[entry] = distance[entry] != EMPTY_DISTANCE;
   end
 
-  // A list without entry 0 has no neighbour at all.
+  // Drop every entry of a list without entry 0, which has no neighbour
   assign intake_neighbours = {present[2] & present[0], present[1] & present[0], present[0]};
 
   // Normalize one distance a cycle in the first three cycles of a frame
@@ -148,7 +148,7 @@ module fpi_weight_unit (
     end
   end
 
-  // Shared divider: three distances, then the sum of an older result in the free slot
+  // Divide three distances a frame, and the sum of an older result in the free cycle
   logic [15:0] sum_normal;
   logic [4:0] sum_normal_exponent;
   logic divide_valid;
@@ -217,7 +217,7 @@ module fpi_weight_unit (
     entry1_share <= scaled;
   end
 
-  // Side stages, one a frame
+  // Carry each result's tag, indices and shares a frame at a time
   logic [16:0] share0;
   logic [16:0] share1 [3:FRAMES];
   logic [16:0] share2 [3:FRAMES];
@@ -257,7 +257,7 @@ module fpi_weight_unit (
 
     assign info[stage] = stage_info;
 
-    // Entry 0's share is needed only for the sum.
+    // Keep entry 0's share for the sum only
     if (stage == 3) begin : g_shares
       logic [16:0] stage_share0;
       logic [16:0] stage_share1;
@@ -410,7 +410,7 @@ module fpi_weight_unit (
     held_weight1 <= rounded;
   end
 
-  // Weights register for the blend
+  // Hand the weights to the blend
   logic weights_open;
   logic weights_clk;
   logic [16:0] nearest_weight;
