@@ -17,7 +17,6 @@ module fpi_result_egress (
   output logic         busy
 );
 
-  logic output_valid;
   logic load;
   logic take;
 
@@ -25,7 +24,7 @@ module fpi_result_egress (
   // the output register, so a result starts only while the count is below three.
   logic [1:0] count;
 
-  assign take = output_valid & m_result_tready;
+  assign take = m_result_tvalid & m_result_tready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -103,7 +102,7 @@ module fpi_result_egress (
   logic output_open;
   logic output_clk;
 
-  assign load = ~output_valid & complete[read_select];
+  assign load = ~m_result_tvalid & complete[read_select];
   assign output_open = load | take;
 
   fpi_clock_gate u_output_gate (
@@ -126,15 +125,12 @@ module fpi_result_egress (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      output_valid <= 1'b0;
+      m_result_tvalid <= 1'b0;
     end else if (load) begin
-      output_valid <= 1'b1;
+      m_result_tvalid <= 1'b1;
     end else if (take) begin
-      output_valid <= 1'b0;
+      m_result_tvalid <= 1'b0;
     end
   end
-
-  // Close the port already in the first cycle of a reset, before the register clears
-  assign m_result_tvalid = output_valid & ~rst;
 
 endmodule
