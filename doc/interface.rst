@@ -194,7 +194,7 @@ The search starts at the root row of the dispatched record, with the record's be
 2. If the row is a leaf (axis code 3), the tile pops its stack. Otherwise, with q the query's coordinate on the
    row's axis and s the row's split value, the near child is the left child when q < s and the right child
    otherwise. The tile pushes the far child's row with the bound (q-s)^2 and fetches the near child. The left
-   child is the row's left child field and the right child is the next row.
+   child is the row's left child field and the right child is the row that follows this row (its address plus 1).
 3. A pop removes the top stack entry. If its bound is greater than the distance of entry 2, the entry is dropped
    without a fetch and the tile pops again. Otherwise its row is fetched (step 1). The prune decision sees the
    list after every earlier row of the same search has been merged.
@@ -332,7 +332,7 @@ bits                              field
 [232:230]                         point count (0 to 5), slots k >= count are ignored
 [234:233]                         axis code, 0 = x, 1 = y, 2 = z, 3 = leaf
 [246:235]                         split value
-[252:247]                         left child row, the right child is the next row
+[252:247]                         left child row, the right child is this row plus 1
 [255:253]                         zero, ignored
 ================================= ==================================================================
 

@@ -46,7 +46,7 @@ tiles. The XOR term makes a sweep along either axis cross all eight tiles, where
 between two. The hardware only reads descriptors, so the mapping is software's choice.
 
 Each tile's 64x256 bank holds the lower subtrees of the leaves that the tile owns. A row is one node with up to
-five points, an axis code, a split value and its left child's row. The right child is the next row. Interior
+five points, an axis code, a split value and its left child's row. The right child is the row that follows the node's own row. Interior
 nodes carry points too, so a bank holds up to 320 points. The feature store is four 256x256 macros, and a point's
 index selects its macro (bits 9:8) and row (bits 7:0).
 
