@@ -138,4 +138,14 @@ signoff/fpi_top_bumps.toml: $(BUILD)/fpi_top/power/layout.odb flow/top_bumps.tcl
 	IN_DB=$< BUMPS=$@ $(LAYOUT) -log $(BUILD)/fpi_top/power/bumps.log flow/top_bumps.tcl > /dev/null 2>&1 \
 	|| (tail -20 $(BUILD)/fpi_top/power/bumps.log; false)
 
+# Spine density and routing congestion of the placed top
+.PHONY: top-report
+top-report: $(BUILD)/fpi_top/place/layout.odb
+	@mkdir -p $(BUILD)/fpi_top/report
+	LEVEL=fpi_top OUT=$(BUILD)/fpi_top/report SDC=constraints/fpi_top_flow.sdc NETLIST= IN_DB=$< \
+	BLOCK_LIBS="$(call block_libs,fpi_top)" BLOCK_LEFS="$(call block_lefs,fpi_top)" \
+	$(LAYOUT) -log $(BUILD)/fpi_top/report/stage.log flow/top_report.tcl > /dev/null 2>&1 \
+	|| (tail -20 $(BUILD)/fpi_top/report/stage.log; false)
+	@cat $(BUILD)/fpi_top/report/density.txt $(BUILD)/fpi_top/report/overflow.txt
+
 FORCE:
