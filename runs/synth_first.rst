@@ -49,12 +49,34 @@ Each context costs about 1,490 cells and 433 flops. No count in 6 to 10 reaches 
 come nearest, 2,782 cells short, and the plan's figure would take about twelve. The count is not
 changed here, because the context count also sets the throughput target.
 
+The tile RTL of commit ``c370701`` (shorter lane sum and merge stages, constant square bits dropped)
+gives 20,388 cells, 5,550 flops and 3,253.9 um2, with SLVT at 2.5%. Its outline is 98.82 x 65.88 um
+at 57.8%, and its legalized placement has 21,513 cells and a WNS of +22.5 ps
+(``make place LEVEL=fpi_tile BUILD=build/impl/head`` on an export of that commit).
+
 Top
 ---
 
-Not yet synthesized: the top RTL had not landed when this record was written. Its own cells, with
-the tile as a black box read from the tile's timing view, are still to be counted against the
-planned 20,000.
+The top was synthesized with ``make synth-top`` while its top module ``fpi_top.sv`` was not yet
+committed, so these figures are preliminary. The eight tiles are black boxes read from the placed
+tile's slow-corner timing view, and the twelve fakeram macros come from their Liberty.
+
+=====================  ===========
+figure                 value
+=====================  ===========
+own cells              48,474
+flops                  13,871
+clock gates            137
+own area               7,830.8 um2
+RVT cells              38,753 (79.9%)
+LVT cells              5,705 (11.8%)
+SLVT cells             4,016 (8.3%)
+=====================  ===========
+
+The top's own cells are 2.4 times the planned 20,000. The plan expected this excess (about 11,000
+flops, here 13,871), and its planned size is to be corrected from this count. Synthesis estimated the
+clock as met with 1 ps to spare. Its latest path runs from a tile's scan output to a top scan output,
+which the flow constraints time at the core clock.
 
 Not checked
 -----------
