@@ -3,4 +3,4 @@ synth_first,fpi_tile,synthesis,,,,,,3297.2,21345,runs/synth_first.rst
 tile_place_first,fpi_tile,stitch,-59.9,-102.0,-9.9,,,,,runs/tile_place_first.rst
 tile_place_first,fpi_tile,placement,29.1,0.0,-10.1,,,3807.1,22377,runs/tile_place_first.rst
 synth_first,fpi_top,synthesis,,,,,,7830.8,48474,runs/synth_first.rst
-tile_place_c370701,fpi_tile,placement,22.5,0.0,-9.9,,,3755.7,21513,runs/synth_first.rst
+tile_place_5f8bf84,fpi_tile,placement,22.5,0.0,-9.9,,,3755.7,21513,runs/synth_first.rst

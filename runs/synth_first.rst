@@ -49,7 +49,7 @@ Each context costs about 1,490 cells and 433 flops. No count in 6 to 10 reaches 
 come nearest, 2,782 cells short, and the plan's figure would take about twelve. The count is not
 changed here, because the context count also sets the throughput target.
 
-The tile RTL of commit ``c370701`` (shorter lane sum and merge stages, constant square bits dropped)
+The tile RTL of commit ``5f8bf84`` (shorter lane sum and merge stages, constant square bits dropped)
 gives 20,388 cells, 5,550 flops and 3,253.9 um2, with SLVT at 2.5%. Its outline is 98.82 x 65.88 um
 at 57.8%, and its legalized placement has 21,513 cells and a WNS of +22.5 ps
 (``make place LEVEL=fpi_tile BUILD=build/impl/head`` on an export of that commit).
