@@ -39,7 +39,8 @@ module fpi_tile #(
   logic                              load_query;
   logic                              load_best_low;
   logic                              load_best_high;
-  logic [CONTEXT_BITS-1:0]           load_context;
+  logic [CONTEXT_BITS-1:0]           query_context;
+  logic [CONTEXT_BITS-1:0]           record_context;
   logic [BEAT_BITS-1:0]              beat;
 
   logic [CONTEXTS-1:0]               grant;
@@ -113,9 +114,10 @@ module fpi_tile #(
     .disp_data     (disp_data),
     .is_free       (is_free),
     .load_query    (load_query),
+    .query_context (query_context),
     .load_best_low (load_best_low),
     .load_best_high(load_best_high),
-    .load_context  (load_context),
+    .record_context(record_context),
     .beat          (beat)
   );
 
@@ -127,9 +129,10 @@ module fpi_tile #(
     .reset              (reset),
     .scan_en            (scan_en),
     .load_query         (load_query),
+    .query_context      (query_context),
     .load_best_low      (load_best_low),
     .load_best_high     (load_best_high),
-    .load_context       (load_context),
+    .record_context     (record_context),
     .beat               (beat),
     .grant              (grant),
     .ready              (ready),

@@ -12,9 +12,10 @@ module fpi_tile_context_table
 
   // dispatch receiver
   input  logic                                   load_query,
+  input  logic [CONTEXT_BITS-1:0]                query_context,
   input  logic                                   load_best_low,
   input  logic                                   load_best_high,
-  input  logic [CONTEXT_BITS-1:0]                load_context,
+  input  logic [CONTEXT_BITS-1:0]                record_context,
   input  logic [BEAT_BITS-1:0]                   beat,
 
   // scheduler
@@ -73,9 +74,9 @@ module fpi_tile_context_table
       .clk           (clk),
       .reset         (reset),
       .scan_en       (scan_en),
-      .load_query    (load_query && load_context == ID),
-      .load_best_low (load_best_low && load_context == ID),
-      .load_best_high(load_best_high && load_context == ID),
+      .load_query    (load_query && query_context == ID),
+      .load_best_low (load_best_low && record_context == ID),
+      .load_best_high(load_best_high && record_context == ID),
       .beat          (beat),
       .grant         (grant[c]),
       .descent_write (descent_write && descent_context == ID),

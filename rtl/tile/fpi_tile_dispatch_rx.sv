@@ -17,9 +17,10 @@ module fpi_tile_dispatch_rx
   // context table
   input  logic [CONTEXT_COUNT-1:0] is_free,
   output logic                     load_query,
+  output logic [CONTEXT_BITS-1:0]  query_context,
   output logic                     load_best_low,
   output logic                     load_best_high,
-  output logic [CONTEXT_BITS-1:0]  load_context,
+  output logic [CONTEXT_BITS-1:0]  record_context,
   output logic [BEAT_BITS-1:0]     beat
 );
 
@@ -29,12 +30,12 @@ module fpi_tile_dispatch_rx
     EXPECT_THIRD
   } expect_t;
 
-  logic                    beat_valid;
-  logic                    beat_first;
+  logic                     beat_valid;
+  logic                     beat_first;
   expect_t                 expected;
-  logic [CONTEXT_BITS-1:0] target;
-  logic [CONTEXT_BITS-1:0] free_context;
-  logic                    any_free;
+  logic [CONTEXT_COUNT-1:0] available;
+  logic [CONTEXT_BITS-1:0]  free_context;
+  logic                     any_free;
 
   // link input registers
   always_ff @(posedge clk) begin
@@ -51,23 +52,39 @@ module fpi_tile_dispatch_rx
     beat <= disp_data;
   end
 
-  // lowest free context
+  // Pick the lowest free context a cycle ahead, leaving out the one that takes its last beat now.
+  always_comb begin
+    available = is_free;
+    if (load_best_high) begin
+      available[record_context] = 1'b0;
+    end
+  end
+
   always_comb begin
     free_context = '0;
     for (int c = CONTEXT_COUNT - 1; c >= 0; c--) begin
-      if (is_free[c]) begin
+      if (available[c]) begin
         free_context = CONTEXT_BITS'(c);
       end
     end
   end
 
-  assign any_free = |is_free;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      any_free <= 1'b0;
+    end else begin
+      any_free <= |available;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    query_context <= free_context;
+  end
 
   // beat decode
   assign load_query = beat_valid && beat_first && any_free;
   assign load_best_low = beat_valid && !beat_first && expected == EXPECT_SECOND;
   assign load_best_high = beat_valid && !beat_first && expected == EXPECT_THIRD;
-  assign load_context = load_query ? free_context : target;
 
   // A beat 0 always restarts the record, and a stray beat 1 or 2 is dropped.
   always_ff @(posedge clk) begin
@@ -86,7 +103,7 @@ module fpi_tile_dispatch_rx
 
   always_ff @(posedge clk) begin
     if (load_query) begin
-      target <= free_context;
+      record_context <= query_context;
     end
   end
 

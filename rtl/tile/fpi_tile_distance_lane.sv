@@ -13,28 +13,29 @@ module fpi_tile_distance_lane
   output logic [ENTRY_BITS-1:0]   candidate
 );
 
-  logic [3:0]                     stage_clk;
-  logic [2:0][COORD_BITS-1:0]     offset;
-  logic [5:0][DIST_BITS-1:0]      term;
-  logic [1:0][DIST_BITS-1:0]      first_sum;
-  logic [1:0][DIST_BITS-1:0]      first_carry;
-  logic [DIST_BITS-1:0]           second_sum;
-  logic [DIST_BITS-1:0]           second_carry;
-  logic [DIST_BITS-1:0]           final_sum;
-  logic [DIST_BITS-1:0]           final_carry;
-  logic [DIST_BITS-1:0]           saved_sum;
-  logic [DIST_BITS-1:0]           saved_carry;
-  logic [INDEX_BITS-1:0]          offset_index;
-  logic [INDEX_BITS-1:0]          partial_index;
-  logic [INDEX_BITS-1:0]          saved_index;
-  logic                           offset_used;
-  logic                           partial_used;
-  logic                           saved_used;
+  logic [3:0]                 stage_clk;
+  logic [2:0][COORD_BITS-1:0] offset;
+  logic [5:0][DIST_BITS-1:0]  term;
+  logic [1:0][DIST_BITS-1:0]  first_sum;
+  logic [1:0][DIST_BITS-1:0]  first_carry;
+  logic [DIST_BITS-1:0]       second_sum;
+  logic [DIST_BITS-1:0]       second_carry;
+  logic [DIST_BITS-1:0]       final_sum;
+  logic [DIST_BITS-1:0]       final_carry;
+  logic [DIST_BITS-1:0]       saved_sum;
+  logic [DIST_BITS-1:1]       saved_carry;
+  logic [INDEX_BITS-1:0]      offset_index;
+  logic [INDEX_BITS-1:0]      partial_index;
+  logic [INDEX_BITS-1:0]      saved_index;
+  logic                       offset_used;
+  logic                       partial_used;
+  logic                       saved_used;
+  logic                       unused_carry_bit;
 
   function automatic logic [DIST_BITS-1:0] majority(
-    input logic [DIST_BITS-1:0] a,
-    input logic [DIST_BITS-1:0] b,
-    input logic [DIST_BITS-1:0] c
+    input  logic [DIST_BITS-1:0]  a,
+    input  logic [DIST_BITS-1:0]  b,
+    input  logic [DIST_BITS-1:0]  c
   );
     return (a & b) | (a & c) | (b & c);
   endfunction
@@ -83,7 +84,7 @@ module fpi_tile_distance_lane
     partial_used <= offset_used;
   end
 
-  // stage 3: reduce the six terms to a sum and a carry word
+  // Stage 3: reduce the six terms to a sum and a carry word. Bit 0 of the carry word is always zero.
   for (genvar g = 0; g < 2; g++) begin : g_first
     assign first_sum[g] = term[3*g] ^ term[3*g+1] ^ term[3*g+2];
     assign first_carry[g] = majority(term[3*g], term[3*g+1], term[3*g+2]) << 1;
@@ -94,9 +95,11 @@ module fpi_tile_distance_lane
   assign final_sum = second_sum ^ second_carry ^ first_carry[1];
   assign final_carry = majority(second_sum, second_carry, first_carry[1]) << 1;
 
+  assign unused_carry_bit = final_carry[0];
+
   always_ff @(posedge stage_clk[2]) begin
     saved_sum <= final_sum;
-    saved_carry <= final_carry;
+    saved_carry <= final_carry[DIST_BITS-1:1];
     saved_index <= partial_index;
     saved_used <= partial_used;
   end
@@ -104,7 +107,7 @@ module fpi_tile_distance_lane
   // stage 4: distance, with an unused slot as the empty entry
   always_ff @(posedge stage_clk[3]) begin
     if (saved_used) begin
-      candidate <= {saved_sum + saved_carry, saved_index};
+      candidate <= {saved_sum + {saved_carry, 1'b0}, saved_index};
     end else begin
       candidate <= EMPTY_ENTRY;
     end
