@@ -110,10 +110,13 @@ run that shows it fixed. A run marked planned does not exist yet.
      - top run ``faults`` (planned)
    * - S3
      - With upper splits alternating x and y, h mod 8 sends a sweep along x to two tiles, which then saturate.
-     - high
-     - Leaf h goes to tile (h XOR (h >> 3)) mod 8, and the model's estimate reports each tile's load on
-       sweep-ordered queries.
-     - model's rate estimate, top run ``workload`` (planned)
+     - did not hold
+     - None. The model's rate estimate measured the case: a line along x crosses four leaves of a 64-leaf tree,
+       and both h mod 8 and the folded (h XOR (h >> 3)) mod 8 put them on three or four tiles. The folded mapping
+       gave 4.35 cycles a result on the sustained stream against 4.21 for h mod 8, so h mod 8 stays. A raster
+       order along x misses the target under every mapping tried (7.4 to 8.9 cycles), which the query order and
+       not the mapping causes. The specification's workload is the sensor's scan order.
+     - model's rate estimate (``runs/model_rate_estimate.rst``), top run ``workload``
    * - S4
      - With one coarse point, the two empty list entries get real weight and 60% of the result comes from
        meaningless rows. Zero points have no defined result.

@@ -40,10 +40,11 @@ above depth 6 uses the slot of its leftmost depth-6 descendant, so every leaf ha
 
 Software's tree builder, which the reference model in ``model/`` contains, splits on the axis of largest spread,
 chooses an upper depth near log2(N/16) and at least 3, and keeps every lower subtree at most eight levels deep. It
-gives the leaf at heap index h to tile (h XOR (h >> 3)) mod 8. Following the leaf-to-unit mapping of Tigris
-(MICRO 2019), section "Hardware Architecture", this spreads a spatially ordered query stream over all eight
-tiles. The XOR term makes a sweep along either axis cross all eight tiles, where h mod 8 alone would alternate
-between two. The hardware only reads descriptors, so the mapping is software's choice.
+gives the leaf at heap index h to tile h mod 8, the leaf-to-unit mapping of Tigris (MICRO 2019), section
+"Hardware Architecture". The eight leaves under each depth-3 node then belong to eight different tiles, which
+spreads a spatially ordered query stream over all tiles. A folded mapping, (h XOR (h >> 3)) mod 8, was tried in
+the model's rate estimate and gained nothing on any stream (see the design review, row S3). The hardware only
+reads descriptors, so the mapping is software's choice.
 
 Each tile's 64x256 bank holds the lower subtrees of the leaves that the tile owns. A row is one node with up to
 five points, an axis code, a split value and its left child's row. The right child is the row that follows the node's own row. Interior

@@ -91,14 +91,14 @@ def main():
     # Size the pool and the contexts on the sustained stream
     for contexts in (6, 8, 10):
         for pool in (12, 16, 20, 24, 32, 48):
-            rows.append(run("sustained", traces["sustained", "xor"], "xor", contexts, pool,
-                            balance["sustained", "xor"]))
+            rows.append(run("sustained", traces["sustained", "modulo"], "modulo", contexts, pool,
+                            balance["sustained", "modulo"]))
 
     # Compare the leaf-to-tile mappings
     for name in ("sustained", "raster", "n256", "n64"):
         for mapping in ("xor", "modulo", "rotated"):
             for contexts in (6, 8, 10):
-                if name == "sustained" and mapping == "xor":
+                if name == "sustained" and mapping == "modulo":
                     continue
                 if name in ("n256", "n64") and contexts != 8:
                     continue
@@ -106,13 +106,13 @@ def main():
 
     # Check the random-order and power-virus streams
     for contexts in (6, 8, 10):
-        rows.append(run("uniform", traces["uniform", "xor"], "xor", contexts, 24, balance["uniform", "xor"]))
-    rows.append(run("virus", traces["virus", "xor"], "xor", 8, 24, balance["virus", "xor"]))
+        rows.append(run("uniform", traces["uniform", "modulo"], "modulo", contexts, 24, balance["uniform", "modulo"]))
+    rows.append(run("virus", traces["virus", "modulo"], "modulo", 8, 24, balance["virus", "modulo"]))
 
     # Try back-to-back hand-backs on the streams that bunch on few tiles
     for name in ("sustained", "raster", "n256", "n64"):
         for contexts in (6, 8, 10):
-            rows.append(run(name, traces[name, "xor"], "xor", contexts, 24, balance[name, "xor"],
+            rows.append(run(name, traces[name, "modulo"], "modulo", contexts, 24, balance[name, "modulo"],
                             PipelinedHandback))
 
     if options.csv:

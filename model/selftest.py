@@ -103,7 +103,7 @@ def search_checks(rng):
     points = duplicated_points(rng, 400)
     check_scene("duplicates", rng, points, uniform_points(rng, 100) + points[:60])
     points = uniform_points(rng, 1024)
-    check_scene("modulo mapping", rng, points, uniform_points(rng, 100), mapping="modulo")
+    check_scene("xor mapping", rng, points, uniform_points(rng, 100), mapping="xor")
     check_scene("upper depth 3 on 256", rng, uniform_points(rng, 256), uniform_points(rng, 100),
                 upper_depth=3)
 

@@ -1,25 +1,25 @@
 stream,mapping,contexts,pool,handback_gap,queries,visits,walks,cycles_per_result,steady,new_walker,resume_walker,pool_mean,pool_max,pool_full,slots_per_visit,drops_per_visit,tile_visits_min,tile_visits_max,port_busy_min,port_busy_max,live_contexts_mean,window_balance,latency
-sustained,xor,6,12,6,2766,2.06,3.06,4.69,4.80,0.21,0.44,11.7,12,0.74,4.08,0.96,0.164,0.326,0.15,0.30,1.8,2.68,122
-sustained,xor,6,16,6,2766,2.06,3.06,4.56,4.66,0.22,0.45,15.7,16,0.73,4.08,0.96,0.164,0.326,0.15,0.31,1.8,2.68,138
-sustained,xor,6,20,6,2766,2.06,3.06,4.50,4.59,0.22,0.46,19.6,20,0.72,4.08,0.96,0.164,0.326,0.15,0.32,1.8,2.68,155
-sustained,xor,6,24,6,2766,2.06,3.06,4.46,4.54,0.22,0.46,23.6,24,0.71,4.08,0.96,0.164,0.326,0.15,0.32,1.8,2.68,171
-sustained,xor,6,32,6,2766,2.06,3.06,4.39,4.45,0.23,0.47,31.5,32,0.71,4.08,0.96,0.164,0.326,0.16,0.32,1.9,2.68,205
-sustained,xor,6,48,6,2766,2.06,3.06,4.32,4.36,0.23,0.48,47.2,48,0.70,4.08,0.96,0.164,0.326,0.16,0.33,1.9,2.68,272
-sustained,xor,8,12,6,2766,2.06,3.06,4.50,4.57,0.22,0.46,11.7,12,0.73,4.08,0.96,0.164,0.326,0.15,0.32,2.2,2.68,130
-sustained,xor,8,16,6,2766,2.06,3.06,4.42,4.48,0.23,0.47,15.7,16,0.72,4.08,0.96,0.164,0.326,0.16,0.32,2.2,2.68,148
-sustained,xor,8,20,6,2766,2.06,3.06,4.37,4.43,0.23,0.47,19.6,20,0.71,4.08,0.96,0.164,0.326,0.16,0.33,2.3,2.68,164
-sustained,xor,8,24,6,2766,2.06,3.06,4.35,4.40,0.23,0.47,23.6,24,0.71,4.08,0.96,0.164,0.326,0.16,0.33,2.3,2.68,182
-sustained,xor,8,32,6,2766,2.06,3.06,4.28,4.31,0.23,0.48,31.5,32,0.70,4.08,0.96,0.164,0.326,0.16,0.33,2.3,2.68,215
-sustained,xor,8,48,6,2766,2.06,3.06,4.19,4.20,0.24,0.49,47.1,48,0.68,4.08,0.96,0.164,0.326,0.16,0.34,2.4,2.68,279
-sustained,xor,10,12,6,2766,2.06,3.06,4.48,4.55,0.22,0.46,11.7,12,0.73,4.08,0.96,0.164,0.326,0.15,0.32,2.6,2.68,143
-sustained,xor,10,16,6,2766,2.06,3.06,4.41,4.46,0.23,0.47,15.7,16,0.71,4.08,0.96,0.164,0.326,0.16,0.32,2.6,2.68,159
-sustained,xor,10,20,6,2766,2.06,3.06,4.36,4.42,0.23,0.47,19.6,20,0.71,4.08,0.96,0.164,0.326,0.16,0.33,2.7,2.68,177
-sustained,xor,10,24,6,2766,2.06,3.06,4.34,4.39,0.23,0.48,23.6,24,0.71,4.08,0.96,0.164,0.326,0.16,0.33,2.7,2.68,195
-sustained,xor,10,32,6,2766,2.06,3.06,4.28,4.31,0.23,0.48,31.4,32,0.69,4.08,0.96,0.164,0.326,0.16,0.33,2.7,2.68,228
-sustained,xor,10,48,6,2766,2.06,3.06,4.19,4.20,0.24,0.49,47.1,48,0.68,4.08,0.96,0.164,0.326,0.16,0.34,2.8,2.68,292
+sustained,modulo,6,12,6,2766,2.06,3.06,4.56,4.65,0.22,0.45,11.7,12,0.73,4.08,0.96,0.211,0.279,0.19,0.28,1.8,2.53,119
+sustained,modulo,6,16,6,2766,2.06,3.06,4.41,4.46,0.23,0.47,15.6,16,0.71,4.08,0.96,0.211,0.279,0.20,0.29,1.9,2.53,135
+sustained,modulo,6,20,6,2766,2.06,3.06,4.36,4.40,0.23,0.47,19.6,20,0.71,4.08,0.96,0.211,0.279,0.20,0.29,1.9,2.53,152
 sustained,modulo,6,24,6,2766,2.06,3.06,4.32,4.36,0.23,0.48,23.6,24,0.70,4.08,0.96,0.211,0.279,0.21,0.29,1.9,2.53,168
+sustained,modulo,6,32,6,2766,2.06,3.06,4.24,4.26,0.24,0.49,31.4,32,0.70,4.08,0.96,0.211,0.279,0.21,0.30,2.0,2.53,200
+sustained,modulo,6,48,6,2766,2.06,3.06,4.13,4.12,0.24,0.50,47.1,48,0.68,4.08,0.96,0.211,0.279,0.21,0.31,2.0,2.53,261
+sustained,modulo,8,12,6,2766,2.06,3.06,4.41,4.45,0.23,0.47,11.7,12,0.72,4.08,0.96,0.211,0.279,0.20,0.29,2.2,2.53,129
+sustained,modulo,8,16,6,2766,2.06,3.06,4.31,4.34,0.23,0.48,15.6,16,0.71,4.08,0.96,0.211,0.279,0.21,0.29,2.3,2.53,146
+sustained,modulo,8,20,6,2766,2.06,3.06,4.23,4.24,0.24,0.49,19.6,20,0.70,4.08,0.96,0.211,0.279,0.21,0.30,2.3,2.53,161
 sustained,modulo,8,24,6,2766,2.06,3.06,4.21,4.22,0.24,0.49,23.6,24,0.70,4.08,0.96,0.211,0.279,0.21,0.30,2.3,2.53,178
+sustained,modulo,8,32,6,2766,2.06,3.06,4.15,4.15,0.24,0.50,31.4,32,0.69,4.08,0.96,0.211,0.279,0.21,0.30,2.4,2.53,209
+sustained,modulo,8,48,6,2766,2.06,3.06,4.07,4.05,0.25,0.51,47.1,48,0.68,4.08,0.96,0.211,0.279,0.22,0.31,2.5,2.53,271
+sustained,modulo,10,12,6,2766,2.06,3.06,4.39,4.43,0.23,0.47,11.7,12,0.71,4.08,0.96,0.211,0.279,0.20,0.29,2.5,2.53,139
+sustained,modulo,10,16,6,2766,2.06,3.06,4.27,4.29,0.23,0.48,15.6,16,0.70,4.08,0.96,0.211,0.279,0.21,0.29,2.6,2.53,156
+sustained,modulo,10,20,6,2766,2.06,3.06,4.23,4.24,0.24,0.49,19.6,20,0.70,4.08,0.96,0.211,0.279,0.21,0.30,2.7,2.53,172
 sustained,modulo,10,24,6,2766,2.06,3.06,4.21,4.22,0.24,0.49,23.5,24,0.70,4.08,0.96,0.211,0.279,0.21,0.30,2.7,2.53,188
+sustained,modulo,10,32,6,2766,2.06,3.06,4.12,4.11,0.24,0.50,31.4,32,0.68,4.08,0.96,0.211,0.279,0.22,0.31,2.8,2.53,221
+sustained,modulo,10,48,6,2766,2.06,3.06,4.07,4.05,0.25,0.51,47.1,48,0.68,4.08,0.96,0.211,0.279,0.22,0.31,2.8,2.53,284
+sustained,xor,6,24,6,2766,2.06,3.06,4.46,4.54,0.22,0.46,23.6,24,0.71,4.08,0.96,0.164,0.326,0.15,0.32,1.8,2.68,171
+sustained,xor,8,24,6,2766,2.06,3.06,4.35,4.40,0.23,0.47,23.6,24,0.71,4.08,0.96,0.164,0.326,0.16,0.33,2.3,2.68,182
+sustained,xor,10,24,6,2766,2.06,3.06,4.34,4.39,0.23,0.48,23.6,24,0.71,4.08,0.96,0.164,0.326,0.16,0.33,2.7,2.68,195
 sustained,rotated,6,24,6,2766,2.06,3.06,4.55,4.65,0.22,0.45,23.6,24,0.72,4.08,0.96,0.126,0.446,0.14,0.40,1.8,2.79,174
 sustained,rotated,8,24,6,2766,2.06,3.06,4.36,4.42,0.23,0.47,23.6,24,0.71,4.08,0.96,0.126,0.446,0.15,0.42,2.3,2.79,183
 sustained,rotated,10,24,6,2766,2.06,3.06,4.36,4.42,0.23,0.47,23.5,24,0.70,4.08,0.96,0.126,0.446,0.15,0.42,2.7,2.79,196
@@ -38,19 +38,19 @@ n256,rotated,8,24,6,512,1.90,2.90,5.36,5.38,0.19,0.35,22.7,24,0.71,4.02,0.99,0.0
 n64,xor,8,24,6,512,2.62,3.62,6.20,6.13,0.16,0.42,22.6,24,0.75,3.00,0.74,0.008,0.752,0.00,0.36,1.9,3.33,238
 n64,modulo,8,24,6,512,2.62,3.62,6.19,6.11,0.16,0.42,22.6,24,0.74,3.00,0.74,0.008,0.752,0.00,0.36,1.9,3.33,237
 n64,rotated,8,24,6,512,2.62,3.62,6.20,6.15,0.16,0.42,22.6,24,0.74,3.00,0.74,0.008,0.752,0.00,0.36,1.9,3.33,238
-uniform,xor,6,24,6,256,3.84,4.84,4.58,4.01,0.22,0.84,20.5,24,0.50,4.27,0.82,0.363,0.535,0.35,0.51,3.4,1.23,217
-uniform,xor,8,24,6,256,3.84,4.84,4.58,4.02,0.22,0.84,20.9,24,0.53,4.27,0.82,0.363,0.535,0.35,0.51,4.0,1.23,237
-uniform,xor,10,24,6,256,3.84,4.84,4.53,4.00,0.22,0.85,20.9,24,0.52,4.27,0.82,0.363,0.535,0.35,0.51,4.4,1.23,249
-virus,xor,8,24,6,512,2.00,3.00,8.13,7.77,0.12,0.25,21.3,24,0.72,31.00,0.00,0.250,0.250,0.95,0.95,7.4,1.00,663
-sustained,xor,6,24,3,2766,2.06,3.06,4.25,4.28,0.24,0.49,23.6,24,0.70,4.08,0.96,0.164,0.326,0.16,0.34,1.7,2.68,158
-sustained,xor,8,24,3,2766,2.06,3.06,4.04,4.02,0.25,0.51,23.5,24,0.68,4.08,0.96,0.164,0.326,0.17,0.35,2.0,2.68,157
-sustained,xor,10,24,3,2766,2.06,3.06,4.03,4.01,0.25,0.51,23.5,24,0.68,4.08,0.96,0.164,0.326,0.17,0.35,2.1,2.68,162
-raster,xor,6,24,3,2048,4.31,5.31,8.68,9.16,0.12,0.50,23.7,24,0.85,4.34,0.91,0.284,0.838,0.14,0.44,1.9,2.89,349
-raster,xor,8,24,3,2048,4.31,5.31,7.31,7.74,0.14,0.59,23.7,24,0.83,4.34,0.91,0.284,0.838,0.17,0.52,2.5,2.89,324
-raster,xor,10,24,3,2048,4.31,5.31,6.96,7.38,0.14,0.62,23.6,24,0.82,4.34,0.91,0.284,0.838,0.18,0.55,2.9,2.89,330
-n256,xor,6,24,3,512,1.90,2.90,4.39,4.23,0.23,0.43,22.6,24,0.66,4.02,0.99,0.031,0.578,0.03,0.50,1.5,3.21,153
-n256,xor,8,24,3,512,1.90,2.90,4.18,4.04,0.24,0.45,22.6,24,0.64,4.02,0.99,0.031,0.578,0.03,0.52,1.7,3.21,153
-n256,xor,10,24,3,512,1.90,2.90,4.16,4.02,0.24,0.46,22.6,24,0.63,4.02,0.99,0.031,0.578,0.03,0.52,1.9,3.21,158
-n64,xor,6,24,3,512,2.62,3.62,4.85,4.77,0.21,0.54,22.7,24,0.70,3.00,0.74,0.008,0.752,0.00,0.47,1.5,3.33,171
-n64,xor,8,24,3,512,2.62,3.62,4.18,4.09,0.24,0.63,22.9,24,0.65,3.00,0.74,0.008,0.752,0.01,0.54,1.8,3.33,156
-n64,xor,10,24,3,512,2.62,3.62,4.10,4.00,0.24,0.64,22.8,24,0.65,3.00,0.74,0.008,0.752,0.01,0.55,1.9,3.33,156
+uniform,modulo,6,24,6,256,3.84,4.84,4.61,4.02,0.22,0.83,20.3,24,0.53,4.27,0.82,0.383,0.594,0.35,0.56,3.4,1.28,216
+uniform,modulo,8,24,6,256,3.84,4.84,4.48,4.00,0.22,0.86,21.0,24,0.54,4.27,0.82,0.383,0.594,0.36,0.58,4.0,1.28,235
+uniform,modulo,10,24,6,256,3.84,4.84,4.62,4.01,0.22,0.83,20.4,24,0.51,4.27,0.82,0.383,0.594,0.35,0.56,4.4,1.28,252
+virus,modulo,8,24,6,512,2.00,3.00,8.15,7.77,0.12,0.25,21.3,24,0.73,31.00,0.00,0.250,0.250,0.95,0.95,7.4,1.00,663
+sustained,modulo,6,24,3,2766,2.06,3.06,4.15,4.16,0.24,0.50,23.5,24,0.69,4.08,0.96,0.211,0.279,0.21,0.30,1.8,2.53,156
+sustained,modulo,8,24,3,2766,2.06,3.06,4.02,4.00,0.25,0.51,23.5,24,0.68,4.08,0.96,0.211,0.279,0.22,0.31,2.0,2.53,156
+sustained,modulo,10,24,3,2766,2.06,3.06,4.02,4.00,0.25,0.51,23.5,24,0.68,4.08,0.96,0.211,0.279,0.22,0.31,2.1,2.53,160
+raster,modulo,6,24,3,2048,4.31,5.31,7.29,7.48,0.14,0.59,23.6,24,0.83,4.34,0.91,0.420,0.609,0.24,0.37,2.3,2.49,310
+raster,modulo,8,24,3,2048,4.31,5.31,6.27,6.47,0.16,0.69,23.6,24,0.80,4.34,0.91,0.420,0.609,0.28,0.43,2.8,2.49,293
+raster,modulo,10,24,3,2048,4.31,5.31,6.01,6.23,0.17,0.72,23.6,24,0.79,4.34,0.91,0.420,0.609,0.29,0.45,3.2,2.49,299
+n256,modulo,6,24,3,512,1.90,2.90,4.37,4.20,0.23,0.43,22.6,24,0.66,4.02,0.99,0.000,0.535,0.00,0.44,1.5,3.21,152
+n256,modulo,8,24,3,512,1.90,2.90,4.21,4.06,0.24,0.45,22.7,24,0.64,4.02,0.99,0.000,0.535,0.00,0.46,1.7,3.21,154
+n256,modulo,10,24,3,512,1.90,2.90,4.20,4.05,0.24,0.45,22.6,24,0.63,4.02,0.99,0.000,0.535,0.00,0.46,1.9,3.21,159
+n64,modulo,6,24,3,512,2.62,3.62,4.89,4.85,0.20,0.54,22.8,24,0.69,3.00,0.74,0.008,0.752,0.00,0.46,1.5,3.33,173
+n64,modulo,8,24,3,512,2.62,3.62,4.19,4.09,0.24,0.63,22.8,24,0.63,3.00,0.74,0.008,0.752,0.01,0.54,1.8,3.33,157
+n64,modulo,10,24,3,512,2.62,3.62,4.12,4.02,0.24,0.64,22.9,24,0.65,3.00,0.74,0.008,0.752,0.01,0.55,1.9,3.33,157

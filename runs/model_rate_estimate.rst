@@ -40,8 +40,8 @@ Sustained stream
 
 The sustained case holds 2,766 queries of one LiDAR sweep, in the order the sensor
 delivers them, on 1,024 coarse points taken from the same sweep by farthest-point
-sampling. At 8 contexts and 24 pool entries the estimate is 4.35 cycles a result
-(4.40 between the 10th and 90th percentile of results), against the specification's
+sampling. At 8 contexts and 24 pool entries the estimate is 4.21 cycles a result
+(4.22 between the 10th and 90th percentile of results), against the specification's
 5.0.
 
 =========================  =============  =============================
@@ -49,12 +49,12 @@ figure                     value          note
 =========================  =============  =============================
 visits a query             2.06
 walks a query              3.06
-new-query walker busy      23%
-resume walker busy         47%
-pool occupancy, mean       23.6           full 71% of cycles
+new-query walker busy      24%
+resume walker busy         49%
+pool occupancy, mean       23.6           full 70% of cycles
 visits per tile a result   0.16 to 0.33
 slots a visit              4.08           of which 0.96 dropped pops
-decision port busy         16% to 33%
+decision port busy         21% to 30%
 live contexts, mean        2.3 of 8
 query latency, mean        182 cycles
 =========================  =============  =============================
@@ -72,24 +72,25 @@ Cycles a result on the sustained stream:
 =========  =====  =====  =====  =====  =====  =====  ======
 contexts   12     16     20     24     32     48     target
 =========  =====  =====  =====  =====  =====  =====  ======
-6          4.69   4.56   4.50   4.46   4.39   4.32   6.67
-8          4.50   4.42   4.37   4.35   4.28   4.19   5.00
-10         4.48   4.41   4.36   4.34   4.28   4.19   4.00
+6          4.56   4.41   4.36   4.32   4.24   4.13   6.67
+8          4.41   4.31   4.23   4.21   4.15   4.07   5.00
+10         4.39   4.27   4.23   4.21   4.12   4.07   4.00
 =========  =====  =====  =====  =====  =====  =====  ======
 
-``POOL_ENTRIES`` = 24 is confirmed: it meets the target at 8 contexts with 0.65 cycles
+``POOL_ENTRIES`` = 24 is confirmed: it meets the target at 8 contexts with 0.79 cycles
 to spare, and 16 entries would still meet it. The pool is full most of the time only
 because completed queries wait in it for the blend, which limits the rate near 4.
 Contexts matter little on this stream, because the tiles are lightly loaded. Note that
 the target scaled to 10 contexts (4.0 cycles) cannot be met, because the blend floor
-alone is 4 cycles and the estimate gives 4.34.
+alone is 4 cycles and the estimate gives 4.21.
 
 Leaf-to-tile mapping
 --------------------
 
-The builder gives the leaf at heap index h to tile (h XOR (h >> 3)) mod 8. The
-reference gives leaf h to search unit h mod the unit count (Tigris (MICRO 2019),
-section Hardware Architecture). The table gives cycles a result for both at 8 contexts
+The builder gives the leaf at heap index h to tile h mod 8, as the reference gives
+leaf h to search unit h mod the unit count (Tigris (MICRO 2019), section Hardware
+Architecture). A folded mapping, (h XOR (h >> 3)) mod 8, was proposed so that a sweep
+along one axis would reach all eight tiles. The table gives cycles a result for both at 8 contexts
 and 24 entries, and for a trial mapping that rotates h >> 3 by one bit before the XOR. The
 raster stream runs 2,048 queries in eight lines along x, 16 apart, on the ``uniform``
 case's coarse set. Balance is the busiest tile's share of visits in windows of 64
@@ -104,7 +105,8 @@ n256       4.55     3.21     4.51     3.21     5.36         3.73
 n64        6.20     3.33     6.19     3.33     6.20         3.33
 =========  =======  =======  =======  =======  ===========  =======
 
-The XOR mapping gains nothing over h mod 8 on any of these streams. A line along x
+The XOR mapping gains nothing over h mod 8 on any of these streams, so the builder
+keeps h mod 8. A line along x
 crosses only four leaves of a 64-leaf tree, and every mapping put those four on three
 or four tiles. Consecutive queries that stay in one leaf always go to one tile, so the
 bunching comes from the query order and not from the mapping. The raster order misses
@@ -121,10 +123,10 @@ grants can come three cycles apart.
 =========  =======================  =======================
 stream     6 cycles apart (8 ctx)   3 cycles apart (8 ctx)
 =========  =======================  =======================
-sustained  4.35                     4.04
-raster     8.85                     7.31
-n256       4.55                     4.18
-n64        6.20                     4.18
+sustained  4.21                     4.02
+raster     7.39                     6.27
+n256       4.51                     4.21
+n64        6.19                     4.19
 =========  =======================  =======================
 
 The ``n64`` stream (64 coarse points, scan order) misses the target with the link

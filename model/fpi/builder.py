@@ -225,7 +225,7 @@ def pack_banks(tree, leaves, mapping):
     return tree
 
 
-def build_tree(points, upper_depth=None, mapping="xor", split_rule=None):
+def build_tree(points, upper_depth=None, mapping="modulo", split_rule=None):
     """Build the upper tree and pack the lower subtrees into the eight banks.
 
     Without a fixed upper depth a set that does not fit is split one level deeper
