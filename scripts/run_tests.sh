@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Project test suite
+
+set -u
+cd "$(dirname "$0")/.."
+
+JOBS=${JOBS:-4}
+OUT=build/test
+mkdir -p "$OUT"
+passed=0
+failed=0
+failures=()
+
+# Run one named step and count it
+step() {
+  local name=$1
+  shift
+  local log="$OUT/$name.log"
+  echo "test $name: $*"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "test $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "test $name: FAILED in $((SECONDS - start)) s, last lines of $log:"
+    tail -15 "$log" | sed 's/^/    /'
+  fi
+}
+
+# Reference model
+step model python3 -m model.selftest
+
+# Sign-off function checks of both levels
+step function_fpi_tile signoff run signoff/fpi_tile.toml --only lock,design,bench,mutants -j "$JOBS" \
+  --out "$OUT/signoff-fpi_tile"
+step function_fpi_top signoff run signoff/fpi_top.toml --only lock,design,bench,mutants -j "$JOBS" \
+  --out "$OUT/signoff-fpi_top"
+
+# Tile flow through placement, its floorplan targets and constraints
+step flow_fpi_tile make place LEVEL=fpi_tile
+step floorplan_fpi_tile make check-floorplan LEVEL=fpi_tile
+step equivalence_fpi_tile make equivalence LEVEL=fpi_tile
+step early_fpi_tile make early LEVEL=fpi_tile
+
+# Top synthesis on the tile's placed views, and its constraints
+step views_fpi_tile make views LEVEL=fpi_tile
+step synth_fpi_top make synth LEVEL=fpi_top
+step early_fpi_top make early-synth LEVEL=fpi_top
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
