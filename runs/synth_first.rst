@@ -78,6 +78,19 @@ flops, here 13,871), and its planned size is to be corrected from this count. Sy
 clock as met with 1 ps to spare. Its latest path runs from a tile's scan output to a top scan output,
 which the flow constraints time at the core clock.
 
+Decision on the context count
+-----------------------------
+
+``CONTEXTS`` stays at 8. Ten contexts would come nearest the planned 27,000 cells (24,218), but the
+specification scales the rate target by 8/``CONTEXTS``, so ten contexts must reach 4.0 cycles a result.
+That equals the blend's floor of four cycles, and the model's rate estimate gives 4.21 at ten contexts
+(``runs/model_rate_estimate.rst``), so the target could not be met. Nine contexts would set 4.44
+cycles against the model's 4.21, a margin of 5% that the RTL's own overheads (ingress, egress, the
+weight unit's pipeline) can take up. Eight contexts leave 0.79 cycles to spare. The corrected planned
+size of the tile is therefore about 21,000 to 22,500 cells at 8 contexts, not 27,000, and the tile
+outline grows by the scan flops' area instead (about 99 x 66 um against the plan's 93 x 62 um).
+Nothing is padded or cut to reach the planned figure.
+
 Not checked
 -----------
 
