@@ -115,7 +115,7 @@ and every minimum delay is 0. In mode ``shift`` every port has 3.0 ns outside th
    * - ``m_result_tlast``
      - out
      - 1
-     - always 1, since a result is one beat
+     - high with every result, since a result is one beat (low while ``m_result_tvalid`` is low)
      - 450 ps
    * - ``status_busy``
      - out

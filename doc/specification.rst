@@ -168,8 +168,9 @@ The weight unit forms the four reciprocals of a result (three distances and thei
 the interface document. The feature store reads the rows of the three neighbours. Reads that fall on one macro
 are made one a cycle, and the three rows are held in registers so that the next result's reads overlap the
 current blend. The blend multiplies eight channels a cycle from each neighbour by their weights, so its floor is
-four cycles a result. The result egress holds one result and its
-tag until ``m_result_tready``, and results leave in completion order.
+four cycles a result. The result egress holds up to three results with their tags until
+``m_result_tready``, because a registered admission decision at one result every four cycles needs three slots.
+Results leave in completion order.
 
 
 Clocks, modes and test
