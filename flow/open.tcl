@@ -25,8 +25,19 @@ if {$::env(IN_DB) eq ""} {
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# Constraints that match nothing
+# The SDC reader only warns when a pattern names no object, and the line then constrains nothing, so those
+# warnings stop the stage.
+proc read_constraints {file args} {
+  tee -variable text [list read_sdc {*}$args $file]
+  set unmatched [regexp -all -inline -line {^\[WARNING STA-\d+\].*(?:not found|does nothing).*$} $text]
+  if {[llength $unmatched] > 0} {
+    error "[llength $unmatched] constraints in $file match nothing:\n[join $unmatched \n]"
+  }
+}
+
 # Timing at the slow corner
-read_sdc $::env(SDC)
+read_constraints $::env(SDC)
 source $rc_file
 set_dont_use $dont_use_cells
 if {$::env(IN_DB) ne ""} {
