@@ -1,0 +1,807 @@
+// Agadir-FPI top testbench
+
+module fpi_top_tb;
+
+  import fpi_pkg::*;
+
+  // sizes the interface gives
+  localparam int POOL_ENTRIES = 24;
+  localparam int LOAD_DEPTH = 4096;
+  localparam int QUERY_DEPTH = 8192;
+
+  // Any cycle without a transfer on a port past this many, with work still pending, is a hang.
+  localparam int HANG_CYCLES = 8000;
+  localparam longint RUN_CYCLES = 400000;
+  localparam int ABORT_ERRORS = 10;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic scan_en;
+  logic [31:0] scan_in;
+  logic [31:0] scan_out;
+  logic s_load_tvalid;
+  logic s_load_tready;
+  logic [255:0] s_load_tdata;
+  logic s_load_tlast;
+  logic s_query_tvalid;
+  logic s_query_tready;
+  logic [63:0] s_query_tdata;
+  logic query_tlast;
+  logic m_result_tvalid;
+  logic m_result_tready;
+  logic [255:0] m_result_tdata;
+  logic [16:0] m_result_tuser;
+  logic m_result_tlast;
+  logic status_busy;
+  logic status_error;
+
+  // stimulus controls
+  logic load_hold;
+  logic query_hold;
+  int unsigned load_gap;
+  int unsigned query_gap;
+  logic idle_noise;
+  logic result_stall;
+  int unsigned result_busy;
+  int unsigned result_long_permille;
+  int unsigned result_long_cycles;
+  logic [31:0] seed;
+
+  // case images
+  logic [31:0] case_counts [0:2];
+  logic [256:0] load_image [0:LOAD_DEPTH-1];
+  logic [63:0] query_image [0:QUERY_DEPTH-1];
+  logic [272:0] expect_image [0:QUERY_DEPTH-1];
+  string case_name;
+  int load_count;
+  int query_count;
+  int result_count;
+  int next_query;
+
+  // run state
+  string test;
+  real period_ns;
+  longint cycle;
+  longint last_transfer_cycle;
+  int bench_errors;
+  logic watch_virus;
+  longint virus_first_cycle;
+  longint virus_last_cycle;
+  realtime virus_start;
+  realtime virus_end;
+
+  fpi_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .s_load_tvalid  (s_load_tvalid),
+    .s_load_tready  (s_load_tready),
+    .s_load_tdata   (s_load_tdata),
+    .s_load_tlast   (s_load_tlast),
+    .s_query_tvalid (s_query_tvalid),
+    .s_query_tready (s_query_tready),
+    .s_query_tdata  (s_query_tdata),
+    .m_result_tvalid(m_result_tvalid),
+    .m_result_tready(m_result_tready),
+    .m_result_tdata (m_result_tdata),
+    .m_result_tuser (m_result_tuser),
+    .m_result_tlast (m_result_tlast),
+    .status_busy    (status_busy),
+    .status_error   (status_error)
+  );
+
+  fpi_tb_stream_source #(
+    .WIDTH(256),
+    .SALT (32'h1D0A_D001)
+  ) u_load (
+    .clk        (clk),
+    .hold       (load_hold),
+    .gap_percent(load_gap),
+    .idle_noise (idle_noise),
+    .seed       (seed),
+    .tvalid     (s_load_tvalid),
+    .tready     (s_load_tready),
+    .tdata      (s_load_tdata),
+    .tlast      (s_load_tlast)
+  );
+
+  fpi_tb_stream_source #(
+    .WIDTH(64),
+    .SALT (32'h0C0E_5E11)
+  ) u_query (
+    .clk        (clk),
+    .hold       (query_hold),
+    .gap_percent(query_gap),
+    .idle_noise (idle_noise),
+    .seed       (seed),
+    .tvalid     (s_query_tvalid),
+    .tready     (s_query_tready),
+    .tdata      (s_query_tdata),
+    .tlast      (query_tlast)
+  );
+
+  fpi_tb_result_sink u_sink (
+    .clk          (clk),
+    .stall        (result_stall),
+    .busy_percent (result_busy),
+    .long_permille(result_long_permille),
+    .long_cycles  (result_long_cycles),
+    .seed         (seed),
+    .tready       (m_result_tready)
+  );
+
+  fpi_tb_scoreboard u_score (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .s_load_tvalid  (s_load_tvalid),
+    .s_load_tready  (s_load_tready),
+    .s_load_tdata   (s_load_tdata),
+    .s_load_tlast   (s_load_tlast),
+    .s_query_tvalid (s_query_tvalid),
+    .s_query_tready (s_query_tready),
+    .s_query_tdata  (s_query_tdata),
+    .m_result_tvalid(m_result_tvalid),
+    .m_result_tready(m_result_tready),
+    .m_result_tdata (m_result_tdata),
+    .m_result_tuser (m_result_tuser),
+    .m_result_tlast (m_result_tlast),
+    .status_busy    (status_busy),
+    .status_error   (status_error)
+  );
+
+  // clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    clk = 1'b0;
+    forever begin
+      #(period_ns * 0.5);
+      clk = ~clk;
+    end
+  end
+
+  // verdict
+  task automatic finish_run();
+    int total;
+
+    total = u_score.errors + bench_errors;
+    $display("summary: %0d queries accepted, %0d results, %0d discarded by resets, %0d load beats, %0d load faults, %0d commits, %0d resets",
+             u_score.accepted, u_score.returned, u_score.discarded_count, u_score.load_taken, u_score.load_faults,
+             u_score.commits, u_score.resets);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test, total);
+    end
+    $finish;
+  endtask
+
+  function automatic void bench_fail(string message);
+    bench_errors = bench_errors + 1;
+    $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, message);
+  endfunction
+
+  // cycle count, hang watch and early abort
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if ((s_load_tvalid && s_load_tready) || (s_query_tvalid && s_query_tready) || (m_result_tvalid && m_result_tready)
+        || !rst_n) begin
+      last_transfer_cycle <= cycle;
+    end
+    if (cycle - last_transfer_cycle > HANG_CYCLES) begin
+      bench_fail($sformatf("no transfer for %0d cycles: %0d queries in flight, %0d load beats and %0d queries waiting to be taken",
+                           HANG_CYCLES, u_score.outstanding(), u_load.waiting(), u_query.waiting()));
+      finish_run();
+    end
+    if (cycle > RUN_CYCLES) begin
+      bench_fail("watchdog: the run took too many cycles");
+      finish_run();
+    end
+    if (u_score.errors + bench_errors >= ABORT_ERRORS) begin
+      finish_run();
+    end
+  end
+
+  // window of full load in the power-virus run
+  always @(posedge clk) begin
+    if (watch_virus && u_score.outstanding() >= 8 * CONTEXTS) begin
+      if (virus_first_cycle < 0) begin
+        virus_first_cycle = cycle;
+        virus_start = $realtime;
+      end
+      virus_last_cycle = cycle;
+      virus_end = $realtime;
+    end
+  end
+
+  // case files
+  task automatic read_case(string name);
+    string folder;
+    int file;
+
+    folder = {"tests/cases/top/", name};
+    file = $fopen({folder, "/count.hex"}, "r");
+    if (file == 0) begin
+      bench_fail({"case ", folder, " is missing"});
+      finish_run();
+    end
+    $fclose(file);
+    case_counts[0] = '1;
+    case_counts[1] = '1;
+    case_counts[2] = '1;
+    $readmemh({folder, "/count.hex"}, case_counts);
+    load_count = int'(case_counts[0]);
+    query_count = int'(case_counts[1]);
+    result_count = int'(case_counts[2]);
+    if (load_count > LOAD_DEPTH || query_count > QUERY_DEPTH || result_count != query_count || load_count == 0) begin
+      bench_fail($sformatf("case %s has %0d load beats, %0d queries and %0d results, which this testbench cannot hold",
+                           name, load_count, query_count, result_count));
+      finish_run();
+    end
+    $readmemh({folder, "/load.hex"}, load_image);
+    if (query_count > 0) begin
+      $readmemh({folder, "/query.hex"}, query_image);
+      $readmemh({folder, "/expect.hex"}, expect_image);
+    end
+    case_name = name;
+    next_query = 0;
+    $display("cycle %0d: case %s, %0d load beats, %0d queries", cycle, name, load_count, query_count);
+  endtask
+
+  // expected results become current at the next COMMIT
+  task automatic stage_case();
+    u_score.clear_stage();
+    for (int line = 0; line < result_count; line++) begin
+      u_score.stage(expect_image[line]);
+    end
+    for (int query = 0; query < query_count; query++) begin
+      if (!u_score.staged.exists(int'(query_image[query][51:36]))) begin
+        bench_fail($sformatf("case %s: query %0d has no expected result", case_name, query));
+      end
+    end
+  endtask
+
+  function automatic logic [255:0] header(logic [7:0] kind, logic [7:0] target, logic [7:0] start, logic [15:0] length);
+    logic [255:0] beat;
+
+    beat = '0;
+    beat[31:0] = LOAD_MARKER;
+    beat[39:32] = kind;
+    beat[47:40] = target;
+    beat[55:48] = start;
+    beat[71:56] = length;
+    return beat;
+  endfunction
+
+  function automatic void send_load(int first, int last);
+    for (int beat = first; beat < last; beat++) begin
+      u_load.push(load_image[beat][256], load_image[beat][255:0]);
+    end
+  endfunction
+
+  function automatic void send_control(logic [7:0] kind);
+    u_load.push(1'b1, header(kind, 8'd0, 8'd0, 16'd0));
+  endfunction
+
+  function automatic void send_queries(int count);
+    for (int query = 0; query < count && next_query < query_count; query++) begin
+      u_query.push(1'b1, query_image[next_query]);
+      next_query = next_query + 1;
+    end
+  endfunction
+
+  // waits
+  task automatic wait_load_taken(string what);
+    while (u_load.waiting() > 0) begin
+      @(posedge clk);
+    end
+    @(posedge clk);
+    $display("cycle %0d: %s taken, committed %b", cycle, what, u_score.committed);
+  endtask
+
+  task automatic wait_results(string what);
+    while (u_query.waiting() > 0 || u_score.outstanding() > 0) begin
+      @(posedge clk);
+    end
+    @(posedge clk);
+    $display("cycle %0d: %s complete, %0d results so far", cycle, what, u_score.returned);
+  endtask
+
+  task automatic wait_in_flight(int count);
+    while (u_score.outstanding() < count && (u_query.waiting() > 0 || u_score.outstanding() > 0)) begin
+      @(posedge clk);
+    end
+    if (u_score.outstanding() < count) begin
+      bench_fail($sformatf("testbench: only %0d queries in flight, %0d wanted", u_score.outstanding(), count));
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // traffic settings
+  task automatic set_traffic(int unsigned gap, int unsigned busy, int unsigned long_permille, int unsigned long_cycles);
+    load_gap = gap;
+    query_gap = gap;
+    result_busy = busy;
+    result_long_permille = long_permille;
+    result_long_cycles = long_cycles;
+  endtask
+
+  // Hold rst_n low from the next cycle for the given count. Software then sends NOP, BEGIN and COMMIT. With
+  // exact set, both sources start their offers in the first cycle after the reset; else whatever they offer
+  // stays offered through the reset. With restart set, the load source drops the rest of its packet.
+  task automatic reset_block(int cycles, logic exact, logic restart, string what);
+    int unsigned load_gap_before;
+    int unsigned query_gap_before;
+
+    if ((exact || restart) && cycles < 3) begin
+      bench_fail("testbench: an exact or restarting reset needs three cycles");
+    end
+    @(posedge clk);
+    $display("cycle %0d: reset %s, %0d cycles, %0d queries in flight", cycle, what, cycles, u_score.outstanding());
+    load_gap_before = load_gap;
+    query_gap_before = query_gap;
+    load_gap <= 0;
+    query_gap <= 0;
+    rst_n <= 1'b0;
+    if (exact || restart) begin
+      load_hold <= 1'b1;
+      query_hold <= exact;
+      if (restart) begin
+        u_load.flush();
+      end
+      @(posedge clk);
+      @(posedge clk);
+      send_control(PACKET_NOP);
+      send_control(PACKET_BEGIN);
+      send_control(PACKET_COMMIT);
+      if (exact) begin
+        send_queries(4);
+      end
+      wait_cycles(cycles - 3);
+    end else begin
+      send_control(PACKET_NOP);
+      send_control(PACKET_BEGIN);
+      send_control(PACKET_COMMIT);
+      wait_cycles(cycles - 1);
+    end
+    load_hold <= 1'b0;
+    query_hold <= 1'b0;
+    @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    if (!s_load_tvalid || !s_query_tvalid) begin
+      bench_fail("testbench: no load beat and query offered in the first cycle after the reset");
+    end
+    load_gap <= load_gap_before;
+    query_gap <= query_gap_before;
+  endtask
+
+  // The first reset, with a NOP and optionally queries offered in the first cycle after it
+  task automatic power_up(logic with_queries);
+    rst_n = 1'b0;
+    load_hold = 1'b1;
+    query_hold = 1'b1;
+    wait_cycles(2);
+    send_control(PACKET_NOP);
+    if (with_queries) begin
+      send_queries(4);
+    end
+    wait_cycles(5);
+    load_hold <= 1'b0;
+    query_hold <= 1'b0;
+    @(posedge clk);
+    rst_n <= 1'b1;
+    $display("cycle %0d: power-up reset released", cycle);
+  endtask
+
+  task automatic expect_committed();
+    if (!u_score.committed) begin
+      bench_fail($sformatf("case %s leaves the configuration uncommitted", case_name));
+      finish_run();
+    end
+  endtask
+
+  // one case from load to the last result
+  task automatic run_case(string name);
+    int unsigned returned_before;
+
+    read_case(name);
+    stage_case();
+    returned_before = u_score.returned;
+    send_load(0, load_count);
+    wait_load_taken({name, " load"});
+    expect_committed();
+    send_queries(query_count);
+    wait_results({name, " queries"});
+    if (u_score.returned - returned_before != result_count) begin
+      bench_fail($sformatf("case %s: %0d results, expected %0d", name, u_score.returned - returned_before, result_count));
+    end
+  endtask
+
+  // sustained rate on a spatially ordered scan
+  task automatic run_workload();
+    longint cycles;
+    real cycles_per_result;
+
+    set_traffic(0, 0, 0, 0);
+    read_case("sustained");
+    stage_case();
+    power_up(1'b0);
+    send_load(0, load_count);
+    wait_load_taken("sustained load");
+    expect_committed();
+    u_score.restart_timing();
+    send_queries(query_count);
+    wait_results("sustained queries");
+    if (u_score.returned != result_count) begin
+      bench_fail($sformatf("%0d results, expected %0d", u_score.returned, result_count));
+    end
+    cycles = u_score.last_result_cycle - u_score.first_query_cycle + 1;
+    cycles_per_result = real'(cycles) / real'(result_count);
+    $display("%0d results in %0d cycles from the first query taken to the last result", result_count, cycles);
+    $display("rate at 8 contexts: %0.3f cycles a result", cycles_per_result * CONTEXTS / 8.0);
+    $display("FIGURE cycles_per_result %0.4f", cycles_per_result);
+    $display("FIGURE contexts %0d", CONTEXTS);
+  endtask
+
+  // every tile fetching with all contexts live
+  task automatic run_virus();
+    longint window;
+
+    set_traffic(0, 0, 0, 0);
+    read_case("virus");
+    stage_case();
+    power_up(1'b0);
+    send_load(0, load_count);
+    wait_load_taken("virus load");
+    expect_committed();
+    virus_first_cycle = -1;
+    virus_last_cycle = -1;
+    watch_virus = 1'b1;
+    send_queries(query_count);
+    wait_results("virus queries");
+    watch_virus = 1'b0;
+    window = virus_last_cycle - virus_first_cycle + 1;
+    if (virus_first_cycle < 0) begin
+      bench_fail($sformatf("never %0d queries in flight, so the contexts were never all live", 8 * CONTEXTS));
+    end else begin
+      $display("full load from cycle %0d to %0d (%0d cycles)", virus_first_cycle, virus_last_cycle, window);
+      $display("FIGURE virus_start_ns %0.1f", virus_start);
+      $display("FIGURE virus_end_ns %0.1f", virus_end);
+      if (window < 2000) begin
+        bench_fail($sformatf("full load lasted %0d cycles, fewer than 2000", window));
+      end
+    end
+  endtask
+
+  // each reset alone, in mid-traffic and as a one-cycle pulse
+  task automatic run_resets(string name);
+    int share;
+
+    read_case(name);
+    stage_case();
+    share = query_count / 6;
+    set_traffic(20, 20, 0, 0);
+    power_up(1'b1);
+    send_load(0, load_count);
+    wait_load_taken({name, " load"});
+    expect_committed();
+    send_queries(share - 4);
+    wait_results("first share");
+
+    // idle
+    reset_block(4, 1'b1, 1'b0, "while idle");
+    wait_load_taken("restart");
+    send_queries(share - 4);
+    wait_results("second share");
+
+    // in flight, with a result held off
+    send_queries(2 * share);
+    wait_in_flight(3 * POOL_ENTRIES / 2);
+    result_stall <= 1'b1;
+    wait_cycles(20);
+    reset_block(3, 1'b0, 1'b0, "with queries in flight and a result held");
+    result_stall <= 1'b0;
+    wait_load_taken("restart");
+    wait_results("third share");
+
+    // one-cycle pulse
+    send_queries(query_count);
+    wait_in_flight(POOL_ENTRIES);
+    reset_block(1, 1'b0, 1'b0, "for one cycle with queries in flight");
+    wait_load_taken("restart");
+    wait_results("last share");
+    if (u_score.resets != 4) begin
+      bench_fail($sformatf("%0d resets seen, expected 4", u_score.resets));
+    end
+    if (u_score.returned + u_score.discarded_count != query_count) begin
+      bench_fail($sformatf("%0d results and %0d discarded queries for %0d queries", u_score.returned,
+                           u_score.discarded_count, query_count));
+    end
+  endtask
+
+  // A FEATURE packet to rows that the case never reads, whose payload looks like packet headers. A load unit
+  // that lost its place after a reset would take the rest as BANK packets into rows that queries read.
+  task automatic send_decoy_packet(int length);
+    logic written [0:1023];
+    int macro;
+    int start;
+    int free_run;
+    int header_at;
+
+    for (int row = 0; row < 1024; row++) begin
+      written[row] = 1'b0;
+    end
+    header_at = 0;
+    while (header_at < load_count) begin
+      logic [255:0] beat;
+      int count;
+
+      beat = load_image[header_at][255:0];
+      count = int'(beat[71:56]);
+      if (beat[39:32] == PACKET_FEATURE) begin
+        for (int row = 0; row < count; row++) begin
+          written[(int'(beat[47:40]) * 256 + int'(beat[55:48]) + row) % 1024] = 1'b1;
+        end
+      end
+      header_at = header_at + 1 + count;
+    end
+    macro = -1;
+    start = 0;
+    free_run = 0;
+    for (int row = 0; row < 1024 && macro < 0; row++) begin
+      if (written[row]) begin
+        free_run = 0;
+      end else if (row % 256 == 0) begin
+        free_run = 1;
+      end else begin
+        free_run = free_run + 1;
+      end
+      if (free_run == length) begin
+        macro = row / 256;
+        start = row % 256 - length + 1;
+      end
+    end
+    if (macro < 0) begin
+      bench_fail($sformatf("case %s leaves no %0d free feature rows for the decoy packet", case_name, length));
+      finish_run();
+    end
+    $display("cycle %0d: decoy FEATURE packet to macro %0d rows %0d to %0d", cycle, macro, start, start + length - 1);
+    u_load.push(1'b0, header(PACKET_FEATURE, 8'(macro), 8'(start), 16'(length)));
+    for (int beat = 0; beat < length - 1; beat++) begin
+      u_load.push(1'b0, header(PACKET_BANK, 8'(beat % 8), 8'd0, 16'(length - 1 - beat)));
+    end
+    u_load.push(1'b1, header(PACKET_COMMIT, 8'd0, 8'd0, 16'd0));
+  endtask
+
+  // resets in the middle of a load packet
+  task automatic run_reset_load(string name);
+    int third;
+    int unsigned taken;
+
+    read_case(name);
+    stage_case();
+    third = query_count / 3;
+    set_traffic(10, 10, 0, 0);
+    power_up(1'b0);
+    send_load(0, load_count);
+    wait_load_taken({name, " load"});
+    expect_committed();
+    send_queries(third);
+    wait_results("first third");
+
+    // the source goes on with the rest of the packet
+    taken = u_load.sent;
+    send_decoy_packet(24);
+    while (u_load.sent < taken + 10) begin
+      @(posedge clk);
+    end
+    send_queries(third);
+    reset_block(3, 1'b0, 1'b0, "at beat 10 of a load packet, source continues");
+    wait_load_taken("rest of the packet and restart");
+    expect_committed();
+    wait_results("second third");
+
+    // the source restarts at a header
+    taken = u_load.sent;
+    send_decoy_packet(24);
+    while (u_load.sent < taken + 10) begin
+      @(posedge clk);
+    end
+    reset_block(4, 1'b1, 1'b1, "at beat 10 of a load packet, source restarts");
+    wait_load_taken("restart");
+    expect_committed();
+    send_queries(query_count);
+    wait_results("last third");
+    if (u_score.load_faults != 0) begin
+      bench_fail($sformatf("%0d load faults counted where none was sent", u_score.load_faults));
+    end
+  endtask
+
+  // loads between, against and under queries
+  task automatic run_frames();
+    int half;
+    logic shared_tags;
+    int old_count;
+    logic [63:0] old_queries [$];
+
+    set_traffic(15, 15, 0, 0);
+    read_case("frames");
+    stage_case();
+    power_up(1'b0);
+    send_load(0, load_count);
+    wait_load_taken("frames load");
+    expect_committed();
+    half = query_count / 2;
+    send_queries(half);
+    wait_in_flight(POOL_ENTRIES);
+    for (int query = next_query; query < query_count; query++) begin
+      old_queries.push_back(query_image[query]);
+    end
+    old_count = query_count;
+
+    read_case("frames2");
+    stage_case();
+    shared_tags = 1'b1;
+    foreach (old_queries[query]) begin
+      shared_tags &= u_score.staged.exists(int'(old_queries[query][51:36]));
+    end
+
+    if (shared_tags) begin
+      // the old stream goes on through the reload, so queries meet the load in every phase
+      $display("cycle %0d: reload with the old query stream running", cycle);
+      foreach (old_queries[query]) begin
+        u_query.push(1'b1, old_queries[query]);
+      end
+      wait_cycles(7);
+      send_load(0, load_count);
+    end else begin
+      // the first new query and the first load beat become valid in the same cycle
+      while (u_query.waiting() > 0 || s_query_tvalid) begin
+        @(posedge clk);
+      end
+      $display("cycle %0d: reload with the new query stream offered against its first beat", cycle);
+      load_gap = 0;
+      query_gap = 0;
+      send_load(0, load_count);
+      send_queries(query_count);
+      @(posedge clk);
+      @(posedge clk);
+      if (!(s_load_tvalid && s_query_tvalid)) begin
+        bench_fail("testbench: first load beat and query not offered together");
+      end
+      set_traffic(15, 15, 0, 0);
+    end
+    wait_load_taken("frames2 load");
+    expect_committed();
+    wait_results("frames2 queries");
+    if (u_score.in_flight.num() != 0 || u_score.returned != u_score.accepted) begin
+      bench_fail("queries left without results");
+    end
+  endtask
+
+  // pool and contexts full under a long stall
+  task automatic run_backpressure(string name);
+    int unsigned peak;
+    longint last_accept;
+    int unsigned accepted_before;
+
+    read_case(name);
+    stage_case();
+    set_traffic(0, 0, 0, 0);
+    power_up(1'b0);
+    send_load(0, load_count);
+    wait_load_taken({name, " load"});
+    expect_committed();
+
+    for (int round = 0; round < 2; round++) begin
+      result_stall <= 1'b1;
+      send_queries(query_count / 2);
+      peak = 0;
+      last_accept = cycle;
+      accepted_before = u_score.accepted;
+      while (u_score.outstanding() < POOL_ENTRIES + 8 * CONTEXTS && cycle - last_accept < 2000 && u_query.waiting() > 0) begin
+        @(posedge clk);
+        if (u_score.accepted != accepted_before) begin
+          accepted_before = u_score.accepted;
+          last_accept = cycle;
+        end
+      end
+      peak = u_score.outstanding();
+      $display("cycle %0d: stall round %0d, %0d queries in flight (pool and contexts hold %0d)", cycle, round, peak,
+               POOL_ENTRIES + 8 * CONTEXTS);
+      wait_cycles(300);
+      result_stall <= 1'b0;
+      set_traffic(0, 30, 4, 300);
+      wait_results("drain");
+      set_traffic(0, 0, 0, 0);
+    end
+  endtask
+
+  initial begin
+    cycle = 0;
+    last_transfer_cycle = 0;
+    bench_errors = 0;
+    watch_virus = 1'b0;
+    virus_first_cycle = -1;
+    virus_last_cycle = -1;
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    load_hold = 1'b1;
+    query_hold = 1'b1;
+    idle_noise = 1'b0;
+    result_stall = 1'b0;
+    set_traffic(0, 0, 0, 0);
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    $display("test %s, seed %0d", test, seed);
+
+    case (test)
+      "workload": begin
+        run_workload();
+      end
+      "virus": begin
+        run_virus();
+      end
+      "resets": begin
+        idle_noise = 1'b1;
+        run_resets("uniform");
+      end
+      "reset_load": begin
+        idle_noise = 1'b1;
+        run_reset_load("n256");
+      end
+      "frames": begin
+        idle_noise = 1'b1;
+        run_frames();
+      end
+      "errors": begin
+        idle_noise = 1'b1;
+        set_traffic(10, 25, 2, 60);
+        power_up(1'b0);
+        run_case("malformed_banks");
+        run_case("packets");
+      end
+      "small": begin
+        idle_noise = 1'b1;
+        set_traffic(20, 30, 2, 40);
+        power_up(1'b0);
+        run_case("n64");
+        run_case("n256");
+        run_case("few");
+        run_case("empty");
+        run_case("duplicates");
+      end
+      "shapes": begin
+        idle_noise = 1'b1;
+        set_traffic(5, 10, 1, 100);
+        power_up(1'b0);
+        run_case("onpoint");
+        run_case("onetile");
+        run_case("uniform");
+        run_case("clustered");
+      end
+      "backpressure": begin
+        idle_noise = 1'b1;
+        run_backpressure("clustered");
+      end
+      default: begin
+        bench_fail({"unknown test ", test});
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
