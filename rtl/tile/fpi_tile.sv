@@ -92,14 +92,14 @@ module fpi_tile #(
 
   logic [7:0]                        unused_scan_in;
 
-  // reset register
+  // register the reset
   always_ff @(posedge clk) begin
     reset_n_q <= rst_n;
   end
 
   assign reset = !reset_n_q;
 
-  // Chains are stitched in layout.
+  // Tie the scan outputs low, because the chains are stitched in layout.
   assign scan_out = '0;
   assign unused_scan_in = scan_in;
 
@@ -228,7 +228,7 @@ module fpi_tile #(
     .push_bound     (push_bound)
   );
 
-  // lane stage valids and contexts
+  // follow each row through the lane stages
   always_ff @(posedge clk) begin
     if (reset) begin
       lane_valid <= '0;

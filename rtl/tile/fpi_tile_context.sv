@@ -92,7 +92,7 @@ module fpi_tile_context
   logic                        stack_clk;
   logic                        control_clk;
 
-  // status
+  // decode the state
   assign fetch_limit = fetch_count == FETCH_COUNT_BITS'(MAX_FETCHES);
   assign stack_empty = depth == '0;
   assign stack_full = depth == DEPTH_BITS'(STACK_DEPTH);
@@ -101,11 +101,11 @@ module fpi_tile_context
   assign finished = state == STATE_DONE && drained;
   assign ready = state == STATE_FETCH || (state == STATE_POP && drained && !stack_empty);
 
-  // prune comparator on the stack top
+  // compare the stack top with the third best
   assign top_bound = {stack[0][BOUND_BITS-2:1], 1'b0, stack[0][0]};
   assign pruned = {2'b00, top_bound} > best2[ENTRY_BITS-1 -: DIST_BITS];
 
-  // decision when granted
+  // decide the step taken when granted
   assign wants_row = state == STATE_FETCH || !pruned;
   assign request_read = wants_row && !fetch_limit;
   assign request_row = state == STATE_POP ? stack[0][STACK_BITS-1 -: ROW_BITS] : next_row;
@@ -114,7 +114,7 @@ module fpi_tile_context
   assign limit_exit = grant && wants_row && fetch_limit;
   assign finish_now = state == STATE_POP && drained && stack_empty;
 
-  // clock gates
+  // gate each register group
   assign control_enable = load_query || load_best_high || grant || descent_write || push_write ||
                           merge_write || hand_back_done || finish_now;
 
@@ -150,7 +150,7 @@ module fpi_tile_context
     .gated_clk  (control_clk)
   );
 
-  // query fields from beat 0
+  // take the query fields from beat 0
   always_ff @(posedge query_clk) begin
     tag <= beat[REC_TAG_LSB +: TAG_BITS];
     query <= beat[REC_X_LSB +: 3*COORD_BITS];
@@ -159,7 +159,7 @@ module fpi_tile_context
 
   assign leaf = {leaf_high, leaf_low};
 
-  // best list from beats 1 and 2, then from the merge
+  // take the best list from beats 1 and 2, then from the merge
   always_ff @(posedge best_clk) begin
     if (load_best_low) begin
       leaf_high <= beat[0];
@@ -177,7 +177,7 @@ module fpi_tile_context
 
   assign best = {best2, best1, best0};
 
-  // Stack, top at entry 0. Bit 1 of a bound is always zero, so it is not stored.
+  // Shift the stack, whose top is entry 0. Bit 1 of a bound is always zero, so it is not stored.
   assign unused_bound_bit = push_bound[1];
 
   always_ff @(posedge stack_clk) begin
@@ -193,7 +193,7 @@ module fpi_tile_context
     end
   end
 
-  // state
+  // advance the state
   always_ff @(posedge control_clk) begin
     if (reset) begin
       state <= STATE_FREE;
@@ -216,7 +216,7 @@ module fpi_tile_context
     end
   end
 
-  // next row
+  // set the next row
   always_ff @(posedge control_clk) begin
     if (load_query) begin
       next_row <= beat[REC_ROOT_LSB +: ROW_BITS];
@@ -225,7 +225,7 @@ module fpi_tile_context
     end
   end
 
-  // counters
+  // count fetches, stack entries and rows in flight
   always_ff @(posedge control_clk) begin
     if (load_best_high) begin
       fetch_count <= '0;
@@ -248,7 +248,7 @@ module fpi_tile_context
     end
   end
 
-  // error flag
+  // set the error flag
   always_ff @(posedge control_clk) begin
     if (load_best_high) begin
       error <= 1'b0;

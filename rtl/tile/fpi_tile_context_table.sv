@@ -103,7 +103,7 @@ module fpi_tile_context_table
     );
   end
 
-  // context selects, each registered by its reader
+  // select one context's fields for each reader
   assign fetch_query = query[fetch_context];
   assign row_stack_full = stack_full[row_context];
   assign merge_read_best = best[merge_read_context];

@@ -49,7 +49,7 @@ module fpi_tile_descent
   logic [2*COORD_BITS-1:0] bound_terms;
   logic [2*COORD_BITS-1:0] bound_cross;
 
-  // child choice
+  // choose the near child
   assign leaf = row_axis == AXIS_LEAF;
   always_comb begin
     case (row_axis)
@@ -62,7 +62,7 @@ module fpi_tile_descent
   assign below = coordinate < row_split;
   assign right = row_address + 1'b1;
 
-  // child range and overflow exits
+  // check the child range and overflow exits
   assign bad_child = !leaf && (row_left > LAST_ROW - 1'b1 || row_address == LAST_ROW);
   assign overflow = !leaf && row_stack_full;
 
@@ -97,7 +97,7 @@ module fpi_tile_descent
     end
   end
 
-  // bound of the far child, two cycles
+  // square the far child's bound over two cycles
   assign push_pending = descent_write && !descent_leaf && !descent_error;
 
   fpi_clock_gate u_push_gate (

@@ -37,7 +37,7 @@ module fpi_tile_dispatch_rx
   logic [CONTEXT_BITS-1:0]  free_context;
   logic                     any_free;
 
-  // link input registers
+  // register the link inputs
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_valid <= 1'b0;
@@ -81,7 +81,7 @@ module fpi_tile_dispatch_rx
     query_context <= free_context;
   end
 
-  // beat decode
+  // decode the beat
   assign load_query = beat_valid && beat_first && any_free;
   assign load_best_low = beat_valid && !beat_first && expected == EXPECT_SECOND;
   assign load_best_high = beat_valid && !beat_first && expected == EXPECT_THIRD;

@@ -22,15 +22,15 @@ module fpi_tile_distance_lane
   logic [DIST_BITS-1:0]       second_carry;
   logic [DIST_BITS-1:0]       final_sum;
   logic [DIST_BITS-1:0]       final_carry;
-  logic [DIST_BITS-1:0]       saved_sum;
-  logic [DIST_BITS-1:1]       saved_carry;
+  logic [DIST_BITS-2:0]       saved_sum;
+  logic [DIST_BITS-1:4]       saved_carry;
   logic [INDEX_BITS-1:0]      offset_index;
   logic [INDEX_BITS-1:0]      partial_index;
   logic [INDEX_BITS-1:0]      saved_index;
   logic                       offset_used;
   logic                       partial_used;
   logic                       saved_used;
-  logic                       unused_carry_bit;
+  logic [4:0]                 unused_bits;
 
   function automatic logic [DIST_BITS-1:0] majority(
     input  logic [DIST_BITS-1:0]  a,
@@ -50,7 +50,7 @@ module fpi_tile_distance_lane
     );
   end
 
-  // stage 1: absolute differences
+  // take the absolute differences
   always_ff @(posedge stage_clk[0]) begin
     for (int a = 0; a < 3; a++) begin
       if (slot[a*COORD_BITS +: COORD_BITS] > query[a*COORD_BITS +: COORD_BITS]) begin
@@ -63,7 +63,7 @@ module fpi_tile_distance_lane
     offset_used <= slot_used;
   end
 
-  // stage 2: partial products of the squares
+  // form the partial products of the squares
   for (genvar a = 0; a < 3; a++) begin : g_square
     logic [2*COORD_BITS-1:0] square_terms;
     logic [2*COORD_BITS-1:0] cross_term;
@@ -84,7 +84,8 @@ module fpi_tile_distance_lane
     partial_used <= offset_used;
   end
 
-  // Stage 3: reduce the six terms to a sum and a carry word. Bit 0 of the carry word is always zero.
+  // Reduce the six terms to a sum and a carry word. Bit 25 of the sum word and bits 3 to 0 of the carry word
+  // are always zero, so they are not stored.
   for (genvar g = 0; g < 2; g++) begin : g_first
     assign first_sum[g] = term[3*g] ^ term[3*g+1] ^ term[3*g+2];
     assign first_carry[g] = majority(term[3*g], term[3*g+1], term[3*g+2]) << 1;
@@ -95,19 +96,19 @@ module fpi_tile_distance_lane
   assign final_sum = second_sum ^ second_carry ^ first_carry[1];
   assign final_carry = majority(second_sum, second_carry, first_carry[1]) << 1;
 
-  assign unused_carry_bit = final_carry[0];
+  assign unused_bits = {final_sum[DIST_BITS-1], final_carry[3:0]};
 
   always_ff @(posedge stage_clk[2]) begin
-    saved_sum <= final_sum;
-    saved_carry <= final_carry[DIST_BITS-1:1];
+    saved_sum <= final_sum[DIST_BITS-2:0];
+    saved_carry <= final_carry[DIST_BITS-1:4];
     saved_index <= partial_index;
     saved_used <= partial_used;
   end
 
-  // stage 4: distance, with an unused slot as the empty entry
+  // add the distance, with an unused slot as the empty entry
   always_ff @(posedge stage_clk[3]) begin
     if (saved_used) begin
-      candidate <= {saved_sum + {saved_carry, 1'b0}, saved_index};
+      candidate <= {{1'b0, saved_sum} + {saved_carry, 4'b0000}, saved_index};
     end else begin
       candidate <= EMPTY_ENTRY;
     end

@@ -39,7 +39,7 @@ module fpi_tile_fetch_port
   logic                                   row_clk;
   logic [BANK_ROW_BITS-ROW_USED_BITS-1:0] unused_row_bits;
 
-  // request register, edge E0
+  // load the request register at edge E0
   always_ff @(posedge clk) begin
     if (reset) begin
       bank_read <= 1'b0;
@@ -54,7 +54,7 @@ module fpi_tile_fetch_port
     request_context <= issue_context;
   end
 
-  // bank reads at edge E1
+  // follow the bank read at edge E1
   always_ff @(posedge clk) begin
     if (reset) begin
       fetch_valid <= 1'b0;
@@ -68,7 +68,7 @@ module fpi_tile_fetch_port
     fetch_address <= bank_addr;
   end
 
-  // row register, edge E2
+  // load the row register at edge E2
   fpi_clock_gate u_row_gate (
     .clk        (clk),
     .enable     (fetch_valid),

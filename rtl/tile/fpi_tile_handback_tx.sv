@@ -77,7 +77,7 @@ module fpi_tile_handback_tx
   assign any_waiting = |waiting;
   assign hand_back_done = phase == PHASE_BEAT2;
 
-  // record with the root row field cleared
+  // assemble the record with the root row field cleared
   assign record = {
     (RECORD_BITS - REC_ERROR_BIT - 1)'(0),
     send_error,

@@ -37,7 +37,7 @@ module fpi_tile_merge
   assign read_context = candidate_context;
   assign entry = {candidates, read_best};
 
-  // stage 1: compare every pair, ties to the lower position
+  // compare every pair, ties to the lower position
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       for (int j = 0; j < ENTRIES; j++) begin
@@ -76,7 +76,7 @@ module fpi_tile_merge
     end
   end
 
-  // stage 2: rank each entry by the number of entries ahead of it
+  // rank each entry by the number of entries ahead of it
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       rank[i] = '0;

@@ -52,7 +52,7 @@ module fpi_tile_scheduler
   assign issue_read = any_ready && request_read[issue_context];
   assign issue_row = request_row[issue_context];
 
-  // round-robin pointer
+  // remember the last grant
   always_ff @(posedge clk) begin
     if (reset) begin
       last <= '0;

@@ -24,7 +24,7 @@ module fpi_tile_squarer
   assign high = {HALF'(0), value[COORD_BITS-1:HALF]};
   assign low = {HALF'(0), value[HALF-1:0]};
 
-  // partial products
+  // form the partial products
   assign high_product = high * high;
   assign low_product = low * low;
 
