@@ -40,8 +40,10 @@ set west_pins {clk rst_n scan_en scan_in* s_load_* s_query_*}
 set east_pins {m_result_* status_* scan_out*}
 
 # Placement guides by register name
-# Each column's load-bus stage has a guide of its own over that column, named with the column number.
-set west_units {u_reset* u_load_unit* u_query_ingress* u_stream_arbiter*}
+# Each column's load-bus stage has a guide of its own over that column, named with the column number. The
+# reset register drives every tile and gates the result valid at the east edge, so it has no guide and
+# timing-driven placement puts it between them.
+set west_units {u_load_unit* u_query_ingress* u_stream_arbiter*}
 set center_units {u_upper_tree* u_new_walker* u_resume_walker* u_pool* u_link_control*}
 set east_units {u_result_path*}
 set column_units {g_column?%d?.*}

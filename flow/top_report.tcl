@@ -112,3 +112,14 @@ foreach zone {band bank_edge elsewhere} {
   puts $report $line
 }
 close $report
+
+# Setup as the functional mode sees it, with scan_en held low
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max -digits 1 > $out/func_slack.txt
+report_tns -digits 1 >> $out/func_slack.txt
+report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $out/func_endpoints.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $out/func_paths.txt
+set file [open $out/func_slack.txt]
+puts [read $file]
+close $file
