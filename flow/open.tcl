@@ -44,8 +44,26 @@ if {$::env(IN_DB) ne ""} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
-# Database and DEF of each stage
+# Constraint gaps in the flow and functional modes
+# Scan inputs float from the flop swap until the chains are stitched, so the stages between the two skip
+# the endpoint check. The functional constraints are read last, because reading a second mode drops the flow's.
+proc check_constraints {} {
+  set checks {}
+  if {[file tail $::out] in {scan global}} {
+    set checks {-no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks -clock_gating}
+  }
+  if {![check_setup -verbose {*}$checks]} {
+    error "the flow constraints leave endpoints or ports untimed"
+  }
+  read_constraints constraints/${::level}_func.sdc -mode func
+  if {![check_setup -verbose {*}$checks]} {
+    error "the functional constraints leave endpoints or ports untimed"
+  }
+}
+
+# Database and DEF of each stage, once the checks pass
 proc save_stage {} {
+  check_constraints
   write_db $::out/layout.odb
   write_def $::out/layout.def
 }
