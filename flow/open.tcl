@@ -61,8 +61,42 @@ proc check_constraints {} {
   }
 }
 
+# Macros fixed, inside the core, unturned and apart
+# Only mirrored orientations are legal, because the macros' pins would leave in the wrong routing direction.
+proc check_macros {} {
+  set core [$::block getCoreArea]
+  set faults {}
+  set placed {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isFixed]} {
+      lappend faults "$name is not fixed"
+    }
+    if {[$inst getOrient] ni {R0 MX MY R180}} {
+      lappend faults "$name is turned to [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name reaches outside the core"
+    }
+    foreach {other other_box} $placed {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend placed $name $box
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] macro placement faults:\n[join $faults \n]"
+  }
+  puts "[expr {[llength $placed] / 2}] macros fixed, inside the core and apart"
+}
+
 # Database and DEF of each stage, once the checks pass
 proc save_stage {} {
+  check_macros
   check_constraints
   write_db $::out/layout.odb
   write_def $::out/layout.def
