@@ -14,10 +14,11 @@ module fpi_handback_rx (
   output logic         request,
   output logic         idle,
   output logic         credit_return,
-  output logic         pending,
+  output logic         complete,
   output logic [173:0] record
 );
 
+  logic        pending;
   logic        beat_valid;
   logic        beat_first;
   logic [63:0] beat_data;
@@ -76,10 +77,10 @@ module fpi_handback_rx (
       end else if (credit_return) begin
         position <= 2'd0;
       end
-      if (credit_return) begin
-        pending <= 1'b1;
-      end else if (taken) begin
+      if (taken) begin
         pending <= 1'b0;
+      end else if (credit_return) begin
+        pending <= 1'b1;
       end
     end
   end
@@ -108,9 +109,12 @@ module fpi_handback_rx (
     beat1 <= beat_data;
   end
 
+  // Offer the record from the cycle that beat 2 sits in the port register
+  assign complete = pending | credit_return;
   assign record = {beat_data[45:0], beat1, beat0[57:52], 6'd0, beat0[51:0]};
 
-  // Grant one record at a time, and no new one until the pool holds it
+  // Grant one record at a time; the next grant may come in the cycle the pool
+  // takes the last record
   always_ff @(posedge clk) begin
     if (reset) begin
       hb_accept <= 1'b0;
@@ -125,6 +129,6 @@ module fpi_handback_rx (
     end
   end
 
-  assign idle = ~outstanding;
+  assign idle = ~outstanding | taken;
 
 endmodule

@@ -13,7 +13,8 @@ module fpi_link_control (
   output logic [7:0] tile_ready,
   output logic [7:0] exchange_pending,
   output logic [7:0] grant,
-  output logic       grant_normal
+  output logic       grant_normal,
+  output logic       exchange_settled
 );
 
   logic [3:0] credit [8];
@@ -21,6 +22,7 @@ module fpi_link_control (
   logic [7:0] dispatched;
   logic [7:0] candidate;
   logic [7:0] arbiter_grant;
+  logic [7:0] exchange_grant;
 
   always_comb begin
     for (int tile = 0; tile < fpi_pkg::TILES; tile++) begin
@@ -50,11 +52,12 @@ module fpi_link_control (
   end
 
   // Grant a hand-back against a spare pool entry, or, with the pool full, as an
-  // exchange: the tile has no credit and an entry waits for it, so the credit
-  // that the hand-back returns dispatches that entry and frees its slot.
+  // exchange with an entry that waits for the same tile. The tile's next
+  // dispatch, at the latest with the credit that the hand-back returns, frees
+  // an entry for it.
   always_comb begin
     for (int tile = 0; tile < fpi_pkg::TILES; tile++) begin
-      candidate[tile] = handback_request[tile] & receiver_idle[tile] & (spare | (~exchange_pending[tile] & (credit[tile] == 4'd0) & waiting[tile]));
+      candidate[tile] = handback_request[tile] & receiver_idle[tile] & (spare | (~exchange_pending[tile] & waiting[tile]));
     end
   end
 
@@ -69,12 +72,16 @@ module fpi_link_control (
   assign grant = arbiter_grant;
   assign grant_normal = (|candidate) & spare;
 
-  // Settle an exchange with the tile's next dispatch
+  // Settle an exchange with the tile's next dispatch, which may fall in the
+  // cycle of the grant itself
+  assign exchange_grant = arbiter_grant & {8{~spare}};
+  assign exchange_settled = |(exchange_grant & dispatched);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       exchange_pending <= '0;
     end else begin
-      exchange_pending <= (exchange_pending & ~dispatched) | (arbiter_grant & {8{~spare}});
+      exchange_pending <= (exchange_pending | exchange_grant) & ~dispatched;
     end
   end
 

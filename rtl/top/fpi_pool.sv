@@ -45,6 +45,7 @@ module fpi_pool #(
   input  logic [7:0]        tile_ready,
   input  logic [7:0]        exchange_pending,
   input  logic              grant_normal,
+  input  logic              exchange_settled,
   output logic [7:0]        waiting,
   output logic              spare,
   output logic              dispatch_pick,
@@ -86,6 +87,7 @@ module fpi_pool #(
   logic [5:0]   entry_path   [ENTRIES];
 
   logic [4:0]   spare_count;
+  logic         dispatch_spare;
 
   // hand-back write
   logic [7:0]         handback_grant;
@@ -522,13 +524,15 @@ module fpi_pool #(
   // Count the entries that no hand-back has claimed. A normal grant and a new
   // query each take one, and a freed entry returns one, except a dispatch that
   // settles an exchange, whose entry goes to the hand-back that caused it.
+  assign dispatch_spare = dispatch_pick & ~exchange_pending[dispatch_tile] & ~exchange_settled;
+
   assign spare = (spare_count != 5'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       spare_count <= 5'(ENTRIES);
     end else begin
-      spare_count <= spare_count - 5'(grant_normal) - 5'(ingress_taken) + 5'(dispatch_pick && !exchange_pending[dispatch_tile]) + 5'(done_load);
+      spare_count <= spare_count - 5'(grant_normal) - 5'(ingress_taken) + 5'(dispatch_spare) + 5'(done_load);
     end
   end
 

@@ -98,6 +98,7 @@ module fpi_top #(
   logic [7:0]          exchange_pending;
   logic [7:0]          grant;
   logic                grant_normal;
+  logic                exchange_settled;
   logic [7:0]          waiting;
   logic                spare;
   logic                dispatch_pick;
@@ -343,6 +344,7 @@ module fpi_top #(
     .tile_ready      (tile_ready),
     .exchange_pending(exchange_pending),
     .grant_normal    (grant_normal),
+    .exchange_settled(exchange_settled),
     .waiting         (waiting),
     .spare           (spare),
     .dispatch_pick   (dispatch_pick),
@@ -377,7 +379,8 @@ module fpi_top #(
     .tile_ready      (tile_ready),
     .exchange_pending(exchange_pending),
     .grant           (grant),
-    .grant_normal    (grant_normal)
+    .grant_normal    (grant_normal),
+    .exchange_settled(exchange_settled)
   );
 
   // Link ends of each tile
@@ -413,7 +416,7 @@ module fpi_top #(
       .request      (handback_request[tile]),
       .idle         (receiver_idle[tile]),
       .credit_return(credit_return[tile]),
-      .pending      (handback_pending[tile]),
+      .complete     (handback_pending[tile]),
       .record       (handback_record[tile])
     );
   end
