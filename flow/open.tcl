@@ -94,9 +94,40 @@ proc check_macros {} {
   puts "[expr {[llength $placed] / 2}] macros fixed, inside the core and apart"
 }
 
+# Supply grid joined and every supply pin on its own kind of net
+# Cells reach the rails only once they are legalized, so the stages before that check the grid alone.
+proc check_supplies {} {
+  set grid_only [expr {[file tail $::out] in {power scan global stitch} ? "-floorplanning" : ""}]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      check_power_grid -net [$net getName] {*}$grid_only
+    }
+  }
+
+  set faults {}
+  foreach inst [$::block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] needs a $type net"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] supply pins are unconnected or on the other supply, for example:\n[join [lrange $faults 0 19] \n]"
+  }
+  puts "every supply pin is connected"
+}
+
 # Database and DEF of each stage, once the checks pass
+# The supplies are connected from the power stage on.
 proc save_stage {} {
   check_macros
+  if {[file tail $::out] ne "floorplan"} {
+    check_supplies
+  }
   check_constraints
   write_db $::out/layout.odb
   write_def $::out/layout.def
