@@ -2,6 +2,7 @@
 """Floorplan and scan check"""
 
 import argparse
+import fnmatch
 import math
 import os
 import re
@@ -166,6 +167,223 @@ def trace_chains(layout, chains):
     return scan_flops, found
 
 
+# Top: tiles, banks and feature macros as placed, halos, channels, rows, pins, grid and chains
+
+DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R270", "W": "R90", "FE": "MY90", "FW": "MX90"}
+
+
+def read_lef_macros(path):
+    macros = {}
+    macro = None
+    pin = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+                macros[macro] = {"size": None, "pins": {}}
+            elif macro and words[:1] == ["SIZE"]:
+                macros[macro]["size"] = (float(words[1]), float(words[3]))
+            elif macro and words[:1] == ["PIN"]:
+                pin = words[1]
+            elif macro and pin and words[:1] == ["RECT"] and pin not in macros[macro]["pins"]:
+                macros[macro]["pins"][pin] = [float(value) for value in words[1:5]]
+            elif words[:1] == ["END"] and len(words) > 1 and words[1] == pin:
+                pin = None
+    return macros
+
+
+def placed_components(path, units):
+    with open(path) as file:
+        text = file.read()
+    placed = {}
+    for name, master, x, y, orient in re.findall(
+            r"^\s+- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", section(text, "COMPONENTS"), re.M | re.S):
+        placed[name.replace("\\", "")] = (master, float(x) / units, float(y) / units, DEF_ORIENT[orient])
+    rows = [(float(x) / units, float(y) / units, int(count) * float(step) / units)
+            for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\S+) 0", text, re.M)]
+    return placed, rows
+
+
+def box_of(x, y, orient, size):
+    width, height = size if orient in ("R0", "R180", "MX", "MY") else size[::-1]
+    return (x, y, x + width, y + height)
+
+
+def pin_x(placed_x, orient, size, pin):
+    center = (pin[0] + pin[2]) / 2
+    return placed_x + (size[0] - center if orient in ("MY", "R180") else center)
+
+
+def check_top(args, settings):
+    glob = lambda name, patterns: any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+    check(settings["signal_layers"].split("-")[-1] == "M7", f"signal layers {settings['signal_layers']}")
+    check(float(settings["tile_gap"]) <= 12.0, f"channel between tiles set to {settings['tile_gap']} um")
+    check(10.0 <= float(settings["bank_channel"]) <= 15.0, f"bank channel set to {settings['bank_channel']} um")
+    check(float(settings["row_min_width"]) >= 14.0, f"shortest row set to {settings['row_min_width']} um")
+    check(int(settings["chains"]) == 32, f"chains set to {settings['chains']}")
+
+    # Macro views
+    macros = read_lef_macros(os.path.join(args.build, settings["tile_master"], "views", "abstract.lef"))
+    for name in (settings["bank_master"], settings["feature_master"]):
+        macros.update(read_lef_macros(os.path.join(LEF_DIR, f"{name}.lef")))
+    tile_size = macros[settings["tile_master"]]["size"]
+    halo = float(settings["macro_halo"])
+
+    path = os.path.join(args.build, args.level, "place", "layout.def")
+    print(f"placed layout {path}")
+    layout = read_def(path)
+    placed, rows = placed_components(path, layout["units"])
+    x1, y1, x2, y2 = layout["die"]
+    by_master = lambda master: sorted(name for name, value in placed.items() if value[0] == master)
+    tiles = by_master(settings["tile_master"])
+    banks = by_master(settings["bank_master"])
+    features = by_master(settings["feature_master"])
+    check(len(tiles) == 8 and len(banks) == 8 and len(features) == 4,
+          f"{len(tiles)} tiles, {len(banks)} banks and {len(features)} feature macros placed")
+
+    # Tiles: south row R0, north row mirrored, columns in index order, channels at most 12 um
+    columns = int(settings["tile_columns"])
+    index_of = {name: int(re.search(r"(\d+)$", name).group(1)) for name in tiles}
+    for name in tiles:
+        orient = placed[name][3]
+        wanted = "R0" if index_of[name] < columns else "MX"
+        check(orient == wanted, f"{name} {orient}, pins toward the spine")
+    for row in (0, 1):
+        members = sorted((placed[name][1], name) for name in tiles if index_of[name] // columns == row)
+        check([index_of[name] % columns for _, name in members] == list(range(columns)),
+              f"row {row} tiles numbered from the west")
+        gaps = [right[0] - (left[0] + tile_size[0]) for left, right in zip(members, members[1:])]
+        check(all(0.0 < gap <= 12.0 for gap in gaps), f"row {row} channels {', '.join(f'{gap:.2f}' for gap in gaps)} um")
+
+    # Banks: owner by read data, orientation, pin-edge channel of 10 to 15 um under the tile's bank pins
+    net_of_pin = {}
+    for net, members in layout["nets"].items():
+        for member in members:
+            net_of_pin[member] = net
+    owner = {}
+    for bank in banks:
+        net = net_of_pin.get((bank, "rd_out[0]"))
+        tiles_on_net = [inst for inst, _ in layout["nets"].get(net, []) if inst in index_of]
+        check(len(tiles_on_net) == 1, f"{bank} read data reaches {' '.join(tiles_on_net) or 'no tile'}")
+        if tiles_on_net:
+            owner[index_of[tiles_on_net[0]]] = bank
+    bank_size = macros[settings["bank_master"]]["size"]
+    bank_pins = [pin for pin, shape in macros[settings["tile_master"]]["pins"].items()
+                 if glob(pin.split("[")[0] + ("*" if "[" in pin else ""), settings["bank_tile_pins"].split())]
+    for column in range(columns):
+        south, north = owner.get(column), owner.get(column + columns)
+        if south is None or north is None:
+            check(False, f"column {column} has both banks")
+            continue
+        check(placed[south][3] == "MY", f"{south} {placed[south][3]}, pins east and read data south")
+        check(placed[north][3] == "MX", f"{north} {placed[north][3]}, pins west and read data north")
+        left = box_of(*placed[south][1:], bank_size)[2]
+        right = placed[north][1]
+        check(10.0 <= right - left <= 15.0, f"column {column} bank channel {right - left:.2f} um")
+        tile = next(name for name in tiles if index_of[name] == column)
+        xs = [pin_x(placed[tile][1], placed[tile][3], tile_size, macros[settings["tile_master"]]["pins"][pin]) for pin in bank_pins]
+        check(xs and left <= min(xs) and max(xs) <= right,
+              f"column {column} bank pins from {min(xs):.2f} to {max(xs):.2f} um over the channel")
+
+    # Feature macros: never turned, pin edges facing each other
+    feature_size = macros[settings["feature_master"]]["size"]
+    middle = sum(placed[name][1] for name in features) / len(features)
+    for name in features:
+        orient = placed[name][3]
+        pins_east = orient in ("MY", "R180")
+        check(orient in ("R0", "MX", "MY", "R180") and pins_east == (placed[name][1] < middle),
+              f"{name} {orient}, pin edge toward the blend strip")
+
+    # Halos: no cell within the halo of a macro, and no row shorter than the least width
+    boxes = [box_of(*placed[name][1:], macros[placed[name][0]]["size"]) for name in tiles + banks + features]
+    sizes = read_sizes()
+    inside = []
+    for name, (master, x, y, orient) in placed.items():
+        if master not in sizes:
+            continue
+        cell = box_of(x, y, orient, sizes[master])
+        for bx1, by1, bx2, by2 in boxes:
+            if cell[0] < bx2 + halo - 0.001 and cell[2] > bx1 - halo + 0.001 and cell[1] < by2 + halo - 0.001 and cell[3] > by1 - halo + 0.001:
+                inside.append(name)
+                break
+    check(not inside, f"no cell within {halo} um of a macro" + (f" ({' '.join(inside[:5])})" if inside else ""))
+    short = [row for row in rows if row[2] < float(settings["row_min_width"]) - 0.001]
+    check(not short, f"{len(rows)} rows, none shorter than {settings['row_min_width']} um")
+
+    # Pins on their edges, on horizontal layers
+    signal_pins = [pin for pin in layout["pins"] if not pin["special"]]
+    for side, edge in (("west_pins", x1), ("east_pins", x2)):
+        patterns = settings[side].split()
+        members = [pin for pin in signal_pins if glob(pin["name"], patterns)]
+        off = [pin["name"] for pin in members if pin["x"] is None or abs(pin["x"] - edge) > 0.2]
+        check(members and not off, f"{len(members)} {side.replace('_', ' ')} on their edge" + (f" (not {' '.join(off[:5])})" if off else ""))
+    crosswise = [pin["name"] for pin in signal_pins if pin["layer"] in VERTICAL_LAYERS]
+    check(not crosswise, "signal pins on horizontal layers" + (f" (not {' '.join(crosswise[:5])})" if crosswise else ""))
+
+    # M7 straps over every tile at most 10 um apart for each rail
+    for name in tiles:
+        tx1, _, tx2, _ = box_of(*placed[name][1:], tile_size)
+        for net in ("VDD", "VSS"):
+            xs = sorted((box[0] + box[2]) / 2 for strap_net, layer, _, box in layout["stripes"]
+                        if strap_net == net and layer == "M7" and tx1 <= (box[0] + box[2]) / 2 <= tx2)
+            gaps = [right - left for left, right in zip([tx1] + xs, xs + [tx2])]
+            check(xs and max(gaps) <= 10.0, f"{name} {net} M7 straps, widest gap {max(gaps) if xs else 0:.2f} um")
+
+    # Chains: scan_in[c] through tile c/4's chains 2k and 2k+1, then the top's own flops, to scan_out[c]
+    masters = {name.replace("\\", ""): master for name, master in layout["cells"]}
+    scan_flops = {name for name, master in masters.items() if master.startswith("SDF")}
+    repeaters = {name for name, master in masters.items() if re.match(r"^(BUF|INV|HB)", master)}
+
+    def reached(net, chain):
+        found, pending, visited = [], [net], set()
+        while pending:
+            current = pending.pop()
+            if current in visited or current not in layout["nets"]:
+                continue
+            visited.add(current)
+            for inst, pin in layout["nets"][current]:
+                if inst == "PIN" and pin == f"scan_out[{chain}]":
+                    found.append(("PIN", pin))
+                elif (pin == "SI" and inst in scan_flops) or (inst in index_of and pin.startswith("scan_in[")):
+                    found.append((inst, pin))
+                elif inst in repeaters and pin == "A" and (inst, "Y") in net_of_pin:
+                    pending.append(net_of_pin[(inst, "Y")])
+        return found
+
+    stitched = set()
+    for chain in range(int(settings["chains"])):
+        tile = next((name for name in tiles if index_of[name] == chain // 4), None)
+        k = chain % 4
+        net = net_of_pin.get(("PIN", f"scan_in[{chain}]"))
+        hops, flops, complete = [], 0, False
+        while net is not None:
+            stages = reached(net, chain)
+            if ("PIN", f"scan_out[{chain}]") in stages:
+                complete = True
+                break
+            if len(stages) != 1:
+                break
+            inst, pin = stages[0]
+            if inst in index_of:
+                hops.append((inst, pin))
+                net = net_of_pin.get((inst, pin.replace("scan_in", "scan_out")))
+            else:
+                if inst in stitched:
+                    break
+                stitched.add(inst)
+                flops += 1
+                net = net_of_pin.get((inst, "QN"))
+        wanted = [(tile, f"scan_in[{2 * k}]"), (tile, f"scan_in[{2 * k + 1}]")]
+        check(complete and hops == wanted and flops > 0,
+              f"chain {chain}: through {tile} chains {2 * k} and {2 * k + 1} and {flops} flops of the top")
+    check(stitched == scan_flops and not any(master.startswith("DFF") for master in masters.values()),
+          f"{len(stitched)} of {len(scan_flops)} scan flops of the top are on a chain, and no plain flop")
+
+    print(f"{len(failures)} failed" if failures else "floorplan and scan targets met")
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
@@ -177,6 +395,8 @@ def main():
 
     print(f"settings {settings_path}")
     settings = read_settings(settings_path)
+    if args.level == "fpi_top":
+        return check_top(args, settings)
     check(math.isclose(float(settings["utilization"]), 0.58), f"starting utilization set to {settings['utilization']}")
     check(math.isclose(float(settings["aspect"]), 1.5), f"aspect set to {settings['aspect']}")
     check(math.isclose(float(settings["band_share"]), 1 / 3, rel_tol=1e-3), f"M6 band share set to {float(settings['band_share']):.3f}")
