@@ -1,4 +1,4 @@
-include = "signoff/fpi_top.limits.toml"
+include = ["signoff/fpi_top.limits.toml", "signoff/fpi_top_bumps.toml"]
 design = "design.json"
 
 [[macro]]
