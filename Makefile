@@ -149,3 +149,20 @@ top-report: $(BUILD)/fpi_top/place/layout.odb
 	@cat $(BUILD)/fpi_top/report/density.txt $(BUILD)/fpi_top/report/overflow.txt
 
 FORCE:
+
+# Flat timing of the block, one session for each corner and mode
+# Each level's database defaults to its latest stage, from which the netlist is written and the parasitics
+# extracted. Other files can be named, for example FLAT_TILE_SPEF="SS=tile_SS.spef FF=tile_FF.spef".
+FLAT_STAGES := place cts global_route detail_route antenna fill final
+FLAT_TILE_DB ?= $(lastword $(wildcard $(foreach stage,$(FLAT_STAGES),$(BUILD)/fpi_tile/$(stage)/layout.odb)))
+FLAT_TOP_DB ?= $(lastword $(wildcard $(foreach stage,$(FLAT_STAGES),$(BUILD)/fpi_top/$(stage)/layout.odb)))
+FLAT_TILE_NETLIST ?=
+FLAT_TOP_NETLIST ?=
+FLAT_TILE_SPEF ?=
+FLAT_TOP_SPEF ?=
+.PHONY: flat-timing
+flat-timing:
+	python3 scripts/flat_timing.py --layout "$(LAYOUT)" --out build/flat_timing \
+	--tile-db "$(FLAT_TILE_DB)" --top-db "$(FLAT_TOP_DB)" \
+	--tile-netlist "$(FLAT_TILE_NETLIST)" --top-netlist "$(FLAT_TOP_NETLIST)" \
+	--tile-spef $(FLAT_TILE_SPEF) --top-spef $(FLAT_TOP_SPEF)
