@@ -81,6 +81,7 @@ module fpi_tile_context
   logic                        stack_empty;
   logic                        drained;
   logic                        pruned;
+  logic                        descended;
   logic                        wants_row;
   logic                        pop;
   logic                        issue;
@@ -99,16 +100,29 @@ module fpi_tile_context
   assign drained = rows_in_flight == '0;
   assign is_free = state == STATE_FREE;
   assign finished = state == STATE_DONE && drained;
-  assign ready = state == STATE_FETCH || (state == STATE_POP && drained && !stack_empty);
+  assign ready = state == STATE_FETCH || descended || (state == STATE_POP && drained && !stack_empty);
+
+  // A context whose row has just descended can be granted at once, with the near child taken from the descent.
+  assign descended = descent_write && !descent_leaf && !descent_error;
 
   // compare the stack top with the third best
   assign top_bound = {stack[0][BOUND_BITS-2:1], 1'b0, stack[0][0]};
   assign pruned = {2'b00, top_bound} > best2[ENTRY_BITS-1 -: DIST_BITS];
 
   // decide the step taken when granted
-  assign wants_row = state == STATE_FETCH || !pruned;
+  assign wants_row = state == STATE_FETCH || descended || !pruned;
   assign request_read = wants_row && !fetch_limit;
-  assign request_row = state == STATE_POP ? stack[0][STACK_BITS-1 -: ROW_BITS] : next_row;
+
+  always_comb begin
+    if (descended) begin
+      request_row = descent_near;
+    end else if (state == STATE_POP) begin
+      request_row = stack[0][STACK_BITS-1 -: ROW_BITS];
+    end else begin
+      request_row = next_row;
+    end
+  end
+
   assign pop = grant && state == STATE_POP;
   assign issue = grant && request_read;
   assign limit_exit = grant && wants_row && fetch_limit;
