@@ -166,3 +166,55 @@ flat-timing:
 	--tile-db "$(FLAT_TILE_DB)" --top-db "$(FLAT_TOP_DB)" \
 	--tile-netlist "$(FLAT_TILE_NETLIST)" --top-netlist "$(FLAT_TOP_NETLIST)" \
 	--tile-spef $(FLAT_TILE_SPEF) --top-spef $(FLAT_TOP_SPEF)
+
+# Tests of the continuous integration
+.PHONY: test equivalence early-synth
+test:
+	bash scripts/run_tests.sh
+
+# Every stage's checks also read the functional constraints
+stage_files += constraints/$(call level_of,$(1))_func.sdc
+
+# A file of each level, named for these rules alone so that the stages' own pattern rules do not take it
+level_files = $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(1))
+
+# Netlist of the placed level, with its scan chains
+$(call level_files,netlist/inputs.sum): $(BUILD)/%/netlist/inputs.sum: $(BUILD)/%/place/layout.odb FORCE
+	$(call update_sum,$< flow/netlist.tcl flow/open.tcl flow/asap7.tcl flow/$*.tcl constraints/$*_flow.sdc)
+
+$(call level_files,netlist/netlist.v): $(BUILD)/%/netlist/netlist.v: $(BUILD)/%/netlist/inputs.sum
+	LEVEL=$* OUT=$(@D) SDC=constraints/$*_flow.sdc NETLIST= IN_DB=$(BUILD)/$*/place/layout.odb \
+	BLOCK_LIBS="$(call block_libs,$*)" BLOCK_LEFS="$(call block_lefs,$*)" \
+	$(LAYOUT) -log $(@D)/netlist.log flow/netlist.tcl > /dev/null 2>&1 || (tail -20 $(@D)/netlist.log; false)
+	@test -f $@
+
+block_netlists = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/netlist/netlist.v)
+
+# Equivalence of the placed netlist with the RTL
+EQUIVALENCE_BUDGET ?= 1200
+equivalence_files = $(RTL_$(1)) $(BUILD)/$(1)/netlist/netlist.v $(BUILD)/$(1)/synth/netlist.v \
+                    tools/equivalence.sh tools/equivalence.yaml flow/asap7.tcl $(call block_libs,$(1))
+
+$(call level_files,equivalence/inputs.sum): $(BUILD)/%/equivalence/inputs.sum: $(BUILD)/%/netlist/netlist.v FORCE
+	$(call update_sum,$(call equivalence_files,$*),$(PARAMETERS) $(EQUIVALENCE_BUDGET))
+
+$(call level_files,equivalence/passed): $(BUILD)/%/equivalence/passed: $(BUILD)/%/equivalence/inputs.sum
+	LEVEL=$* OUT=$(@D) RTL="$(RTL_$*)" PARAMETERS="$(PARAMETERS)" NETLIST=$(BUILD)/$*/netlist/netlist.v \
+	STAGES=$(BUILD)/$*/synth/stages BLOCK_LIBS="$(call block_libs,$*)" THREADS=$(EQUIVALENCE_THREADS) \
+	BUDGET=$(EQUIVALENCE_BUDGET) bash tools/equivalence.sh
+	@touch $@
+
+equivalence: $(BUILD)/$(LEVEL)/equivalence/passed
+
+# Early sign-off on the synthesized netlist, for a level that the tests do not place
+early_synth_files = signoff/$(1).toml signoff/$(1).limits.toml designs/$(1).json $(wildcard constraints/$(1)_*.sdc) \
+                    $(RTL_$(1)) $(BUILD)/$(1)/synth/netlist.v
+
+$(call level_files,early-synth/inputs.sum): $(BUILD)/%/early-synth/inputs.sum: $(BUILD)/%/synth/netlist.v FORCE
+	$(call update_sum,$(call early_synth_files,$*))
+
+$(call level_files,early-synth/passed): $(BUILD)/%/early-synth/passed: $(BUILD)/%/early-synth/inputs.sum
+	signoff run signoff/$*.toml --early $(BUILD)/$*/synth/netlist.v --out $(@D)/signoff
+	@touch $@
+
+early-synth: $(BUILD)/$(LEVEL)/early-synth/passed
