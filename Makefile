@@ -66,6 +66,16 @@ before_scan := power
 before_global := scan
 before_stitch := global
 before_place := stitch
+
+# Stages after placement, at the slow and fast corners together
+ROUTE_STAGES := cts global_route
+STAGES += $(ROUTE_STAGES)
+.PHONY: $(ROUTE_STAGES)
+script_cts := flow/cts.tcl
+script_global_route := flow/global_route.tcl
+before_cts := place
+before_global_route := cts
+$(foreach stage,$(ROUTE_STAGES),$(eval setup_$(stage) := flow/open_corners.tcl))
 script_views := flow/views.tcl
 before_views := place
 
@@ -81,7 +91,8 @@ stage_of = $(word 2,$(subst /, ,$(1)))
 stage_input = $(if $(before_$(call stage_of,$(1))),$(BUILD)/$(call level_of,$(1))/$(before_$(call stage_of,$(1)))/layout.odb,$(BUILD)/$(call level_of,$(1))/synth/netlist.v)
 stage_files = $(call stage_input,$(1)) $(call script_of,$(1)) flow/open.tcl flow/asap7.tcl \
               flow/$(call level_of,$(1)).tcl constraints/$(call level_of,$(1))_flow.sdc \
-              $(call block_libs,$(call level_of,$(1))) $(call block_lefs,$(call level_of,$(1)))
+              $(call block_libs,$(call level_of,$(1))) $(call block_lefs,$(call level_of,$(1))) \
+              $(setup_$(call stage_of,$(1)))
 
 $(BUILD)/%/inputs.sum: $$(call stage_input,$$*) $$(call block_libs,$$(call level_of,$$*)) FORCE
 	$(call update_sum,$(call stage_files,$*))

@@ -39,3 +39,26 @@ set lane_strap_offset 2.7
 
 # Placement
 set place_density 0.66
+
+# Clock tree
+# The tree's own skew is held well under the tile's 80 ps, so that routing and the corners keep every port
+# register near the mean arrival.
+set tree_skew 40
+set clock_rc_layer M5
+
+# Repair after the tree, at SS and FF
+# The hold margin covers the few picoseconds that flat timing of the top loses against the tile alone.
+set setup_margin 10
+set hold_margin 10
+
+# Global route
+set route_adjustment 0.25
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Supply feed points of the tile's own drop analysis
+# The top's M7 straps land on the tile's M6 pins at most 10 um apart for each rail, so the tile is fed only
+# there, VSS halfway between the VDD landings.
+set landing_pitch 10.0
+set landing_offset {VDD 2.5 VSS 7.5}
