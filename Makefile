@@ -159,6 +159,13 @@ top-report: $(BUILD)/fpi_top/place/layout.odb
 	|| (tail -20 $(BUILD)/fpi_top/report/stage.log; false)
 	@cat $(BUILD)/fpi_top/report/density.txt $(BUILD)/fpi_top/report/overflow.txt
 
+# Placement density picture of the placed top
+.PHONY: top-picture
+top-picture: $(BUILD)/fpi_top/place/density.png
+$(BUILD)/fpi_top/place/density.png: $(BUILD)/fpi_top/place/layout.odb flow/top_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/fpi_top/place/layout.def IMAGE=$@ BLOCK_LEFS="$(call block_lefs,fpi_top)" \
+	openroad -no_splash -exit flow/top_picture.tcl > $(@D)/density.log 2>&1 || (tail -20 $(@D)/density.log; false)
+
 FORCE:
 
 # Flat timing of the block, one session for each corner and mode
