@@ -135,6 +135,10 @@ proc figure {name value} {
   puts $::figures "$name $value"
   puts [format "  %-28s %s" $name $value]
 }
+# Tcl reads INF as a number, which the timer gives for an untimed pin
+proc timed {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e20}
+}
 proc slack_of {ends} {
   if {![llength $ends]} { return none }
   format %.1f [get_property [lindex $ends 0] slack]
@@ -192,7 +196,7 @@ set untimed {}
 set violations 0
 foreach pin $scan_inputs {
   set slack [get_property $pin slack_min]
-  if {![string is double -strict $slack]} {
+  if {![timed $slack]} {
     lappend untimed [get_full_name $pin]
   } elseif {$slack < 0} {
     incr violations
@@ -232,7 +236,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[string match {fakeram*} [get_property $cell ref_name]] || [string match {ICG*} [get_property $cell ref_name]]} continue
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
-  if {![string is double -strict $late] || ![string is double -strict $early]} continue
+  if {![timed $late] || ![timed $early]} continue
   set name [get_full_name $pin]
   set group top
   if {[regexp {^(u_tile\d+)/} $name -> tile]} {
