@@ -37,18 +37,10 @@ module fpi_tile_dispatch_rx
   logic [CONTEXT_BITS-1:0]  free_context;
   logic                     any_free;
 
-  // register the link inputs
+  // Register the link inputs without a reset, so that each port goes straight into its register.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      beat_valid <= 1'b0;
-      beat_first <= 1'b0;
-    end else begin
-      beat_valid <= disp_valid;
-      beat_first <= disp_first;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    beat_valid <= disp_valid;
+    beat_first <= disp_first;
     beat <= disp_data;
   end
 
@@ -69,6 +61,7 @@ module fpi_tile_dispatch_rx
     end
   end
 
+  // Clearing any_free in reset also drops a beat 0 that was sampled in the last cycle of reset.
   always_ff @(posedge clk) begin
     if (reset) begin
       any_free <= 1'b0;

@@ -44,13 +44,16 @@ module fpi_tile_handback_tx
   logic                     any_waiting;
   logic [RECORD_BITS-1:0]   record;
 
-  // The grant counts only if hb_request was high in the cycle that sampled it.
+  // The grant counts only if hb_request was high in the cycle that sampled it. hb_accept goes straight
+  // into its register, and the reset of request_seen drops a grant sampled in reset.
+  always_ff @(posedge clk) begin
+    accept_seen <= hb_accept;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      accept_seen <= 1'b0;
       request_seen <= 1'b0;
     end else begin
-      accept_seen <= hb_accept;
       request_seen <= hb_request;
     end
   end
