@@ -163,11 +163,15 @@ module fpi_tile_tb;
     return (maximum <= 0) ? 0 : int'(next_random() % (maximum + 1));
   endfunction
 
-  function automatic int pick_sequence(int maximum);
+  function automatic int unsigned next_sequence();
     sequence_state ^= sequence_state << 13;
     sequence_state ^= sequence_state >> 17;
     sequence_state ^= sequence_state << 5;
-    return int'(sequence_state % (maximum + 1));
+    return sequence_state;
+  endfunction
+
+  function automatic int pick_sequence(int maximum);
+    return int'(next_sequence() % (maximum + 1));
   endfunction
 
   function automatic logic [255:0] random_row();
@@ -636,6 +640,34 @@ module fpi_tile_tb;
     end
   end
 
+  // noise in unused slots, in the top bits, in leaf rows' child fields, and counts of 6 and 7 for 5
+  task automatic scramble_bank();
+    logic [255:0] row;
+    int count;
+
+    for (int i = 0; i < 64; i++) begin
+      row = bank[i];
+      count = int'(row[232:230]);
+      if (count > SLOTS) begin
+        count = SLOTS;
+      end
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot >= count) begin
+          row[SLOT_BITS*slot +: 32] = next_sequence();
+          row[SLOT_BITS*slot + 32 +: 14] = 14'(next_sequence());
+        end
+      end
+      if (count == SLOTS) begin
+        row[232:230] = 3'(SLOTS + pick_sequence(2));
+      end
+      if (row[234:233] == AXIS_LEAF) begin
+        row[252:235] = 18'(next_sequence());
+      end
+      row[255:253] = 3'(next_sequence());
+      bank[i] = row;
+    end
+  endtask
+
   // load a case and check it against the bench's own reference search
   task automatic load_case();
     logic [191:0] reference;
@@ -672,6 +704,11 @@ module fpi_tile_tb;
         fail($sformatf("case %s: bank row %0d missing", case_name, i));
         $finish;
       end
+    end
+
+    // Fill the fields that the tile must ignore with noise in every run but search, which keeps the case as written.
+    if (test_name != "search") begin
+      scramble_bank();
     end
 
     // index the tags and pick one that the case does not use
