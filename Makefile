@@ -186,7 +186,7 @@ flat-timing:
 	--tile-spef $(FLAT_TILE_SPEF) --top-spef $(FLAT_TOP_SPEF)
 
 # Tests of the continuous integration
-.PHONY: test equivalence early-synth
+.PHONY: test equivalence early-synth scan-shift reset-x
 test:
 	bash scripts/run_tests.sh
 
@@ -236,3 +236,30 @@ $(call level_files,early-synth/passed): $(BUILD)/%/early-synth/passed: $(BUILD)/
 	@touch $@
 
 early-synth: $(BUILD)/$(LEVEL)/early-synth/passed
+
+# Scan shift through every chain of the placed netlist
+scan_shift_files = $(BUILD)/$(1)/netlist/netlist.v $(call block_netlists,$(1)) scripts/scan_shift.py $(wildcard sim/*.v)
+
+$(call level_files,scan-shift/inputs.sum): $(BUILD)/%/scan-shift/inputs.sum: $(BUILD)/%/netlist/netlist.v $$(call block_netlists,$$*) FORCE
+	$(call update_sum,$(call scan_shift_files,$*))
+
+$(call level_files,scan-shift/passed): $(BUILD)/%/scan-shift/passed: $(BUILD)/%/scan-shift/inputs.sum
+	SIMULATE="$(SIMULATE)" python3 scripts/scan_shift.py $* --netlist $(BUILD)/$*/netlist/netlist.v \
+	$(foreach netlist,$(call block_netlists,$*),--block $(netlist)) --out $(@D)
+	@touch $@
+
+scan-shift: $(BUILD)/$(LEVEL)/scan-shift/passed
+
+# Four-state reset of the synthesized netlist
+reset_x_files = $(BUILD)/$(1)/synth/netlist.v $(call block_netlists,$(1)) scripts/reset_four_state.py \
+                scripts/scan_shift.py $(wildcard sim/*.v)
+
+$(call level_files,reset-x/inputs.sum): $(BUILD)/%/reset-x/inputs.sum: $(BUILD)/%/synth/netlist.v $$(call block_netlists,$$*) FORCE
+	$(call update_sum,$(call reset_x_files,$*))
+
+$(call level_files,reset-x/passed): $(BUILD)/%/reset-x/passed: $(BUILD)/%/reset-x/inputs.sum
+	SIMULATE="$(SIMULATE)" python3 scripts/reset_four_state.py $* --netlist $(BUILD)/$*/synth/netlist.v \
+	$(foreach netlist,$(call block_netlists,$*),--block $(netlist)) --out $(@D)
+	@touch $@
+
+reset-x: $(BUILD)/$(LEVEL)/reset-x/passed
