@@ -47,8 +47,10 @@ module fpi_tb_scoreboard (
   int unsigned load_faults;
   int unsigned commits;
   int unsigned resets;
+  int unsigned peak_in_flight;
   longint first_query_cycle;
   longint last_result_cycle;
+  longint commit_cycle;
 
   // load unit as the interface describes it
   load_mode_t mode;
@@ -86,8 +88,10 @@ module fpi_tb_scoreboard (
     load_faults = 0;
     commits = 0;
     resets = 0;
+    peak_in_flight = 0;
     first_query_cycle = -1;
     last_result_cycle = -1;
+    commit_cycle = -1;
     mode = RESYNC;
     loading = 1'b0;
     committed = 1'b0;
@@ -239,6 +243,9 @@ module fpi_tb_scoreboard (
       first_query_cycle = cycle;
     end
     discarded.delete(tag);
+    if (in_flight.num() >= peak_in_flight) begin
+      peak_in_flight = in_flight.num() + 1;
+    end
     if (in_flight.exists(tag)) begin
       fail($sformatf("testbench offered tag %04h while a query with that tag is in flight", tag));
     end else if (!current.exists(tag)) begin
@@ -313,7 +320,8 @@ module fpi_tb_scoreboard (
 
       // loads only into a drained block with no commit
       if (s_load_tready === 1'b1 && committed_now) begin
-        fail("s_load_tready high while the configuration is committed");
+        fail($sformatf("s_load_tready high while the configuration is committed (COMMIT taken %0d cycles before)",
+                       cycle - commit_cycle));
       end
       if (s_load_tready === 1'b1 && in_flight.num() > 0) begin
         fail($sformatf("s_load_tready high with %0d queries in flight", in_flight.num()));
@@ -329,8 +337,8 @@ module fpi_tb_scoreboard (
       if (!closed && m_result_tvalid !== 1'b1 && (m_result_tdata !== '0 || m_result_tuser !== '0)) begin
         fail("m_result_tdata or m_result_tuser not zero while m_result_tvalid is low");
       end
-      if (!closed && m_result_tlast !== 1'b1) begin
-        fail("m_result_tlast is not 1");
+      if (!closed && m_result_tlast !== m_result_tvalid) begin
+        fail($sformatf("m_result_tlast is %b with m_result_tvalid %b", m_result_tlast, m_result_tvalid));
       end
       if (previous_armed && previous_result_valid && !previous_result_ready && !previous_reset) begin
         if (m_result_tvalid !== 1'b1) begin
@@ -372,6 +380,7 @@ module fpi_tb_scoreboard (
     if (commit) begin
       committed = 1'b1;
       commits = commits + 1;
+      commit_cycle = cycle;
       if (staged.num() > 0) begin
         current = staged;
         staged.delete();

@@ -169,8 +169,9 @@ module fpi_top_tb;
     int total;
 
     total = u_score.errors + bench_errors;
-    $display("summary: %0d queries accepted, %0d results, %0d discarded by resets, %0d load beats, %0d load faults, %0d commits, %0d resets",
-             u_score.accepted, u_score.returned, u_score.discarded_count, u_score.load_taken, u_score.load_faults,
+    $display("summary: %0d queries accepted, %0d results, %0d discarded by resets, at most %0d in flight",
+             u_score.accepted, u_score.returned, u_score.discarded_count, u_score.peak_in_flight);
+    $display("summary: %0d load beats, %0d load faults, %0d commits, %0d resets", u_score.load_taken, u_score.load_faults,
              u_score.commits, u_score.resets);
     if (total == 0) begin
       $display("BENCH PASS");
@@ -287,6 +288,12 @@ module fpi_top_tb;
     u_load.push(1'b1, header(kind, 8'd0, 8'd0, 16'd0));
   endfunction
 
+  function automatic void send_restart();
+    send_control(PACKET_NOP);
+    send_control(PACKET_BEGIN);
+    send_control(PACKET_COMMIT);
+  endfunction
+
   function automatic void send_queries(int count);
     for (int query = 0; query < count && next_query < query_count; query++) begin
       u_query.push(1'b1, query_image[next_query]);
@@ -294,26 +301,32 @@ module fpi_top_tb;
     end
   endfunction
 
+  // Step to a quarter cycle past the next edge, so that every drive and every look falls inside one cycle
+  task automatic tick();
+    @(posedge clk);
+    #(period_ns * 0.25);
+  endtask
+
   // waits
   task automatic wait_load_taken(string what);
     while (u_load.waiting() > 0) begin
-      @(posedge clk);
+      tick();
     end
-    @(posedge clk);
+    tick();
     $display("cycle %0d: %s taken, committed %b", cycle, what, u_score.committed);
   endtask
 
   task automatic wait_results(string what);
     while (u_query.waiting() > 0 || u_score.outstanding() > 0) begin
-      @(posedge clk);
+      tick();
     end
-    @(posedge clk);
+    tick();
     $display("cycle %0d: %s complete, %0d results so far", cycle, what, u_score.returned);
   endtask
 
   task automatic wait_in_flight(int count);
     while (u_score.outstanding() < count && (u_query.waiting() > 0 || u_score.outstanding() > 0)) begin
-      @(posedge clk);
+      tick();
     end
     if (u_score.outstanding() < count) begin
       bench_fail($sformatf("testbench: only %0d queries in flight, %0d wanted", u_score.outstanding(), count));
@@ -321,7 +334,7 @@ module fpi_top_tb;
   endtask
 
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) tick();
   endtask
 
   // traffic settings
@@ -333,54 +346,50 @@ module fpi_top_tb;
     result_long_cycles = long_cycles;
   endtask
 
-  // Hold rst_n low from the next cycle for the given count. Software then sends NOP, BEGIN and COMMIT. With
-  // exact set, both sources start their offers in the first cycle after the reset; else whatever they offer
-  // stays offered through the reset. With restart set, the load source drops the rest of its packet.
+  // Hold rst_n low for the given count of cycles, from the next. Software then sends NOP, BEGIN and COMMIT.
+  // With exact set, both sources start their offers in the first cycle after the reset, else whatever they
+  // offer stays offered through it. With restart set, the load source drops the rest of its packet.
   task automatic reset_block(int cycles, logic exact, logic restart, string what);
     int unsigned load_gap_before;
     int unsigned query_gap_before;
 
-    if ((exact || restart) && cycles < 3) begin
-      bench_fail("testbench: an exact or restarting reset needs three cycles");
+    if (restart && cycles < 2) begin
+      bench_fail("testbench: a restarting reset needs two cycles");
     end
-    @(posedge clk);
+    tick();
     $display("cycle %0d: reset %s, %0d cycles, %0d queries in flight", cycle, what, cycles, u_score.outstanding());
     load_gap_before = load_gap;
     query_gap_before = query_gap;
-    load_gap <= 0;
-    query_gap <= 0;
-    rst_n <= 1'b0;
+    load_gap = 0;
+    query_gap = 0;
+    rst_n = 1'b0;
     if (exact || restart) begin
-      load_hold <= 1'b1;
-      query_hold <= exact;
-      if (restart) begin
-        u_load.flush();
-      end
-      @(posedge clk);
-      @(posedge clk);
-      send_control(PACKET_NOP);
-      send_control(PACKET_BEGIN);
-      send_control(PACKET_COMMIT);
-      if (exact) begin
-        send_queries(4);
-      end
-      wait_cycles(cycles - 3);
-    end else begin
-      send_control(PACKET_NOP);
-      send_control(PACKET_BEGIN);
-      send_control(PACKET_COMMIT);
-      wait_cycles(cycles - 1);
+      load_hold = 1'b1;
+      query_hold = exact;
     end
-    load_hold <= 1'b0;
-    query_hold <= 1'b0;
-    @(posedge clk);
-    rst_n <= 1'b1;
-    @(posedge clk);
+    if (restart) begin
+      u_load.flush();
+    end else begin
+      send_restart();
+    end
+    wait_cycles(cycles - 1);
+
+    // last cycle of the reset
+    if (restart) begin
+      send_restart();
+    end
+    if (exact) begin
+      send_queries(4);
+    end
+    load_hold = 1'b0;
+    query_hold = 1'b0;
+    tick();
+    rst_n = 1'b1;
     if (!s_load_tvalid || !s_query_tvalid) begin
       bench_fail("testbench: no load beat and query offered in the first cycle after the reset");
     end
-    load_gap <= load_gap_before;
-    query_gap <= query_gap_before;
+    load_gap = load_gap_before;
+    query_gap = query_gap_before;
   endtask
 
   // The first reset, with a NOP and optionally queries offered in the first cycle after it
@@ -388,16 +397,15 @@ module fpi_top_tb;
     rst_n = 1'b0;
     load_hold = 1'b1;
     query_hold = 1'b1;
-    wait_cycles(2);
+    wait_cycles(8);
     send_control(PACKET_NOP);
     if (with_queries) begin
       send_queries(4);
     end
-    wait_cycles(5);
-    load_hold <= 1'b0;
-    query_hold <= 1'b0;
-    @(posedge clk);
-    rst_n <= 1'b1;
+    load_hold = 1'b0;
+    query_hold = 1'b0;
+    tick();
+    rst_n = 1'b1;
     $display("cycle %0d: power-up reset released", cycle);
   endtask
 
@@ -505,10 +513,10 @@ module fpi_top_tb;
     // in flight, with a result held off
     send_queries(2 * share);
     wait_in_flight(3 * POOL_ENTRIES / 2);
-    result_stall <= 1'b1;
+    result_stall = 1'b1;
     wait_cycles(20);
     reset_block(3, 1'b0, 1'b0, "with queries in flight and a result held");
-    result_stall <= 1'b0;
+    result_stall = 1'b0;
     wait_load_taken("restart");
     wait_results("third share");
 
@@ -601,7 +609,7 @@ module fpi_top_tb;
     taken = u_load.sent;
     send_decoy_packet(24);
     while (u_load.sent < taken + 10) begin
-      @(posedge clk);
+      tick();
     end
     send_queries(third);
     reset_block(3, 1'b0, 1'b0, "at beat 10 of a load packet, source continues");
@@ -613,7 +621,7 @@ module fpi_top_tb;
     taken = u_load.sent;
     send_decoy_packet(24);
     while (u_load.sent < taken + 10) begin
-      @(posedge clk);
+      tick();
     end
     reset_block(4, 1'b1, 1'b1, "at beat 10 of a load packet, source restarts");
     wait_load_taken("restart");
@@ -665,15 +673,14 @@ module fpi_top_tb;
     end else begin
       // the first new query and the first load beat become valid in the same cycle
       while (u_query.waiting() > 0 || s_query_tvalid) begin
-        @(posedge clk);
+        tick();
       end
       $display("cycle %0d: reload with the new query stream offered against its first beat", cycle);
       load_gap = 0;
       query_gap = 0;
       send_load(0, load_count);
       send_queries(query_count);
-      @(posedge clk);
-      @(posedge clk);
+      tick();
       if (!(s_load_tvalid && s_query_tvalid)) begin
         bench_fail("testbench: first load beat and query not offered together");
       end
@@ -687,9 +694,8 @@ module fpi_top_tb;
     end
   endtask
 
-  // pool and contexts full under a long stall
+  // pool and contexts full under a long stall, then drained under random long stalls
   task automatic run_backpressure(string name);
-    int unsigned peak;
     longint last_accept;
     int unsigned accepted_before;
 
@@ -702,23 +708,21 @@ module fpi_top_tb;
     expect_committed();
 
     for (int round = 0; round < 2; round++) begin
-      result_stall <= 1'b1;
+      result_stall = 1'b1;
       send_queries(query_count / 2);
-      peak = 0;
       last_accept = cycle;
       accepted_before = u_score.accepted;
-      while (u_score.outstanding() < POOL_ENTRIES + 8 * CONTEXTS && cycle - last_accept < 2000 && u_query.waiting() > 0) begin
-        @(posedge clk);
+      while (u_score.outstanding() < POOL_ENTRIES + 8 * CONTEXTS && cycle - last_accept < 1000 && u_query.waiting() > 0) begin
+        tick();
         if (u_score.accepted != accepted_before) begin
           accepted_before = u_score.accepted;
           last_accept = cycle;
         end
       end
-      peak = u_score.outstanding();
-      $display("cycle %0d: stall round %0d, %0d queries in flight (pool and contexts hold %0d)", cycle, round, peak,
-               POOL_ENTRIES + 8 * CONTEXTS);
+      $display("cycle %0d: stall round %0d, %0d queries in flight, %0d are enough to fill the pool and every context",
+               cycle, round, u_score.outstanding(), POOL_ENTRIES + 8 * CONTEXTS);
       wait_cycles(300);
-      result_stall <= 1'b0;
+      result_stall = 1'b0;
       set_traffic(0, 30, 4, 300);
       wait_results("drain");
       set_traffic(0, 0, 0, 0);
@@ -795,7 +799,7 @@ module fpi_top_tb;
       end
       "backpressure": begin
         idle_noise = 1'b1;
-        run_backpressure("clustered");
+        run_backpressure("virus");
       end
       default: begin
         bench_fail({"unknown test ", test});
