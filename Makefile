@@ -263,3 +263,13 @@ $(call level_files,reset-x/passed): $(BUILD)/%/reset-x/passed: $(BUILD)/%/reset-
 	@touch $@
 
 reset-x: $(BUILD)/$(LEVEL)/reset-x/passed
+
+# Floorplan and cell targets that sign-off does not measure
+# The levels' databases and netlists are those of the flat timing, the outline is the tile's floorplan.
+TARGETS_TILE_FLOORPLAN_DB ?= $(BUILD)/fpi_tile/floorplan/layout.odb
+TARGETS_ABSTRACT ?= $(BUILD)/fpi_tile/views/abstract.lef
+.PHONY: targets
+targets:
+	python3 scripts/check_targets.py --layout "$(LAYOUT)" --out build/flat_timing/targets \
+	--tile-floorplan-db "$(TARGETS_TILE_FLOORPLAN_DB)" --tile-db "$(FLAT_TILE_DB)" --top-db "$(FLAT_TOP_DB)" \
+	--abstract "$(TARGETS_ABSTRACT)" --tile-netlist "$(FLAT_TILE_NETLIST)" --top-netlist "$(FLAT_TOP_NETLIST)"
