@@ -16,6 +16,7 @@ MODE_SDC = {
     "shift": "constraints/fpi_top_shift.sdc",
     "scan_core": "constraints/fpi_top_flow.sdc",
 }
+TILE_SDC = "constraints/fpi_tile_func.sdc"
 TILE_SKEW_PS = 80.0
 BLOCK_SKEW_PS = 100.0
 # A built tree leaves only its root buffers on the clock port's own net.
@@ -149,6 +150,19 @@ def main():
             results[corner, mode] = read_pairs(figures)
             print(f"  done in {seconds:.0f} s, reports in {folder}")
 
+        # The tile alone, for its skew while the top has no tree
+        if tile["built"] and clocks != "propagated":
+            folder = os.path.join(args.out, corner, "tile")
+            os.makedirs(folder, exist_ok=True)
+            environment = {
+                "STEP": "tile", "OUT": folder, "CORNER": corner, "SDC": TILE_SDC, "CLOCKS": "propagated",
+                "TILE_NETLIST": tile["netlist"], "TILE_SPEF": tile["spef"][corner],
+            }
+            print(f"{corner} tile alone: {TILE_SDC}", flush=True)
+            seconds = run_layout(args.layout, environment, os.path.join(folder, "session.log"))
+            results[corner, "tile"] = read_pairs(os.path.join(folder, "figures.txt"))
+            print(f"  done in {seconds:.0f} s, reports in {folder}")
+
     # Slack in the sign-off modes
     print()
     print(f"{'corner':6} {'mode':6} {'setup WNS':>10} {'TNS':>10} {'hold WNS':>10} {'TNS':>10} {'boundary':>17} {'unconstrained':>13}")
@@ -183,18 +197,22 @@ def main():
             verdict(worst is not None and worst >= 0,
                     f"{corner} {mode} hold of {figures['scan_boundary_hops']} scan hops across the tile boundary {figures['scan_boundary_hold_wns']} ps")
 
-    # Skew from the functional sessions
+    # Skew of each tile and of the block, from the functional sessions or from the tile alone
     for corner in args.corners:
-        if "func" not in args.modes:
+        if clocks == "propagated" and "func" in args.modes:
+            figures = results[corner, "func"]
+            tiles = sorted((name for name in figures if name.startswith("skew_u_tile")), key=lambda name: int(name[11:]))
+            for name in tiles:
+                verdict(float(figures[name]) <= TILE_SKEW_PS, f"{corner} {name[5:]} skew {figures[name]} ps (at most {TILE_SKEW_PS:.0f})")
+            verdict(float(figures["skew_block"]) <= BLOCK_SKEW_PS,
+                    f"{corner} block skew {figures['skew_block']} ps (at most {BLOCK_SKEW_PS:.0f})")
             continue
-        figures = results[corner, "func"]
-        if clocks != "propagated":
-            verdict(False, f"{corner} skew not measurable, the clock tree is not built at every level")
-            continue
-        tiles = sorted((name for name in figures if name.startswith("skew_u_tile")), key=lambda name: int(name[11:]))
-        for name in tiles:
-            verdict(float(figures[name]) <= TILE_SKEW_PS, f"{corner} {name[5:]} skew {figures[name]} ps (at most {TILE_SKEW_PS:.0f})")
-        verdict(float(figures["skew_block"]) <= BLOCK_SKEW_PS, f"{corner} block skew {figures['skew_block']} ps (at most {BLOCK_SKEW_PS:.0f})")
+        if (corner, "tile") in results:
+            value = results[corner, "tile"]["skew_tile"]
+            verdict(float(value) <= TILE_SKEW_PS, f"{corner} skew of the tile alone {value} ps (at most {TILE_SKEW_PS:.0f})")
+        else:
+            verdict(False, f"{corner} tile skew not measurable, the tile has no clock tree")
+        verdict(False, f"{corner} block skew not measurable, the clock tree is not built at every level")
 
     # Parasitics and clocks of the final databases
     for level, state in (("fpi_tile", tile), ("fpi_top", top)):

@@ -88,26 +88,33 @@ foreach lib [concat $cell_libs($corner) $macro_libs] {
   read_liberty $lib
 }
 
-# Link the top with every tile as its own netlist
+# Link the tile alone, for its own skew before the top has a tree
 read_verilog $::env(TILE_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design -hier fpi_top
 set tiles {}
-foreach cell [get_cells *] {
-  if {[get_property $cell is_hierarchical]} {
-    lappend tiles [get_full_name $cell]
-  }
-}
-set tiles [lsort -dictionary $tiles]
-puts "tile instances: $tiles"
-if {[llength $tiles] != 8} {
-  error "the top holds [llength $tiles] tile instances, not 8"
-}
+if {$::env(STEP) eq "tile"} {
+  link_design fpi_tile
+  read_spef $::env(TILE_SPEF)
+} else {
 
-# Read the parasitics, the tile's once for each instance
-read_spef $::env(TOP_SPEF)
-foreach tile $tiles {
-  read_spef -path $tile $::env(TILE_SPEF)
+  # Link the top with every tile as its own netlist
+  read_verilog $::env(TOP_NETLIST)
+  link_design -hier fpi_top
+  foreach cell [get_cells *] {
+    if {[get_property $cell is_hierarchical]} {
+      lappend tiles [get_full_name $cell]
+    }
+  }
+  set tiles [lsort -dictionary $tiles]
+  puts "tile instances: $tiles"
+  if {[llength $tiles] != 8} {
+    error "the top holds [llength $tiles] tile instances, not 8"
+  }
+
+  # Read the parasitics, the tile's once for each instance
+  read_spef $::env(TOP_SPEF)
+  foreach tile $tiles {
+    read_spef -path $tile $::env(TILE_SPEF)
+  }
 }
 
 # Constraints of the mode
@@ -143,6 +150,47 @@ proc slack_of {ends} {
   if {![llength $ends]} { return none }
   format %.1f [get_property [lindex $ends 0] slack]
 }
+
+# Clock arrival at every register, midway between early and late, grouped by tile
+# Macros and clock gates are no sinks of the tree and are left out.
+proc clock_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match {fakeram*} $master] || [string match {ICG*} $master]} continue
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![timed $late] || ![timed $early]} continue
+    set name [get_full_name $pin]
+    set group top
+    regexp {^(u_tile\d+)/} $name -> group
+    dict lappend arrivals $group [list [expr {($early + $late) / 2}] $name]
+    dict lappend arrivals block [list [expr {($early + $late) / 2}] $name]
+  }
+  return $arrivals
+}
+
+# Skew of each group, with its five latest and five earliest registers
+proc report_skew {arrivals groups} {
+  set file [open $::out/skew.txt w]
+  foreach group $groups {
+    set sorted [lsort -real -index 0 [dict get $arrivals $group]]
+    lassign [lindex $sorted 0] earliest earliest_pin
+    lassign [lindex $sorted end] latest latest_pin
+    figure skew_$group [format %.1f [expr {$latest - $earliest}]]
+    puts $file [format "%s: skew %.1f ps over %d registers" $group [expr {$latest - $earliest}] [llength $sorted]]
+    foreach entry [lrange $sorted end-4 end] {
+      puts $file [format "  late  %8.1f  %s" {*}$entry]
+    }
+    foreach entry [lrange $sorted 0 4] {
+      puts $file [format "  early %8.1f  %s" {*}$entry]
+    }
+    puts "  latest $latest_pin, earliest $earliest_pin"
+  }
+  close $file
+  report_clock_skew -setup -digits 1 > $::out/clock_skew_pairs.txt
+  report_clock_skew -hold -digits 1 >> $::out/clock_skew_pairs.txt
+}
 figure clocks $::env(CLOCKS)
 
 # Count drivers without parasitics
@@ -154,6 +202,17 @@ close $file
 set unannotated 0
 regexp {Found (\d+) unannotated drivers} $text -> unannotated
 figure unannotated_drivers $unannotated
+
+# Skew of the tile alone
+if {$::env(STEP) eq "tile"} {
+  if {$propagated} {
+    report_skew [dict create tile [dict get [clock_arrivals] block]] tile
+  } else {
+    figure skew none
+  }
+  close $figures
+  exit
+}
 
 # Slack over the whole block
 figure setup_wns [format %.1f [worst_slack -max]]
@@ -223,46 +282,10 @@ figure scan_boundary_hold_wns [slack_of $ends]
 report_checks -path_delay min -through $hops -to $scan_inputs -group_path_count 3 -fields {slew capacitance} -digits 1 \
   > $out/scan_boundary_hold.rpt
 
-# Clock arrival at every register, midway between early and late
-# Macros and clock gates are no sinks of the tree and are left out.
-if {!$propagated} {
+# Skew of each tile, the top and the block
+if {$propagated} {
+  report_skew [clock_arrivals] [concat $tiles top block]
+} else {
   figure skew none
-  close $figures
-  exit
 }
-set arrivals {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match {fakeram*} [get_property $cell ref_name]] || [string match {ICG*} [get_property $cell ref_name]]} continue
-  set late [get_property $pin arrival_max_rise]
-  set early [get_property $pin arrival_min_rise]
-  if {![timed $late] || ![timed $early]} continue
-  set name [get_full_name $pin]
-  set group top
-  if {[regexp {^(u_tile\d+)/} $name -> tile]} {
-    set group $tile
-  }
-  dict lappend arrivals $group [list [expr {($early + $late) / 2}] $name]
-  dict lappend arrivals block [list [expr {($early + $late) / 2}] $name]
-}
-
-# Skew of each tile, the top and the block, with the latest and earliest register
-set file [open $out/skew.txt w]
-foreach group [concat $tiles top block] {
-  set sorted [lsort -real -index 0 [dict get $arrivals $group]]
-  lassign [lindex $sorted 0] earliest earliest_pin
-  lassign [lindex $sorted end] latest latest_pin
-  figure skew_$group [format %.1f [expr {$latest - $earliest}]]
-  puts $file [format "%s: skew %.1f ps over %d registers" $group [expr {$latest - $earliest}] [llength $sorted]]
-  foreach entry [lrange $sorted end-4 end] {
-    puts $file [format "  late  %8.1f  %s" {*}$entry]
-  }
-  foreach entry [lrange $sorted 0 4] {
-    puts $file [format "  early %8.1f  %s" {*}$entry]
-  }
-  puts "  latest $latest_pin, earliest $earliest_pin"
-}
-close $file
-report_clock_skew -setup -digits 1 > $out/clock_skew_pairs.txt
-report_clock_skew -hold -digits 1 >> $out/clock_skew_pairs.txt
 close $figures
