@@ -28,7 +28,7 @@
       "+test=resets +seed=2",
       "+test=reset_load +seed=3",
       "+test=frames +seed=4",
-      "+test=errors +seed=5",
+      "+test=malformed +seed=5",
       "+test=small +seed=6",
       "+test=shapes +seed=7",
       "+test=backpressure +seed=8"

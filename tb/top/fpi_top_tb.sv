@@ -686,7 +686,19 @@ module fpi_top_tb;
       end
       set_traffic(15, 15, 0, 0);
     end
-    wait_load_taken("frames2 load");
+
+    // A NOP right behind the COMMIT clears the commit again, so no query may pass until the next one
+    while (u_load.waiting() > 1) begin
+      tick();
+    end
+    load_gap = 0;
+    send_control(PACKET_NOP);
+    wait_load_taken("frames2 load and a NOP behind its COMMIT");
+    wait_cycles(40);
+    send_control(PACKET_BEGIN);
+    send_control(PACKET_COMMIT);
+    load_gap = 15;
+    wait_load_taken("second COMMIT");
     expect_committed();
     wait_results("frames2 queries");
     if (u_score.in_flight.num() != 0 || u_score.returned != u_score.accepted) begin
@@ -771,7 +783,7 @@ module fpi_top_tb;
         idle_noise = 1'b1;
         run_frames();
       end
-      "errors": begin
+      "malformed": begin
         idle_noise = 1'b1;
         set_traffic(10, 25, 2, 60);
         power_up(1'b0);
