@@ -9,14 +9,10 @@ module fpi_first_one #(
 
   logic [WIDTH-1:0] below;
 
-  // Form the OR of all lower bits as a prefix tree, so that the depth grows
-  // with the logarithm of the width.
-  always_comb begin
-    below = bits << 1;
-    for (int span = 1; span < WIDTH; span = span * 2) begin
-      below = below | (below << span);
-    end
-  end
+  fpi_prefix_or #(.WIDTH(WIDTH)) u_prefix (
+    .bits (bits),
+    .below(below)
+  );
 
   assign first = bits & ~below;
 

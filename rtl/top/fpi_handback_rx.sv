@@ -15,17 +15,24 @@ module fpi_handback_rx (
   output logic         idle,
   output logic         credit_return,
   output logic         complete,
-  output logic [173:0] record
+  output logic [15:0]  tag,
+  output logic [35:0]  coords,
+  output logic [107:0] best,
+  output logic         error,
+  output logic [2:0]   depth,
+  output logic [5:0]   path
 );
 
-  logic        pending;
   logic        beat_valid;
   logic        beat_first;
   logic [63:0] beat_data;
   logic [1:0]  position;
+  logic        pending;
   logic        outstanding;
-  logic [57:0] beat0;
-  logic [63:0] beat1;
+  logic [5:0]  heap_low;
+  logic [63:1] beat1;
+  logic [6:0]  heap;
+  logic [2:0]  heap_depth;
   logic        hold;
   logic        take_first;
   logic        take_second;
@@ -85,6 +92,7 @@ module fpi_handback_rx (
     end
   end
 
+  // Beat 0: tag, coordinates and the low bits of the leaf
   fpi_clock_gate u_beat0_gate (
     .clk        (clk),
     .enable     (take_first),
@@ -94,7 +102,22 @@ module fpi_handback_rx (
   );
 
   always_ff @(posedge beat0_clk) begin
-    beat0 <= {beat_data[63:58], beat_data[51:0]};
+    tag <= beat_data[fpi_pkg::REC_TAG_LSB +: 16];
+    coords <= {beat_data[fpi_pkg::REC_Z_LSB +: 12], beat_data[fpi_pkg::REC_Y_LSB +: 12], beat_data[fpi_pkg::REC_X_LSB +: 12]};
+    heap_low <= beat_data[fpi_pkg::REC_LEAF_LSB +: 6];
+  end
+
+  // Beat 1: the leaf's top bit, turned with the rest into a depth and a
+  // left-aligned path, which the pool and the resume walker use
+  assign heap = {beat_data[0], heap_low};
+
+  always_comb begin
+    heap_depth = 3'd0;
+    for (int level = 1; level < 7; level++) begin
+      if (heap[level]) begin
+        heap_depth = 3'(level);
+      end
+    end
   end
 
   fpi_clock_gate u_beat1_gate (
@@ -106,15 +129,17 @@ module fpi_handback_rx (
   );
 
   always_ff @(posedge beat1_clk) begin
-    beat1 <= beat_data;
+    beat1 <= beat_data[63:1];
+    depth <= heap_depth;
+    path <= 6'(heap << (3'd6 - heap_depth));
   end
 
   // Offer the record from the cycle that beat 2 sits in the port register
   assign complete = pending | credit_return;
-  assign record = {beat_data[45:0], beat1, beat0[57:52], 6'd0, beat0[51:0]};
+  assign best = {beat_data[44:0], beat1[63:1]};
+  assign error = beat_data[45];
 
-  // Grant one record at a time; the next grant may come in the cycle the pool
-  // takes the last record
+  // Grant one record at a time, and the next once the pool holds the last
   always_ff @(posedge clk) begin
     if (reset) begin
       hb_accept <= 1'b0;
@@ -129,6 +154,6 @@ module fpi_handback_rx (
     end
   end
 
-  assign idle = ~outstanding | taken;
+  assign idle = ~outstanding;
 
 endmodule

@@ -8,8 +8,8 @@ module fpi_link_control (
   input  logic [7:0] credit_return,
   input  logic [7:0] waiting,
   input  logic       spare,
-  input  logic       dispatch_pick,
-  input  logic [2:0] dispatch_tile,
+  input  logic       picked_valid,
+  input  logic [2:0] picked_tile,
   output logic [7:0] tile_ready,
   output logic [7:0] exchange_pending,
   output logic [7:0] grant,
@@ -18,7 +18,7 @@ module fpi_link_control (
 );
 
   logic [3:0] credit [8];
-  logic [1:0] busy   [8];
+  logic       busy   [8];
   logic [7:0] dispatched;
   logic [7:0] candidate;
   logic [7:0] arbiter_grant;
@@ -26,25 +26,21 @@ module fpi_link_control (
 
   always_comb begin
     for (int tile = 0; tile < fpi_pkg::TILES; tile++) begin
-      dispatched[tile] = dispatch_pick & (dispatch_tile == 3'(tile));
-      tile_ready[tile] = (credit[tile] != 4'd0) & (busy[tile] == 2'd0);
+      dispatched[tile] = picked_valid & (picked_tile == 3'(tile));
+      tile_ready[tile] = (credit[tile] != 4'd0) & ~busy[tile];
     end
   end
 
-  // Count free contexts in each tile, and hold each transmitter for the two
-  // beats that follow a record's first
+  // Count free contexts in each tile from the pool's registered pick, and hold
+  // each transmitter until the record's last beat has gone out
   for (genvar tile = 0; tile < fpi_pkg::TILES; tile++) begin : g_tile
     always_ff @(posedge clk) begin
       if (reset) begin
         credit[tile] <= 4'(fpi_pkg::CONTEXTS);
-        busy[tile] <= 2'd0;
+        busy[tile] <= 1'b0;
       end else begin
         credit[tile] <= credit[tile] - 4'(dispatched[tile]) + 4'(credit_return[tile]);
-        if (dispatched[tile]) begin
-          busy[tile] <= 2'd2;
-        end else if (busy[tile] != 2'd0) begin
-          busy[tile] <= busy[tile] - 2'd1;
-        end
+        busy[tile] <= dispatched[tile];
       end
     end
 

@@ -30,8 +30,13 @@ module fpi_new_walker (
   logic        lower_done;
   logic [2:0]  lower_depth;
   logic [5:0]  lower_path;
+  logic        leaf_done;
   logic [2:0]  leaf_depth;
   logic [5:0]  leaf_path;
+  logic [35:0] final_coords;
+  logic        final_done;
+  logic [2:0]  final_depth;
+  logic [5:0]  final_path;
   logic        lower_clk;
   logic        leaf_clk;
 
@@ -71,14 +76,15 @@ module fpi_new_walker (
     lower_path <= upper_path;
   end
 
-  // Descend depths 3 to 5
+  // Descend depths 3 and 4
   fpi_walk_lower u_lower (
     .start_done (lower_done),
     .start_depth(lower_depth),
     .start_path (lower_path),
     .coords     (lower_coords),
-    .node_axis  (node_axis[63:8]),
-    .node_split (node_split[63:8]),
+    .node_axis  (node_axis[31:8]),
+    .node_split (node_split[31:8]),
+    .done       (leaf_done),
     .depth      (leaf_depth),
     .path       (leaf_path)
   );
@@ -101,13 +107,28 @@ module fpi_new_walker (
 
   always_ff @(posedge leaf_clk) begin
     result_entry <= lower_entry;
-    result_depth <= leaf_depth;
-    result_path <= leaf_path;
+    final_coords <= lower_coords;
+    final_done <= leaf_done;
+    final_depth <= leaf_depth;
+    final_path <= leaf_path;
   end
 
-  // Look up the leaf's descriptor; the path is the slot number
-  assign result_dispatch = descriptor_valid[result_path];
-  assign result_tile = descriptor_tile[result_path];
-  assign result_root = descriptor_root[result_path];
+  // Descend depth 5 and look up the leaf's descriptor
+  fpi_walk_leaf u_leaf (
+    .start_done      (final_done),
+    .start_depth     (final_depth),
+    .start_path      (final_path),
+    .coords          (final_coords),
+    .node_axis       (node_axis[63:32]),
+    .node_split      (node_split[63:32]),
+    .descriptor_valid(descriptor_valid),
+    .descriptor_tile (descriptor_tile),
+    .descriptor_root (descriptor_root),
+    .depth           (result_depth),
+    .path            (result_path),
+    .valid           (result_dispatch),
+    .tile            (result_tile),
+    .root            (result_root)
+  );
 
 endmodule

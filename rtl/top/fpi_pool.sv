@@ -14,7 +14,12 @@ module fpi_pool #(
   output logic [4:0]        ingress_entry,
 
   input  logic [7:0]        handback_pending,
-  input  logic [7:0][173:0] handback_record,
+  input  logic [7:0][15:0]  handback_tag,
+  input  logic [7:0][35:0]  handback_coords,
+  input  logic [7:0][107:0] handback_best,
+  input  logic [7:0]        handback_error,
+  input  logic [7:0][2:0]   handback_depth,
+  input  logic [7:0][5:0]   handback_path,
   output logic [7:0]        handback_taken,
 
   input  logic              new_valid,
@@ -48,8 +53,8 @@ module fpi_pool #(
   input  logic              exchange_settled,
   output logic [7:0]        waiting,
   output logic              spare,
-  output logic              dispatch_pick,
-  output logic [2:0]        dispatch_tile,
+  output logic              picked_valid,
+  output logic [2:0]        picked_tile,
 
   output logic              beat0_valid,
   output logic [2:0]        beat0_tile,
@@ -92,9 +97,10 @@ module fpi_pool #(
   // hand-back write
   logic [7:0]         handback_grant;
   logic               handback_write;
-  logic [173:0]       record;
-  logic [6:0]         record_heap;
+  logic [15:0]        record_tag;
   logic [35:0]        record_coords;
+  logic [107:0]       record_best;
+  logic               record_error;
   logic [2:0]         record_depth;
   logic [5:0]         record_path;
   logic [ENTRIES-1:0] lowest_free;
@@ -102,8 +108,6 @@ module fpi_pool #(
   logic [ENTRIES-1:0] reversed_free;
   logic [ENTRIES-1:0] reversed_first;
   logic               two_free;
-  logic               ingress_room;
-  logic               ingress_spare;
   logic [ENTRIES-1:0] allocate_handback;
   logic [ENTRIES-1:0] allocate_ingress;
 
@@ -114,6 +118,7 @@ module fpi_pool #(
   // resume selection
   logic [ENTRIES-1:0] resume_grant;
   logic               resume_pick;
+  logic [ENTRIES-1:0] walk_select;
   logic               walk_clk;
   logic [4:0]         read_entry;
   logic [35:0]        read_coords;
@@ -125,9 +130,11 @@ module fpi_pool #(
   // dispatch selection and beats
   logic [ENTRIES-1:0] eligible;
   logic [ENTRIES-1:0] dispatch_grant;
+  logic               dispatch_pick;
+  logic [2:0]         dispatch_tile;
   logic [ENTRIES-1:0] picked;
-  logic               picked_valid;
-  logic [2:0]         picked_tile;
+  logic [7:0]         picked_tiles;
+  logic [7:0]         tile_open;
   logic [15:0]        send_tag;
   logic [35:0]        send_coords;
   logic [107:0]       send_best;
@@ -146,7 +153,8 @@ module fpi_pool #(
   logic [5:0]         order_count;
   logic               order_push;
   logic               done_load;
-  logic [4:0]         head;
+  logic [4:0]         order_following;
+  logic [4:0]         head_next;
   logic [ENTRIES-1:0] head_select;
   logic [ENTRIES-1:0] done_pop;
   logic               done_clk;
@@ -172,29 +180,27 @@ module fpi_pool #(
   assign handback_taken = handback_grant & {8{handback_write}};
 
   always_comb begin
-    record = '0;
+    record_tag = '0;
+    record_coords = '0;
+    record_best = '0;
+    record_error = 1'b0;
+    record_depth = '0;
+    record_path = '0;
     for (int tile = 0; tile < 8; tile++) begin
-      record = record | ({174{handback_grant[tile]}} & handback_record[tile]);
-    end
-  end
-
-  // Turn the record's heap index into a depth and a left-aligned path
-  assign record_heap = record[fpi_pkg::REC_LEAF_LSB +: 7];
-  assign record_coords = {record[fpi_pkg::REC_Z_LSB +: 12], record[fpi_pkg::REC_Y_LSB +: 12], record[fpi_pkg::REC_X_LSB +: 12]};
-
-  always_comb begin
-    record_depth = 3'd0;
-    for (int level = 1; level < 7; level++) begin
-      if (record_heap[level]) begin
-        record_depth = 3'(level);
+      if (handback_grant[tile]) begin
+        record_tag = record_tag | handback_tag[tile];
+        record_coords = record_coords | handback_coords[tile];
+        record_best = record_best | handback_best[tile];
+        record_error = record_error | handback_error[tile];
+        record_depth = record_depth | handback_depth[tile];
+        record_path = record_path | handback_path[tile];
       end
     end
   end
 
-  assign record_path = 6'(record_heap << (3'd6 - record_depth));
-
-  // Give a new query the highest free entry, but only from the spare count
-  // that hand-backs have not claimed
+  // Give a new query the highest free entry, but only while another entry is
+  // free for a hand-back and two spare entries are unclaimed, which leaves
+  // room for a normal grant in the same cycle
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       reversed_free[entry] = free[ENTRIES - 1 - entry];
@@ -208,9 +214,7 @@ module fpi_pool #(
   );
 
   assign two_free = |(free & ~lowest_free);
-  assign ingress_room = handback_write ? two_free : (|free);
-  assign ingress_spare = grant_normal ? (spare_count > 5'd1) : (spare_count != 5'd0);
-  assign ingress_taken = ingress_valid & ingress_room & ingress_spare;
+  assign ingress_taken = ingress_valid & two_free & (spare_count > 5'd1);
   assign allocate_handback = lowest_free & {ENTRIES{handback_write}};
   assign allocate_ingress = highest_free & {ENTRIES{ingress_taken}};
 
@@ -241,10 +245,10 @@ module fpi_pool #(
       .ingress_tag    (ingress_tag),
       .ingress_coords (ingress_coords),
       .write_handback (allocate_handback[entry]),
-      .handback_tag   (record[fpi_pkg::REC_TAG_LSB +: 16]),
+      .handback_tag   (record_tag),
       .handback_coords(record_coords),
-      .handback_best  (record[fpi_pkg::REC_BEST0_LSB +: 108]),
-      .handback_error (record[fpi_pkg::REC_ERROR_BIT]),
+      .handback_best  (record_best),
+      .handback_error (record_error),
       .handback_depth (record_depth),
       .handback_path  (record_path),
       .write_new      (new_write[entry]),
@@ -279,9 +283,18 @@ module fpi_pool #(
 
   assign resume_pick = |resume;
 
+  // Register the pick, and read the entry in the next cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_select <= '0;
+    end else begin
+      walk_select <= resume_grant & {ENTRIES{resume_pick}};
+    end
+  end
+
   fpi_clock_gate u_walk_gate (
     .clk        (clk),
-    .enable     (resume_pick),
+    .enable     (|walk_select),
     .reset      (reset),
     .test_enable(scan_en),
     .gated_clk  (walk_clk)
@@ -291,7 +304,7 @@ module fpi_pool #(
     if (reset) begin
       walk_valid <= 1'b0;
     end else begin
-      walk_valid <= resume_pick;
+      walk_valid <= |walk_select;
     end
   end
 
@@ -303,7 +316,7 @@ module fpi_pool #(
     read_path = '0;
     read_error = 1'b0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (resume_grant[entry]) begin
+      if (walk_select[entry]) begin
         read_entry = read_entry | 5'(entry);
         read_coords = read_coords | entry_coords[entry];
         read_third = read_third | entry_best[entry][107:82];
@@ -323,10 +336,14 @@ module fpi_pool #(
     walk_error <= read_error;
   end
 
-  // Pick an entry whose tile has a credit and an idle transmitter
+  // Pick an entry whose tile has a credit and an idle transmitter. The link
+  // control counts a pick from its register, a cycle late, so the tile of the
+  // last pick waits for one cycle.
+  assign tile_open = tile_ready & ~picked_tiles;
+
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      eligible[entry] = dispatch[entry] & tile_ready[entry_tile[entry]];
+      eligible[entry] = dispatch[entry] & tile_open[entry_tile[entry]];
     end
   end
 
@@ -365,10 +382,12 @@ module fpi_pool #(
       picked <= '0;
       picked_valid <= 1'b0;
       picked_tile <= 3'd0;
+      picked_tiles <= '0;
     end else begin
       picked <= dispatch_grant & {ENTRIES{dispatch_pick}};
       picked_valid <= dispatch_pick;
       picked_tile <= dispatch_tile;
+      picked_tiles <= 8'(dispatch_pick) << dispatch_tile;
     end
   end
 
@@ -439,9 +458,9 @@ module fpi_pool #(
 
   // Keep completed entries in the order they completed
   assign order_push = resume_valid & resume_complete;
-  assign head = order[order_read];
   assign done_load = (order_count != 6'd0) & (~done_valid | done_ready);
   assign done_fire = done_valid & done_ready;
+  assign order_following = (order_read == 5'(ENTRIES - 1)) ? 5'd0 : order_read + 5'd1;
 
   always_ff @(posedge clk) begin
     if (order_push) begin
@@ -459,9 +478,27 @@ module fpi_pool #(
         order_write <= (order_write == 5'(ENTRIES - 1)) ? 5'd0 : order_write + 5'd1;
       end
       if (done_load) begin
-        order_read <= (order_read == 5'(ENTRIES - 1)) ? 5'd0 : order_read + 5'd1;
+        order_read <= order_following;
       end
       order_count <= order_count + 6'(order_push) - 6'(done_load);
+    end
+  end
+
+  // Hold the oldest completed entry decoded, so that the result path's read
+  // starts from a register
+  always_comb begin
+    if (order_count == 6'(done_load)) begin
+      head_next = resume_entry;
+    end else if (done_load) begin
+      head_next = order[order_following];
+    end else begin
+      head_next = order[order_read];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      head_select[entry] <= (head_next == 5'(entry));
     end
   end
 
@@ -471,7 +508,6 @@ module fpi_pool #(
     head_error = 1'b0;
     head_best = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      head_select[entry] = (head == 5'(entry));
       if (head_select[entry]) begin
         head_tag = head_tag | entry_tag[entry];
         head_error = head_error | entry_error[entry];
@@ -524,7 +560,7 @@ module fpi_pool #(
   // Count the entries that no hand-back has claimed. A normal grant and a new
   // query each take one, and a freed entry returns one, except a dispatch that
   // settles an exchange, whose entry goes to the hand-back that caused it.
-  assign dispatch_spare = dispatch_pick & ~exchange_pending[dispatch_tile] & ~exchange_settled;
+  assign dispatch_spare = picked_valid & ~exchange_pending[picked_tile] & ~exchange_settled;
 
   assign spare = (spare_count != 5'd0);
 

@@ -39,17 +39,28 @@ module fpi_resume_walker (
   logic [5:0][11:0] square_distance;
   logic             square_clk;
 
+  logic             product_valid;
+  logic [4:0]       product_entry;
+  logic [35:0]      product_coords;
+  logic [25:0]      product_third;
+  logic [5:0]       product_path;
+  logic             product_error;
+  logic [5:0]       product_near_taken;
+  logic [5:0][11:0] product_high;
+  logic [5:0][11:0] product_cross;
+  logic [5:0][11:0] product_low;
+  logic [5:0][23:0] bound;
+  logic [5:0]       qualify;
+  logic             product_clk;
+
   logic             choose_valid;
   logic [4:0]       choose_entry;
   logic [35:0]      choose_coords;
-  logic [25:0]      choose_third;
   logic [5:0]       choose_path;
   logic             choose_error;
-  logic [5:0]       choose_near_taken;
-  logic [5:0][23:0] choose_bound;
+  logic [5:0]       choose_qualify;
   logic             choose_clk;
 
-  logic [5:0]       qualify;
   logic             far_found;
   logic [2:0]       far_depth;
   logic [5:0]       far_path;
@@ -66,6 +77,12 @@ module fpi_resume_walker (
   logic [5:0]       lower_path;
   logic             lower_clk;
 
+  logic             leaf_done;
+  logic [35:0]      final_coords;
+  logic             final_done;
+  logic [2:0]       final_depth;
+  logic [5:0]       final_path;
+  logic             descriptor_found;
   logic [2:0]       leaf_depth;
   logic [5:0]       leaf_path;
   logic             leaf_clk;
@@ -122,10 +139,47 @@ module fpi_resume_walker (
     square_distance <= plane_distance;
   end
 
-  // Square the plane distances into far-child bounds
-  fpi_clock_gate u_choose_gate (
+  // Square each plane distance a = 64 h + l as three products of six bits
+  fpi_clock_gate u_product_gate (
     .clk        (clk),
     .enable     (square_valid),
+    .reset      (reset),
+    .test_enable(scan_en),
+    .gated_clk  (product_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= square_valid;
+    end
+  end
+
+  always_ff @(posedge product_clk) begin
+    product_entry <= square_entry;
+    product_coords <= square_coords;
+    product_third <= square_third;
+    product_path <= square_path;
+    product_error <= square_error;
+    product_near_taken <= square_near_taken;
+    for (int level = 0; level < 6; level++) begin
+      product_high[level] <= square_distance[level][11:6] * square_distance[level][11:6];
+      product_cross[level] <= square_distance[level][11:6] * square_distance[level][5:0];
+      product_low[level] <= square_distance[level][5:0] * square_distance[level][5:0];
+    end
+  end
+
+  // Add the products into the far-child bound and prune against the third
+  // best distance
+  for (genvar level = 0; level < 6; level++) begin : g_bound
+    assign bound[level] = {product_high[level], 12'd0} + {5'd0, product_cross[level], 7'd0} + {12'd0, product_low[level]};
+    assign qualify[level] = product_near_taken[level] & ({2'b00, bound[level]} <= product_third);
+  end
+
+  fpi_clock_gate u_choose_gate (
+    .clk        (clk),
+    .enable     (product_valid),
     .reset      (reset),
     .test_enable(scan_en),
     .gated_clk  (choose_clk)
@@ -135,34 +189,26 @@ module fpi_resume_walker (
     if (reset) begin
       choose_valid <= 1'b0;
     end else begin
-      choose_valid <= square_valid;
+      choose_valid <= product_valid;
     end
   end
 
   always_ff @(posedge choose_clk) begin
-    choose_entry <= square_entry;
-    choose_coords <= square_coords;
-    choose_third <= square_third;
-    choose_path <= square_path;
-    choose_error <= square_error;
-    choose_near_taken <= square_near_taken;
-    for (int level = 0; level < 6; level++) begin
-      choose_bound[level] <= square_distance[level] * square_distance[level];
-    end
+    choose_entry <= product_entry;
+    choose_coords <= product_coords;
+    choose_path <= product_path;
+    choose_error <= product_error;
+    choose_qualify <= qualify;
   end
 
   // Take the deepest ancestor whose far child is not pruned, and start
   // below its far child
-  for (genvar level = 0; level < 6; level++) begin : g_qualify
-    assign qualify[level] = choose_near_taken[level] & ({2'b00, choose_bound[level]} <= choose_third);
-  end
-
   always_comb begin
     far_found = 1'b0;
     far_depth = 3'd0;
     far_path = 6'd0;
     for (int level = 0; level < 6; level++) begin
-      if (qualify[level]) begin
+      if (choose_qualify[level]) begin
         far_found = 1'b1;
         far_depth = 3'(level + 1);
         far_path = (choose_path & (6'b111111 << (6 - level))) | (~choose_path & (6'b100000 >> level));
@@ -207,14 +253,15 @@ module fpi_resume_walker (
     lower_path <= upper_path;
   end
 
-  // Descend depths 3 to 5
+  // Descend depths 3 and 4
   fpi_walk_lower u_lower (
     .start_done (lower_done),
     .start_depth(lower_depth),
     .start_path (lower_path),
     .coords     (lower_coords),
-    .node_axis  (node_axis[63:8]),
-    .node_split (node_split[63:8]),
+    .node_axis  (node_axis[31:8]),
+    .node_split (node_split[31:8]),
+    .done       (leaf_done),
     .depth      (leaf_depth),
     .path       (leaf_path)
   );
@@ -238,13 +285,30 @@ module fpi_resume_walker (
   always_ff @(posedge leaf_clk) begin
     result_entry <= lower_entry;
     result_complete <= lower_complete;
-    result_depth <= leaf_depth;
-    result_path <= leaf_path;
+    final_coords <= lower_coords;
+    final_done <= leaf_done;
+    final_depth <= leaf_depth;
+    final_path <= leaf_path;
   end
 
-  // Look up the leaf's descriptor
-  assign result_dispatch = ~result_complete & descriptor_valid[result_path];
-  assign result_tile = descriptor_tile[result_path];
-  assign result_root = descriptor_root[result_path];
+  // Descend depth 5 and look up the leaf's descriptor
+  fpi_walk_leaf u_leaf (
+    .start_done      (final_done),
+    .start_depth     (final_depth),
+    .start_path      (final_path),
+    .coords          (final_coords),
+    .node_axis       (node_axis[63:32]),
+    .node_split      (node_split[63:32]),
+    .descriptor_valid(descriptor_valid),
+    .descriptor_tile (descriptor_tile),
+    .descriptor_root (descriptor_root),
+    .depth           (result_depth),
+    .path            (result_path),
+    .valid           (descriptor_found),
+    .tile            (result_tile),
+    .root            (result_root)
+  );
+
+  assign result_dispatch = ~result_complete & descriptor_found;
 
 endmodule

@@ -11,30 +11,33 @@ module fpi_round_robin #(
 );
 
   logic [WIDTH-1:0] mask;
-  logic [WIDTH-1:0] masked_first;
-  logic [WIDTH-1:0] plain_first;
+  logic [WIDTH-1:0] masked;
+  logic [WIDTH-1:0] masked_below;
+  logic [WIDTH-1:0] plain_below;
   logic             masked_any;
 
   // Prefer requests above the last grant
-  fpi_first_one #(.WIDTH(WIDTH)) u_masked (
-    .bits (request & mask),
-    .first(masked_first)
+  assign masked = request & mask;
+  assign masked_any = |masked;
+
+  fpi_prefix_or #(.WIDTH(WIDTH)) u_masked (
+    .bits (masked),
+    .below(masked_below)
   );
 
-  fpi_first_one #(.WIDTH(WIDTH)) u_plain (
+  fpi_prefix_or #(.WIDTH(WIDTH)) u_plain (
     .bits (request),
-    .first(plain_first)
+    .below(plain_below)
   );
 
-  assign masked_any = |(request & mask);
-  assign grant = masked_any ? masked_first : plain_first;
+  assign grant = masked_any ? (masked & ~masked_below) : (request & ~plain_below);
 
-  // Move the mask past each grant
+  // Move the mask past each grant: the bits above the first request taken
   always_ff @(posedge clk) begin
     if (reset) begin
       mask <= '1;
     end else if (advance) begin
-      mask <= ~((grant << 1) - 1'b1);
+      mask <= masked_any ? masked_below : plain_below;
     end
   end
 

@@ -89,7 +89,12 @@ module fpi_top #(
 
   // pool and links
   logic [7:0]          handback_pending;
-  logic [7:0][173:0]   handback_record;
+  logic [7:0][15:0]    handback_tag;
+  logic [7:0][35:0]    handback_coords;
+  logic [7:0][107:0]   handback_best;
+  logic [7:0]          handback_error;
+  logic [7:0][2:0]     handback_depth;
+  logic [7:0][5:0]     handback_path;
   logic [7:0]          handback_taken;
   logic [7:0]          handback_request;
   logic [7:0]          receiver_idle;
@@ -101,8 +106,8 @@ module fpi_top #(
   logic                exchange_settled;
   logic [7:0]          waiting;
   logic                spare;
-  logic                dispatch_pick;
-  logic [2:0]          dispatch_tile;
+  logic                picked_valid;
+  logic [2:0]          picked_tile;
   logic                beat0_valid;
   logic [2:0]          beat0_tile;
   logic [63:0]         beat0_data;
@@ -317,7 +322,12 @@ module fpi_top #(
     .ingress_taken   (ingress_taken),
     .ingress_entry   (ingress_entry),
     .handback_pending(handback_pending),
-    .handback_record (handback_record),
+    .handback_tag    (handback_tag),
+    .handback_coords (handback_coords),
+    .handback_best   (handback_best),
+    .handback_error  (handback_error),
+    .handback_depth  (handback_depth),
+    .handback_path   (handback_path),
     .handback_taken  (handback_taken),
     .new_valid       (new_valid),
     .new_entry       (new_entry),
@@ -347,8 +357,8 @@ module fpi_top #(
     .exchange_settled(exchange_settled),
     .waiting         (waiting),
     .spare           (spare),
-    .dispatch_pick   (dispatch_pick),
-    .dispatch_tile   (dispatch_tile),
+    .picked_valid    (picked_valid),
+    .picked_tile     (picked_tile),
     .beat0_valid     (beat0_valid),
     .beat0_tile      (beat0_tile),
     .beat0_data      (beat0_data),
@@ -374,8 +384,8 @@ module fpi_top #(
     .credit_return   (credit_return),
     .waiting         (waiting),
     .spare           (spare),
-    .dispatch_pick   (dispatch_pick),
-    .dispatch_tile   (dispatch_tile),
+    .picked_valid    (picked_valid),
+    .picked_tile     (picked_tile),
     .tile_ready      (tile_ready),
     .exchange_pending(exchange_pending),
     .grant           (grant),
@@ -417,7 +427,12 @@ module fpi_top #(
       .idle         (receiver_idle[tile]),
       .credit_return(credit_return[tile]),
       .complete     (handback_pending[tile]),
-      .record       (handback_record[tile])
+      .tag          (handback_tag[tile]),
+      .coords       (handback_coords[tile]),
+      .best         (handback_best[tile]),
+      .error        (handback_error[tile]),
+      .depth        (handback_depth[tile]),
+      .path         (handback_path[tile])
     );
   end
 

@@ -1,41 +1,35 @@
-// Upper-tree descent, depths 3 to 5
+// Upper-tree descent, depths 3 and 4
 
 module fpi_walk_lower (
   input  logic              start_done,
   input  logic [2:0]        start_depth,
   input  logic [5:0]        start_path,
   input  logic [35:0]       coords,
-  input  logic [63:8][1:0]  node_axis,
-  input  logic [63:8][11:0] node_split,
+  input  logic [31:8][1:0]  node_axis,
+  input  logic [31:8][11:0] node_split,
+  output logic              done,
   output logic [2:0]        depth,
   output logic [5:0]        path
 );
 
-  logic [6:0][1:0]  candidate_axis;
-  logic [6:0][11:0] candidate_split;
-  logic [6:0]       leaf;
-  logic [6:0]       right;
+  logic [2:0][1:0]  candidate_axis;
+  logic [2:0][11:0] candidate_split;
+  logic [2:0]       leaf;
+  logic [2:0]       right;
   logic [1:0]       leaf4;
   logic [1:0]       right4;
-  logic [3:0]       leaf5;
-  logic [3:0]       right5;
-  logic             done;
 
-  // Fetch the seven nodes that the path above depth 3 leaves possible
+  // Fetch the three nodes that the path above depth 3 leaves possible
   always_comb begin
-    candidate_axis[0] = node_axis[{3'b001, start_path[5:3]}];
-    candidate_split[0] = node_split[{3'b001, start_path[5:3]}];
+    candidate_axis[0] = node_axis[{2'b01, start_path[5:3]}];
+    candidate_split[0] = node_split[{2'b01, start_path[5:3]}];
     for (int branch = 0; branch < 2; branch++) begin
-      candidate_axis[1 + branch] = node_axis[{2'b01, start_path[5:3], branch[0]}];
-      candidate_split[1 + branch] = node_split[{2'b01, start_path[5:3], branch[0]}];
-    end
-    for (int branch = 0; branch < 4; branch++) begin
-      candidate_axis[3 + branch] = node_axis[{1'b1, start_path[5:3], branch[1:0]}];
-      candidate_split[3 + branch] = node_split[{1'b1, start_path[5:3], branch[1:0]}];
+      candidate_axis[1 + branch] = node_axis[{1'b1, start_path[5:3], branch[0]}];
+      candidate_split[1 + branch] = node_split[{1'b1, start_path[5:3], branch[0]}];
     end
   end
 
-  for (genvar candidate = 0; candidate < 7; candidate++) begin : g_candidate
+  for (genvar candidate = 0; candidate < 3; candidate++) begin : g_candidate
     fpi_node_test u_test (
       .coords(coords),
       .axis  (candidate_axis[candidate]),
@@ -47,8 +41,6 @@ module fpi_walk_lower (
 
   assign leaf4 = leaf[2:1];
   assign right4 = right[2:1];
-  assign leaf5 = leaf[6:3];
-  assign right5 = right[6:3];
 
   always_comb begin
     done = start_done;
@@ -75,19 +67,9 @@ module fpi_walk_lower (
       end
     end
 
-    // Depth 5
-    if (!done && start_depth <= 3'd5) begin
-      if (leaf5[path[2:1]]) begin
-        done = 1'b1;
-        depth = 3'd5;
-      end else begin
-        path[0] = right5[path[2:1]];
-      end
-    end
-
-    // Every node at depth 6 is a leaf
-    if (!done) begin
-      depth = 3'd6;
+    // Continue at depth 5 unless the start lies deeper
+    if (!done && start_depth < 3'd5) begin
+      depth = 3'd5;
     end
   end
 
