@@ -18,6 +18,18 @@ if {$::env(STEP) eq "level"} {
   read_db $::env(LEVEL_DB)
   set block [ord::get_db_block]
 
+  # Rename each net that bears a port's name without being the port's net
+  # The netlist writer renames such a net but the SPEF keeps its name, which the timer then reads as the
+  # port's net. The new name is the one that the writer would give.
+  foreach net [$block getNets] {
+    set bterm [$block findBTerm [$net getName]]
+    if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+      set name net_[regsub -all {[^A-Za-z0-9_]} [$net getName] _]
+      puts "net [$net getName] renamed $name"
+      $net rename $name
+    }
+  }
+
   # Write the netlist unless a final one is given
   if {$::env(NETLIST) ne ""} {
     write_verilog $::env(NETLIST)
