@@ -21,7 +21,7 @@
     ],
     "inc": [],
     "data": ["tests/cases/top"],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=virus",

@@ -48,6 +48,7 @@ module fpi_tb_scoreboard (
   int unsigned commits;
   int unsigned resets;
   int unsigned peak_in_flight;
+  int unsigned load_waits;
   longint first_query_cycle;
   longint last_result_cycle;
   longint commit_cycle;
@@ -89,6 +90,7 @@ module fpi_tb_scoreboard (
     commits = 0;
     resets = 0;
     peak_in_flight = 0;
+    load_waits = 0;
     first_query_cycle = -1;
     last_result_cycle = -1;
     commit_cycle = -1;
@@ -364,6 +366,11 @@ module fpi_tb_scoreboard (
       if (since_low == 7 && !load_ready_after_reset && s_load_tready !== 1'b1) begin
         fail("s_load_tready did not rise 6 or 7 cycles after the reset");
       end
+    end
+
+    // cycles in which a drained block leaves a load beat waiting
+    if (armed && !closed && s_load_tvalid === 1'b1 && s_load_tready !== 1'b1 && in_flight.num() == 0 && !committed_now) begin
+      load_waits = load_waits + 1;
     end
 
     // transfers of this cycle

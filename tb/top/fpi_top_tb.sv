@@ -638,6 +638,8 @@ module fpi_top_tb;
     int half;
     logic shared_tags;
     int old_count;
+    int unsigned load_waits_before;
+    int unsigned load_waits;
     logic [63:0] old_queries [$];
 
     set_traffic(15, 15, 0, 0);
@@ -657,6 +659,7 @@ module fpi_top_tb;
 
     read_case("frames2");
     stage_case();
+    load_waits_before = u_score.load_waits;
     shared_tags = 1'b1;
     foreach (old_queries[query]) begin
       shared_tags &= u_score.staged.exists(int'(old_queries[query][51:36]));
@@ -694,6 +697,11 @@ module fpi_top_tb;
     load_gap = 0;
     send_control(PACKET_NOP);
     wait_load_taken("frames2 load and a NOP behind its COMMIT");
+    load_waits = u_score.load_waits - load_waits_before;
+    $display("the drained block kept load beats waiting for %0d cycles of the %0d-beat reload", load_waits, load_count + 1);
+    if (load_waits > load_count / 4 + 16) begin
+      bench_fail($sformatf("the reload took %0d cycles beyond its beats after the block drained", load_waits));
+    end
     wait_cycles(40);
     send_control(PACKET_BEGIN);
     send_control(PACKET_COMMIT);
