@@ -5,7 +5,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 JOBS=${JOBS:-4}
-OUT=build/test
+BUILD=${BUILD:-build/impl}
+OUT=${TEST_OUT:-build/test}
 mkdir -p "$OUT"
 passed=0
 failed=0
@@ -30,7 +31,7 @@ step() {
 }
 
 # Reference model
-step model python3 -m model.selftest
+step model python3 model/selftest.py
 
 # Sign-off function checks of both levels
 step function_fpi_tile signoff run signoff/fpi_tile.toml --only lock,design,bench,mutants -j "$JOBS" \
@@ -39,16 +40,22 @@ step function_fpi_top signoff run signoff/fpi_top.toml --only lock,design,bench,
   --out "$OUT/signoff-fpi_top"
 
 # Tile flow through placement, its floorplan targets and constraints
-step flow_fpi_tile make place LEVEL=fpi_tile
-step floorplan_fpi_tile make check-floorplan LEVEL=fpi_tile
-step equivalence_fpi_tile make equivalence LEVEL=fpi_tile
-step early_fpi_tile make early LEVEL=fpi_tile
+step flow_fpi_tile make place LEVEL=fpi_tile BUILD="$BUILD"
+step floorplan_fpi_tile make check-floorplan LEVEL=fpi_tile BUILD="$BUILD"
+step equivalence_fpi_tile make equivalence LEVEL=fpi_tile BUILD="$BUILD"
+step early_fpi_tile make early LEVEL=fpi_tile BUILD="$BUILD"
 
-# Top synthesis on the tile's placed views, and its constraints
-step views_fpi_tile make views LEVEL=fpi_tile
-step synth_fpi_top make synth LEVEL=fpi_top
-step early_fpi_top make early-synth LEVEL=fpi_top
+# Scan chains of the placed tile, and its reset from an unknown state
+step scan_shift_fpi_tile make scan-shift LEVEL=fpi_tile BUILD="$BUILD"
+step reset_x_fpi_tile make reset-x LEVEL=fpi_tile BUILD="$BUILD"
 
+# Top synthesis on the tile's placed views, its constraints and its reset
+step views_fpi_tile make views LEVEL=fpi_tile BUILD="$BUILD"
+step synth_fpi_top make synth LEVEL=fpi_top BUILD="$BUILD"
+step early_fpi_top make early-synth LEVEL=fpi_top BUILD="$BUILD"
+step reset_x_fpi_top make reset-x LEVEL=fpi_top BUILD="$BUILD"
+
+echo "all steps took $SECONDS s"
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
