@@ -4,3 +4,6 @@ tile_place_first,fpi_tile,stitch,-59.9,-102.0,-9.9,,,,,runs/tile_place_first.rst
 tile_place_first,fpi_tile,placement,29.1,0.0,-10.1,,,3807.1,22377,runs/tile_place_first.rst
 synth_first,fpi_top,synthesis,,,,,,7830.8,48474,runs/synth_first.rst
 tile_place_5f8bf84,fpi_tile,placement,22.5,0.0,-9.9,,,3755.7,21513,runs/synth_first.rst
+top_place_first,fpi_top,global,-278.3,-651547.1,23.6,,,,,runs/top_place_first.rst
+top_place_first,fpi_top,stitch,-469.6,-670680.7,23.6,,,,,runs/top_place_first.rst
+top_place_first,fpi_top,placement,-230.1,-493566.4,22.6,0,,11558.1,76364,runs/top_place_first.rst
