@@ -59,6 +59,19 @@ def number(value):
         return None
 
 
+def path_of(figures, name):
+    """The worst path's ends of a figure, on a line of their own."""
+    stem = name.removesuffix("_wns")
+    if f"{stem}_from" not in figures:
+        return ""
+    return f"\n      from {figures[stem + '_from']}\n      to   {figures[stem + '_to']}"
+
+
+def pair_of(figures, group):
+    """The latest and the earliest register of a group, on lines of their own."""
+    return f"\n      latest   {figures['skew_latest_' + group]}\n      earliest {figures['skew_earliest_' + group]}"
+
+
 def prepare_level(args, level, database, netlist, spefs):
     """The level's netlist and its parasitics at each corner, written from its database where none is given."""
     folder = os.path.join(args.out, "levels", level)
@@ -180,7 +193,7 @@ def main():
             figures = results[corner, mode]
             for name in ("setup_wns", "hold_wns", "boundary_setup_wns", "boundary_hold_wns"):
                 value = number(figures[name])
-                verdict(value is not None and value >= 0, f"{corner} {mode} {name} {figures[name]} ps")
+                verdict(value is not None and value >= 0, f"{corner} {mode} {name} {figures[name]} ps" + path_of(figures, name))
             count = int(figures["unconstrained_endpoints"])
             verdict(count == 0, f"{corner} {mode} {count} unconstrained endpoints")
 
@@ -192,10 +205,12 @@ def main():
             verdict(untimed == 0, f"{corner} {mode} {untimed} of {figures['scan_inputs']} scan inputs untimed")
             worst = number(figures["scan_hold_wns"])
             verdict(worst is not None and worst >= 0 and figures["scan_hold_violations"] == "0",
-                    f"{corner} {mode} scan input hold {figures['scan_hold_wns']} ps, {figures['scan_hold_violations']} violations")
+                    f"{corner} {mode} scan input hold {figures['scan_hold_wns']} ps, {figures['scan_hold_violations']} violations"
+                    + path_of(figures, "scan_hold_wns"))
             worst = number(figures["scan_boundary_hold_wns"])
             verdict(worst is not None and worst >= 0,
-                    f"{corner} {mode} hold of {figures['scan_boundary_hops']} scan hops across the tile boundary {figures['scan_boundary_hold_wns']} ps")
+                    f"{corner} {mode} hold of {figures['scan_boundary_hops']} scan hops across the tile boundary "
+                    f"{figures['scan_boundary_hold_wns']} ps" + path_of(figures, "scan_boundary_hold_wns"))
 
     # Skew of each tile and of the block, from the functional sessions or from the tile alone
     for corner in args.corners:
@@ -203,13 +218,15 @@ def main():
             figures = results[corner, "func"]
             tiles = sorted((name for name in figures if name.startswith("skew_u_tile")), key=lambda name: int(name[11:]))
             for name in tiles:
-                verdict(float(figures[name]) <= TILE_SKEW_PS, f"{corner} {name[5:]} skew {figures[name]} ps (at most {TILE_SKEW_PS:.0f})")
+                verdict(float(figures[name]) <= TILE_SKEW_PS,
+                        f"{corner} {name[5:]} skew {figures[name]} ps (at most {TILE_SKEW_PS:.0f})" + pair_of(figures, name[5:]))
             verdict(float(figures["skew_block"]) <= BLOCK_SKEW_PS,
-                    f"{corner} block skew {figures['skew_block']} ps (at most {BLOCK_SKEW_PS:.0f})")
+                    f"{corner} block skew {figures['skew_block']} ps (at most {BLOCK_SKEW_PS:.0f})" + pair_of(figures, "block"))
             continue
         if (corner, "tile") in results:
-            value = results[corner, "tile"]["skew_tile"]
-            verdict(float(value) <= TILE_SKEW_PS, f"{corner} skew of the tile alone {value} ps (at most {TILE_SKEW_PS:.0f})")
+            figures = results[corner, "tile"]
+            verdict(float(figures["skew_tile"]) <= TILE_SKEW_PS,
+                    f"{corner} skew of the tile alone {figures['skew_tile']} ps (at most {TILE_SKEW_PS:.0f})" + pair_of(figures, "tile"))
         else:
             verdict(False, f"{corner} tile skew not measurable, the tile has no clock tree")
         verdict(False, f"{corner} block skew not measurable, the clock tree is not built at every level")

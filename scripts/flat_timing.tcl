@@ -162,6 +162,11 @@ proc slack_of {ends} {
   if {![llength $ends]} { return none }
   format %.1f [get_property [lindex $ends 0] slack]
 }
+proc ends_of {name ends} {
+  if {![llength $ends]} return
+  figure ${name}_from [get_full_name [get_property [lindex $ends 0] startpoint]]
+  figure ${name}_to [get_full_name [get_property [lindex $ends 0] endpoint]]
+}
 
 # Clock arrival at every register, midway between early and late, grouped by tile
 # Macros and clock gates are no sinks of the tree and are left out.
@@ -190,6 +195,8 @@ proc report_skew {arrivals groups} {
     lassign [lindex $sorted 0] earliest earliest_pin
     lassign [lindex $sorted end] latest latest_pin
     figure skew_$group [format %.1f [expr {$latest - $earliest}]]
+    figure skew_latest_$group $latest_pin
+    figure skew_earliest_$group $earliest_pin
     puts $file [format "%s: skew %.1f ps over %d registers" $group [expr {$latest - $earliest}] [llength $sorted]]
     foreach entry [lrange $sorted end-4 end] {
       puts $file [format "  late  %8.1f  %s" {*}$entry]
@@ -197,7 +204,6 @@ proc report_skew {arrivals groups} {
     foreach entry [lrange $sorted 0 4] {
       puts $file [format "  early %8.1f  %s" {*}$entry]
     }
-    puts "  latest $latest_pin, earliest $earliest_pin"
   }
   close $file
   report_clock_skew -setup -digits 1 > $::out/clock_skew_pairs.txt
@@ -255,6 +261,7 @@ foreach tile $tiles {
 foreach {side name} {max setup min hold} {
   set ends [find_timing_paths -path_delay $side -through $boundary -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
   figure boundary_${name}_wns [slack_of $ends]
+  ends_of boundary_$name $ends
   report_checks -path_delay $side -through $boundary -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 \
     > $out/boundary_$name.rpt
   report_checks -path_delay $side -through $boundary -group_path_count 3 -fields {slew capacitance} -digits 1 \
@@ -278,6 +285,7 @@ figure scan_inputs_untimed [llength $untimed]
 figure scan_hold_violations $violations
 set ends [find_timing_paths -path_delay min -to $scan_inputs -group_path_count 1 -endpoint_path_count 1]
 figure scan_hold_wns [slack_of $ends]
+ends_of scan_hold $ends
 set file [open $out/scan_untimed.txt w]
 puts $file [join $untimed \n]
 close $file
@@ -291,6 +299,7 @@ foreach tile $tiles {
 set ends [find_timing_paths -path_delay min -through $hops -to $scan_inputs -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
 figure scan_boundary_hops [llength $ends]
 figure scan_boundary_hold_wns [slack_of $ends]
+ends_of scan_boundary_hold $ends
 report_checks -path_delay min -through $hops -to $scan_inputs -group_path_count 3 -fields {slew capacitance} -digits 1 \
   > $out/scan_boundary_hold.rpt
 
