@@ -5,6 +5,7 @@ module fpi_stream_arbiter (
   input  logic reset,
   input  logic reset_next,
   input  logic s_load_tvalid,
+  input  logic s_load_tlast,
   input  logic s_query_tvalid,
   input  logic commit,
   input  logic load_pipe_busy,
@@ -25,6 +26,7 @@ module fpi_stream_arbiter (
   logic [7:0] in_flight;
   logic       drained;
   logic       ingress_free_next;
+  logic       packet_end;
 
   // Count queries from acceptance until the pool hands them to the result path
   always_ff @(posedge clk) begin
@@ -55,11 +57,15 @@ module fpi_stream_arbiter (
     end
   end
 
+  // Close the load stream for the cycle after each packet's last beat, because a
+  // COMMIT holds from that cycle on but the load unit decodes it only then.
+  assign packet_end = s_load_tvalid & s_load_tready & s_load_tlast;
+
   // Open the query stream for a query already on offer, and every other cycle
   // at most, so that each opening knows whether the last one delivered. A load
   // that becomes valid with a query in the same cycle therefore wins.
   always_ff @(posedge clk) begin
-    s_load_tready <= ~reset_next & ~committed_next & drained;
+    s_load_tready <= ~reset_next & ~committed_next & drained & ~packet_end;
     s_query_tready <= ~reset_next & committed_next & s_query_tvalid & ~load_pipe_busy & ~s_query_tready & ingress_free_next;
   end
 

@@ -250,6 +250,7 @@ module fpi_top #(
     .reset             (reset),
     .reset_next        (reset_next),
     .s_load_tvalid     (s_load_tvalid),
+    .s_load_tlast      (s_load_tlast),
     .s_query_tvalid    (s_query_tvalid),
     .commit            (commit),
     .load_pipe_busy    (load_pipe_busy),
