@@ -209,6 +209,8 @@ proc report_skew {arrivals groups} {
   report_clock_skew -setup -digits 1 > $::out/clock_skew_pairs.txt
   report_clock_skew -hold -digits 1 >> $::out/clock_skew_pairs.txt
 }
+
+# Clocks of the session
 figure clocks $::env(CLOCKS)
 
 # Count drivers without parasitics
@@ -296,7 +298,7 @@ set hops {}
 foreach tile $tiles {
   lappend hops {*}[get_pins $tile/scan_in*] {*}[get_pins $tile/scan_out*]
 }
-set ends [find_timing_paths -path_delay min -through $hops -to $scan_inputs -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+set ends [find_timing_paths -path_delay min -through $hops -to $scan_inputs -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
 figure scan_boundary_hops [llength $ends]
 figure scan_boundary_hold_wns [slack_of $ends]
 ends_of scan_boundary_hold $ends
