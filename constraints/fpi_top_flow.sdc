@@ -5,6 +5,14 @@ create_clock -name core_clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
+# Test clock on the same port
+# scan_en changes only between shift and capture, on the test clock, so its paths to the scan enables are timed
+# against that clock alone. Both clocks are modes of one port and never run together.
+create_clock -name scan_clk -period 10000 -add [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+set_clock_groups -physically_exclusive -group core_clk -group scan_clk
+
 # Port drivers and loads, the clock too
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_inputs]
@@ -49,10 +57,16 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_output_delay {*}$outside -max 500 [get_ports status_*]
 set_output_delay {*}$outside -min 0 [get_ports status_*]
 
-# Scan ports at the core clock
-# scan_en stays free here, unlike in the sign-off modes, because the timer passes no clock edge through a
-# clock gate whose test enable is held at 1. Shift paths timed at the core clock also meet the test clock.
-set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+# Scan chains at the core clock
+# Shift paths timed at the core clock also meet the test clock, and their hold is the same.
+set_input_delay {*}$outside -max 500 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Scan enable at the test clock
+# scan_en stays free here, unlike in the sign-off modes, because the timer passes no clock edge through a
+# clock gate whose test enable is held at 1.
+set test_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$test_outside -max 3000 [get_ports scan_en]
+set_input_delay {*}$test_outside -min 0 [get_ports scan_en]
