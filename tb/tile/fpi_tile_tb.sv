@@ -72,6 +72,8 @@ module fpi_tile_tb;
   bit reset_garbage = 1'b1;
   bit recycle = 1'b0;
   int release_limit = 0;
+  int passes = 1;
+  bit withhold = 1'b0;
 
   // reset commands from the sequence, carried out by the cycle process
   int reset_requests = 0;
@@ -90,6 +92,7 @@ module fpi_tile_tb;
   logic [191:0] dispatch_record [MAX_RECORDS];
   logic [191:0] expect_record [MAX_RECORDS];
   int record_count = 0;
+  int release_order [2*MAX_RECORDS];
   int tag_index [65536];
   logic [15:0] decoy_tag = '0;
 
@@ -465,8 +468,8 @@ module fpi_tile_tb;
     request_d <= hb_request;
 
     // release records to the queue
-    while (released < release_limit && released < record_count) begin
-      queue[(queue_head + queue_count) % QUEUE_SIZE] = released;
+    while (released < release_limit && released < passes * record_count) begin
+      queue[(queue_head + queue_count) % QUEUE_SIZE] = release_order[released];
       queue_count++;
       released++;
     end
@@ -532,6 +535,10 @@ module fpi_tile_tb;
       decoy_beats = 0;
       if (disp_gap > 0 && !first_after_reset) begin
         disp_gap--;
+      end else if (credits > 0 && queue_count > 0 && in_flight[queue[queue_head]]) begin
+        // A record is never in the tile twice, so its second copy goes to the back of the queue.
+        queue[(queue_head + queue_count) % QUEUE_SIZE] = queue[queue_head];
+        queue_head = (queue_head + 1) % QUEUE_SIZE;
       end else if (credits > 0 && queue_count > 0) begin
         index = queue[queue_head];
         if (!first_after_reset && chance(decoy_percent)) begin
@@ -576,7 +583,7 @@ module fpi_tile_tb;
     if (in_reset) begin
       garbage_accept = reset_garbage && chance(50);
       drive_accept = garbage_accept;
-    end else if (grant_cycle != NO_CYCLE) begin
+    end else if (grant_cycle != NO_CYCLE || withhold) begin
       drive_accept = 1'b0;
     end else if (hb_request === 1'b1 && !ignore) begin
       if (accept_wait > 0) begin
@@ -728,6 +735,18 @@ module fpi_tile_tb;
       end
       tag_index[dispatch_record[i][15:0]] = i;
     end
+    // case order first, then a shuffled second pass
+    for (int i = 0; i < record_count; i++) begin
+      release_order[i] = i;
+      release_order[record_count + i] = i;
+    end
+    for (int i = record_count - 1; i > 0; i--) begin
+      automatic int j = pick_sequence(i);
+      automatic int swap = release_order[record_count + i];
+      release_order[record_count + i] = release_order[record_count + j];
+      release_order[record_count + j] = swap;
+    end
+
     decoy_tag = 16'hFFFF;
     while (tag_index[decoy_tag] >= 0) begin
       decoy_tag--;
@@ -810,7 +829,7 @@ module fpi_tile_tb;
 
     missing = 0;
     for (int i = 0; i < record_count; i++) begin
-      if ((test_name == "virus" ? completions[i] < 1 : completions[i] != 1) || in_flight[i]) begin
+      if ((test_name == "virus" ? completions[i] < 1 : completions[i] != passes) || in_flight[i]) begin
         missing++;
         if (missing <= 4) begin
           fail($sformatf("record %0d tag %h came back %0d times", i, dispatch_record[i][15:0], completions[i]));
@@ -936,6 +955,9 @@ module fpi_tile_tb;
       wait_cycles(30);
       check_reads("after the pulses");
     end else begin
+      // every record twice, the second time in a shuffled order
+      passes = 2;
+      release_limit <= 2 * record_count;
       if (test_name == "search") begin
         traffic(0, 0, 0, 0, 0, 0);
       end else if (test_name == "protocol") begin
@@ -944,6 +966,14 @@ module fpi_tile_tb;
         traffic(25, 35, 0, 0, 0, 3);
       end
       reset_tile(4, -1, 1'b0);
+      if (test_name == "protocol") begin
+        // Hold every grant back until all contexts have finished and wait to hand back.
+        wait_cycles(300);
+        withhold <= 1'b1;
+        wait_cycles(400);
+        $display("fpi_tile_tb: grants held back for 400 cycles, %0d records in the tile", outstanding);
+        withhold <= 1'b0;
+      end
       wait_drained();
       wait_cycles(40);
       check_reads(test_name);
