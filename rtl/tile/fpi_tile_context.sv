@@ -107,7 +107,7 @@ module fpi_tile_context
 
   // compare the stack top with the third best
   assign top_bound = {stack[0][BOUND_BITS-2:1], 1'b0, stack[0][0]};
-  assign pruned = {2'b00, top_bound} > best2[ENTRY_BITS-1 -: DIST_BITS];
+  assign pruned = DIST_BITS'(top_bound) > best2[ENTRY_BITS-1 -: DIST_BITS];
 
   // decide the step taken when granted
   assign wants_row = state == STATE_FETCH || descended || !pruned;
