@@ -68,16 +68,27 @@ before_stitch := global
 before_place := stitch
 
 # Stages after placement, at the slow and fast corners together
-ROUTE_STAGES := cts global_route
+ROUTE_STAGES := cts global_route detail_route antenna fill final
 STAGES += $(ROUTE_STAGES)
 .PHONY: $(ROUTE_STAGES)
 script_cts := flow/cts.tcl
 script_global_route := flow/global_route.tcl
+script_detail_route := flow/detail_route.tcl
+script_antenna := flow/antenna.tcl
+script_fill := flow/fill.tcl
+script_final := flow/final.tcl
 before_cts := place
 before_global_route := cts
-$(foreach stage,$(ROUTE_STAGES),$(eval setup_$(stage) := flow/open_corners.tcl))
+before_detail_route := global_route
+before_antenna := detail_route
+before_fill := antenna
+before_final := fill
+$(foreach stage,$(ROUTE_STAGES) views,$(eval setup_$(stage) := flow/open_corners.tcl))
+
+# Views of the routed level, or of the placed one with VIEWS_FROM=place
+VIEWS_FROM ?= final
 script_views := flow/views.tcl
-before_views := place
+before_views := $(VIEWS_FROM)
 
 # Stages that the top runs with scripts of its own
 script_floorplan_fpi_top := flow/top_floorplan.tcl
@@ -106,15 +117,21 @@ $(BUILD)/%/layout.odb: $(BUILD)/%/inputs.sum
 	$(LAYOUT) -log $(@D)/stage.log $(call script_of,$*) > /dev/null 2>&1 || (tail -30 $(@D)/stage.log; false)
 	@test -f $@
 
-# Timing view and abstract of a hardened level
-# The view is written from constraints without port drivers, which would count into every arc.
+# Timing views, abstract, netlist and parasitics of a hardened level
+# The views are written from constraints without port drivers, which would count into every arc, and each
+# corner in a session of its own, because a session with several corners gives every view the slow
+# clock-to-output.
+VIEW_CORNERS := SS TT FF
 $(BUILD)/%/views/SS.lib: $(BUILD)/%/views/inputs.sum
 	@echo "views of $*"
 	grep -v '^set_driving_cell' constraints/$*_flow.sdc > $(@D)/views.sdc
-	LEVEL=$* OUT=$(@D) SDC=$(@D)/views.sdc NETLIST= IN_DB=$(BUILD)/$*/place/layout.odb BLOCK_LIBS= BLOCK_LEFS= \
-	$(LAYOUT) -log $(@D)/stage.log flow/views.tcl > /dev/null 2>&1 || (tail -30 $(@D)/stage.log; false)
+	for corner in $(VIEW_CORNERS); do \
+	  LEVEL=$* OUT=$(@D) SDC=$(@D)/views.sdc NETLIST= IN_DB=$(BUILD)/$*/$(VIEWS_FROM)/layout.odb \
+	  BLOCK_LIBS= BLOCK_LEFS= CORNERS=$$corner \
+	  $(LAYOUT) -log $(@D)/$$corner.log flow/views.tcl > /dev/null 2>&1 || (tail -30 $(@D)/$$corner.log; false) || exit 1; \
+	done
 	@test -f $@
-$(BUILD)/%/views/abstract.lef: $(BUILD)/%/views/SS.lib
+$(BUILD)/%/views/abstract.lef $(BUILD)/%/views/TT.lib $(BUILD)/%/views/FF.lib: $(BUILD)/%/views/SS.lib
 	@test -f $@
 
 # Targets by level
@@ -127,6 +144,22 @@ synth-top:
 	$(MAKE) synth LEVEL=fpi_top
 place-tile:
 	$(MAKE) place LEVEL=fpi_tile
+route-tile:
+	$(MAKE) gds views LEVEL=fpi_tile
+
+# GDS of the final layout, merged with the kit's cells
+.PHONY: gds route-tile
+gds: $(BUILD)/$(LEVEL)/final/layout.gds
+$(BUILD)/%/final/layout.gds: $(BUILD)/%/final/layout.odb flow/stream_gds.py
+	DEF=$(BUILD)/$*/final/layout.def GDS=$@ BLOCK_LEFS="$(call block_lefs,$*)" \
+	klayout -zz -r flow/stream_gds.py > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; false)
+
+# Picture of the routed level
+.PHONY: route-picture
+route-picture: $(BUILD)/$(LEVEL)/final/layout.png
+$(BUILD)/%/final/layout.png: $(BUILD)/%/final/layout.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$*/final/layout.def IMAGE=$@ BLOCK_LEFS="$(call block_lefs,$*)" \
+	openroad -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; false)
 
 # Picture of the placed level
 picture: $(BUILD)/$(LEVEL)/place/layout.png
@@ -148,6 +181,13 @@ bumps: signoff/fpi_top_bumps.toml
 signoff/fpi_top_bumps.toml: $(BUILD)/fpi_top/power/layout.odb flow/top_bumps.tcl flow/fpi_top.tcl
 	IN_DB=$< BUMPS=$@ $(LAYOUT) -log $(BUILD)/fpi_top/power/bumps.log flow/top_bumps.tcl > /dev/null 2>&1 \
 	|| (tail -20 $(BUILD)/fpi_top/power/bumps.log; false)
+
+# Feed points of the tile's supply analysis, where the top's M7 straps land on its M6 pins
+.PHONY: feeds
+feeds: signoff/fpi_tile_feeds.toml
+signoff/fpi_tile_feeds.toml: $(BUILD)/fpi_tile/power/layout.odb flow/tile_feeds.tcl flow/fpi_tile.tcl
+	LEVEL=fpi_tile IN_DB=$< FEEDS=$@ $(LAYOUT) -log $(BUILD)/fpi_tile/power/feeds.log flow/tile_feeds.tcl > /dev/null 2>&1 \
+	|| (tail -20 $(BUILD)/fpi_tile/power/feeds.log; false)
 
 # Spine density and routing congestion of the placed top
 .PHONY: top-report

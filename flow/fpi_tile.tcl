@@ -54,8 +54,11 @@ set hold_margin 10
 # Global route
 set route_adjustment 0.25
 
-# Fill
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill of each threshold, which must match the implant of the cells beside it
+set fill_cells {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 
 # Supply feed points of the tile's own drop analysis
 # The top's M7 straps land on the tile's M6 pins at most 10 um apart for each rail, so the tile is fed only

@@ -41,5 +41,4 @@ puts "overflow after repair: $overflow gcell edges"
 
 report_corners -global_routing
 report_wire_length -global_route -summary > $out/wire_length.txt
-write_guides $out/route.guide
 save_stage

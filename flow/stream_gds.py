@@ -1,0 +1,54 @@
+# GDS of a routed layout
+
+import os
+import sys
+
+import klayout.db as db
+
+platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
+def_file = os.environ["DEF"]
+gds_file = os.environ["GDS"]
+block_lefs = os.environ.get("BLOCK_LEFS", "").split()
+
+# Reader settings and layer map of the kit's technology
+technology = db.Technology()
+technology.load(os.path.join(platform, "KLayout/asap7.lyt"))
+options = technology.load_layout_options
+config = options.lefdef_config
+
+# Views, with every LEF path made absolute, because the technology counts them from the DEF's folder
+lef_dir = os.path.join(platform, "lef")
+cell_lefs = [os.path.join(lef_dir, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")]
+config.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + cell_lefs + block_lefs
+config.read_lef_with_def = False
+
+# Take each cell's drawing from the kit's GDS, as an instance, where the LEF names it as FOREIGN
+cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds") for flavour in ("R", "L", "SL")]
+config.macro_layout_files = cell_gds
+config.macro_resolution_mode = 0
+options.lefdef_config = config
+
+print(f"reading {def_file}")
+layout = db.Layout()
+layout.read(def_file, options)
+
+# Stop on a cell that kept only its LEF outline
+tops = layout.top_cells()
+if len(tops) != 1:
+    sys.exit(f"expected one top cell, found {[cell.name for cell in tops]}")
+top = tops[0]
+kit_cells = set()
+for path in cell_gds:
+    kit = db.Layout()
+    kit.read(path)
+    kit_cells.update(cell.name for cell in kit.each_cell())
+placed = {layout.cell(index).name for index in top.each_child_cell()}
+missing = sorted(name for name in placed if name.endswith(("_R", "_L", "_SL")) and name not in kit_cells)
+if missing:
+    sys.exit(f"cells without a drawing: {missing[:10]}")
+empty = sorted(name for name in placed if name in kit_cells and layout.cell(name).bbox().empty())
+if empty:
+    sys.exit(f"cells left empty: {empty[:10]}")
+
+print(f"writing {gds_file}: top cell {top.name}, {len(placed)} cell kinds, {top.child_instances()} instances")
+layout.write(gds_file)
