@@ -1,4 +1,4 @@
-include = "signoff/fpi_tile.limits.toml"
+include = ["signoff/fpi_tile.limits.toml", "signoff/fpi_tile_feeds.toml"]
 design = "designs/fpi_tile.json"
 
 # Mission mode, scan enable held low
@@ -30,3 +30,25 @@ output_ns = [0.0, 3.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+# Build folder, which a private build can replace with -D build=FOLDER
+[vars]
+build = "build/impl"
+
+# Synthesized netlist and the routed layout
+[files]
+synth = "$build/fpi_tile/synth/netlist.v"
+def = "$build/fpi_tile/final/layout.def"
+gds = "$build/fpi_tile/final/layout.gds"
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched by location after global placement"
+
+# Power of the tile bench's power-virus run
+# Its drop is fed only where the top's M7 straps land on the tile's M6 pins (signoff/fpi_tile_feeds.toml).
+[power]
+workload = "test=virus"
