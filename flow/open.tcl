@@ -45,12 +45,13 @@ if {$::env(IN_DB) ne ""} {
 }
 
 # Constraint gaps in the flow and functional modes
+# Every register sees both clocks of the flow constraints, which are exclusive, so clocks are not counted.
 # Scan inputs float from the flop swap until the chains are stitched, so the stages between the two skip
 # the endpoint check. The functional constraints are read last, because reading a second mode drops the flow's.
 proc check_constraints {} {
-  set checks {}
-  if {[file tail $::out] in {scan global}} {
-    set checks {-no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks -clock_gating}
+  set checks {-no_input_delay -no_output_delay -no_clock -loops -generated_clocks -clock_gating}
+  if {[file tail $::out] ni {scan global}} {
+    lappend checks -unconstrained_endpoints
   }
   if {![check_setup -verbose {*}$checks]} {
     error "the flow constraints leave endpoints or ports untimed"
