@@ -27,17 +27,29 @@ step() {
     failures+=("$name")
     echo "test $name: FAILED in $((SECONDS - start)) s, last lines of $log:"
     tail -15 "$log" | sed 's/^/    /'
+    return 1
   fi
+}
+
+# Count a step that could not run as failed
+not_run() {
+  failed=$((failed + 1))
+  failures+=("$1")
+  echo "test $1: FAILED, not run because $2"
 }
 
 # Reference model
 step model python3 model/selftest.py
 
-# Sign-off function checks of both levels
-step function_fpi_tile signoff run signoff/fpi_tile.toml --only lock,design,bench,mutants -j "$JOBS" \
-  --out "$OUT/signoff-fpi_tile"
-step function_fpi_top signoff run signoff/fpi_top.toml --only lock,design,bench,mutants -j "$JOBS" \
-  --out "$OUT/signoff-fpi_top"
+# Sign-off function checks of both levels, and mutants once a level's bench passes
+for level in fpi_tile fpi_top; do
+  if step function_$level signoff run signoff/$level.toml --only lock,design,bench -j "$JOBS" \
+    --out "$OUT/signoff-$level"; then
+    step mutants_$level signoff run signoff/$level.toml --only mutants -j "$JOBS" --out "$OUT/mutants-$level"
+  else
+    not_run mutants_$level "the bench of $level fails"
+  fi
+done
 
 # Tile flow through placement, its floorplan targets and constraints
 step flow_fpi_tile make place LEVEL=fpi_tile BUILD="$BUILD"
