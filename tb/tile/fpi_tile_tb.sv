@@ -766,6 +766,45 @@ module fpi_tile_tb;
     $display("fpi_tile_tb: case %s, %0d records, bank and expected records read", case_name, record_count);
   endtask
 
+  // Move every query next to a corner of the cube, and give half of them a list of three distant entries. The
+  // cases seldom reach distances above 2^24, so these records come from the bench's reference search, which agrees
+  // with every record of the cases.
+  task automatic make_far_records();
+    logic [191:0] record;
+    logic [35:0] entry [3];
+    logic [35:0] swap;
+    int fetches;
+
+    for (int i = 0; i < record_count; i++) begin
+      record = dispatch_record[i];
+      for (int axis = 0; axis < 3; axis++) begin
+        record[16 + 12*axis +: 12] = 12'((pick_sequence(1) == 1) ? 4095 - pick_sequence(63) : pick_sequence(63));
+      end
+      if (i % 2 == 1) begin
+        for (int k = 0; k < 3; k++) begin
+          entry[k] = {26'(32'h0080_0000 + pick_sequence(32'h037F_FFFE)), 10'(pick_sequence(1023))};
+        end
+        for (int k = 0; k < 2; k++) begin
+          for (int m = 0; m < 2 - k; m++) begin
+            if (entry[m+1] < entry[m]) begin
+              swap = entry[m];
+              entry[m] = entry[m+1];
+              entry[m+1] = swap;
+            end
+          end
+        end
+        record[100:65] = entry[0];
+        record[136:101] = entry[1];
+        record[172:137] = entry[2];
+      end else begin
+        record[172:65] = '1;
+      end
+      dispatch_record[i] = record;
+      reference_search(record, expect_record[i], fetches);
+    end
+    $display("fpi_tile_tb: %0d records moved to the corners, expected records from the reference search", record_count);
+  endtask
+
   // sequence helpers
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
@@ -857,14 +896,14 @@ module fpi_tile_tb;
 
   // settings of the traffic
   task automatic traffic(int gaps, int waits, int strays, int decoys, int beat_gaps, int spurious);
-    gap_percent <= gaps;
-    gap_max <= 12;
-    accept_wait_percent <= waits;
-    accept_wait_max <= (strays > 0) ? 40 : 10;
-    stray_percent <= strays;
-    decoy_percent <= decoys;
-    beat_gap_percent <= beat_gaps;
-    spurious_percent <= spurious;
+    gap_percent = gaps;
+    gap_max = 12;
+    accept_wait_percent = waits;
+    accept_wait_max = (strays > 0) ? 40 : 10;
+    stray_percent = strays;
+    decoy_percent = decoys;
+    beat_gap_percent = beat_gaps;
+    spurious_percent = spurious;
   endtask
 
   // run sequences
@@ -888,23 +927,29 @@ module fpi_tile_tb;
     if (test_name == "protocol") begin
       default_case = "search";
     end
+    if (test_name == "far") begin
+      default_case = "deep";
+    end
     case_name = default_case;
     void'($value$plusargs("case=%s", case_name));
     $display("fpi_tile_tb: test %s, case %s, seed %0d, CONTEXTS %0d", test_name, case_name, seed, CONTEXT_COUNT);
     load_case();
+    if (test_name == "far") begin
+      make_far_records();
+    end
 
-    release_limit <= record_count;
+    release_limit = record_count;
 
     if (test_name == "virus") begin
       // every context live and fetching until the live cycles are reached
       traffic(0, 0, 0, 0, 0, 0);
-      recycle <= 1'b1;
+      recycle = 1'b1;
       reset_tile(4, -1, 1'b0);
       run_start_cycle = cycle;
       while (live_cycles < VIRUS_LIVE_CYCLES) begin
         @(posedge clk);
       end
-      recycle <= 1'b0;
+      recycle = 1'b0;
       wait_drained();
       wait_cycles(20);
       check_reads("virus");
@@ -917,17 +962,17 @@ module fpi_tile_tb;
     end else if (test_name == "reset_idle") begin
       // resets with nothing in flight, each followed by a dispatch in its first cycle
       traffic(30, 30, 0, 0, 0, 2);
-      release_limit <= record_count / 3;
+      release_limit = record_count / 3;
       reset_tile(3, -1, 1'b0);
       wait_drained();
       wait_cycles(30);
       check_reads("before the second reset");
-      release_limit <= 2 * record_count / 3;
+      release_limit = 2 * record_count / 3;
       reset_tile(3, -1, 1'b0);
       wait_drained();
       wait_cycles(30);
       check_reads("after the second reset");
-      release_limit <= record_count;
+      release_limit = record_count;
       reset_tile(1, -1, 1'b1);
       wait_drained();
       wait_cycles(30);
@@ -957,7 +1002,7 @@ module fpi_tile_tb;
     end else begin
       // every record twice, the second time in a shuffled order
       passes = 2;
-      release_limit <= 2 * record_count;
+      release_limit = 2 * record_count;
       if (test_name == "search") begin
         traffic(0, 0, 0, 0, 0, 0);
       end else if (test_name == "protocol") begin
@@ -969,10 +1014,10 @@ module fpi_tile_tb;
       if (test_name == "protocol") begin
         // Hold every grant back until all contexts have finished and wait to hand back.
         wait_cycles(300);
-        withhold <= 1'b1;
+        withhold = 1'b1;
         wait_cycles(400);
         $display("fpi_tile_tb: grants held back for 400 cycles, %0d records in the tile", outstanding);
-        withhold <= 1'b0;
+        withhold = 1'b0;
       end
       wait_drained();
       wait_cycles(40);
