@@ -11,9 +11,9 @@ twelve SRAM macros. The design follows the two-level tree and the leaf-owned sea
 sections "Two-Stage KD-Tree" and "Hardware Architecture".
 
 The ports, formats, exact arithmetic and every rule that a testbench checks are given once, in the interface
-document (``doc/interface.rst``). This document explains how the design meets them, derives its sizes and
-margins, and lists how it is verified. Integration notes for the chip team are in ``doc/integration.rst``, and
-the review of the architecture is in ``doc/design_review.rst``.
+document (``doc/interface.rst``). This document describes how the RTL meets them, derives the sizes and margins,
+and lists how the design is verified. Integration notes for the chip team are in ``doc/integration.rst``, and the
+review of the architecture is in ``doc/design_review.rst``.
 
 
 Function
@@ -25,8 +25,8 @@ sampling stage sends fine points on the 64-bit query stream, each with a 16-bit 
 returns one beat on the 256-bit result stream: the 32 blended channels, the tag and an error bit. A frame ends
 when software starts the next load, which waits until every query of the frame has left.
 
-The sustained rate is one result every 5 cycles with 8 contexts a tile, and it scales as 8/``CONTEXTS`` for
-another context count.
+The sustained rate target is one result every 5 cycles with 8 contexts a tile, scaled by 8/``CONTEXTS`` for
+another context count. The RTL gives 4.61 cycles a result on the sustained workload (see `Rate`_).
 
 
 Data structures
@@ -47,9 +47,9 @@ the model's rate estimate and gained nothing on any stream (see the design revie
 reads descriptors, so the mapping is software's choice.
 
 Each tile's 64x256 bank holds the lower subtrees of the leaves that the tile owns. A row is one node with up to
-five points, an axis code, a split value and its left child's row. The right child is the row that follows the node's own row. Interior
-nodes carry points too, so a bank holds up to 320 points. The feature store is four 256x256 macros, and a point's
-index selects its macro (bits 9:8) and row (bits 7:0).
+five points, an axis code, a split value and its left child's row. The right child is the row that follows the
+node's own row. Interior nodes carry points too, so a bank holds up to 320 points. The feature store is four
+256x256 macros, and a point's index selects its macro (bits 9:8) and row (bits 7:0).
 
 
 Search
@@ -79,98 +79,237 @@ document, sections "Search result" and "Weights and blend".
 Search tile
 ===========
 
-A tile holds ``CONTEXTS`` query contexts (planned 8, allowed 6 to 10) and runs one search step a cycle, taking
-turns among its contexts to cover the latency of its dependent row fetches. Every tile port comes straight from
-a register or goes straight into one.
+A tile holds ``CONTEXTS`` query contexts (8, allowed 6 to 10) and makes one scheduling decision a cycle, taking
+turns among its contexts to cover the latency of their dependent row fetches. Every tile port comes straight from
+a register or goes straight into one, and the link and bank inputs are registered without a reset.
 
-=========================== ===========================================================================
-unit                        function
-=========================== ===========================================================================
-dispatch link               assembles three 64-bit beats into a record and writes a free context
-hand-back link              raises ``hb_request`` for a finished context and sends its record on a grant
-context table               ``CONTEXTS`` records of tag, coordinates, best three list, leaf index,
-                            eight-entry stack and state
-scheduler and prune         one fetch or one pop decision a cycle, round-robin over ready contexts,
-                            with a 26-bit prune comparator for each context
-fetch port                  request register to the bank, row register from the bank
-distance lanes              five lanes of subtract and absolute value, square and three-term sum
-best three merge            eight candidates to three by (distance, index), written back to the context
-=========================== ===========================================================================
+======================= ================================== ======================================================
+unit                    module                             function
+======================= ================================== ======================================================
+dispatch receiver       ``fpi_tile_dispatch_rx``           registers the link, counts beats and writes a record
+                                                           into the lowest free context, chosen a cycle ahead
+context table           ``fpi_tile_context_table``,        ``CONTEXTS`` contexts, each with its own 26-bit prune
+                        ``fpi_tile_context``               comparator
+scheduler               ``fpi_tile_scheduler``             grants one ready context a cycle, round-robin from
+                                                           the context after the last grant
+fetch port              ``fpi_tile_fetch_port``            request register, bank read, row register
+descent                 ``fpi_tile_descent``               near and far child, overflow and child range exits,
+                                                           the far child's bound and push
+distance lanes          ``fpi_tile_distance_lane``, five   squared distance of one point slot each, four stages
+best three merge        ``fpi_tile_merge``                 eight entries to three by (distance, index), two
+                                                           stages
+hand-back transmitter   ``fpi_tile_handback_tx``           offers the lowest finished context and sends its
+                                                           record on a grant
+======================= ================================== ======================================================
 
-A context holds about 440 bits: the tag (16), coordinates (36), leaf index (7), best three list (108), stack
-(eight entries of a 6-bit row and a 26-bit bound, 256) and about 20 bits of stack pointer, fetch count, current
-row and state. Each context has its own clock gate, which the scheduler opens only when that context changes.
 
-The scheduler looks at every ready context each cycle and serves one of them in turn. A context is ready when it
-has a row to fetch, or when it has merged its last row and has a stack entry to pop. A pop compares the stack
-top's bound with the context's third-best distance in one cycle. An entry that is pruned costs that cycle and no
-fetch, and an entry that is kept issues its fetch in the same decision. Because a context has at most one row in
-flight, every prune sees the list after all of the context's earlier rows have been merged.
+Contexts
+--------
 
-The fetch port loads its request register (edge E0), the bank at the top reads at the next edge (E1), and the
-row register takes the row at the edge after (E2). The row enters the distance lanes in the following cycle, so
-a fetch reaches the lanes three cycles after its request, against the architectural bound of five. The two
-spare cycles are kept for a register stage on each side of the boundary, should a real memory be slower than
-the abstract model (see `Bank fetch timing`_). After the lanes and the merge, the context is ready again, about
-eight cycles after its request. Eight contexts therefore keep the scheduler issuing about one fetch a cycle.
+A context holds 422 bits in four register groups, each behind its own clock gate. With the gates of the fetch
+port, the descent, the lanes and the merge, a tile has 56 clock gates. Synthesis gives about 433 flops and 1,490
+cells a context (``runs/synth_first.rst``).
 
-Each lane tests one of the row's five point slots, and slots beyond the row's count give no candidate. The merge
-sorts the five candidates with the context's three entries by (distance, index) and keeps three. The row's axis,
-split and left child decide the next step while the lanes run, and they also raise the overflow and child range
-exits.
+=========== ====== ===========================================================================
+group       bits   content
+=========== ====== ===========================================================================
+query       58     tag, coordinates and the low six bits of the upper leaf index
+best list   109    three entries and the top bit of the leaf index
+stack       232    eight entries of a 6-bit row and a 23-bit bound
+control     23     state, next row, fetch count, stack depth, rows in flight and error flag
+=========== ====== ===========================================================================
+
+The stack is a shift register with its top at entry 0, so a push or a pop moves every entry. A bound is the square
+of a 12-bit offset, so it is below 2^24 and its bit 1 is always 0. It is stored in 23 bits and widened again for
+the 26-bit prune compare against the third-best distance.
+
+A context is ready when it has a row to fetch (the root of its dispatch or the near child of a row that has just
+descended), or when it waits to pop, has no row in flight and has a non-empty stack. A pop that is kept issues its
+fetch in the same decision, and a pruned pop costs that cycle alone. A context that reaches an empty stack finishes
+without a grant and raises its request to hand back.
+
+
+Fetch pipeline
+--------------
+
+The table follows one row of a context that is granted in cycle t. An edge "at the end" of a cycle loads the
+register named.
+
+======= ================================================== ================================================
+cycle   fetch and descent                                  lanes and merge
+======= ================================================== ================================================
+t       grant, prune decision and the 65th-fetch exit,
+        request register at the end (edge E0)
+t+1     bank read at the end (E1)
+t+2     row register at the end (E2)
+t+3     descent decided, overflow and child range checked  lane stage 1, absolute differences
+t+4     near child can be granted, first stage of the      lane stage 2, partial products of the squares
+        bound squarer
+t+5     far child pushed at the end                        lane stage 3, carry-save reduction
+t+6                                                        lane stage 4, 26-bit add
+t+7                                                        merge stage 1, reads the list and compares all 28
+                                                           pairs of the eight entries
+t+8                                                        merge stage 2, ranks, selects three and writes
+                                                           them back at the end
+t+9     the context can be granted a pop
+======= ================================================== ================================================
+
+A node fetch therefore takes two cycles from the request register to the row register, and the row enters the
+lanes in the cycle after, three cycles against the architecture's five. A descent takes four cycles a level. A context can have two rows in flight, because its
+near child is fetched while the parent's points are still in the lanes. A pop waits until every row that the
+context has in flight has been merged, so each prune decision sees the list after all earlier rows of its search.
+A leaf costs nine cycles from its grant to the next pop. With four cycles a level, four contexts that descend
+keep the fetch port busy, and the others cover the leaves.
+
+Each lane tests one of the row's five point slots, and slots at or beyond the row's count give an empty entry. The
+merge ranks the context's three entries together with the five candidates, the old entries first so that they
+win exact ties, and keeps three.
+
+
+Behaviour left open by the interface
+------------------------------------
+
+The interface leaves a few cases free or undefined. The RTL does the following, and no testbench relies on it.
+
+* A beat 0 that finds no free context is dropped with the rest of its record. Only a dispatch without a credit
+  can cause this.
+* A dispatched list need not be sorted. The root row is always merged before the first pop, and the merge sorts
+  all eight entries.
+* Among several finished contexts, the lowest hands back first. Among free contexts, the lowest takes the next
+  record.
 
 
 Top
 ===
 
-============================ =====================================================================================
-unit                         function
-============================ =====================================================================================
-reset register and stretch   registers ``rst_n`` once, drives the tiles' resets, and holds the top in reset 4
-                             cycles longer
-load unit                    decodes load packets and writes bank rows, feature rows and tree words
-query ingress and arbiter    takes queries into the pool, and shares one registered arbiter with the load unit
-upper tree and walkers       63 nodes and 64 descriptors in flops, one walker for new queries and one for
-                             resumes, each starting one walk a cycle
-query pool                   24 records (``POOL_ENTRIES``), per-tile credits, dispatch and hand-back control
-bank ports                   eight 64x256 bank wrappers, load writes multiplexed with tile reads
-weight unit                  reciprocals of the three distances, normalization, three weights
-feature store and blend      four 256x256 wrappers, up to three reads a result, eight channels a cycle from each
-                             neighbour
-result egress                256-bit result register with the tag and error bit
-============================ =====================================================================================
+============================ ================================= ===================================================
+unit                         module                            function
+============================ ================================= ===================================================
+reset register and stretch   ``fpi_reset``                     registers ``rst_n`` for the tiles and holds the top
+                                                               in reset 4 cycles longer
+load unit                    ``fpi_load_unit``                 port register, header checks, packet state and
+                                                               ``status_error``
+load bus                     ``fpi_load_stage``, four          one register stage in each tile column
+stream arbiter               ``fpi_stream_arbiter``            commit, both ready signals, the drain count and
+                                                               ``status_busy``
+query ingress                ``fpi_query_ingress``             holds one accepted query until the pool gives it an
+                                                               entry
+upper tree                   ``fpi_upper_tree``                63 nodes and 64 descriptors in flops, one clock gate
+                                                               for each tree beat
+new-query walker             ``fpi_new_walker``                walks from the root in 3 cycles
+resume walker                ``fpi_resume_walker``             walks from a leaf in 8 cycles
+query pool                   ``fpi_pool``, ``fpi_pool_entry``  24 entries (``POOL_ENTRIES``), dispatch, completion
+                                                               FIFO and spare count
+link control                 ``fpi_link_control``              credits, hand-back grants and exchanges
+link ends                    ``fpi_dispatch_tx``,              registered beats to and from each tile
+                             ``fpi_handback_rx``
+bank wrappers                ``fpi_bank_ram``, eight           load writes merged with tile reads
+result path                  ``fpi_result_path``               weight unit, feature store, blend and result egress
+============================ ================================= ===================================================
 
-The load unit checks each header's marker, type, count, target and ``tlast``, and sends payload beats down a
-256-bit load bus that runs the length of the spine with a register stage in each tile column. Bank rows go to
-the bank wrappers, feature rows to the feature wrappers at the east end, and tree beats to the upper tree's
-flops. Loads only start once the unit has drained, so a load write never meets a tile's read.
 
-The query ingress and the load unit share one registered arbiter. A valid load beat clears the commit and closes
-the query ingress, and the load wins when both streams become valid in the same cycle. Queries open again only
-after a COMMIT, which needs a BEGIN since the last reset or fault.
+Reset and load path
+-------------------
 
-The two walkers share the upper tree's flops. The new-query walker descends from the root. The resume walker
-evaluates, for every ancestor of a query's leaf at once, whether the query took the near child there and whether
-the far child's bound passes, picks the deepest that does, and descends from its far child. Each walker is
-pipelined to start one walk a cycle. A walk that reaches an empty leaf (descriptor not valid) goes back to the
-resume walker without a dispatch.
+The reset register drives every tile's ``rst_n``, and the top's own logic is in reset from cycle a+1 to b+5 of
+the interface document's section "Reset". The two ready outputs take ``rst_n`` into their registers directly, and
+``m_result_tvalid`` is gated by the reset register, so every port is closed from cycle a+1.
 
-A pool entry holds one query that is not inside a tile: waiting for a walk, waiting to be dispatched to a tile,
-or complete and waiting for the weight unit. The pool dispatches an entry only when it holds a credit for the
-entry's tile. Each tile has a credit counter that starts at ``CONTEXTS``, falls on a dispatch and rises on the last
-beat of a hand-back. Hand-backs take free pool entries ahead of new queries. When the pool is full, the top grants
-a hand-back from tile t only as an exchange. An entry that waits for tile t is dispatched with the credit that the
-hand-back returns, and the handed-back record, held meanwhile in the receive register of tile t's link, takes the
-freed entry. The pool always makes progress, because every lower search ends in a hand-back, each walk moves the
-query's leaf forward in depth-first order, and complete queries leave for the weight unit.
+A load beat passes the port register and is decoded by the load unit in the next cycle. Payload beats then run
+down the load bus, with one register stage in each tile column. The stage of column c writes the banks of tiles c
+and c+4, the stage over column 1 also writes the upper tree, and the stage over column 3 feeds the feature store
+at the east end. The arbiter opens the query stream only once this write pipeline is empty. It closes the load
+stream for one cycle after each beat with ``s_load_tlast``, because the load unit decodes a COMMIT only in the
+cycle after its beat. Loads start only once the unit has drained, so a load write never meets a tile's read.
 
-The weight unit forms the four reciprocals of a result (three distances and their sum) with the normalization of
-the interface document. The feature store reads the rows of the three neighbours. Reads that fall on one macro
-are made one a cycle, and the three rows are held in registers so that the next result's reads overlap the
-current blend. The blend multiplies eight channels a cycle from each neighbour by their weights, so its floor is
-four cycles a result. The result egress holds up to three results with their tags until
-``m_result_tready``, because a registered admission decision at one result every four cycles needs three slots.
-Results leave in completion order.
+The query stream opens only for a query already on offer, and at most every other cycle, so that each opening
+knows whether the last one delivered. The block therefore takes at most one query every 2 cycles, half the
+blend's floor.
+
+
+Walkers
+-------
+
+The two walkers share the upper tree's flops, and each starts one walk a cycle. Each depth of a walk tests every
+node that the path can reach at once. The new-query walker starts in the cycle in which the pool gives the
+ingress's query an entry.
+
+======= ===================================================================================
+cycle   new-query walker
+======= ===================================================================================
+1       ingress register with entry allocation, depths 0 to 2
+2       depths 3 and 4
+3       depth 5, descriptor lookup and write-back to the entry
+======= ===================================================================================
+
+======= ===================================================================================
+cycle   resume walker
+======= ===================================================================================
+1       round-robin pick among the entries that wait for a resume
+2       read of the entry
+3       for all six ancestors, the child that the query took and its distance to the split plane
+4       products of the squares
+5       bounds, compared with the third-best distance
+6       deepest qualifying ancestor, and the descent of its far child through depths 0 to 2
+7       depths 3 and 4
+8       depth 5, descriptor lookup and write-back to the entry
+======= ===================================================================================
+
+A walk that reaches a leaf whose descriptor is not valid returns the entry to the resume walker without a
+dispatch. A query with its error flag, or with no qualifying ancestor, is marked complete.
+
+
+Pool and links
+--------------
+
+A pool entry holds one query that is not inside a tile. It waits for the resume walker, waits for dispatch, is
+complete, or is free, and an entry inside a walker is in none of these states. The pool dispatches by round-robin
+over the entries whose tile has a credit and an idle transmitter. The picked entry is freed, read in the next
+cycle, and its three beats reach the tile on consecutive cycles, so one tile can take a record every 3 cycles.
+
+Each tile has a credit counter that starts at ``CONTEXTS``. It falls on the registered pick and rises when beat 2
+of a hand-back reaches the receiver's port register, where the record waits until the pool takes it. The link
+control grants one hand-back a cycle by round-robin. It grants a tile again only after the pool has taken that
+tile's last record, so grants to one tile are at least 7 cycles apart.
+
+The pool also counts spare entries, those that no granted hand-back has claimed. A normal grant and a new query
+each take one, and a dispatch or a query that leaves for the result path returns one. With no spare entry, the top
+grants a hand-back from tile t only as an exchange, when an entry waits for tile t and no exchange is pending for
+that tile. The next dispatch to tile t, at the latest with the credit that the hand-back returns, frees the entry
+that the handed-back record takes, and it returns no spare. A new query needs two free entries and a spare count of
+at least 2, so hand-backs always come first. The pool always makes progress, because every lower search ends in a
+hand-back, each walk moves the query's leaf forward in depth-first order, and complete queries leave for the
+result path.
+
+Completed entries join a FIFO in completion order, and the oldest is held decoded, so the result path reads it
+from a register. Two assertions check the interface's rules in simulation. ``credit_limit`` in
+``fpi_link_control`` fails when a credit exceeds ``CONTEXTS``, and ``single_result`` in ``fpi_stream_arbiter``
+fails when a query leaves for the result path with no accepted query to match it.
+
+
+Result path
+-----------
+
+The result path works in frames of four cycles, which set its floor of one result every 4 cycles.
+
+============= ====================================================================================================
+unit          as built
+============= ====================================================================================================
+weight unit   takes a completed query in the last cycle of a frame and normalizes one distance a cycle. One
+              divider pipeline of eight stages forms all four reciprocals, the three distances' and that of
+              their sum U. W_1 and W_2 come from one shared 17x17 multiply-add, and W_0 is the remainder.
+feature store reads the three neighbours' rows on consecutive cycles, whatever their macros, each into a row
+              register of its own, so the next result's reads overlap the current blend
+blend         three banks of eight multiply-adds, one bank a neighbour, with eight channels passing from bank to
+              bank each cycle
+result egress two assembly buffers and the output register, so it holds up to three results
+============= ====================================================================================================
+
+Without backpressure, a result leaves 39 cycles after the pool hands its query to the weight unit, and results
+leave every 4.000 cycles while completed queries wait. The egress admits a result only while it has a free slot,
+because a registered admission decision at one result every 4 cycles needs three slots. The weights are never
+negative and sum to 65,536, so the blend never reaches the saturation of the interface's arithmetic and needs no
+clamp. Results leave in completion order.
 
 
 Clocks, modes and test
@@ -184,24 +323,25 @@ is clocked together with the tile registers that it serves.
 
 Reset is synchronous and active low, because no ASAP7 scan flop has an asynchronous reset. The top registers
 ``rst_n`` once and drives every tile's ``rst_n`` from that register. The top's own logic stays in reset for 4 more
-cycles, so that each tile has cleared its link outputs before the top's link receivers run again. The interface
-document, section "Reset", gives the cycles.
+cycles, so that each tile has cleared its link outputs before the top's link receivers run again.
 
 Clock gates sit at every context, pipeline stage group and configuration register group, behind the wrapper
 ``fpi_clock_gate``. It instantiates the kit's ICG cell with its test enable on ``scan_en`` and ORs the level's
 registered reset into the enable, so every gated register sees clock edges while reset is asserted. The upper
-tree's registers, which a reset keeps, are the only ones whose gates have no reset term.
+tree's eight gates, whose registers a reset keeps, are the only ones without a reset term.
 
 Full scan uses ASAP7's SDFH flops, swapped in after the floorplan and stitched by location after the first global
-placement. Each tile has eight chains. Each of the top's 32 chains runs through two chains of one tile (top chain c
-through chains 2k and 2k+1 of tile c/4, with k = c mod 4) and a share of the top's own flops. With about 4,500
-flops a tile and 11,000 at the top, a tile chain holds about 560 flops and a top chain about 1,470, so a pattern
-shifts in about 15 us at 100 MHz. SRAM chip enables are held off while ``scan_en`` is high.
+placement. The SRAM chip enables are held off while ``scan_en`` is high. Each tile has eight chains, of 705 or 706
+flops in the first placed tile. Each of the top's 32 chains runs through two chains of one tile (top chain c
+through chains 2k and 2k+1 of tile c/4, with k = c mod 4) and then 433 or 434 of the top's own 13,871 flops
+(``runs/top_place_first.rst``). A top chain thus holds about 1,850 flops, and a pattern shifts in about 18.5 us
+at 100 MHz.
 
-The flow reads one SDC for each level with ``scan_en`` left free, so that the shift paths behind clock gates are
-timed and repaired for hold at the core clock. Only the sign-off modes hold ``scan_en`` by case analysis, because
-the timer passes no clock edge through a gate whose test enable is held at 1. A project timing script checks
-those shift paths again on the final extracted databases.
+The flow's constraints define ``scan_clk`` on ``clk`` as well, physically exclusive with ``core_clk``, and time
+``scan_en`` against it with 3.0 ns outside the block. The shift paths behind clock gates are then timed and repaired
+for hold at the core clock. Only the sign-off modes hold ``scan_en`` by case analysis, because the timer passes no
+clock edge through a gate whose test enable is held at 1. The flat timing script checks those shift paths again
+with ``scan_en`` free.
 
 
 Floorplan
@@ -210,23 +350,25 @@ Floorplan
 The tiles stand in two rows of four that run west to east, with the spine between them. Tiles 0 to 3 form the
 south row and tiles 4 to 7 the north row, numbered from the west. Each tile is a 1.5:1 rectangle lying along the
 spine, with every pin on its spine-facing edge. The north row's tiles are mirrored about the horizontal axis, so
-the one tile abstract serves both rows. Channels between tiles are at most 12 um.
+the one tile abstract serves both rows. The channels between tiles are 10.8 um, within the 12 um allowed.
 
 The spine holds, in each tile column, the two banks of that column's tiles. Each bank sits at the spine edge
-that faces its own tile. A bank's 521 signal pins lie on one vertical edge on M4, with the read data at one end.
-The banks are never rotated, because the M4 pins would then leave in the wrong routing direction. The two banks
-of a column stand pin edge to pin edge around a shared vertical channel. The south tile's bank stands west of the
-channel, mirrored about the vertical axis (pins east, read data at its south end). The north tile's bank stands
-east of it, mirrored about the horizontal axis (pins west, read data at its north end). The channel lies at the
-middle of the tile column, and each tile's bank pins sit on its edge directly over the channel. The rest of the
-tile's pins spread along the rest of its edge.
+that faces its own tile, 2.16 um from it. A bank's 521 signal pins lie on one vertical edge on M4, with the read
+data at one end. The banks are never rotated, because the M4 pins would then leave in the wrong routing direction.
+The two banks of a column stand pin edge to pin edge around a shared vertical channel of 14.04 um. The south
+tile's bank stands west of the channel, mirrored about the vertical axis (pins east, read data at its south end).
+The north tile's bank stands east of it, mirrored about the horizontal axis (pins west, read data at its north
+end). Each channel is centred under its tile's bank pins, which sit within 14 um over the middle of the tile's
+edge on M5. The rest of the tile's pins spread along the rest of its edge on M3.
 
-The query ingress, the load unit and the reset register sit at the spine's west end beside the input ports. The
-upper tree, the walkers and the pool sit at the spine's center over tile columns 1 and 2, at an equal distance
-from the eight tiles. The spine widens at its east end to the die's full height. There the four feature macros
-stand in two columns of two, with their pin edges facing each other across a strip that holds the weight unit
-and the blend. The two macros of each column lie against the north and south die edges, and the result egress
-sits in the gap between the eastern pair, against the east edge.
+The query ingress, the load unit and the stream arbiter sit at the spine's west end beside the input ports. The
+reset register drives every tile and gates the result valid at the east edge, so timing-driven placement places
+it between them. The upper tree, the walkers, the pool and the link control sit at the spine's centre over tile
+columns 1 and 2, at an equal distance from the eight tiles, and each column's load bus stage sits at that column's
+bank channel. The spine widens at its east end to the die's full height. There the four feature macros stand in
+two columns of two, with their pin edges facing each other across a blend strip of 30.24 um that holds the result
+path. The two macros of each column lie against the north and south die edges, and the result pins leave on the
+east edge between the eastern pair.
 
 Tiles route on M1 to M6 and the top on M1 to M7. One third of each tile's M6 tracks, a band along its
 spine-facing edge, is left to the top. The tile keeps its base M6 strap pitch in the band and adds no M6 there.
@@ -240,10 +382,10 @@ pins                             place
 load and query streams           west edge, at the spine
 ``clk``, ``rst_n``, ``scan_en``  west edge, at the spine
 ``scan_in``                      west edge
-result stream, status            east edge, at the result egress
+result stream, status            east edge, between the eastern feature macros
 ``scan_out``                     east edge
-tile bank pins                   spine-facing edge over the bank channel, on M3 and M5
-other tile pins                  spine-facing edge, the rest of it
+tile bank pins                   spine-facing edge over the bank channel, on M5
+other tile pins                  spine-facing edge, the rest of it, on M3
 ================================ ================================================================
 
 
@@ -252,86 +394,106 @@ Power grid and bumps
 
 The tile's grid has M1 rails, M5 and M6 straps at a 5.4 um pitch, and its supply pins on M6. Over the distance
 lanes it adds M5 straps halfway between the base ones, and it adds M6 straps only outside the band. The top adds M7
-straps over the whole die, at most 10 um apart for each rail over the tiles, which land on the tiles' M6 pins, and
-M8 and M9 meshes fed by a bump array at 50 um pitch with VDD and VSS alternating in a checkerboard. The banks and
-the feature macros take their supplies from their M4 pins through M5 straps of the top.
+straps of 0.544 um every 9.72 um for each rail over the whole die, which land on the tiles' M6 pins, and M8 and M9
+straps of 1.6 um every 25 um, laid on the rows and columns of a bump array at 50 um pitch with VDD and VSS
+alternating in a checkerboard. The banks and the feature macros take their supplies from their M4 pins through M5
+straps of the top.
 
 The static IR limit is 3% of supply per rail at 1.25 times the power-virus power. Static drop is linear in load
 current, so the limit at the power-virus power itself is 3.0/1.25 = 2.4%. It is shared as 0.8% inside the tile and
 1.6% in the top, because the two drops add. The top's share runs from the bumps to the points where its M7 straps
 land on the tiles' M6 pins, and to the top's own cells. The tile's analysis feeds it only at those landing points,
-so the tile's M6 between landings is counted in the tile's share. The IR analysis feeds each rail only at its own
-bumps, and counts 2.0 mW for each bank and 3.5 mW for each feature macro.
+so the tile's M6 between landings is counted in the tile's share. The top's analysis
+feeds each rail only at its own bumps, and counts 2.0 mW for each bank and 3.5 mW for each feature macro.
 
 
 Sizes and margins
 =================
 
-Every figure here is an estimate until the first synthesis and placement, which correct it. Figures that rest on
-the SRAM macros' timing come from an abstract model with a typical view only, so they stay estimates.
+The sizes below come from the first synthesis and placement of each level, which corrected the plan's estimates.
+Every figure that rests on the SRAM macros' timing comes from an abstract model with a typical view only, so it
+stays an estimate.
 
 
 Tile outline
 ------------
 
-A tile holds about 4,500 flops: eight contexts of about 440 bits, plus the row, lane and link registers. At the
-scan flop's 0.3645 um2 (1.35 x 0.27 um) they take about 1,640 um2. An average of 0.076 um2 is taken for the
-other 22,500 of the 27,000 cells in the architecture plan, about 1,710 um2.
+The architecture plan estimated about 27,000 cells and 4,500 flops a tile and an outline of about 93 x 62 um. The
+first synthesis at ``CONTEXTS`` = 8 gave 21,345 cells and 5,646 flops, 3,297.2 um2 of cells and 3,708.8 um2 with
+every flop at its scan twin's size (``runs/synth_first.rst``). The outline is derived from that area, because the
+scan swap follows the floorplan.
 
 =========================================== ====================
 quantity                                    value
 =========================================== ====================
-cell area                                   about 3,350 um2
-area at 58% starting utilization            about 5,780 um2
-outline at 1.5:1                            about 93 x 62 um
-standard-cell rows of 0.27 um               about 230
+cell area at scan size                      3,708.8 um2
+core at 58% starting utilization            6,439.3 um2
+outline at 1.5:1, with a 0.54 um margin     99.63 x 66.42 um
+starting utilization, in steps of two rows  57.6%
 =========================================== ====================
 
-The first synthesis at ``CONTEXTS`` = 8 gives the real cell area, and the outline is then derived again from it at
-58%. ``CONTEXTS`` is set within 6 to 10 to come nearest the planned 27,000 cells a tile.
+The outline is derived again from every synthesis. The RTL of commit 2039e2d gives 20,508 cells, 5,529 flops and
+56 clock gates, and an outline of 98.82 x 65.88 um at 57.7% (``make synth place LEVEL=fpi_tile``). The planned
+size of the tile is therefore corrected to about 20,500 to 21,500 cells and about 5,500 flops at 8 contexts, with
+an outline of about 99 x 66 um. The tile's flops take more area than the plan assumed, and its other cells less.
+
+Each context costs about 1,490 cells and 433 flops, so no count in the allowed range reaches 27,000 cells (10
+contexts give 24,218). ``CONTEXTS`` stays at 8, because the rate target scaled to 10 contexts, 4.0 cycles, equals
+the blend's floor (see `Rate`_). Nothing is padded or cut to reach the plan's figure.
+
+
+Top
+---
+
+The plan estimated 20,000 cells of the top's own, and expected them to be exceeded. The first synthesis gave
+48,474 cells and 13,871 flops of the top's own, 7,830.8 um2, with the tiles as black boxes
+(``runs/synth_first.rst``). The RTL of commit 2039e2d gives 49,525 cells, 14,184 flops and 138 clock gates,
+7,966.0 um2 (``make synth LEVEL=fpi_top`` on the placed tile's views). The planned size of the top's own logic is
+therefore corrected to about 49,500 cells and 14,200 flops. Its first placement holds 76,364 cells (11,558 um2), 27,319 of them buffers from timing repair
+against the worst paths of that RTL (``runs/top_place_first.rst``), so the placed figure is not yet a size.
 
 
 Spine and die
 -------------
 
-A bank is 33.25 x 46.8 um and a feature macro 33.25 x 84.0 um. The spine is about 90 um tall, so that each bank
-leaves a pocket of about 33 x 43 um on its side away from its tile. Over tile columns 1 and 2 the spine then has
-about 8,000 um2 beside the four banks, their channels and halos, against about 4,800 um2 of upper tree, pool and
-walkers, which is about 60% density.
-
-The tile's 263 bank pins (256 row, 6 address, 1 read) need 12.6 um of edge at the M5 pitch of 0.048 um, and the
-bank's 256 read-data wires turn from its M4 pins onto vertical tracks in the channel. The channel is therefore
-planned at about 14 um, within the 10 to 15 um allowed, and the pins use M3 and M5.
+A bank is 33.25 x 46.8 um and a feature macro 33.25 x 84.0 um. The spine is 90.18 um tall, so that each bank
+leaves a pocket of about 33 x 41 um on its side away from its tile, and the centre logic fits beside the banks.
+The first top placement, with the tile of that RTL at 98.01 x 65.34 um, gives the following die.
 
 ========================================== ================================================
 dimension                                  derivation
 ========================================== ================================================
-die height, about 215 um                   two tiles of 62 um and a spine of 90 um
-tile section width, about 410 um           four tiles of 93 um and three channels of 12 um
-east end width, about 110 um               two macro columns of 33.25 um, a 30 um strip, halos
-die, about 520 x 215 um                    the two sections side by side
-feature macro column, 168 um of 215 um     leaves about 45 um for halos and the egress gap
+die height, 220.86 um                      two tiles of 65.34 um and a spine of 90.18 um
+tile section width, 424.44 um              four tiles of 98.01 um and three channels of 10.8 um
+east end width, 109.73 um                  two macro columns of 33.25 um, the 30.24 um blend
+                                           strip, halos of 2.16 um and margins
+die, 534.17 x 220.86 um                    the two sections side by side
+feature macro column, 168 um of 220.86 um  leaves about 53 um for halos and the egress gap
 ========================================== ================================================
+
+That placement ran the spine at 39.2% density and the part over tile columns 1 and 2 at 52.0%, against the 70%
+that the review allows, and global routing found no overflow along the bank pin edges.
 
 
 M6 band and link wires
 ----------------------
 
-The M6 pitch in the ASAP7 technology LEF is 0.064 um. A third of a 62 um tile is a band of about 20.7 um, which
-holds 323 M6 tracks. The tile's base M6 straps, a 0.288 um pair every 5.4 um, take about 12 tracks in every 84,
-which leaves about 280. With the router's usual capacity reduction of a quarter, about 210 tracks remain.
+The M6 pitch in the ASAP7 technology LEF is 0.064 um. A third of a 66.42 um tile is a band of 22.14 um, which
+holds 345 M6 tracks. The tile's base M6 straps, a 0.288 um pair every 5.4 um, take about 12 tracks in every 84,
+which leaves about 295. With the router's capacity reduction of a quarter, about 220 tracks remain.
 
-An outer tile's link to the center needs 66 dispatch wires (``disp_valid``, ``disp_first`` and 64 data) and 68
+An outer tile's link to the centre needs 66 dispatch wires (``disp_valid``, ``disp_first`` and 64 data) and 68
 hand-back wires (``hb_request``, ``hb_accept``, ``hb_valid``, ``hb_first`` and 64 data), 134 together. With
-``rst_n``, ``scan_en`` and the 16 scan wires it comes to about 152, which leaves about 58 tracks (28%) spare in the
-band over the inner tile.
+``rst_n``, ``scan_en`` and the 16 scan wires it comes to about 152, which leaves about 68 tracks (31%) spare in the
+band over the inner tile. The first top placement used 23.9% of M6 and global routing found no gcell over capacity
+in any band.
 
 
 Bank fetch timing
 -----------------
 
 A fetch crosses the tile boundary twice, and each crossing gives each side half a cycle. The macro's view gives
-a clock-to-output delay of 218 ps and a setup and hold of 50 ps at every input. Sign-off derates a macro with
+a clock-to-output delay of 218 ps and a setup and hold of 50 ps at every input. The constraints derate a macro with
 only a typical view by 10%.
 
 ================================================ ============ ============
@@ -344,16 +506,17 @@ left for wires, the write mux and clock skew     415 ps       230 ps
 ================================================ ============ ============
 
 Inside the tile, the request register drives its pins and the row pins feed the row register directly, so the
-tile's 500 ps on each path hold a flop's clock-to-output or setup and a short wire. The read data travels about
-15 to 30 um from the bank's pins to the tile's edge, so the 230 ps left outside is ample at the typical figures.
-If a real memory were half again as slow at SS, the read-data path would run out of budget. The two spare cycles of
-the five-cycle bound then allow a register stage at the top, at the cost of one cycle on ``bank_row``.
+tile's 500 ps on each path hold a flop's clock-to-output or setup and a short wire. The first top placement,
+with placement wires and ideal clocks, left +660 ps on ``bank_row`` and +513 ps on the bank address, +338 ps on
+the dispatch link and +238 ps on the hand-back link. Should a real memory be slower, the two spare cycles of the
+five-cycle bound allow a register stage at the top, at the cost of one cycle on ``bank_row``.
 
-The macro's 50 ps hold applies at every corner. The request and write-data registers sit close to the macro
-pins, so most of the 264 inputs of a bank and of a feature macro will need a few hold buffers each. At three an
-input that is about 9,500 cells for the twelve macros. They are added after synthesis, so they do not count
-against the synthesized cell limit, but they need room near the pin edges in the bank channels and the feature
-strip.
+The macro's 50 ps hold applies at every corner. The request and write-data registers sit close to the macro pins,
+so most of the 264 inputs of a bank and of a feature macro may need a few hold buffers each. At three an input
+that is about 9,500 cells for the twelve macros. They are added after synthesis, so they do not count against the
+synthesized cell limit, but they need room near the pin edges in the bank channels and the blend strip. The first
+flat timing found the worst hold at FF on a bank's write data (-10.3 ps, ``runs/flat_timing_first.rst``) before
+any hold repair of the top.
 
 
 IR budget
@@ -362,37 +525,50 @@ IR budget
 At the typical supply of 0.7 V, the 2.4% at the power-virus power is 16.8 mV for each rail, 5.6 mV in the tile and
 11.2 mV in the top. The M6 drop between two M7 landings grows with the square of their spacing. The review of
 the architecture plan found 5.8 mV along a 0.288 um M6 strap between landings 40 um apart, for a tile of 15 mW
-(an estimate). At 10 um apart the same strap drops 5.8/16, about 0.4 mV, which leaves about 5.2 mV of the
-tile's share for its rails, M5 and vias.
+(an estimate). At 9.72 um apart the same strap drops about 5.8/17, about 0.35 mV, which leaves about 5.2 mV of
+the tile's share for its rails, M5 and vias.
 
 With 15 mW a tile, 2.0 mW a bank and 3.5 mW a feature macro, the tiles and macros draw about 150 mW before the
-top's own logic, about 0.21 A at 0.7 V. A die of about 520 x 215 um holds about 10 x 4 bump sites at 50 um, 20 for
-each rail, so each VDD bump carries about 11 mA plus the top's share.
+top's own logic, about 0.21 A at 0.7 V. The die of 534 x 221 um holds a 10 x 4 bump array, 20 bumps for each rail,
+so each VDD bump carries about 11 mA plus the top's share. These figures wait for the power-virus run's power.
 
 
 Rate
 ----
 
-No run of the model's cycle-approximate estimate is recorded yet, so the figures below are those of the
-architecture plan and its review.
-
 Each result costs one walk more than the upper leaves that it visits, one from the root and one resume after each
-visit. Software models of this search on 1,024 points gave 3.2 to 3.8 visits a query, so 4.2 to 4.8 walks a result.
-One walker alone would then need 4.2 to 4.8 cycles a result, too close to 5. With two walkers the new-query walker
-starts 1 walk a result and the resume walker 3.2 to 3.8, which at one result every 5 cycles loads them to 20% and
-64 to 76%.
+visit. The model's cycle-approximate estimate (``runs/model_rate_estimate.rst``) replays the reference searches of
+the sustained workload through a model of the walkers, pool, links and tiles. That workload is 2,766 queries of
+one LiDAR sweep, in the sensor's order, on 1,024 coarse points sampled from the same sweep.
 
-The pool is sized by Little's law. The unit makes about 0.9 walks a cycle, and a query stays about 20 cycles in the
-pool for each walk (waiting for its walk, the walk, waiting for a credit and the three-beat dispatch), so about 18
-entries are in use on average. ``POOL_ENTRIES`` = 24 leaves a quarter in reserve.
+=================================================== ============ ==================================
+figure                                              value        source
+=================================================== ============ ==================================
+leaf visits a query                                 2.06         model
+walks a query                                       3.06         model
+new-query and resume walker busy                    24%, 49%     model
+cycles a result, 8 contexts, 24 pool entries        4.21         model
+cycles a result, 8 contexts, 24 pool entries        4.61         RTL, top testbench ``workload``
+fastest spacing of results                          4.000        RTL, result path
+target                                              5.00         specification
+=================================================== ============ ==================================
 
-The tiles make 3.2 to 3.8 visits every 5 cycles, 0.08 to 0.095 a tile and cycle when the mapping spreads them
-evenly. A visit to a subtree of about 16 points takes about seven scheduler decisions with its pops, so a tile's
-scheduler is busy about two thirds of the time. With 8 contexts, Little's law allows a context about 84 cycles a
-visit.
+The RTL's figure is ``bench_cycles_per_result`` of ``signoff run signoff/fpi_top.toml --only design,bench``,
+2,766 results in 12,758 cycles from the first query taken to the last result. It was 4.61 at the commit where the
+top landed and 4.6124 at commit 2039e2d, which leaves 0.39 cycles (8%) to the target. The model assumes walks of 2
+cycles and hand-back grants 6 cycles apart, where the RTL's walkers take 3 and 8 cycles and its grants are 7
+apart, and it leaves out the ingress, the egress and the weight unit's pipeline.
 
-The blend's floor is 4 cycles a result. The target scales as 5 x 8/``CONTEXTS``, so it is 4.44 cycles at 9 contexts
-and 4.0 at 10, which equals the floor. A context count above 8 therefore leaves no margin for the rate.
+The blend's floor is 4 cycles a result. The target scales as 5 x 8/``CONTEXTS``, so it is 4.44 cycles at 9
+contexts and 4.0 at 10, which equals the floor. A context count above 8 therefore leaves no margin. The model gives
+4.21 at 10 contexts as well, because the tiles are lightly loaded on this stream (2.3 of 8 contexts live on
+average). ``POOL_ENTRIES`` = 24 is confirmed by the model, which still meets the target with 16 entries.
+
+The hand-back spacing limits streams whose consecutive queries bunch on few tiles, because a tile completes at
+most one visit every 7 cycles. A 64-point coarse set, whose upper tree has one leaf a tile, runs at 6.19 cycles a
+result in the model with grants 6 cycles apart (the ``n64`` stream), against 4.19 if a tile could hand back
+records back to back. The target holds
+for the sustained workload, and the runs at 64 and 256 points check results but not the rate.
 
 
 Verification
@@ -400,57 +576,75 @@ Verification
 
 The specification and the reference model come first. The model in ``model/`` contains the tree builder, the
 bit-exact search, weights and blend, and the case generator, and it writes the cases in ``tests/cases/`` that the
-testbenches read. The top testbench is written from the interface document by someone other than the RTL's
-author. It is self-checking against the model's cases, has a watchdog, and ends in BENCH PASS. Each bench has at
-most twelve runs, under 40 s together in Verilator.
+testbenches read (``model/README.rst``). The top testbench is written from the interface document by someone other
+than the RTL's author. Both testbenches are self-checking against the model's cases, have a watchdog, end in BENCH
+PASS and run in Verilator through the sign-off command. ``design.json`` lists the top's runs and
+``designs/fpi_tile.json`` the tile's.
 
-====================== =======================================================================================
-top run                content
-====================== =======================================================================================
-workload               at least 2,048 queries on 1,024 coarse points in a spatially ordered scan, printing
-                       ``FIGURE cycles_per_result`` and ``FIGURE contexts`` (the only run that prints them)
-virus                  at least 2,000 cycles with every tile fetching every cycle, all contexts live, query
-                       coordinates toggling in every lane and the weight unit busy, for power
-reset                  the reset alone, in mid-traffic, in the middle of a load packet (beat 10 of a 65-beat
-                       bank packet, with the source continuing and with it restarting at a header), a one-cycle
-                       reset during each hand-back beat, and an access in the first cycle after each
-frames                 queries between load packets, in the same cycle as a load's first beat and throughout a
-                       full reload, with no query handshake from the first load beat to the COMMIT
-faults                 malformed and truncated packets, early and missing ``tlast``, bad marker, type, count
-                       and target, COMMIT without BEGIN, and a BEGIN sent first after a reset
-errors                 the three error exits (a ten-level subtree, a child loop, an interior row 63), each with
-                       ``status_error``, the error bit and every other query completing
-small                  coarse sets of 64 and 256 points with shallow upper trees, fewer than three points, an
-                       empty set, a resume from an axis-3 leaf and an empty leaf
-edges                  a query on a point, duplicate points, all points in one tile
-backpressure           long stretches of ``m_result_tready`` low
-exchange               the pool exchange with every tile's contexts full
-====================== =======================================================================================
+============== =========================================================================================
+top run        content
+============== =========================================================================================
+workload       the sustained workload, printing ``FIGURE cycles_per_result`` and ``FIGURE contexts`` (the
+               only run that prints them)
+virus          every tile fetching with all 64 contexts live for at least 2,000 cycles, query coordinates
+               toggling in every lane and the weight unit busy, printing the window for power (3,898
+               cycles)
+resets         reset while idle, with queries in flight and a result held off, and for one cycle in
+               mid-traffic, with both sources offering through the reset and in its first cycle after
+reset_load     a reset at beat 10 of a load packet whose payload looks like headers, once with the source
+               continuing and once restarting at a header
+frames         a reload with the first new query and the first load beat offered in the same cycle, a NOP
+               right behind the COMMIT, and a bound on the reload's waiting cycles once the block has drained
+malformed      the three error exits (a chain of nine interior rows, a child loop, interior rows 62 and 63)
+               and load faults (no marker, early and missing ``tlast``, ``tlast`` on a header with payload,
+               unknown type, count out of range, COMMIT without BEGIN), then a good reload
+small          coarse sets of 64 and 256 points with shallow upper trees, two points, no point, and duplicated
+               points
+shapes         queries on coarse points, all points in one tile, uniform and clustered sets
+backpressure   the pool and every context filled under a long result stall (88 queries in flight), then
+               drained under random long stalls
+============== =========================================================================================
 
-====================== =======================================================================================
-tile run               content
-====================== =======================================================================================
-search                 the model's search cases on its scenes (uniform, LiDAR-like rings, clustered)
-stack                  a nine-level subtree that fills the stack without an error
-errors                 the three error exits
-links                  back-to-back records, dispatch during a hand-back, stray beats, a first-beat restart and
-                       ``hb_accept`` with no request pending
-reset                  the reset alone, in mid-traffic, during each hand-back beat, and a dispatch in cycle b+2
-virus                  every context live and a fetch every cycle, for the tile's power
-====================== =======================================================================================
+============== =========================================================================================
+tile run       content
+============== =========================================================================================
+virus          every context live and a fetch in 98% of live cycles, for the tile's power
+search         the model's search cases, every record sent twice, the second time shuffled
+few            rows with fewer than five points and stray points beyond each count
+deep           a nine-level chain that fills the stack without an error
+far            queries near the corners of the cube and distant preloaded lists, for the high bits of the
+               prune comparators and the merge
+err_overflow   a ten-level chain, the stack overflow exit
+err_loop       rows whose children lead back to them, ending on the fetch count or the overflow exit
+err_row63      an interior row 63 and a left child of 63, the child range exit
+reset_idle     resets with nothing in flight, each followed by a dispatch in its first cycle
+reset_traffic  resets with every context live and a hand-back on the link
+reset_pulse    one-cycle resets in each hand-back beat
+protocol       idle beats, stray beats, first-beat restarts, stray grants, and grants held back until every
+               context waits to hand back
+============== =========================================================================================
 
-Assertions check that no credit exceeds ``CONTEXTS`` and that every accepted query returns exactly one result.
-Each counterexample that a run finds stays as a run.
+Both benches passed every run at commit 2039e2d, with 4.6124 cycles a result in ``workload``. Every tile run but
+``search`` fills the bank fields that the tile must ignore with noise. Each counterexample that a run finds stays
+as a run. The assertions ``credit_limit`` and ``single_result`` are active in
+every top run.
 
-The sign-off command runs the benches on the RTL and on both netlists of each level, from three random states and
-from all ones, and draws mutants, which the benches must catch. Coverage reaches 90% of lines and branches at both
-levels from RTL freeze on. The project's own scripts cover the rest:
+The sign-off command also runs the benches on both netlists of each level from three random states and from all
+ones, and draws mutants, which the benches must catch. Coverage must reach 90% of lines and branches at both levels
+from RTL freeze on. The project's own scripts cover the rest:
 
-* a gate-level scan shift simulation that shifts a pattern through every chain and checks it at every
-  ``scan_out``,
-* a short four-state simulation in which no control output is unknown after reset, with the upper tree left
-  unknown,
-* flat timing across the hierarchy in both modes at SS and FF, with each tile read by its instance path,
-* hold on the shift paths behind clock gates, on the final extracted databases with ``scan_en`` free,
-* the targets that the command does not measure: SLVT share, skew, channel widths, tile outline and starting
-  utilization, pin sides and M6 band use.
+* a gate-level scan shift simulation that shifts a pattern through every chain of the placed netlist and checks
+  it at every ``scan_out`` (``make scan-shift``),
+* a short four-state simulation of the synthesized netlist in which no control output is unknown after reset,
+  with the upper tree left unknown (``make reset-x``),
+* flat timing across the hierarchy in both modes at SS and FF, with each tile read by its instance path, and hold
+  on the shift paths behind clock gates with ``scan_en`` free (``make flat-timing``),
+* the targets that the command does not measure: SLVT share, outline and starting utilization, rows, channels, pin
+  sides and M6 band use (``make targets``), and the floorplan and scan settings of each placed level
+  (``make check-floorplan``).
+
+The following are not yet run or not yet covered. The gate-level, coverage and mutant checks have no recorded
+result. The top's small run does not include the one-point case (``few1``), which the model generates. No case
+sends a BANK or FEATURE packet with its target out of range, because the model refuses such packets, and no case
+sends a BEGIN as the first packet after a reset. The flat timing and the skew wait for routed databases of both
+levels, and the IR analysis for the power-virus activity.
