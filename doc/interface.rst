@@ -651,7 +651,8 @@ b+6 or b+7     ``s_load_tready`` rises, and the load unit is in RESYNC
 ============== =======================================================================================
 
 No port of the top accepts a transfer while the top's logic is in reset. Because the top's handshake outputs
-must already be low in cycle a+1, they are gated by the reset register and not only cleared at the next edge.
+must already be low in cycle a+1, they follow ``rst_n`` or the reset register directly, and not only the top's
+internal reset.
 ``s_query_tready`` stays low until a COMMIT. A one-cycle reset (a = b) has the same effect as a longer one.
 
 A tile standing alone sees the same rules one cycle earlier, since its reset register follows its own pin.
@@ -766,7 +767,7 @@ it. Numbers are hexadecimal, one value a line, with the most significant digit f
    * - ``tests/cases/tile/NAME/``
      - content
    * - ``count.hex``
-     - two lines: records to dispatch, expected hand-backs
+     - two lines of 8 digits: records to dispatch, expected hand-backs
    * - ``bank.hex``
      - 64 lines of 64 digits, bank rows 0 to 63
    * - ``disp.hex``
