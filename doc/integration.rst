@@ -2,10 +2,13 @@
 Agadir-FPI integration notes
 =============================
 
-You receive Agadir-FPI as one hardened block, ``fpi_top``, about 520 x 215 um, which contains its eight search
+You receive Agadir-FPI as one hardened block, ``fpi_top``, about 534 x 221 um, which contains its eight search
 tiles (``fpi_tile``) and its twelve SRAM macros. It has one clock, one synchronous reset, three AXI4-Stream ports,
 two status outputs and 32 scan chains, and it takes VDD and VSS from bumps over its whole area. Every port, format
 and rule that you need to drive it is in the interface document (``doc/interface.rst``).
+
+The block is not signed off. The tile's flow runs to GDS, and the top's has been run through placement
+(``runs/``). Figures below that come from those runs are marked as such.
 
 
 Clocks and modes
@@ -45,20 +48,30 @@ them all. A frame is loaded as follows.
 
 For the next frame you send BEGIN again when you are ready. The load waits until every query of the current frame
 has left, including a result that waits for ``m_result_tready``, so your result sink must keep draining.
-``status_busy`` is low once the block is idle.
+``status_busy`` is low once the block is idle. The load stream pauses for one cycle after each packet's last beat,
+and the query stream takes at most one query every two cycles.
 
 A reset discards every query in flight and any result that is offered but not taken, so ``m_result_tvalid`` can
 fall without a transfer. Your result sink must accept that. A reset keeps the memories and the upper tree, so after
 a reset with an unchanged frame you send NOP, BEGIN and COMMIT alone.
 
 
+Rate
+====
+
+On the sustained workload (2,766 queries of one LiDAR sweep in the sensor's order, on 1,024 coarse points) the
+block gives one result every 4.61 cycles, against the specification's 5. It cannot give one faster than every 4
+cycles. In the reference model, coarse sets of 64 points, whose upper tree has one leaf a tile, run slower than the
+target, because a tile hands back at most one query every 7 cycles (see the specification, section "Rate").
+
+
 Scan
 ====
 
 The block has 32 chains. Top chain c runs through chains 2k and 2k+1 of tile c/4 (k = c mod 4) and through a share
-of the top's own flops, about 1,470 flops a chain. The stitching report of the final layout gives the exact
-lengths. You shift with ``scan_en`` at 1 and the 100 MHz test clock, and every port has 3.0 ns outside the block
-in that mode. The stream outputs toggle during shift and mean nothing.
+of the top's own flops, about 1,850 flops a chain in the first placement. The stitching report of the final layout
+gives the exact lengths. You shift with ``scan_en`` at 1 and the 100 MHz test clock, and every port has 3.0 ns
+outside the block in that mode. The stream outputs toggle during shift and mean nothing.
 
 The SRAM chip enables are held off while ``scan_en`` is high, but the capture cycles of a test can write the
 memories from random state. After a scan test you must reset the block and load every bank, feature row and tree
@@ -70,49 +83,82 @@ Port budgets
 
 The budget of each port, the time allowed outside the block, is in the interface document, section "Top ports".
 The load stream has 500 ps (NoC bridge), the query stream 400 ps (sampling stage), the result stream 450 ps (MLP
-engine), and ``rst_n`` and the status outputs 500 ps. Every minimum delay is 0. The views assume a BUFx2 drive at
-every input, the clock included, and a load of 10 fF at every output. If your drive or load differs, the views
-must be rebuilt with the real figures.
+engine), and ``rst_n``, the status outputs and the scan ports 500 ps. Every minimum delay is 0. The block's own
+timing assumes a BUFx2 drive at every input, the clock included, and a load of 10 fF at every port. The timing
+views are written without the input drives, so your own drivers apply to them.
+
+The constraints compute each budget from the mean clock arrival with a helper of the sign-off command
+(``at_mean_arrival``). If your timer lacks it, replace that call by the block's mean clock latency.
 
 
 Pins and outline
 ================
 
 The load and query streams, ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` enter on the west edge, at the height of
-the block's central spine. The result stream, the status outputs and ``scan_out`` leave on the east edge. The
-signal routing inside the block uses M1 to M7, and M8 and M9 carry its power mesh, so you route no signal over the
-block. The LEF abstract gives the exact pin places and the outline.
+the block's central spine. The result stream, the status outputs and ``scan_out`` leave on the east edge, between
+the eastern feature macros. The signal routing inside the block uses M1 to M7, and M8 and M9 carry its power mesh,
+so you route no signal over the block. The LEF abstract gives the exact pin places and the outline.
 
 
 Power and bumps
 ===============
 
-The block has one supply domain, VDD and VSS. Its M9 mesh is fed by a bump array at 50 um pitch over the whole
-block, with VDD and VSS alternating in a checkerboard, about 20 bumps for each rail. The static IR drop is held to
+The block has one supply domain, VDD and VSS. Its M9 mesh is fed by a 10 x 4 bump array at 50 um pitch over the
+whole block, with VDD and VSS alternating in a checkerboard, 20 bumps for each rail. The static IR drop is held to
 3% of supply per rail at 1.25 times the power-virus power, counted from the bumps, so the package and bump
 resistance lie outside the block's budget. The macros are counted at 2.0 mW for each bank and 3.5 mW for each
 feature macro. The power-virus run gives the block's power. Until it is recorded, take the specification's
 estimate of about 150 mW for the tiles and macros alone.
 
 
-Hand-off views
-==============
+Building the hand-off views
+===========================
 
-``make views LEVEL=fpi_top`` builds the views of the top, and ``make views LEVEL=fpi_tile`` those of the tile, in
-``build/impl/LEVEL/views/``. The views come from the last layout stage that has run, so a view built before
-routing has no extracted parasitics behind it.
+Run make from the repository's root. ``LEVEL`` is ``fpi_tile`` or ``fpi_top``, and every output lands in
+``build/impl/LEVEL/``. Build the tile's views before any stage of the top, because the top reads them.
+
+================================ =================================================================================
+command                          result
+================================ =================================================================================
+``make synth LEVEL=L``           synthesized netlist in ``synth/``
+``make place LEVEL=L``           floorplan, power grid, scan swap, global placement, scan stitching and the
+                                 legalized placement, each stage in a folder of its own
+``make final LEVEL=L``           clock tree, global and detailed routing, antenna repair, fill and the final
+                                 layout, with its netlist and SPEF
+``make views LEVEL=L``           Liberty at SS, TT and FF, the SPEF of each corner once routed, the netlist and
+                                 the LEF abstract, in ``views/`` (``VIEWS_FROM=place`` takes the placed layout)
+``make gds LEVEL=L``             GDS of the final layout, with the kit's cells merged in
+``make route-tile``              the tile's GDS and views
+``make route-picture LEVEL=L``   picture of the final layout
+================================ =================================================================================
 
 ================ ===============================================================================
 view             content
 ================ ===============================================================================
-GDS              the layout, the top with the tile's GDS merged in
-LEF              the abstract, with pins, obstructions and the supply mesh
-Liberty          one view for each corner (SS, TT and FF), each written with that corner alone,
-                 from an SDC without the driving-cell lines
+GDS              the layout, with the kit's cells (the tile's GDS is not yet merged into the top's)
+LEF              the abstract, with pins, obstructions and the supply pins
+Liberty          one view for each corner (SS, TT and FF), each written with that corner alone
 netlist          Verilog of the final layout, with the tiles as instances of ``fpi_tile``
-SPEF             extracted parasitics of the final layout
-SDC              the sign-off constraints of modes ``func`` and ``shift``, from ``constraints/``
+SPEF             extracted parasitics of the final layout, one file a corner
+SDC              the sign-off constraints of modes ``func`` and ``shift``, in ``constraints/``
 ================ ===============================================================================
 
-The SRAM timing in every view comes from an abstract model with a typical view only, so the block's timing at SS
-and FF is an estimate for the memories.
+A view built before routing has no extracted parasitics behind it. The SRAM timing in every view comes from an
+abstract model with a typical view only, so the block's timing at SS and FF is an estimate for the memories.
+
+The checks that you can rerun are listed below. Each names its level with ``LEVEL``, except the flat ones, which
+read both.
+
+================================ =================================================================================
+command                          check
+================================ =================================================================================
+``make test``                    the continuous-integration tests: model self-check, both testbenches and their
+                                 mutants, the tile through placement with its checks, the top's synthesis
+``make check-floorplan``         floorplan, pin and scan targets of the placed level
+``make early``                   early sign-off of the placed level's constraints and taps
+``make equivalence``             equivalence of the placed netlist with the RTL
+``make scan-shift``              a pattern shifted through every chain of the placed netlist
+``make reset-x``                 four-state reset of the synthesized netlist
+``make flat-timing``             flat timing of the block in both modes at SS and FF
+``make targets``                 the targets that the sign-off command does not measure
+================================ =================================================================================
