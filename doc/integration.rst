@@ -61,8 +61,9 @@ Rate
 
 On the sustained workload (2,766 queries of one LiDAR sweep in the sensor's order, on 1,024 coarse points) the
 block gives one result every 4.61 cycles, against the specification's 5. It cannot give one faster than every 4
-cycles. In the reference model, coarse sets of 64 points, whose upper tree has one leaf a tile, run slower than the
-target, because a tile hands back at most one query every 7 cycles (see the specification, section "Rate").
+cycles. Coarse sets of 64 points, whose upper tree has one leaf a tile, miss the target in the reference model's
+estimate (6.19 cycles), because a tile hands back at most one query every 6 cycles there and every 7 in the block
+(see the specification, section "Rate").
 
 
 Scan
