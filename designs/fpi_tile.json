@@ -44,7 +44,7 @@
       "+test=search",
       "+test=few",
       "+test=deep",
-      "+test=far",
+      "+test=edges",
       "+test=err_overflow",
       "+test=err_loop",
       "+test=err_row63",

@@ -138,6 +138,10 @@ module fpi_tile_tb;
   int row_reads_seen [64];
   int row_reads_expected [64];
   int search_rows [64];
+  int search_bounds [MAX_FETCHES];
+  int search_pushes = 0;
+  int search_ties = 0;
+  int threshold_pops = 0;
 
   // figures
   int total_reads = 0;
@@ -234,6 +238,8 @@ module fpi_tile_tb;
     for (int i = 0; i < 64; i++) begin
       search_rows[i] = 0;
     end
+    search_pushes = 0;
+    search_ties = 0;
     best[0] = record[100:65];
     best[1] = record[136:101];
     best[2] = record[172:137];
@@ -309,6 +315,8 @@ module fpi_tile_tb;
             end else begin
               stack_row[depth] = far[5:0];
               stack_bound[depth] = (query[axis] - split) * (query[axis] - split);
+              search_bounds[search_pushes % MAX_FETCHES] = stack_bound[depth];
+              search_pushes++;
               depth++;
               row = near;
             end
@@ -317,6 +325,9 @@ module fpi_tile_tb;
           popped = 1'b0;
           while (depth > 0 && !popped) begin
             depth--;
+            if (stack_bound[depth] == int'(best[2][35:10]) || stack_bound[depth] == int'(best[2][35:10]) + 1) begin
+              search_ties++;
+            end
             if (stack_bound[depth] <= int'(best[2][35:10])) begin
               row = int'(stack_row[depth]);
               popped = 1'b1;
@@ -565,6 +576,7 @@ module fpi_tile_tb;
           end
           reference_search(disp_current, reference, fetches);
           reads_expected += fetches;
+          threshold_pops += search_ties;
           for (int i = 0; i < 64; i++) begin
             row_reads_expected[i] += search_rows[i];
           end
@@ -766,43 +778,74 @@ module fpi_tile_tb;
     $display("fpi_tile_tb: case %s, %0d records, bank and expected records read", case_name, record_count);
   endtask
 
-  // Move every query next to a corner of the cube, and give half of them a list of three distant entries. The
-  // cases seldom reach distances above 2^24, so these records come from the bench's reference search, which agrees
-  // with every record of the cases.
-  task automatic make_far_records();
+  // Make records that the cases seldom give. A third keep their query and start with three entries at a distance
+  // equal to, or one below, a bound that their search pushes, so that pops meet the prune threshold exactly. The others
+  // move next to a corner of the cube, half with a list of three distant entries, to reach distances above 2^24.
+  // Their expected records come from the bench's reference search, which agrees with every record of the cases.
+  task automatic make_edge_records();
     logic [191:0] record;
+    logic [191:0] trial;
+    logic [191:0] result;
     logic [35:0] entry [3];
     logic [35:0] swap;
+    int candidate_bounds [MAX_FETCHES];
+    int pushes;
     int fetches;
+    bit found;
 
     for (int i = 0; i < record_count; i++) begin
       record = dispatch_record[i];
-      for (int axis = 0; axis < 3; axis++) begin
-        record[16 + 12*axis +: 12] = 12'((pick_sequence(1) == 1) ? 4095 - pick_sequence(63) : pick_sequence(63));
-      end
-      if (i % 2 == 1) begin
-        for (int k = 0; k < 3; k++) begin
-          entry[k] = {26'(32'h0080_0000 + pick_sequence(32'h037F_FFFE)), 10'(pick_sequence(1023))};
+      if (i % 3 == 0) begin
+        // try the pushed bounds until a pop meets the threshold
+        reference_search(record, result, fetches);
+        pushes = (search_pushes > MAX_FETCHES) ? MAX_FETCHES : search_pushes;
+        for (int k = 0; k < pushes; k++) begin
+          candidate_bounds[k] = search_bounds[k];
         end
-        for (int k = 0; k < 2; k++) begin
-          for (int m = 0; m < 2 - k; m++) begin
-            if (entry[m+1] < entry[m]) begin
-              swap = entry[m];
-              entry[m] = entry[m+1];
-              entry[m+1] = swap;
+        found = 1'b0;
+        for (int k = 0; k < pushes && !found; k++) begin
+          for (int below = 0; below < 2 && !found; below++) begin
+            trial = record;
+            trial[100:65] = {26'(candidate_bounds[k] - below), 10'd1021};
+            trial[136:101] = {26'(candidate_bounds[k] - below), 10'd1022};
+            trial[172:137] = {26'(candidate_bounds[k] - below), 10'd1023};
+            if (candidate_bounds[k] - below >= 0) begin
+              reference_search(trial, result, fetches);
+              if (search_ties > 0) begin
+                record = trial;
+                found = 1'b1;
+              end
             end
           end
         end
-        record[100:65] = entry[0];
-        record[136:101] = entry[1];
-        record[172:137] = entry[2];
       end else begin
-        record[172:65] = '1;
+        for (int axis = 0; axis < 3; axis++) begin
+          record[16 + 12*axis +: 12] = 12'((pick_sequence(1) == 1) ? 4095 - pick_sequence(63) : pick_sequence(63));
+        end
+        if (i % 3 == 2) begin
+          for (int k = 0; k < 3; k++) begin
+            entry[k] = {26'(32'h0080_0000 + pick_sequence(32'h037F_FFFE)), 10'(pick_sequence(1023))};
+          end
+          for (int k = 0; k < 2; k++) begin
+            for (int m = 0; m < 2 - k; m++) begin
+              if (entry[m+1] < entry[m]) begin
+                swap = entry[m];
+                entry[m] = entry[m+1];
+                entry[m+1] = swap;
+              end
+            end
+          end
+          record[100:65] = entry[0];
+          record[136:101] = entry[1];
+          record[172:137] = entry[2];
+        end else begin
+          record[172:65] = '1;
+        end
       end
       dispatch_record[i] = record;
       reference_search(record, expect_record[i], fetches);
     end
-    $display("fpi_tile_tb: %0d records moved to the corners, expected records from the reference search", record_count);
+    $display("fpi_tile_tb: %0d records made for bounds at the threshold and for distant queries", record_count);
   endtask
 
   // sequence helpers
@@ -927,15 +970,15 @@ module fpi_tile_tb;
     if (test_name == "protocol") begin
       default_case = "search";
     end
-    if (test_name == "far") begin
-      default_case = "deep";
+    if (test_name == "edges") begin
+      default_case = "search";
     end
     case_name = default_case;
     void'($value$plusargs("case=%s", case_name));
     $display("fpi_tile_tb: test %s, case %s, seed %0d, CONTEXTS %0d", test_name, case_name, seed, CONTEXT_COUNT);
     load_case();
-    if (test_name == "far") begin
-      make_far_records();
+    if (test_name == "edges") begin
+      make_edge_records();
     end
 
     release_limit = record_count;
@@ -1031,7 +1074,8 @@ module fpi_tile_tb;
     traffic(0, 0, 0, 0, 0, 30);
     wait_cycles(60);
     check_complete();
-    $display("fpi_tile_tb: %0d records back, %0d bank reads, %0d resets", completed, total_reads, resets_done);
+    $display("fpi_tile_tb: %0d records back, %0d bank reads, %0d resets, %0d pops at the prune threshold",
+             completed, total_reads, resets_done, threshold_pops);
     if (test_name != "virus") begin
       $display("FIGURE cycles %0d", cycle);
     end
