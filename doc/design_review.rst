@@ -2,10 +2,10 @@
 Agadir-FPI design review
 ========================
 
-Each row is a fault that was shown with a concrete case, worked through the architecture before the RTL. Rows R1
-to R12 come from the first review of the architecture and rows S1 to S5 from a second one. Rows D1 onward were
-found while the specification was written. Every fault changed the design or its tests, and each row names the
-run that shows it fixed. A run marked planned does not exist yet.
+Each row is a fault that was shown with a concrete case. Rows R1 to R12 come from the first review of the
+architecture and rows S1 to S5 from a second one, both before the RTL. Rows D1 to D14 were found while the
+specification was written, and D15 by the model's rate estimate. Each row names the run or check that shows it
+fixed. A run marked planned does not exist yet or has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -22,92 +22,97 @@ run that shows it fixed. A run marked planned does not exist yet.
      - high
      - One registered arbiter. A load beat clears the commit and closes the query ingress, loads wait for the
        drain, queries wait for the next COMMIT, and the load wins a tie.
-     - top run ``frames`` (planned), with an assertion that no query is taken between the first load beat and
-       the COMMIT
+     - top run ``frames``, whose testbench checks every ``s_query_tready`` against the previous cycle's commit and
+       load valid
    * - R2
      - 3.2 to 3.8 leaf visits a query make 4.2 to 4.8 walks a result, so one walker cannot hold 5 cycles a result
        with margin.
      - high
      - Two walkers (new queries and resumes), a pool of 24 by Little's law, splits on the axis of largest spread.
-     - model's rate estimate, top run ``workload`` (planned)
+     - model's rate estimate (4.21 cycles a result), top run ``workload`` (4.61)
    * - R3
      - With contiguous leaf ownership, Morton-ordered queries took 11.2 cycles a result, because one tile gets
        hundreds of queries in a row.
      - high
      - Leaves are spread over the tiles by heap index (now as in S3), and the sustained run is scan-ordered.
-     - top run ``workload`` at or below 5 cycles a result (planned)
+     - top run ``workload`` on the sensor's scan order, 4.61 cycles a result
    * - R4
      - 256 coarse points on fewer splits leave axis-3 leaves at heap 16 to 31 with no descriptor.
      - medium
      - A leaf at heap h and depth d uses slot h x 2^(6-d) - 64, and the upper depth is near log2(N/16), at least 3.
-     - top run ``small`` with a resume from an axis-3 leaf (planned)
+     - top run ``small`` at 64 and 256 points, whose upper leaves all have axis code 3
    * - R5
      - From all ones, a gated context keeps "hand-back pending" through reset and hands back garbage, and a
        credit exceeds ``CONTEXTS``.
      - high
      - Every clock gate ORs the level's registered reset into its enable, except the upper tree's.
-     - gate-level runs from random states and all ones, four-state reset run, credit assertion (planned)
+     - four-state reset run of both levels (``make reset-x``), assertion ``credit_limit``, gate-level runs from
+       random states and all ones (planned)
    * - R6
      - A child loop or an interior row 63 makes a context descend for ever, and the pool then fills and blocks
        every tile with ``status_error`` low.
      - medium
      - Three error exits (stack overflow, 65th fetch, child range) complete the query with its error bit and set
        ``status_error``.
-     - tile run ``errors``, top run ``errors`` (planned), with ten levels for the overflow (see D4)
+     - tile runs ``err_overflow`` (ten levels, see D4), ``err_loop`` and ``err_row63``, top run ``malformed``
    * - R7
      - A reset at beat 10 of a 65-beat bank packet makes the idle load unit decode point data as a header.
      - medium
      - A marker word in every header, RESYNC after reset, and discard to the next ``tlast`` on a fault.
-     - top run ``reset`` with the source continuing and restarting (planned)
+     - top run ``reset_load``, with the source continuing and restarting
    * - R8
      - Mode ``shift`` holds ``scan_en`` at 1, so the flow neither times nor repairs shift paths behind clock
        gates, and sign-off then finds hold misses at FF.
      - medium
      - The flow's SDC leaves ``scan_en`` free, and only the sign-off modes hold it.
-     - flow's FF hold report with the scan inputs, sign-off hold in ``shift`` at FF (planned)
+     - hold at every scan input with ``scan_en`` free in ``make flat-timing`` (``runs/flat_timing_first.rst``),
+       sign-off hold in ``shift`` at FF (planned)
    * - R9
      - A 53 um tile's M6 band keeps about 175 usable tracks after straps, against 195 to 215 wires of two-beat
        96-bit links.
      - high
      - Three 64-bit beats a record (about 152 wires), base straps only in the band, tile about 62 um tall with
        about 210 usable tracks.
-     - top global routing with tile abstracts, no M6 overflow over tiles 1, 2, 5 and 6 (planned)
+     - global routing of the first top placement, no overflow in any tile's band (``runs/top_place_first.rst``),
+       routing of the top (planned)
    * - R10
      - A 62 um spine leaves 4,440 um2 of pockets for about 4,800 um2 of center logic, no unrotated bank faces its
        tile, and a 168 um die holds no halo around two feature macros.
      - high
      - A 90 um spine, banks pin edge to pin edge around a shared channel and mirrored toward their tiles, a die
        taller than two feature macros and halos.
-     - first top floorplan and placement at or below 70% spine density, CI floorplan check of orientations
-       (planned)
+     - first top placement, spine at 39.2% and 52.0% over tile columns 1 and 2 (``runs/top_place_first.rst``),
+       ``make check-floorplan`` of orientations and halos
    * - R11
      - At 0.09 um2 a cell, 4,400 to 4,700 scan flops leave less than the smallest cell for the rest, so the
        outline would run near 80%, and the top's own logic is 30,000 to 35,000 cells.
      - medium
      - The outline is derived from the flops at 0.3645 um2 and the rest at an average, about 93 x 62 um, and both
        sizes are corrected at the first synthesis.
-     - first synthesis at ``CONTEXTS`` = 8, CI check of 58% starting utilization (planned)
+     - first synthesis at ``CONTEXTS`` = 8 (``runs/synth_first.rst``), 57.7% starting utilization in
+       ``make targets``
    * - R12
      - A tile fed at every M6 pin counts no drop along its M6, while the top counts only to its landings. At 40
        um between landings the M6 alone takes the tile's whole 0.8%.
      - medium
      - M7 straps at most 10 um apart for each rail over the tiles, and the tile's analysis fed only at the
        landings.
-     - tile IR run with sources at the landings, IR run of the final top (planned)
+     - tile IR run fed at the landings (``signoff/fpi_tile_feeds.toml``), IR run of the final top (planned)
    * - S1
      - Neither sign-off mode times a scan hop between two gated flops, so a hold miss after routing or an ECO
        loses bits in silicon with sign-off clean.
      - high
      - A project timing script on the final extracted databases with ``scan_en`` free, at SS and FF with OCV,
        across tile boundaries too.
-     - shift-hold timing script (planned)
+     - ``make flat-timing`` with ``scan_en`` free at SS and FF, on placed databases so far
+       (``runs/flat_timing_first.rst``), on the final extracted databases (planned)
    * - S2
      - A header that announces four beats but ends on the third makes the discard swallow the next good packet,
        and a later COMMIT then releases queries on stale rows without an error bit.
      - high
      - The discard ends at the faulty beat when it carries ``tlast``, a COMMIT needs a BEGIN since the last reset
        or fault, RESYNC sets no error, and software sends a NOP first.
-     - top run ``faults`` (planned)
+     - top run ``malformed``
    * - S3
      - With upper splits alternating x and y, h mod 8 sends a sweep along x to two tiles, which then saturate.
      - did not hold
@@ -122,96 +127,109 @@ run that shows it fixed. A run marked planned does not exist yet.
        meaningless rows. Zero points have no defined result.
      - medium
      - An empty entry is distance all ones and gets zero weight. No neighbour gives zero data and the error bit.
-     - top run ``small`` with one, two and zero points (planned)
+     - top run ``small`` with two points and with none, one point (planned, the case is generated but not
+       run)
    * - S5
      - A one-cycle reset during a hand-back lets the top, out of reset one cycle before the tile, take a stale
        beat, so a record is corrupted or a credit exceeds ``CONTEXTS``.
      - high
      - The top stays in reset 4 cycles longer than the tiles, and every link beat carries a first-beat flag.
-     - top run ``reset`` with a one-cycle reset at each hand-back beat (planned)
+     - tile run ``reset_pulse`` with a one-cycle reset in each hand-back beat, top run ``resets`` with a
+       one-cycle reset in mid-traffic
    * - D1
      - A query and a load beat become valid together on a committed, idle unit. With ``s_query_tready`` set only
        from the previous cycle's ``s_load_tvalid``, the query is taken in that cycle, so the load does not win.
      - medium
      - ``s_query_tready`` also needs ``s_query_tvalid`` in the previous cycle, so a tie goes to the load.
-     - top run ``frames`` (planned)
+     - top run ``frames``, with the first new query and the first load beat offered in the same cycle
    * - D2
      - The top's handshake outputs come from registers, so in the first cycle of its reset they can still be
        high and a query or load beat is taken while the logic is in reset.
      - low
      - The three handshake outputs are gated by the reset register.
-     - top run ``reset`` with sources holding valid through the reset (planned)
+     - top run ``resets``, with both sources holding valid through the reset
    * - D3
      - A BEGIN sent as the first packet after a reset is consumed by RESYNC, so the frame's COMMIT faults and
        queries never open.
      - low
      - Software sends a one-beat NOP first, and the interface states that a BEGIN sent first must be repeated.
-     - top run ``faults`` (planned)
+     - a case with a BEGIN first after a reset (planned)
    * - D4
      - A search holds one stack entry for each interior row on its path, so a nine-level subtree fills the
        eight-entry stack without an overflow, and R6's nine-level test never reaches that exit.
      - low
      - The overflow test uses ten levels, and a nine-level case checks a full stack without an error.
-     - tile runs ``stack`` and ``errors`` (planned)
+     - tile runs ``deep`` and ``err_overflow``
    * - D5
      - Tile outputs come straight from registers, so in the first cycle of a tile's reset they still carry
        traffic.
      - none
      - No fix. The top is in reset from one cycle earlier and stays in reset 4 cycles longer, and the tile bench
        checks the ports from the second cycle.
-     - tile run ``reset`` (planned)
+     - tile runs ``reset_idle``, ``reset_traffic`` and ``reset_pulse``
    * - D6
      - Every SRAM input needs 50 ps of hold at every corner. With the request and write registers close to the
        pins, a few buffers an input come to about 9,500 cells for twelve macros, in no estimate.
      - medium
      - Room is kept at the pin edges in the bank channels and the feature strip. The buffers follow synthesis, so
        they count against no synthesized limit.
-     - first top placement and hold repair, recorded in ``runs/`` (planned)
+     - hold repair of the top (planned). Flat timing before it found -10.3 ps at FF on a bank's write data
+       (``runs/flat_timing_first.rst``).
    * - D7
      - The read-data path across the tile boundary has 230 ps left only by the macro's typical-only 218 ps. A
        memory half again as slow at SS would miss it.
      - low
      - None now, since sign-off uses the kit's model with a 10% derate. The two spare cycles of the five-cycle
        bound allow a register stage at the top.
-     - sign-off setup at SS with the macro derate (planned)
+     - sign-off setup at SS with the macro derate (planned). The first top placement left +660 ps on
+       ``bank_row`` (``runs/top_place_first.rst``).
    * - D8
      - A BANK packet for tile 9 or a FEATURE packet for macro 5 was not a fault, so its rows would go nowhere or
        alias another target.
      - low
      - A target out of range is a header fault.
-     - top run ``faults`` (planned)
+     - a case with such a packet (planned), which the model now refuses to generate
    * - D9
      - Whether the beat that carries a length fault is written was left open, so the RTL and model could differ.
      - low
      - The faulty beat writes nothing.
-     - top run ``faults`` (planned)
+     - a case whose memory shows the faulty beat (planned), since the model's cases give the same memory
+       either way
    * - D10
      - ``hb_request`` stays high for a cycle after the grant and the top sees it one cycle later still. A top that
        grants again on it waits for a record that is not pending and loses count of beats.
      - medium
      - The top grants a tile again only after it has received beat 2 of the last record it granted.
-     - tile run ``links``, top credit assertion (planned)
+     - tile run ``protocol``, assertion ``credit_limit`` in every top run
    * - D11
      - In an exchange the waiting entry cannot leave the pool before the hand-back's last beat returns the
        credit, so a full pool has no place for the handed-back record.
      - medium
      - The record waits in the receive register of the tile's link until the waiting entry has moved out.
-     - top run ``exchange`` (planned)
+     - top runs ``workload``, ``virus`` and ``backpressure``, which all make exchanges
    * - D12
      - Neighbours often share a feature macro. If the three reads of a result waited for the previous blend, a
        result would take 7 cycles.
      - medium
      - The three rows are held in registers and the next result's reads overlap the current blend.
-     - top run ``workload`` (planned)
+     - top run ``workload``, results 4 cycles apart at best
    * - D13
      - The tile's 263 bank pins need 12.6 um of edge at the M5 pitch, more than the 10 um low end of the bank
        channel.
      - low
      - The channel is planned at about 14 um and the pins use M3 and M5.
-     - CI floorplan check of pin sides (planned)
+     - ``make check-floorplan`` of pin sides (``runs/tile_place_first.rst``)
    * - D14
      - SRAM chip enables are held off only while ``scan_en`` is high, so the capture cycles of a scan test can
        write the memories from random state.
      - low
      - None in hardware. After a scan test the chip resets the block and loads everything again.
      - none, stated in the integration notes
+   * - D15
+     - With 64 coarse points the upper tree has one leaf a tile, so a scan-ordered stream sends consecutive
+       queries to one tile, whose hand-backs come at most one every 6 cycles in the model and every 7 in the RTL.
+       The model gives 6.19 cycles a result against 5.
+     - low
+     - None in hardware. The rate target is held on the 1,024-point sustained workload. A link on which a tile
+       keeps its request raised for its next record gave 4.19 in the model.
+     - model's rate estimate (``runs/model_rate_estimate.rst``), no rate run at 64 points
