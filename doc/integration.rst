@@ -88,7 +88,7 @@ engine), and ``rst_n``, the status outputs and the scan ports 500 ps. Every mini
 timing assumes a BUFx2 drive at every input, the clock included, and a load of 10 fF at every port. The timing
 views are written without the input drives, so your own drivers apply to them.
 
-The constraints compute each budget from the mean clock arrival with a helper of the sign-off command
+The constraints compute each budget from the mean clock arrival with a procedure of the sign-off command
 (``at_mean_arrival``). If your timer lacks it, replace that call by the block's mean clock latency.
 
 
