@@ -51,7 +51,9 @@ set column_units {g_column?%d?.*}
 # Power grid
 set rail_width 0.018
 set rail_pitch 0.54
-set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
+# The top's own rows take M5 straps at half the tile's pitch, which cut the worst static drop at default
+# activity from 44 to 34 mV. M6 at that pitch as well gave 30 mV but took a fifth of the M6 tracks.
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set m7_strap {-width 0.544 -spacing 0.48 -pitch 9.72 -offset 2.0}
 set m8_strap {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0}

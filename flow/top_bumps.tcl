@@ -6,14 +6,14 @@ read_db $::env(IN_DB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Bump array at 50 um, centred on the die, VDD where column and row add up to an even number
+# Bump array at 50 um from half a pitch inside the die's corner, VDD where column and row add up to an even number
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 set bump_columns [expr {int($die_width / $bump_pitch)}]
 set bump_rows [expr {int($die_height / $bump_pitch)}]
-set bump_x [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
-set bump_y [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
+set bump_x [expr {$bump_pitch / 2}]
+set bump_y [expr {$bump_pitch / 2}]
 
 # M9 straps of each net, by their centre lines
 foreach net {VDD VSS} {

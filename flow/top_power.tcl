@@ -14,15 +14,17 @@ foreach layer {M8 M9} {
   set_layer_rc -layer $layer -resistance $upper_layer_resistance -capacitance 0
 }
 
-# Bump array at 50 um, centred on the die
-# Each bump row gets an M8 pair and each bump column an M9 pair, so every bump lands on a strap of its own net.
+# Bump array at 50 um from half a pitch inside the die's corner
+# The array does not follow the die's size, so the bump table stays valid while the tile's outline moves by a
+# few microns. Each bump row gets an M8 pair and each bump column an M9 pair, so every bump lands on a strap of
+# its own net.
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 set bump_columns [expr {int($die_width / $bump_pitch)}]
 set bump_rows [expr {int($die_height / $bump_pitch)}]
-set bump_x [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
-set bump_y [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
+set bump_x [expr {$bump_pitch / 2}]
+set bump_y [expr {$bump_pitch / 2}]
 puts [format "bumps: %d x %d from (%.2f, %.2f) um" $bump_columns $bump_rows $bump_x $bump_y]
 proc strap_offset {strap bump} {
   set pair [expr {[dict get $strap -width] + [dict get $strap -spacing]}]
@@ -59,7 +61,23 @@ add_pdn_connect -grid sram -layers {M5 M6}
 define_pdn_grid -name tiles -macro -cells [list $tile_master] -voltage_domains CORE -halo 0 -grid_over_boundary
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
+# Keep the core straps below M7 off the tiles while the grid is built
+# The grid avoids only a tile's own shapes, and would otherwise lay M6 straps between the tile's pins in the
+# M6 band, whose tracks belong to the top's buses.
+set held {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} continue
+  set box [$inst getBBox]
+  set region [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  foreach layer {M5 M6} {
+    lappend held [create_obstruction -layer $layer -region $region]
+  }
+}
 pdngen
+foreach obstruction $held {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Supply checks
 foreach net {VDD VSS} {
