@@ -321,6 +321,14 @@ def check_top(args, settings):
     crosswise = [pin["name"] for pin in signal_pins if pin["layer"] in VERTICAL_LAYERS]
     check(not crosswise, "signal pins on horizontal layers" + (f" (not {' '.join(crosswise[:5])})" if crosswise else ""))
 
+    # No supply strap of the top below M7 over a tile, so that the tiles' M6 bands stay free for its buses
+    for name in tiles:
+        tx1, ty1, tx2, ty2 = box_of(*placed[name][1:], tile_size)
+        low = [layer for _, layer, _, box in layout["stripes"]
+               if LAYER_ORDER.index(layer) < LAYER_ORDER.index("M7")
+               and box[0] < tx2 - 0.001 and box[2] > tx1 + 0.001 and box[1] < ty2 - 0.001 and box[3] > ty1 + 0.001]
+        check(not low, f"{name} has no strap of the top below M7" + (f" ({' '.join(sorted(set(low)))})" if low else ""))
+
     # M7 straps over every tile at most 10 um apart for each rail
     for name in tiles:
         tx1, _, tx2, _ = box_of(*placed[name][1:], tile_size)
