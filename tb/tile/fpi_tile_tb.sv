@@ -778,10 +778,11 @@ module fpi_tile_tb;
     $display("fpi_tile_tb: case %s, %0d records, bank and expected records read", case_name, record_count);
   endtask
 
-  // Make records that the cases seldom give. A third keep their query and start with three entries at a distance
-  // equal to, or one below, a bound that their search pushes, so that pops meet the prune threshold exactly. The others
-  // move next to a corner of the cube, half with a list of three distant entries, to reach distances above 2^24.
-  // Their expected records come from the bench's reference search, which agrees with every record of the cases.
+  // Make records that the cases seldom give. A quarter keep their query and start with three entries at a distance
+  // equal to, or one below, a bound that their search pushes, so that pops meet the prune threshold exactly. Half
+  // move next to a corner of the cube to reach distances above 2^24, and half start with three distant entries, so
+  // that a row's points all pass the old list. Their expected records come from the bench's reference search, which
+  // agrees with every record of the cases.
   task automatic make_edge_records();
     logic [191:0] record;
     logic [191:0] trial;
@@ -795,7 +796,7 @@ module fpi_tile_tb;
 
     for (int i = 0; i < record_count; i++) begin
       record = dispatch_record[i];
-      if (i % 3 == 0) begin
+      if (i % 4 == 0) begin
         // try the pushed bounds until a pop meets the threshold
         reference_search(record, result, fetches);
         pushes = (search_pushes > MAX_FETCHES) ? MAX_FETCHES : search_pushes;
@@ -819,10 +820,12 @@ module fpi_tile_tb;
           end
         end
       end else begin
-        for (int axis = 0; axis < 3; axis++) begin
-          record[16 + 12*axis +: 12] = 12'((pick_sequence(1) == 1) ? 4095 - pick_sequence(63) : pick_sequence(63));
+        if (i % 4 != 3) begin
+          for (int axis = 0; axis < 3; axis++) begin
+            record[16 + 12*axis +: 12] = 12'((pick_sequence(1) == 1) ? 4095 - pick_sequence(63) : pick_sequence(63));
+          end
         end
-        if (i % 3 == 2) begin
+        if (i % 4 >= 2) begin
           for (int k = 0; k < 3; k++) begin
             entry[k] = {26'(32'h0080_0000 + pick_sequence(32'h037F_FFFE)), 10'(pick_sequence(1023))};
           end
