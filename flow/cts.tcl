@@ -3,6 +3,20 @@
 set clock_tree_built 0
 source flow/open_corners.tcl
 
+# Buffer each output that a register or gate drives itself
+# Stitching joins a chain's last flop to its scan output, and no port may meet logic without a buffer.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal] && ![regexp {^(BUF|INV)} $master]} {
+      insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] \
+        -buffer_name port_buffer -net_name port_net
+      puts "[$bterm getName]: buffered after $master"
+    }
+  }
+}
+
 # Tree with bounded skew
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $tree_skew
