@@ -31,7 +31,8 @@
       "+test=malformed +seed=5",
       "+test=small +seed=6",
       "+test=shapes +seed=7",
-      "+test=backpressure +seed=8"
+      "+test=backpressure +seed=8",
+      "+test=stalls +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

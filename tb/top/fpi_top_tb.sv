@@ -433,6 +433,61 @@ module fpi_top_tb;
     end
   endtask
 
+  // Hold every result until the block stops taking queries or holds enough to fill the pool and every context
+  task automatic stall_until_full(int unsigned quiet_cycles, int unsigned hold_cycles);
+    longint last_accept;
+    int unsigned accepted_before;
+
+    result_stall = 1'b1;
+    last_accept = cycle;
+    accepted_before = u_score.accepted;
+    while (u_score.outstanding() < POOL_ENTRIES + 8 * CONTEXTS && cycle - last_accept < quiet_cycles && u_query.waiting() > 0) begin
+      tick();
+      if (u_score.accepted != accepted_before) begin
+        accepted_before = u_score.accepted;
+        last_accept = cycle;
+      end
+    end
+    $display("cycle %0d: results held, %0d queries in flight, %0d are enough to fill the pool and every context",
+             cycle, u_score.outstanding(), POOL_ENTRIES + 8 * CONTEXTS);
+    wait_cycles(hold_cycles);
+    result_stall = 1'b0;
+  endtask
+
+  // one case with its queries held behind a full stall first
+  task automatic run_case_stalled(string name);
+    read_case(name);
+    stage_case();
+    send_load(0, load_count);
+    wait_load_taken({name, " load"});
+    expect_committed();
+    send_queries(query_count);
+    stall_until_full(300, 100);
+    wait_results({name, " queries after a full stall"});
+  endtask
+
+  // one case in bursts of random size, each drained before the next, so that searches end alone in a tile
+  task automatic run_case_in_bursts(string name, int largest);
+    logic [31:0] draw;
+
+    read_case(name);
+    stage_case();
+    send_load(0, load_count);
+    wait_load_taken({name, " load"});
+    expect_committed();
+    draw = seed ^ 32'h2545_F491;
+    while (next_query < query_count) begin
+      draw = draw ^ (draw << 13);
+      draw = draw ^ (draw >> 17);
+      draw = draw ^ (draw << 5);
+      send_queries(1 + int'(draw % largest));
+      while (u_query.waiting() > 0 || u_score.outstanding() > 0) begin
+        tick();
+      end
+    end
+    wait_results({name, " queries in bursts"});
+  endtask
+
   // sustained rate on a spatially ordered scan
   task automatic run_workload();
     longint cycles;
@@ -716,9 +771,6 @@ module fpi_top_tb;
 
   // pool and contexts full under a long stall, then drained under random long stalls
   task automatic run_backpressure(string name);
-    longint last_accept;
-    int unsigned accepted_before;
-
     read_case(name);
     stage_case();
     set_traffic(0, 0, 0, 0);
@@ -728,21 +780,8 @@ module fpi_top_tb;
     expect_committed();
 
     for (int round = 0; round < 2; round++) begin
-      result_stall = 1'b1;
       send_queries(query_count / 2);
-      last_accept = cycle;
-      accepted_before = u_score.accepted;
-      while (u_score.outstanding() < POOL_ENTRIES + 8 * CONTEXTS && cycle - last_accept < 1000 && u_query.waiting() > 0) begin
-        tick();
-        if (u_score.accepted != accepted_before) begin
-          accepted_before = u_score.accepted;
-          last_accept = cycle;
-        end
-      end
-      $display("cycle %0d: stall round %0d, %0d queries in flight, %0d are enough to fill the pool and every context",
-               cycle, round, u_score.outstanding(), POOL_ENTRIES + 8 * CONTEXTS);
-      wait_cycles(300);
-      result_stall = 1'b0;
+      stall_until_full(1000, 300);
       set_traffic(0, 30, 4, 300);
       wait_results("drain");
       set_traffic(0, 0, 0, 0);
@@ -796,6 +835,8 @@ module fpi_top_tb;
         set_traffic(10, 25, 2, 60);
         power_up(1'b0);
         run_case("malformed_banks");
+        run_case_stalled("malformed_banks");
+        run_case_in_bursts("malformed_banks", 12);
         run_case("packets");
       end
       "small": begin
@@ -803,19 +844,27 @@ module fpi_top_tb;
         set_traffic(20, 30, 2, 40);
         power_up(1'b0);
         run_case("n64");
-        run_case("n256");
+        run_case_in_bursts("n256", 40);
         run_case("few");
+        run_case("few1");
         run_case("empty");
-        run_case("duplicates");
+        run_case_stalled("duplicates");
       end
       "shapes": begin
         idle_noise = 1'b1;
         set_traffic(5, 10, 1, 100);
         power_up(1'b0);
         run_case("onpoint");
-        run_case("onetile");
+        run_case_in_bursts("onetile", 24);
         run_case("uniform");
-        run_case("clustered");
+        run_case_stalled("clustered");
+        run_case_in_bursts("duplicates", 30);
+      end
+      "stalls": begin
+        idle_noise = 1'b1;
+        set_traffic(0, 40, 3, 200);
+        power_up(1'b0);
+        run_case("sustained");
       end
       "backpressure": begin
         idle_noise = 1'b1;
