@@ -337,26 +337,33 @@ module fpi_weight_unit (
     sum_scale <= exponent[1:0] + 2'd1;
   end
 
-  // Stage the shares of entries 1 and 2 for the multiplier in turn
-  logic multiplicand_open;
-  logic multiplicand_clk;
-  logic [16:0] multiplicand;
+  // Multiply the shares of entries 1 and 2 in turn by both halves of the sum's reciprocal. Entry 1 takes the
+  // reciprocal straight from the divider in the cycle that it leaves, so both products still end in the frame.
+  logic [16:0] factor_share;
+  logic [16:0] factor_quotient;
+  logic partial_open;
+  logic partial_clk;
+  logic [25:0] partial_low;
+  logic [24:0] partial_high;
 
-  assign multiplicand_open = ((phase == 2'd0) | (phase == 2'd1)) & side_valid[FRAMES];
+  assign factor_share = (phase == 2'd0) ? share1[FRAMES] : share2[FRAMES];
+  assign factor_quotient = (phase == 2'd0) ? quotient : sum_quotient;
+  assign partial_open = ((phase == 2'd0) | (phase == 2'd1)) & side_valid[FRAMES];
 
-  fpi_clock_gate u_multiplicand_gate (
+  fpi_clock_gate u_partial_gate (
     .clk        (clk),
-    .enable     (multiplicand_open),
+    .enable     (partial_open),
     .reset      (rst),
     .test_enable(scan_en),
-    .gated_clk  (multiplicand_clk)
+    .gated_clk  (partial_clk)
   );
 
-  always_ff @(posedge multiplicand_clk) begin
-    multiplicand <= (phase == 2'd0) ? share1[FRAMES] : share2[FRAMES];
+  always_ff @(posedge partial_clk) begin
+    partial_low <= factor_share * factor_quotient[8:0];
+    partial_high <= factor_share * factor_quotient[16:9];
   end
 
-  // Multiply them with the rounding term, and keep bits 32 to 15
+  // Add the halves and the rounding term, and keep bits 32 to 15
   logic [32:0] rounding;
   logic product_open;
   logic product_clk;
@@ -385,7 +392,7 @@ module fpi_weight_unit (
   );
 
   always_ff @(posedge product_clk) begin
-    product <= 18'((multiplicand * sum_quotient + rounding) >> 15);
+    product <= 18'(({partial_high, 9'd0} + 34'(partial_low) + 34'(rounding)) >> 15);
   end
 
   always_comb begin
