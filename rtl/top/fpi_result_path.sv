@@ -2,6 +2,7 @@
 
 module fpi_result_path (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         rst,
   input  logic         scan_en,
   input  logic         done_valid,
@@ -44,6 +45,8 @@ module fpi_result_path (
   logic [15:0]  slice_tag;
   logic         slice_error;
   logic         egress_busy;
+  logic         egress_valid;
+  logic         port_rst_n;
 
   fpi_weight_unit u_weight (
     .clk            (clk),
@@ -119,15 +122,25 @@ module fpi_result_path (
     .slice_data     (slice_data),
     .slice_tag      (slice_tag),
     .slice_error    (slice_error),
-    .m_result_tvalid(m_result_tvalid),
+    .m_result_tvalid(egress_valid),
     .m_result_tready(m_result_tready),
     .m_result_tdata (m_result_tdata),
     .m_result_tuser (m_result_tuser),
     .busy           (egress_busy)
   );
 
+  // Copy the reset register beside the result port
+  // This register takes the same rst_n as the one that resets the tiles, so it is a copy and no second reset
+  // domain. It closes the stream in a reset's first cycle, before the result path's own registers clear, without
+  // a wire from the west end of the spine.
+  always_ff @(posedge clk) begin
+    port_rst_n <= rst_n;
+  end
+
+  assign m_result_tvalid = egress_valid & port_rst_n;
+
   // Mark every result as its own last beat
-  assign m_result_tlast = m_result_tvalid;
+  assign m_result_tlast = egress_valid;
   assign busy = weight_busy | egress_busy;
 
 endmodule

@@ -126,7 +126,6 @@ module fpi_top #(
   logic [107:0]        done_best;
   logic                done_fire;
   logic                result_busy;
-  logic                result_tvalid;
 
   // tile ports
   logic [7:0][7:0]     tile_scan_in;
@@ -440,6 +439,7 @@ module fpi_top #(
   // Result path at the east end
   fpi_result_path u_result_path (
     .clk            (clk),
+    .rst_n          (rst_n),
     .rst            (reset),
     .scan_en        (scan_en),
     .done_valid     (done_valid),
@@ -451,17 +451,13 @@ module fpi_top #(
     .feature_macro  (stage_target[4][1:0]),
     .feature_row    (stage_row[4]),
     .feature_data   (stage_data[4]),
-    .m_result_tvalid(result_tvalid),
+    .m_result_tvalid(m_result_tvalid),
     .m_result_tready(m_result_tready),
     .m_result_tdata (m_result_tdata),
     .m_result_tuser (m_result_tuser),
     .m_result_tlast (m_result_tlast),
     .busy           (result_busy)
   );
-
-  // Close the result stream from the first cycle of a reset, a cycle before the
-  // result path's own registers clear
-  assign m_result_tvalid = result_tvalid & tile_rst_n;
 
   // Scan: top chain c runs through chains 2k and 2k+1 of tile c/4, k = c%4
   for (genvar tile = 0; tile < 8; tile++) begin : g_scan
