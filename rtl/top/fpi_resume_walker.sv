@@ -59,6 +59,10 @@ module fpi_resume_walker (
   logic [5:0]       choose_path;
   logic             choose_error;
   logic [5:0]       choose_qualify;
+  logic [7:1]       upper_leaf;
+  logic [7:1]       upper_right;
+  logic [7:1]       choose_leaf;
+  logic [7:1]       choose_right;
   logic             choose_clk;
 
   logic             far_found;
@@ -78,10 +82,15 @@ module fpi_resume_walker (
   logic             lower_clk;
 
   logic             leaf_done;
-  logic [35:0]      final_coords;
   logic             final_done;
   logic [2:0]       final_depth;
   logic [5:0]       final_path;
+  logic [3:0][1:0]  deep_axis;
+  logic [3:0][11:0] deep_split;
+  logic [3:0]       deep_leaf;
+  logic [3:0]       deep_right;
+  logic [3:0]       final_leaf;
+  logic [3:0]       final_right;
   logic             descriptor_found;
   logic [2:0]       leaf_depth;
   logic [5:0]       leaf_path;
@@ -177,6 +186,15 @@ module fpi_resume_walker (
     assign qualify[level] = product_near_taken[level] & ({2'b00, bound[level]} <= product_third);
   end
 
+  // Test the nodes of depths 0 to 2 ahead of the far child's descent
+  fpi_node_tests #(.NODES(7)) u_upper_tests (
+    .coords(product_coords),
+    .axis  (node_axis[7:1]),
+    .split (node_split[7:1]),
+    .leaf  (upper_leaf),
+    .right (upper_right)
+  );
+
   fpi_clock_gate u_choose_gate (
     .clk        (clk),
     .enable     (product_valid),
@@ -199,6 +217,8 @@ module fpi_resume_walker (
     choose_path <= product_path;
     choose_error <= product_error;
     choose_qualify <= qualify;
+    choose_leaf <= upper_leaf;
+    choose_right <= upper_right;
   end
 
   // Take the deepest ancestor whose far child is not pruned, and start
@@ -219,9 +239,8 @@ module fpi_resume_walker (
   fpi_walk_upper u_upper (
     .start_depth(far_depth),
     .start_path (far_path),
-    .coords     (choose_coords),
-    .node_axis  (node_axis[7:1]),
-    .node_split (node_split[7:1]),
+    .leaf       (choose_leaf),
+    .right      (choose_right),
     .done       (upper_done),
     .depth      (upper_depth),
     .path       (upper_path)
@@ -253,7 +272,22 @@ module fpi_resume_walker (
     lower_path <= upper_path;
   end
 
-  // Descend depths 3 and 4
+  // Descend depths 3 and 4, and test the four depth-5 nodes that the path's depth-3 node leaves possible
+  always_comb begin
+    for (int branch = 0; branch < 4; branch++) begin
+      deep_axis[branch] = node_axis[{1'b1, lower_path[5:3], 2'(branch)}];
+      deep_split[branch] = node_split[{1'b1, lower_path[5:3], 2'(branch)}];
+    end
+  end
+
+  fpi_node_tests #(.NODES(4)) u_deep_tests (
+    .coords(lower_coords),
+    .axis  (deep_axis),
+    .split (deep_split),
+    .leaf  (deep_leaf),
+    .right (deep_right)
+  );
+
   fpi_walk_lower u_lower (
     .start_done (lower_done),
     .start_depth(lower_depth),
@@ -285,10 +319,11 @@ module fpi_resume_walker (
   always_ff @(posedge leaf_clk) begin
     result_entry <= lower_entry;
     result_complete <= lower_complete;
-    final_coords <= lower_coords;
     final_done <= leaf_done;
     final_depth <= leaf_depth;
     final_path <= leaf_path;
+    final_leaf <= deep_leaf;
+    final_right <= deep_right;
   end
 
   // Descend depth 5 and look up the leaf's descriptor
@@ -296,9 +331,8 @@ module fpi_resume_walker (
     .start_done      (final_done),
     .start_depth     (final_depth),
     .start_path      (final_path),
-    .coords          (final_coords),
-    .node_axis       (node_axis[63:32]),
-    .node_split      (node_split[63:32]),
+    .candidate_leaf  (final_leaf),
+    .candidate_right (final_right),
     .descriptor_valid(descriptor_valid),
     .descriptor_tile (descriptor_tile),
     .descriptor_root (descriptor_root),

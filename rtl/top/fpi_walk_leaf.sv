@@ -4,9 +4,8 @@ module fpi_walk_leaf (
   input  logic               start_done,
   input  logic [2:0]         start_depth,
   input  logic [5:0]         start_path,
-  input  logic [35:0]        coords,
-  input  logic [63:32][1:0]  node_axis,
-  input  logic [63:32][11:0] node_split,
+  input  logic [3:0]         candidate_leaf,
+  input  logic [3:0]         candidate_right,
   input  logic [63:0]        descriptor_valid,
   input  logic [63:0][2:0]   descriptor_tile,
   input  logic [63:0][5:0]   descriptor_root,
@@ -24,15 +23,9 @@ module fpi_walk_leaf (
   logic [1:0][2:0] pair_tile;
   logic [1:0][5:0] pair_root;
 
-  // Test the depth-5 node on the path
-  fpi_node_test u_test (
-    .coords(coords),
-    .axis  (node_axis[{1'b1, start_path[5:1]}]),
-    .split (node_split[{1'b1, start_path[5:1]}]),
-    .leaf  (leaf),
-    .right (right)
-  );
-
+  // Take the depth-5 node's test from the four made in the stage before, which the path's depth-3 node fixes
+  assign leaf = candidate_leaf[start_path[2:1]];
+  assign right = candidate_right[start_path[2:1]];
   assign active = ~start_done & (start_depth == 3'd5);
 
   always_comb begin

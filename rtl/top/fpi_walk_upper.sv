@@ -3,28 +3,14 @@
 module fpi_walk_upper (
   input  logic [2:0]       start_depth,
   input  logic [5:0]       start_path,
-  input  logic [35:0]      coords,
-  input  logic [7:1][1:0]  node_axis,
-  input  logic [7:1][11:0] node_split,
+  input  logic [7:1]       leaf,
+  input  logic [7:1]       right,
   output logic             done,
   output logic [2:0]       depth,
   output logic [5:0]       path
 );
 
-  logic [7:1] leaf;
-  logic [7:1] right;
-
-  // Test all seven nodes at once, then follow the path through the results
-  for (genvar node = 1; node < 8; node++) begin : g_node
-    fpi_node_test u_test (
-      .coords(coords),
-      .axis  (node_axis[node]),
-      .split (node_split[node]),
-      .leaf  (leaf[node]),
-      .right (right[node])
-    );
-  end
-
+  // Follow the path through the tests of the seven nodes
   always_comb begin
     done = 1'b0;
     depth = start_depth;
