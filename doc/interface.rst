@@ -531,11 +531,11 @@ outside the tile. In ``shift`` every tile port has 3.0 ns outside, as at the top
    * - ``hb_first``
      - out
      - 1
-     - the hand-back beat is beat 0 of a record
+     - the hand-back beat is beat 0 of a record, 0 while ``hb_valid`` is low
    * - ``hb_data``
      - out
      - 64
-     - hand-back beat
+     - hand-back beat, 0 while ``hb_valid`` is low
    * - ``bank_read``
      - out
      - 1
@@ -543,7 +543,7 @@ outside the tile. In ``shift`` every tile port has 3.0 ns outside, as at the top
    * - ``bank_addr``
      - out
      - 6
-     - bank row address
+     - bank row address, 0 while ``bank_read`` is low
    * - ``bank_row``
      - in
      - 256
