@@ -42,7 +42,7 @@ module fpi_tb_result_sink (
     state = next_state(state);
     length_draw = state;
 
-    // start a long stall now and then
+    // Start a long stall now and then
     if (stall_left == 0 && long_cycles > 0 && (draw % 1000) < long_permille) begin
       stall_left = 1 + length_draw % long_cycles;
     end

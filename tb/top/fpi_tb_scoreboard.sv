@@ -28,13 +28,13 @@ module fpi_tb_scoreboard (
   localparam int CLOSED_CYCLES = 5;
   localparam int REPORTED_ERRORS = 20;
 
-  // expected results by tag
+  // Keep expected results by tag
   expect_line_t staged [int];
   expect_line_t current [int];
   expect_line_t in_flight [int];
   logic discarded [int];
 
-  // counters for the sequence
+  // Count events for the sequence
   int unsigned errors;
   longint cycle;
   longint last_low;
@@ -53,7 +53,7 @@ module fpi_tb_scoreboard (
   longint last_result_cycle;
   longint commit_cycle;
 
-  // load unit as the interface describes it
+  // Track the load unit as the interface describes it
   load_mode_t mode;
   logic loading;
   logic committed;
@@ -62,7 +62,7 @@ module fpi_tb_scoreboard (
   int payload_length;
   int payload_received;
 
-  // values of the cycle before
+  // Remember the cycle before
   logic previous_armed;
   logic previous_load_valid;
   logic previous_query_valid;
@@ -122,7 +122,7 @@ module fpi_tb_scoreboard (
     end
   endfunction
 
-  // expectations of the frame that the next COMMIT makes current
+  // Stage the frame that the next COMMIT makes current
   function automatic void stage(expect_line_t line);
     staged[int'(line[271:256])] = line;
   endfunction
@@ -140,7 +140,7 @@ module fpi_tb_scoreboard (
     last_result_cycle = -1;
   endfunction
 
-  // header and payload rules of the load stream
+  // Apply the header and payload rules of the load stream
   function automatic void load_fault(logic last);
     load_faults = load_faults + 1;
     error_flag = 1'b1;
@@ -309,18 +309,18 @@ module fpi_tb_scoreboard (
     was_armed = armed;
 
     if (armed) begin
-      // no handshake output may be unknown once the reset register has acted
+      // Reject unknown outputs once the reset register has acted
       if (since_low >= 2 && $isunknown({s_load_tready, s_query_tready, m_result_tvalid, status_busy, status_error})) begin
         fail("a handshake or status output is unknown");
       end
 
-      // ports stay closed while the top is in reset
+      // Keep every port closed while the top is in reset
       if (closed && (s_load_tready !== 1'b0 || s_query_tready !== 1'b0 || m_result_tvalid !== 1'b0)) begin
         fail($sformatf("port open in reset: s_load_tready %b s_query_tready %b m_result_tvalid %b",
                        s_load_tready, s_query_tready, m_result_tvalid));
       end
 
-      // loads only into a drained block with no commit
+      // Allow loads only into a drained block with no commit
       if (s_load_tready === 1'b1 && committed_now) begin
         fail($sformatf("s_load_tready high while the configuration is committed (COMMIT taken %0d cycles before)",
                        cycle - commit_cycle));
@@ -329,13 +329,13 @@ module fpi_tb_scoreboard (
         fail($sformatf("s_load_tready high with %0d queries in flight", in_flight.num()));
       end
 
-      // queries only under a commit, after a cycle with a query and no load beat offered
+      // Allow queries only under a commit, after a cycle with a query and no load beat
       if (s_query_tready === 1'b1 && !(previous_armed && previous_committed && !previous_load_valid && previous_query_valid)) begin
         fail($sformatf("s_query_tready high after a cycle with committed %b s_load_tvalid %b s_query_tvalid %b",
                        previous_committed, previous_load_valid, previous_query_valid));
       end
 
-      // result stream rules
+      // Check the result stream rules
       if (!closed && m_result_tvalid !== 1'b1 && (m_result_tdata !== '0 || m_result_tuser !== '0)) begin
         fail("m_result_tdata or m_result_tuser not zero while m_result_tvalid is low");
       end
@@ -350,7 +350,7 @@ module fpi_tb_scoreboard (
         end
       end
 
-      // status outputs follow their events within two cycles
+      // Check that status outputs follow their events within two cycles
       if (previous_armed && busy_model == previous_busy && status_busy !== busy_model) begin
         fail($sformatf("status_busy is %b, expected %b (%0d queries in flight, load packet open %b)",
                        status_busy, busy_model, in_flight.num(), packet_open));
@@ -359,7 +359,7 @@ module fpi_tb_scoreboard (
         fail($sformatf("status_error is %b, expected %b", status_error, error_model));
       end
 
-      // the load port opens 6 or 7 cycles after the last reset cycle
+      // Expect the load port open 6 or 7 cycles after the last reset cycle
       if (since_low == 6) begin
         load_ready_after_reset = s_load_tready === 1'b1;
       end
@@ -368,12 +368,12 @@ module fpi_tb_scoreboard (
       end
     end
 
-    // cycles in which a drained block leaves a load beat waiting
+    // Count cycles in which a drained block leaves a load beat waiting
     if (armed && !closed && s_load_tvalid === 1'b1 && s_load_tready !== 1'b1 && in_flight.num() == 0 && !committed_now) begin
       load_waits = load_waits + 1;
     end
 
-    // transfers of this cycle
+    // Take the transfers of this cycle
     if (result_transfer) begin
       take_result(m_result_tdata, m_result_tuser);
     end
@@ -396,7 +396,7 @@ module fpi_tb_scoreboard (
       committed = 1'b0;
     end
 
-    // a reset discards every query in flight and reopens the load unit in RESYNC
+    // Discard every query in flight on a reset and reopen the load unit in RESYNC
     if (rst_n !== 1'b1) begin
       foreach (in_flight[tag]) begin
         discarded[tag] = 1'b1;

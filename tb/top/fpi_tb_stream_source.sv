@@ -67,7 +67,7 @@ module fpi_tb_stream_source #(
   always @(posedge clk) begin
     logic [31:0] draw;
 
-    // seed once
+    // Seed once
     if (!seeded) begin
       state = (seed ^ SALT) == 0 ? 32'h1 : (seed ^ SALT);
       seeded = 1'b1;
@@ -75,7 +75,7 @@ module fpi_tb_stream_source #(
     state = next_state(state);
     draw = state;
 
-    // retire the beat taken in this cycle
+    // Retire the beat taken in this cycle
     if (tvalid && tready) begin
       queue.delete(0);
       sent <= sent + 1;
@@ -86,7 +86,7 @@ module fpi_tb_stream_source #(
       drop = 1'b0;
     end
 
-    // hold an offer until it is taken, else offer the next beat or go idle
+    // Hold an offer until it is taken, else offer the next beat or go idle
     if (tvalid && !tready && queue.size() > 0) begin
       tvalid <= 1'b1;
     end else if (!hold && queue.size() > 0 && (draw % 100) >= gap_percent) begin

@@ -4,7 +4,7 @@ module fpi_top_tb;
 
   import fpi_pkg::*;
 
-  // sizes the interface gives
+  // Take the sizes from the interface
   localparam int POOL_ENTRIES = 24;
   localparam int LOAD_DEPTH = 4096;
   localparam int QUERY_DEPTH = 8192;
@@ -14,7 +14,7 @@ module fpi_top_tb;
   localparam longint RUN_CYCLES = 400000;
   localparam int ABORT_ERRORS = 10;
 
-  // ports
+  // Connect the ports
   logic clk;
   logic rst_n;
   logic scan_en;
@@ -36,7 +36,7 @@ module fpi_top_tb;
   logic status_busy;
   logic status_error;
 
-  // stimulus controls
+  // Steer the stimulus
   logic load_hold;
   logic query_hold;
   int unsigned load_gap;
@@ -48,7 +48,7 @@ module fpi_top_tb;
   int unsigned result_long_cycles;
   logic [31:0] seed;
 
-  // case images
+  // Hold the case images
   logic [31:0] case_counts [0:2];
   logic [256:0] load_image [0:LOAD_DEPTH-1];
   logic [63:0] query_image [0:QUERY_DEPTH-1];
@@ -59,7 +59,7 @@ module fpi_top_tb;
   int result_count;
   int next_query;
 
-  // run state
+  // Keep the run state
   string test;
   real period_ns;
   longint cycle;
@@ -152,7 +152,7 @@ module fpi_top_tb;
     .status_error   (status_error)
   );
 
-  // clock
+  // Run the clock
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.0;
@@ -164,7 +164,7 @@ module fpi_top_tb;
     end
   end
 
-  // verdict
+  // Print the verdict
   task automatic finish_run();
     int total;
 
@@ -186,7 +186,7 @@ module fpi_top_tb;
     $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, message);
   endfunction
 
-  // cycle count, hang watch and early abort
+  // Count cycles, watch for hangs and abort early
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if ((s_load_tvalid && s_load_tready) || (s_query_tvalid && s_query_tready) || (m_result_tvalid && m_result_tready)
@@ -207,7 +207,7 @@ module fpi_top_tb;
     end
   end
 
-  // window of full load in the power-virus run
+  // Find the window of full load in the power-virus run
   always @(posedge clk) begin
     if (watch_virus && u_score.outstanding() >= 8 * CONTEXTS) begin
       if (virus_first_cycle < 0) begin
@@ -219,7 +219,7 @@ module fpi_top_tb;
     end
   end
 
-  // case files
+  // Read the case files
   task automatic read_case(string name);
     string folder;
     int file;
@@ -253,7 +253,7 @@ module fpi_top_tb;
     $display("cycle %0d: case %s, %0d load beats, %0d queries", cycle, name, load_count, query_count);
   endtask
 
-  // expected results become current at the next COMMIT
+  // Stage the expected results for the next COMMIT
   task automatic stage_case();
     u_score.clear_stage();
     for (int line = 0; line < result_count; line++) begin
@@ -307,7 +307,7 @@ module fpi_top_tb;
     #(period_ns * 0.25);
   endtask
 
-  // waits
+  // Wait for the streams
   task automatic wait_load_taken(string what);
     while (u_load.waiting() > 0) begin
       tick();
@@ -337,7 +337,7 @@ module fpi_top_tb;
     repeat (count) tick();
   endtask
 
-  // traffic settings
+  // Set the traffic
   task automatic set_traffic(int unsigned gap, int unsigned busy, int unsigned long_permille, int unsigned long_cycles);
     load_gap = gap;
     query_gap = gap;
@@ -374,7 +374,7 @@ module fpi_top_tb;
     end
     wait_cycles(cycles - 1);
 
-    // last cycle of the reset
+    // Use the last cycle of the reset
     if (restart) begin
       send_restart();
     end
@@ -416,7 +416,7 @@ module fpi_top_tb;
     end
   endtask
 
-  // one case from load to the last result
+  // Run one case from load to the last result
   task automatic run_case(string name);
     int unsigned returned_before;
 
@@ -454,7 +454,7 @@ module fpi_top_tb;
     result_stall = 1'b0;
   endtask
 
-  // one case with its queries held behind a full stall first
+  // Run one case with its queries held behind a full stall first
   task automatic run_case_stalled(string name);
     read_case(name);
     stage_case();
@@ -466,7 +466,7 @@ module fpi_top_tb;
     wait_results({name, " queries after a full stall"});
   endtask
 
-  // one case in bursts of random size, each drained before the next, so that searches end alone in a tile
+  // Run one case in bursts of random size, each drained before the next, so that searches end alone in a tile
   task automatic run_case_in_bursts(string name, int largest);
     logic [31:0] draw;
 
@@ -488,7 +488,7 @@ module fpi_top_tb;
     wait_results({name, " queries in bursts"});
   endtask
 
-  // sustained rate on a spatially ordered scan
+  // Measure the sustained rate on a spatially ordered scan
   task automatic run_workload();
     longint cycles;
     real cycles_per_result;
@@ -514,7 +514,7 @@ module fpi_top_tb;
     $display("FIGURE contexts %0d", CONTEXTS);
   endtask
 
-  // every tile fetching with all contexts live
+  // Keep every tile fetching with all contexts live
   task automatic run_virus();
     longint window;
 
@@ -544,7 +544,7 @@ module fpi_top_tb;
     end
   endtask
 
-  // each reset alone, in mid-traffic and as a one-cycle pulse
+  // Reset while idle, in mid-traffic and for one cycle
   task automatic run_resets(string name);
     int share;
 
@@ -559,13 +559,13 @@ module fpi_top_tb;
     send_queries(share - 4);
     wait_results("first share");
 
-    // idle
+    // Reset while idle
     reset_block(4, 1'b1, 1'b0, "while idle");
     wait_load_taken("restart");
     send_queries(share - 4);
     wait_results("second share");
 
-    // in flight, with a result held off
+    // Reset with queries in flight and a result held off
     send_queries(2 * share);
     wait_in_flight(3 * POOL_ENTRIES / 2);
     result_stall = 1'b1;
@@ -575,7 +575,7 @@ module fpi_top_tb;
     wait_load_taken("restart");
     wait_results("third share");
 
-    // one-cycle pulse
+    // Reset for one cycle
     send_queries(query_count);
     wait_in_flight(POOL_ENTRIES);
     reset_block(1, 1'b0, 1'b0, "for one cycle with queries in flight");
@@ -644,7 +644,7 @@ module fpi_top_tb;
     u_load.push(1'b1, header(PACKET_COMMIT, 8'd0, 8'd0, 16'd0));
   endtask
 
-  // resets in the middle of a load packet
+  // Reset in the middle of a load packet
   task automatic run_reset_load(string name);
     int third;
     int unsigned taken;
@@ -660,7 +660,7 @@ module fpi_top_tb;
     send_queries(third);
     wait_results("first third");
 
-    // the source goes on with the rest of the packet
+    // Let the source go on with the rest of the packet
     taken = u_load.sent;
     send_decoy_packet(24);
     while (u_load.sent < taken + 10) begin
@@ -672,7 +672,7 @@ module fpi_top_tb;
     expect_committed();
     wait_results("second third");
 
-    // the source restarts at a header
+    // Let the source restart at a header
     taken = u_load.sent;
     send_decoy_packet(24);
     while (u_load.sent < taken + 10) begin
@@ -688,7 +688,7 @@ module fpi_top_tb;
     end
   endtask
 
-  // loads between, against and under queries
+  // Load between, against and under queries
   task automatic run_frames();
     int half;
     logic shared_tags;
@@ -721,7 +721,7 @@ module fpi_top_tb;
     end
 
     if (shared_tags) begin
-      // the old stream goes on through the reload, so queries meet the load in every phase
+      // Run the old stream through the reload, so queries meet the load in every phase
       $display("cycle %0d: reload with the old query stream running", cycle);
       foreach (old_queries[query]) begin
         u_query.push(1'b1, old_queries[query]);
@@ -729,7 +729,7 @@ module fpi_top_tb;
       wait_cycles(7);
       send_load(0, load_count);
     end else begin
-      // the first new query and the first load beat become valid in the same cycle
+      // Make the first new query and the first load beat valid in the same cycle
       while (u_query.waiting() > 0 || s_query_tvalid) begin
         tick();
       end
@@ -769,7 +769,7 @@ module fpi_top_tb;
     end
   endtask
 
-  // pool and contexts full under a long stall, then drained under random long stalls
+  // Fill the pool and every context under a long stall, then drain under random long stalls
   task automatic run_backpressure(string name);
     read_case(name);
     stage_case();
