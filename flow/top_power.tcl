@@ -15,14 +15,15 @@ foreach layer {M8 M9} {
 }
 
 # Bump array at 50 um from half a pitch inside the die's corner
-# The array does not follow the die's size, so the bump table stays valid while the tile's outline moves by a
-# few microns. Each bump row gets an M8 pair and each bump column an M9 pair, so every bump lands on a strap of
-# its own net.
+# Every such site on the die gets a bump, so the east end, where the top's logic draws most, has a bump
+# column near its edge. The array does not follow the die's size, so the bump table stays valid while the
+# tile's outline moves by a few microns. Each bump row gets an M8 pair and each bump column an M9 pair, so
+# every bump lands on a strap of its own net.
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
-set bump_columns [expr {int($die_width / $bump_pitch)}]
-set bump_rows [expr {int($die_height / $bump_pitch)}]
+set bump_columns [expr {int(ceil(($die_width - $bump_pitch / 2) / $bump_pitch))}]
+set bump_rows [expr {int(ceil(($die_height - $bump_pitch / 2) / $bump_pitch))}]
 set bump_x [expr {$bump_pitch / 2}]
 set bump_y [expr {$bump_pitch / 2}]
 puts [format "bumps: %d x %d from (%.2f, %.2f) um" $bump_columns $bump_rows $bump_x $bump_y]
