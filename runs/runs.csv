@@ -7,3 +7,6 @@ tile_place_5f8bf84,fpi_tile,placement,22.5,0.0,-9.9,,,3755.7,21513,runs/synth_fi
 top_place_first,fpi_top,global,-278.3,-651547.1,23.6,,,,,runs/top_place_first.rst
 top_place_first,fpi_top,stitch,-469.6,-670680.7,23.6,,,,,runs/top_place_first.rst
 top_place_first,fpi_top,placement,-230.1,-493566.4,22.6,0,,11558.1,76364,runs/top_place_first.rst
+top_place_grid,fpi_top,global,-166.8,-8494.5,25.0,,,,,runs/top_place_grid.rst
+top_place_grid,fpi_top,stitch,-312.1,-16221.7,24.5,,,,,runs/top_place_grid.rst
+top_place_grid,fpi_top,placement,-24.6,-67.5,24.6,0,,11830.8,78460,runs/top_place_grid.rst
