@@ -144,9 +144,10 @@ def trace_chains(module, chains, blocks):
                 if step[1] != chain:
                     return results, f"chain {chain} ends at scan_out[{step[1]}]"
                 break
-            if step[1] in seen:
+            place = step[1] if step[0] == "flop" else (step[1], step[3])
+            if place in seen:
                 return results, f"chain {chain} loops at {step[1]}"
-            seen.add(step[1])
+            seen.add(place)
             master, pins = module.instances[step[1]]
             if step[0] == "flop":
                 length += 1
