@@ -599,6 +599,170 @@ def case_tile_virus(out):
     print("    %d rows in two subtrees, %.1f fetches a record" % (len(rows), sum(s.fetches for s in searches) / 160))
 
 
+def set_count(row, count):
+    return (row & ~(7 << 230)) | (count << 230)
+
+
+def limit_rows(bank, base, split, z, point):
+    """Rows base to base + 7: a search that needs 65 fetches unless its last pop is dropped.
+
+    The root splits on x with its far leaf in row base + 7. Rows base + 1 to base + 5 split on z and name the
+    next row as both children, so a query at that z unfolds them at bound zero into 63 fetches, with the one
+    point of row base + 6 merged 32 times.
+    """
+    bank[base] = encode_row([], 0, split, base + 7)
+    for level in range(1, 6):
+        bank[base + level] = encode_row([], 2, z, base + level + 1)
+    bank[base + 6] = encode_row([point])
+    bank[base + 7] = encode_row([(split - 300, point[1], point[2], point[3] + 1)])
+
+
+def threshold_rows(bank, base, split, query, first_index):
+    """Rows base to base + 2: a far child whose bound equals the distance of three near points.
+
+    The query lies t = split - x to the left of an x split. Its near leaf (row base + 2) holds three points at
+    distance t^2, and the far leaf (row base + 1) one more at t^2 with a lower index, so the pop at the
+    threshold must be kept for that point to reach the list.
+    """
+    x, y, z = query
+    t = split - x
+    near = [(x - t, y, z), (x, y + t if y + t <= COORD_MAX else y - t, z), (x, y, z + t if z + t <= COORD_MAX else z - t)]
+    if any(not 0 <= c <= COORD_MAX for p in near for c in p):
+        raise RuntimeError("threshold rows: a point leaves the cube")
+    bank[base] = encode_row([], 0, split, base + 2)
+    bank[base + 1] = encode_row([(split, y, z, first_index), (COORD_MAX, COORD_MAX, COORD_MAX, first_index + 4)])
+    bank[base + 2] = encode_row([p + (first_index + 1 + k,) for k, p in enumerate(near)])
+
+
+def pythagorean_rows(bank, base, first_index):
+    """Rows base to base + 2: the largest bound, 4095^2, met exactly by three points from the origin."""
+    bank[base] = encode_row([], 0, COORD_MAX, base + 2)
+    bank[base + 1] = encode_row([(COORD_MAX, 0, 0, first_index), (COORD_MAX, COORD_MAX, COORD_MAX, first_index + 4)])
+    bank[base + 2] = encode_row([(0, COORD_MAX, 0, first_index + 1), (0, 0, COORD_MAX, first_index + 2),
+                                 (0, 2457, 3276, first_index + 3)])
+
+
+def packed_rows(bank, base, points, counts):
+    """Pack a lower subtree at row base, marking every full row with a point count of 6 or 7."""
+    rows = [None] * base
+    root = pack_lower(build_lower(points), rows, None)
+    full = 0
+    for row in range(base, len(rows)):
+        if field_count(rows[row]) == 5:
+            rows[row] = set_count(rows[row], counts[full % len(counts)])
+            full += 1
+        bank[row] = rows[row]
+    return root, len(rows), full
+
+
+def field_count(row):
+    return (row >> 230) & 7
+
+
+def entries_at(distance, count=3):
+    return [(distance, 1021 + k) for k in range(count)] + [EMPTY_ENTRY] * (3 - count)
+
+
+def distant_best(rng):
+    return sorted((rng.randint(1 << 23, (1 << 26) - 2), rng.randint(0, 1022)) for _ in range(3))
+
+
+def corner_query(rng):
+    return tuple(COORD_MAX - rng.randint(0, 63) if rng.randint(0, 1) else rng.randint(0, 63) for _ in range(3))
+
+
+def case_tile_edges(out):
+    rng = case_rng("tile_edges")
+    bank = [0] * BANK_ROWS
+    records = []
+
+    def add(query, root, best):
+        records.append((len(records), query, root, 64 + len(records) % 64, best))
+
+    # Searches of 64 and 65 fetches, ended by a pop on either side of the threshold
+    limit_split, limit_y, limit_z = 1000, 2100, 1800
+    limit_rows(bank, 0, limit_split, limit_z, (limit_split + 200, limit_y, limit_z, 500))
+    for offset in (99, 100, 101, 102, 150):
+        add((limit_split + offset, limit_y, limit_z), 0, empty_best())
+    for offset, distance in ((101, 101 ** 2), (101, 101 ** 2 - 1), (60, 3600), (60, 3599)):
+        add((limit_split + offset, limit_y, limit_z), 0, entries_at(distance))
+    for shift in (1, 2, 70, 101):
+        add((limit_split + 101, limit_y, limit_z + shift), 0, empty_best())
+        add((limit_split + 100, limit_y, limit_z - shift), 0, empty_best())
+
+    # Pops whose bound equals the third distance that the subtree's own points set
+    threshold = [(8, 2000, (1963, 1500, 2500)), (11, 3000, (2999, 100, 4095)), (14, 600, (400, 4000, 17))]
+    for base, split, query in threshold:
+        threshold_rows(bank, base, split, query, 510 + base)
+        x, y, z = query
+        add(query, base, empty_best())
+        add((x - 1, y, z), base, empty_best())
+        add((split, y, z), base, empty_best())
+        add(query, base, entries_at((split - x) ** 2, 2))
+    pythagorean_rows(bank, 17, 530)
+    add((0, 0, 0), 17, empty_best())
+    add((0, 0, 0), 17, entries_at(COORD_MAX ** 2))
+    add((0, 0, 0), 17, entries_at(COORD_MAX ** 2 - 1))
+    add((1, 0, 0), 17, empty_best())
+
+    # Uniform points with full rows counted as 5
+    points = [p + (i,) for i, p in enumerate(scenes.uniform(rng, 64))]
+    uniform_root, next_row, uniform_full = packed_rows(bank, 20, points, (6, 7))
+
+    # A cluster at the far corner, so that queries at the near corner see distances above 2^25
+    corner = [(COORD_MAX - rng.randint(0, 380), COORD_MAX - rng.randint(0, 380), COORD_MAX - rng.randint(0, 380),
+               100 + i) for i in range(48)]
+    corner_root, used, corner_full = packed_rows(bank, next_row, corner, (7, 6, 5))
+    if used > BANK_ROWS:
+        raise RuntimeError("edges: %d rows" % used)
+
+    # Seed lists at a pushed bound, one below it, above 2^24 over it, and far away
+    for position in range(96):
+        root = uniform_root if position % 3 else corner_root
+        if position % 4 == 2:
+            query = corner_query(rng) if root == uniform_root else tuple(rng.randint(0, 63) for _ in range(3))
+        else:
+            query = tuple(rng.randint(0, COORD_MAX) for _ in range(3))
+        trial = LowerSearch(lambda row: bank[row], root, query, empty_best())
+        bounds = [b for b in trial.bounds if b > 0] or [1]
+        bound = rng.choice(bounds)
+        kind = position % 6
+        if kind == 0:
+            meeting = [b for b in bounds if LowerSearch(lambda row: bank[row], root, query, entries_at(b)).ties]
+            best = entries_at(meeting[0] if meeting else bound)
+        elif kind == 1:
+            best = entries_at(bound - 1)
+        elif kind == 2:
+            best = entries_at((1 << 24) + bound - 1, 2) if position % 12 < 6 else entries_at((1 << 25) + bound - 1)
+        elif kind == 3:
+            best = distant_best(rng)
+        else:
+            best = empty_best()
+        add(query, root, best)
+
+    # Search the far cluster from the near corner
+    for position in range(8):
+        query = tuple(rng.randint(0, 63) for _ in range(3))
+        add(query, corner_root, distant_best(rng) if position % 2 else empty_best())
+
+    searches = write_tile(out, "edges", bank, records)
+
+    # Hold the case to the situations that it exists for
+    fetched = Counter(row for search in searches for row in search.rows)
+    counts = Counter(field_count(bank[row]) for row in fetched)
+    largest = max(entry[0] for search in searches for entry in search.best if entry != EMPTY_ENTRY)
+    ties = sum(search.ties for search in searches)
+    full_limit = sum(search.fetches == 64 and search.error is None for search in searches)
+    over_limit = sum(search.error == FETCH_LIMIT for search in searches)
+    if ties < 20 or not full_limit or not over_limit or counts[6] == 0 or counts[7] == 0 or largest < 1 << 25 or \
+            any(search.error not in (None, FETCH_LIMIT) for search in searches):
+        raise RuntimeError("edges: %d ties, %d searches of 64 fetches, %d of 65, counts %s, largest distance %d" % (
+            ties, full_limit, over_limit, dict(counts), largest))
+    print("    %d pops at the threshold, %d searches of exactly 64 fetches, %d stopped at the 65th, "
+          "%d rows of count 6 or 7, largest distance %d" % (ties, full_limit, over_limit,
+                                                           uniform_full + corner_full, largest))
+
+
 CASES = {
     "sustained": case_sustained,
     "uniform": case_uniform,
@@ -621,6 +785,7 @@ CASES = {
     "tile_err_row63": case_tile_row63,
     "tile_few": case_tile_few,
     "tile_virus": case_tile_virus,
+    "tile_edges": case_tile_edges,
 }
 
 

@@ -210,6 +210,19 @@ def error_checks():
     check("the same loop ends normally once its bound is pruned", pruned.error is None)
 
     rows = [0] * 64
+    rows[0] = encode_row([], 0, 1000, 7)
+    for level in range(1, 6):
+        rows[level] = encode_row([], 2, 0, level + 1)
+    rows[6] = encode_row([(1200, 0, 0, 9)])
+    rows[7] = encode_row([(700, 0, 0, 10)])
+    dropped = LowerSearch(lambda r: rows[r], 0, (1101, 0, 0), empty_best())
+    kept = LowerSearch(lambda r: rows[r], 0, (1100, 0, 0), empty_best())
+    check("a 64th fetch followed by a dropped pop ends normally",
+          dropped.error is None and dropped.fetches == 64 and dropped.drops == 1)
+    check("a pop at the threshold after 64 fetches is the 65th fetch",
+          kept.error == FETCH_LIMIT and kept.fetches == 64 and kept.ties == 1)
+
+    rows = [0] * 64
     rows[63] = encode_row([(1, 2, 3, 4)], 1, 100, 10)
     rows[10] = encode_row([(1, 2, 3, 5)])
     top_row = LowerSearch(lambda r: rows[r], 63, query, empty_best())

@@ -37,7 +37,10 @@ class LowerSearch:
         self.fetches = 0
         self.pops = 0
         self.drops = 0
+        self.ties = 0
         self.max_stack = 0
+        self.rows = []
+        self.bounds = []
         self.steps = []
         self.run(root)
 
@@ -46,6 +49,7 @@ class LowerSearch:
             self.error = FETCH_LIMIT
             return None
         self.fetches += 1
+        self.rows.append(row)
         node = decode_row(self.bank(row))
         candidates = [(squared_distance(self.query, p), p[3]) for p in node["points"]]
         self.best = merge(self.best, candidates)
@@ -73,6 +77,7 @@ class LowerSearch:
                     self.error = OVERFLOW
                     return
                 self.stack.append((far, (coordinate - split) ** 2))
+                self.bounds.append((coordinate - split) ** 2)
                 self.max_stack = max(self.max_stack, len(self.stack))
                 row = near
                 continue
@@ -82,6 +87,8 @@ class LowerSearch:
             while self.stack:
                 far, bound = self.stack.pop()
                 self.pops += 1
+                if bound == prune_bound(self.best):
+                    self.ties += 1
                 if bound > prune_bound(self.best):
                     self.drops += 1
                     self.steps.append("drop")
