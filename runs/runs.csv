@@ -10,3 +10,14 @@ top_place_first,fpi_top,placement,-230.1,-493566.4,22.6,0,,11558.1,76364,runs/to
 top_place_grid,fpi_top,global,-166.8,-8494.5,25.0,,,,,runs/top_place_grid.rst
 top_place_grid,fpi_top,stitch,-312.1,-16221.7,24.5,,,,,runs/top_place_grid.rst
 top_place_grid,fpi_top,placement,-24.6,-67.5,24.6,0,,11830.8,78460,runs/top_place_grid.rst
+tile_route_first_1,fpi_tile,cts,29.7,0.0,9.9,,,3959,,runs/tile_route_first.rst
+tile_route_first_1,fpi_tile,global_route,24.7,0.0,10.8,2,,3990,,runs/tile_route_first.rst
+tile_route_first_1,fpi_tile,detail_route,30.5,0.0,6.5,,1,3990,,runs/tile_route_first.rst
+tile_route_first_2,fpi_tile,cts,33.5,0.0,9.9,,,3903,,runs/tile_route_first.rst
+tile_route_first_2,fpi_tile,global_route,29.7,0.0,10.7,3,,3934,,runs/tile_route_first.rst
+tile_route_first_2,fpi_tile,detail_route,32.6,0.0,7.5,,0,3934,,runs/tile_route_first.rst
+tile_route_first_2,fpi_tile,signoff,42.5,0.0,8.1,,0,3909.8,23362,runs/tile_route_first.rst
+tile_route_first_3,fpi_tile,cts,8.4,0.0,10.0,,,3903,,runs/tile_route_first.rst
+tile_route_first_3,fpi_tile,global_route,23.0,0.0,10.4,1,,3939,,runs/tile_route_first.rst
+tile_route_first_3,fpi_tile,detail_route,30.5,0.0,6.7,,0,3939,,runs/tile_route_first.rst
+tile_route_first_3,fpi_tile,signoff,34.8,0.0,6.9,,0,3914.1,23322,runs/tile_route_first.rst
