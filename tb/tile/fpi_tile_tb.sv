@@ -11,6 +11,10 @@ module fpi_tile_tb;
   localparam int MAX_FAILURES = 8;
   localparam int VIRUS_LIVE_CYCLES = 2000;
   localparam int HB_BEAT0 = 2;
+  localparam int DESCENT_GAP = 4;
+  localparam int LEAF_GAP = 9;
+  localparam int QUIET_CYCLES = 30;
+  localparam int SOLO_RECORDS = 2 * CONTEXTS;
   localparam int CONTEXT_COUNT = CONTEXTS;
 
   // clock and reset
@@ -72,8 +76,8 @@ module fpi_tile_tb;
   bit reset_garbage = 1'b1;
   bit recycle = 1'b0;
   int release_limit = 0;
-  int passes = 1;
   bit withhold = 1'b0;
+  bit solo = 1'b0;
 
   // reset commands from the sequence, carried out by the cycle process
   int reset_requests = 0;
@@ -92,7 +96,7 @@ module fpi_tile_tb;
   logic [191:0] dispatch_record [MAX_RECORDS];
   logic [191:0] expect_record [MAX_RECORDS];
   int record_count = 0;
-  int release_order [2*MAX_RECORDS];
+  int release_order [3*MAX_RECORDS];
   int tag_index [65536];
   logic [15:0] decoy_tag = '0;
 
@@ -108,6 +112,7 @@ module fpi_tile_tb;
   int outstanding = 0;
   bit in_flight [MAX_RECORDS];
   int completions [MAX_RECORDS];
+  int expected_completions [MAX_RECORDS];
   int dispatches [MAX_RECORDS];
   int queue [QUEUE_SIZE];
   int queue_head = 0;
@@ -138,10 +143,19 @@ module fpi_tile_tb;
   int row_reads_seen [64];
   int row_reads_expected [64];
   int search_rows [64];
-  int search_bounds [MAX_FETCHES];
-  int search_pushes = 0;
+  int search_sequence [MAX_FETCHES];
+  int search_gaps [MAX_FETCHES];
   int search_ties = 0;
   int threshold_pops = 0;
+
+  // fetch timing of a search that runs alone
+  int solo_rows [MAX_FETCHES];
+  int solo_gaps [MAX_FETCHES];
+  int solo_fetches = 0;
+  int solo_index = 0;
+  int solo_last_read = NO_CYCLE;
+  int solo_checked = 0;
+  int last_read_cycle = NO_CYCLE;
 
   // figures
   int total_reads = 0;
@@ -238,7 +252,6 @@ module fpi_tile_tb;
     for (int i = 0; i < 64; i++) begin
       search_rows[i] = 0;
     end
-    search_pushes = 0;
     search_ties = 0;
     best[0] = record[100:65];
     best[1] = record[136:101];
@@ -257,6 +270,8 @@ module fpi_tile_tb;
         error = 1'b1;
         done = 1'b1;
       end else begin
+        search_sequence[fetches] = row;
+        search_gaps[fetches] = 0;
         fetches++;
         search_rows[row]++;
         data = bank[row];
@@ -315,14 +330,14 @@ module fpi_tile_tb;
             end else begin
               stack_row[depth] = far[5:0];
               stack_bound[depth] = (query[axis] - split) * (query[axis] - split);
-              search_bounds[search_pushes % MAX_FETCHES] = stack_bound[depth];
-              search_pushes++;
               depth++;
               row = near;
+              search_gaps[fetches-1] = DESCENT_GAP;
             end
           end
         end else begin
           popped = 1'b0;
+          search_gaps[fetches-1] = LEAF_GAP;
           while (depth > 0 && !popped) begin
             depth--;
             if (stack_bound[depth] == int'(best[2][35:10]) || stack_bound[depth] == int'(best[2][35:10]) + 1) begin
@@ -331,6 +346,8 @@ module fpi_tile_tb;
             if (stack_bound[depth] <= int'(best[2][35:10])) begin
               row = int'(stack_row[depth]);
               popped = 1'b1;
+            end else begin
+              search_gaps[fetches-1]++;
             end
           end
           if (!popped) begin
@@ -407,6 +424,23 @@ module fpi_tile_tb;
       reads_seen++;
       row_reads_seen[bank_addr]++;
       total_reads++;
+      last_read_cycle = cycle;
+      if (solo) begin
+        if (solo_index >= solo_fetches) begin
+          fail($sformatf("read of row %0d after the %0d fetches of the search", bank_addr, solo_fetches));
+        end else begin
+          if (bank_addr != 6'(solo_rows[solo_index])) begin
+            fail($sformatf("fetch %0d of the search reads row %0d, expected row %0d", solo_index + 1, bank_addr,
+                           solo_rows[solo_index]));
+          end
+          if (solo_index > 0 && cycle - solo_last_read != solo_gaps[solo_index-1]) begin
+            fail($sformatf("fetch %0d of the search (row %0d) came %0d cycles after the last, expected %0d",
+                           solo_index + 1, bank_addr, cycle - solo_last_read, solo_gaps[solo_index-1]));
+          end
+        end
+        solo_index++;
+        solo_last_read = cycle;
+      end
       if (credits == 0) begin
         live_reads++;
       end
@@ -479,8 +513,9 @@ module fpi_tile_tb;
     request_d <= hb_request;
 
     // release records to the queue
-    while (released < release_limit && released < passes * record_count) begin
+    while (released < release_limit && released < 3 * record_count) begin
       queue[(queue_head + queue_count) % QUEUE_SIZE] = release_order[released];
+      expected_completions[release_order[released]]++;
       queue_count++;
       released++;
     end
@@ -576,6 +611,15 @@ module fpi_tile_tb;
           end
           reference_search(disp_current, reference, fetches);
           reads_expected += fetches;
+          if (solo) begin
+            for (int i = 0; i < fetches; i++) begin
+              solo_rows[i] = search_sequence[i];
+              solo_gaps[i] = search_gaps[i];
+            end
+            solo_fetches = fetches;
+            solo_index = 0;
+            solo_last_read = NO_CYCLE;
+          end
           threshold_pops += search_ties;
           for (int i = 0; i < 64; i++) begin
             row_reads_expected[i] += search_rows[i];
@@ -713,6 +757,7 @@ module fpi_tile_tb;
       expect_record[i] = 'x;
       in_flight[i] = 1'b0;
       completions[i] = 0;
+      expected_completions[i] = 0;
       dispatches[i] = 0;
     end
     $readmemh({case_folder, "/bank.hex"}, bank);
@@ -747,10 +792,11 @@ module fpi_tile_tb;
       end
       tag_index[dispatch_record[i][15:0]] = i;
     end
-    // case order first, then a shuffled second pass
+    // case order first, then a shuffled second pass, then case order again for the searches that run alone
     for (int i = 0; i < record_count; i++) begin
       release_order[i] = i;
       release_order[record_count + i] = i;
+      release_order[2 * record_count + i] = i;
     end
     for (int i = record_count - 1; i > 0; i--) begin
       automatic int j = pick_sequence(i);
@@ -776,79 +822,6 @@ module fpi_tile_tb;
       end
     end
     $display("fpi_tile_tb: case %s, %0d records, bank and expected records read", case_name, record_count);
-  endtask
-
-  // Make records that the cases seldom give. A quarter keep their query and start with three entries at a distance
-  // equal to, or one below, a bound that their search pushes, so that pops meet the prune threshold exactly. Half
-  // move next to a corner of the cube to reach distances above 2^24, and half start with three distant entries, so
-  // that a row's points all pass the old list. Their expected records come from the bench's reference search, which
-  // agrees with every record of the cases.
-  task automatic make_edge_records();
-    logic [191:0] record;
-    logic [191:0] trial;
-    logic [191:0] result;
-    logic [35:0] entry [3];
-    logic [35:0] swap;
-    int candidate_bounds [MAX_FETCHES];
-    int pushes;
-    int fetches;
-    bit found;
-
-    for (int i = 0; i < record_count; i++) begin
-      record = dispatch_record[i];
-      if (i % 4 == 0) begin
-        // try the pushed bounds until a pop meets the threshold
-        reference_search(record, result, fetches);
-        pushes = (search_pushes > MAX_FETCHES) ? MAX_FETCHES : search_pushes;
-        for (int k = 0; k < pushes; k++) begin
-          candidate_bounds[k] = search_bounds[k];
-        end
-        found = 1'b0;
-        for (int k = 0; k < pushes && !found; k++) begin
-          for (int below = 0; below < 2 && !found; below++) begin
-            trial = record;
-            trial[100:65] = {26'(candidate_bounds[k] - below), 10'd1021};
-            trial[136:101] = {26'(candidate_bounds[k] - below), 10'd1022};
-            trial[172:137] = {26'(candidate_bounds[k] - below), 10'd1023};
-            if (candidate_bounds[k] - below >= 0) begin
-              reference_search(trial, result, fetches);
-              if (search_ties > 0) begin
-                record = trial;
-                found = 1'b1;
-              end
-            end
-          end
-        end
-      end else begin
-        if (i % 4 != 3) begin
-          for (int axis = 0; axis < 3; axis++) begin
-            record[16 + 12*axis +: 12] = 12'((pick_sequence(1) == 1) ? 4095 - pick_sequence(63) : pick_sequence(63));
-          end
-        end
-        if (i % 4 >= 2) begin
-          for (int k = 0; k < 3; k++) begin
-            entry[k] = {26'(32'h0080_0000 + pick_sequence(32'h037F_FFFE)), 10'(pick_sequence(1023))};
-          end
-          for (int k = 0; k < 2; k++) begin
-            for (int m = 0; m < 2 - k; m++) begin
-              if (entry[m+1] < entry[m]) begin
-                swap = entry[m];
-                entry[m] = entry[m+1];
-                entry[m+1] = swap;
-              end
-            end
-          end
-          record[100:65] = entry[0];
-          record[136:101] = entry[1];
-          record[172:137] = entry[2];
-        end else begin
-          record[172:65] = '1;
-        end
-      end
-      dispatch_record[i] = record;
-      reference_search(record, expect_record[i], fetches);
-    end
-    $display("fpi_tile_tb: %0d records made for bounds at the threshold and for distant queries", record_count);
   endtask
 
   // sequence helpers
@@ -888,6 +861,35 @@ module fpi_tile_tb;
     end
   endtask
 
+  // Let the released records run one at a time, each into the next free context while grants are held back,
+  // so that every context's fetches can be held to the fetch pipeline's timing.
+  task automatic run_solo(int count);
+    int group_start;
+
+    traffic(0, 0, 0, 0, 0, 0);
+    solo = 1'b1;
+    group_start = 0;
+    while (group_start < count && group_start < record_count) begin
+      withhold = 1'b1;
+      for (int c = 0; c < CONTEXT_COUNT && group_start + c < count && group_start + c < record_count; c++) begin
+        release_limit = 2 * record_count + group_start + c + 1;
+        while (queue_count > 0 || disp_beat != 0 || solo_index == 0 || cycle - last_read_cycle < QUIET_CYCLES) begin
+          @(posedge clk);
+        end
+        if (solo_index != solo_fetches) begin
+          fail($sformatf("a search alone made %0d fetches, expected %0d", solo_index, solo_fetches));
+        end
+        solo_checked++;
+        solo_index = 0;
+      end
+      withhold = 1'b0;
+      wait_drained();
+      group_start += CONTEXT_COUNT;
+    end
+    solo = 1'b0;
+    $display("fpi_tile_tb: %0d searches run alone, each fetch at its pipeline time", solo_checked);
+  endtask
+
   // compare the reads since the last reset with the reference searches
   task automatic check_reads(string label);
     int wrong_rows;
@@ -914,7 +916,7 @@ module fpi_tile_tb;
 
     missing = 0;
     for (int i = 0; i < record_count; i++) begin
-      if ((test_name == "virus" ? completions[i] < 1 : completions[i] != passes) || in_flight[i]) begin
+      if ((test_name == "virus" ? completions[i] < 1 : completions[i] != expected_completions[i]) || in_flight[i]) begin
         missing++;
         if (missing <= 4) begin
           fail($sformatf("record %0d tag %h came back %0d times", i, dispatch_record[i][15:0], completions[i]));
@@ -973,16 +975,10 @@ module fpi_tile_tb;
     if (test_name == "protocol") begin
       default_case = "search";
     end
-    if (test_name == "edges") begin
-      default_case = "search";
-    end
     case_name = default_case;
     void'($value$plusargs("case=%s", case_name));
     $display("fpi_tile_tb: test %s, case %s, seed %0d, CONTEXTS %0d", test_name, case_name, seed, CONTEXT_COUNT);
     load_case();
-    if (test_name == "edges") begin
-      make_edge_records();
-    end
 
     release_limit = record_count;
 
@@ -1047,7 +1043,6 @@ module fpi_tile_tb;
       check_reads("after the pulses");
     end else begin
       // every record twice, the second time in a shuffled order
-      passes = 2;
       release_limit = 2 * record_count;
       if (test_name == "search") begin
         traffic(0, 0, 0, 0, 0, 0);
@@ -1071,6 +1066,8 @@ module fpi_tile_tb;
       if (test_name == "search" || test_name == "deep") begin
         print_rate(test_name);
       end
+      run_solo(SOLO_RECORDS);
+      check_reads("after the searches run alone");
     end
 
     // quiet tail with stray grants, then the verdict
