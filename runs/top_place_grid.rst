@@ -89,8 +89,10 @@ They are timed at the core clock with 500 ps outside, which the functional mode 
 is the weight unit's product at -3.1 ps. The result valid now meets with +199.4 ps (-57.2 ps before), the
 scan outputs with +33.0 ps, and the SRAM chip enables with +270.1 ps. Each chain takes 443 or 444 flops of
 the top. SLVT is 7.4% of the placed cells. The placed top still holds 28,560 buffers from timing repair, about
-as many as in the first run (27,319), where they sat mostly on the pool's and walkers' logic. Why repair adds
-so many where the paths now nearly meet is not yet understood.
+as many as in the first run (27,319), where they sat mostly on the pool's and walkers' logic. A trial that
+discarded the global placement's own repairs (``-keep_resize_below_overflow 0``) ended with 28,387 of them
+from the last stage's repair and a WNS of -24.4 ps, so they come from the setup repair of the last stage. Why
+it needs so many where the paths nearly meet is not yet understood.
 
 ``make check-floorplan LEVEL=fpi_top`` passes every item on this run, and no gcell overflows in the tiles'
 M6 bands, along the bank pin edges or elsewhere. M6 carries 24.7% of its tracks.
