@@ -53,7 +53,8 @@ column 3 stage         271         363-383 x 97-124    375.2, 94.0
 
 Column 1's stage drifted 70 um west of its channel once released. The other units stayed at their
 anchors or near them. The scan swap took 13,871 flops of the top, and each of the 32 chains runs through its two tile
-chains and then 433 or 434 flops of the top, in the stripe over its tile's column. Stitching costs setup at
+chains and then 433 or 434 flops of the top. The shares are vertical stripes of the top's flops, handed out
+from west to east in the order of the chains' tile columns. Stitching costs setup at
 first (WNS -469.6 ps), because the chains of the western columns end in a wire across the die to their
 scan outputs on the east edge (``scan_out[18]`` arrives at 940 ps against 470 ps). Repair in the last stage
 buffers those wires, and the worst scan output then misses by 41.5 ps (``scan_out[1]``).
