@@ -6,7 +6,7 @@ proc microns {value} { expr {$value / double($::dbu)} }
 proc snap {value step} { expr {round($value / $step) * $step} }
 proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
 
-# Macros by master
+# Find the macros by master
 proc instances_of {master_name} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -22,7 +22,7 @@ if {[llength $tiles] != 2 * $tile_columns || [llength $banks] != [llength $tiles
   error "the top needs [expr {2 * $tile_columns}] tiles, as many banks and four feature macros"
 }
 
-# Sizes
+# Read the macro sizes
 set tile_cell [[ord::get_db] findMaster $tile_master]
 set tile_width [microns [$tile_cell getWidth]]
 set tile_height [microns [$tile_cell getHeight]]
@@ -33,7 +33,7 @@ set feature_cell [[ord::get_db] findMaster $feature_master]
 set feature_width [microns [$feature_cell getWidth]]
 set feature_height [microns [$feature_cell getHeight]]
 
-# Bank channel under the tile's bank pins
+# Centre the bank channel under the tile's bank pins
 set pin_left {}
 set pin_right {}
 foreach mterm [$tile_cell getMTerms] {
@@ -48,7 +48,7 @@ set channel_center [microns [expr {($pin_left + $pin_right) / 2}]]
 puts [format "tile %.3f x %.3f um, bank pins %.3f to %.3f um, channel centre %.3f um" $tile_width $tile_height \
   [microns $pin_left] [microns $pin_right] $channel_center]
 
-# Die
+# Size the die around the tiles and the east end
 set tile_pitch [expr {$tile_width + $tile_gap}]
 set south_top $tile_height
 set north_bottom [expr {$tile_height + $spine_height}]
@@ -64,7 +64,7 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -co
 source $tracks_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Tiles, the north row mirrored so that its pins face the spine
+# Place the tiles, the north row mirrored toward the spine
 foreach tile $tiles {
   if {![regexp {(\d+)$} [$tile getName] -> index]} { error "no tile index in [$tile getName]" }
   set column [expr {$index % $tile_columns}]
@@ -78,7 +78,7 @@ foreach tile $tiles {
   set tile_index([$tile getName]) $index
 }
 
-# Banks, each found by the tile that its read data reaches
+# Place each bank at the tile that its read data reaches
 # The south tile's bank stands west of the channel mirrored about y (pins east, read data south), the north
 # tile's east of it mirrored about x (pins west, read data north), so each read-data end faces its own tile.
 foreach bank $banks {
@@ -103,7 +103,7 @@ foreach bank $banks {
   puts [format "%s for %s at %.3f %.3f %s" [$bank getName] $owner $x $y $orientation]
 }
 
-# Feature macros against the north and south edges, read-data ends toward the die's middle
+# Place the feature macros against the north and south edges, read-data ends toward the middle
 set feature_top [snap_down [expr {$die_height - $feature_height}] $row_height]
 set feature_places [list \
   $west_feature_x 0 R180 \
@@ -116,13 +116,13 @@ foreach feature $features {x y orientation} $feature_places {
   puts [format "%s at %.3f %.3f %s" [$feature getName] $x $y $orientation]
 }
 
-# Rows around the macros, and taps
+# Cut the rows around the macros and insert taps
 # Row pieces under 14 um beside a macro would get no tap, so they are dropped, which also empties the
 # channels between tiles and the narrow middle of each bank channel.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
-# Tile layers, closed to the top but for the M6 band along each tile's spine-facing edge
+# Close the tiles' layers to the top, all but the M6 band along each spine-facing edge
 # The placed tile's abstract shows only its straps, so the layers that its own routing will fill are blocked
 # here. The blockage stops short of the pin edge so that the pins stay reachable.
 set pin_clearance 0.5
@@ -146,7 +146,7 @@ foreach tile $tiles {
   create_obstruction -layer $tile_band_layer -region $below_band -except_pg
 }
 
-# Pins
+# Place the pins on the west and east edges
 set west_names {}
 set east_names {}
 foreach bterm [$block getBTerms] {

@@ -4,7 +4,7 @@ source flow/open.tcl
 
 proc microns {value} { expr {$value / double($::dbu)} }
 
-# Spine and east end from the placed macros
+# Find the spine and the east end from the placed macros
 set tiles {}
 set features {}
 set channels {}
@@ -41,7 +41,7 @@ set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 set column_pitch [expr {($tiles_end + $tile_gap) / $tile_columns}]
 puts [format "spine from y = %.2f to %.2f um, east end from x = %.2f um" $spine_bottom $spine_top $east_start]
 
-# Row area inside a box
+# Measure the row area inside a box
 proc row_area {x1 y1 x2 y2} {
   set area 0.0
   foreach row [$::block getRows] {
@@ -53,7 +53,7 @@ proc row_area {x1 y1 x2 y2} {
   return $area
 }
 
-# Names without the escapes of the netlist
+# Match names without the escapes of the netlist
 proc matches {inst patterns} {
   set name [string map {\\ {}} [$inst getName]]
   foreach pattern $patterns {
@@ -62,7 +62,7 @@ proc matches {inst patterns} {
   return 0
 }
 
-# Guides: each unit's registers, with a box grown from its anchor until their rows hold them
+# Grow a guide box for each unit's registers from its anchor until its rows hold them
 # The anchors are the west ports, the middle of tile columns 1 and 2, each column's bank channel for its
 # load-bus stage, and the blend strip at the east end. A guide stays within its limits, and the middle one
 # keeps clear of the bank channels of columns 1 and 2.
@@ -135,7 +135,7 @@ foreach region $regions {
 }
 global_placement -timing_driven -routability_driven -incremental -density $place_density
 
-# Units' centres
+# Report the units' centres
 foreach {name patterns anchor limit} $guides {
   set count 0
   set sum_x 0.0

@@ -2,19 +2,19 @@
 
 source flow/open.tcl
 
-# Supplies of cells, banks, feature macros and tiles
+# Connect the supplies of cells, banks, feature macros and tiles
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Resistance of the upper layers, which the kit leaves out
+# Give the upper layers the resistance that the kit leaves out
 # Without it the grid analysis stops on M8 and M9.
 foreach layer {M8 M9} {
   set_layer_rc -layer $layer -resistance $upper_layer_resistance -capacitance 0
 }
 
-# Bump array at 50 um from half a pitch inside the die's corner
+# Lay the bump array at 50 um from half a pitch inside the die's corner
 # Every such site on the die gets a bump, so the east end, where the top's logic draws most, has a bump
 # column near its edge. The array does not follow the die's size, so the bump table stays valid while the
 # tile's outline moves by a few microns. Each bump row gets an M8 pair and each bump column an M9 pair, so
@@ -34,8 +34,8 @@ proc strap_offset {strap bump} {
 dict set m8_strap -offset [strap_offset $m8_strap $bump_y]
 dict set m9_strap -offset [strap_offset $m9_strap $bump_x]
 
-# Core grid: rails and lower straps in the top's own rows, M7 over the whole die, M8 and M9 meshes
-# Tiles carry M1 to M6 themselves, so the core straps below M7 stop at them.
+# Define the core grid with rails, straps up to M7 and the M8 and M9 meshes
+# The rails and the M5 and M6 straps serve the top's own rows, and M7 to M9 cover the whole die.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
@@ -51,14 +51,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# SRAM macros from their M4 pins through M5 straps to the core's M6
+# Join the SRAM macros' M4 pins through M5 straps to the core's M6
 define_pdn_grid -name sram -macro -cells [list $bank_master $feature_master] -voltage_domains CORE \
   -halo $sram_grid_halo -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 {*}$macro_m5_strap
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
-# Tiles from their M6 pins to the core's M7 straps
+# Join the tiles' M6 pins to the core's M7 straps
 define_pdn_grid -name tiles -macro -cells [list $tile_master] -voltage_domains CORE -halo 0 -grid_over_boundary
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
@@ -80,7 +80,7 @@ foreach obstruction $held {
   odb::dbObstruction_destroy $obstruction
 }
 
-# Supply checks
+# Check both supply nets
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

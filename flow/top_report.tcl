@@ -13,7 +13,7 @@ proc box_of {inst} {
   list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
 }
 
-# Areas from the macros: the spine between the tile rows, its centre over columns 1 and 2, and the east end
+# Find the spine between the tile rows, its centre over columns 1 and 2, and the east end
 set tiles {}
 set banks {}
 set features {}
@@ -39,7 +39,7 @@ set areas [list \
   centre [list $tile_pitch $spine_bottom [expr {3 * $tile_pitch}] $spine_top] \
   east [list $east_start 0 [microns [[$block getDieArea] xMax]] [microns [[$block getDieArea] yMax]]]]
 
-# Density of each area: cells over rows, taps counted as cells
+# Measure each area's density as cells over rows, taps counted as cells
 set report [open $out/density.txt w]
 foreach {name box} $areas {
   set rows 0.0
@@ -58,11 +58,11 @@ foreach {name box} $areas {
 }
 close $report
 
-# Global routing, with every congested gcell kept
+# Route globally and keep every congested gcell
 file delete $out/congestion.rpt
 global_route -allow_congestion -verbose -congestion_report_file $out/congestion.rpt
 
-# Overflow in the tiles' M6 bands, along the banks' pin edges and elsewhere
+# Sort the overflow into the tiles' M6 bands, the banks' pin edges and the rest
 # A bank's pin edge counts with the bank channel on that side.
 set zones {}
 foreach tile $tiles {
@@ -113,7 +113,7 @@ foreach zone {band bank_edge elsewhere} {
 }
 close $report
 
-# Setup as the functional mode sees it, with scan_en held low
+# Report setup as the functional mode sees it, with scan_en held low
 estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 1 > $out/func_slack.txt

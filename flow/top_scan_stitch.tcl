@@ -2,7 +2,7 @@
 
 source flow/open.tcl
 
-# Tiles by index, and the top's own scan flops with their places
+# Collect the tiles by index and the top's own scan flops with their places
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tile_master && [regexp {(\d+)$} [$inst getName] -> index]} {
     set tile($index) $inst
@@ -17,9 +17,9 @@ foreach inst [$block getInsts] {
 set count [llength $flops]
 puts "stitching $count scan flops of the top into $chains chains"
 
-# Chains in the order of their tiles' columns, west to east
+# Order the chains by their tiles' columns, west to east
 # Top chain c runs through chains 2k and 2k+1 of tile c/4 (k = c mod 4) in the RTL. The top's share of
-# chain c follows the tile's scan_out[2k+1], so each share is taken from the stripe over that tile's column.
+# chain c follows the tile's scan_out[2k+1], and the shares are handed out west to east in that order.
 set order {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set index [expr {$chain / ($tile_chains / 2)}]
@@ -27,7 +27,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 set order [lsort -integer -index 1 $order]
 
-# Equal shares in vertical stripes, west to east
+# Share out the flops in equal vertical stripes, west to east
 set flops [lsort -real -index 1 $flops]
 set band_height 2.16
 set stripe_index 0
