@@ -236,19 +236,21 @@ stage_files += constraints/$(call level_of,$(1))_func.sdc
 # A file of each level, named for these rules alone so that the stages' own pattern rules do not take it
 level_files = $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(1))
 
-# Netlist of the placed level, with its scan chains
-$(call level_files,netlist/inputs.sum): $(BUILD)/%/netlist/inputs.sum: $(BUILD)/%/place/layout.odb FORCE
+# Netlist of a layout stage, with its scan chains
+# The tests end at placement, and NETLIST_STAGE=final takes a routed level instead.
+NETLIST_STAGE ?= place
+$(call level_files,netlist/inputs.sum): $(BUILD)/%/netlist/inputs.sum: $(BUILD)/%/$(NETLIST_STAGE)/layout.odb FORCE
 	$(call update_sum,$< flow/netlist.tcl flow/open.tcl flow/asap7.tcl flow/$*.tcl constraints/$*_flow.sdc)
 
 $(call level_files,netlist/netlist.v): $(BUILD)/%/netlist/netlist.v: $(BUILD)/%/netlist/inputs.sum
-	LEVEL=$* OUT=$(@D) SDC=constraints/$*_flow.sdc NETLIST= IN_DB=$(BUILD)/$*/place/layout.odb \
+	LEVEL=$* OUT=$(@D) SDC=constraints/$*_flow.sdc NETLIST= IN_DB=$(BUILD)/$*/$(NETLIST_STAGE)/layout.odb \
 	BLOCK_LIBS="$(call block_libs,$*)" BLOCK_LEFS="$(call block_lefs,$*)" \
 	$(LAYOUT) -log $(@D)/netlist.log flow/netlist.tcl > /dev/null 2>&1 || (tail -20 $(@D)/netlist.log; false)
 	@test -f $@
 
 block_netlists = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/netlist/netlist.v)
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the stage's netlist with the RTL
 EQUIVALENCE_BUDGET ?= 1200
 equivalence_files = $(RTL_$(1)) $(BUILD)/$(1)/netlist/netlist.v $(BUILD)/$(1)/synth/netlist.v \
                     tools/equivalence.sh tools/equivalence.yaml flow/asap7.tcl $(call block_libs,$(1))
@@ -265,7 +267,8 @@ $(call level_files,equivalence/passed): $(BUILD)/%/equivalence/passed: $(BUILD)/
 equivalence: $(BUILD)/$(LEVEL)/equivalence/passed
 
 # Early sign-off on the synthesized netlist, for a level that the tests do not place
-early_synth_files = signoff/$(1).toml signoff/$(1).limits.toml designs/$(1).json $(wildcard constraints/$(1)_*.sdc) \
+signoff_design = $(shell sed -n 's/^design *= *"\(.*\)"/\1/p' signoff/$(1).toml)
+early_synth_files = $(wildcard signoff/$(1)*.toml) $(call signoff_design,$(1)) $(wildcard constraints/$(1)_*.sdc) \
                     $(RTL_$(1)) $(BUILD)/$(1)/synth/netlist.v
 
 $(call level_files,early-synth/inputs.sum): $(BUILD)/%/early-synth/inputs.sum: $(BUILD)/%/synth/netlist.v FORCE
@@ -277,7 +280,7 @@ $(call level_files,early-synth/passed): $(BUILD)/%/early-synth/passed: $(BUILD)/
 
 early-synth: $(BUILD)/$(LEVEL)/early-synth/passed
 
-# Scan shift through every chain of the placed netlist
+# Scan shift through every chain of the stage's netlist
 scan_shift_files = $(BUILD)/$(1)/netlist/netlist.v $(call block_netlists,$(1)) scripts/scan_shift.py $(wildcard sim/*.v)
 
 $(call level_files,scan-shift/inputs.sum): $(BUILD)/%/scan-shift/inputs.sum: $(BUILD)/%/netlist/netlist.v $$(call block_netlists,$$*) FORCE
