@@ -17,7 +17,7 @@ LAYOUT := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 # Simulation and equivalence
 SIMULATE := poppy sim
 VERILATE := poppy verilate
-EQUIVALENCE := eqcheck --threads $(EQUIVALENCE_THREADS) --config
+EQUIVALENCE := eqcheck --config
 
 # Versions, which count among every stage's inputs
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1 | tail -1)
