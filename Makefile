@@ -105,10 +105,14 @@ stage_files = $(call stage_input,$(1)) $(call script_of,$(1)) flow/open.tcl flow
               $(call block_libs,$(call level_of,$(1))) $(call block_lefs,$(call level_of,$(1))) \
               $(setup_$(call stage_of,$(1)))
 
-$(BUILD)/%/inputs.sum: $$(call stage_input,$$*) $$(call block_libs,$$(call level_of,$$*)) FORCE
+# Each level's stage files are named in static rules, because make takes no pattern rule twice in one chain,
+# and the top's chain runs through the tile's stages to its views.
+stage_paths = $(foreach level,$(LEVELS),$(foreach stage,$(1),$(BUILD)/$(level)/$(stage)/$(2)))
+
+$(call stage_paths,$(STAGES) views,inputs.sum): $(BUILD)/%/inputs.sum: $$(call stage_input,$$*) $$(call block_libs,$$(call level_of,$$*)) FORCE
 	$(call update_sum,$(call stage_files,$*))
 
-$(BUILD)/%/layout.odb: $(BUILD)/%/inputs.sum
+$(call stage_paths,$(STAGES),layout.odb): $(BUILD)/%/layout.odb: $(BUILD)/%/inputs.sum
 	@echo "$(call stage_of,$*) of $(call level_of,$*)"
 	LEVEL=$(call level_of,$*) OUT=$(@D) SDC=constraints/$(call level_of,$*)_flow.sdc \
 	NETLIST=$(BUILD)/$(call level_of,$*)/synth/netlist.v \
