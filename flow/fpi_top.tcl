@@ -69,8 +69,12 @@ set upper_layer_resistance 0.01
 set bump_pitch 50.0
 
 # Scan
+# Each chain begins and ends with flops of the top beside its ports, so that no register-to-port path crosses
+# the die.
 set chains 32
 set tile_chains 8
+set chain_head_flops 2
+set chain_tail_flops 2
 
 # Placement
 set place_density 0.62

@@ -2,6 +2,8 @@
 
 source flow/open.tcl
 
+proc microns {value} { expr {$value / double($::dbu)} }
+
 # Collect the tiles by index and the top's own scan flops with their places
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tile_master && [regexp {(\d+)$} [$inst getName] -> index]} {
@@ -12,10 +14,47 @@ set flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
-  lappend flops [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  lappend flops [list $inst [microns $x] [microns $y]]
 }
 set count [llength $flops]
 puts "stitching $count scan flops of the top into $chains chains"
+
+# Find the centre of a port's pin
+proc port_place {name} {
+  set box [[$::block findBTerm $name] getBBox]
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Take the free flops nearest to a point, nearest first
+proc take_nearest {point number} {
+  lassign $point px py
+  set ranked {}
+  foreach flop $::flops {
+    lassign $flop inst x y
+    if {[info exists ::taken($inst)]} continue
+    lappend ranked [list [expr {abs($x - $px) + abs($y - $py)}] $flop]
+  }
+  set chosen {}
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$number - 1}]] {
+    set flop [lindex $entry 1]
+    set ::taken([lindex $flop 0]) 1
+    lappend chosen $flop
+  }
+  return $chosen
+}
+
+# Take each chain's head flops beside its scan input and tail flops beside its scan output
+# The ports sit on the west and east edges, far from most tiles, so a chain that began at a tile's pin or
+# ended at a flop in its column would carry that wire between the port and a register.
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set head($chain) [take_nearest [port_place "scan_in\[$chain\]"] $chain_head_flops]
+  set tail($chain) [lreverse [take_nearest [port_place "scan_out\[$chain\]"] $chain_tail_flops]]
+}
+set free {}
+foreach flop $flops {
+  if {![info exists taken([lindex $flop 0])]} { lappend free $flop }
+}
+set count [llength $free]
 
 # Order the chains by their tiles' columns, west to east
 # Top chain c runs through chains 2k and 2k+1 of tile c/4 (k = c mod 4) in the RTL. The top's share of
@@ -27,15 +66,54 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 set order [lsort -integer -index 1 $order]
 
-# Share out the flops in equal vertical stripes, west to east
-set flops [lsort -real -index 1 $flops]
+# Join a list of flops behind a net and return the net of the last one
+proc chain_flops {head path} {
+  foreach flop $path {
+    set inst [lindex $flop 0]
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} { $si disconnect }
+    $si connect $head
+    set qn [$inst findITerm QN]
+    if {[$qn getNet] eq "NULL"} { $qn connect [odb::dbNet_create $::block "[$inst getName]_scan"] }
+    set head [$qn getNet]
+  }
+  return $head
+}
+
+# Find the instance that drives a net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc is_buffer {inst} { string match BUF* [[$inst getMaster] getName] }
+
+# Remove buffers and the signal nets that they leave empty
+proc remove_buffers {buffers} {
+  foreach inst $buffers {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets $net }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+    }
+  }
+}
+
+# Share out the remaining flops in equal vertical stripes, west to east
+set free [lsort -real -index 1 $free]
 set band_height 2.16
 set stripe_index 0
 foreach entry $order {
   lassign $entry chain column index
   set first [expr {$stripe_index * $count / $chains}]
   set last [expr {($stripe_index + 1) * $count / $chains - 1}]
-  set stripe [lrange $flops $first $last]
+  set stripe [lrange $free $first $last]
   incr stripe_index
 
   # Snake through the stripe in bands, starting from the tile's side of the spine
@@ -54,35 +132,47 @@ foreach entry $order {
     incr turn
   }
 
-  # Insert the share between the tile's scan_out[2k+1] and whatever it drove
+  # Put the head flops between the scan input and the tile's scan_in[2k], without the buffers of earlier repair
   set k [expr {$chain % ($tile_chains / 2)}]
+  set tile_input [$tile($index) findITerm "scan_in\[[expr {2 * $k}]\]"]
+  set net [$tile_input getNet]
+  set buffers {}
+  while {[$net getName] ne "scan_in\[$chain\]"} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer $driver] || [llength [$net getITerms]] != 2} {
+      error "[$tile($index) getName] scan_in\[[expr {2 * $k}]\] is not driven from scan_in\[$chain\] through buffers"
+    }
+    lappend buffers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  $tile_input disconnect
+  remove_buffers $buffers
+  $tile_input connect [chain_flops $net $head($chain)]
+
+  # Put the share and the tail flops between the tile's scan_out[2k+1] and the scan output, likewise
   set tile_pin [$tile($index) findITerm "scan_out\[[expr {2 * $k + 1}]\]"]
-  set source [$tile_pin getNet]
-  set sinks {}
-  foreach iterm [$source getITerms] {
-    if {$iterm ne $tile_pin} { lappend sinks $iterm }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set net [$tile_pin getNet]
+  set buffers {}
+  while {$net ne [$port getNet]} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { lappend sinks $iterm }
+    }
+    set buffer [expr {[llength $sinks] == 1 ? [[lindex $sinks 0] getInst] : ""}]
+    if {$buffer eq "" || ![is_buffer $buffer]} {
+      error "[$tile($index) getName] scan_out\[[expr {2 * $k + 1}]\] does not reach scan_out\[$chain\] through buffers"
+    }
+    lappend buffers $buffer
+    set net [[$buffer findITerm Y] getNet]
   }
-  set ports [$source getBTerms]
-  if {[llength $sinks] + [llength $ports] == 0} { error "[$tile($index) getName] scan_out\[[expr {2 * $k + 1}]\] drives nothing" }
-  set head $source
-  foreach flop $path {
-    set inst [lindex $flop 0]
-    set si [$inst findITerm SI]
-    if {[$si getNet] ne "NULL"} { $si disconnect }
-    $si connect $head
-    set qn [$inst findITerm QN]
-    if {[$qn getNet] eq "NULL"} { $qn connect [odb::dbNet_create $block "[$inst getName]_scan"] }
-    set head [$qn getNet]
-  }
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $head
-  }
-  foreach port $ports {
-    $port disconnect
-    $port connect $head
-  }
-  puts [format "chain %d: tile %d chains %d and %d, then %d flops of the top" $chain $index [expr {2 * $k}] [expr {2 * $k + 1}] [llength $path]]
+  set port_net [$port getNet]
+  remove_buffers $buffers
+  $port disconnect
+  if {$port_net ne [$tile_pin getNet]} { odb::dbNet_destroy $port_net }
+  $port connect [chain_flops [$tile_pin getNet] [concat $path $tail($chain)]]
+  puts [format "chain %d: %d flops of the top, tile %d chains %d and %d, then %d and %d more" $chain \
+    [llength $head($chain)] $index [expr {2 * $k}] [expr {2 * $k + 1}] [llength $path] [llength $tail($chain)]]
 }
 
 report_stage

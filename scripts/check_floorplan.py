@@ -359,12 +359,20 @@ def check_top(args, settings):
                     pending.append(net_of_pin[(inst, "Y")])
         return found
 
+    # A chain's head and tail flops lie next to its ports, within this Manhattan distance
+    # The lowest scan inputs sit at the spine's south edge, about 52 um from the nearest flops of the west units.
+    reach = 60.0
+    port_place = {pin["name"]: ((pin["box"][0] + pin["box"][2]) / 2 + pin["x"], (pin["box"][1] + pin["box"][3]) / 2 + pin["y"])
+                  for pin in layout["pins"] if pin["x"] is not None}
+    distance = lambda flop, port: abs(placed[flop][1] - port_place[port][0]) + abs(placed[flop][2] - port_place[port][1])
+
     stitched = set()
     for chain in range(int(settings["chains"])):
         tile = next((name for name in tiles if index_of[name] == chain // 4), None)
         k = chain % 4
         net = net_of_pin.get(("PIN", f"scan_in[{chain}]"))
         hops, flops, complete = [], 0, False
+        sequence = []
         while net is not None:
             stages = reached(net, chain)
             if ("PIN", f"scan_out[{chain}]") in stages:
@@ -373,6 +381,7 @@ def check_top(args, settings):
             if len(stages) != 1:
                 break
             inst, pin = stages[0]
+            sequence.append(inst)
             if inst in index_of:
                 hops.append((inst, pin))
                 net = net_of_pin.get((inst, pin.replace("scan_in", "scan_out")))
@@ -385,6 +394,12 @@ def check_top(args, settings):
         wanted = [(tile, f"scan_in[{2 * k}]"), (tile, f"scan_in[{2 * k + 1}]")]
         check(complete and hops == wanted and flops > 0,
               f"chain {chain}: through {tile} chains {2 * k} and {2 * k + 1} and {flops} flops of the top")
+        first, last = (sequence[0], sequence[-1]) if sequence else (None, None)
+        ends_on_flops = complete and first not in index_of and last not in index_of
+        head = distance(first, f"scan_in[{chain}]") if ends_on_flops else math.inf
+        tail = distance(last, f"scan_out[{chain}]") if ends_on_flops else math.inf
+        check(head <= reach and tail <= reach,
+              f"chain {chain}: head flop {head:.1f} um from scan_in[{chain}], tail flop {tail:.1f} um from scan_out[{chain}]")
     check(stitched == scan_flops and not any(master.startswith("DFF") for master in masters.values()),
           f"{len(stitched)} of {len(scan_flops)} scan flops of the top are on a chain, and no plain flop")
 
