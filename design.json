@@ -17,6 +17,7 @@
       "tb/top/fpi_tb_stream_source.sv",
       "tb/top/fpi_tb_result_sink.sv",
       "tb/top/fpi_tb_scoreboard.sv",
+      "tb/top/fpi_tb_reference.sv",
       "tb/top/fpi_top_tb.sv"
     ],
     "inc": [],

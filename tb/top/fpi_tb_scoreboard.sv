@@ -127,6 +127,11 @@ module fpi_tb_scoreboard (
     staged[int'(line[271:256])] = line;
   endfunction
 
+  // expectation of a query that the testbench makes itself under the committed frame
+  function automatic void add_current(expect_line_t line);
+    current[int'(line[271:256])] = line;
+  endfunction
+
   function automatic void clear_stage();
     staged.delete();
   endfunction

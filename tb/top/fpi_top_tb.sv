@@ -133,6 +133,8 @@ module fpi_top_tb;
     .tready       (m_result_tready)
   );
 
+  fpi_tb_reference u_reference ();
+
   fpi_tb_scoreboard u_score (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -486,6 +488,72 @@ module fpi_top_tb;
       end
     end
     wait_results({name, " queries in bursts"});
+  endtask
+
+  // Check the reference against the case, then ask queries on and beside the splits of the committed tree
+  task automatic run_split_queries(int most);
+    int mismatches;
+    int items;
+    int step;
+    int unsigned returned_before;
+    logic [15:0] tag;
+
+    u_reference.begin_load();
+    for (int beat = 0; beat < load_count; beat++) begin
+      u_reference.take(load_image[beat][256], load_image[beat][255:0]);
+    end
+    if (!u_reference.well_formed) begin
+      bench_fail($sformatf("case %s: the testbench's reference cannot follow its load stream", case_name));
+      return;
+    end
+    u_reference.collect_points();
+    u_reference.collect_upper_splits();
+    mismatches = 0;
+    for (int query = 0; query < query_count; query++) begin
+      if (u_reference.result(query_image[query]) !== expect_image[query]) begin
+        mismatches = mismatches + 1;
+      end
+    end
+    if (mismatches > 0) begin
+      bench_fail($sformatf("case %s: the testbench's reference differs from the case on %0d of %0d queries",
+                           case_name, mismatches, query_count));
+      return;
+    end
+
+    items = u_reference.split_axis.size();
+    step = items > most ? (items + most - 1) / most : 1;
+    tag = 16'hC000;
+    returned_before = u_score.returned;
+    for (int item = 0; item < items; item += step) begin
+      for (int offset = -1; offset <= 1; offset++) begin
+        int coordinate [0:2];
+        logic [63:0] query;
+
+        coordinate[0] = u_reference.split_point[item].x;
+        coordinate[1] = u_reference.split_point[item].y;
+        coordinate[2] = u_reference.split_point[item].z;
+        if (offset <= 0) begin
+          coordinate[u_reference.split_axis[item]] = u_reference.split_value[item] + offset;
+        end
+        if (coordinate[u_reference.split_axis[item]] < 0) begin
+          continue;
+        end
+        query = '0;
+        query[11:0] = 12'(coordinate[0]);
+        query[23:12] = 12'(coordinate[1]);
+        query[35:24] = 12'(coordinate[2]);
+        query[51:36] = tag;
+        u_score.add_current(u_reference.result(query));
+        u_query.push(1'b1, query);
+        tag = tag + 1;
+      end
+    end
+    $display("cycle %0d: %0d queries on and beside %0d of the %0d splits of %s, over %0d points", cycle,
+             int'(tag - 16'hC000), (items + step - 1) / step, items, case_name, u_reference.point_count);
+    wait_results({case_name, " split queries"});
+    if (u_score.returned - returned_before != int'(tag - 16'hC000)) begin
+      bench_fail("split queries without results");
+    end
   endtask
 
   // Measure the sustained rate on a spatially ordered scan
@@ -845,10 +913,12 @@ module fpi_top_tb;
         power_up(1'b0);
         run_case("n64");
         run_case_in_bursts("n256", 40);
+        run_split_queries(150);
         run_case("few");
         run_case("few1");
         run_case("empty");
         run_case_stalled("duplicates");
+        run_split_queries(100);
       end
       "shapes": begin
         idle_noise = 1'b1;
@@ -857,7 +927,9 @@ module fpi_top_tb;
         run_case("onpoint");
         run_case_in_bursts("onetile", 24);
         run_case("uniform");
+        run_split_queries(250);
         run_case_stalled("clustered");
+        run_split_queries(250);
         run_case_in_bursts("duplicates", 30);
       end
       "stalls": begin
@@ -865,10 +937,12 @@ module fpi_top_tb;
         set_traffic(0, 40, 3, 200);
         power_up(1'b0);
         run_case("sustained");
+        run_split_queries(250);
       end
       "backpressure": begin
         idle_noise = 1'b1;
         run_backpressure("virus");
+        run_case_in_bursts("virus", 72);
       end
       default: begin
         bench_fail({"unknown test ", test});
