@@ -52,7 +52,10 @@ set setup_margin 10
 set hold_margin 10
 
 # Global route
+# Its hold repair is the last one, and the detailed route's wires take 3 to 4 ps of it at FF, so it aims
+# higher than the tree stage's.
 set route_adjustment 0.25
+set route_hold_margin 15
 
 # Fill of each threshold, which must match the implant of the cells beside it
 set fill_cells {}
