@@ -52,3 +52,9 @@ reason = "scan flops replace the plain ones after the floorplan and are stitched
 # Its drop is fed only where the top's M7 straps land on the tile's M6 pins (signoff/fpi_tile_feeds.toml).
 [power]
 workload = "test=virus"
+
+# Reserved bits of a bank row
+[[allow]]
+what = "unread_input"
+names = ["bank_row[253]", "bank_row[254]", "bank_row[255]"]
+reason = "bits 255 to 253 of a bank row are reserved and ignored by the tile, as the interface's row format gives them"
