@@ -19,6 +19,7 @@ module fpi_result_path (
   output logic [255:0] m_result_tdata,
   output logic [16:0]  m_result_tuser,
   output logic         m_result_tlast,
+  output logic         error_sent,
   output logic         busy
 );
 
@@ -138,6 +139,17 @@ module fpi_result_path (
   end
 
   assign m_result_tvalid = egress_valid & port_rst_n;
+
+  // Register the transfer of an error result beside the port
+  // The error status is kept at the west end of the spine, so it now rises two cycles after the transfer, which
+  // is the most that the interface allows.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_sent <= 1'b0;
+    end else begin
+      error_sent <= m_result_tvalid & m_result_tready & m_result_tuser[16];
+    end
+  end
 
   // Mark every result as its own last beat
   assign m_result_tlast = egress_valid;

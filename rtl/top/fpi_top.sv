@@ -173,8 +173,6 @@ module fpi_top #(
     .status_error  (status_error)
   );
 
-  assign result_error = m_result_tvalid & m_result_tready & m_result_tuser[16];
-
   // Load bus, one register stage in each tile column
   for (genvar column = 0; column < 4; column++) begin : g_column
     fpi_load_stage #(.COLUMN(column)) u_stage (
@@ -456,6 +454,7 @@ module fpi_top #(
     .m_result_tdata (m_result_tdata),
     .m_result_tuser (m_result_tuser),
     .m_result_tlast (m_result_tlast),
+    .error_sent     (result_error),
     .busy           (result_busy)
   );
 
