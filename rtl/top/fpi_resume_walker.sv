@@ -49,7 +49,6 @@ module fpi_resume_walker (
   logic [5:0][11:0] product_high;
   logic [5:0][11:0] product_cross;
   logic [5:0][11:0] product_low;
-  logic [5:0][23:0] bound;
   logic [5:0]       qualify;
   logic             product_clk;
 
@@ -179,11 +178,15 @@ module fpi_resume_walker (
     end
   end
 
-  // Add the products into the far-child bound and prune against the third
-  // best distance
+  // Prune each far child by the sign of the third-best distance less its bound, so that the bound's sum and
+  // the compare share one carry chain
   for (genvar level = 0; level < 6; level++) begin : g_bound
-    assign bound[level] = {product_high[level], 12'd0} + {5'd0, product_cross[level], 7'd0} + {12'd0, product_low[level]};
-    assign qualify[level] = product_near_taken[level] & ({2'b00, bound[level]} <= product_third);
+    logic [26:0] margin;
+    logic        unused_margin;
+
+    assign margin = {1'b0, product_third} - {3'd0, product_high[level], 12'd0} - {8'd0, product_cross[level], 7'd0} - {15'd0, product_low[level]};
+    assign qualify[level] = product_near_taken[level] & ~margin[26];
+    assign unused_margin = |margin[25:0];
   end
 
   // Test the nodes of depths 0 to 2 ahead of the far child's descent
