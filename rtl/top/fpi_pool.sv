@@ -366,15 +366,39 @@ module fpi_pool #(
     end
   end
 
-  always_comb begin
-    for (int tile = 0; tile < 8; tile++) begin
-      waiting[tile] = 1'b0;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (dispatch[entry] && entry_tile[entry] == 3'(tile)) begin
-          waiting[tile] = 1'b1;
-        end
+  // Count the entries that wait for each tile, so that the hand-back grants read registers alone. A pick leaves
+  // the count a cycle late, from the pick's register, and is taken off again at the output, which gives the
+  // number of waiting entries in every cycle.
+  for (genvar tile = 0; tile < 8; tile++) begin : g_waiting
+    logic       new_join;
+    logic       resume_join;
+    logic       left;
+    logic [4:0] count;
+
+    assign new_join = new_valid & new_dispatch & (new_tile == 3'(tile));
+    assign resume_join = resume_valid & resume_dispatch & (resume_tile == 3'(tile));
+    assign left = picked_valid & (picked_tile == 3'(tile));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        count <= 5'd0;
+      end else begin
+        count <= count + 5'(new_join) + 5'(resume_join) - 5'(left);
       end
     end
+
+    assign waiting[tile] = count != 5'(left);
+
+    // Check the count against the entries' states
+    logic [ENTRIES-1:0] members;
+
+    always_comb begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        members[entry] = dispatch[entry] & (entry_tile[entry] == 3'(tile));
+      end
+    end
+
+    waiting_count : assert property (@(posedge clk) disable iff (reset) waiting[tile] == (|members));
   end
 
   always_ff @(posedge clk) begin
