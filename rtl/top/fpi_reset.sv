@@ -9,6 +9,7 @@ module fpi_reset (
 );
 
   logic [2:0] hold;
+  logic       holding;
 
   // Reset register for the tiles
   always_ff @(posedge clk) begin
@@ -25,7 +26,12 @@ module fpi_reset (
     end
   end
 
-  assign reset_next = ~rst_n | (hold != 3'd0);
+  // Keep the count's test in a register of its own, so that reset_next is one gate from the pin
+  always_ff @(posedge clk) begin
+    holding <= ~rst_n | (hold > 3'd1);
+  end
+
+  assign reset_next = ~rst_n | holding;
 
   always_ff @(posedge clk) begin
     reset <= reset_next;
