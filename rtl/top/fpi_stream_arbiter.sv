@@ -28,7 +28,8 @@ module fpi_stream_arbiter (
   logic       ingress_free_next;
   logic       packet_end;
 
-  // Count queries from acceptance until the pool hands them to the result path
+  // Count queries from acceptance until the pool hands them to the result path. A hand-over counts from its
+  // register, because it comes from the east end, and drained already waits for that register to clear.
   always_ff @(posedge clk) begin
     if (reset) begin
       query_accepted <= 1'b0;
@@ -37,7 +38,7 @@ module fpi_stream_arbiter (
     end else begin
       query_accepted <= s_query_tvalid & s_query_tready;
       done_taken <= query_done;
-      in_flight <= in_flight + 8'(query_accepted) - 8'(query_done);
+      in_flight <= in_flight + 8'(query_accepted) - 8'(done_taken);
     end
   end
 
@@ -74,6 +75,6 @@ module fpi_stream_arbiter (
   end
 
   // A result without an accepted query breaks the one-result rule
-  single_result : assert property (@(posedge clk) disable iff (reset) !(query_done && in_flight == 8'd0 && !query_accepted));
+  single_result : assert property (@(posedge clk) disable iff (reset) !(query_done && in_flight == 8'(done_taken) && !query_accepted));
 
 endmodule
