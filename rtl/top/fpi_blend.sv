@@ -27,14 +27,6 @@ module fpi_blend (
   output logic         slice_error
 );
 
-  // Pick eight channels of a neighbour's row by a one-hot select, zero for an empty entry
-  function automatic logic [63:0] row_slice(input logic [255:0] row, input logic [3:0] select, input logic valid);
-    row_slice = 64'd0;
-    for (int slice = 0; slice < 4; slice++) begin
-      row_slice = row_slice | ({64{select[slice] & valid}} & row[64*slice +: 64]);
-    end
-  endfunction
-
   // Read the three rows on consecutive cycles, one result every four cycles at most
   logic       reading;
   logic [1:0] read_step;
@@ -161,18 +153,20 @@ module fpi_blend (
 
   // Multiply and add in three banks of eight channels. The weights sum to 2^16 and none is negative, so every
   // partial sum stays within 24 signed bits and the rounded result within [-128, 127] without a clamp.
-  logic [63:0] feature0;
-  logic [63:0] feature1;
-  logic [63:0] feature2;
+  logic [3:0] select0_next;
+  logic [3:0] select1_next;
+  logic [3:0] select2_next;
   logic signed [17:0] signed_weight0;
   logic signed [17:0] signed_weight1;
   logic signed [17:0] signed_weight2;
   logic sum0_clk;
   logic sum1_clk;
 
-  assign feature0 = row_slice(row0, token0, bank_valid[0]);
-  assign feature1 = row_slice(row1, token1, late_valid1);
-  assign feature2 = row_slice(row2, token2, late_valid2);
+  // Fold each bank's valid bit into its slice tokens a cycle ahead, zero for an empty entry
+  assign select0_next = {token0[2:0], weights_release} & {4{weights_release ? neighbour_valid[0] : bank_valid[0]}};
+  assign select1_next = token0 & {4{token0[0] ? bank_valid[1] : late_valid1}};
+  assign select2_next = token1 & {4{token1[0] ? bank_valid[2] : late_valid2}};
+
   assign signed_weight0 = signed'({1'b0, bank_weight0});
   assign signed_weight1 = signed'({1'b0, late_weight1});
   assign signed_weight2 = signed'({1'b0, late_weight2});
@@ -194,6 +188,12 @@ module fpi_blend (
   );
 
   for (genvar channel = 0; channel < 8; channel++) begin : g_channel
+    logic [3:0]         select0;
+    logic [3:0]         select1;
+    logic [3:0]         select2;
+    logic [7:0]         byte0;
+    logic [7:0]         byte1;
+    logic [7:0]         byte2;
     logic signed [7:0]  value0;
     logic signed [7:0]  value1;
     logic signed [7:0]  value2;
@@ -202,9 +202,38 @@ module fpi_blend (
     logic signed [23:0] sum0;
     logic signed [23:0] sum1;
 
-    assign value0 = signed'(feature0[8*channel +: 8]);
-    assign value1 = signed'(feature1[8*channel +: 8]);
-    assign value2 = signed'(feature2[8*channel +: 8]);
+    // Keep a copy of the selects in each channel, so that no select register drives a whole bank of
+    // multipliers before their partial products can start
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        select0 <= 4'd0;
+        select1 <= 4'd0;
+        select2 <= 4'd0;
+      end else begin
+        select0 <= select0_next;
+        select1 <= select1_next;
+        select2 <= select2_next;
+      end
+    end
+
+    // Pick the channel's byte of each neighbour's row
+    always_comb begin
+      byte0 = 8'd0;
+      byte1 = 8'd0;
+      byte2 = 8'd0;
+      for (int slice = 0; slice < 4; slice++) begin
+        byte0 = byte0 | ({8{select0[slice]}} & row0[64*slice + 8*channel +: 8]);
+        byte1 = byte1 | ({8{select1[slice]}} & row1[64*slice + 8*channel +: 8]);
+        byte2 = byte2 | ({8{select2[slice]}} & row2[64*slice + 8*channel +: 8]);
+      end
+    end
+
+    select_copies : assert property (@(posedge clk) disable iff (rst)
+      select0 == (token0 & {4{bank_valid[0]}}) && select1 == (token1 & {4{late_valid1}}) && select2 == (token2 & {4{late_valid2}}));
+
+    assign value0 = signed'(byte0);
+    assign value1 = signed'(byte1);
+    assign value2 = signed'(byte2);
 
     // Add half of the last place ahead, so that the final shift rounds to nearest
     assign partial0 = signed_weight0 * value0 + 24'sd32768;
