@@ -105,12 +105,12 @@ and every minimum delay is 0. In mode ``shift`` every port has 3.0 ns outside th
    * - ``m_result_tdata``
      - out
      - 256
-     - blended feature, 32 INT8 channels
+     - blended feature, 32 INT8 channels, 0 while ``m_result_tvalid`` is low
      - 450 ps
    * - ``m_result_tuser``
      - out
      - 17
-     - query tag in bits [15:0], error bit 16
+     - query tag in bits [15:0], error bit 16, 0 while ``m_result_tvalid`` is low
      - 450 ps
    * - ``m_result_tlast``
      - out
