@@ -31,7 +31,11 @@ foreach {match y} [regexp -all -inline "$band_layer \\( -?\\d+ (-?\\d+) \\)" $ne
     incr intrusions
   }
 }
+set file [open $out/drc.rpt]
+set violations [regexp -all {violation type} [read $file]]
+close $file
 set file [open $out/checks.txt w]
+puts $file "router violations $violations"
 puts $file "wiring faults $opens"
 puts $file "antenna violations $antennas"
 puts $file "signal segments in the $band_layer band $intrusions"
@@ -43,3 +47,9 @@ write_spef $out/layout.spef
 read_spef $out/layout.spef
 report_corners extracted
 report_wire_length -detailed_route -summary > $out/wire_length.txt
+
+# Stop on a layout that breaks a rule, once its reports are written
+if {$violations + $opens + $antennas + $intrusions > 0} {
+  error "final layout: $violations router violations, $opens wiring faults, $antennas antenna violations,\
+    $intrusions signal segments in the $band_layer band"
+}
