@@ -21,3 +21,13 @@ tile_route_first_3,fpi_tile,cts,8.4,0.0,10.0,,,3903,,runs/tile_route_first.rst
 tile_route_first_3,fpi_tile,global_route,23.0,0.0,10.4,1,,3939,,runs/tile_route_first.rst
 tile_route_first_3,fpi_tile,detail_route,30.5,0.0,6.7,,0,3939,,runs/tile_route_first.rst
 tile_route_first_3,fpi_tile,signoff,34.8,0.0,6.9,,0,3914.1,23322,runs/tile_route_first.rst
+tile_route_first_4,fpi_tile,cts,8.3,0.0,10.0,,,3906,,runs/tile_route_first.rst
+tile_route_first_4,fpi_tile,global_route,22.2,0.0,14.5,5,,3977,,runs/tile_route_first.rst
+tile_route_first_4,fpi_tile,detail_route,29.4,0.0,11.3,,0,3977,,runs/tile_route_first.rst
+tile_route_first_4,fpi_tile,signoff,36.1,0.0,10.6,,0,3952.2,23980,runs/tile_route_first.rst
+top_timing_before,fpi_top,synthesis,,,,,,7922.1,48975,runs/top_timing_rtl.rst
+top_timing_before,fpi_top,global,-178.3,-4029.5,27.7,,,,,runs/top_timing_rtl.rst
+top_timing_before,fpi_top,placement,36.7,0.0,20.0,0,,11828.3,78377,runs/top_timing_rtl.rst
+top_timing_after,fpi_top,synthesis,,,,,,7982.3,49254,runs/top_timing_rtl.rst
+top_timing_after,fpi_top,global,-212.8,-3901.8,31.1,,,,,runs/top_timing_rtl.rst
+top_timing_after,fpi_top,placement,39.5,0.0,20.1,0,,11996.2,79900,runs/top_timing_rtl.rst

@@ -9,20 +9,19 @@ The tile was taken from its legalized placement to GDS through the new stages ``
 which also writes the GDS and the views. From the placement this takes about 4 minutes with 4
 threads. Every stage after the tree times SS and FF in one session with the flow constraints, in
 which ``scan_en`` is free, and repairs setup with a 10 ps margin and hold with a 10 ps margin at both
-corners. Three runs decided something. Runs 1 and 2 used the tile RTL of the morning, and run 3 the
-RTL of commit ``fee273d``.
+corners (15 ps at global routing from run 4 on). Four runs decided something. Runs 1 and 2 used an
+earlier tile RTL, and runs 3 and 4 the RTL of commit ``fee273d``.
 
 Hold buffers and a short among the bank pins
 --------------------------------------------
 
 In run 1 the hold repair after the tree found 698 endpoints and inserted 1,267 BUFx2, and global
 routing added 365 more. Detailed routing ended with one violation that its last iterations did not
-clear, and the final stage's extraction stopped on it::
+clear, and the final stage's extraction refused the layout for the two nets that touch::
 
    violation type: Short
       srcs: net:bank_row[127] net:bank_row[232]
       bbox = (53.7120, 65.7070) - (53.7300, 65.7770) on Layer M3
-   [ERROR RCX-0577] 2 faults of the layout; no parasitics are kept.
 
 The inputs' budget leaves no minimum delay outside the tile, so each input that goes straight into a
 register needs about 35 ps of delay at FF, for example::
@@ -58,13 +57,14 @@ register skew at SS (ps)                  23.6             25.1
 Global routing overflow
 -----------------------
 
-Every run left one to three gcell edges over their derated capacity, all at the bank pin group::
+Runs 1 to 3 left one to three gcell edges over their derated capacity, by one track each, all at the
+bank pin group. The congestion report of run 2 gives, for example::
 
-   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
-   comment: capacity:24 usage:25 congestion:1
-   bbox = (51.8700, 64.9800) - (52.4400, 65.8800) on Layer -
+   violation type: Horizontal congestion
+      comment: capacity:24 usage:25 congestion:1
+      bbox = (51.8700, 64.9800) - (52.4400, 65.8800) on Layer -
 
-The physical tracks under them are free, and detailed routing was started on that basis and finished
+The router reported free tracks under every one of them, so detailed routing was started and finished
 clean. The overflow comes from the pin pitch of one track. Spreading the bank pins over two tracks
 would remove it, which is a change of the floorplan.
 
@@ -124,6 +124,33 @@ The die is 98.82 x 65.88 um at 62.2% utilization. Hold at FF ends under the repa
 because the last repair runs on global routes (+10.4 ps there), and the extracted wires of the
 detailed route take 3 to 4 ps of it.
 
+Run 4: dead scan-output cells and a higher hold aim at global routing
+----------------------------------------------------------------------
+
+Run 4 took the same RTL as run 3 with two changes. The tree stage removes the nine cells that drive
+nothing, which ``tile_route_power.rst`` traces to the stitching of the scan outputs. Global routing's
+hold repair, which is the last one, aims at 15 ps in place of 10, because the detailed route's
+extracted wires had taken 3 to 4 ps of the margin at FF. It needed 1,148 more delay cells on 748
+endpoints, and the overflow at the bank pins rose to five edges, all with free tracks. The same
+sign-off checks passed again:
+
+==========================================  ==========  ==========
+figure                                      run 3       run 4
+==========================================  ==========  ==========
+setup WNS, func at SS (ps)                  +34.8       +36.1
+hold WNS at FF, func and shift (ps)         +6.9        +10.6
+clock skew over all registers (ps)          27.7        27.5
+port registers from the mean arrival (ps)   8.3         9.2
+clock slew at TT (ps)                       33.0        32.3
+cell area without fill (um2)                3,914.1     3,952.2
+placed cells without fill and taps          23,322      23,980
+signal wire (um)                            120,079     120,930
+==========================================  ==========  ==========
+
+Of the clock's wire, the 40 trunk nets above the leaf buffers run 88% on M5 and M6. The 255 leaf nets
+to the registers, 88% of the clock's 9,800 um, run mostly on M3 and M4, because the routing layers set
+for clocks bind only nets that reach no register.
+
 M6 band, fill and views
 -----------------------
 
@@ -134,13 +161,14 @@ the taps stay.
 
 The views are written from the final layout, each corner in its own session: ``SS.lib``, ``TT.lib``
 and ``FF.lib`` from extracted wires, a SPEF for each corner, the netlist and ``abstract.lef``. The
-abstract has its VDD and VSS pins on the M6 straps and no obstruction of its own inside the band,
-except where the abstract's merging of shapes joins the wires below the band with the first strap
-in it, up to 0.86 um above the band's lower edge. The kit has one set of extraction rules, so the
+abstract has its VDD and VSS pins on the M6 straps and no obstruction inside the band beyond the
+strap pairs, except where the abstract's merging of shapes joins the wires below the band with the
+first pair in it. Over part of the width this closes the 0.19 um (three M6 tracks) between the band's
+lower edge and that pair. The kit has one set of extraction rules, so the
 three SPEF files are equal.
 
 Open
 ----
 
-DRC and LVS were not run. The power and IR checks wait for the tile bench's virus run. The overflow
-above stays until the bank pins are spread.
+DRC and LVS were not run. Power and drop are in ``tile_route_power.rst``. The overflow above stays
+until the bank pins are spread.
