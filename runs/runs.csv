@@ -31,9 +31,3 @@ top_timing_before,fpi_top,placement,36.7,0.0,20.0,0,,11828.3,78377,runs/top_timi
 top_timing_after,fpi_top,synthesis,,,,,,7982.3,49254,runs/top_timing_rtl.rst
 top_timing_after,fpi_top,global,-212.8,-3901.8,31.1,,,,,runs/top_timing_rtl.rst
 top_timing_after,fpi_top,placement,39.5,0.0,20.1,0,,11996.2,79900,runs/top_timing_rtl.rst
-top_timing_before,fpi_top,synthesis,,,,,,7922.1,48975,runs/top_timing_rtl.rst
-top_timing_before,fpi_top,global,-178.3,-4029.5,27.7,,,,,runs/top_timing_rtl.rst
-top_timing_before,fpi_top,placement,36.7,0.0,20.0,0,,11828.3,78377,runs/top_timing_rtl.rst
-top_timing_after,fpi_top,synthesis,,,,,,7982.3,49254,runs/top_timing_rtl.rst
-top_timing_after,fpi_top,global,-212.8,-3901.8,31.1,,,,,runs/top_timing_rtl.rst
-top_timing_after,fpi_top,placement,39.5,0.0,20.1,0,,11996.2,79900,runs/top_timing_rtl.rst
