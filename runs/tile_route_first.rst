@@ -149,7 +149,8 @@ signal wire (um)                            120,079     120,930
 
 Of the clock's wire, the 40 trunk nets above the leaf buffers run 88% on M5 and M6. The 255 leaf nets
 to the registers, 88% of the clock's 9,800 um, run mostly on M3 and M4, because the routing layers set
-for clocks bind only nets that reach no register.
+for clocks bind only nets that reach no register. ``scan_en`` reaches its 5,585 SE pins (the scan flops
+and the 56 clock gates) through a tree of 306 buffers in ten levels.
 
 M6 band, fill and views
 -----------------------
