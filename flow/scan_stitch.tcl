@@ -56,11 +56,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tied [$port getNet]
   $port connect $source
-  foreach iterm [$tied getITerms] {
-    set driver [$iterm getInst]
-    if {[string match TIE* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
+
+  # Remove the tie cell and port buffer that held the scan output low in the RTL
+  # They would stay on a net with the port's name, which a netlist written from the DEF joins to the port.
+  set nets [list $tied]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set iterms [$net getITerms]
+    if {[llength [$net getBTerms]] || [llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} continue
+    set driver [[lindex $iterms 0] getInst]
+    if {![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} continue
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
   }
-  if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} { odb::dbNet_destroy $tied }
   puts [format "chain %d: %d flops" $chain [llength $order]]
 }
 
