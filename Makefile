@@ -95,6 +95,9 @@ script_floorplan_fpi_top := flow/top_floorplan.tcl
 script_power_fpi_top := flow/top_power.tcl
 script_global_fpi_top := flow/top_global_place.tcl
 script_stitch_fpi_top := flow/top_scan_stitch.tcl
+script_cts_fpi_top := flow/top_cts.tcl
+script_global_route_fpi_top := flow/top_global_route.tcl
+script_final_fpi_top := flow/top_final.tcl
 script_of = $(or $(script_$(call stage_of,$(1))_$(call level_of,$(1))),$(script_$(call stage_of,$(1))))
 
 level_of = $(word 1,$(subst /, ,$(1)))
@@ -150,12 +153,16 @@ place-tile:
 	$(MAKE) place LEVEL=fpi_tile
 route-tile:
 	$(MAKE) gds views LEVEL=fpi_tile
+route-top:
+	$(MAKE) gds route-picture LEVEL=fpi_top
 
-# GDS of the final layout, merged with the kit's cells
-.PHONY: gds route-tile
+# GDS of the final layout, merged with the kit's cells and the hardened blocks' GDS
+.PHONY: gds route-tile route-top
 gds: $(BUILD)/$(LEVEL)/final/layout.gds
-$(BUILD)/%/final/layout.gds: $(BUILD)/%/final/layout.odb flow/stream_gds.py
-	DEF=$(BUILD)/$*/final/layout.def GDS=$@ BLOCK_LEFS="$(call block_lefs,$*)" \
+block_gds = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/final/layout.gds)
+$(call stage_paths,final,layout.gds): $(BUILD)/%/final/layout.gds: $(BUILD)/%/final/layout.odb flow/stream_gds.py \
+                                      $$(call block_gds,$$*)
+	DEF=$(BUILD)/$*/final/layout.def GDS=$@ BLOCK_LEFS="$(call block_lefs,$*)" BLOCK_GDS="$(call block_gds,$*)" \
 	klayout -zz -r flow/stream_gds.py > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; false)
 
 # Picture of the routed level

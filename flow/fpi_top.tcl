@@ -1,9 +1,10 @@
 # Top settings
 
 # Routing layers
-# The tiles take M1 to M6 under them, except their M6 band, and the top routes up to M7.
+# The tiles take M1 to M6 under them, except their M6 band, and the top routes up to M7. The clock stays
+# on M5 and above, where the tree's wires were estimated, and off M4, the busiest layer in the spine.
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M5-M7
 
 # Tile array
 # Two rows of four tiles along the spine, tile t in column t mod 4, the north row mirrored about the x axis.
@@ -78,3 +79,33 @@ set chain_tail_flops 2
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+# Clock wires are estimated on M5, where the tree is routed, instead of the platform's average layer. The
+# smallest tree buffer is BUFx4f, because a BUFx2 leaf drove two tiles' clock pins across the spine at a
+# slew of 300 ps. Each SRAM's clock buffer is aimed 50 ps before the registers' mean arrival at SS.
+set tree_skew 50
+set tree_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_rc_layer M5
+set sram_clock_pin clk
+set sram_clock_buffer BUFx8_ASAP7_75t_R
+set sram_buffer_delay 45
+set sram_clock_advance 50
+
+# Repair after the tree, at SS and FF
+set setup_margin 10
+set hold_margin 10
+
+# Global route
+# The centre and the bank channels of columns 1 and 2 overflowed on 4,248 gcell edges with a quarter of
+# every layer's capacity held back, and on 4 with a tenth, so the lower layers keep a tenth for the
+# detailed route and M6 and M7 keep none. Its hold repair is the last one, and the detailed route's
+# wires take a few picoseconds of it at FF.
+set route_adjustments {M2-M5 0.1 M6-M7 0.0}
+set route_hold_margin 15
+
+# Fill of each threshold, which must match the implant of the cells beside it
+set fill_cells {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
