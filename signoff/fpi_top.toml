@@ -18,3 +18,49 @@ sdc = ["constraints/fpi_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/fpi_top_shift.sdc"]
+
+# Search tiles, hardened from the routed tile's views
+[[macro]]
+name = "fpi_tile"
+lef = "$build/fpi_tile/views/abstract.lef"
+gds = "$build/fpi_tile/final/layout.gds"
+lib = { slow = "$build/fpi_tile/views/SS.lib", typical = "$build/fpi_tile/views/TT.lib", fast = "$build/fpi_tile/views/FF.lib" }
+
+# Scan ports in the functional mode
+# They carry no data there, yet stay timed, so they get half a cycle outside like the reset. Each chain begins
+# and ends at flops of the top beside its ports, which meet that with room.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Build folder, which a private build can replace with -D build=FOLDER
+[vars]
+build = "build/impl"
+
+# Synthesized netlist and the routed layout, with the tiles' GDS merged in
+[files]
+synth = "$build/fpi_top/synth/netlist.v"
+def = "$build/fpi_top/final/layout.def"
+gds = "$build/fpi_top/final/layout.gds"
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and each chain is stitched by location through its two tile chains after global placement"
+
+# Reserved query bits
+[[allow]]
+what = "unread_input"
+names = ["s_query_tdata[52]", "s_query_tdata[53]", "s_query_tdata[54]", "s_query_tdata[55]", "s_query_tdata[56]",
+         "s_query_tdata[57]", "s_query_tdata[58]", "s_query_tdata[59]", "s_query_tdata[60]", "s_query_tdata[61]",
+         "s_query_tdata[62]", "s_query_tdata[63]"]
+reason = "bits 63 to 52 of a query beat are reserved, must be zero and are ignored by the design"
+
+# Power of the top bench's power-virus run
+# Its drop is fed only at the bumps (signoff/fpi_top_bumps.toml).
+[power]
+workload = "test=virus"
