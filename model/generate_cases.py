@@ -9,7 +9,7 @@ from collections import Counter
 from pathlib import Path
 
 from fpi import packets, scenes
-from fpi.builder import build_lower, build_tree, pack_lower
+from fpi.builder import build_lower, build_tree, median_split, pack_lower
 from fpi.formats import (AXIS_LEAF, BANK_ROWS, COORD_MAX, EMPTY_ENTRY, descriptor_slot, descriptor_word,
                          encode_record, encode_row, feature_channels, feature_row, query_beat)
 from fpi.load import apply_stream, first_load
@@ -36,11 +36,8 @@ def write_folder(folder, files):
 # top cases
 
 def top_outcomes(beats, queries):
-    """Load the stream and search every query; refuse a stream whose outcome depends on open choices."""
+    """Load the stream and search every query."""
     unit = apply_stream(beats)
-    other = apply_stream(beats, write_offending=True)
-    if not unit.memory.same_as(other.memory):
-        raise RuntimeError("memory after the load depends on whether an offending beat is written")
     if not unit.committed:
         raise RuntimeError("the load stream ends uncommitted")
     outcomes = [run_query(unit.memory, tag, query) for tag, query in queries]
@@ -355,6 +352,84 @@ def case_packets(out):
     if not (kept and written and len(reasons) == 9):
         raise RuntimeError("packets: unexpected memory or faults %s" % reasons)
     print("    faults: " + ", ".join(reasons))
+
+
+def case_resync(out):
+    rng = case_rng("resync")
+    points = scenes.uniform(rng, 256)
+    tree, values, _ = standard(points, rng)
+    decoy = build_tree(scenes.uniform(rng, 256))
+    rows = [feature_row(channels) for channels in values]
+    decoy_rows = [feature_row(channels) for channels in scenes.features(rng, 64)]
+    fresh = {index: feature_row(scenes.features(rng, 1)[0]) for index in (100, 101, 110, 111, 120)}
+    broken_tree = [word ^ 0x3 if 0 < word_index < 64 else 0 for word_index, word in enumerate(tree.words)]
+
+    # Send BEGIN first after the reset, so that RESYNC takes it and the first COMMIT is a fault
+    beats = packets.control_packet(packets.BEGIN)
+    for tile in range(8):
+        beats += packets.bank_packet(tile, 0, tree.banks[tile])
+    beats += packets.feature_packet(0, 0, rows)
+    beats += packets.tree_packet(tree.words)
+    beats += packets.control_packet(packets.COMMIT)
+
+    # Aim bank and feature packets past the last tile and macro, over rows that queries read
+    beats += packets.bank_packet(9, 0, decoy.banks[1][:16])
+    beats += packets.bank_packet(0xF8, 0, decoy.banks[0][:16])
+    beats += packets.feature_packet(4, 0, decoy_rows)
+    beats += packets.feature_packet(0xFE, 0, decoy_rows)
+
+    # End a tree packet early on a beat of broken words, which must not be written
+    early_tree = packets.data_packet(packets.TREE, 0, 0, [packets.tree_beat(tree.words, 0),
+                                                           packets.tree_beat(broken_tree, 1),
+                                                           packets.tree_beat(broken_tree, 2)])
+    early_tree[2] = (1, early_tree[2][1])
+    early_tree[3] = (1, early_tree[3][1])
+    beats += early_tree
+
+    # End a feature packet early, then leave tlast off the announced last beat of another
+    early = packets.feature_packet(0, 100, [fresh[100], fresh[101], garbage_row(rng)])
+    early[2] = (1, early[2][1])
+    beats += early
+    missing = packets.feature_packet(0, 110, [fresh[110], fresh[111]])
+    missing[2] = (0, missing[2][1])
+    beats += missing + packets.feature_packet(0, 120, [fresh[120]])
+
+    # Open the load again and commit
+    beats += packets.control_packet(packets.BEGIN)
+    beats += packets.control_packet(packets.COMMIT)
+
+    probes = [points[index] for index in (100, 101, 110, 111, 120)]
+    queries = numbered(scenes.uniform(rng, 120) + probes + points[:24])
+    unit, outcomes, _ = write_top(out, "resync", beats, queries, "BEGIN first, targets out of range, faulty beats")
+    memory = unit.memory
+    kept = memory.banks == tree.banks and memory.tree[1:] == tree.words[1:] and \
+        all(memory.features[0][i] == rows[i] for i in (101, 111, 120)) and memory.features[0][:64] == rows[:64]
+    written = all(memory.features[0][i] == fresh[i] for i in (100, 110))
+    reasons = [reason for _, reason in unit.faults]
+    expected = ["commit without begin"] + ["target %d out of range" % target for target in (9, 0xF8, 4, 0xFE)] + \
+        ["early tlast", "header without marker", "early tlast", "header without marker", "missing tlast"]
+    if not (kept and written and reasons == expected):
+        raise RuntimeError("resync: unexpected memory or faults %s" % reasons)
+    print("    faults: " + ", ".join(reasons))
+
+
+def case_leaf_depths(out):
+    rng = case_rng("leaf_depths")
+    points = scenes.uniform(rng, 400)
+
+    # Stop at depth 2 under heaps 5 and 6, at depth 3 under heap 4 and at depth 6 under heap 7
+    def split_rule(heap, depth, members, upper_depth):
+        if depth < 2:
+            return median_split(heap, depth, members, 6)
+        last = {4: 3, 5: 2, 6: 2, 7: 6}[heap >> (depth - 2)]
+        return median_split(heap, depth, members, last)
+
+    tree, values, beats = standard(points, rng, upper_depth=6, split_rule=split_rule)
+    depths = Counter(leaf["depth"] for leaf in tree.leaves)
+    if depths[2] != 2 or depths[3] != 2 or depths[6] != 16:
+        raise RuntimeError("leaf_depths: leaves at depths %s" % dict(depths))
+    queries = scenes.uniform(rng, 128) + rng.sample(points, 32)
+    write_top(out, "leaf_depths", beats, numbered(queries), tree.describe())
 
 
 def case_frames(out):
@@ -776,6 +851,8 @@ CASES = {
     "onetile": case_onetile,
     "malformed_banks": case_malformed_banks,
     "packets": case_packets,
+    "resync": case_resync,
+    "leaf_depths": case_leaf_depths,
     "frames": case_frames,
     "virus": case_virus,
     "tile_search": case_tile_search,

@@ -256,15 +256,24 @@ def load_unit_checks(rng):
     early[2] = (1, early[2][1])
     unit = apply_stream(good + early)
     reasons = [reason for _, reason in unit.faults]
-    check("an early tlast writes the beats before it and takes the next beat as a header",
-          unit.memory.banks[1][0] == 1 and reasons == ["early tlast", "header without marker"])
+    check("an early tlast writes the beats before it, not its own, and takes the next beat as a header",
+          unit.memory.banks[1][0] == 1 and unit.memory.banks[1][1] == tree.banks[1][1]
+          and reasons == ["early tlast", "header without marker"])
 
     missing = packets.bank_packet(2, 0, [7, 8])
     missing[2] = (0, missing[2][1])
     swallowed = packets.bank_packet(2, 5, [9])
     unit = apply_stream(good + missing + swallowed)
-    check("a missing tlast drops the next packet",
-          unit.memory.banks[2][0] == 7 and unit.memory.banks[2][5] == tree.banks[2][5])
+    check("a missing tlast leaves its beat unwritten and drops the next packet",
+          unit.memory.banks[2][0] == 7 and unit.memory.banks[2][1] == tree.banks[2][1]
+          and unit.memory.banks[2][5] == tree.banks[2][5])
+
+    wide = packets.bank_packet(8, 0, [5]) + packets.feature_packet(4, 0, [6]) + packets.bank_packet(0x81, 1, [7])
+    unit = apply_stream(good + wide)
+    reasons = [reason for _, reason in unit.faults]
+    check("a bank or feature target out of range is a header fault that writes nothing",
+          unit.memory.banks == tree.banks and unit.memory.features[0][0] != 6 and unit.status_error
+          and reasons == ["target 8 out of range", "target 4 out of range", "target 129 out of range"])
 
     unit = apply_stream(good + packets.control_packet(packets.COMMIT))
     check("a commit without begin is a fault", not unit.committed and unit.status_error)

@@ -31,8 +31,8 @@ def first_load(tree, features, banks=None):
     return control_packet(NOP) + configuration(tree, features, banks)
 
 
-def apply_stream(beats, write_offending=False):
-    unit = LoadUnit(write_offending=write_offending)
+def apply_stream(beats):
+    unit = LoadUnit()
     for tlast, data in beats:
         unit.beat(tlast, data)
     return unit

@@ -64,9 +64,6 @@ class Memory:
         other.tree = list(self.tree)
         return other
 
-    def same_as(self, other):
-        return self.banks == other.banks and self.features == other.features and self.tree == other.tree
-
     def tree_word(self, word):
         value = self.tree[word]
         if value is None:
@@ -97,16 +94,10 @@ def packet_limit(kind, start):
 
 
 class LoadUnit:
-    """Beat-level model of the load unit.
+    """Beat-level model of the load unit."""
 
-    The offending beat of a length fault (early or missing tlast) is written when
-    write_offending is set. The specification leaves this open, so cases are built to
-    give the same memory either way.
-    """
-
-    def __init__(self, memory=None, write_offending=False):
+    def __init__(self, memory=None):
         self.memory = memory if memory is not None else Memory()
-        self.write_offending = write_offending
         self.faults = []
         self.reset()
         self.status_error = False
@@ -165,9 +156,9 @@ class LoadUnit:
         if length < lowest or length > highest:
             self.fault("length %d out of range" % length, tlast)
             return
-        # Refuse to guess here, because the outcome of a target beyond the last tile or macro is not specified.
         if kind == BANK and target >= TILES or kind == FEATURE and target >= FEATURE_MACROS:
-            raise ValueError("packet target %d is out of range and its outcome is not specified" % target)
+            self.fault("target %d out of range" % target, tlast)
+            return
         if length > 0 and tlast:
             self.fault("tlast on a header with payload", tlast)
             return
@@ -193,8 +184,6 @@ class LoadUnit:
         position = packet["received"]
         last = position == packet["length"] - 1
         if tlast != last:
-            if self.write_offending:
-                self.write(packet["kind"], packet["target"], packet["start"] + position, data)
             self.fault("early tlast" if tlast else "missing tlast", tlast)
             return
         self.write(packet["kind"], packet["target"], packet["start"] + position, data)
