@@ -17,6 +17,7 @@ LAYOUT := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 # Simulation and equivalence
 SIMULATE := poppy sim
 VERILATE := poppy verilate
+BENCH_SIMULATE := bash tools/bench_simulate.sh
 EQUIVALENCE := eqcheck --config
 
 # Versions, which count among every stage's inputs
