@@ -17,4 +17,4 @@ while read -r source; do
 done < "$sources"
 
 # Keep assertions on, the default, and let an error or a failed assertion set the exit status
-exec poppy sim --top "$top" --timescale 1ns/1ps +nospecify --threads 1 --error-exit 1 "${arguments[@]}" "$@"
+exec poppy sim --top "$top" --timescale 1ns/1ps +nospecify --threads 1 --build-threads 1 --error-exit 1 "${arguments[@]}" "$@"
