@@ -327,3 +327,10 @@ targets:
 	python3 scripts/check_targets.py --layout "$(LAYOUT)" --out build/flat_timing/targets \
 	--tile-floorplan-db "$(TARGETS_TILE_FLOORPLAN_DB)" --tile-db "$(FLAT_TILE_DB)" --top-db "$(FLAT_TOP_DB)" \
 	--abstract "$(TARGETS_ABSTRACT)" --tile-netlist "$(FLAT_TILE_NETLIST)" --top-netlist "$(FLAT_TOP_NETLIST)"
+
+# Both testbenches in the simulator with the RTL's assertions checked
+BENCH_ASSERT_OUT ?= build/bench-assert
+.PHONY: bench-assert
+bench-assert:
+	BENCH_SIMULATE="$(BENCH_SIMULATE)" python3 scripts/bench_assertions.py --jobs $(SIMULATION_THREADS) \
+	--out $(BENCH_ASSERT_OUT)

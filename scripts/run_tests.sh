@@ -51,6 +51,9 @@ for level in fpi_tile fpi_top; do
   fi
 done
 
+# Both benches in the simulator with the RTL's assertions checked
+step bench_assert make bench-assert BENCH_ASSERT_OUT="$OUT/bench-assert"
+
 # Tile flow through placement, its floorplan targets and constraints
 step flow_fpi_tile make place LEVEL=fpi_tile BUILD="$BUILD"
 step floorplan_fpi_tile make check-floorplan LEVEL=fpi_tile BUILD="$BUILD"

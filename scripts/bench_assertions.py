@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+"""Testbenches with the RTL's assertions"""
+
+import argparse
+import glob
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+import tomllib
+from concurrent.futures import ThreadPoolExecutor
+from threading import Lock
+
+LEVELS = ["fpi_tile", "fpi_top"]
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+
+# The clock gate wrapper instantiates the kit's gate cell, whose model is read as a library
+KIT_CELL_MODELS = [os.path.join(FLOW_HOME, "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")]
+
+RUN_SECONDS = 300
+PRINTING = Lock()
+FAILURE = re.compile(r"BENCH FAIL|assert|\$error|%Error|error:", re.I)
+
+
+def expand(root, patterns):
+    files = []
+    for pattern in patterns:
+        matches = sorted(glob.glob(os.path.join(root, pattern)))
+        if not matches:
+            sys.exit(f"bench-assert: {pattern} matches no file")
+        for path in matches:
+            if path not in files:
+                files.append(path)
+    return files
+
+
+def read_level(root, level):
+    with open(os.path.join(root, "signoff", f"{level}.toml"), "rb") as file:
+        design_path = tomllib.load(file)["design"]
+    with open(os.path.join(root, design_path)) as file:
+        design = json.load(file)
+    bench = design["bench"]
+    models = [pattern for macro in design.get("macros") or [] for pattern in [macro.get("model")] if pattern]
+    sources = expand(root, design["files"])
+    sources += [path for path in expand(root, models) if path not in sources]
+    sources += expand(root, bench["files"])
+    period = design["clocks"][0]["period_ns"]
+    runs = []
+    for plusargs in bench["plusargs"]:
+        words = plusargs.split()
+        name = ",".join(word.lstrip("+") for word in words)
+        runs.append((name, words + [f"+period_ns={period:g}"]))
+    return bench["top"], sources, runs
+
+
+def judge(status, text):
+    """Reason why a run failed, or None when it passed"""
+    lines = [line.strip() for line in text.splitlines() if line.strip()]
+    flagged = [line for line in lines if FAILURE.search(line)]
+    if status != 0:
+        return f"exit {status}" + (f": {flagged[0]}" if flagged else "")
+    if flagged:
+        return flagged[0]
+    if "BENCH PASS" not in lines:
+        return "no BENCH PASS"
+    return None
+
+
+def run_bench(root, simulator, out, level, top, sources_file, libraries_file, name, plusargs):
+    log_path = os.path.join(out, level, f"{name}.log")
+    command = simulator + [top, sources_file, libraries_file] + plusargs
+    with open(log_path + ".cmd", "w") as file:
+        file.write(f"cd {shlex.quote(root)} && {shlex.join(command)}\n")
+    start = time.time()
+    try:
+        process = subprocess.run(command, cwd=root, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                 timeout=RUN_SECONDS)
+        status, text = process.returncode, process.stdout
+    except subprocess.TimeoutExpired as error:
+        status = "timeout"
+        text = (error.stdout or b"").decode(errors="replace") if isinstance(error.stdout, bytes) else (error.stdout or "")
+    seconds = time.time() - start
+    with open(log_path, "w") as file:
+        file.write(text)
+    reason = f"no end within {RUN_SECONDS} s" if status == "timeout" else judge(status, text)
+    verdict = "pass" if reason is None else f"FAIL ({reason})"
+    with PRINTING:
+        sys.stdout.write(f"bench-assert: {level} {name}: {verdict} in {seconds:.1f} s\n")
+        sys.stdout.flush()
+    return reason is None, seconds
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--root", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                        help="project tree whose RTL, benches and cases are run")
+    parser.add_argument("--out", default="build/bench-assert")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--level", action="append", choices=LEVELS, help="run only this level's bench")
+    arguments = parser.parse_args()
+    root = os.path.abspath(arguments.root)
+    out = os.path.abspath(arguments.out)
+    simulator = shlex.split(os.environ.get("BENCH_SIMULATE", ""))
+    if not simulator:
+        sys.exit("bench-assert: BENCH_SIMULATE names no simulator command")
+
+    # Name the command's own files in full, because every run starts in the project tree
+    simulator = [os.path.abspath(word) if os.path.isfile(word) else word for word in simulator]
+    for model in KIT_CELL_MODELS:
+        if not os.path.isfile(model):
+            sys.exit(f"bench-assert: the kit's cell model {model} is missing")
+
+    # Write each level's file lists and queue its runs
+    jobs = []
+    for level in arguments.level or LEVELS:
+        top, sources, runs = read_level(root, level)
+        os.makedirs(os.path.join(out, level), exist_ok=True)
+        sources_file = os.path.join(out, level, "sources.txt")
+        libraries_file = os.path.join(out, level, "libraries.txt")
+        with open(sources_file, "w") as file:
+            file.write("".join(path + "\n" for path in sources))
+        with open(libraries_file, "w") as file:
+            file.write("".join(path + "\n" for path in KIT_CELL_MODELS))
+        print(f"bench-assert: {level}, bench {top}, {len(sources)} sources, {len(runs)} runs", flush=True)
+        for name, plusargs in runs:
+            jobs.append((level, top, sources_file, libraries_file, name, plusargs))
+
+    # Run them, a few at a time
+    start = time.time()
+    with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+        results = list(pool.map(lambda job: run_bench(root, simulator, out, *job), jobs))
+    passed = sum(ok for ok, _ in results)
+    failed = len(results) - passed
+    print(f"bench-assert: {len(results)} runs took {sum(seconds for _, seconds in results):.1f} s of simulation, "
+          f"{time.time() - start:.1f} s in all, logs in {out}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed or not results else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
