@@ -394,13 +394,16 @@ module fpi_top_tb;
     query_gap = query_gap_before;
   endtask
 
-  // The first reset, with a NOP and optionally queries offered in the first cycle after it
-  task automatic power_up(logic with_queries);
+  // The first reset, with a NOP unless the case's own first packet meets RESYNC, and optionally queries
+  // offered in the first cycle after it
+  task automatic power_up(logic with_queries, logic with_nop = 1'b1);
     rst_n = 1'b0;
     load_hold = 1'b1;
     query_hold = 1'b1;
     wait_cycles(8);
-    send_control(PACKET_NOP);
+    if (with_nop) begin
+      send_control(PACKET_NOP);
+    end
     if (with_queries) begin
       send_queries(4);
     end
@@ -901,7 +904,8 @@ module fpi_top_tb;
       "malformed": begin
         idle_noise = 1'b1;
         set_traffic(10, 25, 2, 60);
-        power_up(1'b0);
+        power_up(1'b0, 1'b0);
+        run_case("resync");
         run_case("malformed_banks");
         run_case_stalled("malformed_banks");
         run_case_in_bursts("malformed_banks", 12);
@@ -918,6 +922,8 @@ module fpi_top_tb;
         run_case("few1");
         run_case("empty");
         run_case_stalled("duplicates");
+        run_split_queries(100);
+        run_case("leaf_depths");
         run_split_queries(100);
       end
       "shapes": begin
