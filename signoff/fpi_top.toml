@@ -64,3 +64,9 @@ reason = "bits 63 to 52 of a query beat are reserved, must be zero and are ignor
 # Its drop is fed only at the bumps (signoff/fpi_top_bumps.toml).
 [power]
 workload = "test=virus"
+
+# Beat 0 with every context of a tile taken
+[[coverage.exclude]]
+module = "fpi_tile_dispatch_rx"
+text = ["end else if (beat_valid && beat_first) begin"]
+reason = "at the top every beat 0 comes with a credit, so a tile's dispatch receiver always has a free context; only the tile's bench, which sends records without credits, reaches the branch for a beat 0 with no free context"
