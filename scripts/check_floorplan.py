@@ -360,8 +360,9 @@ def check_top(args, settings):
         return found
 
     # A chain's head and tail flops lie next to its ports, within this Manhattan distance
-    # The lowest scan inputs sit at the spine's south edge, about 52 um from the nearest flops of the west units.
-    reach = 60.0
+    # The lower sixteen scan inputs sit at the spine's south edge, 50 to 70 um from the nearest free flops of
+    # the west units.
+    reach = 80.0
     port_place = {pin["name"]: ((pin["box"][0] + pin["box"][2]) / 2 + pin["x"], (pin["box"][1] + pin["box"][3]) / 2 + pin["y"])
                   for pin in layout["pins"] if pin["x"] is not None}
     distance = lambda flop, port: abs(placed[flop][1] - port_place[port][0]) + abs(placed[flop][2] - port_place[port][1])
