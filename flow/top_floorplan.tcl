@@ -65,14 +65,16 @@ source $tracks_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Place the tiles, the north row mirrored toward the spine
+# Every macro goes to the nearest place that puts its pins on their layers' tracks, a few tens of nanometres
+# from the one asked for, because the router finds no access to a pin between tracks.
 foreach tile $tiles {
   if {![regexp {(\d+)$} [$tile getName] -> index]} { error "no tile index in [$tile getName]" }
   set column [expr {$index % $tile_columns}]
   set x [expr {$column * $tile_pitch}]
   if {$index < $tile_columns} {
-    place_macro -macro_name [$tile getName] -location [list $x 0] -orientation R0 -exact
+    place_macro -macro_name [$tile getName] -location [list $x 0] -orientation R0
   } else {
-    place_macro -macro_name [$tile getName] -location [list $x $north_bottom] -orientation MX -exact
+    place_macro -macro_name [$tile getName] -location [list $x $north_bottom] -orientation MX
   }
   $tile setPlacementStatus FIRM
   set tile_index([$tile getName]) $index
@@ -98,7 +100,7 @@ foreach bank $banks {
     set y [snap_down [expr {$north_bottom - $bank_spine_gap - $bank_height}] $row_height]
     set orientation MX
   }
-  place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orientation
   $bank setPlacementStatus FIRM
   puts [format "%s for %s at %.3f %.3f %s" [$bank getName] $owner $x $y $orientation]
 }
@@ -111,7 +113,7 @@ set feature_places [list \
   $east_feature_x 0 MX \
   $east_feature_x $feature_top R0]
 foreach feature $features {x y orientation} $feature_places {
-  place_macro -macro_name [$feature getName] -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name [$feature getName] -location [list $x $y] -orientation $orientation
   $feature setPlacementStatus FIRM
   puts [format "%s at %.3f %.3f %s" [$feature getName] $x $y $orientation]
 }
