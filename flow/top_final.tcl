@@ -2,6 +2,12 @@
 
 source flow/open_corners.tcl
 
+# Give the upper layers the resistance that the kit leaves out, as the power stage does
+# Without it a drop analysis of this database stops on the M8 and M9 straps.
+foreach layer {M8 M9} {
+  set_layer_rc -layer $layer -resistance $upper_layer_resistance -capacitance 0
+}
+
 # Save the database, DEF and netlist before extraction, which drops the router's patches
 save_stage
 write_verilog -remove_cells [concat $fill_cells $tap_cell] $out/netlist.v
