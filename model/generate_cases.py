@@ -7,11 +7,13 @@ import sys
 import zlib
 from collections import Counter
 from pathlib import Path
+from types import SimpleNamespace
 
 from fpi import packets, scenes
 from fpi.builder import build_lower, build_tree, median_split, pack_lower
 from fpi.formats import (AXIS_LEAF, BANK_ROWS, COORD_MAX, EMPTY_ENTRY, descriptor_slot, descriptor_word,
-                         encode_record, encode_row, feature_channels, feature_row, query_beat)
+                         encode_record, encode_row, feature_channels, feature_row, heap_depth, node_word,
+                         query_beat)
 from fpi.load import apply_stream, first_load
 from fpi.search import FETCH_LIMIT, OVERFLOW, BAD_CHILD, LowerSearch, empty_best, run_query
 from fpi.weights import result
@@ -430,6 +432,71 @@ def case_leaf_depths(out):
         raise RuntimeError("leaf_depths: leaves at depths %s" % dict(depths))
     queries = scenes.uniform(rng, 128) + rng.sample(points, 32)
     write_top(out, "leaf_depths", beats, numbered(queries), tree.describe())
+
+
+def case_limits(out):
+    rng = case_rng("limits")
+    words = [0] * 128
+    banks = [[0] * BANK_ROWS for _ in range(8)]
+    points = []
+    queries = []
+
+    # Split y and z in turn down to 16 cells of 1024 x 1024, each a leaf at depth 4
+    cells = {}
+    pending = [(1, (0, 4096), (0, 4096))]
+    while pending:
+        heap, y_range, z_range = pending.pop()
+        if heap >= 16:
+            words[heap] = node_word(AXIS_LEAF, 0)
+            cells[heap] = (y_range, z_range)
+            continue
+        axis = 1 if heap_depth(heap) % 2 == 0 else 2
+        low, high = y_range if axis == 1 else z_range
+        split = (low + high) // 2
+        words[heap] = node_word(axis, split)
+        if axis == 1:
+            pending += [(2 * heap, (low, split), z_range), (2 * heap + 1, (split, high), z_range)]
+        else:
+            pending += [(2 * heap, y_range, (low, split)), (2 * heap + 1, y_range, (split, high))]
+
+    # Give every tile a search of 64 fetches in rows 0 to 7 and a chain of nine interior rows from row 8
+    limit_variants = [(3, 2), (3, 2), (5, 3), (3, 1), (1, 0), (3, 2)]
+    for heap in range(16, 32):
+        tile = heap % 8
+        (y_low, y_high), (z_low, z_high) = cells[heap]
+        y_centre, z_centre = (y_low + y_high) // 2, (z_low + z_high) // 2
+        if heap < 24:
+            split = 1500 + 100 * tile
+            limit_rows(banks[tile], 0, split, z_centre, (split + 1, y_centre, z_centre, len(points)))
+            points += [(split + 1, y_centre, z_centre), (split - 300, y_centre, z_centre)]
+            words[64 + descriptor_slot(heap)] = descriptor_word(True, tile, 0)
+            for x_offset, z_offset in limit_variants * 4:
+                queries.append((heap, (split + x_offset, y_centre, z_centre + z_offset)))
+        else:
+            first = len(points)
+            xs = sorted(rng.sample(range(200, 3900), 17))
+            chain = [(x, rng.randint(y_centre - 200, y_centre + 200), rng.randint(z_centre - 200, z_centre + 200),
+                      first + position) for position, x in enumerate(xs)]
+            points += [p[:3] for p in chain]
+            for row, data in chain_rows(chain, 9, 8).items():
+                banks[tile][row] = data
+            words[64 + descriptor_slot(heap)] = descriptor_word(True, tile, 8)
+            for position in range(24):
+                x = rng.randint(xs[-6], COORD_MAX) if position % 2 == 0 else rng.randint(0, COORD_MAX)
+                queries.append((heap, (x, rng.randint(y_centre - 300, y_centre + 300),
+                                       rng.randint(z_centre - 300, z_centre + 300))))
+
+    # Interleave the tiles so that every context of every tile takes both kinds of search
+    order = sorted(range(len(queries)), key=lambda position: (position % 24, queries[position][0]))
+    values = scenes.features(rng, len(points))
+
+    beats = first_load(SimpleNamespace(words=words), values, banks)
+    unit, outcomes, stats = write_top(out, "limits", beats, numbered([queries[position][1] for position in order]),
+                                      "a 64-fetch search and a nine-row chain in every tile")
+    full = sum(len(o.visits) == 1 and o.visits[0]["search"].fetches == 64 and not o.error for o in outcomes)
+    if stats["errors"][FETCH_LIMIT] < 8 or stats["errors"][OVERFLOW] < 8 or full < 64:
+        raise RuntimeError("limits: errors %s, %d searches of exactly 64 fetches" % (dict(stats["errors"]), full))
+    print("    %d searches of exactly 64 fetches" % full)
 
 
 def case_frames(out):
@@ -852,6 +919,7 @@ CASES = {
     "malformed_banks": case_malformed_banks,
     "packets": case_packets,
     "resync": case_resync,
+    "limits": case_limits,
     "leaf_depths": case_leaf_depths,
     "frames": case_frames,
     "virus": case_virus,

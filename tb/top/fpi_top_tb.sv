@@ -906,6 +906,7 @@ module fpi_top_tb;
         set_traffic(10, 25, 2, 60);
         power_up(1'b0, 1'b0);
         run_case("resync");
+        run_case("limits");
         run_case("malformed_banks");
         run_case_stalled("malformed_banks");
         run_case_in_bursts("malformed_banks", 12);
