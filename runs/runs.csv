@@ -31,3 +31,4 @@ top_timing_before,fpi_top,placement,36.7,0.0,20.0,0,,11828.3,78377,runs/top_timi
 top_timing_after,fpi_top,synthesis,,,,,,7982.3,49254,runs/top_timing_rtl.rst
 top_timing_after,fpi_top,global,-212.8,-3901.8,31.1,,,,,runs/top_timing_rtl.rst
 top_timing_after,fpi_top,placement,39.5,0.0,20.1,0,,11996.2,79900,runs/top_timing_rtl.rst
+tile_signoff_first_2,fpi_tile,signoff,36.1,0.0,10.6,,0,3952.2,23980,runs/tile_signoff_first.rst

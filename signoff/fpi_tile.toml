@@ -58,3 +58,8 @@ workload = "test=virus"
 what = "unread_input"
 names = ["bank_row[253]", "bank_row[254]", "bank_row[255]"]
 reason = "bits 255 to 253 of a bank row are reserved and ignored by the tile, as the interface's row format gives them"
+
+# Merge comparisons
+[[retimed]]
+registers = ["u_merge.ahead_q*"]
+reason = "synthesis restructures the comparisons that feed the merge's pairwise registers, so their next states cannot be paired with the RTL's one by one; the equivalence checker proves the routed netlist equal to the RTL with registers unpaired (make equivalence NETLIST_STAGE=final)"

@@ -1,0 +1,30 @@
+name,figure,value
+fpi_tile,bench_cycles,7067
+fpi_tile,bench_deep_cycles_per_record,17.55
+fpi_tile,bench_deep_reads_per_cycle,0.647
+fpi_tile,bench_deep_records,96
+fpi_tile,bench_deep_span_cycles,1685
+fpi_tile,bench_fetch_cycles,6727
+fpi_tile,bench_live_cycles,6813
+fpi_tile,bench_live_fetch_cycles,6672
+fpi_tile,bench_live_fetch_percent,97.9
+fpi_tile,bench_search_cycles_per_record,6.08
+fpi_tile,bench_search_reads_per_cycle,0.523
+fpi_tile,bench_search_records,320
+fpi_tile,bench_search_span_cycles,1945
+fpi_tile,bench_virus_cycles_per_record,32.48
+fpi_tile,bench_virus_reads_per_cycle,0.954
+fpi_tile,bench_virus_records,217
+fpi_tile,bench_virus_span_cycles,7048
+fpi_tile,cell_area_um2,3952.2
+fpi_tile,core_area_um2,6333.55
+fpi_tile,die_area_um2,6510.26
+fpi_tile,excepted_endpoints,0
+fpi_tile,exceptions,2
+fpi_tile,hold_slack_ns,0.010645
+fpi_tile,period_ns,1
+fpi_tile,power_mw,8.75679
+fpi_tile,setup_slack_ns,0.036117
+fpi_tile,synth_cells,20508
+fpi_tile,timed_endpoints,22392
+fpi_tile,wire_length_um,120930
