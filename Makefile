@@ -127,14 +127,15 @@ $(call stage_paths,$(STAGES),layout.odb): $(BUILD)/%/layout.odb: $(BUILD)/%/inpu
 # Timing views, abstract, netlist and parasitics of a hardened level
 # The views are written from constraints without port drivers, which would count into every arc, and each
 # corner in a session of its own, because a session with several corners gives every view the slow
-# clock-to-output.
+# clock-to-output. A level with hardened blocks reads their views of the same corner.
 VIEW_CORNERS := SS TT FF
 $(BUILD)/%/views/SS.lib: $(BUILD)/%/views/inputs.sum
 	@echo "views of $*"
 	grep -v '^set_driving_cell' constraints/$*_flow.sdc > $(@D)/views.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  LEVEL=$* OUT=$(@D) SDC=$(@D)/views.sdc NETLIST= IN_DB=$(BUILD)/$*/$(VIEWS_FROM)/layout.odb \
-	  BLOCK_LIBS= BLOCK_LEFS= CORNERS=$$corner \
+	  BLOCK_LIBS="$(foreach block,$(BLOCKS_$*),$(BUILD)/$(block)/views/$$corner.lib)" BLOCK_LEFS="$(call block_lefs,$*)" \
+	  CORNERS=$$corner \
 	  $(LAYOUT) -log $(@D)/$$corner.log flow/views.tcl > /dev/null 2>&1 || (tail -30 $(@D)/$$corner.log; false) || exit 1; \
 	done
 	@test -f $@

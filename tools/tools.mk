@@ -18,6 +18,9 @@ LAYOUT := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 SIMULATE := poppy sim
 VERILATE := poppy verilate
 BENCH_SIMULATE := bash tools/bench_simulate.sh
+
+# A testbench run keeps two cores busy even on one simulation thread, so two run side by side
+BENCH_ASSERT_JOBS := 2
 EQUIVALENCE := eqcheck --config
 
 # Versions, which count among every stage's inputs
