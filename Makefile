@@ -333,5 +333,5 @@ targets:
 BENCH_ASSERT_OUT ?= build/bench-assert
 .PHONY: bench-assert
 bench-assert:
-	BENCH_SIMULATE="$(BENCH_SIMULATE)" python3 scripts/bench_assertions.py --jobs $(SIMULATION_THREADS) \
+	BENCH_SIMULATE="$(BENCH_SIMULATE)" python3 scripts/bench_assertions.py --jobs $(BENCH_ASSERT_JOBS) \
 	--out $(BENCH_ASSERT_OUT)
