@@ -98,7 +98,7 @@ def main():
     parser.add_argument("--root", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
                         help="project tree whose RTL, benches and cases are run")
     parser.add_argument("--out", default="build/bench-assert")
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--level", action="append", choices=LEVELS, help="run only this level's bench")
     arguments = parser.parse_args()
     root = os.path.abspath(arguments.root)
