@@ -197,9 +197,9 @@ signoff/fpi_top_bumps.toml: $(BUILD)/fpi_top/power/layout.odb flow/top_bumps.tcl
 # Feed points of the tile's supply analysis, where the top's M7 straps land on its M6 pins
 .PHONY: feeds
 feeds: signoff/fpi_tile_feeds.toml
-signoff/fpi_tile_feeds.toml: $(BUILD)/fpi_tile/power/layout.odb flow/tile_feeds.tcl flow/fpi_tile.tcl
-	LEVEL=fpi_tile IN_DB=$< FEEDS=$@ $(LAYOUT) -log $(BUILD)/fpi_tile/power/feeds.log flow/tile_feeds.tcl > /dev/null 2>&1 \
-	|| (tail -20 $(BUILD)/fpi_tile/power/feeds.log; false)
+signoff/fpi_tile_feeds.toml: $(BUILD)/fpi_top/power/layout.odb flow/tile_feeds.tcl flow/fpi_top.tcl
+	TOP_DB=$< FEEDS=$@ $(LAYOUT) -log $(BUILD)/fpi_top/power/feeds.log flow/tile_feeds.tcl > /dev/null 2>&1 \
+	|| (tail -20 $(BUILD)/fpi_top/power/feeds.log; false)
 
 # Spine density and routing congestion of the placed top
 .PHONY: top-report

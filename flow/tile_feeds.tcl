@@ -1,52 +1,107 @@
 # Supply feed points of the tile
 
 source flow/asap7.tcl
-source flow/$::env(LEVEL).tcl
-read_db $::env(IN_DB)
+source flow/fpi_top.tcl
+read_db $::env(TOP_DB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set die [$block getDieArea]
-set die_width [expr {[$die dx] / double($dbu)}]
+proc microns {value} { expr {$value / double($::dbu)} }
 
-# M6 pin straps of each rail, by their centre lines
+# Tile column whose landings feed the sign-off analysis
+# The top's M7 pitch does not divide the tile pitch, so each column sees the straps at its own offset.
+# Column 0 gave the highest drop on both rails with the virus run's power, though the four columns lie
+# within 2% of each other.
+set feed_column 0
+
+# Collect the top's M6 to M7 vias of each rail
 foreach net {VDD VSS} {
-  set straps($net) {}
+  set vias($net) {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M6"} continue
-      lappend straps($net) [list [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $dbu}] \
-        [expr {[$wire xMin] / double($dbu)}] [expr {[$wire xMax] / double($dbu)}]]
+      if {![$wire isVia]} continue
+      set via [$wire getBlockVia]
+      if {$via eq "NULL"} { set via [$wire getTechVia] }
+      if {[[$via getBottomLayer] getName] ne "M6" || [[$via getTopLayer] getName] ne "M7"} continue
+      lappend vias($net) [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [expr {([$wire yMin] + [$wire yMax]) / 2}]]
     }
   }
-  if {[llength $straps($net)] == 0} {
-    error "$net has no M6 strap"
-  }
+  if {[llength $vias($net)] == 0} { error "$net has no M6 to M7 via" }
 }
 
-# One point where each landing column crosses a strap of its own rail
+# Collect the tile's M6 pins in its own coordinates
+set master [[ord::get_db] findMaster $tile_master]
+set tile_width [$master getWidth]
+foreach net {VDD VSS} { set pins($net) {} }
+foreach mterm [$master getMTerms] {
+  set net [$mterm getName]
+  if {$net ni {VDD VSS}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M6"} continue
+      lappend pins($net) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
 foreach net {VDD VSS} {
-  set points($net) {}
-  for {set x [dict get $landing_offset $net]} {$x < $die_width} {set x [expr {$x + $landing_pitch}]} {
-    foreach strap [lsort -real -index 0 $straps($net)] {
-      lassign $strap y left right
-      if {$x >= $left && $x <= $right} {
-        lappend points($net) [format {["M6", %.3f, %.3f]} $x $y]
+  if {[llength $pins($net)] == 0} { error "the tile's $net has no M6 pin" }
+}
+
+# Find each tile's landings, the vias of a rail that stand on a tile pin of the same rail
+# The north row is mirrored about the x axis, so a via's height in the tile is counted from the tile's top.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} continue
+  if {![regexp {(\d+)$} [$inst getName] -> index]} { error "no tile index in [$inst getName]" }
+  set column [expr {$index % $tile_columns}]
+  set box [$inst getBBox]
+  set orientation [$inst getOrient]
+  if {$orientation ni {R0 MX}} { error "[$inst getName] is turned to $orientation" }
+  foreach net {VDD VSS} {
+    set found {}
+    foreach via $vias($net) {
+      lassign $via x y
+      set x [expr {$x - [$box xMin]}]
+      set y [expr {$orientation eq "R0" ? $y - [$box yMin] : [$box yMax] - $y}]
+      foreach pin $pins($net) {
+        lassign $pin left bottom right top
+        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+          lappend found [format {%.3f %.3f} [microns $x] [microns [expr {($bottom + $top) / 2.0}]]]
+          break
+        }
       }
     }
+    set landings($index,$net) [lsort -real -index 0 [lsort -real -index 1 [lsort -unique $found]]]
   }
-  puts "$net: [llength $straps($net)] M6 straps, [llength $points($net)] feed points"
 }
 
-# Sign-off table
+# Report the landings of each column, which both rows must share
+for {set column 0} {$column < $tile_columns} {incr column} {
+  set north [expr {$column + $tile_columns}]
+  foreach net {VDD VSS} {
+    if {![info exists landings($column,$net)] || ![info exists landings($north,$net)]} {
+      error "tile column $column lacks a tile"
+    }
+    if {$landings($column,$net) ne $landings($north,$net)} {
+      error "the two tiles of column $column have different $net landings"
+    }
+    set xs [lsort -real -unique [lmap point $landings($column,$net) { lindex $point 0 }]]
+    set gaps [lmap this [lrange $xs 1 end] last [lrange $xs 0 end-1] { expr {$this - $last} }]
+    puts [format "column %d %s: %d landings, %d strap crossings from x = %.3f to %.3f um, widest gap %.3f um, edge stubs %.3f and %.3f um" \
+      $column $net [llength $landings($column,$net)] [llength $xs] [lindex $xs 0] [lindex $xs end] \
+      [tcl::mathfunc::max {*}$gaps] [lindex $xs 0] [expr {[microns $tile_width] - [lindex $xs end]}]]
+  }
+}
+
+# Write the sign-off table for the chosen column
 set file [open $::env(FEEDS) w]
-puts $file "# Feed points of the tile's supply analysis, where the top's M7 straps land on its M6 pins"
-puts $file "# Generated by flow/tile_feeds.tcl from the power grid (make feeds); do not edit by hand."
+puts $file "# Feed points of the tile's supply analysis, where the top's M7 straps land on its M6 pins in tile column $feed_column"
+puts $file "# Generated by flow/tile_feeds.tcl from the top's power grid (make feeds); do not edit by hand."
 puts $file {[power.sources]}
 foreach net {VDD VSS} {
   puts $file "$net = \["
-  foreach point $points($net) {
-    puts $file "  $point,"
+  foreach point $landings($feed_column,$net) {
+    puts $file [format {  ["M6", %.3f, %.3f],} {*}$point]
   }
   puts $file "\]"
 }
 close $file
+puts "wrote $::env(FEEDS) from tile column $feed_column"
