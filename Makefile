@@ -335,3 +335,35 @@ BENCH_ASSERT_OUT ?= build/bench-assert
 bench-assert:
 	BENCH_SIMULATE="$(BENCH_SIMULATE)" python3 scripts/bench_assertions.py --jobs $(BENCH_ASSERT_JOBS) \
 	--out $(BENCH_ASSERT_OUT)
+
+# Hand-off views of both levels
+# The top's views read each corner's view of the tile, so those count among their inputs too.
+stage_files += $(if $(filter views,$(call stage_of,$(1))),$(foreach block,$(BLOCKS_$(call level_of,$(1))),\
+                 $(BUILD)/$(block)/views/TT.lib $(BUILD)/$(block)/views/FF.lib))
+
+HANDOFF ?= $(patsubst %/,%,$(dir $(BUILD)))/handoff
+handoff_files = $(BUILD)/$(1)/final/layout.gds $(BUILD)/$(1)/final/netlist.v $(BUILD)/$(1)/views/abstract.lef \
+                $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(corner).lib $(BUILD)/$(1)/views/$(corner).spef) \
+                constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+
+$(call level_files,handoff/inputs.sum): $(BUILD)/%/handoff/inputs.sum: $(BUILD)/%/final/layout.gds $(BUILD)/%/views/SS.lib FORCE
+	$(call update_sum,$(call handoff_files,$*) scripts/handoff.sh)
+
+$(foreach level,$(LEVELS),$(HANDOFF)/$(level)/SHA256SUMS): $(HANDOFF)/%/SHA256SUMS: $(BUILD)/%/handoff/inputs.sum
+	bash scripts/handoff.sh $* $(@D) $(call handoff_files,$*)
+
+.PHONY: handoff views-handoff
+handoff views-handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/SHA256SUMS)
+
+# Whole sign-off of both levels from a clean checkout, and the project's own scripts
+# It takes about an hour and runs outside the continuous integration. Each step's log and result stay in
+# SIGNOFF_OUT, and SIGNOFF_STEPS reruns some of them, for example SIGNOFF_STEPS="flat-timing targets".
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_JOBS ?= 4
+SIGNOFF_STEPS ?=
+.PHONY: signoff signoff-summary
+signoff:
+	python3 scripts/signoff_all.py --build $(BUILD) --out $(SIGNOFF_OUT) --jobs $(SIGNOFF_JOBS) \
+	$(if $(SIGNOFF_STEPS),--only $(SIGNOFF_STEPS))
+signoff-summary:
+	python3 scripts/signoff_all.py --build $(BUILD) --out $(SIGNOFF_OUT) --summary
