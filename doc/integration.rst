@@ -115,8 +115,8 @@ estimate of about 150 mW for the tiles and macros alone.
 Building the hand-off views
 ===========================
 
-Run make from the repository's root. ``LEVEL`` is ``fpi_tile`` or ``fpi_top``, and every output lands in
-``build/impl/LEVEL/``. Build the tile's views before any stage of the top, because the top reads them.
+Run make from the repository's root. ``LEVEL`` is ``fpi_tile`` or ``fpi_top``, and every stage's output lands in
+``build/impl/LEVEL/``. The top's stages read the tile's views, and make builds those first.
 
 ================================ =================================================================================
 command                          result
@@ -128,24 +128,58 @@ command                          result
                                  layout, with its netlist and SPEF
 ``make views LEVEL=L``           Liberty at SS, TT and FF, the SPEF of each corner once routed, the netlist and
                                  the LEF abstract, in ``views/`` (``VIEWS_FROM=place`` takes the placed layout)
-``make gds LEVEL=L``             GDS of the final layout, with the kit's cells merged in
+``make gds LEVEL=L``             GDS of the final layout, with the kit's cells and, at the top, the tiles' GDS
+                                 merged in
 ``make route-tile``              the tile's GDS and views
 ``make route-picture LEVEL=L``   picture of the final layout
+``make handoff``                 the hand-off views of both levels in ``build/handoff/LEVEL/``, built from the
+                                 final layouts (``make views-handoff`` does the same)
+``make signoff``                 both levels rebuilt to GDS, the sign-off of each and the project's own checks,
+                                 with one summary
 ================================ =================================================================================
 
-================ ===============================================================================
-view             content
-================ ===============================================================================
-GDS              the layout, with the kit's cells (the tile's GDS is not yet merged into the top's)
-LEF              the abstract, with pins, obstructions and the supply pins
-Liberty          one view for each corner (SS, TT and FF), each written with that corner alone
-netlist          Verilog of the final layout, with the tiles as instances of ``fpi_tile``
-SPEF             extracted parasitics of the final layout, one file a corner
-SDC              the sign-off constraints of modes ``func`` and ``shift``, in ``constraints/``
-================ ===============================================================================
+``make handoff`` builds whatever is missing or out of date through the stages above. It copies a level's views
+again only when the content of one of them has changed. Each folder ends with a ``SHA256SUMS`` file, which is
+written last, so a folder without it is incomplete.
 
-A view built before routing has no extracted parasitics behind it. The SRAM timing in every view comes from an
+==================================== =============================================================================
+file                                 content
+==================================== =============================================================================
+``LEVEL.gds``                        the final layout with the kit's cells, and in the top's the tiles' GDS
+``LEVEL.lef``                        the abstract, with pins, obstructions and the supply pins
+``LEVEL_SS.lib``, ``_TT``, ``_FF``   timing view of each corner, written with that corner alone and without the
+                                     input drivers of the layout constraints
+``LEVEL.v``                          Verilog of the final layout without fill and taps, with the tiles as
+                                     instances of ``fpi_tile`` in the top's
+``LEVEL_SS.spef``, ``_TT``, ``_FF``  extracted parasitics of the final layout, one file a corner
+``LEVEL_func.sdc``                   sign-off constraints of mode ``func``
+``LEVEL_shift.sdc``                  sign-off constraints of mode ``shift``
+==================================== =============================================================================
+
+The top's timing views are written with the tile's view of the same corner. The kit has one set of extraction
+rules, so the three SPEF files of a level carry the same wire values. The SRAM timing in every view comes from an
 abstract model with a typical view only, so the block's timing at SS and FF is an estimate for the memories.
+
+``make signoff`` runs outside the continuous integration and takes about an hour. It builds the tile with its views
+and then the top to GDS, runs the sign-off command on the tile and then on the top, and then the project's own
+checks: the scan shift and the four-state reset of each level on its final netlist, the flat timing, the targets
+and both testbenches with assertions. A level that does not build is not signed off on older files, and its
+sign-off and checks count as failed. The run ends with a summary of each level's verdict and each check's result.
+The block is signed off only when both levels say SIGNOFF PASS and every check passes. A level whose every failure
+stands in ``signoff/pending`` says SIGNOFF OPEN. The summary prints such a level as not signed off, yet make exits
+0 for it when every check passes. Any failed level or check makes it exit 1.
+
+======================================= ==========================================================================
+output                                  content
+======================================= ==========================================================================
+``build/signoff/LEVEL/report.json``     the sign-off report of each level, which the top's own run reads for the
+                                        tile
+``build/signoff/logs/STEP.log``         the log of each build, sign-off and check
+``build/signoff/summary.txt``           the summary
+======================================= ==========================================================================
+
+``SIGNOFF_STEPS`` runs some steps alone and keeps the last results of the others, for example
+``make signoff SIGNOFF_STEPS="flat-timing targets"``. ``make signoff-summary`` prints the summary again.
 
 The checks that you can rerun are listed below. Each names its level with ``LEVEL``, except the flat ones, which
 read both.
@@ -159,7 +193,9 @@ command                          check
 ``make early``                   early sign-off of the placed level's constraints and taps
 ``make equivalence``             equivalence of the placed netlist with the RTL
 ``make scan-shift``              a pattern shifted through every chain of the placed netlist
+                                 (``NETLIST_STAGE=final`` takes the routed one)
 ``make reset-x``                 four-state reset of the synthesized netlist
 ``make flat-timing``             flat timing of the block in both modes at SS and FF
 ``make targets``                 the targets that the sign-off command does not measure
+``make bench-assert``            both testbenches with the RTL's assertions checked
 ================================ =================================================================================
