@@ -273,8 +273,6 @@ def main():
     # Title and scale
     share = 100 * drops[worst] / (1e3 * arguments.supply)
     title = f"{arguments.net} {arguments.label}".strip() + f": max {drops[worst]:.2f} mV ({share:.2f}%)"
-    if arguments.limit is not None:
-        title += f", limit {arguments.limit * 10 * arguments.supply:.2f} mV ({arguments.limit:g}%)"
     text(image, margin, 10, title)
     bar_top = title_height + cells.shape[0] + 14
     bar_width = cells.shape[1]
@@ -285,12 +283,14 @@ def main():
     text(image, margin + bar_width - 12 * len(label), bar_top + 24, label)
     if arguments.limit is not None:
         limit_mv = arguments.limit * 10 * arguments.supply
+        label = f"limit {limit_mv:.2f} mV, above the scale"
+        left = margin + (bar_width - 12 * len(label)) // 2
         if limit_mv <= top:
             at = margin + int(limit_mv / top * (bar_width - 1))
             image[bar_top - 4:bar_top + 20, at - 1:at + 2] = INK
-            label = f"limit {limit_mv:.2f}"
+            label = f"limit {limit_mv:.2f} mV ({arguments.limit:g}%)"
             left = min(max(at - 6 * len(label), margin + 60), margin + bar_width - 12 * len(label) - 120)
-            text(image, left, bar_top + 24, label)
+        text(image, left, bar_top + 24, label)
     write_png(arguments.out, image)
     print(f"ir_map: wrote {arguments.out} ({image.shape[1]} x {image.shape[0]} pixels, {step:.2f} um a bin)")
 
