@@ -185,7 +185,7 @@ check-floorplan: $(BUILD)/$(LEVEL)/place/layout.odb
 
 # Constraints and taps of the placed level, before routing
 early: $(BUILD)/$(LEVEL)/place/layout.odb
-	signoff run signoff/$(LEVEL).toml --early $(BUILD)/$(LEVEL)/place/layout.def --out $(BUILD)/$(LEVEL)/early
+	signoff run signoff/$(LEVEL).toml -D build=$(BUILD) --early $(BUILD)/$(LEVEL)/place/layout.def --out $(BUILD)/$(LEVEL)/early
 
 # Bump feed points of the top's supply analysis, from its power grid
 .PHONY: bumps
@@ -287,7 +287,7 @@ $(call level_files,early-synth/inputs.sum): $(BUILD)/%/early-synth/inputs.sum: $
 	$(call update_sum,$(call early_synth_files,$*))
 
 $(call level_files,early-synth/passed): $(BUILD)/%/early-synth/passed: $(BUILD)/%/early-synth/inputs.sum
-	signoff run signoff/$*.toml --early $(BUILD)/$*/synth/netlist.v --out $(@D)/signoff
+	signoff run signoff/$*.toml -D build=$(BUILD) --early $(BUILD)/$*/synth/netlist.v --out $(@D)/signoff
 	@touch $@
 
 early-synth: $(BUILD)/$(LEVEL)/early-synth/passed
