@@ -46,7 +46,7 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/fpi_top.tcl",
-    "sdc": ["constraints/fpi_top_func.sdc", "constraints/fpi_top_shift.sdc"]
+    "sdc": ["constraints/fpi_top_func.sdc"]
   },
   "goal": {"figure": "cycles_per_result_at_8_contexts", "claimed": null},
   "lineage": {"kind": "own", "documents": ["Tigris (MICRO 2019)"]}
