@@ -57,8 +57,11 @@ set rail_pitch 0.54
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set m7_strap {-width 0.544 -spacing 0.48 -pitch 9.72 -offset 2.0}
-set m8_strap {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0}
-set m9_strap {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0}
+# M8 and M9 carry only supply, and their sheet resistance is that of M7, so they take straps of 2.0 um, the
+# widest that M8 allows, at the 1.0 um spacing that such straps need. With pairs of 1.6 um every 25 um the
+# placed top dropped 33 mV on VDD, and with these 9 mV, both fed at one point a bump.
+set m8_strap {-width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.0}
+set m9_strap {-width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.0}
 # The SRAM grid's halo is narrower than the rows' so that the core straps reach the rail beside each macro.
 set sram_grid_halo 1.0
 set macro_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0}
@@ -67,7 +70,9 @@ set cut_pitch_m8_m9 0.114
 set upper_layer_resistance 0.01
 
 # Bumps
+# The drop analysis feeds each bump over a pad of 16 um, a third of the pitch, on the M9 straps under it.
 set bump_pitch 50.0
+set bump_pad 16.0
 
 # Scan
 # Each chain begins and ends with flops of the top beside its ports, so that no register-to-port path crosses

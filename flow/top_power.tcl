@@ -17,8 +17,8 @@ foreach layer {M8 M9} {
 # Lay the bump array at 50 um from half a pitch inside the die's corner
 # Every such site on the die gets a bump, so the east end, where the top's logic draws most, has a bump
 # column near its edge. The array does not follow the die's size, so the bump table stays valid while the
-# tile's outline moves by a few microns. Each bump row gets an M8 pair and each bump column an M9 pair, so
-# every bump lands on a strap of its own net.
+# tile's outline moves by a few microns. The M8 and M9 meshes start with a pair at the first bump row and
+# column, and every pad spans two or three straps of each net.
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
