@@ -358,12 +358,14 @@ handoff views-handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/SHA256SUMS)
 # Whole sign-off of both levels from a clean checkout, and the project's own scripts
 # It takes about an hour and runs outside the continuous integration. Each step's log and result stay in
 # SIGNOFF_OUT, and SIGNOFF_STEPS reruns some of them, for example SIGNOFF_STEPS="flat-timing targets".
+# SIGNOFF_CHECKS limits the sign-off command to some checks, which never gives a level a full verdict.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_STEPS ?=
+SIGNOFF_CHECKS ?=
 .PHONY: signoff signoff-summary
 signoff:
 	python3 scripts/signoff_all.py --build $(BUILD) --out $(SIGNOFF_OUT) --jobs $(SIGNOFF_JOBS) \
-	$(if $(SIGNOFF_STEPS),--only $(SIGNOFF_STEPS))
+	$(if $(SIGNOFF_STEPS),--only $(SIGNOFF_STEPS)) $(if $(SIGNOFF_CHECKS),--checks $(SIGNOFF_CHECKS))
 signoff-summary:
 	python3 scripts/signoff_all.py --build $(BUILD) --out $(SIGNOFF_OUT) --summary

@@ -17,6 +17,8 @@ def steps_of(args):
     """Name, command and the steps that it needs, in the order of the run"""
     make = shlex.split(args.make) + [f"BUILD={args.build}"]
     signoff = ["signoff", "run", "-j", str(args.jobs), "-D", f"build={args.build}"]
+    if args.checks:
+        signoff += ["--only", args.checks]
     final = ["NETLIST_STAGE=final"]
     return [
         ("build-fpi_tile", make + ["route-tile"], []),
@@ -90,8 +92,10 @@ def run_steps(args, steps):
         record(args, name, status, seconds, log, "" if status == "pass" else f"exit {result.returncode}")
         if status == "pass":
             passed.add(name)
-        print(f"signoff: {name} {'passed' if status == 'pass' else 'FAILED'} in {seconds / 60:.1f} min, log {log}",
-              flush=True)
+        outcome = "passed" if status == "pass" else "FAILED"
+        if name.startswith("signoff-"):
+            outcome = level_verdict(args, name.removeprefix("signoff-"))[2]
+        print(f"signoff: {name} {outcome}, {seconds / 60:.1f} min, log {log}", flush=True)
 
 
 def pending_rows():
@@ -126,7 +130,7 @@ def level_verdict(args, level):
     if verdict == "OPEN":
         return verdict, True, f"SIGNOFF OPEN, not signed off; open: {', '.join(still_open)}"
     if verdict == "PARTIAL":
-        return verdict, False, f"SIGNOFF PARTIAL, not a whole run; not run: {', '.join(report.get('not_run', []))}"
+        return verdict, False, f"SIGNOFF PARTIAL, not a whole run; only {', '.join(checks)} ran"
     words = [f"failed: {', '.join(failed)}"] if failed else []
     words += [f"open: {', '.join(still_open)}"] if still_open else []
     return verdict, False, f"SIGNOFF {verdict}; " + "; ".join(words or ["no failed check named"])
@@ -182,6 +186,7 @@ def main():
     parser.add_argument("--out", default="build/signoff")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", nargs="*", help="run these steps alone and keep the others' last results")
+    parser.add_argument("--checks", help="sign-off checks to run, which leaves each level's verdict partial")
     parser.add_argument("--summary", action="store_true", help="summarize the last results without running")
     args = parser.parse_args()
     steps = steps_of(args)
