@@ -179,7 +179,9 @@ output                                  content
 ======================================= ==========================================================================
 
 ``SIGNOFF_STEPS`` runs some steps alone and keeps the last results of the others, for example
-``make signoff SIGNOFF_STEPS="flat-timing targets"``. ``make signoff-summary`` prints the summary again.
+``make signoff SIGNOFF_STEPS="flat-timing targets"``. ``SIGNOFF_CHECKS`` hands a list of checks to the sign-off
+command (for example ``SIGNOFF_CHECKS=slack,electrical``), and the summary then counts each level as failed,
+because its verdict is partial. ``make signoff-summary`` prints the summary again.
 
 The checks that you can rerun are listed below. Each names its level with ``LEVEL``, except the flat ones, which
 read both.
