@@ -127,10 +127,14 @@ set clock_tree_built 1
 read_sdc $::env(SDC)
 
 # Repair slew, setup, then hold at both corners
-# The flow SDC leaves scan_en free, so the shift paths behind the clock gates get hold repair too.
+# The flow SDC leaves scan_en free, so the shift paths behind the clock gates get hold repair too. The HB
+# delay cells are kept for hold repair alone, because slew and setup repair would also take them as
+# buffers on long wires, where each costs 25 to 60 ps at SS.
 estimate_parasitics -placement
+set_dont_use [get_lib_cells */HB*]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

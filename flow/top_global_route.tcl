@@ -12,11 +12,13 @@ foreach {layers adjustment} $route_adjustments {
 # First routes
 global_route -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
 
-# Repair on the routed wires at both corners
+# Repair on the routed wires at both corners, with the HB delay cells for hold alone
 estimate_parasitics -global_routing
 global_route -start_incremental
+set_dont_use [get_lib_cells */HB*]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement
