@@ -155,11 +155,11 @@ t+9     the context can be granted a pop
 ======= ================================================== ================================================
 
 A node fetch therefore takes two cycles from the request register to the row register, and the row enters the
-lanes in the cycle after, three cycles against the architecture's five. A descent takes four cycles a level. A context can have two rows in flight, because its
-near child is fetched while the parent's points are still in the lanes. A pop waits until every row that the
-context has in flight has been merged, so each prune decision sees the list after all earlier rows of its search.
-A leaf costs nine cycles from its grant to the next pop. With four cycles a level, four contexts that descend
-keep the fetch port busy, and the others cover the leaves.
+lanes in the cycle after, three cycles against the architecture's five. A descent takes four cycles a level. A
+context can have two rows in flight, because its near child is fetched while the parent's points are still in the
+lanes. A pop waits until every row that the context has in flight has been merged, so each prune decision sees the
+list after all earlier rows of its search. A leaf costs nine cycles from its grant to the next pop. With four cycles
+a level, four contexts that descend keep the fetch port busy, and the others cover the leaves.
 
 Each lane tests one of the row's five point slots, and slots at or beyond the row's count give an empty entry. The
 merge ranks the context's three entries together with the five candidates, the old entries first so that they
@@ -213,7 +213,9 @@ Reset and load path
 
 The reset register drives every tile's ``rst_n``, and the top's own logic is in reset from cycle a+1 to b+5 of
 the interface document's section "Reset". The two ready outputs take ``rst_n`` into their registers directly, and
-``m_result_tvalid`` is gated by the reset register, so every port is closed from cycle a+1.
+``m_result_tvalid`` is gated by a copy of the reset register beside the result port, so every port is closed from
+cycle a+1. The copy registers the same ``rst_n`` as the register that drives the tiles, so it is no second reset
+domain, and it keeps the wire from the west end of the spine off the result port.
 
 A load beat passes the port register and is decoded by the load unit in the next cycle. Payload beats then run
 down the load bus, with one register stage in each tile column. The stage of column c writes the banks of tiles c
@@ -231,15 +233,16 @@ Walkers
 -------
 
 The two walkers share the upper tree's flops, and each starts one walk a cycle. Each depth of a walk tests every
-node that the path can reach at once. The new-query walker starts in the cycle in which the pool gives the
-ingress's query an entry.
+node that the path can reach at once. Both walkers test the four depth-5 nodes that the path's depth-3 node leaves
+possible in the stage before depth 5, so that their last stage only selects among registered tests. The new-query
+walker starts in the cycle in which the pool gives the ingress's query an entry.
 
 ======= ===================================================================================
 cycle   new-query walker
 ======= ===================================================================================
 1       ingress register with entry allocation, depths 0 to 2
-2       depths 3 and 4
-3       depth 5, descriptor lookup and write-back to the entry
+2       depths 3 and 4, tests of the four possible depth-5 nodes
+3       depth 5 chosen from its tests, descriptor lookup and write-back to the entry
 ======= ===================================================================================
 
 ======= ===================================================================================
@@ -248,12 +251,16 @@ cycle   resume walker
 1       round-robin pick among the entries that wait for a resume
 2       read of the entry
 3       for all six ancestors, the child that the query took and its distance to the split plane
-4       products of the squares
-5       bounds, compared with the third-best distance
+4       three products of six bits for each square
+5       prune test of each far child, and tests of the depth 0 to 2 nodes
 6       deepest qualifying ancestor, and the descent of its far child through depths 0 to 2
-7       depths 3 and 4
-8       depth 5, descriptor lookup and write-back to the entry
+7       depths 3 and 4, tests of the four possible depth-5 nodes
+8       depth 5 chosen from its tests, descriptor lookup and write-back to the entry
 ======= ===================================================================================
+
+The prune test of cycle 5 takes the sign of the third-best distance less the three products, one four-term
+difference, so the bound's sum and the compare share one carry chain. A far child qualifies when the query took
+the near child of that ancestor and the difference is not negative.
 
 A walk that reaches a leaf whose descriptor is not valid returns the entry to the resume walker without a
 dispatch. A query with its error flag, or with no qualifying ancestor, is marked complete.
@@ -272,6 +279,10 @@ of a hand-back reaches the receiver's port register, where the record waits unti
 control grants one hand-back a cycle by round-robin. It grants a tile again only after the pool has taken that
 tile's last record, so grants to one tile are at least 7 cycles apart.
 
+The pool keeps a register count of the entries that wait for each tile. A pick leaves the count from the pick's
+register a cycle late and is taken off again at the count's output, so the grants and the spare count read a
+correct figure in every cycle without an OR over all 24 entries.
+
 The pool also counts spare entries, those that no granted hand-back has claimed. A normal grant and a new query
 each take one, and a dispatch or a query that leaves for the result path returns one. With no spare entry, the top
 grants a hand-back from tile t only as an exchange, when an entry waits for tile t and no exchange is pending for
@@ -282,9 +293,8 @@ hand-back, each walk moves the query's leaf forward in depth-first order, and co
 result path.
 
 Completed entries join a FIFO in completion order, and the oldest is held decoded, so the result path reads it
-from a register. Two assertions check the interface's rules in simulation. ``credit_limit`` in
-``fpi_link_control`` fails when a credit exceeds ``CONTEXTS``, and ``single_result`` in ``fpi_stream_arbiter``
-fails when a query leaves for the result path with no accepted query to match it.
+from a register. The stream arbiter counts a query that leaves for the result path from the hand-over's register,
+because the hand-over comes from the east end.
 
 
 Result path
@@ -297,11 +307,15 @@ unit          as built
 ============= ====================================================================================================
 weight unit   takes a completed query in the last cycle of a frame and normalizes one distance a cycle. One
               divider pipeline of eight stages forms all four reciprocals, the three distances' and that of
-              their sum U. W_1 and W_2 come from one shared 17x17 multiply-add, and W_0 is the remainder.
+              their sum U. W_1 and W_2 share one 17x17 multiply-add split over two cycles: each share times
+              both halves of the sum's reciprocal, then the sum of the halves with the rounding term. Entry 1
+              takes the reciprocal straight from the divider, so both weights leave in the same cycle of the
+              frame. W_0 is the remainder.
 feature store reads the three neighbours' rows on consecutive cycles, whatever their macros, each into a row
               register of its own, so the next result's reads overlap the current blend
 blend         three banks of eight multiply-adds, one bank a neighbour, with eight channels passing from bank to
-              bank each cycle
+              bank each cycle. Each channel has its own copy of the three slice selects, with the neighbour's
+              valid bit folded in a cycle ahead, so that no select drives a whole bank.
 result egress two assembly buffers and the output register, so it holds up to three results
 ============= ====================================================================================================
 
@@ -311,6 +325,23 @@ because a registered admission decision at one result every 4 cycles needs three
 negative and sum to 65,536, so the blend never reaches the saturation of the interface's arithmetic and needs no
 clamp. Results leave in completion order.
 
+The result path registers each transfer of an error result beside the port. The error status is kept by the load
+unit at the west end, and it follows that register, so ``status_error`` is high from the second cycle after the
+transfer, the latest that the interface allows.
+
+Four assertions check the design in simulation:
+
+=================== ======================== =================================================================
+assertion           module                   fails when
+=================== ======================== =================================================================
+``credit_limit``    ``fpi_link_control``     a credit exceeds ``CONTEXTS``
+``single_result``   ``fpi_stream_arbiter``   a query leaves for the result path with no accepted query to match
+``waiting_count``   ``fpi_pool``             a tile's count and the entries' states disagree on whether an
+                                             entry waits for that tile
+``select_copies``   ``fpi_blend``            a channel's copy of the selects differs from the slice token
+                                             masked by the neighbour's valid bit
+=================== ======================== =================================================================
+
 
 Clocks, modes and test
 ======================
@@ -318,8 +349,9 @@ Clocks, modes and test
 The block has one clock input, ``clk``, at both levels. In mode ``func`` it carries ``core_clk`` at 1.000 ns. In
 mode ``shift`` the chip's clock controller puts the 100 MHz tester clock ``scan_clk`` (10.0 ns) on the same port
 and holds ``scan_en`` at 1. The block has no clock mux, and the two clocks are never live together. Skew is held to
-80 ps within a tile and 100 ps across the block. The SRAM clock pins hang on the register tree, so that each bank
-is clocked together with the tile registers that it serves.
+80 ps within a tile and 100 ps across the block. The SRAMs' clock pins are kept off the tree while it is built.
+Each then gets a buffer of its own, fed from the nearest net of the ungated tree and aimed about 50 ps before the
+registers' mean arrival, so that the clock offset gives the SRAM inputs most of their 50 ps of hold.
 
 Reset is synchronous and active low, because no ASAP7 scan flop has an asynchronous reset. The top registers
 ``rst_n`` once and drives every tile's ``rst_n`` from that register. The top's own logic stays in reset for 4 more
@@ -331,17 +363,27 @@ registered reset into the enable, so every gated register sees clock edges while
 tree's eight gates, whose registers a reset keeps, are the only ones without a reset term.
 
 Full scan uses ASAP7's SDFH flops, swapped in after the floorplan and stitched by location after the first global
-placement. The SRAM chip enables are held off while ``scan_en`` is high. Each tile has eight chains, of 705 or 706
-flops in the first placed tile. Each of the top's 32 chains runs through two chains of one tile (top chain c
-through chains 2k and 2k+1 of tile c/4, with k = c mod 4) and then 433 or 434 of the top's own 13,871 flops
-(``runs/top_place_first.rst``). A top chain thus holds about 1,850 flops, and a pattern shifts in about 18.5 us
-at 100 MHz.
+placement. The SRAM chip enables are held off while ``scan_en`` is high. Each tile has eight chains of its 5,529
+flops, 691 or 692 flops a chain. Top chain c runs through chains 2k and 2k+1 of tile c/4, with k = c mod 4, in
+this order:
+
+1. the two free flops of the top nearest its ``scan_in`` port,
+2. the tile's two chains,
+3. the chain's share of the top's own flops in the tile's column,
+4. the two free flops of the top nearest its ``scan_out`` port.
+
+Every scan port therefore meets a flop of the top beside it, and the long wires across the die run between
+registers with a whole cycle. The floorplan check fails a chain whose first or last flop lies more than 80 um from
+its port, because the lower sixteen scan inputs sit at the spine's south edge, 50 to 70 um from the nearest free
+flops. In the placement of ``runs/top_route_scan.rst`` all 14,305 flops of the top are stitched, about 447 to a
+chain, and the head flops lie 0.9 to 56.8 um from their inputs and the tail flops 15.2 to 33.2 um from their
+outputs. A top chain holds about 1,830 flops, and a pattern shifts in about 18.3 us at 100 MHz.
 
 The flow's constraints define ``scan_clk`` on ``clk`` as well, physically exclusive with ``core_clk``, and time
-``scan_en`` against it with 3.0 ns outside the block. The shift paths behind clock gates are then timed and repaired
-for hold at the core clock. Only the sign-off modes hold ``scan_en`` by case analysis, because the timer passes no
-clock edge through a gate whose test enable is held at 1. The flat timing script checks those shift paths again
-with ``scan_en`` free.
+``scan_en`` against it with 3.0 ns outside the block. The scan ports themselves are timed at the core clock with
+500 ps outside. The shift paths behind clock gates are then timed and repaired for hold at the core clock. Only the
+sign-off modes hold ``scan_en`` by case analysis, because the timer passes no clock edge through a gate whose test
+enable is held at 1. The flat timing script checks those shift paths again with ``scan_en`` free.
 
 
 Floorplan
@@ -393,11 +435,18 @@ Power grid and bumps
 ====================
 
 The tile's grid has M1 rails, M5 and M6 straps at a 5.4 um pitch, and its supply pins on M6. Over the distance
-lanes it adds M5 straps halfway between the base ones, and it adds M6 straps only outside the band. The top adds M7
-straps of 0.544 um every 9.72 um for each rail over the whole die, which land on the tiles' M6 pins, and M8 and M9
-straps of 1.6 um every 25 um, laid on the rows and columns of a bump array at 50 um pitch with VDD and VSS
-alternating in a checkerboard. The banks and the feature macros take their supplies from their M4 pins through M5
+lanes it adds M5 straps halfway between the base ones, and it adds M6 straps only outside the band. In its own rows
+the top has M5 straps every 2.7 um and M6 straps every 5.4 um. Its M5 and M6 are blocked over every tile while the
+grid is built, so that no strap of the top enters a tile's band. M7 straps of 0.544 um, a VDD and VSS pair every
+9.72 um, cross the whole die and land on the tiles' M6 pins. M8 and M9 carry pairs of 2.0 um straps every 6 um,
+with 1.0 um between VDD and VSS. The banks and the feature macros take their supplies from their M4 pins through M5
 straps of the top.
+
+The bump array has a 50 um pitch, with VDD and VSS alternating in a checkerboard. It starts half a pitch inside the
+die's lower left corner and puts a bump on every site of the die, which gives 11 x 4 bumps, 22 for each rail. The
+array is fixed to the corner so that its table holds for any die from 525 to 575 um wide and 175 to 225 um tall.
+The supply analysis feeds each bump over a pad of 16 um, at least 16 points a bump on the M9 straps of its rail
+(``signoff/fpi_top_bumps.toml``, written by ``make bumps``).
 
 The static IR limit is 3% of supply per rail at 1.25 times the power-virus power. Static drop is linear in load
 current, so the limit at the power-virus power itself is 3.0/1.25 = 2.4%. It is shared as 0.8% inside the tile and
@@ -438,8 +487,10 @@ size of the tile is therefore corrected to about 20,500 to 21,500 cells and abou
 an outline of about 99 x 66 um. The tile's flops take more area than the plan assumed, and its other cells less.
 
 Each context costs about 1,490 cells and 433 flops, so no count in the allowed range reaches 27,000 cells (10
-contexts give 24,218). ``CONTEXTS`` stays at 8, because the rate target scaled to 10 contexts, 4.0 cycles, equals
-the blend's floor (see `Rate`_). Nothing is padded or cut to reach the plan's figure.
+contexts give 24,218). ``CONTEXTS`` is kept at 8. The rate target scaled to 9 or 10 contexts, 4.44 or 4.0 cycles,
+lies at or near the blend's floor, and the sustained workload keeps only 2.3 of 8 contexts live on average, so more
+contexts would cost area without raising the rate (see `Rate`_). The tile meets its sign-off timing at 8 contexts
+(see `Implementation status`_). Nothing is padded or cut to reach the plan's figure.
 
 
 Top
@@ -447,10 +498,11 @@ Top
 
 The plan estimated 20,000 cells of the top's own, and expected them to be exceeded. The first synthesis gave
 48,474 cells and 13,871 flops of the top's own, 7,830.8 um2, with the tiles as black boxes
-(``runs/synth_first.rst``). The RTL of commit 2039e2d gives 49,525 cells, 14,184 flops and 138 clock gates,
-7,966.0 um2 (``make synth LEVEL=fpi_top`` on the placed tile's views). The planned size of the top's own logic is
-therefore corrected to about 49,500 cells and 14,200 flops. Its first placement holds 76,364 cells (11,558 um2), 27,319 of them buffers from timing repair
-against the worst paths of that RTL (``runs/top_place_first.rst``), so the placed figure is not yet a size.
+(``runs/synth_first.rst``). The current RTL (commit ``38edcee``) gives 49,254 cells and 14,305 flops, 7,982.3 um2,
+and its placement on the routed tile holds 79,900 cells (11,996.2 um2), 30,106 of them buffers
+(``runs/top_timing_rtl.rst``). The planned size of the top's own logic is therefore corrected to about 49,300
+cells and 14,300 flops. The placed figure is not a size, because the last stage's setup repair adds about 28,000
+buffers where the paths nearly meet, for a reason not yet understood (``runs/top_place_grid.rst``).
 
 
 Spine and die
@@ -458,35 +510,36 @@ Spine and die
 
 A bank is 33.25 x 46.8 um and a feature macro 33.25 x 84.0 um. The spine is 90.18 um tall, so that each bank
 leaves a pocket of about 33 x 41 um on its side away from its tile, and the centre logic fits beside the banks.
-The first top placement, with the tile of that RTL at 98.01 x 65.34 um, gives the following die.
+The routed tile of 98.82 x 65.88 um gives the following die (``runs/top_place_grid.rst``).
 
 ========================================== ================================================
 dimension                                  derivation
 ========================================== ================================================
-die height, 220.86 um                      two tiles of 65.34 um and a spine of 90.18 um
-tile section width, 424.44 um              four tiles of 98.01 um and three channels of 10.8 um
+die height, 221.94 um                      two tiles of 65.88 um and a spine of 90.18 um
+tile section width, 427.68 um              four tiles of 98.82 um and three channels of 10.8 um
 east end width, 109.73 um                  two macro columns of 33.25 um, the 30.24 um blend
                                            strip, halos of 2.16 um and margins
-die, 534.17 x 220.86 um                    the two sections side by side
-feature macro column, 168 um of 220.86 um  leaves about 53 um for halos and the egress gap
+die, 537.41 x 221.94 um                    the two sections side by side
+feature macro column, 168 um of 221.94 um  leaves about 54 um for halos and the egress gap
 ========================================== ================================================
 
-That placement ran the spine at 39.2% density and the part over tile columns 1 and 2 at 52.0%, against the 70%
-that the review allows, and global routing found no overflow along the bank pin edges.
+The placement of the current RTL runs the spine at 40.0% density, the part over tile columns 1 and 2 at 52.9% and
+the east end at 36.1%, against the 70% that the review allows, and global routing after placement finds no
+overflow (``runs/top_timing_rtl.rst``).
 
 
 M6 band and link wires
 ----------------------
 
-The M6 pitch in the ASAP7 technology LEF is 0.064 um. A third of a 66.42 um tile is a band of 22.14 um, which
-holds 345 M6 tracks. The tile's base M6 straps, a 0.288 um pair every 5.4 um, take about 12 tracks in every 84,
-which leaves about 295. With the router's capacity reduction of a quarter, about 220 tracks remain.
+The M6 pitch in the ASAP7 technology LEF is 0.064 um. A third of a 65.88 um tile is a band of 21.96 um, which
+holds 343 M6 tracks. The tile's base M6 straps, a 0.288 um pair every 5.4 um, take about 12 tracks in every 84,
+which leaves about 294. With a routing capacity reduction of a quarter, about 220 tracks remain.
 
 An outer tile's link to the centre needs 66 dispatch wires (``disp_valid``, ``disp_first`` and 64 data) and 68
 hand-back wires (``hb_request``, ``hb_accept``, ``hb_valid``, ``hb_first`` and 64 data), 134 together. With
 ``rst_n``, ``scan_en`` and the 16 scan wires it comes to about 152, which leaves about 68 tracks (31%) spare in the
-band over the inner tile. The first top placement used 23.9% of M6 and global routing found no gcell over capacity
-in any band.
+band over the inner tile. The placement on the routed tile uses 24.7% of M6, and global routing finds no gcell over
+capacity in any band (``runs/top_place_grid.rst``).
 
 
 Bank fetch timing
@@ -516,7 +569,8 @@ so most of the 264 inputs of a bank and of a feature macro may need a few hold b
 that is about 9,500 cells for the twelve macros. They are added after synthesis, so they do not count against the
 synthesized cell limit, but they need room near the pin edges in the bank channels and the blend strip. The first
 flat timing found the worst hold at FF on a bank's write data (-10.3 ps, ``runs/flat_timing_first.rst``) before
-any hold repair of the top.
+any hold repair of the top. The top's clock-tree and global-route stages now repair hold at SS and FF with the
+kit's delay cells.
 
 
 IR budget
@@ -528,9 +582,27 @@ the architecture plan found 5.8 mV along a 0.288 um M6 strap between landings 40
 (an estimate). At 9.72 um apart the same strap drops about 5.8/17, about 0.35 mV, which leaves about 5.2 mV of
 the tile's share for its rails, M5 and vias.
 
-With 15 mW a tile, 2.0 mW a bank and 3.5 mW a feature macro, the tiles and macros draw about 150 mW before the
-top's own logic, about 0.21 A at 0.7 V. The die of 534 x 221 um holds a 10 x 4 bump array, 20 bumps for each rail,
-so each VDD bump carries about 11 mA plus the top's share. These figures wait for the power-virus run's power.
+The routed tile draws 8.76 mW at TT on its own virus run (``runs/tile_signoff_first.rst``), well below the 15 mW
+of the estimate above. On the placed top the virus run gives about 146 mW at 0.7 V for the whole block, 70 mW in
+the tiles, 30 mW in the SRAMs and 46 mW in the top's own cells (``runs/ir_top.rst``, an estimate from placement
+wires). That is about 0.21 A, or about 9.5 mA for each of the 22 bumps of a rail.
+
+================================ =============== =============== ========== =====================================
+level and rail                   drop            share of 0.7 V  limit      source
+================================ =============== =============== ========== =====================================
+tile, VDD                        2.31 mV         0.330%          0.8%       ``runs/ir_tile.rst``, sign-off check
+tile, VSS                        2.20 mV         0.314%          0.8%       ``runs/ir_tile.rst``, sign-off check
+top, VDD                         6.6 mV          0.95%           1.6%       ``runs/ir_top.rst``, placed, estimate
+top, VSS                         7.5 mV          1.07%           1.6%       ``runs/ir_top.rst``, placed, estimate
+================================ =============== =============== ========== =====================================
+
+The tile's figures come from the sign-off IR check fed at the landings of the top's real M7 straps. Its first whole
+sign-off, fed at points 10 um apart, gave 0.287% on the worst rail. The two levels together come to 1.28% on VDD
+and 1.40% on VSS, against the 2.4% allowed at the virus power. The top's first grid, with M8 and M9 straps of
+1.6 um every 25 um and one feed point a bump, gave 33.4 mV on VDD, which the grid of section `Power grid and
+bumps`_ cut to 6.6 mV. No hot-spot straps were added to the tile, whose worst rail takes 41% of its share. The
+sign-off IR check has not run on the top, which needs the routed top, and no figure was taken at 1.25 times the
+virus power.
 
 
 Rate
@@ -555,9 +627,10 @@ target                                              5.00         specification
 
 The RTL's figure is ``bench_cycles_per_result`` of ``signoff run signoff/fpi_top.toml --only design,bench``,
 2,766 results in 12,758 cycles from the first query taken to the last result. It was 4.61 at the commit where the
-top landed and 4.6124 at commit 2039e2d, which leaves 0.39 cycles (8%) to the target. The model assumes walks of 2
-cycles and hand-back grants 6 cycles apart, where the RTL's walkers take 3 and 8 cycles and its grants are 7
-apart, and it leaves out the ingress, the egress and the weight unit's pipeline.
+top landed and 4.6124 at commit 2039e2d and with the current RTL (``runs/top_timing_rtl.rst``), which leaves 0.39
+cycles (8%) to the target. The model assumes walks of 2 cycles and hand-back grants 6 cycles apart, where the
+RTL's walkers take 3 and 8 cycles and its grants are 7 apart, and it leaves out the ingress, the egress and the
+weight unit's pipeline.
 
 The blend's floor is 4 cycles a result. The target scales as 5 x 8/``CONTEXTS``, so it is 4.44 cycles at 9
 contexts and 4.0 at 10, which equals the floor. A context count above 8 therefore leaves no margin. The model gives
@@ -571,6 +644,41 @@ records back to back. The target holds
 for the sustained workload, and the runs at 64 and 256 points check results but not the rate.
 
 
+Implementation status
+=====================
+
+The tile runs from RTL to GDS with its views (``make route-tile``). Its second whole sign-off passed every check but
+``rtl`` (``runs/tile_signoff_first.rst``, run 2).
+
+========================================== ============== ==============
+tile figure, sign-off run 2                value          limit
+========================================== ============== ==============
+setup WNS, ``func`` at SS                  +36.1 ps       0
+hold WNS at FF, both modes                 +10.6 ps       0
+clock skew over all registers              27.5 ps        80 ps
+power on the virus run, TT                 8.76 mW
+static drop, worst rail                    0.287%         0.8%
+DRC violations judged                      0
+mutants caught, all and control            29 and 20      26 of 30 all
+lines and branches covered                 100%           90%
+========================================== ============== ==============
+
+The ``rtl`` check could not pair 885 registers, every context's best list and 21 of the merge's 28 comparison
+registers, because synthesis restructures the comparisons that feed them. The equivalence checker proves the routed
+netlist equal to the RTL with registers unpaired, so the merge's comparison registers are listed as retimed in
+``signoff/fpi_tile.toml``, and ``--only rtl`` then passes. A whole run with that entry has not been made. The ASAP7
+DRC deck ran on 36 of the die's 70 windows, and without an LVS deck the metal was traced to the cells' pins only.
+
+The top has been placed on the routed tile's views and meets setup after placement with +39.5 ps and hold with
+ideal clocks with +20.1 ps (``runs/top_timing_rtl.rst``). Its clock tree, global and detailed routing have been run
+(``runs/top_route_first.rst``). The detailed route still ends with router violations at the tiles' pins, where the
+tile abstract's obstructions reach the pin edge, and in the north bank channels of columns 1 and 2, so extraction
+stops before the parasitics are kept and the top has no GDS from ``make route-top``. On the extracted wires of that
+route the registers spread over 98.3 ps at SS across the block, just inside the 100 ps target, which flat timing
+has not yet confirmed. The top's sign-off, its IR check and the scan shift simulation of its new chains have not
+run.
+
+
 Verification
 ============
 
@@ -578,8 +686,8 @@ The specification and the reference model come first. The model in ``model/`` co
 bit-exact search, weights and blend, and the case generator, and it writes the cases in ``tests/cases/`` that the
 testbenches read (``model/README.rst``). The top testbench is written from the interface document by someone other
 than the RTL's author. Both testbenches are self-checking against the model's cases, have a watchdog, end in BENCH
-PASS and run in Verilator through the sign-off command. ``design.json`` lists the top's runs and
-``designs/fpi_tile.json`` the tile's.
+PASS and run in Verilator through the sign-off command. ``design.json`` lists the top's ten runs and
+``designs/fpi_tile.json`` the tile's twelve, each with its plusargs.
 
 ============== =========================================================================================
 top run        content
@@ -595,14 +703,19 @@ reset_load     a reset at beat 10 of a load packet whose payload looks like head
                continuing and once restarting at a header
 frames         a reload with the first new query and the first load beat offered in the same cycle, a NOP
                right behind the COMMIT, and a bound on the reload's waiting cycles once the block has drained
-malformed      the three error exits (a chain of nine interior rows, a child loop, interior rows 62 and 63)
-               and load faults (no marker, early and missing ``tlast``, ``tlast`` on a header with payload,
-               unknown type, count out of range, COMMIT without BEGIN), then a good reload
-small          coarse sets of 64 and 256 points with shallow upper trees, two points, no point, and duplicated
-               points
-shapes         queries on coarse points, all points in one tile, uniform and clustered sets
+malformed      first after power-up with no NOP, the ``resync`` case, whose leading BEGIN RESYNC takes, so
+               that its first COMMIT faults, and which sends BANK and FEATURE packets to targets out of range
+               and packets whose faulty beats carry rows that its queries read. Then ``limits``, a search of
+               exactly 64 fetches and a chain of nine interior rows in every tile and context, the three
+               error exits plain, behind a full stall and in bursts, and the load faults of ``packets``
+small          coarse sets of 64 and 256 points with shallow upper trees, queries on and beside every split,
+               two points, one point (``few1``), no point, duplicated points, and ``leaf_depths``, whose upper
+               leaves lie at depths 2, 3 and 6
+shapes         queries on coarse points, all points in one tile, uniform and clustered sets, with queries on
+               and beside the splits
 backpressure   the pool and every context filled under a long result stall (88 queries in flight), then
-               drained under random long stalls
+               drained under random long stalls, twice, and the same case again in bursts
+stalls         the sustained workload and split queries under random long result stalls
 ============== =========================================================================================
 
 ============== =========================================================================================
@@ -612,8 +725,8 @@ virus          every context live and a fetch in 98% of live cycles, for the til
 search         the model's search cases, every record sent twice, the second time shuffled
 few            rows with fewer than five points and stray points beyond each count
 deep           a nine-level chain that fills the stack without an error
-far            queries near the corners of the cube and distant preloaded lists, for the high bits of the
-               prune comparators and the merge
+edges          the model's ``edges`` case: pops at the prune threshold and one either side, distances above
+               2^24 and 2^25, searches of exactly 64 and of 65 fetches, and full rows with counts 6 and 7
 err_overflow   a ten-level chain, the stack overflow exit
 err_loop       rows whose children lead back to them, ending on the fetch count or the overflow exit
 err_row63      an interior row 63 and a left child of 63, the child range exit
@@ -624,17 +737,40 @@ protocol       idle beats, stray beats, first-beat restarts, stray grants, and g
                context waits to hand back
 ============== =========================================================================================
 
-Both benches passed every run at commit 2039e2d, with 4.6124 cycles a result in ``workload``. Every tile run but
-``search`` fills the bank fields that the tile must ignore with noise. Each counterexample that a run finds stays
-as a run. The assertions ``credit_limit`` and ``single_result`` are active in
-every top run.
+Every tile run but ``search`` fills the bank fields that the tile must ignore with noise. Every two-pass tile run
+ends with 16 searches that run alone, whose bank reads must follow the model's row order, with a descent's near
+child read 4 cycles after its parent and a leaf's next kept pop read 9 cycles after it. Each counterexample that a
+run finds stays as a run. Both benches pass every run, with 4.6124 cycles a result in ``workload``
+(``runs/top_timing_rtl.rst``).
+
+The sign-off command builds the benches without the RTL's assertions. ``make bench-assert`` runs every run of
+both benches in the simulator with the four assertions of section `Result path`_ checked, and fails a run that
+prints a failed assertion or lacks BENCH PASS. All 22 runs pass (``runs/top_coverage.rst``). The tile's RTL has no
+assertion of its own, so its runs there check only the bench's verdict.
 
 The sign-off command also runs the benches on both netlists of each level from three random states and from all
 ones, and draws mutants, which the benches must catch. Coverage must reach 90% of lines and branches at both levels
-from RTL freeze on. The project's own scripts cover the rest:
+from RTL freeze on.
 
-* a gate-level scan shift simulation that shifts a pattern through every chain of the placed netlist and checks
-  it at every ``scan_out`` (``make scan-shift``),
+=============================== ====================== ====================== =================================
+figure                          tile                   top                    record
+=============================== ====================== ====================== =================================
+lines covered                   306 of 306             1,192 of 1,192         ``runs/tile_coverage.rst``,
+                                                                              ``runs/top_coverage.rst``
+branches covered                109 of 109             388 of 388             the same
+mutants caught, all             30 of 30               27 of 30               the same
+mutants caught, control         20 of 20               20 of 20               the same
+gate-level runs                 24 of 24               not run                ``runs/tile_signoff_first.rst``
+=============================== ====================== ====================== =================================
+
+The top's coverage excludes one branch of the tile's dispatch receiver, a beat 0 that finds no free context, which
+only a dispatch without a credit reaches. The top's three surviving mutants cannot be seen at its ports
+(``runs/top_coverage.rst``).
+
+The project's own scripts cover the rest:
+
+* a gate-level scan shift simulation that shifts a pattern through every chain of a level's netlist and checks
+  it at every ``scan_out`` (``make scan-shift``, ``NETLIST_STAGE=final`` for the routed netlist),
 * a short four-state simulation of the synthesized netlist in which no control output is unknown after reset,
   with the upper tree left unknown (``make reset-x``),
 * flat timing across the hierarchy in both modes at SS and FF, with each tile read by its instance path, and hold
@@ -643,8 +779,7 @@ from RTL freeze on. The project's own scripts cover the rest:
   sides and M6 band use (``make targets``), and the floorplan and scan settings of each placed level
   (``make check-floorplan``).
 
-The following are not yet run or not yet covered. The gate-level, coverage and mutant checks have no recorded
-result. The top's small run does not include the one-point case (``few1``), which the model generates. No case
-sends a BANK or FEATURE packet with its target out of range, because the model refuses such packets, and no case
-sends a BEGIN as the first packet after a reset. The flat timing and the skew wait for routed databases of both
-levels, and the IR analysis for the power-virus activity.
+The following are not yet run or not yet covered. The top's gate-level runs, its sign-off and its IR check wait
+for a routed top that extraction accepts. The scan shift simulation has not run on the top's chains with their
+head and tail flops. Flat timing has run only on placed databases (``runs/flat_timing_first.rst``), so the skew
+across the block and the shift paths of the final databases are unmeasured.
