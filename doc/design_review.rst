@@ -4,8 +4,8 @@ Agadir-FPI design review
 
 Each row is a fault that was shown with a concrete case. Rows R1 to R12 come from the first review of the
 architecture and rows S1 to S5 from a second one, both before the RTL. Rows D1 to D14 were found while the
-specification was written, and D15 by the model's rate estimate. Each row names the run or check that shows it
-fixed. A run marked planned does not exist yet or has not been run.
+specification was written, D15 by the model's rate estimate, and D16 to D24 by the runs of the implementation.
+Each row names the run or record that shows it fixed. A run marked planned does not exist yet or has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +46,8 @@ fixed. A run marked planned does not exist yet or has not been run.
        credit exceeds ``CONTEXTS``.
      - high
      - Every clock gate ORs the level's registered reset into its enable, except the upper tree's.
-     - four-state reset run of both levels (``make reset-x``), assertion ``credit_limit``, gate-level runs from
-       random states and all ones (planned)
+     - four-state reset run of both levels (``make reset-x``), assertion ``credit_limit``, the tile's gate-level
+       runs from three random states and all ones (``runs/tile_signoff_first.rst``), the top's (planned)
    * - R6
      - A child loop or an interior row 63 makes a context descend for ever, and the pool then fills and blocks
        every tile with ``status_error`` low.
@@ -66,22 +66,23 @@ fixed. A run marked planned does not exist yet or has not been run.
      - medium
      - The flow's SDC leaves ``scan_en`` free, and only the sign-off modes hold it.
      - hold at every scan input with ``scan_en`` free in ``make flat-timing`` (``runs/flat_timing_first.rst``),
-       sign-off hold in ``shift`` at FF (planned)
+       the tile's sign-off hold in both modes at FF (``runs/tile_signoff_first.rst``), the top's (planned)
    * - R9
      - A 53 um tile's M6 band keeps about 175 usable tracks after straps, against 195 to 215 wires of two-beat
        96-bit links.
      - high
      - Three 64-bit beats a record (about 152 wires), base straps only in the band, tile about 62 um tall with
        about 210 usable tracks.
-     - global routing of the first top placement, no overflow in any tile's band (``runs/top_place_first.rst``),
-       routing of the top (planned)
+     - global routing of the top placed on the routed tile, no overflow in any band (``runs/top_place_grid.rst``),
+       the top's final stage, which finds no top wire in a tile below M6 or outside a band
+       (``runs/top_route_first.rst``)
    * - R10
      - A 62 um spine leaves 4,440 um2 of pockets for about 4,800 um2 of center logic, no unrotated bank faces its
        tile, and a 168 um die holds no halo around two feature macros.
      - high
      - A 90 um spine, banks pin edge to pin edge around a shared channel and mirrored toward their tiles, a die
        taller than two feature macros and halos.
-     - first top placement, spine at 39.2% and 52.0% over tile columns 1 and 2 (``runs/top_place_first.rst``),
+     - placed top, spine at 40.0% and 52.9% over tile columns 1 and 2 (``runs/top_timing_rtl.rst``),
        ``make check-floorplan`` of orientations and halos
    * - R11
      - At 0.09 um2 a cell, 4,400 to 4,700 scan flops leave less than the smallest cell for the rest, so the
@@ -97,7 +98,8 @@ fixed. A run marked planned does not exist yet or has not been run.
      - medium
      - M7 straps at most 10 um apart for each rail over the tiles, and the tile's analysis fed only at the
        landings.
-     - tile IR run fed at the landings (``signoff/fpi_tile_feeds.toml``), IR run of the final top (planned)
+     - tile IR check fed at the top's landings, 0.330% (``runs/ir_tile.rst``), estimate on the placed top
+       (``runs/ir_top.rst``), IR check of the routed top (planned)
    * - S1
      - Neither sign-off mode times a scan hop between two gated flops, so a hold miss after routing or an ECO
        loses bits in silicon with sign-off clean.
@@ -127,8 +129,7 @@ fixed. A run marked planned does not exist yet or has not been run.
        meaningless rows. Zero points have no defined result.
      - medium
      - An empty entry is distance all ones and gets zero weight. No neighbour gives zero data and the error bit.
-     - top run ``small`` with two points and with none, one point (planned, the case is generated but not
-       run)
+     - top run ``small``, with two points, one point (``few1``) and none
    * - S5
      - A one-cycle reset during a hand-back lets the top, out of reset one cycle before the tile, take a stale
        beat, so a record is corrupted or a credit exceeds ``CONTEXTS``.
@@ -153,7 +154,7 @@ fixed. A run marked planned does not exist yet or has not been run.
        queries never open.
      - low
      - Software sends a one-beat NOP first, and the interface states that a BEGIN sent first must be repeated.
-     - a case with a BEGIN first after a reset (planned)
+     - top run ``malformed``, whose ``resync`` case starts with a BEGIN after power-up (``runs/top_coverage.rst``)
    * - D4
      - A search holds one stack entry for each interior row on its path, so a nine-level subtree fills the
        eight-entry stack without an overflow, and R6's nine-level test never reaches that exit.
@@ -173,28 +174,31 @@ fixed. A run marked planned does not exist yet or has not been run.
      - medium
      - Room is kept at the pin edges in the bank channels and the feature strip. The buffers follow synthesis, so
        they count against no synthesized limit.
-     - hold repair of the top (planned). Flat timing before it found -10.3 ps at FF on a bank's write data
-       (``runs/flat_timing_first.rst``).
+     - hold repair in the top's clock-tree and global-route stages (``runs/top_route_first.rst``), sign-off hold
+       of the routed top (planned)
    * - D7
      - The read-data path across the tile boundary has 230 ps left only by the macro's typical-only 218 ps. A
        memory half again as slow at SS would miss it.
      - low
      - None now, since sign-off uses the kit's model with a 10% derate. The two spare cycles of the five-cycle
        bound allow a register stage at the top.
-     - sign-off setup at SS with the macro derate (planned). The first top placement left +660 ps on
+     - the tile's sign-off setup at SS (``runs/tile_signoff_first.rst``), the top's with the macro derate
+       (planned). The first top placement left +660 ps on
+
        ``bank_row`` (``runs/top_place_first.rst``).
    * - D8
      - A BANK packet for tile 9 or a FEATURE packet for macro 5 was not a fault, so its rows would go nowhere or
        alias another target.
      - low
      - A target out of range is a header fault.
-     - a case with such a packet (planned), which the model now refuses to generate
+     - top run ``malformed``, whose ``resync`` case sends BANK packets to tiles 9 and 248 and FEATURE packets to
+       macros 4 and 254 (``runs/top_coverage.rst``)
    * - D9
      - Whether the beat that carries a length fault is written was left open, so the RTL and model could differ.
      - low
      - The faulty beat writes nothing.
-     - a case whose memory shows the faulty beat (planned), since the model's cases give the same memory
-       either way
+     - top run ``malformed``, whose ``resync`` case has faulty beats that carry new rows for points that its
+       queries sit on (``runs/top_coverage.rst``)
    * - D10
      - ``hb_request`` stays high for a cycle after the grant and the top sees it one cycle later still. A top that
        grants again on it waits for a record that is not pending and loses count of beats.
@@ -218,7 +222,9 @@ fixed. A run marked planned does not exist yet or has not been run.
        channel.
      - low
      - The channel is planned at about 14 um and the pins use M3 and M5.
-     - ``make check-floorplan`` of pin sides (``runs/tile_place_first.rst``)
+     - ``make check-floorplan`` of pin sides (``runs/tile_place_first.rst``), the tile's detailed route, clean at
+       the bank pins (``runs/tile_route_first.rst``)
+
    * - D14
      - SRAM chip enables are held off only while ``scan_en`` is high, so the capture cycles of a scan test can
        write the memories from random state.
@@ -233,3 +239,71 @@ fixed. A run marked planned does not exist yet or has not been run.
      - None in hardware. The rate target is held on the 1,024-point sustained workload. A link on which a tile
        keeps its request raised for its next record gave 4.19 in the model.
      - model's rate estimate (``runs/model_rate_estimate.rst``), no rate run at 64 points
+   * - D16
+     - Stitching joins each chain's last flop to its scan output and leaves the tie cell and port buffer that held
+       the output low, on a net with the port's name. A netlist written from the DEF joins that net to the port,
+       so a constant fights the last flop of every chain, which is also a functional register.
+     - high
+     - The stitching stage removes such cells where they arise, and the tree stage removes every cell that drives
+       nothing.
+     - the tile's second whole sign-off, with the structure, equivalence, gate-level and power checks passing
+       (``runs/tile_signoff_first.rst``)
+   * - D17
+     - Each top chain went from its ``scan_in`` port on the west edge straight to its first tile chain, up to
+       400 um away, against the half cycle that the tile gives its scan inputs. The eastern tiles missed by
+       24.6 ps.
+     - medium
+     - Each chain starts at two top flops beside its scan input and ends at two beside its scan output, within
+       80 um of the ports.
+     - placed top from -61.7 to +36.0 ps on one global placement (``runs/top_route_scan.rst``),
+       ``make check-floorplan`` of the chains' ends
+   * - D18
+     - The flow constraints timed ``scan_en`` at the core clock with 500 ps outside, so the flow timed a path
+       from the port to the SE pins of tile 2 that missed by 244.9 ps at SS, although only shift uses it.
+     - medium
+     - The flow constraints time ``scan_en`` against the test clock with 3.0 ns outside and still leave it free,
+       so the shift paths stay timed at the core clock.
+     - placed top on the routed tile, whose worst paths lie elsewhere (``runs/top_place_grid.rst``)
+   * - D19
+     - The top's grid builder avoided only the tiles' own shapes, so it laid M6 straps between the tile's pins in
+       the band and let M5 straps of the spine reach 0.17 um into the south tiles, on tracks of the top's buses.
+     - medium
+     - M5 and M6 are blocked over every tile while the grid is built, so only M7 to M9 cross the tiles.
+     - ``make check-floorplan LEVEL=fpi_top``, which fails on the first grid and passes now
+       (``runs/top_place_grid.rst``)
+   * - D20
+     - With M8 and M9 straps of 1.6 um every 25 um and one feed point a bump, the placed top dropped 33.4 mV on
+       VDD on the virus run, three times its share of 11.2 mV, mostly on the path from the bumps to M7 that
+       every tile shares.
+     - high
+     - M8 and M9 pairs of 2.0 um every 6 um, each bump fed over its 16 um pad, and the bump array fixed to the
+       die's corner with a bump on every site (11 x 4).
+     - estimate on the placed top, 6.6 and 7.5 mV (``runs/ir_top.rst``), IR check of the routed top (planned)
+   * - D21
+     - D2's gate on ``m_result_tvalid`` came from the reset register, which drives the tiles from the west
+       half, and ``status_error`` at the west end took ``m_result_tready`` from the east edge in one cycle. Both
+       paths crossed the die and missed by up to 57.2 ps at placement.
+     - medium
+     - A copy of the reset register beside the result port gates ``m_result_tvalid``, and the transfer of an
+       error result is registered at the port, so ``status_error`` rises two cycles after it.
+     - placed top, +158.9 and +162.2 ps (``runs/top_timing_rtl.rst``), top runs ``resets`` and ``malformed``
+   * - D22
+     - The kit's delay cells fell under the bar on ``*xp*`` cells, so the tile's hold repair strung three BUFx2
+       on each ``bank_row`` input. They crowded the bank pins, which stand one track apart, and the detailed
+       route left a short between two of them.
+     - medium
+     - The stages after the tree free the kit's HB delay cells for hold repair.
+     - tile routing with no router violation (``runs/tile_route_first.rst``, runs 2 to 4)
+   * - D23
+     - Macros placed at exact positions leave their pins between routing tracks, so the top's detailed route
+       found no access to 4,332 pins of the SRAMs and tiles.
+     - high
+     - Each macro goes to the nearest position that puts its pins on their tracks, a few tens of nanometres
+       away.
+     - the top's detailed route (``runs/top_route_first.rst``)
+   * - D24
+     - Obstructions of the tile's abstract reach its pin edge and touch some pins, so the top's detailed route
+       leaves violations at the same pins of every south tile.
+     - medium
+     - Open. The abstract needs obstructions that stop short of the pin edge.
+     - the top's detailed route (``runs/top_route_first.rst``), clean route of the top (planned)
