@@ -32,3 +32,23 @@ top_timing_after,fpi_top,synthesis,,,,,,7982.3,49254,runs/top_timing_rtl.rst
 top_timing_after,fpi_top,global,-212.8,-3901.8,31.1,,,,,runs/top_timing_rtl.rst
 top_timing_after,fpi_top,placement,39.5,0.0,20.1,0,,11996.2,79900,runs/top_timing_rtl.rst
 tile_signoff_first_2,fpi_tile,signoff,36.1,0.0,10.6,,0,3952.2,23980,runs/tile_signoff_first.rst
+top_route_scan_old,fpi_top,stitch,-370.3,-8945.3,22.8,,,,,runs/top_route_scan.rst
+top_route_scan_old,fpi_top,placement,-61.7,-757.9,25.1,,,,,runs/top_route_scan.rst
+top_route_scan_new,fpi_top,stitch,-682.0,-30715.3,22.8,,,,,runs/top_route_scan.rst
+top_route_scan_new,fpi_top,placement,36.0,0.0,23.5,,,,,runs/top_route_scan.rst
+top_route_first_t2,fpi_top,cts,33.2,0.0,10.0,,,,,runs/top_route_first.rst
+top_route_first_t2,fpi_top,global_route,-108.6,-3913.1,-1.7,4861,,,,runs/top_route_first.rst
+top_route_first_t3,fpi_top,cts,14.4,0.0,10.0,,,,,runs/top_route_first.rst
+top_route_first_t3,fpi_top,global_route,4.3,0.0,3.0,17,,,,runs/top_route_first.rst
+top_route_first_2,fpi_top,placement,41.5,0.0,19.0,,,,,runs/top_route_first.rst
+top_route_first_2,fpi_top,cts,15.3,0.0,9.5,,,,,runs/top_route_first.rst
+top_route_first_2,fpi_top,global_route,6.9,0.0,14.8,19,,,,runs/top_route_first.rst
+top_route_first_2,fpi_top,detail_route,20.5,0.0,10.6,,157,,,runs/top_route_first.rst
+top_route_first_3,fpi_top,placement,36.0,0.0,23.5,,,,,runs/top_route_first.rst
+top_route_first_3,fpi_top,cts,0.9,0.0,10.0,,,,,runs/top_route_first.rst
+top_route_first_3,fpi_top,global_route,-15.9,-24.3,-1.9,19,,,,runs/top_route_first.rst
+top_route_first_3,fpi_top,detail_route,-34.8,-113.8,-3.4,,67,,,runs/top_route_first.rst
+top_route_first_4,fpi_top,cts,3.2,0.0,10.0,,,,,runs/top_route_first.rst
+top_route_first_4,fpi_top,global_route,-34.3,-854.7,-12.4,2,,,,runs/top_route_first.rst
+top_route_first_4,fpi_top,detail_route,-32.7,-58.2,2.2,,45,,,runs/top_route_first.rst
+top_route_first_3,fpi_top,signoff,-9.7,-38.0,-4.7,,67,,,runs/top_route_first.rst
