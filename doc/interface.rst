@@ -465,8 +465,9 @@ Both status outputs come from registers and follow the events that change them w
 ``status_busy`` is high while any query is in flight (accepted and its result not yet taken), and while a load
 packet is open (a beat without ``s_load_tlast`` has been taken, including beats that are discarded, and the
 beat with ``s_load_tlast`` has not). ``status_error`` is sticky. It is set by a load fault, and by the transfer
-of a result with its error bit, and it is cleared by reset and by a well-formed BEGIN. Both outputs are low
-from cycle a+2 of a reset (see `Reset`_) until new traffic sets them.
+of a result with its error bit, and it is cleared by reset and by a well-formed BEGIN. After the transfer of an
+error result in cycle n, ``status_error`` is high from cycle n+2 unless a reset clears it first. Both outputs are
+low from cycle a+2 of a reset (see `Reset`_) until new traffic sets them.
 
 
 Search tile ports
@@ -651,7 +652,7 @@ b+6 or b+7     ``s_load_tready`` rises, and the load unit is in RESYNC
 ============== =======================================================================================
 
 No port of the top accepts a transfer while the top's logic is in reset. Because the top's handshake outputs
-must already be low in cycle a+1, they follow ``rst_n`` or the reset register directly, and not only the top's
+must already be low in cycle a+1, they follow ``rst_n`` or a register of ``rst_n`` directly, and not only the top's
 internal reset.
 ``s_query_tready`` stays low until a COMMIT. A one-cycle reset (a = b) has the same effect as a longer one.
 
@@ -726,7 +727,7 @@ Test mode
 
 In mode ``shift`` the chip's clock controller gives ``clk`` the 100 MHz test clock and holds ``scan_en`` at 1.
 Each tile has eight chains. The top has 32, and top chain c runs through tile t = c / 4 (integer division) and
-that tile's chains 2k and 2k+1, where k = c mod 4.
+that tile's chains 2k and 2k+1, where k = c mod 4. The RTL connects them as follows.
 
 .. code-block:: text
 
@@ -734,9 +735,13 @@ that tile's chains 2k and 2k+1, where k = c mod 4.
    u_tile<t>.scan_in[2k+1] = u_tile<t>.scan_out[2k]
    scan_out[c]             = u_tile<t>.scan_out[2k+1]
 
-The top's own flops join chain c in the layout. SRAM chip enables are held off while ``scan_en`` is high. The
-stream outputs toggle during shift and mean nothing, and the capture cycles of a test can write the memories,
-so after a scan test you must reset the block and load every bank, feature row and tree word again.
+The top's own flops join chain c in the layout. There the chain starts at two flops of the top beside
+``scan_in[c]``, passes the tile's two chains and then its share of the top's flops, and ends at two flops of the
+top beside ``scan_out[c]``. The chain lengths therefore come from the layout's stitching.
+
+SRAM chip enables are held off while ``scan_en`` is high. The stream outputs toggle during shift and mean nothing,
+and the capture cycles of a test can write the memories, so after a scan test you must reset the block and load
+every bank, feature row and tree word again.
 
 
 Case files for the testbenches
