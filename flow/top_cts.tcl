@@ -39,6 +39,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -max_skew $tree_skew -buf_list $tree_buffers
 detailed_placement
 
+# Find a cell's output net and a net's driver
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getNet] }
@@ -52,7 +53,8 @@ proc driver_of {net} {
 }
 
 # Find the nets of the tree that no clock gate lies behind, with their drivers' clock arrival at SS
-# A net's arrival is the mean of the early and late arrival at its driver's output.
+# A net's arrival is the mean of the early and late arrival at its driver's output. The registers' mean is
+# taken over the first 2,000 ungated registers that the walk meets, which keeps the stage short.
 proc rise_arrival {pin} {
   with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
   if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} { return "" }
