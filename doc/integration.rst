@@ -2,13 +2,15 @@
 Agadir-FPI integration notes
 =============================
 
-You receive Agadir-FPI as one hardened block, ``fpi_top``, about 534 x 221 um, which contains its eight search
+You receive Agadir-FPI as one hardened block, ``fpi_top``, about 537 x 222 um, which contains its eight search
 tiles (``fpi_tile``) and its twelve SRAM macros. It has one clock, one synchronous reset, three AXI4-Stream ports,
 two status outputs and 32 scan chains, and it takes VDD and VSS from bumps over its whole area. Every port, format
 and rule that you need to drive it is in the interface document (``doc/interface.rst``).
 
-The block is not signed off. The tile's flow runs to GDS, and the top's has been run through placement
-(``runs/``). Figures below that come from those runs are marked as such.
+The block is not signed off. The tile's flow runs to GDS and passes its sign-off checks but one
+(``runs/tile_signoff_first.rst``). The top's flow has been run through the clock tree and routing, but its
+detailed route still ends with router violations, so its parasitics and sign-off are not yet available
+(``runs/top_route_first.rst``). Figures below that come from those runs are marked as such.
 
 
 Clocks and modes
@@ -69,10 +71,12 @@ estimate (6.19 cycles), because a tile hands back at most one query every 6 cycl
 Scan
 ====
 
-The block has 32 chains. Top chain c runs through chains 2k and 2k+1 of tile c/4 (k = c mod 4) and through a share
-of the top's own flops, about 1,850 flops a chain in the first placement. The stitching report of the final layout
-gives the exact lengths. You shift with ``scan_en`` at 1 and the 100 MHz test clock, and every port has 3.0 ns
-outside the block in that mode. The stream outputs toggle during shift and mean nothing.
+The block has 32 chains. Top chain c starts at two flops of the top beside ``scan_in[c]``, runs through chains 2k
+and 2k+1 of tile c/4 (k = c mod 4) and a share of the top's own flops, and ends at two flops beside
+``scan_out[c]``. A chain holds about 1,830 flops in the current placement (``runs/top_route_scan.rst``), and the
+stitching report of the final layout gives the exact lengths. You shift with ``scan_en`` at 1 and the 100 MHz
+test clock, and every port has 3.0 ns outside the block in that mode. The stream outputs toggle during shift
+and mean nothing.
 
 The SRAM chip enables are held off while ``scan_en`` is high, but the capture cycles of a test can write the
 memories from random state. After a scan test you must reset the block and load every bank, feature row and tree
@@ -88,8 +92,10 @@ engine), and ``rst_n``, the status outputs and the scan ports 500 ps. Every mini
 timing assumes a BUFx2 drive at every input, the clock included, and a load of 10 fF at every port. The timing
 views are written without the input drives, so your own drivers apply to them.
 
-The constraints compute each budget from the mean clock arrival with a procedure of the sign-off command
-(``at_mean_arrival``). If your timer lacks it, replace that call by the block's mean clock latency.
+The constraints compute each budget from the mean clock arrival. Every SDC of the block, the hand-off views
+``LEVEL_func.sdc`` and ``LEVEL_shift.sdc`` among them, sources the sign-off command's helper file
+(``/opt/signoff/sdc.tcl``) and calls its procedure ``at_mean_arrival``. If your timer lacks that file, replace
+each call by the block's mean clock latency in that mode.
 
 
 Pins and outline
@@ -104,12 +110,14 @@ so you route no signal over the block. The LEF abstract gives the exact pin plac
 Power and bumps
 ===============
 
-The block has one supply domain, VDD and VSS. Its M9 mesh is fed by a 10 x 4 bump array at 50 um pitch over the
-whole block, with VDD and VSS alternating in a checkerboard, 20 bumps for each rail. The static IR drop is held to
-3% of supply per rail at 1.25 times the power-virus power, counted from the bumps, so the package and bump
-resistance lie outside the block's budget. The macros are counted at 2.0 mW for each bank and 3.5 mW for each
-feature macro. The power-virus run gives the block's power. Until it is recorded, take the specification's
-estimate of about 150 mW for the tiles and macros alone.
+The block has one supply domain, VDD and VSS. Its M9 mesh is fed by an 11 x 4 bump array at 50 um pitch over the
+whole block, with VDD and VSS alternating in a checkerboard, 22 bumps for each rail. The array starts half a pitch
+inside the block's lower left corner, and ``signoff/fpi_top_bumps.toml`` lists the points at which the analysis
+feeds each bump. The static IR drop is held to 3% of supply per rail at 1.25 times the power-virus power, counted
+from the bumps, so the package and bump resistance lie outside the block's budget. The macros are counted at
+2.0 mW for each bank and 3.5 mW for each feature macro. On the power-virus run the placed block draws about
+146 mW at 0.7 V, an estimate from placement wires (``runs/ir_top.rst``), of which each routed tile draws 8.76 mW
+(``runs/tile_signoff_first.rst``).
 
 
 Building the hand-off views
@@ -126,12 +134,24 @@ command                          result
                                  legalized placement, each stage in a folder of its own
 ``make final LEVEL=L``           clock tree, global and detailed routing, antenna repair, fill and the final
                                  layout, with its netlist and SPEF
+``make STAGE LEVEL=L``           the layout up to one stage, where STAGE is ``floorplan``, ``power``, ``scan``,
+                                 ``global``, ``stitch``, ``place``, ``cts``, ``global_route``,
+                                 ``detail_route``, ``antenna``, ``fill`` or ``final``
 ``make views LEVEL=L``           Liberty at SS, TT and FF, the SPEF of each corner once routed, the netlist and
                                  the LEF abstract, in ``views/`` (``VIEWS_FROM=place`` takes the placed layout)
 ``make gds LEVEL=L``             GDS of the final layout, with the kit's cells and, at the top, the tiles' GDS
                                  merged in
 ``make route-tile``              the tile's GDS and views
+``make route-top``               the top's GDS and the picture of its final layout, with the tile's views built
+                                 first
+``make synth-tile``              the tile's synthesis
+``make synth-top``               the top's synthesis
+``make place-tile``              the tile's legalized placement
 ``make route-picture LEVEL=L``   picture of the final layout
+``make picture LEVEL=L``         picture of the legalized placement
+``make bumps``                   the bump feed points of the top's supply analysis, from its power grid
+``make feeds``                   the tile's feed points, where the top's M7 straps land on its M6 pins
+
 ``make handoff``                 the hand-off views of both levels in ``build/handoff/LEVEL/``, built from the
                                  final layouts (``make views-handoff`` does the same)
 ``make signoff``                 both levels rebuilt to GDS, the sign-off of each and the project's own checks,
@@ -193,6 +213,9 @@ command                          check
                                  mutants, the tile through placement with its checks, the top's synthesis
 ``make check-floorplan``         floorplan, pin and scan targets of the placed level
 ``make early``                   early sign-off of the placed level's constraints and taps
+``make early-synth``             early sign-off on the synthesized netlist, for a level that is not placed
+``make top-report``              spine density and routing congestion of the placed top
+``make top-picture``             placement density picture of the placed top
 ``make equivalence``             equivalence of the placed netlist with the RTL
 ``make scan-shift``              a pattern shifted through every chain of the placed netlist
                                  (``NETLIST_STAGE=final`` takes the routed one)
