@@ -404,13 +404,13 @@ end). Each channel is centred under its tile's bank pins, which sit within 14 um
 edge on M5. The rest of the tile's pins spread along the rest of its edge on M3.
 
 The query ingress, the load unit and the stream arbiter sit at the spine's west end beside the input ports. The
-reset register drives every tile and gates the result valid at the east edge, so timing-driven placement places
-it between them. The upper tree, the walkers, the pool and the link control sit at the spine's centre over tile
-columns 1 and 2, at an equal distance from the eight tiles, and each column's load bus stage sits at that column's
-bank channel. The spine widens at its east end to the die's full height. There the four feature macros stand in
-two columns of two, with their pin edges facing each other across a blend strip of 30.24 um that holds the result
-path. The two macros of each column lie against the north and south die edges, and the result pins leave on the
-east edge between the eastern pair.
+reset register drives every tile, so timing-driven placement places it in the west half, and its copy in the result
+path sits beside the result port. The upper tree, the walkers, the pool and the link control sit at the spine's
+centre over tile columns 1 and 2, at an equal distance from the eight tiles, and each column's load bus stage sits
+at that column's bank channel. The spine widens at its east end to the die's full height. There the four feature
+macros stand in two columns of two, with their pin edges facing each other across a blend strip of 30.24 um that
+holds the result path. The two macros of each column lie against the north and south die edges, and the result pins
+leave on the east edge between the eastern pair.
 
 Tiles route on M1 to M6 and the top on M1 to M7. One third of each tile's M6 tracks, a band along its
 spine-facing edge, is left to the top. The tile keeps its base M6 strap pitch in the band and adds no M6 there.
@@ -459,7 +459,7 @@ feeds each rail only at its own bumps, and counts 2.0 mW for each bank and 3.5 m
 Sizes and margins
 =================
 
-The sizes below come from the first synthesis and placement of each level, which corrected the plan's estimates.
+The sizes below come from the synthesis and placement runs of each level, which corrected the plan's estimates.
 Every figure that rests on the SRAM macros' timing comes from an abstract model with a typical view only, so it
 stays an estimate.
 
