@@ -168,7 +168,22 @@ set west_region [format "left:%.3f-%.3f" [expr {$south_top + $macro_halo}] [expr
 set east_region [format "right:%.3f-%.3f" [expr {$feature_height + $macro_halo}] [expr {$feature_top - $macro_halo}]]
 set_io_pin_constraint -region $west_region -pin_names $west_names
 set_io_pin_constraint -region $east_region -pin_names $east_names
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks
+
+# Keep the pins off the M6 strap pairs, which the grid runs to the die's edge
+# A pin on a strap's track shorts with it, and one beside it breaks the end-of-line rules, so every pair's
+# height and a clearance on each side is closed to pins on both edges.
+set strap_clearance 0.25
+set strap_pitch [dict get $m6_strap -pitch]
+set pair_bottom [expr {[dict get $m6_strap -offset] - [dict get $m6_strap -width] / 2 - $strap_clearance}]
+set pair_height [expr {2 * [dict get $m6_strap -width] + [dict get $m6_strap -spacing] + 2 * $strap_clearance}]
+set closed_stretches {}
+for {set y $pair_bottom} {$y < $die_height} {set y [expr {$y + $strap_pitch}]} {
+  foreach edge {left right} {
+    lappend closed_stretches -exclude [format "%s:%.3f-%.3f" $edge [expr {max(0.0, $y)}] [expr {min($die_height, $y + $pair_height)}]]
+  }
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks \
+  {*}$closed_stretches
 puts "[llength $west_names] pins on the west edge, [llength $east_names] on the east edge"
 
 save_stage
