@@ -18,7 +18,7 @@ top next to it. The settings are ``chain_head_flops`` and ``chain_tail_flops`` i
 its port. The lower sixteen scan inputs sit at the spine's south edge, where the nearest free flops of
 the west units are 50 to 70 um away.
 
-Both stitches were run on one global placement of the RTL of commit ``8cb6669`` and placed with
+Both stitches were run on one global placement of the RTL of commit ``38edcee`` and placed with
 ``flow/place.tcl``, with 2 threads for the old stitch and 4 for the new one::
 
    make place LEVEL=fpi_top BUILD=build/top_route/impl
@@ -35,7 +35,7 @@ hold WNS, ideal clocks                       +25.1 ps        +23.5 ps
 ===========================================  ==============  ==============
 
 The new stitch starts worse because its long wires are not buffered until the placement's repair, which
-then closes them. On an earlier placement of the same RTL the scan paths of the new stitch met with room:
+then closes them. On a first placement, of the RTL before commit ``c5e471b``, the scan paths of the new stitch met with room:
 inputs to their head flops +129.8 ps, the tiles' scan inputs +176.6 ps and the scan outputs +285.9 ps. The
 worst path of the placed top is now the blend unit's accumulator.
 
