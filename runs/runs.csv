@@ -51,4 +51,4 @@ top_route_first_3,fpi_top,detail_route,-34.8,-113.8,-3.4,,67,,,runs/top_route_fi
 top_route_first_4,fpi_top,cts,3.2,0.0,10.0,,,,,runs/top_route_first.rst
 top_route_first_4,fpi_top,global_route,-34.3,-854.7,-12.4,2,,,,runs/top_route_first.rst
 top_route_first_4,fpi_top,detail_route,-32.7,-58.2,2.2,,45,,,runs/top_route_first.rst
-top_route_first_3,fpi_top,signoff,-9.7,-38.0,-4.7,,67,,,runs/top_route_first.rst
+top_route_first_3,fpi_top,signoff,-9.7,-38.0,-4.7,,76,14337.8,111892,runs/top_route_first.rst
