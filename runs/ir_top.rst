@@ -109,10 +109,21 @@ which moves with any change of the grid. The 55 edges of the new grid lie along 
 over column 2 (y = 65.5 to 67.3 um), each one track over its derated capacity. Neither the overflow nor the
 timing follows the grid, so the new grid was kept for its drop.
 
+The new grid's top was then routed in detail with the stages of commit ``34ebfdf``. It ended with +25.6 ps
+of setup at SS, +7.5 ps of hold at FF and 108 router violations, all on M3 to M6 and all at the ports on
+the west and east edges (33 shorts on M6, for example at (0.00, 129.95) um)::
+
+   Viol/Layer          M3     V4     M5     V5     M6
+   Short                0      0     10      0     33
+
+None lies on M7, M8, M9 or their vias. The final stage then refused extraction for 31 port nets that touch
+another net's metal, the fault that keeps the top's pins off the M6 straps in commit ``7555028``, so no
+sign-off run of the routed top was possible here.
+
 Not run
 -------
 
-The sign-off power and IR checks of the top wait for the routed top. The estimate uses placement's wire
+The sign-off power and IR checks of the top wait for a routed top that extracts. The estimate uses placement's wire
 estimates for power, and the top bench's activity was counted once, on a placement of the earlier commit
 ``adbcd2d``. Pins whose names the later placements do not share take the activity that the power analysis
 propagates to them. The detailed route of the new grid was
