@@ -64,6 +64,8 @@ reason = "bits 63 to 52 of a query beat are reserved, must be zero and are ignor
 # Its drop is fed only at the bumps (signoff/fpi_top_bumps.toml).
 [power]
 workload = "test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 
 # Beat 0 with every context of a tile taken
 [[coverage.exclude]]
