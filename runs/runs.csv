@@ -52,3 +52,7 @@ top_route_first_4,fpi_top,cts,3.2,0.0,10.0,,,,,runs/top_route_first.rst
 top_route_first_4,fpi_top,global_route,-34.3,-854.7,-12.4,2,,,,runs/top_route_first.rst
 top_route_first_4,fpi_top,detail_route,-32.7,-58.2,2.2,,45,,,runs/top_route_first.rst
 top_route_first_3,fpi_top,signoff,-9.7,-38.0,-4.7,,76,14337.8,111892,runs/top_route_first.rst
+top_route_first_5,fpi_top,placement,26.1,0.0,22.9,,,,,runs/top_route_first.rst
+top_route_first_5,fpi_top,cts,8.8,0.0,9.7,,,,,runs/top_route_first.rst
+top_route_first_5,fpi_top,global_route,9.7,0.0,-5.0,1,,,,runs/top_route_first.rst
+top_route_first_5,fpi_top,detail_route,,,,,115,,,runs/top_route_first.rst

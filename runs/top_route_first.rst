@@ -146,6 +146,13 @@ adds 206 to 234 ps of its own (its final stage's figures), so the tiles' registe
 Across the block that is 98.3 ps at SS and 63.8 ps at FF, just inside the 100 ps target. It was not
 measured by flat timing, and the latest registers (the pool entries' ``root`` bits) decide it.
 
+Run 5 built the same RTL again from the floorplan with the scripts of commit ``8ee5807``, which hold the HB
+fix and the top's newer M8 and M9 straps (2.0 um pairs every 6 um). It placed at +26.1 ps, met setup after
+the tree (+8.8 ps at SS) and after global routing (+9.7 ps, one overflowing edge, hold -5.0 ps at FF), but
+its detailed route did not converge: 24,188 violations at the start, 305 after ten passes and still 115
+after 14 iterations and 21 minutes, so it was stopped. Whether the new straps take room from the top's M7
+wires was not checked.
+
 Sign-off
 --------
 
