@@ -56,3 +56,4 @@ top_route_first_5,fpi_top,placement,26.1,0.0,22.9,,,,,runs/top_route_first.rst
 top_route_first_5,fpi_top,cts,8.8,0.0,9.7,,,,,runs/top_route_first.rst
 top_route_first_5,fpi_top,global_route,9.7,0.0,-5.0,1,,,,runs/top_route_first.rst
 top_route_first_5,fpi_top,detail_route,,,,,115,,,runs/top_route_first.rst
+tile_signoff_pass,fpi_tile,signoff,39.5,0.0,10.7,,0,3939.7,23662,runs/tile_signoff_first.rst

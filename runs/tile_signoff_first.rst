@@ -74,3 +74,35 @@ markers of the ten rules that stock blocks also break. ASAP7 has no LVS deck, so
 traced to the cells' pins and no device was extracted. The IR run fed the tile at the feed points of
 ``signoff/fpi_tile_feeds.toml`` as they stood in the working tree then. A whole run with the ``[[retimed]]``
 entry has not been made yet.
+
+Run 3: signed off
+-----------------
+
+Commit ``6fe8b44`` was exported into a clean checkout beside the repository and built there from an empty build
+folder with ``make route-tile``, then judged with ``signoff run signoff/fpi_tile.toml -j 4 --record``. The run took
+29 minutes on a shared machine and ended::
+
+   PASS  rtl          5 of 5 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS fpi_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+=========================================  ==========
+figure                                     run 3
+=========================================  ==========
+setup WNS, SS (ps)                         +39.5
+hold WNS, FF (ps)                          +10.7
+clock skew (ps)                            22.9
+port registers from the mean arrival (ps)  11.5
+clock slew at TT (ps)                      31.8
+power on the virus run, TT (mW)            8.81
+IR drop, worst rail (% of 0.7 V)           0.330
+cells placed, cell area (um2)              23,662, 3,939.7
+mutants caught, all and control            29 of 30, 20 of 20
+coverage, lines and branches               100%, 100%
+=========================================  ==========
+
+The IR run fed the tile where the top's M7 straps land on its M6 pins (``signoff/fpi_tile_feeds.toml`` of that
+commit). The figures are in ``runs/signoff.csv``. The notes of run 2 on the DRC windows, the stock markers and the
+LVS trace hold for this run too (23,316 stock markers, 36 of 70 windows).
