@@ -220,23 +220,6 @@ $(BUILD)/fpi_top/place/density.png: $(BUILD)/fpi_top/place/layout.odb flow/top_p
 
 FORCE:
 
-# Flat timing of the block, one session for each corner and mode
-# Each level's database defaults to its latest stage, from which the netlist is written and the parasitics
-# extracted. Other files can be named, for example FLAT_TILE_SPEF="SS=tile_SS.spef FF=tile_FF.spef".
-FLAT_STAGES := place cts global_route detail_route antenna fill final
-FLAT_TILE_DB ?= $(lastword $(wildcard $(foreach stage,$(FLAT_STAGES),$(BUILD)/fpi_tile/$(stage)/layout.odb)))
-FLAT_TOP_DB ?= $(lastword $(wildcard $(foreach stage,$(FLAT_STAGES),$(BUILD)/fpi_top/$(stage)/layout.odb)))
-FLAT_TILE_NETLIST ?=
-FLAT_TOP_NETLIST ?=
-FLAT_TILE_SPEF ?=
-FLAT_TOP_SPEF ?=
-.PHONY: flat-timing
-flat-timing:
-	python3 scripts/flat_timing.py --layout "$(LAYOUT)" --out build/flat_timing \
-	--tile-db "$(FLAT_TILE_DB)" --top-db "$(FLAT_TOP_DB)" \
-	--tile-netlist "$(FLAT_TILE_NETLIST)" --top-netlist "$(FLAT_TOP_NETLIST)" \
-	--tile-spef $(FLAT_TILE_SPEF) --top-spef $(FLAT_TOP_SPEF)
-
 # Tests of the continuous integration
 .PHONY: test equivalence early-synth scan-shift reset-x
 test:
@@ -318,6 +301,23 @@ $(call level_files,reset-x/passed): $(BUILD)/%/reset-x/passed: $(BUILD)/%/reset-
 	@touch $@
 
 reset-x: $(BUILD)/$(LEVEL)/reset-x/passed
+
+# Flat timing of the block, one session for each corner and mode
+# Each level's database defaults to its latest stage, from which the netlist is written and the parasitics
+# extracted. Other files can be named, for example FLAT_TILE_SPEF="SS=tile_SS.spef FF=tile_FF.spef".
+FLAT_STAGES := place cts global_route detail_route antenna fill final
+FLAT_TILE_DB ?= $(lastword $(wildcard $(foreach stage,$(FLAT_STAGES),$(BUILD)/fpi_tile/$(stage)/layout.odb)))
+FLAT_TOP_DB ?= $(lastword $(wildcard $(foreach stage,$(FLAT_STAGES),$(BUILD)/fpi_top/$(stage)/layout.odb)))
+FLAT_TILE_NETLIST ?=
+FLAT_TOP_NETLIST ?=
+FLAT_TILE_SPEF ?=
+FLAT_TOP_SPEF ?=
+.PHONY: flat-timing
+flat-timing:
+	python3 scripts/flat_timing.py --layout "$(LAYOUT)" --out build/flat_timing \
+	--tile-db "$(FLAT_TILE_DB)" --top-db "$(FLAT_TOP_DB)" \
+	--tile-netlist "$(FLAT_TILE_NETLIST)" --top-netlist "$(FLAT_TOP_NETLIST)" \
+	--tile-spef $(FLAT_TILE_SPEF) --top-spef $(FLAT_TOP_SPEF)
 
 # Floorplan and cell targets that sign-off does not measure
 # The levels' databases and netlists are those of the flat timing, the outline is the tile's floorplan.
