@@ -647,17 +647,18 @@ for the sustained workload, and the runs at 64 and 256 points check results but 
 Implementation status
 =====================
 
-The tile runs from RTL to GDS with its views (``make route-tile``). Its second whole sign-off passed every check but
-``rtl`` (``runs/tile_signoff_first.rst``, run 2).
+The tile runs from RTL to GDS with its views (``make route-tile``), and it is signed off: a whole run of the
+sign-off command on commit ``6fe8b44``, built from an empty folder, ended in SIGNOFF PASS
+(``runs/tile_signoff_first.rst``, run 3).
 
 ========================================== ============== ==============
-tile figure, sign-off run 2                value          limit
+tile figure, sign-off run 3                value          limit
 ========================================== ============== ==============
-setup WNS, ``func`` at SS                  +36.1 ps       0
-hold WNS at FF, both modes                 +10.6 ps       0
-clock skew over all registers              27.5 ps        80 ps
-power on the virus run, TT                 8.76 mW
-static drop, worst rail                    0.287%         0.8%
+setup WNS, ``func`` at SS                  +39.5 ps       0
+hold WNS at FF, both modes                 +10.7 ps       0
+clock skew over all registers              22.9 ps        80 ps
+power on the virus run, TT                 8.81 mW
+static drop, worst rail                    0.330%         0.8%
 DRC violations judged                      0
 mutants caught, all and control            29 and 20      26 of 30 all
 lines and branches covered                 100%           90%
@@ -666,7 +667,7 @@ lines and branches covered                 100%           90%
 The ``rtl`` check could not pair 885 registers, every context's best list and 21 of the merge's 28 comparison
 registers, because synthesis restructures the comparisons that feed them. The equivalence checker proves the routed
 netlist equal to the RTL with registers unpaired, so the merge's comparison registers are listed as retimed in
-``signoff/fpi_tile.toml``, and ``--only rtl`` then passes. A whole run with that entry has not been made. The ASAP7
+``signoff/fpi_tile.toml``, and run 3 passes ``rtl`` with it. The ASAP7
 DRC deck ran on 36 of the die's 70 windows, and without an LVS deck the metal was traced to the cells' pins only.
 
 The top has been placed on the routed tile's views and meets setup after placement with +39.5 ps and hold with
@@ -678,6 +679,14 @@ route the registers spread over 98.3 ps at SS across the block, just inside the 
 has not yet confirmed. The top's sign-off, its IR check and the scan shift simulation of its new chains have not
 run.
 
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``38edcee``, the last commit that changed ``rtl/``. Both testbenches
+reach 100% of the RTL's lines and branches there (``runs/tile_coverage.rst``, ``runs/top_coverage.rst``), and CI
+checks coverage from this freeze on. After it, an RTL change needs a reason from a report, a review or a failing
+test, and its commit names that reason.
 
 Verification
 ============

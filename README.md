@@ -39,8 +39,9 @@ Closed:
 
 - the specification, interface, integration notes and design review (`doc/`);
 - the reference model, its cases and rate estimate (`model/`, `tests/cases/`, `runs/model_rate_estimate.rst`);
-- the RTL of both levels, with 100% line and branch coverage and the mutant bars met by both testbenches
-  (`runs/tile_coverage.rst`, `runs/top_coverage.rst`);
+- the RTL of both levels, frozen at commit 38edcee, with 100% line and branch coverage and the mutant bars met by
+  both testbenches (`runs/tile_coverage.rst`, `runs/top_coverage.rst`); CI checks coverage from the freeze on, and
+  a later RTL change needs a reason from a report, a review or a failing test;
 - the tile from RTL to GDS and its views, signed off;
 - the top's floorplan, power grid with its bump array, and placement at +36.0 ps (`runs/top_route_scan.rst`).
 
