@@ -41,9 +41,9 @@ not_run() {
 # Reference model
 step model python3 model/selftest.py
 
-# Sign-off function checks of both levels, and mutants once a level's bench passes
+# Sign-off function checks and coverage of both levels, and mutants once a level's bench passes
 for level in fpi_tile fpi_top; do
-  if step function_$level signoff run signoff/$level.toml --only lock,design,bench -j "$JOBS" \
+  if step function_$level signoff run signoff/$level.toml --only lock,design,bench,coverage -j "$JOBS" \
     --out "$OUT/signoff-$level"; then
     step mutants_$level signoff run signoff/$level.toml --only mutants -j "$JOBS" --out "$OUT/mutants-$level"
   else
