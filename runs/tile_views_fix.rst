@@ -67,7 +67,8 @@ minimum period on ``clk``, FF (ps)                      560.4            670.7
 
 The pin figures come from a script that compares every signal pin's rectangles with the ``OBS`` rectangles of
 the same layer in the written LEF. The periods are read from the written Liberty files. Both abstract and
-Liberty files read back into the router without a fault (one cell, 418 terminals, 11,067 obstructions).
+Liberty files read back into the router without a fault (one cell, 418 terminals, 11,067 obstructions),
+and into OpenROAD and OpenSTA as the sign-off command reads them.
 
 Open
 ----
