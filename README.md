@@ -48,9 +48,10 @@ Closed:
 Open, each in `signoff/pending`:
 
 - the top's routing: 76 router violations and 14 shorts after its first route, about 30 of them at tile pins that
-  the tile abstract's obstructions touch, and a route on the newer M8 and M9 grid that did not converge;
-- the top's timing after routing (-9.7 ps setup, -4.7 ps hold) and the tiles' minimum period of 1,153 ps in their
-  slow view, which fails `min_period` at the top although the tile meets 1 ns itself;
+  the tile abstract's obstructions touched, and a route on the newer M8 and M9 grid that did not converge; the
+  abstract now keeps every pin clear (`runs/tile_views_fix.rst`), but the top has not been routed on it;
+- the top's timing after routing (-9.7 ps setup, -4.7 ps hold) and `min_period` on the tiles, whose slow view
+  stated 1,153 ps then and now states the registers' own 971 ps, not yet checked at the top;
 - the top's DRC, LVS, power, IR, gate-level and equivalence checks, which wait for a clean route;
 - flat timing and skew on the final databases, and the M6 band use over the tiles.
 
