@@ -26,6 +26,8 @@ BLOCKS_fpi_tile :=
 BLOCKS_fpi_top := fpi_tile
 block_libs = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/SS.lib)
 block_lefs = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/abstract.lef)
+# The stages after placement read each block's view of every corner, which the slow view's rule writes too
+block_corner_libs = $(foreach block,$(BLOCKS_$(1)),$(foreach corner,TT FF,$(BUILD)/$(block)/views/$(corner).lib))
 
 # Parameters of a trial synthesis, for example PARAMETERS=CONTEXTS=6
 PARAMETERS ?=
@@ -68,19 +70,21 @@ before_stitch := global
 before_place := stitch
 
 # Stages after placement, at the slow and fast corners together
-ROUTE_STAGES := cts global_route detail_route antenna fill final
+ROUTE_STAGES := cts global_route detail_route eco antenna fill final
 STAGES += $(ROUTE_STAGES)
 .PHONY: $(ROUTE_STAGES)
 script_cts := flow/cts.tcl
 script_global_route := flow/global_route.tcl
 script_detail_route := flow/detail_route.tcl
+script_eco := flow/eco.tcl
 script_antenna := flow/antenna.tcl
 script_fill := flow/fill.tcl
 script_final := flow/final.tcl
 before_cts := place
 before_global_route := cts
 before_detail_route := global_route
-before_antenna := detail_route
+before_eco := detail_route
+before_antenna := eco
 before_fill := antenna
 before_final := fill
 $(foreach stage,$(ROUTE_STAGES) views,$(eval setup_$(stage) := flow/open_corners.tcl))
@@ -106,6 +110,7 @@ stage_input = $(if $(before_$(call stage_of,$(1))),$(BUILD)/$(call level_of,$(1)
 stage_files = $(call stage_input,$(1)) $(call script_of,$(1)) flow/open.tcl flow/asap7.tcl \
               flow/$(call level_of,$(1)).tcl constraints/$(call level_of,$(1))_flow.sdc \
               $(call block_libs,$(call level_of,$(1))) $(call block_lefs,$(call level_of,$(1))) \
+              $(if $(setup_$(call stage_of,$(1))),$(call block_corner_libs,$(call level_of,$(1)))) \
               $(setup_$(call stage_of,$(1)))
 
 # Each level's stage files are named in static rules, because make takes no pattern rule twice in one chain,
@@ -305,7 +310,7 @@ reset-x: $(BUILD)/$(LEVEL)/reset-x/passed
 # Flat timing of the block, one session for each corner and mode
 # Each level's database defaults to its latest stage, from which the netlist is written and the parasitics
 # extracted. Other files can be named, for example FLAT_TILE_SPEF="SS=tile_SS.spef FF=tile_FF.spef".
-FLAT_STAGES := place cts global_route detail_route antenna fill final
+FLAT_STAGES := place cts global_route detail_route eco antenna fill final
 FLAT_TILE_DB ?= $(lastword $(wildcard $(foreach stage,$(FLAT_STAGES),$(BUILD)/fpi_tile/$(stage)/layout.odb)))
 FLAT_TOP_DB ?= $(lastword $(wildcard $(foreach stage,$(FLAT_STAGES),$(BUILD)/fpi_top/$(stage)/layout.odb)))
 FLAT_TILE_NETLIST ?=

@@ -108,6 +108,19 @@ set hold_margin 10
 # wires take a few picoseconds of it at FF.
 set route_adjustments {M2-M5 0.1 M6-M7 0.0}
 set route_hold_margin 15
+# The first routes left shorts at the banks' pin edges in the channels of columns 1 and 2 (runs 3 and 5), so
+# M5 and M6 keep part of their capacity there for the pins' own wires.
+set bank_channel_layers {M5 M6}
+set bank_channel_adjustment 0.3
+
+# Timing ECO on the routed layout
+# The routed top missed setup by 9.7 ps and hold by 4.7 ps at sign-off with no repair after detailed
+# routing (run 3). The ECO runs where an endpoint is under the target on the flow's extraction, whose setup
+# read 25 ps worse than sign-off's and hold 1.3 ps better, and repairs to the margins.
+set eco_setup_target 0
+set eco_hold_target 5
+set eco_setup_margin 5
+set eco_hold_margin 8
 
 # Fill of each threshold, which must match the implant of the cells beside it
 set fill_cells {}

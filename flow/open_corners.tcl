@@ -16,8 +16,18 @@ foreach lef [concat $cell_lefs $macro_lefs $::env(BLOCK_LEFS)] {
 # The stages after the tree time setup and hold at SS and FF together. The views take one corner a session.
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {SS FF}}]
 define_corners {*}$corners
+# A hardened block is read at each corner from its own view of that corner. The Makefile names the slow
+# views, and each corner's view lies beside it; reading the slow view at FF had hidden hold misses at the top.
 foreach corner $corners {
-  foreach lib [concat $cell_libs($corner) $macro_libs $::env(BLOCK_LIBS)] {
+  set block_libs {}
+  foreach lib $::env(BLOCK_LIBS) {
+    set corner_lib [file join [file dirname $lib] $corner.lib]
+    if {![file exists $corner_lib]} {
+      error "no $corner view beside $lib"
+    }
+    lappend block_libs $corner_lib
+  }
+  foreach lib [concat $cell_libs($corner) $macro_libs $block_libs] {
     read_liberty -corner $corner $lib
   }
 }
