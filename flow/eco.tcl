@@ -31,91 +31,90 @@ if {!$needed} {
   puts $file "no endpoint under the targets of $eco_setup_target ps (setup) and $eco_hold_target ps (hold)"
   close $file
   save_stage
-  return
-}
+} else {
+  # Each cell's master and place before the repair
+  set old {}
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set old [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] $nets]
+  }
 
-# Each cell's master and place before the repair
-set old {}
-foreach inst [$block getInsts] {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend nets [$net getName]
+  global_route -start_incremental
+  set_dont_use [get_lib_cells */HB*]
+  repair_timing -setup -setup_margin $eco_setup_margin
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin $eco_hold_margin
+
+  # Legalize the new and resized cells around the locked ones
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old $name] || [lindex [dict get $old $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-  dict set old [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] $nets]
-}
-
-global_route -start_incremental
-set_dont_use [get_lib_cells */HB*]
-repair_timing -setup -setup_margin $eco_setup_margin
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $eco_hold_margin
-
-# Legalize the new and resized cells around the locked ones
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $old $name] || [lindex [dict get $old $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old $name] && [$inst getPlacementStatus] eq "LOCKED" && [lindex [dict get $old $name] 2] eq "PLACED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement
-
-# Take the wires off every net whose pins changed or moved
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old $name] && [lindex [dict get $old $name] 0] eq [[$inst getMaster] getName] &&
-      [lindex [dict get $old $name] 1] eq [$inst getLocation]} {
-    continue
-  }
-  if {[dict exists $old $name]} {
-    incr moved
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old $name] && [$inst getPlacementStatus] eq "LOCKED" && [lindex [dict get $old $name] 2] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
     }
   }
-}
-# A removed buffer leaves the net that takes over its loads with wires to pins that are gone
-set removed 0
-foreach name [dict keys $old] {
-  if {[$block findInst $name] ne "NULL"} continue
-  incr removed
-  foreach net_name [lindex [dict get $old $name] 3] {
-    set net [$block findNet $net_name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  check_placement
+
+  # Take the wires off every net whose pins changed or moved
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old $name] && [lindex [dict get $old $name] 0] eq [[$inst getMaster] getName] &&
+        [lindex [dict get $old $name] 1] eq [$inst getLocation]} {
+      continue
+    }
+    if {[dict exists $old $name]} {
+      incr moved
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
   }
-}
-puts $file [format "new or resized cells %d, moved cells %d, removed cells %d" [llength $changed] $moved $removed]
-global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
-detailed_route -output_drc $out/drc.rpt -verbose 1
-save_stage
+  # A removed buffer leaves the net that takes over its loads with wires to pins that are gone
+  set removed 0
+  foreach name [dict keys $old] {
+    if {[$block findInst $name] ne "NULL"} continue
+    incr removed
+    foreach net_name [lindex [dict get $old $name] 3] {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts $file [format "new or resized cells %d, moved cells %d, removed cells %d" [llength $changed] $moved $removed]
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
+  detailed_route -output_drc $out/drc.rpt -verbose 1
+  save_stage
 
-# Timing on extracted wires, after the database is saved
-extract_parasitics -ext_model_file $rcx_rules -for_timing
-set after {}
-foreach corner $corners {
-  lappend after $corner [corner_slack $corner max] [corner_slack $corner min]
+  # Timing on extracted wires, after the database is saved
+  extract_parasitics -ext_model_file $rcx_rules -for_timing
+  set after {}
+  foreach corner $corners {
+    lappend after $corner [corner_slack $corner max] [corner_slack $corner min]
+  }
+  puts $file "after $after"
+  close $file
+  puts "extracted slack after the ECO (corner, setup, hold in ps): $after"
+  report_corners extracted
 }
-puts $file "after $after"
-close $file
-puts "extracted slack after the ECO (corner, setup, hold in ps): $after"
-report_corners extracted
