@@ -12,6 +12,11 @@ set core_margin 0.54
 # scan ports over its own eighth of the width.
 set pin_edge top
 set pin_layers {M3 M5}
+# The pins were 84 nm long on M5 and 37 nm on M3. On the south row the top's nearest M6 track crossed an
+# M5 pin 12 nm from its inner end, so the via's landing reached the tile's own metal beside it, and the
+# top's router left about 770 spacing and end-of-line faults at the south tiles' pins (none on the north
+# row, where the track phase differs). 200 nm hold three M6 and four M4 tracks of the top.
+set pin_length 0.2
 set bank_pins {bank_read bank_addr* bank_row*}
 set bank_channel_center 0.5
 set bank_pin_span 14.0

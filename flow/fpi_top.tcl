@@ -21,6 +21,9 @@ set bank_master fakeram7_64x256
 set bank_tile_pins {bank_read bank_addr* bank_row*}
 set bank_channel 14.04
 set bank_spine_gap 2.16
+# Strip beyond the halo along each bank's pin edge where placement keeps the cell density low
+set bank_pin_strip 6.0
+set bank_pin_strip_density 30
 
 # Feature store
 # Two columns of two at the east end, pin edges facing each other across the blend strip.
@@ -108,10 +111,6 @@ set hold_margin 10
 # wires take a few picoseconds of it at FF.
 set route_adjustments {M2-M5 0.1 M6-M7 0.0}
 set route_hold_margin 15
-# The first routes left shorts at the banks' pin edges in the channels of columns 1 and 2 (runs 3 and 5), so
-# M5 and M6 keep part of their capacity there for the pins' own wires.
-set bank_channel_layers {M5 M6}
-set bank_channel_adjustment 0.3
 
 # Timing ECO on the routed layout
 # The routed top missed setup by 9.7 ps and hold by 4.7 ps at sign-off with no repair after detailed
