@@ -99,6 +99,7 @@ script_floorplan_fpi_top := flow/top_floorplan.tcl
 script_power_fpi_top := flow/top_power.tcl
 script_global_fpi_top := flow/top_global_place.tcl
 script_stitch_fpi_top := flow/top_scan_stitch.tcl
+script_place_fpi_top := flow/top_place.tcl
 script_cts_fpi_top := flow/top_cts.tcl
 script_global_route_fpi_top := flow/top_global_route.tcl
 script_final_fpi_top := flow/top_final.tcl

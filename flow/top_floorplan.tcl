@@ -118,29 +118,6 @@ foreach feature $features {x y orientation} $feature_places {
   puts [format "%s at %.3f %.3f %s" [$feature getName] $x $y $orientation]
 }
 
-# Thin the logic in front of each bank's pin edge
-# Each bank has a pin on every M4 track of its pin edge, 523 in all. Where the open ends of the channels of
-# columns 1 and 2 filled with the centre's logic, the router found more nets than tracks in front of the pins
-# and left several hundred faults there. A partial blockage beyond the halo keeps that strip thin.
-set pin_strips 0
-foreach bank $banks {
-  set box [$bank getBBox]
-  set pin_box [[$bank findITerm {rd_out[0]}] getBBox]
-  if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
-    set x2 [expr {[microns [$box xMin]] - $macro_halo}]
-    set x1 [expr {$x2 - $bank_pin_strip}]
-  } else {
-    set x1 [expr {[microns [$box xMax]] + $macro_halo}]
-    set x2 [expr {$x1 + $bank_pin_strip}]
-  }
-  set y1 [expr {[microns [$box yMin]] - $macro_halo}]
-  set y2 [expr {[microns [$box yMax]] + $macro_halo}]
-  create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $bank_pin_strip_density
-  puts [format "pin strip of %s at %.2f %.2f %.2f %.2f, at most %d%% cells" [$bank getName] $x1 $y1 $x2 $y2 \
-    $bank_pin_strip_density]
-  incr pin_strips
-}
-
 # Cut the rows around the macros and insert taps
 # Row pieces under 14 um beside a macro would get no tap, so they are dropped, which also empties the
 # channels between tiles and the narrow middle of each bank channel.

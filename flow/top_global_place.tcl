@@ -120,6 +120,32 @@ foreach {name patterns anchor limit} $guides {
   puts [format "guide %s: %d registers of %.0f um2 in %.1f %.1f %.1f %.1f" $name [llength $members] $area {*}$box]
 }
 
+# Thin the logic in front of each bank's pin edge
+# Each bank has a pin on every M4 track of its pin edge, 523 in all. Where the open ends of the channels of
+# columns 1 and 2 filled with the centre's logic, the router found more nets than tracks in front of the pins
+# and left several hundred faults there. A partial blockage beyond the halo keeps that strip thin while the
+# cells are spread. The placement stage takes it out before legalizing, because the legalizer counts the taps
+# and end caps under it as misplaced.
+set pin_strips {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_master} continue
+  set bank $inst
+  set box [$bank getBBox]
+  set pin_box [[$bank findITerm {rd_out[0]}] getBBox]
+  if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+    set x2 [expr {[microns [$box xMin]] - $macro_halo}]
+    set x1 [expr {$x2 - $bank_pin_strip}]
+  } else {
+    set x1 [expr {[microns [$box xMax]] + $macro_halo}]
+    set x2 [expr {$x1 + $bank_pin_strip}]
+  }
+  set y1 [expr {[microns [$box yMin]] - $macro_halo}]
+  set y2 [expr {[microns [$box yMax]] + $macro_halo}]
+  lappend pin_strips [create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $bank_pin_strip_density]
+  puts [format "pin strip of %s at %.2f %.2f %.2f %.2f, at most %d%% cells" [$bank getName] $x1 $y1 $x2 $y2 \
+    $bank_pin_strip_density]
+}
+
 # Place with the guides, then release them and place again for timing from there
 # The guides hold only registers, since synthesis keeps no module names on the logic, so the logic is let
 # back among them once they are seeded.
