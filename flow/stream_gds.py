@@ -75,4 +75,7 @@ if hollow:
     sys.exit(f"hardened blocks without a drawing: {hollow}")
 
 print(f"writing {gds_file}: top cell {top.name}, {len(placed)} cell kinds, {top.child_instances()} instances")
-layout.write(gds_file)
+# Without time stamps, so that the same layout always streams to the same bytes
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
