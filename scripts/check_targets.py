@@ -173,7 +173,9 @@ def check_top(facts):
                    if tile == name and sy1 - M6_CLEARANCE_UM < y < sy2 + M6_CLEARANCE_UM}
         usable = len(band_tracks) - len(blocked)
         over = [wire for wire in wires if wire[0] < x2 and wire[2] > x1 and wire[1] < y2 and wire[3] > y1]
-        outside = [wire for wire in over if not band[0] <= (wire[1] + wire[3]) / 2 <= band[1]]
+        # A wire is judged by its part over the tile: a spine wire on the track next to the edge reaches a few
+        # nanometres over the tile, inside the band
+        outside = [wire for wire in over if not (band[0] <= max(wire[1], y1) and min(wire[3], y2) <= band[1])]
         used = {y for y in band_tracks for wire in over if wire[1] <= y <= wire[3]}
         verdict(not outside and len(used) <= usable,
                 f"{name} M6 band: {len(used)} of {usable} usable tracks taken by the top, "
