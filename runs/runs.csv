@@ -57,3 +57,12 @@ top_route_first_5,fpi_top,cts,8.8,0.0,9.7,,,,,runs/top_route_first.rst
 top_route_first_5,fpi_top,global_route,9.7,0.0,-5.0,1,,,,runs/top_route_first.rst
 top_route_first_5,fpi_top,detail_route,,,,,115,,,runs/top_route_first.rst
 tile_signoff_pass,fpi_tile,signoff,39.5,0.0,10.7,,0,3939.7,23662,runs/tile_signoff_first.rst
+top_route_second_a,fpi_top,global_route,0.0,0.0,4.8,462,,90325,,runs/top_route_second.rst
+top_route_second_a,fpi_top,detail_route,1.9,0.0,9.1,,1550,90325,,runs/top_route_second.rst
+top_route_second_b,fpi_top,global_route,-38.1,-552.5,8.0,470,,,,runs/top_route_second.rst
+top_route_second_b,fpi_top,detail_route,,,,,1421,,,runs/top_route_second.rst
+top_route_second_c,fpi_top,placement,42.4,0.0,24.6,,,,,runs/top_route_second.rst
+top_route_second_c,fpi_top,cts,9.5,0.0,10.0,,,,,runs/top_route_second.rst
+top_route_second_c,fpi_top,global_route,9.6,0.0,15.0,7,,,,runs/top_route_second.rst
+top_route_second_c,fpi_top,detail_route,13.7,0.0,6.9,,0,89885,,runs/top_route_second.rst
+top_route_second_c,fpi_top,flat_timing,13.7,,6.9,,,,,runs/top_route_second.rst
