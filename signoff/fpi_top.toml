@@ -1,5 +1,8 @@
 include = ["signoff/fpi_top.limits.toml", "signoff/fpi_top_bumps.toml"]
 design = "design.json"
+# The top reads eight tiles and twelve SRAMs flat, and its first partial run took 76 minutes, so every tool
+# gets four times its usual time
+patience = 4
 
 [[macro]]
 name = "fakeram7_64x256"
