@@ -16,15 +16,15 @@ fpi_tile,bench_virus_cycles_per_record,32.48
 fpi_tile,bench_virus_reads_per_cycle,0.954
 fpi_tile,bench_virus_records,217
 fpi_tile,bench_virus_span_cycles,7048
-fpi_tile,cell_area_um2,3939.72
+fpi_tile,cell_area_um2,3968.52
 fpi_tile,core_area_um2,6333.55
 fpi_tile,die_area_um2,6510.26
 fpi_tile,excepted_endpoints,0
 fpi_tile,exceptions,2
-fpi_tile,hold_slack_ns,0.010692
+fpi_tile,hold_slack_ns,0.011545
 fpi_tile,period_ns,1
-fpi_tile,power_mw,8.81353
-fpi_tile,setup_slack_ns,0.039463
+fpi_tile,power_mw,8.95092
+fpi_tile,setup_slack_ns,0.04518
 fpi_tile,synth_cells,20508
 fpi_tile,timed_endpoints,22392
-fpi_tile,wire_length_um,120536
+fpi_tile,wire_length_um,123573
