@@ -4,7 +4,7 @@ Agadir-FPI design review
 
 Each row is a fault that was shown with a concrete case. Rows R1 to R12 come from the first review of the
 architecture and rows S1 to S5 from a second one, both before the RTL. Rows D1 to D14 were found while the
-specification was written, D15 by the model's rate estimate, and D16 to D24 by the runs of the implementation.
+specification was written, D15 by the model's rate estimate, and D16 to D28 by the runs of the implementation.
 Each row names the run or record that shows it fixed. A run marked planned does not exist yet or has not been run.
 
 .. list-table::
@@ -75,7 +75,8 @@ Each row names the run or record that shows it fixed. A run marked planned does 
        about 210 usable tracks.
      - global routing of the top placed on the routed tile, no overflow in any band (``runs/top_place_grid.rst``),
        the top's final stage, which finds no top wire in a tile below M6 or outside a band
-       (``runs/top_route_first.rst``)
+       (``runs/top_route_first.rst``), and ``make targets`` on the first clean route: 4 to 104 of 295 or
+       296 usable band tracks taken a tile (``runs/top_route_second.rst``)
    * - R10
      - A 62 um spine leaves 4,440 um2 of pockets for about 4,800 um2 of center logic, no unrotated bank faces its
        tile, and a 168 um die holds no halo around two feature macros.
@@ -106,8 +107,9 @@ Each row names the run or record that shows it fixed. A run marked planned does 
      - high
      - A project timing script on the final extracted databases with ``scan_en`` free, at SS and FF with OCV,
        across tile boundaries too.
-     - ``make flat-timing`` with ``scan_en`` free at SS and FF, on placed databases so far
-       (``runs/flat_timing_first.rst``), on the final extracted databases (planned)
+     - ``make flat-timing`` with ``scan_en`` free at SS and FF, on placed databases
+       (``runs/flat_timing_first.rst``) and on the final extracted databases of the first clean route: scan
+       input hold +6.9 ps at FF, 192 hops across the tile boundary +47.6 ps (``runs/top_route_second.rst``)
    * - S2
      - A header that announces four beats but ends on the third makes the discard swallow the next good packet,
        and a later COMMIT then releases queries on stale rows without an error bit.
@@ -305,5 +307,33 @@ Each row names the run or record that shows it fixed. A run marked planned does 
      - Obstructions of the tile's abstract reach its pin edge and touch some pins, so the top's detailed route
        leaves violations at the same pins of every south tile.
      - medium
-     - Open. The abstract needs obstructions that stop short of the pin edge.
-     - the top's detailed route (``runs/top_route_first.rst``), clean route of the top (planned)
+     - The abstract's obstructions are cut back by the layer's spacing around every pin (commit ``26fc15d``),
+       and the pins are 200 nm long (D25).
+     - views of the tile (``runs/tile_views_fix.rst``), the top's clean route (``runs/top_route_second.rst``)
+   * - D25
+     - The tile's M5 pins were 84 nm long. On the south row the top's nearest M6 track crosses them 12 nm from
+       their inner end, so every via's landing reaches the tile's own metal beside the pin, and the router gave
+       up with about 770 faults at the south tiles' pins and none at the north row's.
+     - high
+     - Pins of 200 nm, which hold three M6 and four M4 tracks of the top.
+     - the top's clean route (``runs/top_route_second.rst``, run C), the tile's sign-off with the longer pins
+       (``runs/tile_signoff_second.rst``)
+   * - D26
+     - The centre's logic filled the open ends of the bank channels of columns 1 and 2 up to the halo, in front
+       of 523 pins a bank, and the detailed route found more nets than tracks there.
+     - high
+     - Global placement keeps the cells to 30% in a strip of 6 um beyond each bank's halo on its pin edge.
+     - overflow after global routing from about 470 to 7 edges, detailed route with no violation
+       (``runs/top_route_second.rst``)
+   * - D27
+     - The top's stages after placement read the tile's slow view at the fast corner too, so hold repair at FF
+       judged the tile's ports with slow clock-to-output and slow input hold.
+     - medium
+     - Each corner reads the block's view of that corner.
+     - hold at FF in flat timing and in the top's sign-off (``runs/top_route_second.rst``)
+   * - D28
+     - The GDS stream wrote the time of day into the file, so streaming the same layout again gave another file
+       under a tile sign-off that the top's levels check ties to its GDS.
+     - low
+     - The stream writes no time stamps; two streams of the same tile gave equal checksums.
+     - ``runs/top_route_second.rst``

@@ -132,11 +132,11 @@ command                          result
 ``make synth LEVEL=L``           synthesized netlist in ``synth/``
 ``make place LEVEL=L``           floorplan, power grid, scan swap, global placement, scan stitching and the
                                  legalized placement, each stage in a folder of its own
-``make final LEVEL=L``           clock tree, global and detailed routing, antenna repair, fill and the final
-                                 layout, with its netlist and SPEF
+``make final LEVEL=L``           clock tree, global and detailed routing, the timing ECO, antenna repair, fill
+                                 and the final layout, with its netlist and SPEF
 ``make STAGE LEVEL=L``           the layout up to one stage, where STAGE is ``floorplan``, ``power``, ``scan``,
                                  ``global``, ``stitch``, ``place``, ``cts``, ``global_route``,
-                                 ``detail_route``, ``antenna``, ``fill`` or ``final``
+                                 ``detail_route``, ``eco``, ``antenna``, ``fill`` or ``final``
 ``make views LEVEL=L``           Liberty at SS, TT and FF, the SPEF of each corner once routed, the netlist and
                                  the LEF abstract, in ``views/`` (``VIEWS_FROM=place`` takes the placed layout)
 ``make gds LEVEL=L``             GDS of the final layout, with the kit's cells and, at the top, the tiles' GDS
@@ -157,6 +157,11 @@ command                          result
 ``make signoff``                 both levels rebuilt to GDS, the sign-off of each and the project's own checks,
                                  with one summary
 ================================ =================================================================================
+
+The ``eco`` stage reads setup and hold at SS and FF on the routed wires. Where an endpoint is under the level's
+target (the top: 0 ps of setup and 5 ps of hold on the flow's extraction; the tile: 0 and 0), it repairs once
+on the routed layout, with the untouched cells locked, and routes the changed nets again; otherwise it passes
+the layout on unchanged. In the builds recorded so far it found nothing to repair at either level.
 
 ``make handoff`` builds whatever is missing or out of date through the stages above. It copies a level's views
 again only when the content of one of them has changed. Each folder ends with a ``SHA256SUMS`` file, which is
