@@ -1,40 +1,24 @@
-# Timing ECO on the routed database
+# ECO on the routed database
 #
-# Setup and hold are read on extracted wires at both corners. Where an endpoint misses the stage's target,
-# the repair runs once on the routed layout: cells that the repair does not touch are locked while the new
-# and resized ones are legalized, only the nets of those cells lose their wires, and the incremental global
-# and detailed routes join them again. Where every endpoint meets the target, the database is saved as it
-# came, so that a level that closed before routing keeps its layout.
+# Three kinds of fault are mended on the routed layout, each only where it is found:
+# 1. an input port that meets a gate with no buffer between, which the sign-off command's electrical check
+#    fails, gets a buffer beside the port;
+# 2. nets that the detailed route left with a fault are routed again;
+# 3. setup and hold, read on extracted wires at both corners, are repaired once where an endpoint misses the
+#    level's target.
+# Cells that an edit does not touch are locked while the new and resized ones are legalized, only the nets of
+# those cells lose their wires, and the incremental global and detailed routes join them again. Where nothing
+# is found, the database and DEF are copied as they came, so that a level that closed before this stage keeps
+# its layout to the byte.
 
 source flow/open_corners.tcl
 
-extract_parasitics -ext_model_file $rcx_rules -for_timing
-set before {}
-foreach corner $corners {
-  lappend before $corner [corner_slack $corner max] [corner_slack $corner min]
-}
-puts "extracted slack before the ECO (corner, setup, hold in ps): $before"
-
-set needed 0
-foreach {corner setup hold} $before {
-  if {$setup eq "NaN" || $hold eq "NaN"} {
-    error "no slack at $corner on the routed layout"
-  }
-  if {$setup < $eco_setup_target || $hold < $eco_hold_target} {
-    set needed 1
-  }
-}
-
 set file [open $out/eco.txt w]
-puts $file "before $before"
-if {!$needed} {
-  puts $file "no endpoint under the targets of $eco_setup_target ps (setup) and $eco_hold_target ps (hold)"
-  close $file
-  save_stage
-} else {
-  # Each cell's master and place before the repair
+
+# Each cell's master, place, status and nets before an edit
+proc record_cells {} {
   set old {}
-  foreach inst [$block getInsts] {
+  foreach inst [$::block getInsts] {
     set nets {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -44,16 +28,14 @@ if {!$needed} {
     }
     dict set old [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] $nets]
   }
+  return $old
+}
 
-  global_route -start_incremental
-  set_dont_use [get_lib_cells */HB*]
-  repair_timing -setup -setup_margin $eco_setup_margin
-  unset_dont_use [get_lib_cells */HB*]
-  repair_timing -hold -hold_margin $eco_hold_margin
-
-  # Legalize the new and resized cells around the locked ones
+# Legalize the new and resized cells around the locked ones, take the wires off every net whose pins changed
+# or moved and off the nets given, and route them again; global_route -start_incremental comes before the edit
+proc route_changes {old nets} {
   set changed {}
-  foreach inst [$block getInsts] {
+  foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {![dict exists $old $name] || [lindex [dict get $old $name] 0] ne [[$inst getMaster] getName]} {
       lappend changed $inst
@@ -62,7 +44,7 @@ if {!$needed} {
     }
   }
   detailed_placement
-  foreach inst [$block getInsts] {
+  foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {[dict exists $old $name] && [$inst getPlacementStatus] eq "LOCKED" && [lindex [dict get $old $name] 2] eq "PLACED"} {
       $inst setPlacementStatus PLACED
@@ -70,9 +52,8 @@ if {!$needed} {
   }
   check_placement
 
-  # Take the wires off every net whose pins changed or moved
   set moved 0
-  foreach inst [$block getInsts] {
+  foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {[dict exists $old $name] && [lindex [dict get $old $name] 0] eq [[$inst getMaster] getName] &&
         [lindex [dict get $old $name] 1] eq [$inst getLocation]} {
@@ -83,28 +64,115 @@ if {!$needed} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
       }
     }
   }
   # A removed buffer leaves the net that takes over its loads with wires to pins that are gone
   set removed 0
   foreach name [dict keys $old] {
-    if {[$block findInst $name] ne "NULL"} continue
+    if {[$::block findInst $name] ne "NULL"} continue
     incr removed
     foreach net_name [lindex [dict get $old $name] 3] {
-      set net [$block findNet $net_name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      set net [$::block findNet $net_name]
+      if {$net ne "NULL"} {
+        lappend nets $net
       }
     }
   }
-  puts $file [format "new or resized cells %d, moved cells %d, removed cells %d" [llength $changed] $moved $removed]
-  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
-  detailed_route -output_drc $out/drc.rpt -verbose 1
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $::out/congestion.rpt
+  detailed_route -output_drc $::out/drc.rpt -verbose 1
+  return [format "new or resized cells %d, moved cells %d, removed cells %d, nets routed again %d" \
+    [llength $changed] $moved $removed [llength [lsort -unique $nets]]]
+}
+
+# Input ports that meet a gate themselves
+# Port registers may take an input directly, and the clock port has its tree. The top's first whole sign-off
+# failed electrical on m_result_tready, which synthesis left on an AND gate beside the result port; the tile's
+# sign-off found no such port. The choice stands here rather than in the level's settings, which every stage
+# reads, so that adding it did not lay out the levels again.
+set eco_port_buffers [dict get {fpi_tile 0 fpi_top 1} $level]
+set bare_inputs {}
+foreach bterm [expr {$eco_port_buffers ? [$block getBTerms] : {}}] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![$master isSequential] && ![regexp {^(BUF|HB)} [$master getName]]} {
+      lappend bare_inputs $bterm
+      break
+    }
+  }
+}
+
+# Nets with a fault of the detailed route
+detailed_route -check_only -output_drc $out/faults.rpt
+set report [open $out/faults.rpt]
+set faulty {}
+foreach source [lsort -unique [regexp -all -inline {net:[^\s]+} [read $report]]] {
+  set net [$block findNet [string range $source 4 end]]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    lappend faulty $net
+  }
+}
+close $report
+
+set edited 0
+if {[llength $bare_inputs] > 0 || [llength $faulty] > 0} {
+  set old [record_cells]
+  global_route -start_incremental
+  foreach bterm $bare_inputs {
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [[$bterm getNet] getName]] \
+      -buffer_name port_buffer -net_name port_net]
+    # Kept through later repairs, which may take out a buffer whose removal gains setup
+    set_dont_touch [get_cells [get_full_name $buffer]]
+    puts $file "[$bterm getName]: buffered by [get_full_name $buffer]"
+  }
+  puts $file "nets with router faults: [lmap net $faulty {$net getName}]"
+  puts $file [route_changes $old $faulty]
+  save_stage
+  set edited 1
+}
+
+# Setup and hold on extracted wires, read after the database is saved
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+set before {}
+foreach corner $corners {
+  lappend before $corner [corner_slack $corner max] [corner_slack $corner min]
+}
+puts "extracted slack before the timing repair (corner, setup, hold in ps): $before"
+puts $file "before $before"
+set needed 0
+foreach {corner setup hold} $before {
+  if {$setup eq "NaN" || $hold eq "NaN"} {
+    error "no slack at $corner on the routed layout"
+  }
+  if {$setup < $eco_setup_target || $hold < $eco_hold_target} {
+    set needed 1
+  }
+}
+
+if {!$needed} {
+  puts $file "no endpoint under the targets of $eco_setup_target ps (setup) and $eco_hold_target ps (hold)"
+  if {!$edited} {
+    file copy -force $::env(IN_DB) $out/layout.odb
+    file copy -force [file join [file dirname $::env(IN_DB)] layout.def] $out/layout.def
+  }
+} else {
+  set old [record_cells]
+  global_route -start_incremental
+  set_dont_use [get_lib_cells */HB*]
+  repair_timing -setup -setup_margin $eco_setup_margin
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin $eco_hold_margin
+  puts $file [route_changes $old {}]
   save_stage
 
   # Timing on extracted wires, after the database is saved
@@ -114,7 +182,7 @@ if {!$needed} {
     lappend after $corner [corner_slack $corner max] [corner_slack $corner min]
   }
   puts $file "after $after"
-  close $file
   puts "extracted slack after the ECO (corner, setup, hold in ps): $after"
   report_corners extracted
 }
+close $file

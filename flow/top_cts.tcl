@@ -19,30 +19,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Buffer each input that meets a gate itself
-# The first whole sign-off failed on m_result_tready, which synthesis left on an AND gate beside the result
-# port with no buffer between. Port registers may take an input directly, and the clock port gets its tree
-# below.
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  set bare ""
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![$master isSequential] && ![regexp {^(BUF|HB)} [$master getName]]} {
-      set bare [$master getName]
-    }
-  }
-  if {$bare ne ""} {
-    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer \
-      -net_name port_net]
-    # Kept through the repairs, which may take out a buffer whose removal gains setup
-    set_dont_touch [get_cells [get_full_name $buffer]]
-    puts "[$bterm getName]: buffered before $bare by [get_full_name $buffer]"
-  }
-}
-
 # Take the SRAMs' clock pins off the net while the tree is built
 # The tree builder would put them on a tree of their own with the tiles, clocked well before the registers
 # that talk to them, and every SRAM input would then need hold cells.
