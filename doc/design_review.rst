@@ -47,7 +47,8 @@ Each row names the run or record that shows it fixed. A run marked planned does 
      - high
      - Every clock gate ORs the level's registered reset into its enable, except the upper tree's.
      - four-state reset run of both levels (``make reset-x``), assertion ``credit_limit``, the tile's gate-level
-       runs from three random states and all ones (``runs/tile_signoff_first.rst``), the top's (planned)
+       runs from three random states and all ones (``runs/tile_signoff_first.rst``), the top's, 20 of 20
+       (``runs/top_signoff_first.rst``, run E)
    * - R6
      - A child loop or an interior row 63 makes a context descend for ever, and the pool then fills and blocks
        every tile with ``status_error`` low.
@@ -66,7 +67,8 @@ Each row names the run or record that shows it fixed. A run marked planned does 
      - medium
      - The flow's SDC leaves ``scan_en`` free, and only the sign-off modes hold it.
      - hold at every scan input with ``scan_en`` free in ``make flat-timing`` (``runs/flat_timing_first.rst``),
-       the tile's sign-off hold in both modes at FF (``runs/tile_signoff_first.rst``), the top's (planned)
+       the tile's sign-off hold in both modes at FF (``runs/tile_signoff_first.rst``), the top's, +7.5 ps at FF in
+       both modes (``runs/top_signoff_first.rst``, run E)
    * - R9
      - A 53 um tile's M6 band keeps about 175 usable tracks after straps, against 195 to 215 wires of two-beat
        96-bit links.
@@ -100,7 +102,8 @@ Each row names the run or record that shows it fixed. A run marked planned does 
      - M7 straps at most 10 um apart for each rail over the tiles, and the tile's analysis fed only at the
        landings.
      - tile IR check fed at the top's landings, 0.330% (``runs/ir_tile.rst``), estimate on the placed top
-       (``runs/ir_top.rst``), IR check of the routed top (planned)
+       (``runs/ir_top.rst``), IR check of the routed top fed at its bumps, 0.96% on VDD and 1.09% on VSS
+       against 1.6% (``runs/top_signoff_first.rst``, run E)
    * - S1
      - Neither sign-off mode times a scan hop between two gated flops, so a hold miss after routing or an ECO
        loses bits in silicon with sign-off clean.
@@ -177,15 +180,15 @@ Each row names the run or record that shows it fixed. A run marked planned does 
      - Room is kept at the pin edges in the bank channels and the feature strip. The buffers follow synthesis, so
        they count against no synthesized limit.
      - hold repair in the top's clock-tree and global-route stages (``runs/top_route_first.rst``), sign-off hold
-       of the routed top (planned)
+       of the routed top, +7.5 ps at FF (``runs/top_signoff_first.rst``, run E)
    * - D7
      - The read-data path across the tile boundary has 230 ps left only by the macro's typical-only 218 ps. A
        memory half again as slow at SS would miss it.
      - low
      - None now, since sign-off uses the kit's model with a 10% derate. The two spare cycles of the five-cycle
        bound allow a register stage at the top.
-     - the tile's sign-off setup at SS (``runs/tile_signoff_first.rst``), the top's with the macro derate
-       (planned). The first top placement left +660 ps on
+     - the tile's sign-off setup at SS (``runs/tile_signoff_first.rst``), the top's with the macro derate,
+       +22.3 ps at SS over all paths (``runs/top_signoff_first.rst``, run E). The first top placement left +660 ps on
 
        ``bank_row`` (``runs/top_place_first.rst``).
    * - D8
@@ -280,7 +283,8 @@ Each row names the run or record that shows it fixed. A run marked planned does 
      - high
      - M8 and M9 pairs of 2.0 um every 6 um, each bump fed over its 16 um pad, and the bump array fixed to the
        die's corner with a bump on every site (11 x 4).
-     - estimate on the placed top, 6.6 and 7.5 mV (``runs/ir_top.rst``), IR check of the routed top (planned)
+     - estimate on the placed top, 6.6 and 7.5 mV (``runs/ir_top.rst``), IR check of the routed top, 6.75 and
+       7.60 mV (``runs/top_signoff_first.rst``, run E)
    * - D21
      - D2's gate on ``m_result_tvalid`` came from the reset register, which drives the tiles from the west
        half, and ``status_error`` at the west end took ``m_result_tready`` from the east edge in one cycle. Both
@@ -330,7 +334,8 @@ Each row names the run or record that shows it fixed. A run marked planned does 
        judged the tile's ports with slow clock-to-output and slow input hold.
      - medium
      - Each corner reads the block's view of that corner.
-     - hold at FF in flat timing and in the top's sign-off (``runs/top_route_second.rst``)
+     - hold at FF in flat timing, +6.9 ps (``runs/top_route_second.rst``), and in the top's sign-off, +7.5 ps
+       (``runs/top_signoff_first.rst``, run E)
    * - D28
      - The GDS stream wrote the time of day into the file, so streaming the same layout again gave another file
        under a tile sign-off that the top's levels check ties to its GDS.

@@ -114,3 +114,31 @@ Pictures
 ``top_route_second.png`` (and ``top_route_second_small.png``) show run C's routed top, drawn from its final
 DEF by ``make route-picture LEVEL=fpi_top``; ``fpi_tile_route_second.png`` shows the tile with its longer
 pins, drawn the same way.
+
+Runs D and E: the input buffer
+------------------------------
+
+The top's first whole sign-off (``runs/top_signoff_first.rst``, run C) failed ``electrical`` on
+``m_result_tready``, which synthesis left on an AND gate beside the result port with no buffer between.
+
+* Run D buffered every input that meets a gate before the clock tree (commit ``49d520b``) and laid the top out
+  again from the tree on run C's placement: overflow 4 edges, +10.1 ps of setup and +15.0 ps of hold after
+  global routing, and +8.6 / +11.6 ps on the flow's extraction after detailed routing. The detailed route
+  stopped after 14 rounds with one end-of-line fault on M3 at ``u_tile6/hb_request`` (and the check found a
+  second at ``u_tile5``'s), at the pin's inner end against the tile's obstruction. Routing the two nets again
+  left both, and routing them with their 24 neighbours again left both as well. Run D is not kept.
+* Run E took run C's routed layout into the ECO stage of commit ``69f7cba``, which now buffers a bare input
+  port on the routed layout, routes again any net with a router fault, and repairs timing under the target::
+
+     m_result_tready: buffered by port_buffer103559
+     nets with router faults:
+     new or resized cells 1, moved cells 0, removed cells 0, nets routed again 2
+     before SS 13.66 15.20 FF 201.98 6.92
+     no endpoint under the targets of 0 ps (setup) and 5 ps (hold)
+
+  The detailed route of the two nets ended with no violation. The tile's ECO found nothing and copied its
+  database, and its GDS streamed again to the same bytes (sha256 ``e287aae3...``), so the tile's sign-off run
+  5 stands for run E.
+
+On run E's final databases ``make flat-timing``, ``make targets`` and the scan shift of the routed netlists
+gave the same figures as run C above: every check passed.
