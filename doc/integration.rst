@@ -7,10 +7,11 @@ tiles (``fpi_tile``) and its twelve SRAM macros. It has one clock, one synchrono
 two status outputs and 32 scan chains, and it takes VDD and VSS from bumps over its whole area. Every port, format
 and rule that you need to drive it is in the interface document (``doc/interface.rst``).
 
-The block is not signed off. The tile's flow runs to GDS and passes its sign-off checks but one
-(``runs/tile_signoff_first.rst``). The top's flow has been run through the clock tree and routing, but its
-detailed route still ends with router violations, so its parasitics and sign-off are not yet available
-(``runs/top_route_first.rst``). Figures below that come from those runs are marked as such.
+The tile is signed off (``runs/tile_signoff_second.rst``). The block's detailed route ends with no router violation, and its whole sign-off ended
+in SIGNOFF OPEN (``runs/top_signoff_first.rst``, run E): its open items, listed in ``signoff/pending``, are the
+equivalence of the tiles' scan inputs that stitching rewires, which the sign-off configuration cannot express,
+and end-of-line markers against the tile abstract's obstructions at the inner ends of tile pins, where DRC on the
+merged GDS passes. Figures below name the run that made them.
 
 
 Clocks and modes
@@ -73,7 +74,7 @@ Scan
 
 The block has 32 chains. Top chain c starts at two flops of the top beside ``scan_in[c]``, runs through chains 2k
 and 2k+1 of tile c/4 (k = c mod 4) and a share of the top's own flops, and ends at two flops beside
-``scan_out[c]``. A chain holds about 1,830 flops in the current placement (``runs/top_route_scan.rst``), and the
+``scan_out[c]``. A chain holds 1,829 to 1,831 flops in the routed top (``runs/top_route_second.rst``), and the
 stitching report of the final layout gives the exact lengths. You shift with ``scan_en`` at 1 and the 100 MHz
 test clock, and every port has 3.0 ns outside the block in that mode. The stream outputs toggle during shift
 and mean nothing.
@@ -115,9 +116,9 @@ whole block, with VDD and VSS alternating in a checkerboard, 22 bumps for each r
 inside the block's lower left corner, and ``signoff/fpi_top_bumps.toml`` lists the points at which the analysis
 feeds each bump. The static IR drop is held to 3% of supply per rail at 1.25 times the power-virus power, counted
 from the bumps, so the package and bump resistance lie outside the block's budget. The macros are counted at
-2.0 mW for each bank and 3.5 mW for each feature macro. On the power-virus run the placed block draws about
-146 mW at 0.7 V, an estimate from placement wires (``runs/ir_top.rst``), of which each routed tile draws 8.76 mW
-(``runs/tile_signoff_first.rst``).
+2.0 mW for each bank and 3.5 mW for each feature macro. On the power-virus run the routed block draws 151.3 mW
+at TT in its sign-off (``runs/top_signoff_first.rst``, run E), of which each tile draws 8.95 mW
+(``runs/tile_signoff_second.rst``), and its worst static drop is 1.09% on VSS and 0.96% on VDD from the bumps.
 
 
 Building the hand-off views

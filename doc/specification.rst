@@ -647,18 +647,19 @@ for the sustained workload, and the runs at 64 and 256 points check results but 
 Implementation status
 =====================
 
-The tile runs from RTL to GDS with its views (``make route-tile``), and it is signed off: a whole run of the
-sign-off command on commit ``6fe8b44``, built from an empty folder, ended in SIGNOFF PASS
-(``runs/tile_signoff_first.rst``, run 3).
+The tile runs from RTL to GDS with its views (``make route-tile``), and it is signed off. Its pins were
+lengthened to 200 nm for the top's router (``runs/top_route_second.rst``), and a whole run of the sign-off
+command on that tile, the one that the top merges, ended in SIGNOFF PASS (``runs/tile_signoff_second.rst``,
+run 5). The first sign-off, on the 84 nm pins at commit ``6fe8b44``, is in ``runs/tile_signoff_first.rst``.
 
 ========================================== ============== ==============
-tile figure, sign-off run 3                value          limit
+tile figure, sign-off run 5                value          limit
 ========================================== ============== ==============
-setup WNS, ``func`` at SS                  +39.5 ps       0
-hold WNS at FF, both modes                 +10.7 ps       0
-clock skew over all registers              22.9 ps        80 ps
-power on the virus run, TT                 8.81 mW
-static drop, worst rail                    0.330%         0.8%
+setup WNS, ``func`` at SS                  +45.2 ps       0
+hold WNS at FF, both modes                 +11.5 ps       0
+clock skew over all registers              18.1 ps        80 ps
+power on the virus run, TT                 8.95 mW
+static drop, worst rail                    0.307%         0.8%
 DRC violations judged                      0
 mutants caught, all and control            29 and 20      26 of 30 all
 lines and branches covered                 100%           90%
@@ -667,17 +668,21 @@ lines and branches covered                 100%           90%
 The ``rtl`` check could not pair 885 registers, every context's best list and 21 of the merge's 28 comparison
 registers, because synthesis restructures the comparisons that feed them. The equivalence checker proves the routed
 netlist equal to the RTL with registers unpaired, so the merge's comparison registers are listed as retimed in
-``signoff/fpi_tile.toml``, and run 3 passes ``rtl`` with it. The ASAP7
+``signoff/fpi_tile.toml``, and the tile passes ``rtl`` with it. The ASAP7
 DRC deck ran on 36 of the die's 70 windows, and without an LVS deck the metal was traced to the cells' pins only.
 
-The top has been placed on the routed tile's views and meets setup after placement with +39.5 ps and hold with
-ideal clocks with +20.1 ps (``runs/top_timing_rtl.rst``). Its clock tree, global and detailed routing have been run
-(``runs/top_route_first.rst``). The detailed route still ends with router violations at the tiles' pins, where the
-tile abstract's obstructions reach the pin edge, and in the north bank channels of columns 1 and 2, so extraction
-stops before the parasitics are kept and the top has no GDS from ``make route-top``. On the extracted wires of that
-route the registers spread over 98.3 ps at SS across the block, just inside the 100 ps target, which flat timing
-has not yet confirmed. The top's sign-off, its IR check and the scan shift simulation of its new chains have not
-run.
+The top's detailed route on the tile's views (``runs/top_route_second.rst``, run C) ends with no router violation, no open,
+no antenna fault and no top wire over a tile below M6 or outside its band. On the flow's extraction it has
++13.7 ps of setup at SS and +6.9 ps of hold at FF, so the ECO stage repaired no timing; it buffered the one
+input port that met a gate directly (run E). Flat timing of
+both levels' final databases meets setup and hold in both modes at SS and FF, with the registers spread over
+72.6 ps at SS across the block, and the scan shift simulation passes all 32 chains of the routed netlist.
+The top's whole sign-off (``runs/top_signoff_first.rst``, run E) ended in SIGNOFF OPEN: 26 checks passed, among them slack (+22.3 ps of setup at SS, +7.5 ps of hold at
+FF), clocks, power (151.3 mW on the virus run), ir (1.09% against 1.6%), drc, lvs, gatesim and levels. Its open items stand in
+``signoff/pending``: the equivalence of 32 tile scan inputs that stitching rewires and the undecided registers
+that the ``rtl`` check reports while they differ, which the configuration cannot express (tool items), and 142
+end-of-line keep-out markers between the top's wires and the tile abstract's obstructions at the inner ends of
+pins, where the abstract shows the tile's own wire as obstruction and DRC on the merged GDS passes.
 
 
 RTL freeze
@@ -788,7 +793,8 @@ The project's own scripts cover the rest:
   sides and M6 band use (``make targets``), and the floorplan and scan settings of each placed level
   (``make check-floorplan``).
 
-The following are not yet run or not yet covered. The top's gate-level runs, its sign-off and its IR check wait
-for a routed top that extraction accepts. The scan shift simulation has not run on the top's chains with their
-head and tail flops. Flat timing has run only on placed databases (``runs/flat_timing_first.rst``), so the skew
-across the block and the shift paths of the final databases are unmeasured.
+The following are not yet run or not yet covered. No own equivalence run of the top stands in for the two tool
+items; the tile's own proof with its scan inputs free and the scan shift run of the routed netlist cover the
+rewired joins. DRC is sampled by the sign-off command on 249 of the top's 1,242 windows of 10 um and on 36 of
+the tile's 70, and without an LVS deck the metal is traced to the cells' pins only. The SRAMs have typical
+timing views only.

@@ -67,3 +67,4 @@ top_route_second_c,fpi_top,global_route,9.6,0.0,15.0,7,,,,runs/top_route_second.
 top_route_second_c,fpi_top,detail_route,13.7,0.0,6.9,,0,89885,,runs/top_route_second.rst
 top_route_second_c,fpi_top,flat_timing,13.7,,6.9,,,,,runs/top_route_second.rst
 tile_signoff_second,fpi_tile,signoff,45.2,0.0,11.5,,0,3968.5,,runs/tile_signoff_second.rst
+top_signoff_first_e,fpi_top,signoff,22.3,0.0,7.5,,142,14010.8,106726,runs/top_signoff_first.rst

@@ -28,3 +28,20 @@ fpi_tile,setup_slack_ns,0.04518
 fpi_tile,synth_cells,20508
 fpi_tile,timed_endpoints,22392
 fpi_tile,wire_length_um,123573
+fpi_top,bench_contexts,8
+fpi_top,bench_cycles_per_result,4.6124
+fpi_top,bench_virus_end_ns,5620.5
+fpi_top,bench_virus_start_ns,1722.5
+fpi_top,cell_area_um2,14010.8
+fpi_top,core_area_um2,119272
+fpi_top,cycles_per_result_at_8_contexts,4.6124
+fpi_top,die_area_um2,119272
+fpi_top,excepted_endpoints,0
+fpi_top,exceptions,2
+fpi_top,hold_slack_ns,0.007513
+fpi_top,period_ns,1
+fpi_top,power_mw,151.298
+fpi_top,setup_slack_ns,0.02232
+fpi_top,synth_cells,49263
+fpi_top,timed_endpoints,69688
+fpi_top,wire_length_um,1.14922e+06
