@@ -55,18 +55,18 @@ Fixes (commits ``e3ba52d`` and ``1250288``):
 Run C
 -----
 
-=============================================  ==========  ==========
-figure                                         run B       run C
-=============================================  ==========  ==========
-placed WNS at SS (ps)                          n/a         +42.4
-SS setup / FF hold after the tree (ps)         n/a         +9.5 / +10.0
-overflowing gcell edges after global route     470         7
-SS setup / FF hold after global route (ps)     -38.1 / +8.0  +9.6 / +15.0
-router violations after detailed routing       1,421       0
-detailed routing, wall time                    n/a         9.0 min
-SS setup / FF hold, flow's extraction (ps)     n/a         +13.7 / +6.9
-ECO                                            n/a         nothing to repair
-=============================================  ==========  ==========
+=============================================  ==============  ==============
+figure                                         run B           run C
+=============================================  ==============  ==============
+placed WNS at SS (ps)                          n/a             +42.4
+SS setup / FF hold after the tree (ps)         n/a             +9.5 / +10.0
+overflowing gcell edges after global route     470             7
+SS setup / FF hold after global route (ps)     -38.1 / +8.0    +9.6 / +15.0
+router violations after detailed routing       1,421           0
+detailed routing, wall time                    n/a             9.0 min
+SS setup / FF hold, flow's extraction (ps)     n/a             +13.7 / +6.9
+ECO                                            n/a             nothing to repair
+=============================================  ==============  ==============
 
 Run C's detailed route went from 29,044 violations through 570, 231 and 149 to 0 in the ninth round.
 The final stage found no open, no antenna fault, no top wire over a tile below M6 and none on M6 outside
