@@ -23,16 +23,11 @@ Runs A and B: the router gives up
 ---------------------------------
 
 Run A held back 30% of M5 and M6 over each bank channel in global routing; run B did not. Both overflowed
-on about 470 gcell edges after repair (run 5 of the first record: 1), all in the bank channels of columns
-1 and 2, and the detailed router stopped after four rounds::
-
-   [WARNING DRT-9910] 1550 violations are left after 4 rounds; this layout does not close.   (run A)
-   [WARNING DRT-9910] 1421 violations are left after 4 rounds; this layout does not close.   (run B)
-
-The router's own summary of run B named two kinds of place::
-
-   16 at ( 8.95 65.77 ) - ( 9.84 65.88 ): pins or wires hemmed in by obstructions or supply wires
-   18 at ( 270.90 117.77 ) - ( 271.15 117.98 ): more nets than tracks
+on about 470 gcell edges after repair (run 5 of the first record: 1), all in the bank channels of columns 1
+and 2, and the detailed router stopped after four rounds as not converging, with 1,550 violations in run A and
+1,421 in run B. Its own summary of run B placed them in two kinds of place: pins hemmed in by obstructions at
+the south tiles' pin edge (16 at x = 8.95 to 9.84 um, y = 65.77 to 65.88 um, for example), and places with
+more nets than tracks in the bank channels (18 at x = 270.90 um, y = 117.77 um, for example).
 
 * About 770 faults lay at the pins of the four south tiles (199, 201, 197 and 198 in run A) and one at a
   north tile, on M5: 559 spacing, 191 end-of-line and 46 end-of-line keep-out faults between the top's
