@@ -362,11 +362,13 @@ $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/SHA256SUMS): $(HANDOFF)/%/SHA256SU
 handoff views-handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/SHA256SUMS)
 
 # Whole sign-off of both levels from a clean checkout, and the project's own scripts
-# It takes about an hour and runs outside the continuous integration. Each step's log and result stay in
+# It takes about two hours and runs outside the continuous integration. Each step's log and result stay in
 # SIGNOFF_OUT, and SIGNOFF_STEPS reruns some of them, for example SIGNOFF_STEPS="flat-timing targets".
 # SIGNOFF_CHECKS limits the sign-off command to some checks, which never gives a level a full verdict.
 SIGNOFF_OUT ?= build/signoff
-SIGNOFF_JOBS ?= 4
+# The top's DRC runs one window a core, and at 4 cores its 249 windows ran one or two at a time; at 14 the
+# whole run of the top took 79 minutes in about 22 GB.
+SIGNOFF_JOBS ?= $(shell nproc)
 SIGNOFF_STEPS ?=
 SIGNOFF_CHECKS ?=
 .PHONY: signoff signoff-summary
