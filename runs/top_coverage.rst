@@ -124,7 +124,7 @@ loaded machine, on about 3 cores.
    bench-assert: fpi_tile, bench fpi_tile_tb, 14 sources, 12 runs
    bench-assert: fpi_top, bench fpi_top_tb, 50 sources, 10 runs
    bench-assert: fpi_top test=malformed,seed=5: pass in 3.6 s
-   bench-assert: 22 runs took 47.9 s of simulation, 25.0 s in all, logs in /work/main/build/top_cov/make-bench-assert
+   bench-assert: 22 runs took 47.9 s of simulation, 25.0 s in all, logs in build/top_cov/make-bench-assert
    22 passed, 0 failed
 
 With ``credit_limit`` inverted in a scratch copy of the tree (run with ``--root``), every top run fails on it:

@@ -69,7 +69,7 @@ Open, each in `signoff/pending` with its figure:
 - `fpi_top:rtl:registers` (tool item): 1,122 registers that the check leaves undecided are reported as an error
   while the item above differs. `equiv` proves every register of the final netlist equal to the synthesized one,
   and `gatesim` passes on the final netlist.
-- `fpi_top:routing:rules/Lef58EolKeepOut/*`: 142 end-of-line keep-out markers (run C) between the top's wires and
+- `fpi_top:routing:rules/Lef58EolKeepOut/*`: 142 end-of-line keep-out markers (runs C and E) between the top's wires and
   the tile abstract's obstructions at the inner ends of 71 tile pins. The abstract shows the tile's own wire that
   leaves each pin inward as obstruction; DRC on the merged GDS passes. The fix, giving those same-net shapes to
   the pins in the abstract, changes the tile's views and lays the top out again.
