@@ -28,3 +28,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Tile outline, fixed at RTL freeze: 98.82 x 65.88 um, the 1.5:1 rectangle on the row grid nearest the
+# specification's 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6511

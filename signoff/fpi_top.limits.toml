@@ -80,3 +80,9 @@ load_ff = 10.0
 figure = "cycles_per_result_at_8_contexts"
 value = "bench_cycles_per_result * bench_contexts / 8"
 max = 5.0
+
+# Block outline, fixed at RTL freeze: 537.41 x 221.94 um, two rows of four tiles with their channels, the
+# spine and the feature store
+[[goal]]
+figure = "die_area_um2"
+max = 119273
