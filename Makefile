@@ -347,19 +347,62 @@ bench-assert:
 stage_files += $(if $(filter views,$(call stage_of,$(1))),$(foreach block,$(BLOCKS_$(call level_of,$(1))),\
                  $(BUILD)/$(block)/views/TT.lib $(BUILD)/$(block)/views/FF.lib))
 
+# The parasitics and the power-virus activity are those of the level's sign-off run on the same final layout,
+# because the flow's own extraction differs from sign-off's by up to 15 ps on a port path. Run the level's
+# sign-off first, or name another run folder with HANDOFF_SIGNOFF.
 HANDOFF ?= $(patsubst %/,%,$(dir $(BUILD)))/handoff
-handoff_files = $(BUILD)/$(1)/final/layout.gds $(BUILD)/$(1)/final/netlist.v $(BUILD)/$(1)/views/abstract.lef \
-                $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(corner).lib $(BUILD)/$(1)/views/$(corner).spef) \
-                constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+HANDOFF_MODES := func shift
+handoff_spef = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(corner).spef)
+handoff_signoff = $(call handoff_spef,$(1)) $(HANDOFF_SIGNOFF)/$(1)/report.json
+define require_signoff
+@for file in $(1); do test -s $$file || { echo "handoff: $$file is missing; run the sign-off of $(2) first" >&2; exit 1; }; done
+endef
 
-$(call level_files,handoff/inputs.sum): $(BUILD)/%/handoff/inputs.sum: $(BUILD)/%/final/layout.gds $(BUILD)/%/views/SS.lib FORCE
-	$(call update_sum,$(call handoff_files,$*) scripts/handoff.sh)
+# Constraints of each mode and corner with the port budgets as plain delays
+# They are resolved in the timer that sign-off runs, on the DEF that it reads, because the register nearest
+# the mean clock arrival can change with the last digit of an arrival.
+HANDOFF_TIMER ?= openroad -threads 4 -no_splash -exit
+handoff_sdc_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/handoff/sdc/$(1)_$(mode)_$(corner).sdc))
+handoff_sdc_inputs = $(BUILD)/$(1)/final/layout.def $(call handoff_spef,$(1)) \
+                     $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) scripts/handoff_sdc.py scripts/handoff_sdc.tcl \
+                     flow/asap7.tcl $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/abstract.lef \
+                     $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(block)/views/$(corner).lib))
+
+$(call level_files,handoff/sdc/inputs.sum): $(BUILD)/%/handoff/sdc/inputs.sum: $(BUILD)/%/final/layout.odb $$(call block_libs,$$*) FORCE
+	$(call require_signoff,$(call handoff_spef,$*),$*)
+	$(call update_sum,$(call handoff_sdc_inputs,$*),$(HANDOFF_TIMER))
+
+$(call level_files,handoff/sdc/done): $(BUILD)/%/handoff/sdc/done: $(BUILD)/%/handoff/sdc/inputs.sum
+	python3 scripts/handoff_sdc.py $* --timer "$(HANDOFF_TIMER)" --db $(BUILD)/$*/final/layout.def \
+	--spef $(HANDOFF_SIGNOFF)/$*/parasitics/CORNER.spef \
+	$(foreach block,$(BLOCKS_$*),--block-lib $(BUILD)/$(block)/views/CORNER.lib --block-lef $(BUILD)/$(block)/views/abstract.lef) \
+	--modes $(HANDOFF_MODES) --corners $(VIEW_CORNERS) --work $(@D)/work --out $(@D)
+	@touch $@
+
+# Database, GDS, netlist, abstract, views, parasitics and constraints of each level, and the activity
+handoff_files = $(BUILD)/$(1)/final/layout.odb $(BUILD)/$(1)/final/layout.gds $(BUILD)/$(1)/final/netlist.v \
+                $(BUILD)/$(1)/views/abstract.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(corner).lib) \
+                $(call handoff_spef,$(1)) $(call handoff_sdc_files,$(1))
+
+$(call level_files,handoff/inputs.sum): $(BUILD)/%/handoff/inputs.sum: $(BUILD)/%/final/layout.gds $(BUILD)/%/views/SS.lib \
+                                        $(BUILD)/%/handoff/sdc/done FORCE
+	$(call require_signoff,$(call handoff_signoff,$*),$*)
+	$(call update_sum,$(call handoff_files,$*) $(call handoff_signoff,$*) scripts/handoff.sh)
 
 $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/SHA256SUMS): $(HANDOFF)/%/SHA256SUMS: $(BUILD)/%/handoff/inputs.sum
-	bash scripts/handoff.sh $* $(@D) $(call handoff_files,$*)
+	bash scripts/handoff.sh $* $(@D) $(HANDOFF_SIGNOFF)/$* $(call handoff_files,$*)
 
 .PHONY: handoff views-handoff
 handoff views-handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/SHA256SUMS)
+
+# Port slacks that the timer finds from the hand-off folders alone, against the sign-off runs' own reports
+# Every port path at SS and FF in both modes must lie within 1 ps of sign-off's.
+HANDOFF_CHECK_OUT ?= $(patsubst %/,%,$(dir $(BUILD)))/handoff-check
+.PHONY: handoff-check
+handoff-check:
+	python3 scripts/handoff_check.py --timer "sta -no_splash -exit" --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) \
+	--out $(HANDOFF_CHECK_OUT)
 
 # Whole sign-off of both levels from a clean checkout, and the project's own scripts
 # It takes about two hours and runs outside the continuous integration. Each step's log and result stay in
