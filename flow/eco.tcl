@@ -164,6 +164,10 @@ if {!$needed} {
   if {!$edited} {
     file copy -force $::env(IN_DB) $out/layout.odb
     file copy -force [file join [file dirname $::env(IN_DB)] layout.def] $out/layout.def
+
+    # Date the copies now, since the copy keeps the old dates and make would run the stage again
+    file mtime $out/layout.odb [clock seconds]
+    file mtime $out/layout.def [clock seconds]
   }
 } else {
   set old [record_cells]
