@@ -78,11 +78,10 @@ set bump_pitch 50.0
 set bump_pad 16.0
 
 # Scan
-# Each chain begins and ends with flops of the top beside its ports, so that no register-to-port path crosses
-# the die.
+# Each chain enters its tile's first chain from its scan input, as the RTL joins them, and ends with flops of
+# the top beside its scan output, so that no register-to-output path crosses the die.
 set chains 32
 set tile_chains 8
-set chain_head_flops 2
 set chain_tail_flops 2
 
 # Placement

@@ -43,11 +43,11 @@ proc take_nearest {point number} {
   return $chosen
 }
 
-# Take each chain's head flops beside its scan input and tail flops beside its scan output
-# The ports sit on the west and east edges, far from most tiles, so a chain that began at a tile's pin or
-# ended at a flop in its column would carry that wire between the port and a register.
+# Take each chain's tail flops beside its scan output
+# The outputs sit on the east edge, far from most tiles, so a chain that ended at a flop in its tile's column
+# would carry that wire between a register and the port. Each chain enters its tile straight from its scan
+# input, as the RTL joins them, and that path is buffered and timed like any other input.
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set head($chain) [take_nearest [port_place "scan_in\[$chain\]"] $chain_head_flops]
   set tail($chain) [lreverse [take_nearest [port_place "scan_out\[$chain\]"] $chain_tail_flops]]
 }
 set free {}
@@ -132,24 +132,19 @@ foreach entry $order {
     incr turn
   }
 
-  # Put the head flops between the scan input and the tile's scan_in[2k], without the buffers of earlier repair
+  # Check that the scan input still reaches the tile's scan_in[2k] through buffers alone
   set k [expr {$chain % ($tile_chains / 2)}]
-  set tile_input [$tile($index) findITerm "scan_in\[[expr {2 * $k}]\]"]
-  set net [$tile_input getNet]
-  set buffers {}
+  set net [[$tile($index) findITerm "scan_in\[[expr {2 * $k}]\]"] getNet]
   while {[$net getName] ne "scan_in\[$chain\]"} {
     set driver [driver_of $net]
-    if {$driver eq "" || ![is_buffer $driver] || [llength [$net getITerms]] != 2} {
+    if {$driver eq "" || ![is_buffer $driver]} {
       error "[$tile($index) getName] scan_in\[[expr {2 * $k}]\] is not driven from scan_in\[$chain\] through buffers"
     }
-    lappend buffers $driver
     set net [[$driver findITerm A] getNet]
   }
-  $tile_input disconnect
-  remove_buffers $buffers
-  $tile_input connect [chain_flops $net $head($chain)]
 
-  # Put the share and the tail flops between the tile's scan_out[2k+1] and the scan output, likewise
+  # Put the share and the tail flops between the tile's scan_out[2k+1] and the scan output, without the buffers
+  # of earlier repair
   set tile_pin [$tile($index) findITerm "scan_out\[[expr {2 * $k + 1}]\]"]
   set port [$block findBTerm "scan_out\[$chain\]"]
   set net [$tile_pin getNet]
@@ -171,8 +166,8 @@ foreach entry $order {
   $port disconnect
   if {$port_net ne [$tile_pin getNet]} { odb::dbNet_destroy $port_net }
   $port connect [chain_flops [$tile_pin getNet] [concat $path $tail($chain)]]
-  puts [format "chain %d: %d flops of the top, tile %d chains %d and %d, then %d and %d more" $chain \
-    [llength $head($chain)] $index [expr {2 * $k}] [expr {2 * $k + 1}] [llength $path] [llength $tail($chain)]]
+  puts [format "chain %d: tile %d chains %d and %d, then %d and %d flops of the top" $chain \
+    $index [expr {2 * $k}] [expr {2 * $k + 1}] [llength $path] [llength $tail($chain)]]
 }
 
 report_stage

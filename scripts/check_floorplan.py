@@ -359,9 +359,7 @@ def check_top(args, settings):
                     pending.append(net_of_pin[(inst, "Y")])
         return found
 
-    # A chain's head and tail flops lie next to its ports, within this Manhattan distance
-    # The lower sixteen scan inputs sit at the spine's south edge, 50 to 70 um from the nearest free flops of
-    # the west units.
+    # A chain's tail flop lies next to its scan output, within this Manhattan distance
     reach = 80.0
     port_place = {pin["name"]: ((pin["box"][0] + pin["box"][2]) / 2 + pin["x"], (pin["box"][1] + pin["box"][3]) / 2 + pin["y"])
                   for pin in layout["pins"] if pin["x"] is not None}
@@ -395,12 +393,11 @@ def check_top(args, settings):
         wanted = [(tile, f"scan_in[{2 * k}]"), (tile, f"scan_in[{2 * k + 1}]")]
         check(complete and hops == wanted and flops > 0,
               f"chain {chain}: through {tile} chains {2 * k} and {2 * k + 1} and {flops} flops of the top")
+        # The scan input reaches the tile's first chain through repeaters alone, as the RTL joins them
         first, last = (sequence[0], sequence[-1]) if sequence else (None, None)
-        ends_on_flops = complete and first not in index_of and last not in index_of
-        head = distance(first, f"scan_in[{chain}]") if ends_on_flops else math.inf
-        tail = distance(last, f"scan_out[{chain}]") if ends_on_flops else math.inf
-        check(head <= reach and tail <= reach,
-              f"chain {chain}: head flop {head:.1f} um from scan_in[{chain}], tail flop {tail:.1f} um from scan_out[{chain}]")
+        check(first == tile, f"chain {chain}: scan_in[{chain}] drives {tile} scan_in[{2 * k}] with no flop between")
+        tail = distance(last, f"scan_out[{chain}]") if complete and last not in index_of else math.inf
+        check(tail <= reach, f"chain {chain}: tail flop {tail:.1f} um from scan_out[{chain}]")
     check(stitched == scan_flops and not any(master.startswith("DFF") for master in masters.values()),
           f"{len(stitched)} of {len(scan_flops)} scan flops of the top are on a chain, and no plain flop")
 

@@ -30,8 +30,8 @@ gds = "$build/fpi_tile/final/layout.gds"
 lib = { slow = "$build/fpi_tile/views/SS.lib", typical = "$build/fpi_tile/views/TT.lib", fast = "$build/fpi_tile/views/FF.lib" }
 
 # Scan ports in the functional mode
-# They carry no data there, yet stay timed, so they get half a cycle outside like the reset. Each chain begins
-# and ends at flops of the top beside its ports, which meet that with room.
+# They carry no data there, yet stay timed, so they get half a cycle outside like the reset. Each scan input
+# runs buffered to its tile's first chain, and each chain ends at flops of the top beside its scan output.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
@@ -53,7 +53,7 @@ gds = "$build/fpi_top/final/layout.gds"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan, and each chain is stitched by location through its two tile chains after global placement"
+reason = "scan flops replace the plain ones after the floorplan, and after global placement each chain is stitched by location from its tile's two chains through the top's own flops to its scan output"
 
 # Reserved query bits
 [[allow]]
