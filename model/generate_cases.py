@@ -512,23 +512,24 @@ def case_frames(out):
 
 
 VIRUS_RADIUS_SQUARED = 90909
+VIRUS_ROUNDS = 96
 
 
 def case_virus(out):
     rng = case_rng("virus")
 
-    # Place two shells in each y-z quadrant, centred either side of x = 2048 with
-    # complementary bits, so that each query searches both leaves of its quadrant in full.
-    low = (0x3FF, 0x400)
-    high = (0xBFF, 0xC00)
+    # Place a pair of overlapping shells in each octant, centred one step apart on every axis
+    # (0x3FF and 0x400, or 0xBFF and 0xC00), so that a query at either centre searches its
+    # octant's subtree of 31 rows in full and no other. A query then costs about 31 fetches
+    # in one tile, close to the 32 that eight tiles fetch while the blend takes one result.
+    bases = (0x3FF, 0xBFF)
     centres = {}
     points = []
-    for quadrant in range(4):
-        y_pair = high if quadrant & 1 else low
-        z_pair = high if quadrant & 2 else low
-        centres[quadrant] = [(0x7FF, y_pair[0], z_pair[0]), (0x800, y_pair[1], z_pair[1])]
-        for centre in centres[quadrant]:
-            points += scenes.shell(rng, centre, VIRUS_RADIUS_SQUARED, 128)
+    for octant in range(8):
+        low = tuple(bases[(octant >> bit) & 1] for bit in range(3))
+        centres[octant] = [low, tuple(value + 1 for value in low)]
+        for centre in centres[octant]:
+            points += scenes.shell(rng, centre, VIRUS_RADIUS_SQUARED, 64)
     order = list(range(len(points)))
     rng.shuffle(order)
     points = [points[i] for i in order]
@@ -538,14 +539,15 @@ def case_virus(out):
 
     tree, values, beats = standard(points, rng, upper_depth=3, split_rule=split_rule)
 
-    # Pair quadrant q with quadrant 3 - q and swap the shell side each round, so every query bit
-    # toggles between neighbours on the query bus and every tile sees alternating coordinates.
+    # Follow octant o with octant 7 - o on the other centre of its pair, so that every query bit
+    # toggles between neighbours on the query bus, and let each tile's queries alternate between
+    # the two centres of its octant, so that bits 10 to 0 of every coordinate toggle in its lanes.
     queries = []
-    for round_number in range(128):
+    for round_number in range(VIRUS_ROUNDS):
         side = round_number % 2
-        for quadrant in ((0, 1), (1, 0))[(round_number // 2) % 2]:
-            queries.append(centres[quadrant][side])
-            queries.append(centres[3 - quadrant][1 - side])
+        for octant in range(4):
+            queries.append(centres[octant][side])
+            queries.append(centres[7 - octant][1 - side])
     unit, outcomes, stats = write_top(out, "virus", beats, numbered(queries), tree.describe())
     tiles = Counter(v["tile"] for o in outcomes for v in o.visits)
     print("    visits per tile %s, %.1f fetches a visit" % (

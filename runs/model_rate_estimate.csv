@@ -41,7 +41,7 @@ n64,rotated,8,24,6,512,2.62,3.62,6.20,6.15,0.16,0.42,22.6,24,0.74,3.00,0.74,0.00
 uniform,modulo,6,24,6,256,3.84,4.84,4.61,4.02,0.22,0.83,20.3,24,0.53,4.27,0.82,0.383,0.594,0.35,0.56,3.4,1.28,216
 uniform,modulo,8,24,6,256,3.84,4.84,4.48,4.00,0.22,0.86,21.0,24,0.54,4.27,0.82,0.383,0.594,0.36,0.58,4.0,1.28,235
 uniform,modulo,10,24,6,256,3.84,4.84,4.62,4.01,0.22,0.83,20.4,24,0.51,4.27,0.82,0.383,0.594,0.35,0.56,4.4,1.28,252
-virus,modulo,8,24,6,512,2.00,3.00,8.15,7.77,0.12,0.25,21.3,24,0.73,31.00,0.00,0.250,0.250,0.95,0.95,7.4,1.00,663
+virus,modulo,8,24,6,768,1.00,2.00,4.50,4.25,0.22,0.22,22.6,24,0.65,31.00,0.00,0.125,0.125,0.86,0.86,6.6,1.00,340
 sustained,modulo,6,24,3,2766,2.06,3.06,4.15,4.16,0.24,0.50,23.5,24,0.69,4.08,0.96,0.211,0.279,0.21,0.30,1.8,2.53,156
 sustained,modulo,8,24,3,2766,2.06,3.06,4.02,4.00,0.25,0.51,23.5,24,0.68,4.08,0.96,0.211,0.279,0.22,0.31,2.0,2.53,156
 sustained,modulo,10,24,3,2766,2.06,3.06,4.02,4.00,0.25,0.51,23.5,24,0.68,4.08,0.96,0.211,0.279,0.22,0.31,2.1,2.53,160

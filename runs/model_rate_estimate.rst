@@ -135,10 +135,18 @@ protocol as specified and meets it with back-to-back hand-backs.
 Power-virus stream
 ------------------
 
-The ``virus`` case keeps the decision port of every tile busy in 95% of cycles, with
-7.4 of 8 contexts live on average and no pop dropped. Each query searches two leaves of
-31 rows in full, so results come every 7.8 cycles in steady state and the blend is busy
-about half the time. Its 512 queries hold that load for about 4,100 cycles.
+The ``virus`` case sends 768 queries, each of which searches one subtree of 31 rows in
+full, with no pop dropped, and spreads them evenly over the eight tiles. A query then
+costs 31 fetches, close to the 32 that eight tiles fetch in the 4 cycles of one blend.
+The estimate gives 4.25 cycles a result in steady state, with the decision port of
+every tile busy in 86% of cycles and 6.6 of 8 contexts live on average. On this stream
+the model is pessimistic: over the RTL run's window, the monitor beside the top bench
+measures a fetch in 94% to 95% of each tile's cycles, 7.66 of 8 contexts live and the
+weight unit busy in 98.8% of the cycles (``runs/virus_load.rst``). The difference was not traced.
+
+The earlier case searched two subtrees of 31 rows for each query. It kept the decision
+port busy in 95% of cycles with 7.4 contexts live, but gave a result only every 7.8
+cycles, so the blend was busy about half the time.
 
 What the estimate leaves out
 ----------------------------
