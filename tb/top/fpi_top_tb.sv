@@ -14,6 +14,12 @@ module fpi_top_tb;
   localparam longint RUN_CYCLES = 400000;
   localparam int ABORT_ERRORS = 10;
 
+  // Bounds of the power-virus run at the ports
+  localparam int VIRUS_CYCLES = 2000;
+  localparam real VIRUS_WEIGHT_BUSY = 0.95;
+  localparam int RESULT_FRAME = 4;
+  localparam int COORDINATE_BITS = 36;
+
   // Connect the ports
   logic clk;
   logic rst_n;
@@ -66,10 +72,19 @@ module fpi_top_tb;
   longint last_transfer_cycle;
   int bench_errors;
   logic watch_virus;
+  logic virus_filled;
+  logic virus_window;
   longint virus_first_cycle;
   longint virus_last_cycle;
   realtime virus_start;
   realtime virus_end;
+  int virus_results;
+  int virus_queries;
+  int virus_stalls;
+  int virus_least_in_flight;
+  longint virus_toggles;
+  logic [COORDINATE_BITS-1:0] virus_toggled;
+  logic [COORDINATE_BITS-1:0] virus_last_query;
 
   fpi_top dut (
     .clk            (clk),
@@ -209,15 +224,35 @@ module fpi_top_tb;
     end
   end
 
-  // Find the window of full load in the power-virus run
+  // Open the power-virus window at the first result once enough queries are in flight to fill the pool and every
+  // context, and close it when the last query is taken, so that every unit works in steady state inside it
   always @(posedge clk) begin
-    if (watch_virus && u_score.outstanding() >= 8 * CONTEXTS) begin
-      if (virus_first_cycle < 0) begin
+    if (watch_virus) begin
+      virus_filled = virus_filled || u_score.outstanding() >= POOL_ENTRIES + 8 * CONTEXTS;
+      if (virus_filled && virus_first_cycle < 0 && m_result_tvalid && m_result_tready) begin
+        virus_window = 1'b1;
         virus_first_cycle = cycle;
         virus_start = $realtime;
+        virus_least_in_flight = u_score.outstanding();
       end
-      virus_last_cycle = cycle;
-      virus_end = $realtime;
+      if (virus_window) begin
+        virus_last_cycle = cycle;
+        virus_end = $realtime;
+        if (u_score.outstanding() < virus_least_in_flight) begin
+          virus_least_in_flight = u_score.outstanding();
+        end
+        virus_results = virus_results + int'(m_result_tvalid && m_result_tready);
+        virus_stalls = virus_stalls + int'(m_result_tvalid && !m_result_tready);
+        if (s_query_tvalid && s_query_tready) begin
+          virus_queries = virus_queries + 1;
+          virus_toggles = virus_toggles + $countones(s_query_tdata[COORDINATE_BITS-1:0] ^ virus_last_query);
+          virus_toggled = virus_toggled | (s_query_tdata[COORDINATE_BITS-1:0] ^ virus_last_query);
+          virus_window = u_query.waiting() > 1;
+        end
+      end
+      if (s_query_tvalid && s_query_tready) begin
+        virus_last_query = s_query_tdata[COORDINATE_BITS-1:0];
+      end
     end
   end
 
@@ -585,9 +620,11 @@ module fpi_top_tb;
     $display("FIGURE contexts %0d", CONTEXTS);
   endtask
 
-  // Keep every tile fetching with all contexts live
+  // Keep every tile fetching with all contexts live and the weight unit busy, and measure it at the ports
   task automatic run_virus();
     longint window;
+    real weight_busy;
+    real toggles;
 
     set_traffic(0, 0, 0, 0);
     read_case("virus");
@@ -602,16 +639,42 @@ module fpi_top_tb;
     send_queries(query_count);
     wait_results("virus queries");
     watch_virus = 1'b0;
+    if (virus_first_cycle < 0 || virus_queries < 2) begin
+      bench_fail($sformatf("never %0d queries in flight with results leaving, so the pool and contexts were never all full",
+                           POOL_ENTRIES + 8 * CONTEXTS));
+      return;
+    end
+
+    // Report the window, which the power check reads
     window = virus_last_cycle - virus_first_cycle + 1;
-    if (virus_first_cycle < 0) begin
-      bench_fail($sformatf("never %0d queries in flight, so the contexts were never all live", 8 * CONTEXTS));
-    end else begin
-      $display("full load from cycle %0d to %0d (%0d cycles)", virus_first_cycle, virus_last_cycle, window);
-      $display("FIGURE virus_start_ns %0.1f", virus_start);
-      $display("FIGURE virus_end_ns %0.1f", virus_end);
-      if (window < 2000) begin
-        bench_fail($sformatf("full load lasted %0d cycles, fewer than 2000", window));
-      end
+    weight_busy = real'(RESULT_FRAME * virus_results) / real'(window);
+    toggles = real'(virus_toggles) / real'(virus_queries);
+    $display("full load from cycle %0d to %0d (%0d cycles): %0d results, %0d queries taken, at least %0d in flight",
+             virus_first_cycle, virus_last_cycle, window, virus_results, virus_queries, virus_least_in_flight);
+    $display("FIGURE virus_start_ns %0.1f", virus_start);
+    $display("FIGURE virus_end_ns %0.1f", virus_end);
+    $display("FIGURE virus_cycles %0d", window);
+    $display("FIGURE virus_weight_busy %0.4f", weight_busy);
+    $display("FIGURE virus_least_in_flight %0d", virus_least_in_flight);
+    $display("FIGURE virus_query_bits_toggled %0d", $countones(virus_toggled));
+    $display("FIGURE virus_query_toggles %0.2f", toggles);
+
+    // Hold the window to the bounds
+    if (window < VIRUS_CYCLES) begin
+      bench_fail($sformatf("full load lasted %0d cycles, fewer than %0d", window, VIRUS_CYCLES));
+    end
+    if (weight_busy < VIRUS_WEIGHT_BUSY) begin
+      bench_fail($sformatf("weight unit busy in %0.4f of the window, below %0.2f", weight_busy, VIRUS_WEIGHT_BUSY));
+    end
+    if (virus_least_in_flight < 8 * CONTEXTS) begin
+      bench_fail($sformatf("only %0d queries in flight inside the window, fewer than the %0d contexts",
+                           virus_least_in_flight, 8 * CONTEXTS));
+    end
+    if (virus_toggled != '1) begin
+      bench_fail($sformatf("query coordinate bits %b never toggled inside the window", ~virus_toggled));
+    end
+    if (virus_stalls > 0) begin
+      bench_fail($sformatf("%0d cycles of result backpressure inside the window", virus_stalls));
     end
   endtask
 
@@ -864,8 +927,17 @@ module fpi_top_tb;
     last_transfer_cycle = 0;
     bench_errors = 0;
     watch_virus = 1'b0;
+    virus_filled = 1'b0;
+    virus_window = 1'b0;
     virus_first_cycle = -1;
     virus_last_cycle = -1;
+    virus_results = 0;
+    virus_queries = 0;
+    virus_stalls = 0;
+    virus_least_in_flight = 0;
+    virus_toggles = 0;
+    virus_toggled = '0;
+    virus_last_query = '0;
     rst_n = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
