@@ -10,6 +10,8 @@ module fpi_tile_tb;
   localparam int STALL_LIMIT = 6000;
   localparam int MAX_FAILURES = 8;
   localparam int VIRUS_LIVE_CYCLES = 2000;
+  localparam real VIRUS_FETCH_SHARE = 0.95;
+  localparam real VIRUS_LIVE_CONTEXTS = 7.5;
   localparam int HB_BEAT0 = 2;
   localparam int DESCENT_GAP = 4;
   localparam int LEAF_GAP = 9;
@@ -162,6 +164,15 @@ module fpi_tile_tb;
   int live_cycles = 0;
   int live_reads = 0;
   int first_dispatch_cycle = NO_CYCLE;
+  bit virus_window = 1'b0;
+  int virus_cycles = 0;
+  int virus_reads = 0;
+  int virus_live_sum = 0;
+  int window_cycles = 0;
+  int window_reads = 0;
+  int window_live_sum = 0;
+  realtime virus_start = 0;
+  realtime virus_end = 0;
   int last_completion_cycle = NO_CYCLE;
   int run_start_cycle = 0;
 
@@ -450,6 +461,24 @@ module fpi_tile_tb;
     end
     if (!ignore && reset_seen && credits == 0) begin
       live_cycles++;
+    end
+
+    // Measure the power-virus window from the first to the last cycle with every context taken. A record counts as
+    // live from its last dispatch beat to the grant of its hand-back, close to the span in which a context holds it.
+    if (test_name == "virus" && !ignore && reset_seen && credits == 0 && !virus_window) begin
+      virus_window = 1'b1;
+      virus_start = $realtime;
+    end
+    if (virus_window && !ignore) begin
+      window_cycles++;
+      window_reads += int'(bank_read === 1'b1);
+      window_live_sum += outstanding - int'(disp_beat != 0) - int'(grant_cycle != NO_CYCLE);
+      if (credits == 0) begin
+        virus_cycles = window_cycles;
+        virus_reads = window_reads;
+        virus_live_sum = window_live_sum;
+        virus_end = $realtime;
+      end
     end
 
     // hand-back link checks
@@ -1001,6 +1030,25 @@ module fpi_tile_tb;
       $display("FIGURE live_fetch_cycles %0d", live_reads);
       $display("FIGURE live_fetch_percent %0.1f", 100.0 * real'(live_reads) / real'(live_cycles));
       print_rate("virus");
+
+      // Hold the window of full load to the bounds
+      $display("FIGURE virus_start_ns %0.1f", virus_start);
+      $display("FIGURE virus_end_ns %0.1f", virus_end);
+      $display("FIGURE virus_window_cycles %0d", virus_cycles);
+      $display("FIGURE virus_fetch_share %0.4f", real'(virus_reads) / real'(virus_cycles));
+      $display("FIGURE virus_live_contexts %0.3f", real'(virus_live_sum) / real'(virus_cycles));
+      $display("FIGURE virus_run_fetch_share %0.4f", real'(total_reads) / real'(cycle));
+      if (virus_cycles < VIRUS_LIVE_CYCLES) begin
+        fail($sformatf("full load lasted %0d cycles, fewer than %0d", virus_cycles, VIRUS_LIVE_CYCLES));
+      end
+      if (real'(virus_reads) < VIRUS_FETCH_SHARE * real'(virus_cycles)) begin
+        fail($sformatf("bank fetches in %0d of %0d cycles, below a share of %0.2f", virus_reads, virus_cycles,
+                       VIRUS_FETCH_SHARE));
+      end
+      if (real'(virus_live_sum) < VIRUS_LIVE_CONTEXTS * real'(virus_cycles)) begin
+        fail($sformatf("%0.3f live contexts on average, below %0.2f", real'(virus_live_sum) / real'(virus_cycles),
+                       VIRUS_LIVE_CONTEXTS));
+      end
     end else if (test_name == "reset_idle") begin
       // resets with nothing in flight, each followed by a dispatch in its first cycle
       traffic(30, 30, 0, 0, 0, 2);
