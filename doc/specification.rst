@@ -708,9 +708,9 @@ top run        content
 ============== =========================================================================================
 workload       the sustained workload, printing ``FIGURE cycles_per_result`` and ``FIGURE contexts`` (the
                only run that prints them)
-virus          every tile fetching with all 64 contexts live for at least 2,000 cycles, query coordinates
-               toggling in every lane and the weight unit busy, printing the window for power (3,898
-               cycles)
+virus          the power-virus load of section `Power-virus runs`_: 768 queries, each searching one subtree
+               of 31 rows in full, with results always taken, printing its window for power and failing
+               below the bounds
 resets         reset while idle, with queries in flight and a result held off, and for one cycle in
                mid-traffic, with both sources offering through the reset and in its first cycle after
 reset_load     a reset at beat 10 of a load packet whose payload looks like headers, once with the source
@@ -735,7 +735,8 @@ stalls         the sustained workload and split queries under random long result
 ============== =========================================================================================
 tile run       content
 ============== =========================================================================================
-virus          every context live and a fetch in 98% of live cycles, for the tile's power
+virus          the tile's power-virus load of section `Power-virus runs`_, with every record sent again as
+               soon as it returns, failing below the bounds
 search         the model's search cases, every record sent twice, the second time shuffled
 few            rows with fewer than five points and stray points beyond each count
 deep           a nine-level chain that fills the stack without an error
@@ -798,3 +799,70 @@ items; the tile's own proof with its scan inputs free and the scan shift run of 
 rewired joins. DRC is sampled by the sign-off command on 249 of the top's 1,242 windows of 10 um and on 36 of
 the tile's 70, and without an LVS deck the metal is traced to the cells' pins only. The SRAMs have typical
 timing views only.
+
+
+Power-virus runs
+----------------
+
+The ``virus`` run of each bench gives the activity for power. The specification asks for at least 2,000 cycles
+in which every tile fetches each cycle with all contexts live, the query coordinates toggle in every lane, and the
+weight unit stays busy. Each bench measures what it can see of this load over the run's window and fails the run
+below the bounds in the table. The tiles inside the top are measured by a monitor beside the top bench.
+
+The top's window opens at the first result that leaves once 88 queries are in flight, enough to fill the pool
+and every context, and closes when the last query is taken, so that every unit works in steady state inside it.
+The run prints it as ``virus_start_ns`` and ``virus_end_ns``, which the power check reads. The tile's window runs
+from the first to the last cycle in which every context holds a record. The tile's run prints it under the same
+names, but the tile's power check reads no window and averages over the whole run, in which the fetch share is
+0.951.
+
+=================================== ========= ========= ============= ============= ==========================
+figure over the window              tile      top       tile          top           checked by
+                                    bound     bound     measured      measured
+=================================== ========= ========= ============= ============= ==========================
+cycles                              2,000     2,000     6,813         2,708         both benches
+fetch share, each tile              0.95      0.92      0.979         0.942 to      tile bench, top monitor
+                                                                      0.951
+live contexts of 8, each tile       7.5       7.5       7.82          7.66 to 7.68  tile bench, top monitor
+weight unit busy share                        0.95                    0.988         top bench and monitor
+query coordinate bits toggled                 36 of 36                36            top bench
+lane query toggles a bit a cycle              0.4                     0.51 to 0.58  top monitor
+=================================== ========= ========= ============= ============= ==========================
+
+The measured figures come from ``runs/virus_load.rst``.
+
+A tile's fetch share is the share of cycles with a read of its bank, of which it makes one a cycle at most. It
+stays below 1 for two reasons. A context is empty for about 8 to 10 cycles around each hand-back (the grant, three
+hand-back beats, the credit's return and three dispatch beats), and after a leaf row it can fetch again only 9
+cycles after its grant, so a tile with one context missing sometimes has none ready. At the top, the blend also
+takes only one result every 4 cycles, so that eight tiles can fetch in every cycle only if a query costs exactly
+32 fetches. A search that reads a whole subtree reads an odd number of rows, because every interior row has two
+children. The virus case reads 31, which allows at most 31/32 of the cycles at the blend's floor, and 33 would
+leave the weight unit idle instead. The top's bound is the tile's bound times 31/32.
+
+A context is live while it holds a query. The tile bench counts a record from its last dispatch beat to the grant
+of its hand-back, and the top's monitor counts the contexts that are not free. A search of 31 rows keeps a context
+for about 250 cycles when eight contexts share the fetch port, against the 8 to 10 empty cycles, which gives
+about 7.7 of 8. The bound is 7.5.
+
+The weight unit takes a completed query in the last cycle of each 4-cycle frame, with ``done_valid`` and
+``done_ready`` both high, and works on it through the next frame. Its busy share is therefore 4 cycles for every
+query taken, over the cycles of the window. At the top's fetch bound, the tiles complete 8 x 0.92/31 = 0.237
+queries a cycle, which keeps the weight unit busy in 0.95 of the cycles. The bench counts the results that leave
+the result port in the window instead, each of which was one frame of the weight unit, and fails the run on any
+cycle of result backpressure inside the window. Both counts gave the same share.
+
+The query coordinates toggle in a tile's lanes when consecutive fetches belong to queries at different points.
+The case sends each tile's queries alternately to the two centres of its octant's shell pair (for example
+``0x3FF`` and ``0x400`` on every axis), so bits 10 to 0 of every coordinate toggle in every tile, and bit 11
+toggles on the query bus, where each query is followed by one of the opposite octant. The top bench checks that
+all 36 coordinate bits toggle at the query port inside the window. With about four contexts at each centre and
+round-robin grants, about half of a tile's fetches follow one at the other centre, which toggles 33 of the 36
+bits of the lane query register, about 0.46 toggles a bit a cycle. The bound is 0.4.
+
+A bench may not look inside the design, so the top bench sees the tiles only through the queries in flight, and
+fails when fewer than 64 are in flight inside the window. The fetch share, live contexts and lane toggles of the
+tiles inside the top are measured by a monitor beside the same bench (``tb/top/fpi_top_virus_monitor.sv``, with
+``tb/top/fpi_top_virus_harness.sv`` as the simulation's top). It probes each tile's bank read, its contexts'
+free flags and its lane query register, and the weight unit's intake, and it reports an error below the bounds.
+The monitor is not part of the sign-off bench, and ``runs/virus_load.rst`` gives the command that runs it.
