@@ -19,6 +19,9 @@ def steps_of(args):
     signoff = ["signoff", "run", "-j", str(args.jobs), "-D", f"build={args.build}"]
     if args.checks:
         signoff += ["--only", args.checks]
+    else:
+        # Record each whole run in runs/signoff.csv, as the project's history of verdicts
+        signoff += ["--record"]
     final = ["NETLIST_STAGE=final"]
     return [
         ("build-fpi_tile", make + ["route-tile"], []),
