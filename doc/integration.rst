@@ -93,10 +93,9 @@ engine), and ``rst_n``, the status outputs and the scan ports 500 ps. Every mini
 timing assumes a BUFx2 drive at every input, the clock included, and a load of 10 fF at every port. The timing
 views are written without the input drives, so your own drivers apply to them.
 
-The constraints compute each budget from the mean clock arrival. Every SDC of the block, the hand-off views
-``LEVEL_func.sdc`` and ``LEVEL_shift.sdc`` among them, sources the sign-off command's helper file
-(``/opt/signoff/sdc.tcl``) and calls its procedure ``at_mean_arrival``. If your timer lacks that file, replace
-each call by the block's mean clock latency in that mode.
+The project's own SDC files count each budget from the mean clock arrival through a helper of the sign-off
+command. The hand-off constraints carry the same budgets as plain delays, one file for each mode and corner (see
+"Hand-off").
 
 
 Pins and outline
@@ -119,6 +118,91 @@ from the bumps, so the package and bump resistance lie outside the block's budge
 2.0 mW for each bank and 3.5 mW for each feature macro. On the power-virus run the routed block draws 151.3 mW
 at TT in its sign-off (``runs/top_signoff_first.rst``, run E), of which each tile draws 8.95 mW
 (``runs/tile_signoff_second.rst``), and its worst static drop is 1.09% on VSS and 0.96% on VDD from the bumps.
+
+
+Hand-off
+========
+
+``make handoff`` writes one folder for each level, ``build/handoff/fpi_top/`` and ``build/handoff/fpi_tile/``.
+You integrate the top. The tile's folder gives the tile's views, which a timer needs to read the top with its tiles
+as macros.
+
+================================ ===================================================================================
+file                             content
+================================ ===================================================================================
+``LEVEL.odb``                    the final database
+``LEVEL.gds``                    the final layout with the kit's cells, and in the top's the tiles' GDS
+``LEVEL.lef``                    the abstract, with pins, obstructions and the supply pins
+``LEVEL.v``                      Verilog of the final layout without fill and taps, with the tiles as instances of
+                                 ``fpi_tile`` in the top's
+``LEVEL_SS.lib``, TT, FF         timing view of each corner, written with that corner alone and without the input
+                                 drivers of the layout constraints
+``LEVEL_SS.spef``, TT, FF        parasitics of the final layout as sign-off extracted them, one file a corner
+``LEVEL_MODE_CORNER.sdc``        constraints of mode ``func`` or ``shift`` at SS, TT or FF, with plain port budgets
+``LEVEL_virus_activity.tcl``     toggle rate and share of time high of every pin on the power-virus run
+``LEVEL_virus_window.txt``       the testbench run and the window over which that activity is counted
+``SHA256SUMS``                   checksums of the files above, written last, so a folder without it is incomplete
+================================ ===================================================================================
+
+The folder is taken from the final layout and from the level's sign-off run on that layout, so you run
+``make signoff`` (or the sign-off command on the level) first, or name another run folder with
+``HANDOFF_SIGNOFF``. Make refuses a run whose report names another DEF. The parasitics are sign-off's own,
+because the flow's extraction of the same layout differs from them by up to 15 ps on a port path of the tile
+(run E's tile layout, mode ``func`` at SS). The top's timing views are written with the tile's view of the same
+corner, and the SRAM timing in every view comes from an abstract model with a typical view only, so the block's
+timing at SS and FF is an estimate for the memories. The kit has one set of extraction rules, so the three SPEF
+files of a level carry the same wire values.
+
+Constraints
+-----------
+
+The project's SDC files place each port budget at the mean clock arrival of the level's registers. A helper of the
+sign-off command finds the register whose clock arrival, midway between early and late, lies nearest the mean over
+all registers, with macros and clock gates left out, and passes it to the timer as ``-reference_pin``. The timer
+then counts an input delay from that register's clock arrival, the late one in setup and the early one in hold,
+and an output delay alike.
+
+``scripts/handoff_sdc.py`` writes the same budgets as plain numbers. For each mode and corner it reads the mode's
+SDC, times the final DEF with sign-off's parasitics at that corner in the timer that sign-off runs, finds the
+register in the same way, and writes each delay with that register's arrival added for an input or subtracted for
+an output. The first lines of every file name the script, the source SDC, the DEF with its checksum and the
+parasitics, and the register with its arrivals. The files also set the clock propagated. Use each file with the
+Liberty and SPEF of its own corner, because the arrival, and with it every budget, changes with the corner.
+
+The generator must run in the same timer as sign-off. On the tile, the registers nearest the mean lie within
+0.02 ps of each other, which is about the difference between the flow's timer and sign-off's, and the register
+that the flow's timer picked has a late arrival 1.5 ps away from sign-off's choice (run E's tile layout, ``func``
+at SS).
+
+The kit's clock gates give ``GCLK`` a falling arc with a condition on ``ENA`` and ``SE``. With ``scan_en`` held
+at 1 in mode ``shift`` that condition is always true, and OpenSTA then drops the gate's rising arc, so no clock
+reaches the registers behind a gate. Read the kit's sequential Liberty files with that condition removed, as
+sign-off and the scripts here do, before you time mode ``shift``.
+
+``make handoff-check`` times each level from its folder alone, with the kit's Liberty and the tile's view for the
+top, at SS and FF in both modes, and compares every port path with the sign-off run's own report
+(``timing/MODE/CORNER/sta.tsv`` in the run folder). A port path is the worst path of an endpoint that a port
+starts or ends. The check fails on a difference over 1 ps, on a path that only one side has, or on a report that
+it cannot read. On run E's layout of both levels, against sign-off timing runs of their own, all 822 port paths of
+the tile and all 1,343 to 1,345 of the top agreed within 0.001 ps in each mode at SS and FF.
+
+Power-virus activity
+--------------------
+
+The activity comes from the testbench's ``virus`` run (``+test=virus``), the specification's power-virus load.
+The run prints the window of that load as ``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns``. The sign-off power check runs the virus run on the final
+netlist and counts every pin's toggles and time high between those two figures, which ``[power]`` in
+``signoff/LEVEL.toml`` names as ``from_ns`` and ``to_ns``. ``make handoff`` copies the check's activity file
+(``activity/activity.tcl`` in the run folder) and writes the run and its window beside it. It stops on a run that
+counted no window or whose bounds are no figures that the run printed. The tile's sign-off configuration names
+no window yet, so the tile's folder stops there, without its ``SHA256SUMS``.
+
+The virus run is the testbench run with the plusarg ``+test=virus`` in ``design.json`` for the top and in
+``designs/fpi_tile.json`` for the tile. ``make bench-assert`` runs it on the RTL among the other runs and keeps
+its log, with the two figures, in ``build/bench-assert/LEVEL/test=virus.log``, and the ``.cmd`` file beside the log
+repeats that run alone. ``signoff run signoff/LEVEL.toml --only power --out DIR`` runs it on the final netlist
+and writes the activity to ``DIR/activity/activity.tcl``. Source that file in OpenSTA once you have read the
+netlist and the parasitics, and it sets the activity of every pin that it names.
 
 
 Building the hand-off views
@@ -153,8 +237,9 @@ command                          result
 ``make bumps``                   the bump feed points of the top's supply analysis, from its power grid
 ``make feeds``                   the tile's feed points, where the top's M7 straps land on its M6 pins
 
-``make handoff``                 the hand-off views of both levels in ``build/handoff/LEVEL/``, built from the
-                                 final layouts (``make views-handoff`` does the same)
+``make handoff``                 the hand-off folder of each level in ``build/handoff/LEVEL/``, from the final
+                                 layouts and their sign-off runs (``make views-handoff`` does the same)
+``make handoff-check``           the port slacks of each hand-off folder against its sign-off run
 ``make signoff``                 both levels rebuilt to GDS, the sign-off of each and the project's own checks,
                                  with one summary
 ================================ =================================================================================
@@ -163,28 +248,6 @@ The ``eco`` stage reads setup and hold at SS and FF on the routed wires. Where a
 target (the top: 0 ps of setup and 5 ps of hold on the flow's extraction; the tile: 0 and 0), it repairs once
 on the routed layout, with the untouched cells locked, and routes the changed nets again; otherwise it passes
 the layout on unchanged. In the builds recorded so far it found nothing to repair at either level.
-
-``make handoff`` builds whatever is missing or out of date through the stages above. It copies a level's views
-again only when the content of one of them has changed. Each folder ends with a ``SHA256SUMS`` file, which is
-written last, so a folder without it is incomplete.
-
-==================================== =============================================================================
-file                                 content
-==================================== =============================================================================
-``LEVEL.gds``                        the final layout with the kit's cells, and in the top's the tiles' GDS
-``LEVEL.lef``                        the abstract, with pins, obstructions and the supply pins
-``LEVEL_SS.lib``, ``_TT``, ``_FF``   timing view of each corner, written with that corner alone and without the
-                                     input drivers of the layout constraints
-``LEVEL.v``                          Verilog of the final layout without fill and taps, with the tiles as
-                                     instances of ``fpi_tile`` in the top's
-``LEVEL_SS.spef``, ``_TT``, ``_FF``  extracted parasitics of the final layout, one file a corner
-``LEVEL_func.sdc``                   sign-off constraints of mode ``func``
-``LEVEL_shift.sdc``                  sign-off constraints of mode ``shift``
-==================================== =============================================================================
-
-The top's timing views are written with the tile's view of the same corner. The kit has one set of extraction
-rules, so the three SPEF files of a level carry the same wire values. The SRAM timing in every view comes from an
-abstract model with a typical view only, so the block's timing at SS and FF is an estimate for the memories.
 
 ``make signoff`` runs outside the continuous integration and takes about an hour. It builds the tile with its views
 and then the top to GDS, runs the sign-off command on the tile and then on the top, and then the project's own

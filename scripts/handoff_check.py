@@ -168,7 +168,7 @@ def main():
                 failures.append(name)
 
     if failures:
-        sys.exit(f"handoff_check: {len(failures)} of {len(runs)} runs differ from sign-off: {', '.join(sorted(failures))}")
+        sys.exit(f"handoff_check: {len(failures)} of {len(runs)} runs failed: {', '.join(sorted(failures))}")
     print(f"handoff_check: all {len(runs)} runs within {TOLERANCE_NS * 1e3:.0f} ps of sign-off at every port path")
 
 
