@@ -9,10 +9,10 @@ OUT=${TEST_OUT:-build/test}
 mkdir -p "$OUT"
 rm -f "$OUT"/*.result
 
-# Share out the cores between the lanes below, which run side by side. The top's mutants take longest, so
-# its sign-off subsets get the most. The flow lane's tools run 4 threads each, as tools/tools.mk sets.
-TOP_JOBS=${TOP_JOBS:-8}
-TILE_JOBS=${TILE_JOBS:-3}
+# Share out the machine's 15 cores between the lanes below, which run side by side. The top's mutants take
+# longest, so its sign-off subsets get the most. The flow lane's tools run 4 threads each (tools/tools.mk).
+TOP_JOBS=${TOP_JOBS:-9}
+TILE_JOBS=${TILE_JOBS:-2}
 
 # Stop every lane with the run
 trap 'trap - INT TERM; kill 0' INT TERM
