@@ -56,7 +56,14 @@ def read_level(root, level):
     return bench["top"], sources, runs
 
 
-def judge(status, text):
+# The top's power-virus run again, with a monitor beside the bench that reads each tile's fetches, free contexts
+# and lane registers, which the sign-off bench may not reach
+MONITOR_TOP = "fpi_top_virus_harness"
+MONITOR_FILES = ["tb/top/fpi_top_virus_monitor.sv", "tb/top/fpi_top_virus_harness.sv"]
+MONITOR_PLUSARGS = ["+test=virus"]
+
+
+def judge(status, text, needed=("BENCH PASS",)):
     """Reason why a run failed, or None when it passed"""
     lines = [line.strip() for line in text.splitlines() if line.strip()]
     flagged = [line for line in lines if FAILURE.search(line)]
@@ -64,12 +71,13 @@ def judge(status, text):
         return f"exit {status}" + (f": {flagged[0]}" if flagged else "")
     if flagged:
         return flagged[0]
-    if "BENCH PASS" not in lines:
-        return "no BENCH PASS"
+    for line in needed:
+        if line not in lines:
+            return f"no {line}"
     return None
 
 
-def run_bench(root, simulator, out, level, top, sources_file, libraries_file, name, plusargs):
+def run_bench(root, simulator, out, level, top, sources_file, libraries_file, name, plusargs, needed=("BENCH PASS",)):
     log_path = os.path.join(out, level, f"{name}.log")
     command = simulator + [top, sources_file, libraries_file] + plusargs
     with open(log_path + ".cmd", "w") as file:
@@ -85,7 +93,7 @@ def run_bench(root, simulator, out, level, top, sources_file, libraries_file, na
     seconds = time.time() - start
     with open(log_path, "w") as file:
         file.write(text)
-    reason = f"no end within {RUN_SECONDS} s" if status == "timeout" else judge(status, text)
+    reason = f"no end within {RUN_SECONDS} s" if status == "timeout" else judge(status, text, needed)
     verdict = "pass" if reason is None else f"FAIL ({reason})"
     with PRINTING:
         sys.stdout.write(f"bench-assert: {level} {name}: {verdict} in {seconds:.1f} s\n")
@@ -127,6 +135,15 @@ def main():
         print(f"bench-assert: {level}, bench {top}, {len(sources)} sources, {len(runs)} runs", flush=True)
         for name, plusargs in runs:
             jobs.append((level, top, sources_file, libraries_file, name, plusargs))
+
+        # Queue the monitored virus run with the top's sources and the monitor
+        if level == "fpi_top":
+            monitor_sources = os.path.join(out, level, "monitor_sources.txt")
+            with open(monitor_sources, "w") as file:
+                file.write("".join(path + "\n" for path in sources + expand(root, MONITOR_FILES)))
+            period = [word for word in runs[0][1] if word.startswith("+period_ns=")]
+            jobs.append((level, MONITOR_TOP, monitor_sources, libraries_file, "virus_monitor",
+                         MONITOR_PLUSARGS + period, ("BENCH PASS", "MONITOR PASS")))
 
     # Run them, a few at a time
     start = time.time()

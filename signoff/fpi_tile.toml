@@ -48,10 +48,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched by location after global placement"
 
-# Power of the tile bench's power-virus run
+# Power of the tile bench's power-virus run, over the window in which every context holds a record
 # Its drop is fed only where the top's M7 straps land on the tile's M6 pins (signoff/fpi_tile_feeds.toml).
 [power]
 workload = "test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 
 # Reserved bits of a bank row
 [[allow]]
