@@ -144,9 +144,9 @@ file                             content
 ``SHA256SUMS``                   checksums of the files above, written last, so a folder without it is incomplete
 ================================ ===================================================================================
 
-The folder is taken from the final layout and from the level's sign-off run on that layout, so you run
-``make signoff`` (or the sign-off command on the level) first, or name another run folder with
-``HANDOFF_SIGNOFF``. Make refuses a run whose report names another DEF. The parasitics are sign-off's own,
+The folder is taken from the final layout and from the level's whole sign-off run on that layout, so you run
+``make signoff`` first, or name another run folder with ``HANDOFF_SIGNOFF``. Make takes the run only when its
+report names the checksum of the final DEF, which a run with ``--only`` does not record. The parasitics are sign-off's own,
 because the flow's extraction of the same layout differs from them by up to 15 ps on a port path of the tile
 (run E's tile layout, mode ``func`` at SS). The top's timing views are written with the tile's view of the same
 corner, and the SRAM timing in every view comes from an abstract model with a typical view only, so the block's

@@ -90,7 +90,7 @@ mv "$out/${level}_virus_activity.tcl.part" "$out/${level}_virus_activity.tcl"
   echo "run +test=virus"
   echo "from_ns $from"
   echo "to_ns $to"
-  echo "$figures"
+  awk -v from="$from" -v to="$to" '$3 + 0 == from + 0 || $3 + 0 == to + 0' <<< "$figures"
 } > "$out/${level}_virus_window.txt"
 echo "handoff: $out/${level}_virus_activity.tcl over $from to $to ns, from $activity"
 
