@@ -103,9 +103,10 @@ with their versions and the steps they run. `build/` holds every output and is n
 | `make signoff` | every level rebuilt to GDS, the whole sign-off of the tile and the top, and the project's own scripts |
 | `python3 model/generate_cases.py` | regenerates the cases in `tests/cases/` |
 
-CI runs `bash .ci/run`, which installs its packages and runs `make test`. In a fresh clone of commit 87fc58a with an
-empty HOME it passed all 16 steps in 27.3 minutes, beside a sign-off run of the top; the aim of 20 minutes is
-missed, mostly by the top's mutants.
+CI runs `bash .ci/run`, which installs its packages and runs `make test`. Its 16 steps run in three lanes side by
+side on the machine's 15 cores. In a fresh clone of commit ba4b88b with an empty HOME all of them passed in 15.8
+minutes while other work loaded the machine, and the top's function checks and mutants, 15.6 minutes of it, set
+that time. Under heavier load a run of commit e385008 took 19.5 minutes.
 
 The top's whole sign-off reads the tile's own run under `build/signoff/fpi_tile` for its `levels` check, so run
 the tile's first (`make signoff` does). A whole run of the top took 79 minutes at `-j 14`, most of
