@@ -348,8 +348,8 @@ stage_files += $(if $(filter views,$(call stage_of,$(1))),$(foreach block,$(BLOC
                  $(BUILD)/$(block)/views/TT.lib $(BUILD)/$(block)/views/FF.lib))
 
 # The parasitics and the power-virus activity are those of the level's sign-off run on the same final layout,
-# because the flow's own extraction differs from sign-off's by up to 15 ps on a port path. Run the level's
-# sign-off first, or name another run folder with HANDOFF_SIGNOFF.
+# because the flow's own extraction differs from sign-off's by up to 15 ps on a port path. Run the level's whole
+# sign-off first (make signoff), or name another run folder with HANDOFF_SIGNOFF.
 HANDOFF ?= $(patsubst %/,%,$(dir $(BUILD)))/handoff
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_MODES := func shift
@@ -374,7 +374,7 @@ $(call level_files,handoff/sdc/inputs.sum): $(BUILD)/%/handoff/sdc/inputs.sum: $
 	$(call update_sum,$(call handoff_sdc_inputs,$*),$(HANDOFF_TIMER))
 
 $(call level_files,handoff/sdc/done): $(BUILD)/%/handoff/sdc/done: $(BUILD)/%/handoff/sdc/inputs.sum
-	python3 scripts/handoff_sdc.py $* --timer "$(HANDOFF_TIMER)" --db $(BUILD)/$*/final/layout.def \
+	python3 scripts/handoff_sdc.py $* --timer "$(HANDOFF_TIMER)" --def $(BUILD)/$*/final/layout.def \
 	--spef $(HANDOFF_SIGNOFF)/$*/parasitics/CORNER.spef \
 	$(foreach block,$(BLOCKS_$*),--block-lib $(BUILD)/$(block)/views/CORNER.lib --block-lef $(BUILD)/$(block)/views/abstract.lef) \
 	--modes $(HANDOFF_MODES) --corners $(VIEW_CORNERS) --work $(@D)/work --out $(@D)

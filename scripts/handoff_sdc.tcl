@@ -32,23 +32,16 @@ foreach lib [concat $cell_libs($corner) $macro_libs $::env(BLOCK_LIBS)] {
   read_liberty $lib
 }
 
-# Read the final database, its parasitics and the constraints without port budgets
-# A DEF takes the block abstracts' LEF as well.
-if {[file extension $::env(DB)] eq ".def"} {
-  foreach lef $::env(BLOCK_LEFS) {
-    read_lef $lef
-  }
-  read_def $::env(DB)
-} else {
-  read_db $::env(DB)
+# Read the final layout, its parasitics and the constraints without port budgets
+foreach lef $::env(BLOCK_LEFS) {
+  read_lef $lef
 }
-set block [ord::get_db_block]
+read_def $::env(DEF)
 read_spef $::env(SPEF)
 read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 
 # Find the active clock edge of a register's clock pin
-# A pin whose cell drives a clock, a clock gate or a divider, is no sink of the tree.
+# A pin whose cell drives a clock (a clock gate or a divider) is no sink of the tree.
 proc active_edge {pin} {
   set active ""
   set edges [[lindex [$pin vertices] 0] out_edge_iterator]
