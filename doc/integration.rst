@@ -190,11 +190,11 @@ Power-virus activity
 --------------------
 
 The activity comes from the testbench's ``virus`` run (``+test=virus``), the specification's power-virus load.
-The run prints the window of that load as ``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns``. The sign-off power check runs the virus run on the final
-netlist and counts every pin's toggles and time high between those two figures, which ``[power]`` in
-``signoff/LEVEL.toml`` names as ``from_ns`` and ``to_ns``. ``make handoff`` copies the check's activity file
-(``activity/activity.tcl`` in the run folder) and writes the run and its window beside it. It stops on a run that
-counted no window or whose bounds are no figures that the run printed.
+The run prints the window of that load as ``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns``. The sign-off
+power check runs the virus run on the final netlist and counts every pin's toggles and time high between those
+two figures, which ``[power]`` in ``signoff/LEVEL.toml`` names as ``from_ns`` and ``to_ns``. ``make handoff``
+copies the check's activity file (``activity/activity.tcl`` in the run folder) and writes the run and its window
+beside it. It stops on a run that counted no window or whose bounds are no figures that the run printed.
 
 The virus run is the testbench run with the plusarg ``+test=virus`` in ``design.json`` for the top and in
 ``designs/fpi_tile.json`` for the tile. ``make bench-assert`` runs it on the RTL among the other runs and keeps
