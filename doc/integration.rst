@@ -146,11 +146,11 @@ file                             content
 
 The folder is taken from the final layout and from the level's whole sign-off run on that layout, so you run
 ``make signoff`` first, or name another run folder with ``HANDOFF_SIGNOFF``. Make takes the run only when its
-report names the checksum of the final DEF, which a run with ``--only`` does not record. The parasitics are sign-off's own,
-because the flow's extraction of the same layout differs from them by up to 15 ps on a port path of the tile
-(run E's tile layout, mode ``func`` at SS). The top's timing views are written with the tile's view of the same
-corner, and the SRAM timing in every view comes from an abstract model with a typical view only, so the block's
-timing at SS and FF is an estimate for the memories. The kit has one set of extraction rules, so the three SPEF
+report names the checksum of the final DEF, which a run with ``--only`` does not record. The parasitics are
+sign-off's own, because the flow's extraction of the same layout differs from them by up to 15 ps on a port path
+of the tile (run E's tile layout, mode ``func`` at SS). The top's timing views are written with the tile's view of
+the same corner, and the SRAM timing in every view comes from an abstract model with a typical view only, so the
+block's timing at SS and FF is an estimate for the memories. The kit has one set of extraction rules, so the three SPEF
 files of a level carry the same wire values.
 
 Constraints
