@@ -367,17 +367,19 @@ placement. The SRAM chip enables are held off while ``scan_en`` is high. Each ti
 flops, 691 or 692 flops a chain. Top chain c runs through chains 2k and 2k+1 of tile c/4, with k = c mod 4, in
 this order:
 
-1. the two free flops of the top nearest its ``scan_in`` port,
-2. the tile's two chains,
-3. the chain's share of the top's own flops in the tile's column,
-4. the two free flops of the top nearest its ``scan_out`` port.
+1. the tile's two chains, entered from ``scan_in[c]`` with no register between, as the RTL joins them,
+2. the chain's share of the top's own flops in the tile's column,
+3. the two free flops of the top nearest its ``scan_out`` port.
 
-Every scan port therefore meets a flop of the top beside it, and the long wires across the die run between
-registers with a whole cycle. The floorplan check fails a chain whose first or last flop lies more than 80 um from
-its port, because the lower sixteen scan inputs sit at the spine's south edge, 50 to 70 um from the nearest free
-flops. In the placement of ``runs/top_route_scan.rst`` all 14,305 flops of the top are stitched, about 447 to a
-chain, and the head flops lie 0.9 to 56.8 um from their inputs and the tail flops 15.2 to 33.2 um from their
-outputs. A top chain holds about 1,830 flops, and a pattern shifts in about 18.3 us at 100 MHz.
+Each scan input is therefore a port path into the tile, timed in both modes. In ``func`` it has half a cycle
+outside the block, and the tile's clock pin is reached about 330 ps before the top's registers, so the wire from
+the port to the tile's pin has about 130 ps at SS. A scan input on the west edge missed that by up to 204 ps for
+the eastern tiles, 300 to 450 um away, so each tile's four scan inputs sit on M7 at the die's outer edge across
+the tile, in line with the tile's ``scan_in`` pins that they drive and clear of the M7 straps. The wire runs about
+66 um over the tile on M7. Every scan output meets a flop of the top beside it, and the long wires between a
+tile's chains and the east edge run between registers with a whole cycle. The floorplan check fails a chain
+whose input reaches anything but its tile's first chain, or whose last flop lies more than 80 um from its
+output. A top chain holds about 1,830 flops, and a pattern shifts in about 18.3 us at 100 MHz.
 
 The flow's constraints define ``scan_clk`` on ``clk`` as well, physically exclusive with ``core_clk``, and time
 ``scan_en`` against it with 3.0 ns outside the block. The scan ports themselves are timed at the core clock with
@@ -423,7 +425,7 @@ pins                             place
 ================================ ================================================================
 load and query streams           west edge, at the spine
 ``clk``, ``rst_n``, ``scan_en``  west edge, at the spine
-``scan_in``                      west edge
+``scan_in``                      on M7 at the die's outer edge across each tile, four a tile
 result stream, status            east edge, between the eastern feature macros
 ``scan_out``                     east edge
 tile bank pins                   spine-facing edge over the bank channel, on M5
@@ -807,14 +809,14 @@ Power-virus runs
 The ``virus`` run of each bench gives the activity for power. The specification asks for at least 2,000 cycles
 in which every tile fetches each cycle with all contexts live, the query coordinates toggle in every lane, and the
 weight unit stays busy. Each bench measures what it can see of this load over the run's window and fails the run
-below the bounds in the table. The tiles inside the top are measured by a monitor beside the top bench.
+below the bounds in the table. The tiles inside the top are measured by a monitor beside the top bench, which
+``make bench-assert`` runs on the virus run with the RTL's assertions and fails below the same bounds.
 
 The top's window opens at the first result that leaves once 88 queries are in flight, enough to fill the pool
 and every context, and closes when the last query is taken, so that every unit works in steady state inside it.
 The run prints it as ``virus_start_ns`` and ``virus_end_ns``, which the power check reads. The tile's window runs
 from the first to the last cycle in which every context holds a record. The tile's run prints it under the same
-names, but the tile's power check reads no window and averages over the whole run, in which the fetch share is
-0.951.
+names, and the tile's power check reads that window too.
 
 =================================== ========= ========= ============= ============= ==========================
 figure over the window              tile      top       tile          top           checked by

@@ -36,12 +36,22 @@ set macro_halo 2.16
 set row_min_width 14.0
 
 # Pins
-# Streams in and the test and clock ports on the west edge at the spine, results and scan outputs on the
-# east edge between the eastern feature macros.
+# Streams in and the clock, reset and scan enable on the west edge at the spine, results and scan outputs on
+# the east edge between the eastern feature macros.
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
-set west_pins {clk rst_n scan_en scan_in* s_load_* s_query_*}
+set west_pins {clk rst_n scan_en s_load_* s_query_*}
 set east_pins {m_result_* status_* scan_out*}
+
+# Each scan input enters its tile's first chain with no register between, and its half cycle outside leaves
+# the wire about 130 ps at SS, because the tile's clock pin is reached a third of a cycle before the top's
+# registers. From the west edge the eastern tiles lay 300 to 450 um away, so each tile's four scan inputs sit
+# on M7 on the die's outer edge across the tile, in line with its own scan_in pins and clear of the M7 straps.
+set tile_scan_pins {scan_in*}
+set tile_scan_layer M7
+set tile_scan_pin_size {0.032 0.4}
+set tile_scan_strap_clearance 0.5
+set tile_scan_buffer BUFx4f_ASAP7_75t_R
 
 # Placement guides by register name
 # Each column's load-bus stage has a guide of its own over that column, named with the column number. The

@@ -154,6 +154,11 @@ set east_names {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
+  set on_tile_edge 0
+  foreach pattern $tile_scan_pins {
+    if {[string match $pattern $name]} { set on_tile_edge 1 }
+  }
+  if {$on_tile_edge} continue
   set side ""
   foreach pattern $west_pins {
     if {[string match $pattern $name]} { set side west_names }
@@ -182,6 +187,43 @@ for {set y $pair_bottom} {$y < $die_height} {set y [expr {$y + $strap_pitch}]} {
     lappend closed_stretches -exclude [format "%s:%.3f-%.3f" $edge [expr {max(0.0, $y)}] [expr {min($die_height, $y + $pair_height)}]]
   }
 }
+# Place each scan input across its tile from the tile's scan_in pin that it drives
+# Top chain c enters tile c/4 at its scan_in[2k], k = c mod 4. The pin goes on the nearest M7 track that keeps
+# the clearance from both straps of every M7 pair.
+set strap_width [dict get $m7_strap -width]
+set pair_start [expr {[dict get $m7_strap -offset] - $strap_width / 2}]
+set pair_width [expr {2 * $strap_width + [dict get $m7_strap -spacing]}]
+set m7_pitch [dict get $m7_strap -pitch]
+set track [$block findTrackGrid [[[ord::get_db] getTech] findLayer $tile_scan_layer]]
+set track_origin [microns [lindex [$track getGridX] 0]]
+set track_step [microns [expr {[lindex [$track getGridX] 1] - [lindex [$track getGridX] 0]}]]
+foreach tile $tiles {
+  regexp {(\d+)$} [$tile getName] -> index
+  set box [$tile getBBox]
+  set edge_y [expr {[$tile getOrient] eq "R0" ? 0.0 : $die_height}]
+  for {set k 0} {$k < $tile_chains / 2} {incr k} {
+    set chain [expr {$index * $tile_chains / 2 + $k}]
+    set mterm [[$tile findITerm "scan_in\[[expr {2 * $k}]\]"] getMTerm]
+    set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set target [microns [expr {[$box xMin] + ([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set best ""
+    for {set step 0} {$best eq ""} {incr step} {
+      foreach x [list [expr {$target + $step * $track_step}] [expr {$target - $step * $track_step}]] {
+        set x [expr {$track_origin + round(($x - $track_origin) / $track_step) * $track_step}]
+        set phase [expr {fmod($x - $pair_start + 100 * $m7_pitch, $m7_pitch)}]
+        if {$phase > $pair_width + $tile_scan_strap_clearance && $phase < $m7_pitch - $tile_scan_strap_clearance} {
+          set best $x
+          break
+        }
+      }
+    }
+    place_pin -pin_name "scan_in\[$chain\]" -layer $tile_scan_layer -location [list $best $edge_y] \
+      -pin_size $tile_scan_pin_size -force_to_die_boundary
+    puts [format "scan_in\[%d\] on %s at x = %.3f um, %.3f um from %s scan_in\[%d\]" $chain $tile_scan_layer $best \
+      [expr {abs($best - $target)}] [$tile getName] [expr {2 * $k}]]
+  }
+}
+
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks \
   {*}$closed_stretches
 puts "[llength $west_names] pins on the west edge, [llength $east_names] on the east edge"

@@ -18,6 +18,7 @@ foreach inst [$block getInsts] {
 }
 set count [llength $flops]
 puts "stitching $count scan flops of the top into $chains chains"
+set scan_buffer_master [[ord::get_db] findMaster $tile_scan_buffer]
 
 # Find the centre of a port's pin
 proc port_place {name} {
@@ -132,16 +133,43 @@ foreach entry $order {
     incr turn
   }
 
-  # Check that the scan input still reaches the tile's scan_in[2k] through buffers alone
+  # Drive the tile's scan_in[2k] from the scan input through one buffer beside the tile's pin
+  # The input sits across the tile from the pin, where no cell can stand, and repair had put its buffers beyond
+  # the tile's end, which tripled the wire. Both nets are kept from later repair.
   set k [expr {$chain % ($tile_chains / 2)}]
-  set net [[$tile($index) findITerm "scan_in\[[expr {2 * $k}]\]"] getNet]
+  set tile_input [$tile($index) findITerm "scan_in\[[expr {2 * $k}]\]"]
+  set net [$tile_input getNet]
+  set buffers {}
   while {[$net getName] ne "scan_in\[$chain\]"} {
     set driver [driver_of $net]
-    if {$driver eq "" || ![is_buffer $driver]} {
+    if {$driver eq "" || ![is_buffer $driver] || [llength [$net getITerms]] != 2} {
       error "[$tile($index) getName] scan_in\[[expr {2 * $k}]\] is not driven from scan_in\[$chain\] through buffers"
     }
+    lappend buffers $driver
     set net [[$driver findITerm A] getNet]
   }
+  $tile_input disconnect
+  remove_buffers $buffers
+  set buffer [odb::dbInst_create $block $scan_buffer_master "scan_in_${chain}_buffer"]
+  [$buffer findITerm A] connect $net
+  set tile_net [odb::dbNet_create $block "scan_in_${chain}_tile"]
+  [$buffer findITerm Y] connect $tile_net
+  $tile_input connect $tile_net
+  $net setDoNotTouch 1
+  $tile_net setDoNotTouch 1
+
+  # Stand it in the first row beyond the tile's halo, in line with the pin
+  set tile_box [$tile($index) getBBox]
+  set pin_box [$tile_input getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set halo [expr {round($macro_halo * $dbu)}]
+  if {[$tile($index) getOrient] eq "R0"} {
+    set y [expr {[$tile_box yMax] + $halo}]
+  } else {
+    set y [expr {[$tile_box yMin] - $halo - [$scan_buffer_master getHeight]}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 
   # Put the share and the tail flops between the tile's scan_out[2k+1] and the scan output, without the buffers
   # of earlier repair
@@ -169,6 +197,9 @@ foreach entry $order {
   puts [format "chain %d: tile %d chains %d and %d, then %d and %d flops of the top" $chain \
     $index [expr {2 * $k}] [expr {2 * $k + 1}] [llength $path] [llength $tail($chain)]]
 }
+
+# Join the new buffers to the supplies
+global_connect
 
 report_stage
 save_stage

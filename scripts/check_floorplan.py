@@ -318,8 +318,21 @@ def check_top(args, settings):
         members = [pin for pin in signal_pins if glob(pin["name"], patterns)]
         off = [pin["name"] for pin in members if pin["x"] is None or abs(pin["x"] - edge) > 0.2]
         check(members and not off, f"{len(members)} {side.replace('_', ' ')} on their edge" + (f" (not {' '.join(off[:5])})" if off else ""))
-    crosswise = [pin["name"] for pin in signal_pins if pin["layer"] in VERTICAL_LAYERS]
-    check(not crosswise, "signal pins on horizontal layers" + (f" (not {' '.join(crosswise[:5])})" if crosswise else ""))
+    tile_edge = settings["tile_scan_pins"].split()
+    crosswise = [pin["name"] for pin in signal_pins if pin["layer"] in VERTICAL_LAYERS and not glob(pin["name"], tile_edge)]
+    check(not crosswise, "west and east pins on horizontal layers" + (f" (not {' '.join(crosswise[:5])})" if crosswise else ""))
+
+    # Scan inputs on M7 at the die's outer edge across their tile, chain c at tile c/4
+    for pin in signal_pins:
+        match = re.fullmatch(r"scan_in\[(\d+)\]", pin["name"])
+        if not match:
+            continue
+        tile = next((name for name in tiles if index_of[name] == int(match.group(1)) // 4), None)
+        tx1, ty1, tx2, ty2 = box_of(*placed[tile][1:], tile_size)
+        px, py = (pin["box"][0] + pin["box"][2]) / 2 + pin["x"], (pin["box"][1] + pin["box"][3]) / 2 + pin["y"]
+        edge = y1 if ty1 - y1 < y2 - ty2 else y2
+        check(pin["layer"] == settings["tile_scan_layer"] and tx1 <= px <= tx2 and abs(py - edge) <= 0.5,
+              f"{pin['name']} on {pin['layer']} at ({px:.2f}, {py:.2f}) um, on the die's edge beyond {tile}")
 
     # No supply strap of the top below M7 over a tile, so that the tiles' M6 bands stay free for its buses
     for name in tiles:
