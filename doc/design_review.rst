@@ -4,7 +4,7 @@ Agadir-FPI design review
 
 Each row is a fault that was shown with a concrete case. Rows R1 to R12 come from the first review of the
 architecture and rows S1 to S5 from a second one, both before the RTL. Rows D1 to D14 were found while the
-specification was written, D15 by the model's rate estimate, and D16 to D28 by the runs of the implementation.
+specification was written, D15 by the model's rate estimate, and D16 to D34 by the runs of the implementation.
 Each row names the run or record that shows it fixed. A run marked planned does not exist yet or has not been run.
 
 .. list-table::
@@ -342,3 +342,51 @@ Each row names the run or record that shows it fixed. A run marked planned does 
      - low
      - The stream writes no time stamps; two streams of the same tile gave equal checksums.
      - ``runs/top_route_second.rst``
+   * - D29
+     - The stitching put two flops of the top in front of each tile's ``scan_in[2k]``, which the RTL drives from
+       the block's ``scan_in[4t+k]``, so 32 of the tiles' 5,860 macro inputs differed from the RTL in the top's
+       equivalence and RTL checks.
+     - medium
+     - Each chain enters its tile from its scan input with no register between and meets the top's own flops
+       only after the tile's two chains. The floorplan check fails any other order.
+     - the top's ``equiv`` and ``rtl`` checks (``runs/signoff_closure.rst``), the floorplan check and the scan
+       shift of the routed top (``runs/top_route_third.rst``)
+   * - D30
+     - A scan input that enters its tile with no register has half a cycle outside the block and reaches a
+       tile whose clock pin leads the top's registers by about 330 ps, so the wire has about 130 ps at SS. From
+       the west edge the eastern tiles lie 300 to 450 um away, and global routing missed setup by 203.6 ps.
+     - high
+     - Each tile's four scan inputs sit on M7 at the die's outer edge across the tile, in line with the pins
+       they drive, through one buffer beside each pin that later repair leaves alone. Repair had put those
+       buffers beyond the tile's end, where the path still missed by 41.5 ps.
+     - setup of the scan inputs in the top's sign-off (``runs/signoff_closure.rst``), run F3 of
+       ``runs/top_route_third.rst``
+   * - D31
+     - The tile abstract's obstruction lay in line with 71 pins 18 or 24 nm past their inner ends, inside the
+       end-of-line keep-out (31 nm on M3, 48 nm on M5) of a top wire that ends on the pin, and the routing
+       check found 142 markers although the tile has no metal of another net there.
+     - medium
+     - The windows around each pin reach over the layer's keep-out beyond both pin ends.
+     - the top's ``routing`` check (``runs/top_route_third.rst``, ``runs/signoff_closure.rst``)
+   * - D32
+     - The top's power-virus case searched two leaves of 31 rows for each query, so results left every 7.8
+       cycles and the weight unit was busy in 47% of the window, against the specification's busy weight unit.
+     - medium
+     - A case with one 31-row subtree a query, each octant in its own tile, and a window from the first
+       result with the pool full to the last query taken. The bench fails the run below the specification's
+       bounds, and a monitor run in ``make bench-assert`` does so for each tile's fetches and contexts.
+     - ``runs/virus_load.rst``, power and drop of both levels in ``runs/signoff_closure.rst``
+   * - D33
+     - The ECO stage copied an unchanged database with its old dates, so make ran the stage again on every
+       call.
+     - low
+     - The copies are dated when they are made.
+     - later calls of ``make route-top`` in ``runs/top_route_third.rst``
+   * - D34
+     - The continuous integration ran its 16 steps one after another and took 27.3 minutes in a fresh clone,
+       against the aim of 20.
+     - low
+     - Three lanes side by side: the top's function checks and mutants, the tile's checks with the model and the
+       benches with assertions, and the tile's flow chain up to the top's synthesis.
+     - ``bash .ci/run`` in a fresh clone of commit ``ba4b88b`` with an empty HOME, 16 steps passed in 15.8
+       minutes (README, section on using the repository)

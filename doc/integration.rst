@@ -72,12 +72,12 @@ estimate (6.19 cycles), because a tile hands back at most one query every 6 cycl
 Scan
 ====
 
-The block has 32 chains. Top chain c starts at two flops of the top beside ``scan_in[c]``, runs through chains 2k
-and 2k+1 of tile c/4 (k = c mod 4) and a share of the top's own flops, and ends at two flops beside
-``scan_out[c]``. A chain holds 1,829 to 1,831 flops in the routed top (``runs/top_route_second.rst``), and the
-stitching report of the final layout gives the exact lengths. You shift with ``scan_en`` at 1 and the 100 MHz
-test clock, and every port has 3.0 ns outside the block in that mode. The stream outputs toggle during shift
-and mean nothing.
+The block has 32 chains. Top chain c enters chains 2k and 2k+1 of tile c/4 (k = c mod 4) straight from
+``scan_in[c]``, through one buffer beside the tile's pin, then runs through a share of the top's own flops and
+ends at two flops beside ``scan_out[c]``. A chain holds 1,829 to 1,831 flops in the routed top
+(``runs/top_route_third.rst``), and the stitching report of the final layout gives the exact lengths. You shift
+with ``scan_en`` at 1 and the 100 MHz test clock, and every port has 3.0 ns outside the block in that mode. The
+stream outputs toggle during shift and mean nothing.
 
 The SRAM chip enables are held off while ``scan_en`` is high, but the capture cycles of a test can write the
 memories from random state. After a scan test you must reset the block and load every bank, feature row and tree
@@ -101,9 +101,11 @@ command. The hand-off constraints carry the same budgets as plain delays, one fi
 Pins and outline
 ================
 
-The load and query streams, ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` enter on the west edge, at the height of
-the block's central spine. The result stream, the status outputs and ``scan_out`` leave on the east edge, between
-the eastern feature macros. The signal routing inside the block uses M1 to M7, and M8 and M9 carry its power mesh,
+The load and query streams, ``clk``, ``rst_n`` and ``scan_en`` enter on the west edge, at the height of the block's
+central spine. The result stream, the status outputs and ``scan_out`` leave on the east edge, between the eastern
+feature macros. The scan inputs are on M7 at the south and north edges, four across each tile from the tile's own
+scan inputs: ``scan_in[0]`` to ``scan_in[15]`` on the south edge over tiles 0 to 3 and ``scan_in[16]`` to
+``scan_in[31]`` on the north edge over tiles 4 to 7, each group ordered west to east. The signal routing inside the block uses M1 to M7, and M8 and M9 carry its power mesh,
 so you route no signal over the block. The LEF abstract gives the exact pin places and the outline.
 
 

@@ -735,9 +735,10 @@ that tile's chains 2k and 2k+1, where k = c mod 4. The RTL connects them as foll
    u_tile<t>.scan_in[2k+1] = u_tile<t>.scan_out[2k]
    scan_out[c]             = u_tile<t>.scan_out[2k+1]
 
-The top's own flops join chain c in the layout. There the chain starts at two flops of the top beside
-``scan_in[c]``, passes the tile's two chains and then its share of the top's flops, and ends at two flops of the
-top beside ``scan_out[c]``. The chain lengths therefore come from the layout's stitching.
+The top's own flops join chain c in the layout, between the tile's ``scan_out[2k+1]`` and ``scan_out[c]``.
+The chain enters the tile's two chains from ``scan_in[c]`` as above, passes them and then its share of the top's
+flops, and ends at two flops of the top beside ``scan_out[c]``. The chain lengths therefore come from the
+layout's stitching.
 
 SRAM chip enables are held off while ``scan_en`` is high. The stream outputs toggle during shift and mean nothing,
 and the capture cycles of a test can write the memories, so after a scan test you must reset the block and load

@@ -68,3 +68,7 @@ top_route_second_c,fpi_top,detail_route,13.7,0.0,6.9,,0,89885,,runs/top_route_se
 top_route_second_c,fpi_top,flat_timing,13.7,,6.9,,,,,runs/top_route_second.rst
 tile_signoff_second,fpi_tile,signoff,45.2,0.0,11.5,,0,3968.5,,runs/tile_signoff_second.rst
 top_signoff_first_e,fpi_top,signoff,22.3,0.0,7.5,,142,14010.8,106726,runs/top_signoff_first.rst
+top_route_third_f1,fpi_top,global_route,-203.6,-6029.6,15.0,3,,,,runs/top_route_third.rst
+top_route_third_f2,fpi_top,global_route,-41.5,-420.1,-4.7,29,,,,runs/top_route_third.rst
+top_route_third_f3,fpi_top,global_route,-17.8,-26.7,5.3,28,,,,runs/top_route_third.rst
+top_route_third_f3,fpi_top,detail_route,7.2,0.0,6.8,,0,,,runs/top_route_third.rst
