@@ -1,5 +1,5 @@
 Third routing of the top: scan inputs into the tiles and the abstract's pin ends
-===============================================================================
+================================================================================
 
 The top was laid out again from its floorplan with ``make route-top``, 4 threads a stage, in the build folder
 of the working tree. The tile kept its layout of run 5 (``runs/tile_signoff_second.rst``) and gained a new
