@@ -92,6 +92,14 @@ proc route_changes {old nets} {
     [llength $changed] $moved $removed [llength [lsort -unique $nets]]]
 }
 
+# Find the instance that drives a net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
 # Input ports that meet a gate themselves
 # Port registers may take an input directly, and the clock port has its tree. The top's first whole sign-off
 # failed electrical on m_result_tready, which synthesis left on an AND gate beside the result port; the tile's
@@ -124,8 +132,63 @@ foreach source [lsort -unique [regexp -all -inline {net:[^\s]+} [read $report]]]
 }
 close $report
 
+# Port registers whose clock arrives late
+# Sign-off holds every register on a port path to 5% of the period from the registers' mean clock arrival.
+# In the top's clean run one register of the query ingress, which placement drew to the spine's centre, hung
+# alone on a long branch of its unit's gated tree and arrived 62 ps after the mean at SS. Such a register
+# loses a leaf buffer that drives it alone, and the buffers up its branch that drive two loads or fewer
+# become the strongest tree buffer. The target leaves about 8 ps for the difference from sign-off's timer.
+set eco_late_clock_target [dict get {fpi_tile 40 fpi_top 40} $level]
+set strongest_clock_buffer [lindex [expr {[info exists tree_buffers] ? $tree_buffers : {BUFx16f_ASAP7_75t_R}}] end]
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+set arrivals [dict get [::clock_arrival::sinks core_clk] SS]
+set times [dict values $arrivals]
+set mean_arrival [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+
+# Find the port registers through the logic between them and the ports
+# The clock and the scan enable, which the functional mode holds, are left out, as sign-off does.
+set port_registers {}
+set pending {}
+set seen {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getNet] ne "NULL" && [$bterm getName] ni {clk scan_en}} {
+    lappend pending [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "back"}]]
+  }
+}
+while {[llength $pending] > 0} {
+  set pending [lassign $pending entry]
+  if {[dict exists $seen $entry]} continue
+  dict set seen $entry 1
+  lassign $entry net direction
+  foreach iterm [$net getITerms] {
+    if {($direction eq "forward") == [$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      dict set port_registers [$inst getName] $inst
+      continue
+    }
+    if {[$master isBlock]} continue
+    foreach other [$inst getITerms] {
+      set next [$other getNet]
+      if {$next eq "NULL" || [$next getSigType] ne "SIGNAL" || [$other isOutputSignal] == ($direction eq "back")} continue
+      lappend pending [list $next $direction]
+    }
+  }
+}
+set late_registers {}
+dict for {pin time} $arrivals {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$time > $mean_arrival + $eco_late_clock_target && [dict exists $port_registers [$inst getName]]} {
+    lappend late_registers $inst
+    puts $file [format "%s: clock at %.1f ps, %.1f ps after the mean" [$inst getName] $time [expr {$time - $mean_arrival}]]
+  }
+}
+puts [format "%d port registers, %d of them more than %d ps after the mean clock arrival of %.1f ps at SS" \
+  [dict size $port_registers] [llength $late_registers] $eco_late_clock_target $mean_arrival]
+
 set edited 0
-if {[llength $bare_inputs] > 0 || [llength $faulty] > 0} {
+if {[llength $bare_inputs] > 0 || [llength $faulty] > 0 || [llength $late_registers] > 0} {
   set old [record_cells]
   global_route -start_incremental
   foreach bterm $bare_inputs {
@@ -134,6 +197,28 @@ if {[llength $bare_inputs] > 0 || [llength $faulty] > 0} {
     # Kept through later repairs, which may take out a buffer whose removal gains setup
     set_dont_touch [get_cells [get_full_name $buffer]]
     puts $file "[$bterm getName]: buffered by [get_full_name $buffer]"
+  }
+  foreach inst $late_registers {
+    set clock_pin [$inst findITerm CLK]
+    set driver [driver_of [$clock_pin getNet]]
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] && [llength [[$clock_pin getNet] getITerms]] == 2} {
+      set net [[$driver findITerm A] getNet]
+      puts $file "[$inst getName]: leaf [$driver getName] taken out"
+      $clock_pin disconnect
+      set leaf_net [[$driver findITerm Y] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $leaf_net
+      $clock_pin connect $net
+      set driver [driver_of $net]
+    }
+    while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] &&
+           [llength [[[$driver findITerm Y] getNet] getITerms]] <= 3} {
+      if {[[$driver getMaster] getName] ne $strongest_clock_buffer} {
+        puts $file "[$inst getName]: [$driver getName] from [[$driver getMaster] getName] to $strongest_clock_buffer"
+        replace_cell [$driver getName] $strongest_clock_buffer
+      }
+      set driver [driver_of [[$driver findITerm A] getNet]]
+    }
   }
   puts $file "nets with router faults: [lmap net $faulty {$net getName}]"
   puts $file [route_changes $old $faulty]
