@@ -7,11 +7,10 @@ tiles (``fpi_tile``) and its twelve SRAM macros. It has one clock, one synchrono
 two status outputs and 32 scan chains, and it takes VDD and VSS from bumps over its whole area. Every port, format
 and rule that you need to drive it is in the interface document (``doc/interface.rst``).
 
-The tile is signed off (``runs/tile_signoff_second.rst``). The block's detailed route ends with no router violation, and its whole sign-off ended
-in SIGNOFF OPEN (``runs/top_signoff_first.rst``, run E): its open items, listed in ``signoff/pending``, are the
-equivalence of the tiles' scan inputs that stitching rewires, which the sign-off configuration cannot express,
-and end-of-line markers against the tile abstract's obstructions at the inner ends of tile pins, where DRC on the
-merged GDS passes. Figures below name the run that made them.
+Both levels are signed off: one clean ``make signoff`` of commit ``bdaad7d`` gave SIGNOFF PASS at the tile and at
+the top, and the project's own scripts passed (``runs/signoff_closure.rst``, run G2). Figures below name the run
+that made them. The SRAMs have typical timing views only, so every timing figure through them, and the top's
+power and drop, are estimates.
 
 
 Clocks and modes
@@ -28,6 +27,12 @@ Your clock controller must select the tester clock ahead of ``clk``. The block h
 clocks must never be live together. ``core_clk`` is timed at SS (0.63 V, 100 C) with 5% OCV and 30 ps of setup
 uncertainty, and hold at SS and FF with 8 ps. Skew inside the block is held to 100 ps. The block's port budgets
 count from the mean clock arrival at its registers.
+
+The clock reaches the top's registers 571.8 ps after the ``clk`` port on average at SS and 320.1 ps at FF
+(sign-off run G2, ``runs/signoff_closure.rst``). The tiles' clock pins are reached 291 to 325 ps after the port at
+SS and 159 to 189 ps at FF, on the flow's extraction of the same layout, and each tile's own tree adds 226 ps at
+SS and 124 ps at FF behind its pin (the tile's sign-off), so the tiles' registers and the top's lie within the
+block's skew of 85.6 ps at SS (flat timing of run G2).
 
 
 Reset and start-up
@@ -106,7 +111,13 @@ central spine. The result stream, the status outputs and ``scan_out`` leave on t
 feature macros. The scan inputs are on M7 at the south and north edges, four across each tile from the tile's own
 scan inputs: ``scan_in[0]`` to ``scan_in[15]`` on the south edge over tiles 0 to 3 and ``scan_in[16]`` to
 ``scan_in[31]`` on the north edge over tiles 4 to 7, each group ordered west to east. The signal routing inside the block uses M1 to M7, and M8 and M9 carry its power mesh,
-so you route no signal over the block. The LEF abstract gives the exact pin places and the outline.
+so you route no signal over the block.
+
+Over each tile the top owns one third of the tile's M6 tracks, a band of 21.96 um along the tile's spine-facing
+edge, where the outer tiles' links cross the inner tiles. The tile routes its own signals on M1 to M6 outside that
+band and keeps only its base M6 straps inside it, and the top draws no M6 wire outside a band and no supply strap
+below M7 over a tile. In the final layout the top takes 6 to 289 of a band's 295 or 296 usable tracks, the most
+over ``u_tile6`` (``make targets`` in run G2). The LEF abstract gives the exact pin places and the outline.
 
 
 Power and bumps
@@ -117,9 +128,10 @@ whole block, with VDD and VSS alternating in a checkerboard, 22 bumps for each r
 inside the block's lower left corner, and ``signoff/fpi_top_bumps.toml`` lists the points at which the analysis
 feeds each bump. The static IR drop is held to 3% of supply per rail at 1.25 times the power-virus power, counted
 from the bumps, so the package and bump resistance lie outside the block's budget. The macros are counted at
-2.0 mW for each bank and 3.5 mW for each feature macro. On the power-virus run the routed block draws 151.3 mW
-at TT in its sign-off (``runs/top_signoff_first.rst``, run E), of which each tile draws 8.95 mW
-(``runs/tile_signoff_second.rst``), and its worst static drop is 1.09% on VSS and 0.96% on VDD from the bumps.
+2.0 mW for each bank and 3.5 mW for each feature macro. On the power-virus run the routed block draws 160.5 mW
+at TT in its sign-off (run G2), about 229 mA on each rail at 0.7 V, of which each tile draws 9.23 mW. Its worst
+static drop from the bumps is 0.993% on VDD and 1.124% on VSS, and each tile adds at most 0.317% of its own
+(``runs/ir_final.rst``).
 
 
 Hand-off

@@ -584,27 +584,25 @@ the architecture plan found 5.8 mV along a 0.288 um M6 strap between landings 40
 (an estimate). At 9.72 um apart the same strap drops about 5.8/17, about 0.35 mV, which leaves about 5.2 mV of
 the tile's share for its rails, M5 and vias.
 
-The routed tile draws 8.76 mW at TT on its own virus run (``runs/tile_signoff_first.rst``), well below the 15 mW
-of the estimate above. On the placed top the virus run gives about 146 mW at 0.7 V for the whole block, 70 mW in
-the tiles, 30 mW in the SRAMs and 46 mW in the top's own cells (``runs/ir_top.rst``, an estimate from placement
-wires). That is about 0.21 A, or about 9.5 mA for each of the 22 bumps of a rail.
+On the virus load the routed tile draws 9.23 mW at TT over its window, well below the 15 mW of the estimate
+above, and the whole block 160.5 mW (run G2, ``runs/signoff_closure.rst``), about 229 mA on each rail, or about
+10.4 mA for each of the 22 bumps of a rail.
 
 ================================ =============== =============== ========== =====================================
 level and rail                   drop            share of 0.7 V  limit      source
 ================================ =============== =============== ========== =====================================
-tile, VDD                        2.31 mV         0.330%          0.8%       ``runs/ir_tile.rst``, sign-off check
-tile, VSS                        2.20 mV         0.314%          0.8%       ``runs/ir_tile.rst``, sign-off check
-top, VDD                         6.6 mV          0.95%           1.6%       ``runs/ir_top.rst``, placed, estimate
-top, VSS                         7.5 mV          1.07%           1.6%       ``runs/ir_top.rst``, placed, estimate
+tile, VDD                        2.10 mV         0.300%          0.8%       sign-off run G2
+tile, VSS                        2.22 mV         0.317%          0.8%       sign-off run G2
+top, VDD                         6.95 mV         0.993%          1.6%       sign-off run G2
+top, VSS                         7.87 mV         1.124%          1.6%       sign-off run G2
 ================================ =============== =============== ========== =====================================
 
-The tile's figures come from the sign-off IR check fed at the landings of the top's real M7 straps. Its first whole
-sign-off, fed at points 10 um apart, gave 0.287% on the worst rail. The two levels together come to 1.28% on VDD
-and 1.40% on VSS, against the 2.4% allowed at the virus power. The top's first grid, with M8 and M9 straps of
-1.6 um every 25 um and one feed point a bump, gave 33.4 mV on VDD, which the grid of section `Power grid and
-bumps`_ cut to 6.6 mV. No hot-spot straps were added to the tile, whose worst rail takes 41% of its share. The
-sign-off IR check has not run on the top, which needs the routed top, and no figure was taken at 1.25 times the
-virus power.
+The tile's figures come from the sign-off IR check fed at the landings of the top's real M7 straps, and the top's
+from the same check fed at its bumps. The two levels together come to 1.29% on VDD and 1.44% on VSS at the virus
+power, against the 2.4% allowed, and so to 1.62% and 1.80% at 1.25 times it, against 3%, by the linearity above.
+The top's first grid, with M8 and M9 straps of 1.6 um every 25 um and one feed point a bump, gave 33.4 mV on VDD
+on the placed top, which the grid of section `Power grid and bumps`_ cut to 6.6 mV. No hot-spot straps were added
+to the tile, whose worst rail takes 40% of its share (``runs/ir_final.rst``).
 
 
 Rate
@@ -649,42 +647,36 @@ for the sustained workload, and the runs at 64 and 256 points check results but 
 Implementation status
 =====================
 
-The tile runs from RTL to GDS with its views (``make route-tile``), and it is signed off. Its pins were
-lengthened to 200 nm for the top's router (``runs/top_route_second.rst``), and a whole run of the sign-off
-command on that tile, the one that the top merges, ended in SIGNOFF PASS (``runs/tile_signoff_second.rst``,
-run 5). The first sign-off, on the 84 nm pins at commit ``6fe8b44``, is in ``runs/tile_signoff_first.rst``.
+Both levels are signed off. One ``make signoff`` from a fresh clone of commit ``bdaad7d`` with an empty build
+folder built them from the RTL to GDS, gave SIGNOFF PASS at the tile (26 checks) and at the top (28 checks), and
+passed every script of the project's own (``runs/signoff_closure.rst``, run G2). The pending list is empty.
 
-========================================== ============== ==============
-tile figure, sign-off run 5                value          limit
-========================================== ============== ==============
-setup WNS, ``func`` at SS                  +45.2 ps       0
-hold WNS at FF, both modes                 +11.5 ps       0
-clock skew over all registers              18.1 ps        80 ps
-power on the virus run, TT                 8.95 mW
-static drop, worst rail                    0.307%         0.8%
-DRC violations judged                      0
-mutants caught, all and control            29 and 20      26 of 30 all
-lines and branches covered                 100%           90%
-========================================== ============== ==============
+========================================== ============== ============== ==============
+figure, run G2                             tile           top            limit
+========================================== ============== ============== ==============
+setup WNS, ``func`` at SS                  +45.2 ps       +16.6 ps       0
+hold WNS at FF, both modes                 +11.5 ps       +7.1 ps        0
+clock skew over the level's registers      18.1 ps        74.6 ps        80 ps, 100 ps
+skew across the block, flat, SS                           85.6 ps        100 ps
+port registers from the mean arrival, SS   6.9 ps         26.0 ps        50 ps
+power on the virus window, TT              9.23 mW        160.5 mW
+static drop, worst rail                    0.317%         1.124%         0.8%, 1.6%
+DRC violations judged                      0              0
+mutants caught, all                        29 of 30       27 of 30       26 of 30
+lines and branches covered                 100%           100%           90%
+========================================== ============== ============== ==============
 
-The ``rtl`` check could not pair 885 registers, every context's best list and 21 of the merge's 28 comparison
-registers, because synthesis restructures the comparisons that feed them. The equivalence checker proves the routed
-netlist equal to the RTL with registers unpaired, so the merge's comparison registers are listed as retimed in
-``signoff/fpi_tile.toml``, and the tile passes ``rtl`` with it. The ASAP7
-DRC deck ran on 36 of the die's 70 windows, and without an LVS deck the metal was traced to the cells' pins only.
+The ``rtl`` check could not pair 885 registers of the tile, every context's best list and 21 of the merge's 28
+comparison registers, because synthesis restructures the comparisons that feed them. The equivalence checker
+proves the routed netlist equal to the RTL with registers unpaired, so the merge's comparison registers are
+listed as retimed in ``signoff/fpi_tile.toml``. At the top, 1,136 of 49,054 compare points rest on the check's
+random runs, as its note says. The ASAP7 DRC deck ran on 36 of the tile's 70 windows and 249 of the top's 1,242,
+and without an LVS deck the metal was traced to the cells' pins only.
 
-The top's detailed route on the tile's views (``runs/top_route_second.rst``, run C) ends with no router violation, no open,
-no antenna fault and no top wire over a tile below M6 or outside its band. On the flow's extraction it has
-+13.7 ps of setup at SS and +6.9 ps of hold at FF, so the ECO stage repaired no timing; it buffered the one
-input port that met a gate directly (run E). Flat timing of
-both levels' final databases meets setup and hold in both modes at SS and FF, with the registers spread over
-72.6 ps at SS across the block, and the scan shift simulation passes all 32 chains of the routed netlist.
-The top's whole sign-off (``runs/top_signoff_first.rst``, run E) ended in SIGNOFF OPEN: 26 checks passed, among them slack (+22.3 ps of setup at SS, +7.5 ps of hold at
-FF), clocks, power (151.3 mW on the virus run), ir (1.09% against 1.6%), drc, lvs, gatesim and levels. Its open items stand in
-``signoff/pending``: the equivalence of 32 tile scan inputs that stitching rewires and the undecided registers
-that the ``rtl`` check reports while they differ, which the configuration cannot express (tool items), and 142
-end-of-line keep-out markers between the top's wires and the tile abstract's obstructions at the inner ends of
-pins, where the abstract shows the tile's own wire as obstruction and DRC on the merged GDS passes.
+The top's third layout (``runs/top_route_third.rst``) stitches each chain from its scan input into its tile, with
+the scan inputs on M7 across their tiles, and routes against a tile abstract whose windows clear each pin's
+end-of-line keep-out. Its detailed route ends with no violation. The ECO stage buffers the one input port that met
+a gate directly and mends one port register whose clock arrived 62 ps after the mean in run G1.
 
 
 RTL freeze

@@ -72,3 +72,8 @@ top_route_third_f1,fpi_top,global_route,-203.6,-6029.6,15.0,3,,,,runs/top_route_
 top_route_third_f2,fpi_top,global_route,-41.5,-420.1,-4.7,29,,,,runs/top_route_third.rst
 top_route_third_f3,fpi_top,global_route,-17.8,-26.7,5.3,28,,,,runs/top_route_third.rst
 top_route_third_f3,fpi_top,detail_route,7.2,0.0,6.8,,0,,,runs/top_route_third.rst
+signoff_closure_g1,fpi_tile,signoff,45.2,0.0,11.5,,0,3968.5,24090,runs/signoff_closure.rst
+signoff_closure_g1,fpi_top,signoff,15.1,0.0,7.1,,0,14272.7,109406,runs/signoff_closure.rst
+signoff_closure_g2,fpi_tile,signoff,45.2,0.0,11.5,,0,3968.5,24090,runs/signoff_closure.rst
+signoff_closure_g2,fpi_top,signoff,16.6,0.0,7.1,,0,14273.1,109405,runs/signoff_closure.rst
+signoff_closure_g2,fpi_top,flat_timing,12.2,,6.8,,,,,runs/signoff_closure.rst

@@ -13,9 +13,15 @@ fpi_tile,bench_search_reads_per_cycle,0.523
 fpi_tile,bench_search_records,320
 fpi_tile,bench_search_span_cycles,1945
 fpi_tile,bench_virus_cycles_per_record,32.48
+fpi_tile,bench_virus_end_ns,6839.5
+fpi_tile,bench_virus_fetch_share,0.9793
+fpi_tile,bench_virus_live_contexts,7.815
 fpi_tile,bench_virus_reads_per_cycle,0.954
 fpi_tile,bench_virus_records,217
+fpi_tile,bench_virus_run_fetch_share,0.9509
 fpi_tile,bench_virus_span_cycles,7048
+fpi_tile,bench_virus_start_ns,27.5
+fpi_tile,bench_virus_window_cycles,6813
 fpi_tile,cell_area_um2,3968.52
 fpi_tile,core_area_um2,6333.55
 fpi_tile,die_area_um2,6510.26
@@ -23,25 +29,30 @@ fpi_tile,excepted_endpoints,0
 fpi_tile,exceptions,2
 fpi_tile,hold_slack_ns,0.011545
 fpi_tile,period_ns,1
-fpi_tile,power_mw,8.95092
+fpi_tile,power_mw,9.22967
 fpi_tile,setup_slack_ns,0.04518
 fpi_tile,synth_cells,20508
 fpi_tile,timed_endpoints,22392
 fpi_tile,wire_length_um,123573
 fpi_top,bench_contexts,8
 fpi_top,bench_cycles_per_result,4.6124
-fpi_top,bench_virus_end_ns,5620.5
-fpi_top,bench_virus_start_ns,1722.5
-fpi_top,cell_area_um2,14010.8
+fpi_top,bench_virus_cycles,2708
+fpi_top,bench_virus_end_ns,4603.5
+fpi_top,bench_virus_least_in_flight,74
+fpi_top,bench_virus_query_bits_toggled,36
+fpi_top,bench_virus_query_toggles,31.13
+fpi_top,bench_virus_start_ns,1896.5
+fpi_top,bench_virus_weight_busy,0.9882
+fpi_top,cell_area_um2,14273.1
 fpi_top,core_area_um2,119272
 fpi_top,cycles_per_result_at_8_contexts,4.6124
 fpi_top,die_area_um2,119272
 fpi_top,excepted_endpoints,0
 fpi_top,exceptions,2
-fpi_top,hold_slack_ns,0.007513
+fpi_top,hold_slack_ns,0.00712
 fpi_top,period_ns,1
-fpi_top,power_mw,151.298
-fpi_top,setup_slack_ns,0.02232
+fpi_top,power_mw,160.46
+fpi_top,setup_slack_ns,0.016591
 fpi_top,synth_cells,49263
 fpi_top,timed_endpoints,69688
-fpi_top,wire_length_um,1.14922e+06
+fpi_top,wire_length_um,1.19358e+06
