@@ -4,7 +4,7 @@ Agadir-FPI design review
 
 Each row is a fault that was shown with a concrete case. Rows R1 to R12 come from the first review of the
 architecture and rows S1 to S5 from a second one, both before the RTL. Rows D1 to D14 were found while the
-specification was written, D15 by the model's rate estimate, and D16 to D34 by the runs of the implementation.
+specification was written, D15 by the model's rate estimate, and D16 to D35 by the runs of the implementation.
 Each row names the run or record that shows it fixed. A run marked planned does not exist yet or has not been run.
 
 .. list-table::
@@ -390,3 +390,12 @@ Each row names the run or record that shows it fixed. A run marked planned does 
        benches with assertions, and the tile's flow chain up to the top's synthesis.
      - ``bash .ci/run`` in a fresh clone of commit ``ba4b88b`` with an empty HOME, 16 steps passed in 15.8
        minutes (README, section on using the repository)
+   * - D35
+     - Timing-driven placement drew one register of the query ingress to the spine's centre, where it hung
+       alone on a long branch of its unit's gated tree, and its clock arrived 62 ps after the registers' mean at
+       SS against the 50 ps that sign-off allows a port register, which also set the block's skew to 101.6 ps.
+     - medium
+     - The ECO stage takes out a leaf buffer that drives such a register alone and makes the sparse buffers up
+       its branch the strongest tree buffer.
+     - clocks in the top's sign-off, 26.0 ps, and flat block skew, 85.6 ps (``runs/signoff_closure.rst``,
+       run G2)
