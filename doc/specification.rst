@@ -788,9 +788,7 @@ The project's own scripts cover the rest:
   sides and M6 band use (``make targets``), and the floorplan and scan settings of each placed level
   (``make check-floorplan``).
 
-The following are not yet run or not yet covered. No own equivalence run of the top stands in for the two tool
-items; the tile's own proof with its scan inputs free and the scan shift run of the routed netlist cover the
-rewired joins. DRC is sampled by the sign-off command on 249 of the top's 1,242 windows of 10 um and on 36 of
+The following are not covered in full. DRC is sampled by the sign-off command on 249 of the top's 1,242 windows of 10 um and on 36 of
 the tile's 70, and without an LVS deck the metal is traced to the cells' pins only. The SRAMs have typical
 timing views only.
 
