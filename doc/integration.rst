@@ -197,8 +197,8 @@ sign-off and the scripts here do, before you time mode ``shift``.
 top, at SS and FF in both modes, and compares every port path with the sign-off run's own report
 (``timing/MODE/CORNER/sta.tsv`` in the run folder). A port path is the worst path of an endpoint that a port
 starts or ends. The check fails on a difference over 1 ps, on a path that only one side has, or on a report that
-it cannot read. On run E's layout of both levels, against sign-off timing runs of their own, all 822 port paths of
-the tile and all 1,343 to 1,345 of the top agreed within 0.001 ps in each mode at SS and FF.
+it cannot read. On the folders of run G2 (``runs/signoff_closure.rst``), all 822 port paths of the tile and all
+1,341 to 1,346 of the top agreed with that run within 0.001 ps in each mode at SS and FF.
 
 Power-virus activity
 --------------------

@@ -57,8 +57,8 @@ Closed:
   drop of both levels taken on it (`runs/virus_load.rst`, `runs/ir_final.rst`);
 - CI in three lanes, 15.8 minutes in a fresh clone.
 
-Open: nothing is listed in `signoff/pending`. The hand-off folder of run G2 and the release runs are described in
-the section on release below as far as they were made.
+Open: nothing is listed in `signoff/pending`. The hand-off and the release runs are in the section on release
+below.
 
 Weaknesses, not misses of a target:
 
@@ -121,6 +121,33 @@ the tile's first (`make signoff` does). Run G2 took 106 minutes at `-j 15`: 24 t
 
 ## Release
 
-Release 1.0 is commit bdaad7d, the commit of run G2. Its hand-off folder (`make handoff` after `make signoff`)
-and the sign-off command's `--release` runs of both levels are made from run G2's build; their outcome is not yet
-recorded here.
+Release 1.0 is commit bdaad7d, the commit of run G2, built from a clean checkout and an empty build folder:
+
+    SIGNOFF PASS fpi_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fpi_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    signoff: signed off
+
+`make signoff` took 106 minutes, and `make handoff` then 16 minutes in the same clone. `make handoff-check`
+timed each folder alone and found every port path within 0.001 ps of run G2 at SS and FF in both modes (822 of
+the tile, 1,341 to 1,346 of the top). The hand-off folder of each level, which is built and never committed:
+
+| file | `fpi_tile`, bytes | `fpi_top`, bytes |
+|---|---|---|
+| `LEVEL.odb` | 66,642,121 | 367,944,116 |
+| `LEVEL.gds` | 37,132,466 | 230,510,538 |
+| `LEVEL.lef` | 566,106 | 8,082,596 |
+| `LEVEL.v` | 3,130,284 | 12,532,565 |
+| `LEVEL_SS.lib`, `_TT.lib`, `_FF.lib` | 1,143,023, 1,135,160, 1,138,391 | 1,728,738, 1,740,358, 1,765,042 |
+| `LEVEL_SS.spef`, `_TT.spef`, `_FF.spef` | 40,779,423 each | 216,159,740 each |
+| `LEVEL_func_SS.sdc`, `_TT`, `_FF` | 2,616, 2,616, 2,633 | 3,385, 3,371, 3,366 |
+| `LEVEL_shift_SS.sdc`, `_TT`, `_FF` | 1,600, 1,600, 1,617 | 1,917, 1,918, 1,909 |
+| `LEVEL_virus_activity.tcl` | 6,426,803 | 22,064,391 |
+| `LEVEL_virus_window.txt` | 96 | 100 |
+| `SHA256SUMS` | 1,520 | 1,502 |
+
+The pending list is empty, so each level was also run with `signoff run signoff/NAME.toml --release` in the
+same clone. The tile's release run gave `SIGNOFF PASS fpi_tile: 27 passed` (the `record` check among them, 37 of
+37 figures within 2% of `runs/signoff.csv`). The top's release run had not ended at this commit.
+
+Known weaknesses at release are those listed above: the rate on a 64-point coarse set and on a raster query
+order, the top's hold buffers and clock latency, and the typical-only SRAM models.
