@@ -217,6 +217,25 @@ repeats that run alone. ``signoff run signoff/LEVEL.toml --only power --out DIR`
 and writes the activity to ``DIR/activity/activity.tcl``. Source that file in OpenSTA once you have read the
 netlist and the parasitics, and it sets the activity of every pin that it names.
 
+Each bench measures the load over its window and fails the run below the specification's bounds (the
+specification, section "Power-virus runs"). The top's bench sees its ports, and a monitor beside it, which
+``make bench-assert`` runs, reads each tile's fetches and contexts. In run G2 the windows and figures were:
+
+=================================== ============================ ============================ ==========
+figure                              tile                         top                          bound
+=================================== ============================ ============================ ==========
+window                              27.5 to 6,839.5 ns           1,896.5 to 4,603.5 ns
+cycles in the window                6,813                        2,708                        2,000
+fetch share, each tile              0.979                        0.942 to 0.951 (monitor)     0.95, 0.92
+live contexts of 8, each tile       7.82                         7.66 to 7.68 (monitor)       7.5
+weight unit busy                                                 0.988                        0.95
+query coordinate bits toggled                                    36 of 36
+power at TT, final netlist          9.23 mW                      160.5 mW                     none
+=================================== ============================ ============================ ==========
+
+The monitor's figures come from its RTL run in run G2's ``make bench-assert``
+(``build/signoff/bench-assert/fpi_top/virus_monitor.log``), and the others from the sign-off runs of run G2.
+
 
 Building the hand-off views
 ===========================
@@ -260,9 +279,11 @@ command                          result
 The ``eco`` stage reads setup and hold at SS and FF on the routed wires. Where an endpoint is under the level's
 target (the top: 0 ps of setup and 5 ps of hold on the flow's extraction; the tile: 0 and 0), it repairs once
 on the routed layout, with the untouched cells locked, and routes the changed nets again; otherwise it passes
-the layout on unchanged. In the builds recorded so far it found nothing to repair at either level.
+the layout on unchanged. It also buffers an input port that meets a gate directly, routes again a net with a fault
+of the detailed route, and mends a port register whose clock arrives over 40 ps after the registers' mean at SS.
+In run G2 it buffered ``m_result_tready`` and mended one port register, and repaired no timing.
 
-``make signoff`` runs outside the continuous integration and takes about an hour. It builds the tile with its views
+``make signoff`` runs outside the continuous integration and took 106 minutes at ``-j 15`` in run G2. It builds the tile with its views
 and then the top to GDS, runs the sign-off command on the tile and then on the top, and then the project's own
 checks: the scan shift and the four-state reset of each level on its final netlist, the flat timing, the targets
 and both testbenches with assertions. A level that does not build is not signed off on older files, and its
