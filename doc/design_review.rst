@@ -5,7 +5,7 @@ Agadir-FPI design review
 Each row is a fault that was shown with a concrete case. Rows R1 to R12 come from the first review of the
 architecture and rows S1 to S5 from a second one, both before the RTL. Rows D1 to D14 were found while the
 specification was written, D15 by the model's rate estimate, and D16 to D35 by the runs of the implementation.
-Each row names the run or record that shows it fixed. A run marked planned does not exist yet or has not been run.
+Each row names the run or record that shows it fixed.
 
 .. list-table::
    :header-rows: 1
