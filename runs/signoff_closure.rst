@@ -208,6 +208,19 @@ top drop, VDD and VSS          0.96% and 1.09% (run E)       0.993% and 1.124%
 
 The maps and the hot spots are in ``runs/ir_final.rst``.
 
+Release runs
+------------
+
+With the pending list empty, each level was run with ``signoff run signoff/NAME.toml --release`` in run G2's
+clone after ``make handoff``, each with its own output folder::
+
+   SIGNOFF PASS fpi_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS fpi_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The tile's took 15 minutes at ``-j 8`` and the top's 63 minutes at ``-j 12``; the tile's ``record`` check passed 37
+of 37 items. ``make handoff-check`` on the hand-off folders of run G2 passed all 8 runs within 0.001 ps.
+
 What was not run or is an estimate
 ----------------------------------
 

@@ -146,8 +146,13 @@ the tile, 1,341 to 1,346 of the top). The hand-off folder of each level, which i
 | `SHA256SUMS` | 1,520 | 1,502 |
 
 The pending list is empty, so each level was also run with `signoff run signoff/NAME.toml --release` in the
-same clone. The tile's release run gave `SIGNOFF PASS fpi_tile: 27 passed` (the `record` check among them, 37 of
-37 figures within 2% of `runs/signoff.csv`). The top's release run had not ended at this commit.
+same clone. Both gave SIGNOFF PASS, with the `record` check among the passed ones, which holds every main figure
+within 2% of run G2's in `runs/signoff.csv`:
+
+    SIGNOFF PASS fpi_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fpi_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The tile's release run took 15 minutes at `-j 8` and the top's 63 minutes at `-j 12`.
 
 Known weaknesses at release are those listed above: the rate on a 64-point coarse set and on a raster query
 order, the top's hold buffers and clock latency, and the typical-only SRAM models.
