@@ -55,7 +55,7 @@ Closed:
 - the tile abstract's end-of-line windows, which leave the routing check no marker at the tile pins;
 - the power-virus load, measured against the specification's bounds in both benches and a monitor, with power and
   drop of both levels taken on it (`runs/virus_load.rst`, `runs/ir_final.rst`);
-- CI in three lanes, 15.8 minutes in a fresh clone.
+- CI in three lanes, 11.3 minutes in a fresh clone of commit f3b5a04.
 
 Open: nothing is listed in `signoff/pending`. The hand-off and the release runs are in the section on release
 below.
@@ -95,9 +95,9 @@ with their versions and the steps they run. `build/` holds every output and is n
 | `python3 model/generate_cases.py` | regenerates the cases in `tests/cases/` |
 
 CI runs `bash .ci/run`, which installs its packages and runs `make test`. Its 16 steps run in three lanes side by
-side on the machine's 15 cores. In a fresh clone of commit ba4b88b with an empty HOME all of them passed in 15.8
-minutes while other work loaded the machine, and the top's function checks and mutants, 15.6 minutes of it, set
-that time. Under heavier load a run of commit e385008 took 19.5 minutes.
+side on the machine's 15 cores. In a fresh clone of commit f3b5a04 with an empty HOME, on an otherwise idle
+machine, all 16 passed in 11.3 minutes, and the top's mutants (9.7 minutes) set that time. Earlier timings under
+load were 15.8 minutes at commit ba4b88b and 19.5 minutes at e385008.
 
 The top's whole sign-off reads the tile's own run under `build/signoff/fpi_tile` for its `levels` check, so run
 the tile's first (`make signoff` does). Run G2 took 106 minutes at `-j 15`: 24 to build both levels, 9 for the tile's sign-off, 69 for the top's, whose two timing audits at SS ran 41 minutes each, and 4 for the own scripts.
