@@ -14,6 +14,10 @@ SYNTHESIS_LEAK_PRICE := 0.04
 # Place and route, running the OpenROAD scripts in flow/
 LAYOUT := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 
+# Settings of the router's own for each level, which every layout stage of that level sources once the
+# design is read; see README.rst
+LAYOUT_SETTINGS_fpi_top := tools/fpi_top_layout.tcl
+
 # Simulation and equivalence
 SIMULATE := poppy sim
 VERILATE := poppy verilate
