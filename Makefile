@@ -112,7 +112,7 @@ stage_files = $(call stage_input,$(1)) $(call script_of,$(1)) flow/open.tcl flow
               flow/$(call level_of,$(1)).tcl constraints/$(call level_of,$(1))_flow.sdc \
               $(call block_libs,$(call level_of,$(1))) $(call block_lefs,$(call level_of,$(1))) \
               $(if $(setup_$(call stage_of,$(1))),$(call block_corner_libs,$(call level_of,$(1)))) \
-              $(setup_$(call stage_of,$(1)))
+              $(setup_$(call stage_of,$(1))) $(LAYOUT_SETTINGS_$(call level_of,$(1)))
 
 # Each level's stage files are named in static rules, because make takes no pattern rule twice in one chain,
 # and the top's chain runs through the tile's stages to its views.
@@ -127,6 +127,7 @@ $(call stage_paths,$(STAGES),layout.odb): $(BUILD)/%/layout.odb: $(BUILD)/%/inpu
 	NETLIST=$(BUILD)/$(call level_of,$*)/synth/netlist.v \
 	IN_DB=$(if $(before_$(call stage_of,$*)),$(call stage_input,$*)) \
 	BLOCK_LIBS="$(call block_libs,$(call level_of,$*))" BLOCK_LEFS="$(call block_lefs,$(call level_of,$*))" \
+	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS_$(call level_of,$*)) \
 	$(LAYOUT) -log $(@D)/stage.log $(call script_of,$*) > /dev/null 2>&1 || (tail -30 $(@D)/stage.log; false)
 	@test -f $@
 

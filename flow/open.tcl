@@ -44,6 +44,11 @@ if {$::env(IN_DB) ne ""} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# Apply the level's settings of the router's own
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
+
 # Constraint gaps in the flow and functional modes
 # Every register sees both clocks of the flow constraints, which are exclusive, so clocks are not counted.
 # Scan inputs float from the flop swap until the chains are stitched, so the stages between the two skip

@@ -59,6 +59,11 @@ set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells */HB*]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Apply the level's settings of the router's own
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
+
 # Database and DEF of each stage
 proc save_stage {} {
   write_db $::out/layout.odb
