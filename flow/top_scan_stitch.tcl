@@ -89,7 +89,15 @@ proc driver_of {net} {
   return ""
 }
 
-proc is_buffer {inst} { string match BUF* [[$inst getMaster] getName] }
+# Repeaters that repair put on a path, buffers or inverters in pairs
+proc is_buffer {inst} { regexp {^(BUF|INV)} [[$inst getMaster] getName] }
+proc check_polarity {repeaters what} {
+  set inverters 0
+  foreach inst $repeaters {
+    if {[string match INV* [[$inst getMaster] getName]]} { incr inverters }
+  }
+  if {$inverters % 2} { error "$what passes an odd number of inverters" }
+}
 
 # Remove buffers and the signal nets that they leave empty
 proc remove_buffers {buffers} {
@@ -148,6 +156,7 @@ foreach entry $order {
     lappend buffers $driver
     set net [[$driver findITerm A] getNet]
   }
+  check_polarity $buffers "scan_in\[$chain\]"
   $tile_input disconnect
   remove_buffers $buffers
   set buffer [odb::dbInst_create $block $scan_buffer_master "scan_in_${chain}_buffer"]
@@ -189,6 +198,7 @@ foreach entry $order {
     lappend buffers $buffer
     set net [[$buffer findITerm Y] getNet]
   }
+  check_polarity $buffers "scan_out\[$chain\]"
   set port_net [$port getNet]
   remove_buffers $buffers
   $port disconnect
