@@ -218,6 +218,12 @@ top-report: $(BUILD)/fpi_top/place/layout.odb
 	|| (tail -20 $(BUILD)/fpi_top/report/stage.log; false)
 	@cat $(BUILD)/fpi_top/report/density.txt $(BUILD)/fpi_top/report/overflow.txt
 
+# Hold cells of a stage by the class of endpoint that they pad, for example HOLD_STAGE=global_route
+HOLD_STAGE ?= final
+.PHONY: hold-cells
+hold-cells:
+	python3 scripts/hold_cells.py $(BUILD)/$(LEVEL)/$(HOLD_STAGE)/layout.def
+
 # Placement density picture of the placed top
 .PHONY: top-picture
 top-picture: $(BUILD)/fpi_top/place/density.png
