@@ -5,7 +5,9 @@ Agadir-FPI design review
 Each row is a fault that was shown with a concrete case. Rows R1 to R12 come from the first review of the
 architecture and rows S1 to S5 from a second one, both before the RTL. Rows D1 to D14 were found while the
 specification was written, D15 by the model's rate estimate, and D16 to D35 by the runs of the implementation.
-Each row names the run or record that shows it fixed.
+Rows C1 to C7 come from a review of the top's clock tree of release 1.1 before it was built, which worked cases
+through the specification's section on it, and D36 on from the runs of release 1.1. Each row names the run or
+record that shows it fixed.
 
 .. list-table::
    :header-rows: 1
@@ -399,3 +401,87 @@ Each row names the run or record that shows it fixed.
        its branch the strongest tree buffer.
      - clocks in the top's sign-off, 26.0 ps, and flat block skew, 85.6 ps (``runs/signoff_closure.rst``,
        run G2)
+   * - C1
+     - The hold-cell aim rested on a re-order of the chains that the section did not define and the stage did
+       not do. On the builder's SLVT tree with the chains stitched by place, 6,638 of 11,505 hops of the top
+       crossed between clock gates and 1,415 to 3,042 of them fell below the flow's hold margins, about 6,400 to
+       7,700 hold cells on scan inputs.
+     - high
+     - The clock-tree stage walks each chain's share leaf net by leaf net, nearest first, with a leaf behind
+       another gate counted 100 um farther, before any repair. Each chain keeps its flops, segment and tail.
+     - run H2 of ``runs/top_clock_tree.rst``: 2,074 hops between leaves against 9,228, hold cells 475 after
+       the tree stage and 2,492 after global route
+   * - C2
+     - The section rejected a lead of the top's registers of 55 ps for its cost to the tiles' paths, but
+       setup out of the tiles keeps over +320 ps, dispatch hold at FF about +6 ps, and the binding limit is
+       the block's skew, about 90 ps against 100.
+     - medium
+     - The section gives the bounds with figures. Run H2 tried a lead of 60 ps at the tree stage, about 80 ps
+       once routed, and failed the flat timing (D38), so the top's registers are aligned with the tiles' and the
+       aim of 400 ps stays missed, with its cause.
+     - runs H2 and H3 of ``runs/top_clock_tree.rst``
+   * - C3
+     - The budget table added figures of two prototypes and cited a record that did not exist. The trunk's
+       spread of 223 to 245 ps came from register taps on its column nodes, and the FF lead was 7 ps, not 20.
+     - medium
+     - The table holds the figures of run H2, the whole structure built once, and its record exists.
+     - ``runs/top_clock_tree.rst``
+   * - C4
+     - Seven trunk buffers stood in banks or their halos (the column 0 node inside ``g_bank[0]``), so
+       legalization would move them 6 to 9 um.
+     - low
+     - Column nodes stand in the channel between their column's banks, feed repeaters move along the centre
+       line to the nearest free place, and the stage stops if legalization moves a trunk buffer over 10 um.
+     - run H2, in which every trunk buffer stayed within the bound
+   * - C5
+     - The SRAMs' offset of 50 ps held at SS only (about 30 ps at FF), the stage took any net within 25 ps,
+       and the bank fetch budget left out the clock skew of the request.
+     - low
+     - Each SRAM tap is timed at both corners against an aim scaled to each, with delay cells, and kept within
+       12 ps. The fetch budget has a row for the clocks' offset.
+     - run H2: SRAM clock pins -16 to +6 ps from the aim at SS and -3 to +7 ps at FF
+   * - C6
+     - The section gave no rules for checking the structure: the lead and its tolerance, the hold margins,
+       the clock power and the SLVT share.
+     - low
+     - A closing paragraph lists each rule and the check that holds it.
+     - the specification's section "Clock tree of the top"
+   * - C7
+     - The scan-input text still said that the tile's pin led the top's registers by 330 ps, leaving the wire
+       130 ps.
+     - low
+     - About 170 ps and 290 ps, in the specification and the settings.
+     - the specification's section "Clocks, modes and test"
+   * - D36
+     - The router's design repair buffered every net into a tile or over one for sharper edges, which no
+       sign-off limit asks for: 31,027 buffers in the timing-driven placement and 25,043 on 22,626 nets at
+       global route, most of the top's 109,405 cells.
+     - medium
+     - The router's noise cures are off for the top.
+     - runs H0 and H1 of ``runs/top_place_repair.rst``: placed cells 79,688 to 58,244, global-route buffers
+       25,043 to 133
+   * - D37
+     - The feature macros stand over 120 um from any net of the register tree early enough for their aim. A tap
+       there with a long wire was 40 to 60 ps late at SS, and one from the trunk with a long wire was early at
+       SS and 35 to 65 ps late at FF, because wires take the same time at both corners.
+     - medium
+     - A chain of trunk buffers from the trunk's centre ends in a tap beside each pair of feature macros.
+     - run H2: the feature macros -16 ps from the aim at SS and +5 ps at FF
+   * - D38
+     - With the top's registers about 80 ps ahead of the tiles' once routed, the flat timing failed: the skew
+       across the block, read from the latest and earliest arrivals with their derates, was 126.7 ps at SS, and
+       the port budgets, which count from the mean arrival over every register of the block when it is timed
+       flat, moved about 60 ps later, so rst_n missed setup by 50.5 ps and the result outputs hold by 23.2 ps.
+       The top's own timing, whose mean covers its own registers, met both.
+     - high
+     - The top's registers are aligned with the tiles' once routed, the stage aiming 20 ps later on placement
+       wires to allow for the trunk's routed wires.
+     - flat timing of run H3 (``runs/top_clock_tree.rst``)
+   * - D39
+     - The re-order followed each chain through buffers and inverters only, and placement had put two clock
+       inverters (CKINVDCx16) in front of four chains' tail flops. The stage took the last two flops of those
+       shares for the tail, so in run H3 chains 3, 16, 18 and 25 broke after 445 of their 447 flops of the top.
+     - high
+     - The re-order passes clock inverters too, and the stage stops if a chain does not reach its scan output or
+       holds another count of flops after the re-order than before.
+     - the clock-tree stage's check and the scan shift of the release run

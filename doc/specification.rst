@@ -349,9 +349,8 @@ Clocks, modes and test
 The block has one clock input, ``clk``, at both levels. In mode ``func`` it carries ``core_clk`` at 1.000 ns. In
 mode ``shift`` the chip's clock controller puts the 100 MHz tester clock ``scan_clk`` (10.0 ns) on the same port
 and holds ``scan_en`` at 1. The block has no clock mux, and the two clocks are never live together. Skew is held to
-80 ps within a tile and 100 ps across the block. The SRAMs' clock pins are kept off the tree while it is built.
-Each then gets a buffer of its own, fed from the nearest net of the ungated tree and aimed about 50 ps before the
-registers' mean arrival, so that the clock offset gives the SRAM inputs most of their 50 ps of hold.
+80 ps within a tile and 100 ps across the block.
+
 
 Reset is synchronous and active low, because no ASAP7 scan flop has an asynchronous reset. The top registers
 ``rst_n`` once and drives every tile's ``rst_n`` from that register. The top's own logic stays in reset for 4 more
@@ -372,9 +371,10 @@ this order:
 3. the two free flops of the top nearest its ``scan_out`` port.
 
 Each scan input is therefore a port path into the tile, timed in both modes. In ``func`` it has half a cycle
-outside the block, and the tile's clock pin is reached about 330 ps before the top's registers, so the wire from
-the port to the tile's pin has about 130 ps at SS. A scan input on the west edge missed that by up to 204 ps for
-the eastern tiles, 300 to 450 um away, so each tile's four scan inputs sit on M7 at the die's outer edge across
+outside the block, and the tile's clock pin is reached about 170 ps before the top's registers, so the wire from
+the port to the tile's pin has about 290 ps at SS. With the stock tree of release 1.0 the pin led by 330 ps and the
+wire had about 130 ps, and a scan input on the west edge missed that by up to 204 ps for the eastern tiles, 300
+to 450 um away. Each tile's four scan inputs therefore sit on M7 at the die's outer edge across
 the tile, in line with the tile's ``scan_in`` pins that they drive and clear of the M7 straps. The wire runs about
 66 um over the tile on M7. Every scan output meets a flop of the top beside it, and the long wires between a
 tile's chains and the east edge run between registers with a whole cycle. The floorplan check fails a chain
@@ -386,6 +386,102 @@ The flow's constraints define ``scan_clk`` on ``clk`` as well, physically exclus
 500 ps outside. The shift paths behind clock gates are then timed and repaired for hold at the core clock. Only the
 sign-off modes hold ``scan_en`` by case analysis, because the timer passes no clock edge through a gate whose test
 enable is held at 1. The flat timing script checks those shift paths again with ``scan_en`` free.
+
+
+Clock tree of the top
+---------------------
+
+The top's clock has four kinds of sink: the eight tiles' ``clk`` pins, the top's 14,305 registers (13,043 of them
+behind 138 clock gates), the eight banks and the four feature macros. A tile's timing view gives an insertion
+delay from its pin to its registers of 201 to 239 ps at SS and 112 to 133 ps at FF, derates included, with a
+midpoint of 220 ps at SS. The tree has four parts, each found by query in the placed layout by the clock-tree
+stage (``flow/top_cts.tcl``):
+
+============== ============================================================ ===============================
+part           structure                                                    sinks
+============== ============================================================ ===============================
+root           one buffer beside the ``clk`` pin                            tile trunk, register tree
+tile trunk     matched H tree on the spine's centre line: repeaters at most  the eight tile ``clk`` pins
+               120 um apart to the centre of the column nodes, one buffer
+               for each half (columns 0 and 1, 2 and 3) at the mean of its
+               nodes, and one node for each column in the channel between
+               its two banks, which drives the column's south and north pin
+register tree  the tree builder's balanced tree over the top's registers     registers and clock gates
+               and clock gates, skew bound 50 ps, behind delay cells that
+               align it with the tiles
+SRAM taps      one buffer for each SRAM, with delay cells where needed, fed   banks, feature macros
+               from a near net of the ungated register tree, or for the
+               feature macros from a chain of trunk buffers that leaves the
+               trunk at its centre and ends in a tap for each pair
+============== ============================================================ ===============================
+
+Every tile pin is reached through the same five buffers and about 440 um of wire, so the trunk's skew comes
+from legalization and routing alone. Feed repeaters that would stand in a macro or its halo move along the centre
+line to the nearest free place, and the stage stops if legalization moves a trunk buffer more than 10 um. The
+trunk, the taps and the register tree use SLVT buffers, because at SS an RVT buffer costs 40 to 50 ps a stage
+against 26 to 34 ps.
+
+The register tree is built first, with the tile and SRAM pins off the net. The stage then measures the mean
+arrival at the tiles' registers (each pin's arrival plus the midpoint of the view's insertion at the pin's slew)
+and at a sample of every seventh register of the top, both at SS, and puts delay cells ahead of the earlier
+side's input until the two are aligned to within half a cell (about 8 ps). The stage sees placement wires, on
+which the trunk's long nets come out about 20 ps faster than once routed (run H2), so it aims the top's
+registers that much later (``trunk_route_allowance``). The top's registers are clocked with the tiles' registers
+(``register_clock_lead`` 0), as in release 1.0, for three reasons found in run H2, whose top's registers led by
+about 80 ps once routed:
+
+* The skew across the block, which the flat timing script takes from the latest and earliest arrivals with
+  their derates, grew to 126.7 ps at SS against 100.
+* The port budgets count from the registers' mean arrival. The top's own timing takes the mean over the top's
+  registers, and the flat timing over the tiles' registers as well, so a lead moves the flat reference by about
+  three quarters of itself, and rst_n into the top missed setup by 50.5 ps and the result outputs missed hold by
+  23.2 ps there. A chip team that times the block flat would see the same.
+* Every path into a tile loses the lead from its hold at FF.
+
+The top's registers therefore arrive at about 490 ps at SS, set by the tiles: their own insertion of 220 ps and
+about 270 ps from ``clk`` on the west edge to the farthest tile pin, 440 um of routed wire through five SLVT
+buffers. The aim of 400 ps is missed by about 90 ps. Reaching it would take a tile trunk about 90 ps faster, or a
+clock pin nearer the middle of the tiles, which the floorplan's pin plan rules out.
+
+Each SRAM's aim is 50 ps before the top's registers' mean at SS, and the same lead scaled by the registers'
+latency at FF (about 30 ps), so that the clock offset gives the SRAM inputs most of their 50 ps of hold. Candidate
+nets are tried nearest first, each timed with its buffer at the net, delay cells are added while the mean of the
+two corners' errors is more than 8 ps early, and a tap that lands within 12 ps is kept (else the best try).
+Wires take the same time at both corners and cells do not, so a tap with a long wire is early at SS and late at
+FF. The feature macros stand 120 um or more from any register-tree net early enough for them, so their chain
+ends in a tap beside each pair.
+
+The chains are re-ordered after the tree, before any repair. In each chain the top's share, between the tile's
+last scan output and the two tail flops, is walked leaf net by leaf net, nearest first, with a leaf behind
+another clock gate counted 100 um farther, and by place within a leaf. A hop within a leaf has almost no skew,
+and a hop between gates has the derates on both uncommon branches. Each chain keeps its flops, its tiles'
+segment and its tail, so the chain count and balance stay. In ``shift`` the test enables hold every clock gate
+open and ``scan_clk`` takes the same tree, so the arrivals are those of ``func``. The flow's constraints time the
+shift paths at the core clock, whose hold check is the same.
+
+The figures below come from runs H2 and H3, the first two builds of this structure (``runs/top_clock_tree.rst``),
+with the clock-tree stage's placement wires and the final extraction.
+
+================================================== ================ ================
+figure                                             SS               FF
+================================================== ================ ================
+tile ``clk`` pins, clock-tree stage                233 to 236 ps    154 to 157 ps
+tiles' registers, mean, clock-tree stage           466 ps
+top's registers, mean, clock-tree stage            406 ps           255 ps
+SRAM clock pins against their aim                  -16 to +6 ps     -3 to +7 ps
+scan hops between leaves in the top's shares       2,074 (9,228 as stitched)
+================================================== ================ ================
+
+The derates of 5% on cells and nets widen each register's arrival by 5% of its latency on either side. A path
+between the tile trunk and the register tree has no common clock path below the root, so it sees the whole
+derate, about 45 ps at SS and 25 ps at FF, and a scan hop between two clock gates sees it on both uncommon
+branches below the gates' common net.
+
+The following rules are checked on each build: the alignment at SS to within 8 ps at the clock-tree stage,
+the skew within each tile (80 ps) and across the block (100 ps) at SS and FF by the flat timing script, the
+top's skew and the port registers by sign-off, hold at FF with the flow's margins (10 ps at the clock-tree
+stage, 15 ps at global route), the SLVT share of cells (28% at most) by ``make targets``, and the clock power at
+TT on the power-virus window by sign-off's power report.
 
 
 Floorplan
@@ -557,8 +653,13 @@ path outside the tile (500 ps)                   request      read data
 setup uncertainty                                30 ps        30 ps
 macro setup, derated                             55 ps        -
 macro clock-to-output, derated                   -            240 ps
-left for wires, the write mux and clock skew     415 ps       230 ps
+SRAM clocked before the tile's registers, SS     50 ps        -50 ps
+derates on the uncommon clock paths, SS          50 ps        50 ps
+left for wires and the write mux                 315 ps       230 ps
 ================================================ ============ ============
+
+The SRAM is clocked 50 ps before the top's registers, which are clocked with the tiles' registers (section
+`Clock tree of the top`_), so the request loses 50 ps and the read data gains it.
 
 Inside the tile, the request register drives its pins and the row pins feed the row register directly, so the
 tile's 500 ps on each path hold a flop's clock-to-output or setup and a short wire. The first top placement,
@@ -566,12 +667,10 @@ with placement wires and ideal clocks, left +660 ps on ``bank_row`` and +513 ps 
 the dispatch link and +238 ps on the hand-back link. Should a real memory be slower, the two spare cycles of the
 five-cycle bound allow a register stage at the top, at the cost of one cycle on ``bank_row``.
 
-The macro's 50 ps hold applies at every corner. The request and write-data registers sit close to the macro pins,
-so most of the 264 inputs of a bank and of a feature macro may need a few hold buffers each. At three an input
-that is about 9,500 cells for the twelve macros. They are added after synthesis, so they do not count against the
-synthesized cell limit, but they need room near the pin edges in the bank channels and the blend strip. The first
-flat timing found the worst hold at FF on a bank's write data (-10.3 ps, ``runs/flat_timing_first.rst``) before
-any hold repair of the top. The top's clock-tree and global-route stages now repair hold at SS and FF with the
+The macro's 50 ps hold applies at every corner. Each SRAM is clocked before the top's registers (about 50 ps at
+SS and 30 ps at FF), which gives its inputs most of that hold, and release 1.0 needed 7 hold cells on the twelve
+macros' inputs. The first flat timing found the worst hold at FF on a bank's write data (-10.3 ps,
+``runs/flat_timing_first.rst``) before any hold repair of the top. The top's clock-tree and global-route stages now repair hold at SS and FF with the
 kit's delay cells.
 
 

@@ -44,9 +44,9 @@ set west_pins {clk rst_n scan_en s_load_* s_query_*}
 set east_pins {m_result_* status_* scan_out*}
 
 # Each scan input enters its tile's first chain with no register between, and its half cycle outside leaves
-# the wire about 130 ps at SS, because the tile's clock pin is reached a third of a cycle before the top's
-# registers. From the west edge the eastern tiles lay 300 to 450 um away, so each tile's four scan inputs sit
-# on M7 on the die's outer edge across the tile, in line with its own scan_in pins and clear of the M7 straps.
+# the wire about 290 ps at SS, because the tile's clock pin is reached about 170 ps before the top's registers.
+# From the west edge the eastern tiles lay 300 to 450 um away, so each tile's four scan inputs sit on M7 on the
+# die's outer edge across the tile, in line with its own scan_in pins and clear of the M7 straps.
 set tile_scan_pins {scan_in*}
 set tile_scan_layer M7
 set tile_scan_pin_size {0.032 0.4}
@@ -98,15 +98,39 @@ set chain_tail_flops 2
 set place_density 0.62
 
 # Clock tree
-# Clock wires are estimated on M5, where the tree is routed, instead of the platform's average layer. The
-# smallest tree buffer is BUFx4f, because a BUFx2 leaf drove two tiles' clock pins across the spine at a
-# slew of 300 ps. Each SRAM's clock buffer is aimed 50 ps before the registers' mean arrival at SS.
+# The register tree is the tree builder's, with SLVT buffers, because at SS an RVT buffer costs 40 to 50 ps a
+# stage against 26 to 34 ps. The smallest is BUFx4f, because a BUFx2 leaf drove two tiles' clock pins across the
+# spine at a slew of 300 ps. Clock wires are estimated on M5.
 set tree_skew 50
-set tree_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_rc_layer M5
+
+# Tile trunk
+# A matched H tree from the root beside the clk pin to the tiles' clock pins, with repeaters at most
+# trunk_span apart on the way to its centre. Legalizing may move a trunk buffer trunk_displacement at most.
+set tile_clock_pin clk
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set trunk_span 120.0
+set trunk_displacement 10.0
+
+# Alignment of the top's registers with the tiles'
+# The tiles' registers are clocked at their pin's arrival plus the midpoint of the view's insertion delay. A
+# delay stage before the register tree clocks the top's registers register_clock_lead before them once routed,
+# using delay_buffer cells until the rest is under half a cell. The stage sees placement wires, on which the
+# trunk's long nets came out trunk_route_allowance faster than once routed and extracted (run H2).
+set register_clock_lead 0
+set trunk_route_allowance 20
+set delay_buffer BUFx4f_ASAP7_75t_SL
+
+# SRAM taps
+# Each SRAM's clock buffer is aimed 50 ps before the registers' mean arrival at SS. A net of the tree is tried
+# where its arrival, the buffer's delay and the wire to the SRAM, about 0.45 ps a micron at SS, land near the aim,
+# with up to sram_delay_cells delay cells ahead of the buffer.
 set sram_clock_pin clk
-set sram_clock_buffer BUFx8_ASAP7_75t_R
-set sram_buffer_delay 45
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set sram_buffer_delay 35
+set sram_wire_delay 0.45
+set sram_delay_cells 12
 set sram_clock_advance 50
 
 # Repair after the tree, at SS and FF
@@ -124,11 +148,12 @@ set route_hold_margin 15
 # Timing ECO on the routed layout
 # The routed top missed setup by 9.7 ps and hold by 4.7 ps at sign-off with no repair after detailed
 # routing (run 3). The ECO runs where an endpoint is under the target on the flow's extraction, whose setup
-# read 25 ps worse than sign-off's and hold 1.3 ps better, and repairs to the margins.
+# read 25 ps worse than sign-off's and hold 1.3 ps better, and repairs to the margins. Release 1.1 holds at
+# least the +7.1 ps of release 1.0's hold at FF, so hold is repaired from 8 ps up.
 set eco_setup_target 0
-set eco_hold_target 5
+set eco_hold_target 8
 set eco_setup_margin 5
-set eco_hold_margin 8
+set eco_hold_margin 10
 
 # Fill of each threshold, which must match the implant of the cells beside it
 set fill_cells {}
