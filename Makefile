@@ -218,6 +218,14 @@ top-report: $(BUILD)/fpi_top/place/layout.odb
 	|| (tail -20 $(BUILD)/fpi_top/report/stage.log; false)
 	@cat $(BUILD)/fpi_top/report/density.txt $(BUILD)/fpi_top/report/overflow.txt
 
+# Picture of the top's clock structure over its floorplan: trunk red, delay cells violet, SRAM taps orange, the
+# register tree's buffers blue, tiles grey, banks blue and feature macros green
+.PHONY: clock-picture
+clock-picture: $(BUILD)/fpi_top/final/clock.png
+$(BUILD)/fpi_top/final/clock.png: $(BUILD)/fpi_top/final/layout.odb scripts/clock_picture.py
+	python3 scripts/clock_picture.py $(BUILD)/fpi_top/final/layout.def --lef $(call block_lefs,fpi_top) \
+	$(foreach name,fakeram7_64x256 fakeram7_256x256,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef) --out $@
+
 # Hold cells of a stage by the class of endpoint that they pad, for example HOLD_STAGE=global_route
 HOLD_STAGE ?= final
 .PHONY: hold-cells
