@@ -77,3 +77,14 @@ signoff_closure_g1,fpi_top,signoff,15.1,0.0,7.1,,0,14272.7,109406,runs/signoff_c
 signoff_closure_g2,fpi_tile,signoff,45.2,0.0,11.5,,0,3968.5,24090,runs/signoff_closure.rst
 signoff_closure_g2,fpi_top,signoff,16.6,0.0,7.1,,0,14273.1,109405,runs/signoff_closure.rst
 signoff_closure_g2,fpi_top,flat_timing,12.2,,6.8,,,,,runs/signoff_closure.rst
+top_place_repair_h0,fpi_top,place,38.6,0.0,24.6,,,,79688,runs/top_place_repair.rst
+top_place_repair_h0,fpi_top,global_route,,,,28,,,109425,runs/top_place_repair.rst
+top_place_repair_h1,fpi_top,place,45.5,0.0,26.9,,,,58244,runs/top_place_repair.rst
+top_place_repair_h1,fpi_top,global_route,10.3,0.0,15.0,10,,,72525,runs/top_place_repair.rst
+top_clock_tree_h2,fpi_top,final,31.5,0.0,10.5,26,0,,62543,runs/top_clock_tree.rst
+top_clock_tree_h2,fpi_top,flat_timing,-50.5,,-23.2,,,,,runs/top_clock_tree.rst
+top_clock_tree_h3,fpi_top,final,17.6,0.0,6.8,1,0,,62604,runs/top_clock_tree.rst
+top_clock_tree_h3,fpi_top,flat_timing,21.7,,6.8,,,,,runs/top_clock_tree.rst
+release_1_1_j1,fpi_tile,signoff,45.2,0.0,11.5,,0,3968.5,24090,runs/release_1_1.rst
+release_1_1_j1,fpi_top,signoff,32.1,0.0,9.0,,0,10219.1,62409,runs/release_1_1.rst
+release_1_1_j1,fpi_top,flat_timing,27.6,,8.5,,,,,runs/release_1_1.rst

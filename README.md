@@ -6,37 +6,47 @@ inverse-squared-distance weights and returns the blended 32-channel INT8 feature
 as two levels: the search tile `fpi_tile`, hardened once and placed eight times, and the top `fpi_top`, which holds
 the upper tree, the query pool, the walkers, the weight and blend units and all twelve SRAM macros.
 
-![Routed top with its eight tiles and twelve SRAM macros, as signed off in run G2 (runs/signoff_closure.rst)](runs/top_signoff_closure_small.png)
+![Routed top of release 1.1 with its eight tiles and twelve SRAM macros, run J1 (runs/release_1_1.rst)](runs/top_release11.png)
 
-**Both levels are signed off.** One `make signoff` from a fresh clone of commit bdaad7d with an empty build
-folder built both levels from the RTL to GDS and gave SIGNOFF PASS at `fpi_tile` (26 checks) and at `fpi_top`
-(28 checks), and every script of the project's own passed: scan shift through all 8 and all 32 chains of the
-routed netlists, the four-state reset runs, flat timing in both modes at SS and FF, the targets and both benches
-with assertions (`runs/signoff_closure.rst`, run G2, 106 minutes). `signoff/pending` is empty. The commits after
-bdaad7d change only records and documents.
+**Both levels are signed off, as release 1.1.** One `make signoff` from a fresh clone of commit dad3184 with an
+empty build folder and the lock beside it built both levels from the RTL to GDS and gave SIGNOFF PASS at
+`fpi_tile` (27 checks) and at `fpi_top` (29 checks), and every script of the project's own passed: scan shift
+through all 8 and all 32 chains of the routed netlists, the four-state reset runs, flat timing in both modes at
+SS and FF, the targets and both benches with assertions (`runs/release_1_1.rst`, run J1, 111 minutes).
+`signoff/pending` is empty. The commits after dad3184 change only records, documents, the clock picture's script
+and its make target.
+
+Release 1.1 keeps release 1.0's tile (same GDS checksum) and rebuilds the top: the router's noise cures, which
+buffered every net into or over a tile, are off (`runs/top_place_repair.rst`), and the clock tree is designed
+from the floorplan, with a matched trunk to the tiles' pins, a balanced register tree aligned with the tiles,
+timed SRAM taps and the scan chains re-ordered by clock branch (`runs/top_clock_tree.rst`, the specification's
+section "Clock tree of the top").
 
 ## Targets and results
 
-Every figure below comes from the clean sign-off run of commit bdaad7d (`runs/signoff_closure.rst`, run G2):
-`make signoff` in a fresh clone with an empty build folder, which built both levels from RTL to GDS, ran the
-sign-off command on each with `--record` and ran the project's own scripts, unless the row names another run.
+Each figure of release 1.1 comes from run J1 (`runs/release_1_1.rst`) and each of release 1.0 from run G2 of
+commit bdaad7d (`runs/signoff_closure.rst`): `make signoff` in a fresh clone with an empty build folder, which
+built both levels from RTL to GDS, ran the sign-off command on each with `--record` and ran the project's own
+scripts.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +45.2 ps; top +16.6 ps (sign-off), +12.2 ps flat | sign-off; `make flat-timing` |
-| hold at SS and FF, 8 ps uncertainty | no violation | tile +11.5 ps; top +7.1 ps at FF (sign-off), +6.8 ps flat | as above |
-| modes func and shift on port `clk` | both timed | both pass at both levels, in sign-off and flat | as above |
-| SLVT share of cells at each level | at most 28% | tile 4.5%, top 13.0% | `make targets` |
-| tile outline | 1.5:1 at 58% starting utilization | 98.82 x 65.88 um at 57.7% | `make targets` |
-| channels between tiles | at most 12 um | 10.76 to 10.91 um | `make targets` |
-| skew within a tile | at most 80 ps | 18.1 ps (sign-off); 19.6 ps at SS flat | sign-off; `make flat-timing` |
-| skew across the block | at most 100 ps | 85.6 ps at SS, 53.6 ps at FF | `make flat-timing` |
-| M6 band use over each tile | the top's buses in the band only | 6 to 289 of 295 or 296 usable tracks, no wire of the top on M6 outside a band | `make targets` |
-| top port budgets | load 500, query 400, result 450 ps | in the constraints; met in sign-off, port registers within 26.0 ps of the mean clock arrival (50 ps allowed) | `constraints/`, sign-off |
-| static IR drop | 3% per rail at 1.25 x the power-virus power, that is 0.8% in the tile and 1.6% in the top at that power itself | tile 0.300% VDD, 0.317% VSS; top 0.993% VDD, 1.124% VSS, fed at its bumps; both levels 1.44% at the virus power, 1.80% at 1.25 times it | sign-off |
-| power on the virus run | none | tile 9.23 mW; top 160.5 mW with its tiles and SRAMs, at TT, over each virus window | sign-off |
-| sustained rate with 8 contexts | at most 5 cycles a result | 4.61 | top bench `test=workload` in sign-off |
-| placed cells, fill and taps aside | about 236,000 | 302,125: 8 x 24,090 in the tiles (about 27,000 planned) and 109,405 of the top (about 20,000 planned; 49,220 from synthesis, the rest tree, repair and about 13,800 hold buffers) | sign-off |
+| target | specification | release 1.0 (run G2) | release 1.1 (run J1) | check |
+|---|---|---|---|---|
+| setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +45.2 ps; top +16.6 ps, +12.2 ps flat | tile +45.2 ps; top +32.1 ps, +27.6 ps flat | sign-off; `make flat-timing` |
+| hold at SS and FF, 8 ps uncertainty | no violation | tile +11.5 ps; top +7.1 ps at FF, +6.8 ps flat | tile +11.5 ps; top +9.0 ps at FF, +8.5 ps flat | as above |
+| modes func and shift on port `clk` | both timed | both pass at both levels | both pass at both levels | as above |
+| SLVT share of cells at each level | at most 28% | tile 4.5%, top 13.0% | tile 4.5%, top 10.3% | `make targets` |
+| tile outline | 1.5:1 at 58% starting utilization | 98.82 x 65.88 um at 57.7% | unchanged | `make targets` |
+| channels between tiles | at most 12 um | 10.76 to 10.91 um | unchanged | `make targets` |
+| skew within a tile | at most 80 ps | 18.1 ps; 19.6 ps at SS flat | 18.1 ps; 19.6 ps at SS flat | sign-off; `make flat-timing` |
+| skew across the block | at most 100 ps | 85.6 ps at SS, 53.6 ps at FF | 44.3 ps at SS, 46.3 ps at FF | `make flat-timing` |
+| skew over the top's registers | within the block's 100 ps | 74.6 ps | 38.8 ps | sign-off |
+| mean clock latency at the top's registers, SS | none (job aim 400 ps) | 571.8 ps | 496.5 ps | sign-off |
+| top port budgets | load 500, query 400, result 450 ps | met; port registers within 26.0 ps of the mean (30 allowed) | met; within 14.6 ps | `constraints/`, sign-off |
+| static IR drop | 0.8% in the tile and 1.6% in the top at the power-virus power | tile 0.300%, 0.317%; top 0.993%, 1.124% (VDD, VSS) | tile unchanged; top 0.993%, 1.116% | sign-off |
+| power on the virus run, TT | none | tile 9.23 mW; top 160.5 mW with tiles and SRAMs, 21.1 mW its own cells | tile 9.23 mW; top 157.7 mW, 18.24 mW its own cells (job aim 18.0) | sign-off |
+| sustained rate with 8 contexts | at most 5 cycles a result | 4.61 | 4.61 | top bench `test=workload` in sign-off |
+| placed cells, fill and taps aside | about 236,000 | 302,125: 8 x 24,090 and 109,405 of the top | 255,129: 8 x 24,090 and 62,409 of the top (job aim 80,000) | sign-off |
+| hold cells of the top | none (job aim 5,000) | 13,791, 10,913 of them on scan inputs | 2,806, 839 on scan inputs | `make hold-cells` on runs H0 and J1 |
 
 The context count stays at 8. Ten contexts would come nearest the planned tile size, but the specification scales
 the rate target to 4.0 cycles for them, which is the blend's floor (`runs/synth_first.rst`).
@@ -49,31 +59,40 @@ Closed:
 - the reference model, its cases and rate estimate (`model/`, `tests/cases/`, `runs/model_rate_estimate.rst`);
 - the RTL of both levels, frozen at commit 38edcee, with 100% line and branch coverage and the mutant bars met by
   both testbenches; a later RTL change needs a reason from a report, a review or a failing test;
-- both levels from RTL to GDS, signed off by the clean run G2 at commit bdaad7d, with every own script passing;
-- the top's scan chains, which enter each tile from its scan input as the RTL joins them, so that the macro inputs
-  and registers prove equal to the RTL (`runs/top_route_third.rst`);
-- the tile abstract's end-of-line windows, which leave the routing check no marker at the tile pins;
-- the power-virus load, measured against the specification's bounds in both benches and a monitor, with power and
-  drop of both levels taken on it (`runs/virus_load.rst`, `runs/ir_final.rst`);
-- CI in three lanes, 11.3 minutes in a fresh clone of commit f3b5a04.
+- both levels from RTL to GDS, signed off by the clean run J1 at commit dad3184, with every own script passing;
+- the cause of the top's placement buffers, the router's noise cures, found and turned off (`runs/top_place_repair.rst`);
+- the top's clock tree designed from the floorplan, reviewed before it was built (design review rows C1 to C7),
+  and the chains re-ordered by clock branch (`runs/top_clock_tree.rst`);
+- the power-virus load and the drop of both levels on it (`runs/virus_load.rst`, `runs/ir_final.rst`,
+  `runs/release_1_1.rst`).
 
-Open: nothing is listed in `signoff/pending`. The hand-off and the release runs are in the section on release
-below.
+Open, each an aim of release 1.1 that run J1 missed:
+
+- The mean clock latency at the top's registers is 496.5 ps at SS against the aim of 400 ps. The tiles set it,
+  with their own 220 ps of insertion and about 270 ps of routed trunk from `clk` on the west edge to their pins;
+  a lead of the top's registers that would reach 400 ps failed the flat timing (design review D38). A faster
+  trunk, with wide wires on M6 and M7, was not tried.
+- The top's own cells draw 18.24 mW on the virus window against the aim of 18.0 mW. Combinational power fell
+  from 11.74 to 8.17 mW, but the clock group rose from 3.65 to 3.99 mW and the sequential one from 5.69 to
+  6.08 mW, for a reason not yet found.
+- The `--release` runs of release 1.1, `make handoff` and `make handoff-check` are running and are recorded in the
+  release section when they end.
 
 Weaknesses, not misses of a target:
 
 - Hand-back grants to one tile are 7 cycles apart, so a 64-point coarse set runs near 6.2 cycles a result and a
   raster query order near 7.4 in the model (design review D15, `runs/model_rate_estimate.rst`); neither is the
   specification's workload.
-- The top carries about 13,800 hold buffers, and its clock reaches its registers 572 ps after the `clk`
-  port at SS, with the tiles' clock pins about a third of a cycle earlier.
+- The clock-tree stage aligns the top's registers with the tiles' on placement wires and allows 20 ps for the
+  trunk's routed wires, a figure taken from run H2. A floorplan change needs that allowance measured again.
 - The SRAMs have typical timing views only, so their paths, the top's power and its drop are estimates, with a
   10% derate on the macros' timing.
 - DRC is sampled on 249 of the top's 1,242 windows and 36 of the tile's 70, and LVS traces metal to the cells'
   pins without device extraction, as the sign-off command does for ASAP7.
 - The sign-off bench cannot reach inside the design, so each tile's fetch share and live contexts in the top's
   virus run are checked by a monitor that `make bench-assert` runs, not by the sign-off command.
-- The top's timing moves by about 15 ps between placements; setup at SS ends +16.6 ps in sign-off.
+- Three changes at the cause of the top's remaining long nets (the feature store's load bus, the pool's dispatch
+  read, the link registers' places) were proposed and not tried, since the RTL is frozen.
 
 ## Using the repository
 
@@ -88,6 +107,7 @@ with their versions and the steps they run. `build/` holds every output and is n
 | `make place LEVEL=fpi_top`, `make route-top` | the top from RTL to placement or to its final stage |
 | `make scan-shift LEVEL=...`, `make reset-x LEVEL=...` | the gate-level scan shift through every chain and the four-state reset run |
 | `make flat-timing`, `make targets` | flat timing across the hierarchy and the targets that the sign-off command does not measure |
+| `make hold-cells LEVEL=... HOLD_STAGE=...`, `make clock-picture` | a stage's hold cells by the endpoint that they pad, and the top's clock structure over its floorplan |
 | `make bench-assert` | every run of both testbenches in the simulator with the RTL's assertions checked, and the top's virus run with its monitor |
 | `make signoff` | every level rebuilt to GDS, the whole sign-off of the tile and the top with `--record`, and the project's own scripts |
 | `make handoff` | after `make signoff`: each level's database, GDS, LEF, netlist, Liberty, sign-off's SPEF by corner, stand-alone SDC by mode and corner, and the power-virus activity, with checksums, in `build/handoff/` |
@@ -100,7 +120,8 @@ machine, all 16 passed in 11.3 minutes, and the top's mutants (9.7 minutes) set 
 load were 15.8 minutes at commit ba4b88b and 19.5 minutes at e385008.
 
 The top's whole sign-off reads the tile's own run under `build/signoff/fpi_tile` for its `levels` check, so run
-the tile's first (`make signoff` does). Run G2 took 106 minutes at `-j 15`: 24 to build both levels, 9 for the tile's sign-off, 69 for the top's, whose two timing audits at SS ran 41 minutes each, and 4 for the own scripts.
+the tile's first (`make signoff` does). Run J1 took 111 minutes at `-j 15`: 31 to build both levels, 12 for the
+tile's sign-off, 65 for the top's and 4 for the own scripts.
 
 ## Layout of the repository
 
