@@ -13,8 +13,9 @@ empty build folder and the lock beside it built both levels from the RTL to GDS 
 `fpi_tile` (27 checks) and at `fpi_top` (29 checks), and every script of the project's own passed: scan shift
 through all 8 and all 32 chains of the routed netlists, the four-state reset runs, flat timing in both modes at
 SS and FF, the targets and both benches with assertions (`runs/release_1_1.rst`, run J1, 111 minutes).
-`signoff/pending` is empty. The commits after dad3184 change only records, documents, the clock picture's script
-and its make target.
+`signoff/pending` is empty. Run J2, the same `make signoff` of commit c0fd932 (which adds only records, documents
+and the clock picture's script to dad3184) in another fresh clone, reproduced run J1 exactly: the same verdicts,
+the same recorded figures in `runs/signoff.csv` and the same tile GDS checksum. Release 1.1 is commit c0fd932.
 
 Release 1.1 keeps release 1.0's tile (same GDS checksum) and rebuilds the top: the router's noise cures, which
 buffered every net into or over a tile, are off (`runs/top_place_repair.rst`), and the clock tree is designed
@@ -75,8 +76,11 @@ Open, each an aim of release 1.1 that run J1 missed:
 - The top's own cells draw 18.24 mW on the virus window against the aim of 18.0 mW. Combinational power fell
   from 11.74 to 8.17 mW, but the clock group rose from 3.65 to 3.99 mW and the sequential one from 5.69 to
   6.08 mW, for a reason not yet found.
-- The `--release` runs of release 1.1, `make handoff` and `make handoff-check` are running and are recorded in the
-  release section when they end.
+- The `--release` runs of release 1.1, `make handoff` and `make handoff-check` on run J2's build had not ended
+  when this was written; release 1.1 is not handed off until they are recorded in the release section.
+- Each missed aim had fewer than the three attempts that the job asks for: the latency two (the designed trunk,
+  the 60 ps lead), the power one (release 1.1's flow itself). A faster trunk on wide M6 and M7 wires, a register
+  tree in LVT, and fewer SRAM tap delay cells were not tried.
 
 Weaknesses, not misses of a target:
 
