@@ -102,3 +102,19 @@ Not checked
 
 DRC is sampled on 249 of the top's 1,242 windows, and LVS traces metal only, as the sign-off command does for
 ASAP7. The SRAMs have typical views only, so their paths, power and drop are estimates.
+
+Run J2 and the release runs
+---------------------------
+
+Run J2 is the same ``make signoff`` of commit ``c0fd932`` (dad3184 with records and documents added) in another
+fresh clone. It gave the same verdicts, wrote the same figures to ``runs/signoff.csv`` and the same tile GDS
+(``4f76f988...``), in 48 minutes at ``-j 15``. In its clone:
+
+.. code-block:: text
+
+   signoff run --release signoff/fpi_tile.toml   SIGNOFF PASS fpi_tile: 28 passed
+   signoff run --release signoff/fpi_top.toml    SIGNOFF PASS fpi_top: 30 passed
+   make handoff                                  fpi_tile complete, fpi_top complete, 19 files each
+   make handoff-check                            all 8 runs within 1 ps of sign-off at every port path
+
+Release 1.1 is commit ``c0fd932``.

@@ -88,3 +88,6 @@ top_clock_tree_h3,fpi_top,flat_timing,21.7,,6.8,,,,,runs/top_clock_tree.rst
 release_1_1_j1,fpi_tile,signoff,45.2,0.0,11.5,,0,3968.5,24090,runs/release_1_1.rst
 release_1_1_j1,fpi_top,signoff,32.1,0.0,9.0,,0,10219.1,62409,runs/release_1_1.rst
 release_1_1_j1,fpi_top,flat_timing,27.6,,8.5,,,,,runs/release_1_1.rst
+release_1_1_j2,fpi_tile,signoff,45.2,0.0,11.5,,0,3968.5,24090,runs/release_1_1.rst
+release_1_1_j2,fpi_top,signoff,32.1,0.0,9.0,,0,10219.1,62409,runs/release_1_1.rst
+release_1_1_j2,fpi_top,flat_timing,27.6,,8.5,,,,,runs/release_1_1.rst

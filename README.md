@@ -146,6 +146,28 @@ tile's sign-off, 65 for the top's and 4 for the own scripts.
 
 ## Release
 
+Release 1.1 is commit c0fd932, the commit of run J2, built from a clean checkout and an empty build folder with
+the lock beside it (run J2 reproduced run J1 of dad3184 figure for figure, `runs/release_1_1.rst`):
+
+    SIGNOFF PASS fpi_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fpi_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: signed off
+
+In the same clone, `signoff run signoff/NAME.toml --release` then gave SIGNOFF PASS at both levels, with the
+`record` check among the passed ones:
+
+    SIGNOFF PASS fpi_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fpi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+`make handoff` wrote 19 files for each level into `build/handoff/` (229 MB for the tile, 1.1 GB for the top; the
+top's GDS 208,716,456 bytes and its database 346,100,124, the tile's files of the same sizes as release 1.0's),
+and `make handoff-check` timed each folder alone and found every port path within 0.001 ps of sign-off at SS and
+FF in both modes (822 of the tile, 1,341 to 1,344 of the top): all 8 runs passed. On this machine run J2 took 48
+minutes at `-j 15`, the top's `--release` run 31 minutes, and the hand-off with its check about 35 minutes. The
+CI lanes were not timed again for release 1.1; the last timing is that of release 1.0 below.
+
+### Release 1.0
+
 Release 1.0 is commit bdaad7d, the commit of run G2, built from a clean checkout and an empty build folder:
 
     SIGNOFF PASS fpi_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
