@@ -76,8 +76,7 @@ Open, each an aim of release 1.1 that run J1 missed:
 - The top's own cells draw 18.24 mW on the virus window against the aim of 18.0 mW. Combinational power fell
   from 11.74 to 8.17 mW, but the clock group rose from 3.65 to 3.99 mW and the sequential one from 5.69 to
   6.08 mW, for a reason not yet found.
-- The `--release` runs of release 1.1, `make handoff` and `make handoff-check` on run J2's build had not ended
-  when this was written; release 1.1 is not handed off until they are recorded in the release section.
+- The CI lanes were not timed again for release 1.1.
 - Each missed aim had fewer than the three attempts that the job asks for: the latency two (the designed trunk,
   the 60 ps lead), the power one (release 1.1's flow itself). A faster trunk on wide M6 and M7 wires, a register
   tree in LVT, and fewer SRAM tap delay cells were not tried.
