@@ -76,7 +76,6 @@ Open, each an aim of release 1.1 that run J1 missed:
 - The top's own cells draw 18.24 mW on the virus window against the aim of 18.0 mW. Combinational power fell
   from 11.74 to 8.17 mW, but the clock group rose from 3.65 to 3.99 mW and the sequential one from 5.69 to
   6.08 mW, for a reason not yet found.
-- The CI lanes were not timed again for release 1.1.
 - Each missed aim had fewer than the three attempts that the job asks for: the latency two (the designed trunk,
   the 60 ps lead), the power one (release 1.1's flow itself). A faster trunk on wide M6 and M7 wires, a register
   tree in LVT, and fewer SRAM tap delay cells were not tried.
@@ -162,8 +161,8 @@ In the same clone, `signoff run signoff/NAME.toml --release` then gave SIGNOFF P
 top's GDS 208,716,456 bytes and its database 346,100,124, the tile's files of the same sizes as release 1.0's),
 and `make handoff-check` timed each folder alone and found every port path within 0.001 ps of sign-off at SS and
 FF in both modes (822 of the tile, 1,341 to 1,344 of the top): all 8 runs passed. On this machine run J2 took 48
-minutes at `-j 15`, the top's `--release` run 31 minutes, and the hand-off with its check about 35 minutes. The
-CI lanes were not timed again for release 1.1; the last timing is that of release 1.0 below.
+minutes at `-j 15`, the top's `--release` run 31 minutes, and the hand-off with its check about 35 minutes. `.ci/run` in a fresh clone of commit 8e0bd3f with an
+empty HOME passed all 16 steps in 9.9 minutes (592 s).
 
 ### Release 1.0
 
