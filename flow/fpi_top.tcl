@@ -117,17 +117,20 @@ set trunk_displacement 10.0
 # The tiles' registers are clocked at their pin's arrival plus the midpoint of the view's insertion delay. A
 # delay stage before the register tree clocks the top's registers register_clock_lead before them once routed,
 # using delay_buffer cells until the rest is under half a cell. The stage sees placement wires, on which the
-# trunk's long nets came out trunk_route_allowance faster than once routed and extracted (run H2).
+# trunk's long nets came out trunk_route_allowance faster than once routed and extracted (run H2). The delay cell
+# is the kit's smallest SLVT delay cell: the 47 BUFx4f that runs J1 and K0 used as delay cells and the BUFx12f SRAM
+# buffers drew 0.38 mW, a tenth of the clock group's power on the virus window (runs/top_power_latency.rst).
 set register_clock_lead 0
 set trunk_route_allowance 20
-set delay_buffer BUFx4f_ASAP7_75t_SL
+set delay_buffer HB1xp67_ASAP7_75t_SL
 
 # SRAM taps
 # Each SRAM's clock buffer is aimed 50 ps before the registers' mean arrival at SS. A net of the tree is tried
 # where its arrival, the buffer's delay and the wire to the SRAM, about 0.45 ps a micron at SS, land near the aim,
-# with up to sram_delay_cells delay cells ahead of the buffer.
+# with up to sram_delay_cells delay cells ahead of the buffer. A BUFx6f drives the SRAM's 25 fF clock pin over
+# at most 16 um.
 set sram_clock_pin clk
-set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set sram_clock_buffer BUFx6f_ASAP7_75t_SL
 set sram_buffer_delay 35
 set sram_wire_delay 0.45
 set sram_delay_cells 12
@@ -144,6 +147,10 @@ set hold_margin 10
 # wires take a few picoseconds of it at FF.
 set route_adjustments {M2-M5 0.1 M6-M7 0.0}
 set route_hold_margin 15
+# Flops that repair sized up or set to a lower threshold are given back where their paths keep this much setup
+# slack at SS on the global routes. At 30 ps the routed top ended at +15.3 ps at sign-off (run K2), at 45 ps at
+# +21.3 ps (run K3).
+set recovery_setup_margin 45
 
 # Timing ECO on the routed layout
 # The routed top missed setup by 9.7 ps and hold by 4.7 ps at sign-off with no repair after detailed

@@ -20,6 +20,45 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $route_hold_margin
+
+# Give back the flops that repair sized up or swapped to a lower threshold where their paths have slack
+# Each flop is tried as the smallest RVT scan flop, then the smallest of its own threshold, and keeps the first
+# with which every path through its data, scan and output pins keeps recovery_setup_margin of setup at SS and
+# its hold slack at FF, or route_hold_margin of it.
+proc flop_slacks {inst} {
+  set setup ""
+  set hold ""
+  foreach name {D SI QN} {
+    set pin [get_pins [$inst getName]/$name]
+    foreach {kind property} {setup slack_max hold slack_min} {
+      set value [get_property $pin $property]
+      if {$value eq "" || $value eq "INF"} continue
+      if {[set $kind] eq "" || $value < [set $kind]} { set $kind $value }
+    }
+  }
+  list $setup $hold
+}
+set recovered 0
+set tried 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^SDFHx([1-4])_ASAP7_75t_(R|L|SL)$} $master -> size vt]} continue
+  if {$master eq "SDFHx1_ASAP7_75t_R"} continue
+  incr tried
+  lassign [flop_slacks $inst] setup hold
+  set hold_floor [expr {min($hold, $route_hold_margin)}]
+  foreach choice [lsort -unique [list SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_$vt]] {
+    if {$choice eq $master} break
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$choice] 0]
+    lassign [flop_slacks $inst] new_setup new_hold
+    if {$new_setup >= $recovery_setup_margin && $new_hold >= $hold_floor} {
+      incr recovered
+      break
+    }
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+  }
+}
+puts "flops given back to a smaller or higher-threshold cell: $recovered of $tried"
 detailed_placement
 check_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repaired.rpt
