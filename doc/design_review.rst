@@ -485,3 +485,12 @@ record that shows it fixed.
      - The re-order passes clock inverters too, and the stage stops if a chain does not reach its scan output or
        holds another count of flops after the re-order than before.
      - the clock-tree stage's check and the scan shift of the release run
+   * - D40
+     - Release 1.1's first build drew 18.24 mW in the top's own cells against the job's aim of 18.0. Its 47 delay
+       cells and 12 SRAM buffers (BUFx4f, BUFx12f) drew 0.38 mW, and 2,222 flops that repair had sized up or set
+       to LVT or SLVT drew about 1.2 mW, where the smallest RVT scan flop draws about a third as much.
+     - medium
+     - HB1xp67 delay cells and BUFx6f SRAM buffers, and the global-route stage gives back each such flop where its
+       paths keep 45 ps of setup at SS on the global routes and their hold slack. At 30 ps the routed setup
+       fell to +15.3 ps (run K2), under release 1.0's +16.6 ps, so the margin is a figure of two runs.
+     - runs K0 to K3 (``runs/top_power_latency.rst``) and the release run

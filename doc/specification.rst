@@ -419,7 +419,10 @@ Every tile pin is reached through the same five buffers and about 440 um of wire
 from legalization and routing alone. Feed repeaters that would stand in a macro or its halo move along the centre
 line to the nearest free place, and the stage stops if legalization moves a trunk buffer more than 10 um. The
 trunk, the taps and the register tree use SLVT buffers, because at SS an RVT buffer costs 40 to 50 ps a stage
-against 26 to 34 ps.
+against 26 to 34 ps. The delay cells are the kit's smallest SLVT delay cell (HB1xp67), and each SRAM's tap a
+BUFx6f, which drives the macro's 25 fF clock pin over at most 16 um. Release 1.1's first build used BUFx4f delay
+cells and BUFx12f taps, whose 59 cells, toggling every cycle, drew 0.38 mW on the virus window, a tenth of the
+clock group (``runs/top_power_latency.rst``).
 
 The register tree is built first, with the tile and SRAM pins off the net. The stage then measures the mean
 arrival at the tiles' registers (each pin's arrival plus the midpoint of the view's insertion at the pin's slew)
@@ -441,7 +444,9 @@ about 80 ps once routed:
 The top's registers therefore arrive at about 490 ps at SS, set by the tiles: their own insertion of 220 ps and
 about 270 ps from ``clk`` on the west edge to the farthest tile pin, 440 um of routed wire through five SLVT
 buffers. The aim of 400 ps is missed by about 90 ps. Reaching it would take a tile trunk about 90 ps faster, or a
-clock pin nearer the middle of the tiles, which the floorplan's pin plan rules out.
+clock pin nearer the middle of the tiles, which the floorplan's pin plan rules out. A trunk without its feed
+repeater, with BUFx16f buffers and wires of twice the width and spacing (run K1), was slower once routed: its time
+is in its five buffers, 25 to 30 ps each at SS, and its one 212 um net reached the centre at a slew of 212 ps.
 
 Each SRAM's aim is 50 ps before the top's registers' mean at SS, and the same lead scaled by the registers'
 latency at FF (about 30 ps), so that the clock offset gives the SRAM inputs most of their 50 ps of hold. Candidate
@@ -476,6 +481,13 @@ The derates of 5% on cells and nets widen each register's arrival by 5% of its l
 between the tile trunk and the register tree has no common clock path below the root, so it sees the whole
 derate, about 45 ps at SS and 25 ps at FF, and a scan hop between two clock gates sees it on both uncommon
 branches below the gates' common net.
+
+After its repairs, the global-route stage gives back each flop that repair sized up or set to a lower
+threshold, as the smallest RVT scan flop or the smallest of its own threshold, where every path through its
+data, scan and output pins keeps 45 ps of setup at SS on the global routes and its hold slack at FF. A flop's
+clock pin power grows with its size and with a lower threshold, and in run K0 2,222 of the top's 14,305 flops
+were not the smallest RVT one. The stage gave back 1,656 of them in run K3, which took the top's own power from
+18.24 to 17.92 mW and its setup at SS from +32.1 to +21.3 ps (``runs/top_power_latency.rst``).
 
 The following rules are checked on each build: the alignment at SS to within 8 ps at the clock-tree stage,
 the skew within each tile (80 ps) and across the block (100 ps) at SS and FF by the flat timing script, the

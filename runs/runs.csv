@@ -91,3 +91,7 @@ release_1_1_j1,fpi_top,flat_timing,27.6,,8.5,,,,,runs/release_1_1.rst
 release_1_1_j2,fpi_tile,signoff,45.2,0.0,11.5,,0,3968.5,24090,runs/release_1_1.rst
 release_1_1_j2,fpi_top,signoff,32.1,0.0,9.0,,0,10219.1,62409,runs/release_1_1.rst
 release_1_1_j2,fpi_top,flat_timing,27.6,,8.5,,,,,runs/release_1_1.rst
+top_power_latency_k0,fpi_top,signoff_partial,32.1,0.0,9.0,,,,,runs/top_power_latency.rst
+top_power_latency_k1,fpi_top,signoff_partial,34.7,0.0,13.1,,,,,runs/top_power_latency.rst
+top_power_latency_k2,fpi_top,signoff_partial,15.3,0.0,13.6,,,,,runs/top_power_latency.rst
+top_power_latency_k3,fpi_top,signoff_partial,21.3,0.0,13.6,,,,,runs/top_power_latency.rst
