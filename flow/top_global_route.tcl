@@ -59,6 +59,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "flops given back to a smaller or higher-threshold cell: $recovered of $tried"
+
+# Repair the slews and loads of the nets that the given-back flops now drive
+# The recovery checks slack alone, and in the clean run of commit ff6db56 one flop of the pool given back to
+# SDFHx1 drove its net at a slew of 484 ps at SS against the limit of 320 ps, on 122 pins.
+set_dont_use [get_lib_cells */HB*]
+repair_design
+unset_dont_use [get_lib_cells */HB*]
 detailed_placement
 check_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repaired.rpt
