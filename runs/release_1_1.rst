@@ -1,6 +1,11 @@
 Release 1.1 sign-off
 ====================
 
+This record holds two builds of release 1.1. The first, runs J1 and J2 of commit ``c0fd932``, met every target
+of the specification but missed the job's aims for the top's own power and clock latency. The second, runs L1
+and L2, adds the power changes of ``runs/top_power_latency.rst`` and is at the end of this record, with the
+commit that is release 1.1.
+
 Run J1 is one ``make signoff`` of commit ``dad3184`` from a fresh clone with an empty build folder and the lock
 beside it, at ``-j 15``. It built both levels from the RTL to GDS, ran the sign-off command on each with
 ``--record`` and ran the project's own scripts, in 111 minutes:
@@ -117,4 +122,23 @@ fresh clone. It gave the same verdicts, wrote the same figures to ``runs/signoff
    make handoff                                  fpi_tile complete, fpi_top complete, 19 files each
    make handoff-check                            all 8 runs within 1 ps of sign-off at every port path
 
-Release 1.1 is commit ``c0fd932``.
+Commit ``c0fd932`` was release 1.1 until run L2. It still builds as it is, with the figures above.
+
+Run L1: the power flow, electrical check failed
+-----------------------------------------------
+
+Run L1 is one ``make signoff`` of commit ``ff6db56`` (the flow of run K3) from a fresh clone with an empty build
+folder and the lock beside it, at ``-j 15``, in 54 minutes. The tile passed as before (27 checks, GDS
+``4f76f988...``) and every own script passed, but the top failed one check:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 122 pins over; worst _059571_/A3 0.4836 ns (at most 0.32), _059571_/A2 0.4836 ns (at most 0.32)
+           fail slew/shift/SS: 122 pins over; worst _059571_/A3 0.4836 ns (at most 0.32), _059571_/A2 0.4836 ns (at most 0.32)
+   SIGNOFF FAIL fpi_top (not signed off): 28 passed; failed: electrical
+
+The net is the output of ``u_pool.g_entry[6].u_entry.best[78]``, a flop that the global-route stage had given
+back to SDFHx1. The recovery checked slack alone, and runs K2 and K3 had not run the electrical check. Its other
+figures were K3's: setup +21.3 ps at SS, hold +13.6 ps at FF, flat +15.6 and +12.1 ps, own power 17.92 mW,
+latency 488.4 ps. Commit ``ecc1f66`` repairs slews and loads after the recovery.

@@ -95,3 +95,6 @@ top_power_latency_k0,fpi_top,signoff_partial,32.1,0.0,9.0,,,,,runs/top_power_lat
 top_power_latency_k1,fpi_top,signoff_partial,34.7,0.0,13.1,,,,,runs/top_power_latency.rst
 top_power_latency_k2,fpi_top,signoff_partial,15.3,0.0,13.6,,,,,runs/top_power_latency.rst
 top_power_latency_k3,fpi_top,signoff_partial,21.3,0.0,13.6,,,,,runs/top_power_latency.rst
+release_1_1_l1,fpi_tile,signoff,45.2,0.0,11.5,,0,3968.5,24090,runs/release_1_1.rst
+release_1_1_l1,fpi_top,signoff_failed,21.3,0.0,13.6,,0,10198.5,62783,runs/release_1_1.rst
+release_1_1_l1,fpi_top,flat_timing,15.6,,12.1,,,,,runs/release_1_1.rst
