@@ -7,9 +7,8 @@ tiles (``fpi_tile``) and its twelve SRAM macros. It has one clock, one synchrono
 two status outputs and 32 scan chains, and it takes VDD and VSS from bumps over its whole area. Every port, format
 and rule that you need to drive it is in the interface document (``doc/interface.rst``).
 
-Both levels are signed off as release 1.1: clean ``make signoff`` runs of commits ``dad3184`` and ``c0fd932`` (runs
-J1 and J2, with the same figures) gave SIGNOFF PASS at the tile and at the top, and the project's own scripts
-passed (``runs/release_1_1.rst``). Figures below that name run G2 are release 1.0's (``runs/signoff_closure.rst``);
+Both levels are signed off as release 1.1, commit ``ecc1f66``: a clean ``make signoff`` of that commit (run L2)
+gave SIGNOFF PASS at the tile and at the top, and the project's own scripts passed (``runs/release_1_1.rst``). Figures below that name run G2 are release 1.0's (``runs/signoff_closure.rst``);
 where release 1.1 changed them, the run record of release 1.1 has the new ones. Figures below name the run
 that made them. The SRAMs have typical timing views only, so every timing figure through them, and the top's
 power and drop, are estimates.
@@ -30,12 +29,12 @@ clocks must never be live together. ``core_clk`` is timed at SS (0.63 V, 100 C) 
 uncertainty, and hold at SS and FF with 8 ps. Skew inside the block is held to 100 ps. The block's port budgets
 count from the mean clock arrival at its registers.
 
-The clock reaches the top's registers 496.5 ps after the ``clk`` port on average at SS (sign-off runs J1 and J2,
-``runs/release_1_1.rst``). A matched trunk reaches the tiles' clock pins 233.5 to 236.5 ps after the port at SS
-and 153.6 to 156.4 ps at FF on the clock-tree stage's placement wires (about 20 ps later once routed), and each
+The clock reaches the top's registers 487.5 ps after the ``clk`` port on average at SS (sign-off run L2,
+``runs/release_1_1.rst``). A matched trunk reaches the tiles' clock pins 233.0 to 235.9 ps after the port at SS
+and 153.3 to 156.2 ps at FF on the clock-tree stage's placement wires (about 20 ps later once routed), and each
 tile's own tree adds 226 ps at SS and 124 ps at FF behind its pin (the tile's sign-off). The top's registers are
-aligned with the tiles' (the specification's section "Clock tree of the top"), and the block's skew is 44.3 ps
-at SS and 46.3 ps at FF (flat timing of runs J1 and J2).
+aligned with the tiles' (the specification's section "Clock tree of the top"), and the block's skew is 43.7 ps
+at SS and 37.9 ps at FF (flat timing of run L2).
 
 
 Reset and start-up
@@ -131,8 +130,8 @@ whole block, with VDD and VSS alternating in a checkerboard, 22 bumps for each r
 inside the block's lower left corner, and ``signoff/fpi_top_bumps.toml`` lists the points at which the analysis
 feeds each bump. The static IR drop is held to 3% of supply per rail at 1.25 times the power-virus power, counted
 from the bumps, so the package and bump resistance lie outside the block's budget. The macros are counted at
-2.0 mW for each bank and 3.5 mW for each feature macro. On the power-virus run the routed block draws 157.7 mW
-at TT in its sign-off (runs J1 and J2), about 225 mA on each rail at 0.7 V, of which each tile draws 9.23 mW. Its worst
+2.0 mW for each bank and 3.5 mW for each feature macro. On the power-virus run the routed block draws 157.3 mW
+at TT in its sign-off (run L2), about 225 mA on each rail at 0.7 V, of which each tile draws 9.23 mW. Its worst
 static drop from the bumps is 0.993% on VDD and 1.116% on VSS, and each tile adds at most 0.317% of its own
 (``runs/ir_final.rst``).
 

@@ -696,7 +696,7 @@ the architecture plan found 5.8 mV along a 0.288 um M6 strap between landings 40
 the tile's share for its rails, M5 and vias.
 
 On the virus load the routed tile draws 9.23 mW at TT over its window, well below the 15 mW of the estimate
-above, and the whole block 157.7 mW in release 1.1 (runs J1 and J2, ``runs/release_1_1.rst``; 160.5 mW in release 1.0's
+above, and the whole block 157.3 mW in release 1.1 (run L2, ``runs/release_1_1.rst``; 160.5 mW in release 1.0's
 run G2), about 225 mA on each rail, or about 10.2 mA for each of the 22 bumps of a rail.
 
 ================================ =============== =============== ========== =====================================
@@ -704,8 +704,8 @@ level and rail                   drop            share of 0.7 V  limit      sour
 ================================ =============== =============== ========== =====================================
 tile, VDD                        2.10 mV         0.300%          0.8%       sign-off run G2
 tile, VSS                        2.22 mV         0.317%          0.8%       sign-off run G2
-top, VDD                         6.95 mV         0.993%          1.6%       sign-off runs J1 and J2
-top, VSS                         7.81 mV         1.116%          1.6%       sign-off runs J1 and J2
+top, VDD                         6.95 mV         0.993%          1.6%       sign-off runs J1, J2, L2
+top, VSS                         7.81 mV         1.116%          1.6%       sign-off runs J1, J2, L2
 ================================ =============== =============== ========== =====================================
 
 The tile's figures come from the sign-off IR check fed at the landings of the top's real M7 straps, and the top's
@@ -758,22 +758,22 @@ for the sustained workload, and the runs at 64 and 256 points check results but 
 Implementation status
 =====================
 
-Both levels are signed off as release 1.1. One ``make signoff`` from a fresh clone of commit ``dad3184`` (run J1)
-and one of commit ``c0fd932`` (run J2, the release commit, which adds records and documents only), each with an
-empty build folder, built them from the RTL to GDS, gave SIGNOFF PASS at the tile (27 checks) and at the top (29
-checks), and passed every script of the project's own, with the same figures (``runs/release_1_1.rst``). The tile
-is release 1.0's (same GDS checksum). The pending list is empty. Release 1.0's figures, commit ``bdaad7d`` and run
-G2, are in ``runs/signoff_closure.rst``.
+Both levels are signed off as release 1.1, commit ``ecc1f66``. One ``make signoff`` from a fresh clone of that
+commit with an empty build folder (run L2) built them from the RTL to GDS, gave SIGNOFF PASS at the tile (27
+checks) and at the top (29 checks), and passed every script of the project's own (``runs/release_1_1.rst``). The
+tile is release 1.0's (same GDS checksum). The pending list is empty. Commit ``c0fd932`` (runs J1 and J2), named
+release 1.1 before run L2, has the same tile and drew 0.31 mW more in the top's own cells. Release 1.0's figures,
+commit ``bdaad7d`` and run G2, are in ``runs/signoff_closure.rst``.
 
 ========================================== ============== ============== ==============
-figure, runs J1 and J2                     tile           top            limit
+figure, run L2                             tile           top            limit
 ========================================== ============== ============== ==============
-setup WNS, ``func`` at SS                  +45.2 ps       +32.1 ps       0
-hold WNS at FF, both modes                 +11.5 ps       +9.0 ps        0
-clock skew over the level's registers      18.1 ps        38.8 ps        80 ps, 100 ps
-skew across the block, flat, SS                           44.3 ps        100 ps
-port registers from the mean arrival, SS   6.9 ps         14.6 ps        50 ps
-power on the virus window, TT              9.23 mW        157.7 mW
+setup WNS, ``func`` at SS                  +45.2 ps       +20.8 ps       0
+hold WNS at FF, both modes                 +11.5 ps       +13.4 ps       0
+clock skew over the level's registers      18.1 ps        37.0 ps        80 ps, 100 ps
+skew across the block, flat, SS                           43.7 ps        100 ps
+port registers from the mean arrival, SS   6.9 ps         13.3 ps        50 ps
+power on the virus window, TT              9.23 mW        157.3 mW
 static drop, worst rail                    0.317%         1.116%         0.8%, 1.6%
 DRC violations judged                      0              0
 mutants caught, all                        29 of 30       27 of 30       26 of 30

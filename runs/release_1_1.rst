@@ -142,3 +142,64 @@ The net is the output of ``u_pool.g_entry[6].u_entry.best[78]``, a flop that the
 back to SDFHx1. The recovery checked slack alone, and runs K2 and K3 had not run the electrical check. Its other
 figures were K3's: setup +21.3 ps at SS, hold +13.6 ps at FF, flat +15.6 and +12.1 ps, own power 17.92 mW,
 latency 488.4 ps. Commit ``ecc1f66`` repairs slews and loads after the recovery.
+
+Run L2: release 1.1
+-------------------
+
+Run L2 is one ``make signoff`` of commit ``ecc1f66`` (``ff6db56`` with slews and loads repaired after the
+recovery) from a fresh clone with an empty build folder and the lock beside it, at ``-j 15``, in 63 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS fpi_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fpi_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+     scan-shift-fpi_tile  pass      reset-x-fpi_tile  pass      flat-timing  pass
+     scan-shift-fpi_top   pass      reset-x-fpi_top   pass      targets      pass      bench-assert  pass
+   signoff: signed off
+
+   PASS  electrical   13 of 13 items passed
+   PASS  ir           2 of 2 items passed
+           drop/VDD 0.99257 % (at most 1.6), 6.95 mV at u_tile2
+           drop/VSS 1.1157 % (at most 1.6), 7.81 mV at u_tile7
+   flat timing:  SS func setup_wns 14.9 ps, FF func hold_wns 12.1 ps
+                 SS block skew 43.7 ps, FF block skew 37.9 ps (at most 100)
+   targets:      fpi_top SLVT share 10.0% of 63096 cells (at most 28%)
+
+The global-route stage gave back 1,656 of 2,519 flops, and the repair after it found 108 slew violations and
+inserted 329 buffers. The tile's GDS is release 1.0's (``4f76f988...``). Release 1.1 is commit ``ecc1f66``.
+
+.. image:: top_release11_l2.png
+
+.. image:: top_clock_release11_l2.png
+
+============================================== =================== =================== ========== ==========
+figure                                         release 1.0 (G2)    release 1.1 (L2)    aim        met
+============================================== =================== =================== ========== ==========
+top's placed cells, fill and taps aside        109,405             63,096              80,000     yes
+hold cells of the top                          13,791              3,146               5,000      yes
+mean clock latency at the top's registers, SS  571.8 ps            487.5 ps            400 ps     no
+skew across the block, flat, SS and FF         85.6, 53.6 ps       43.7, 37.9 ps       100 ps     yes
+skew within each tile, flat, SS                19.6 ps             19.6 ps             80 ps      yes
+top's own power, virus window, TT              21.1 mW             17.93 mW            18.0 mW    yes
+  clock                                        3.65 mW             3.80 mW
+  combinational                                11.74 mW            8.15 mW
+  sequential                                   5.69 mW             5.97 mW
+top setup at SS                                +16.6 ps            +20.8 ps            +16.6 ps   yes
+top hold at FF                                 +7.1 ps             +13.4 ps            +7.1 ps    yes
+flat setup at SS, flat hold at FF              +12.2, +6.8 ps      +14.9, +12.1 ps     no worse   yes
+static drop, VDD and VSS                       0.993%, 1.124%      0.993%, 1.116%      1.6%       yes
+tile's GDS                                     4f76f988...         4f76f988...         unchanged  yes
+============================================== =================== =================== ========== ==========
+
+Other figures of the top: skew over its registers 37.0 ps, port registers within 13.3 ps of the mean, 157.3 mW
+with the tiles and SRAMs, clock slew 51.3 ps, wire 1,116 mm. Hold cells by endpoint (``make hold-cells``):
+1,122 on scan inputs, 29 on SRAM inputs, none on tile pins and 1,995 on other pins. Against run J1 the top gave
+11.3 ps of setup for 0.31 mW and 340 more hold cells.
+
+The IR maps of both rails of the top from this run, drawn as in ``ir_final.rst``:
+
+.. image:: ir_top_vdd_release11_l2.png
+
+.. image:: ir_top_vss_release11_l2.png
+
+The latency aim stays missed after three attempts (``top_power_latency.rst``).

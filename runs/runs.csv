@@ -98,3 +98,6 @@ top_power_latency_k3,fpi_top,signoff_partial,21.3,0.0,13.6,,,,,runs/top_power_la
 release_1_1_l1,fpi_tile,signoff,45.2,0.0,11.5,,0,3968.5,24090,runs/release_1_1.rst
 release_1_1_l1,fpi_top,signoff_failed,21.3,0.0,13.6,,0,10198.5,62783,runs/release_1_1.rst
 release_1_1_l1,fpi_top,flat_timing,15.6,,12.1,,,,,runs/release_1_1.rst
+release_1_1_l2,fpi_tile,signoff,45.2,0.0,11.5,,0,3968.5,24090,runs/release_1_1.rst
+release_1_1_l2,fpi_top,signoff,20.8,0.0,13.4,,0,10221.6,63096,runs/release_1_1.rst
+release_1_1_l2,fpi_top,flat_timing,14.9,,12.1,,,,,runs/release_1_1.rst

@@ -43,16 +43,16 @@ fpi_top,bench_virus_query_bits_toggled,36
 fpi_top,bench_virus_query_toggles,31.13
 fpi_top,bench_virus_start_ns,1896.5
 fpi_top,bench_virus_weight_busy,0.9882
-fpi_top,cell_area_um2,10219.1
+fpi_top,cell_area_um2,10221.6
 fpi_top,core_area_um2,119272
 fpi_top,cycles_per_result_at_8_contexts,4.6124
 fpi_top,die_area_um2,119272
 fpi_top,excepted_endpoints,0
 fpi_top,exceptions,2
-fpi_top,hold_slack_ns,0.009047
+fpi_top,hold_slack_ns,0.013429
 fpi_top,period_ns,1
-fpi_top,power_mw,157.665
-fpi_top,setup_slack_ns,0.032078
+fpi_top,power_mw,157.347
+fpi_top,setup_slack_ns,0.020799
 fpi_top,synth_cells,49263
 fpi_top,timed_endpoints,69688
-fpi_top,wire_length_um,1.12954e+06
+fpi_top,wire_length_um,1.11572e+06

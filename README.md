@@ -6,48 +6,49 @@ inverse-squared-distance weights and returns the blended 32-channel INT8 feature
 as two levels: the search tile `fpi_tile`, hardened once and placed eight times, and the top `fpi_top`, which holds
 the upper tree, the query pool, the walkers, the weight and blend units and all twelve SRAM macros.
 
-![Routed top of release 1.1 with its eight tiles and twelve SRAM macros, run J1 (runs/release_1_1.rst)](runs/top_release11.png)
+![Routed top of release 1.1 with its eight tiles and twelve SRAM macros, run L2 (runs/release_1_1.rst)](runs/top_release11_l2.png)
 
-**Both levels are signed off, as release 1.1.** One `make signoff` from a fresh clone of commit dad3184 with an
-empty build folder and the lock beside it built both levels from the RTL to GDS and gave SIGNOFF PASS at
-`fpi_tile` (27 checks) and at `fpi_top` (29 checks), and every script of the project's own passed: scan shift
-through all 8 and all 32 chains of the routed netlists, the four-state reset runs, flat timing in both modes at
-SS and FF, the targets and both benches with assertions (`runs/release_1_1.rst`, run J1, 111 minutes).
-`signoff/pending` is empty. Run J2, the same `make signoff` of commit c0fd932 (which adds only records, documents
-and the clock picture's script to dad3184) in another fresh clone, reproduced run J1 exactly: the same verdicts,
-the same recorded figures in `runs/signoff.csv` and the same tile GDS checksum. Release 1.1 is commit c0fd932.
+**Both levels are signed off, as release 1.1, commit ecc1f66.** One `make signoff` of that commit from a fresh
+clone with an empty build folder and the lock beside it (run L2, 63 minutes) built both levels from the RTL to GDS
+and gave SIGNOFF PASS at `fpi_tile` (27 checks) and at `fpi_top` (29 checks), and every script of the project's
+own passed: scan shift through all 8 and all 32 chains of the routed netlists, the four-state reset runs, flat
+timing in both modes at SS and FF, the targets and both benches with assertions (`runs/release_1_1.rst`).
+`signoff/pending` is empty. Commit c0fd932 (runs J1 and J2), named release 1.1 until run L2, met every target of
+the specification but missed the job's power aim; it still builds with its own figures. Run L1 of commit ff6db56
+failed the top's electrical check, which ecc1f66 mends.
 
 Release 1.1 keeps release 1.0's tile (same GDS checksum) and rebuilds the top: the router's noise cures, which
 buffered every net into or over a tile, are off (`runs/top_place_repair.rst`), and the clock tree is designed
 from the floorplan, with a matched trunk to the tiles' pins, a balanced register tree aligned with the tiles,
 timed SRAM taps and the scan chains re-ordered by clock branch (`runs/top_clock_tree.rst`, the specification's
-section "Clock tree of the top").
+section "Clock tree of the top"). Its clock tree uses the kit's smallest delay cells and BUFx6f SRAM taps, and the
+global-route stage gives back flops that repair sized up where 45 ps of setup stays (`runs/top_power_latency.rst`).
 
 ## Targets and results
 
-Each figure of release 1.1 comes from run J1 (`runs/release_1_1.rst`) and each of release 1.0 from run G2 of
+Each figure of release 1.1 comes from run L2 (`runs/release_1_1.rst`) and each of release 1.0 from run G2 of
 commit bdaad7d (`runs/signoff_closure.rst`): `make signoff` in a fresh clone with an empty build folder, which
 built both levels from RTL to GDS, ran the sign-off command on each with `--record` and ran the project's own
 scripts.
 
-| target | specification | release 1.0 (run G2) | release 1.1 (run J1) | check |
+| target | specification | release 1.0 (run G2) | release 1.1 (run L2) | check |
 |---|---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +45.2 ps; top +16.6 ps, +12.2 ps flat | tile +45.2 ps; top +32.1 ps, +27.6 ps flat | sign-off; `make flat-timing` |
-| hold at SS and FF, 8 ps uncertainty | no violation | tile +11.5 ps; top +7.1 ps at FF, +6.8 ps flat | tile +11.5 ps; top +9.0 ps at FF, +8.5 ps flat | as above |
+| setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +45.2 ps; top +16.6 ps, +12.2 ps flat | tile +45.2 ps; top +20.8 ps, +14.9 ps flat | sign-off; `make flat-timing` |
+| hold at SS and FF, 8 ps uncertainty | no violation | tile +11.5 ps; top +7.1 ps at FF, +6.8 ps flat | tile +11.5 ps; top +13.4 ps at FF, +12.1 ps flat | as above |
 | modes func and shift on port `clk` | both timed | both pass at both levels | both pass at both levels | as above |
-| SLVT share of cells at each level | at most 28% | tile 4.5%, top 13.0% | tile 4.5%, top 10.3% | `make targets` |
+| SLVT share of cells at each level | at most 28% | tile 4.5%, top 13.0% | tile 4.5%, top 10.0% | `make targets` |
 | tile outline | 1.5:1 at 58% starting utilization | 98.82 x 65.88 um at 57.7% | unchanged | `make targets` |
 | channels between tiles | at most 12 um | 10.76 to 10.91 um | unchanged | `make targets` |
 | skew within a tile | at most 80 ps | 18.1 ps; 19.6 ps at SS flat | 18.1 ps; 19.6 ps at SS flat | sign-off; `make flat-timing` |
-| skew across the block | at most 100 ps | 85.6 ps at SS, 53.6 ps at FF | 44.3 ps at SS, 46.3 ps at FF | `make flat-timing` |
-| skew over the top's registers | within the block's 100 ps | 74.6 ps | 38.8 ps | sign-off |
-| mean clock latency at the top's registers, SS | none (job aim 400 ps) | 571.8 ps | 496.5 ps | sign-off |
-| top port budgets | load 500, query 400, result 450 ps | met; port registers within 26.0 ps of the mean (30 allowed) | met; within 14.6 ps | `constraints/`, sign-off |
+| skew across the block | at most 100 ps | 85.6 ps at SS, 53.6 ps at FF | 43.7 ps at SS, 37.9 ps at FF | `make flat-timing` |
+| skew over the top's registers | within the block's 100 ps | 74.6 ps | 37.0 ps | sign-off |
+| mean clock latency at the top's registers, SS | none (job aim 400 ps) | 571.8 ps | 487.5 ps | sign-off |
+| top port budgets | load 500, query 400, result 450 ps | met; port registers within 26.0 ps of the mean (30 allowed) | met; within 13.3 ps | `constraints/`, sign-off |
 | static IR drop | 0.8% in the tile and 1.6% in the top at the power-virus power | tile 0.300%, 0.317%; top 0.993%, 1.124% (VDD, VSS) | tile unchanged; top 0.993%, 1.116% | sign-off |
-| power on the virus run, TT | none | tile 9.23 mW; top 160.5 mW with tiles and SRAMs, 21.1 mW its own cells | tile 9.23 mW; top 157.7 mW, 18.24 mW its own cells (job aim 18.0) | sign-off |
+| power on the virus run, TT | none | tile 9.23 mW; top 160.5 mW with tiles and SRAMs, 21.1 mW its own cells | tile 9.23 mW; top 157.3 mW, 17.93 mW its own cells (job aim 18.0, met) | sign-off |
 | sustained rate with 8 contexts | at most 5 cycles a result | 4.61 | 4.61 | top bench `test=workload` in sign-off |
-| placed cells, fill and taps aside | about 236,000 | 302,125: 8 x 24,090 and 109,405 of the top | 255,129: 8 x 24,090 and 62,409 of the top (job aim 80,000) | sign-off |
-| hold cells of the top | none (job aim 5,000) | 13,791, 10,913 of them on scan inputs | 2,806, 839 on scan inputs | `make hold-cells` on runs H0 and J1 |
+| placed cells, fill and taps aside | about 236,000 | 302,125: 8 x 24,090 and 109,405 of the top | 255,816: 8 x 24,090 and 63,096 of the top (job aim 80,000) | sign-off |
+| hold cells of the top | none (job aim 5,000) | 13,791, 10,913 of them on scan inputs | 3,146, 1,122 on scan inputs | `make hold-cells` on runs H0 and L2 |
 
 The context count stays at 8. Ten contexts would come nearest the planned tile size, but the specification scales
 the rate target to 4.0 cycles for them, which is the blend's floor (`runs/synth_first.rst`).
@@ -60,31 +61,32 @@ Closed:
 - the reference model, its cases and rate estimate (`model/`, `tests/cases/`, `runs/model_rate_estimate.rst`);
 - the RTL of both levels, frozen at commit 38edcee, with 100% line and branch coverage and the mutant bars met by
   both testbenches; a later RTL change needs a reason from a report, a review or a failing test;
-- both levels from RTL to GDS, signed off by the clean run J1 at commit dad3184, with every own script passing;
+- both levels from RTL to GDS, signed off by the clean run L2 at commit ecc1f66, with every own script passing;
 - the cause of the top's placement buffers, the router's noise cures, found and turned off (`runs/top_place_repair.rst`);
 - the top's clock tree designed from the floorplan, reviewed before it was built (design review rows C1 to C7),
   and the chains re-ordered by clock branch (`runs/top_clock_tree.rst`);
+- the top's own power, 17.93 mW against the job's aim of 18.0, from its causes: the clock's delay cells and SRAM
+  buffers and the flops that repair had sized up (`runs/top_power_latency.rst`, runs K0 to K3 and L2);
 - the power-virus load and the drop of both levels on it (`runs/virus_load.rst`, `runs/ir_final.rst`,
   `runs/release_1_1.rst`).
 
-Open, each an aim of release 1.1 that run J1 missed:
+Open, the one aim of release 1.1 that run L2 missed after the three attempts that the job asks for:
 
-- The mean clock latency at the top's registers is 496.5 ps at SS against the aim of 400 ps. The tiles set it,
-  with their own 220 ps of insertion and about 270 ps of routed trunk from `clk` on the west edge to their pins;
-  a lead of the top's registers that would reach 400 ps failed the flat timing (design review D38). A faster
-  trunk, with wide wires on M6 and M7, was not tried.
-- The top's own cells draw 18.24 mW on the virus window against the aim of 18.0 mW. Combinational power fell
-  from 11.74 to 8.17 mW, but the clock group rose from 3.65 to 3.99 mW and the sequential one from 5.69 to
-  6.08 mW, for a reason not yet found.
-- Each missed aim had fewer than the three attempts that the job asks for: the latency two (the designed trunk,
-  the 60 ps lead), the power one (release 1.1's flow itself). A faster trunk on wide M6 and M7 wires, a register
-  tree in LVT, and fewer SRAM tap delay cells were not tried.
+- The mean clock latency at the top's registers is 487.5 ps at SS against the aim of 400 ps (571.8 in release
+  1.0). The tiles set it, with their own 220 ps of insertion and about 270 ps of routed trunk from `clk` on the
+  west edge, which the pin plan fixes, to their pins. The attempts: the designed trunk (runs H2, H3), a 60 ps lead
+  of the top's registers that failed the flat timing (run H2, design review D38), and a trunk without its feed
+  repeater on wires of twice the width (run K1), which was slower once routed because the trunk's time is in its
+  buffers (`runs/top_power_latency.rst`). A register tree in LVT was not tried.
 
 Weaknesses, not misses of a target:
 
 - Hand-back grants to one tile are 7 cycles apart, so a 64-point coarse set runs near 6.2 cycles a result and a
   raster query order near 7.4 in the model (design review D15, `runs/model_rate_estimate.rst`); neither is the
   specification's workload.
+- The flops given back after global route keep 45 ps of setup on the global routes, a margin taken from two runs
+  (K2 at 30 ps ended at +15.3 ps at sign-off, K3 at 45 ps at +21.3 ps), not from a proof (design review D40).
+  Release 1.1's top setup, +20.8 ps, is 11.3 ps under run J1's for 0.31 mW.
 - The clock-tree stage aligns the top's registers with the tiles' on placement wires and allows 20 ps for the
   trunk's routed wires, a figure taken from run H2. A floorplan change needs that allowance measured again.
 - The SRAMs have typical timing views only, so their paths, the top's power and its drop are estimates, with a
@@ -144,25 +146,25 @@ tile's sign-off, 65 for the top's and 4 for the own scripts.
 
 ## Release
 
-Release 1.1 is commit c0fd932, the commit of run J2, built from a clean checkout and an empty build folder with
-the lock beside it (run J2 reproduced run J1 of dad3184 figure for figure, `runs/release_1_1.rst`):
+Release 1.1 is commit ecc1f66, the commit of run L2, built from a clean checkout and an empty build folder with
+the lock beside it (`runs/release_1_1.rst`):
 
     SIGNOFF PASS fpi_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS fpi_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     signoff: signed off
 
-In the same clone, `signoff run signoff/NAME.toml --release` then gave SIGNOFF PASS at both levels, with the
-`record` check among the passed ones:
+The `--release` runs of both levels, `make handoff` and `make handoff-check` in run L2's clone, and CI on commit
+ecc1f66, had not finished when this text was written; they are open until recorded here.
 
-    SIGNOFF PASS fpi_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    SIGNOFF PASS fpi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+### Release 1.1's first candidate, commit c0fd932
 
-`make handoff` wrote 19 files for each level into `build/handoff/` (229 MB for the tile, 1.1 GB for the top; the
-top's GDS 208,716,456 bytes and its database 346,100,124, the tile's files of the same sizes as release 1.0's),
-and `make handoff-check` timed each folder alone and found every port path within 0.001 ps of sign-off at SS and
-FF in both modes (822 of the tile, 1,341 to 1,344 of the top): all 8 runs passed. On this machine run J2 took 48
-minutes at `-j 15`, the top's `--release` run 31 minutes, and the hand-off with its check about 35 minutes. `.ci/run` in a fresh clone of commit 8e0bd3f with an
-empty HOME passed all 16 steps in 9.9 minutes (592 s).
+Commit c0fd932 (runs J1 and J2) was named release 1.1 until run L2. It has the same tile and every target of the
+specification, and missed the job's power aim (18.24 mW). In run J2's clone, `signoff run signoff/NAME.toml
+--release` gave SIGNOFF PASS at both levels (28 and 30 checks), `make handoff` wrote 19 files for each level
+(229 MB for the tile, 1.1 GB for the top), and `make handoff-check` found every port path within 0.001 ps of
+sign-off at SS and FF in both modes. Run J2 took 48 minutes at `-j 15`, the top's `--release` run 31 minutes, and
+the hand-off with its check about 35 minutes. `.ci/run` in a fresh clone of commit 8e0bd3f with an empty HOME
+passed all 16 steps in 9.9 minutes (592 s).
 
 ### Release 1.0
 
