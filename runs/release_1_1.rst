@@ -202,4 +202,14 @@ The IR maps of both rails of the top from this run, drawn as in ``ir_final.rst``
 
 .. image:: ir_top_vss_release11_l2.png
 
-The latency aim stays missed after three attempts (``top_power_latency.rst``).
+In run L2's clone:
+
+.. code-block:: text
+
+   signoff run --release signoff/fpi_tile.toml   SIGNOFF PASS fpi_tile: 28 passed
+   signoff run --release signoff/fpi_top.toml    SIGNOFF PASS fpi_top: 30 passed
+   make handoff                                  fpi_tile complete, fpi_top complete, 19 files each
+   make handoff-check                            all 8 runs within 1 ps of sign-off at every port path
+
+``.ci/run`` in a fresh clone of ``ecc1f66`` with an empty HOME passed all 16 steps in 751 s. The latency aim stays
+missed after three attempts (``top_power_latency.rst``).

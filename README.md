@@ -153,19 +153,19 @@ the lock beside it (`runs/release_1_1.rst`):
     SIGNOFF PASS fpi_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     signoff: signed off
 
-In the same clone, `signoff run signoff/fpi_tile.toml --release` gave SIGNOFF PASS (28 checks, with `record`
-among them):
+In the same clone, `signoff run signoff/NAME.toml --release` then gave SIGNOFF PASS at both levels, with the
+`record` check among the passed ones:
 
     SIGNOFF PASS fpi_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-
-The top's `--release` run had not finished when this text was written, and is open until recorded here.
+    SIGNOFF PASS fpi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 `make handoff` wrote 19 files for each level into `build/handoff/` (229 MB for the tile, 1.1 GB for the top; the
 top's GDS 209,584,100 bytes and its database 345,322,644), and `make handoff-check` timed each folder alone and
 found every port path within 0.001 ps of sign-off at SS and FF in both modes (822 of the tile, 1,342 to 1,346 of
 the top): all 8 runs passed, in 13 minutes with the hand-off. Run L2 took 63 minutes at `-j 15`. `.ci/run` in a
 fresh clone of commit ecc1f66 with an empty HOME passed all 16 steps in 12.5 minutes (751 s), beside the release
-runs and the hand-off on the same machine; the top's mutants (683 s) set that time.
+runs and the hand-off on the same machine; the top's mutants (683 s) set that time. The two `--release` runs
+took 48 minutes together.
 
 ### Release 1.1's first candidate, commit c0fd932
 
