@@ -87,6 +87,8 @@ Weaknesses, not misses of a target:
 - The flops given back after global route keep 45 ps of setup on the global routes, a margin taken from two runs
   (K2 at 30 ps ended at +15.3 ps at sign-off, K3 at 45 ps at +21.3 ps), not from a proof (design review D40).
   Release 1.1's top setup, +20.8 ps, is 11.3 ps under run J1's for 0.31 mW.
+- The top's own power meets its aim by 0.07 mW, while a change in the clock tree alone moved the sequential power
+  by 0.48 mW through the flops that repair sizes (run K1), so a later flow change can cross 18.0 mW again.
 - The clock-tree stage aligns the top's registers with the tiles' on placement wires and allows 20 ps for the
   trunk's routed wires, a figure taken from run H2. A floorplan change needs that allowance measured again.
 - The SRAMs have typical timing views only, so their paths, the top's power and its drop are estimates, with a
