@@ -532,7 +532,8 @@ outside the tile. In ``shift`` every tile port has 3.0 ns outside, as at the top
    * - ``hb_first``
      - out
      - 1
-     - the hand-back beat is beat 0 of a record, 0 while ``hb_valid`` is low
+     - the hand-back beat is beat 0 of a record; while ``hb_valid`` is low, 0 in release 1.1 and in ECO 1 high
+       when a further finished context waits
    * - ``hb_data``
      - out
      - 64
@@ -615,6 +616,29 @@ The top takes all three beats without a stall and returns one credit on receivin
 ``hb_accept`` to a tile again before it has received beat 2 of the record that it granted last, so it ignores
 ``hb_request`` in cycles A+1 to A+4. The tile ignores ``hb_accept`` in a cycle in which ``hb_request`` is low.
 The dispatch and hand-back links of a tile are independent, and both can carry a beat in the same cycle.
+
+The table above is release 1.1's link. ECO 1 (release 1.2) keeps it and adds a follow-up grant, with which a tile
+that holds a further finished record sends it with one idle cycle after beat 2:
+
+========== ====================================================================================
+cycle      tile behaviour, ECO 1
+========== ====================================================================================
+A          ``hb_accept`` and ``hb_request`` high, the grant counts
+A+1        ``hb_request`` high, ``hb_valid`` low, ``hb_first`` high if another finished context waits
+A+2        beat 0, ``hb_request`` low
+A+3        beat 1
+A+4        beat 2, the context is freed; a follow-up grant has ``hb_accept`` high here
+A+5        ``hb_request`` high if a context waits; with the follow-up grant the tile has taken it
+A+6        beat 0 of the follow-up record, which then runs as from A+2
+========== ====================================================================================
+
+Outside a beat, ``hb_first`` is high when the tile holds a finished context besides the one that it offers next.
+The top may raise ``hb_accept`` in cycle A+4 only if ``hb_first`` was high in A+1, and the tile then always sends
+a record in A+6 to A+8. Cycle A+4 thus acts as the follow-up record's grant cycle, although ``hb_request`` is
+low in it. ``hb_accept`` in cycles A+1 to A+3 breaks the protocol, and the tile ignores it. A grant in A+4 after
+``hb_first`` was low in A+1 is void unless a context has finished since. The top's receiver returns the credit
+when beat 0 arrives, and the pool takes every record in the cycle after beat 2 arrives, so that the follow-up's
+beat 0 finds the port register free.
 
 
 Bank interface

@@ -755,6 +755,161 @@ records back to back. The target holds
 for the sustained workload, and the runs at 64 and 256 points check results but not the rate.
 
 
+ECO 1: back-to-back hand-backs
+==============================
+
+In release 1.1 a tile hands back at most one record every 7 cycles, because it raises ``hb_request`` for its next
+record only after beat 2 and the top grants a tile again only once the pool has taken that tile's last record.
+Streams whose consecutive queries bunch on one tile then fall short of the rate target: the model gives 6.19
+cycles a result on the 64-point coarse set and 7.39 on a raster query order. ECO 1 lets a tile with another
+finished context send it with one idle cycle after beat 2 of the record before, so that a busy tile hands back a
+record every 4 cycles. It is made as a functional ECO of both levels on release 1.1's routed layouts and released
+as 1.2. No port is added, removed or renamed, and the tile keeps its outline, pins and pin order.
+
+The link's cycle tables for both releases are in the interface document, section "Hand-back link". The ECO's RTL
+and test changes are the patches in ``eco/eco1/``, which make applies to a copy of the tree.
+
+Rate
+----
+
+The model's rate estimate (``model/rate_estimate.py``) replays each stream with the link of each release. Release
+1.1 has grants 6 cycles apart in the model, ECO 1 has records 4 cycles apart, exchanges dispatched ahead of other
+entries, and credits returned with beat 0.
+
+=================================== ================ ================ ================================
+stream, 8 contexts, pool of 24      release 1.1      ECO 1            target
+=================================== ================ ================ ================================
+sustained workload                  4.21             4.02             5.0
+64-point coarse set (``n64``)       6.19             4.31             5.0
+raster order, sustained coarse set  see `Rate`_      see `Rate`_      recorded
+=================================== ================ ================ ================================
+
+The RTL was 0.40 cycles a result slower than the model on the sustained workload in release 1.1, because its
+walks take 3 and 8 cycles against the model's 2. The 64-point figure therefore leaves about 0.7 cycles to the
+target.
+
+The tile
+--------
+
+Outside a hand-back beat, ``hb_first`` now tells the top whether the tile holds a further finished context
+besides the record that it offers next. The tile's transmitter gains one state, FOLLOW, which it enters after
+beat 2 when a context waits. In FOLLOW it raises ``hb_request`` as in OFFER. A grant that the tile sampled in the
+cycle of beat 2 then counts, although ``hb_request`` was low in that cycle, and the next record's beat 0 leaves
+in the cycle after FOLLOW. Without that grant the tile moves on to OFFER and waits for a grant as in release 1.1.
+A grant in the cycle of beat 0 or beat 1 is a protocol error, which an assertion in the transmitter reports. The
+tile adds no register, because the phase register already has three bits.
+
+The top
+-------
+
+Each hand-back receiver registers ``hb_first`` of the cycles in which ``hb_valid`` is low. In the cycle in which
+beat 0 of a record reaches its port register, the receiver asks the link control for a follow-up grant if the
+tile flagged a further record in the cycle before beat 0. The link control gives a follow-up grant ahead of the
+round-robin over the normal requests, against a spare pool entry or as an exchange. Because every grant is
+answered with beat 0 exactly two cycles after ``hb_accept``, beat 0 of a granted record reaches the top exactly
+three cycles after the grant is decided, and at most one receiver asks for a follow-up grant in any cycle.
+
+The receiver counts the grants whose records the pool has not taken, up to two. A normal grant still needs a
+count of 0, so a tile has at most one record on the link and one granted behind it.
+
+The credit for a handed-back context now returns when beat 0 reaches the receiver, two cycles earlier than in
+release 1.1. The tile frees the context at the end of the cycle of beat 2. A dispatch with that credit is picked
+one cycle after the credit returns at the earliest and its beat 0 reaches the tile's receiver register two cycles
+after the pick, so the context is free a cycle before the tile writes it.
+
+With the pool full, a hand-back from tile t is still granted only as an exchange with an entry that waits for
+tile t. Up to two exchanges may now be pending for one tile, one for the record on the link and one for a
+follow-up, and each needs an entry of its own: an exchange is granted only while more entries wait for the tile
+than exchanges are pending for it. In the cycle after a credit returns to a tile with a pending exchange, the pool
+dispatches an entry that waits for that tile ahead of the round-robin. A dispatch to the tile in either of the two
+cycles before blocks that pick, but that dispatch has settled the exchange itself. Either way the entry that the
+exchanged record takes is free two cycles before the record's beat 2 reaches the receiver.
+
+Every record is therefore taken by the pool in the cycle in which its beat 2 reaches the port register: at most
+one record arrives in a cycle, a normal grant has claimed a free entry, and an exchange has been settled. This
+matters only for a record with a follow-up grant behind it, whose beat 0 lands in the port register two cycles
+later. The receiver keeps the release 1.1 hold of a record that the pool has not taken, and an assertion reports a
+record with a follow-up grant behind it that is not taken at once, and a beat that arrives while a record is held.
+
+Cycle by cycle
+--------------
+
+Cycle numbers follow the interface document, where cycle A has ``hb_accept`` high at the tile's pins and beats
+0, 1 and 2 are on the link in cycles A+2, A+3 and A+4. A register loaded "at the end" of a cycle holds the value
+in the next one.
+
+========= ===================================================== ===================================================
+cycle     tile                                                  top
+========= ===================================================== ===================================================
+A+1       ``hb_first`` high with ``hb_valid`` low: another      
+          record waits
+A+2       beat 0, ``hb_request`` low                            port registers take the flag at the end
+A+3       beat 1                                                beat 0 in the port register, tag and coordinates
+                                                                taken, credit returned, follow-up grant decided
+                                                                and loaded into ``hb_accept``
+A+4       beat 2, ``hb_accept`` high, the context is freed at   an exchanged record's tile is dispatched ahead of
+          the end                                               the round-robin
+A+5       FOLLOW, ``hb_request`` high, ``hb_valid`` low,        beat 2 in the port register, the pool takes the
+          ``hb_first`` flags a third record                     record
+A+6       beat 0 of the next record                             port register free, beat 0 lands at the end
+A+7       beat 1                                                next record's beat 0 in the port register, next
+                                                                follow-up grant decided
+========= ===================================================== ===================================================
+
+Cases that meet
+---------------
+
+* Two records back to back with the pool full: both are exchanges. The first is settled by the dispatch in A+4,
+  which the credit returned in A+3 pays for, and the follow-up needs a second waiting entry. With one waiting
+  entry the follow-up is not granted, the tile moves from FOLLOW to OFFER, and it is granted in the normal way
+  once the pool has taken the first record.
+* A grant in the cycle in which the pool takes the last record: a normal grant reads the receiver's registered
+  count, so it comes one cycle after the take, as in release 1.1. Only a follow-up grant can overlap a record
+  that the pool has not yet taken.
+* Reset in the middle of a record or between two records granted back to back: a reset clears the count, the
+  flag, the pending exchanges and the returned-credit register together with the rest of the link state, and the
+  tiles' reset clears FOLLOW. Both records are lost on both sides, as every transfer in flight is in release 1.1.
+  A record finished in the first cycle after the reset is offered and granted as in release 1.1.
+* A follow-up grant that finds no spare entry and no second waiting entry is not given. The tile's FOLLOW cycle
+  then passes with ``hb_request`` high, and the normal grant follows.
+* Scan shift: the top's new registers are scan flops stitched into the top's chains by the ECO. ``hb_first``
+  outside a beat is ignored in ``shift`` as every link input is.
+
+Size
+----
+
+Synthesis of the patched RTL changes the tile's transmitter alone: its phase register's next state and the
+``hb_first`` register. At the top the ECO adds the receiver's flag and second count bit, the second bit of each
+tile's exchange count and the returned-credit register, 32 flops, with the dispatch priority and the grant logic.
+Both changes stay well under 1% of each level's cells, and the figures of the ECO run are in
+``runs/eco1.rst``.
+
+Verification
+------------
+
+The locked benches run unchanged on the patched RTL as extra benches of the ECO's configurations. The ECO's own
+benches are copies of them, patched in ``eco/eco1/``, which keep every run and add these:
+
+============================ ========================================================================================
+run                          content
+============================ ========================================================================================
+tile ``spacing``             every context finished before the first grant, each request granted at once and each
+                             follow-up granted in the cycle of beat 2, printing ``FIGURE handback_spacing_cycles``,
+                             the mean cycles between beat 0 of one record and the next; appended to ``protocol``
+top ``rates``                the ``n64`` case timed from the first query taken to the last result, printing
+                             ``FIGURE n64_cycles_per_result``, and a raster order of 2,048 queries over the
+                             sustained workload's coarse set, lines along x at eight (y, z) positions, checked
+                             against the testbench's reference, printing ``FIGURE raster_cycles_per_result``
+top ``handbacks``            back-to-back hand-backs with the pool full and every context of one tile live, a reset
+                             in the middle of a back-to-back pair, and a query accepted in the first cycle after
+                             the reset
+============================ ========================================================================================
+
+The RTL's assertions cover the tile's grant timing, the take of a record with a follow-up grant behind it, the
+receiver's beats and the credit limit. ``make bench-assert ECO=eco1`` runs every run of the ECO's benches with
+them.
+
+
 Implementation status
 =====================
 
