@@ -239,6 +239,25 @@ $(BUILD)/fpi_top/place/density.png: $(BUILD)/fpi_top/place/layout.odb flow/top_p
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/fpi_top/place/layout.def IMAGE=$@ BLOCK_LEFS="$(call block_lefs,fpi_top)" \
 	openroad -no_splash -exit flow/top_picture.tcl > $(@D)/density.log 2>&1 || (tail -20 $(@D)/density.log; false)
 
+# ECO 1: a copy of the tree with the ECO's patches applied, in build/eco1/tree
+# The RTL, benches, cases and model of release 1.1 stay as they are, so that make still rebuilds its layouts.
+ECO_TREE := build/eco1/tree
+ECO_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO_COPIED := rtl tb tests model sim
+.PHONY: eco-tree
+eco-tree: $(ECO_TREE)/applied
+
+build/eco1/tree.sum: FORCE
+	$(call update_sum,$(ECO_PATCHES) $(sort $(shell find $(ECO_COPIED) -type f -not -name '*.pyc')))
+
+$(ECO_TREE)/applied: build/eco1/tree.sum
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp -r $(ECO_COPIED) $(ECO_TREE)/
+	find $(ECO_TREE) -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -s -p1 -d $(ECO_TREE) < $$patch || exit 1; done
+	@touch $@
+
 FORCE:
 
 # Tests of the continuous integration
