@@ -532,8 +532,7 @@ outside the tile. In ``shift`` every tile port has 3.0 ns outside, as at the top
    * - ``hb_first``
      - out
      - 1
-     - the hand-back beat is beat 0 of a record; while ``hb_valid`` is low, 0 in release 1.1 and in ECO 1 high
-       when a further finished context waits
+     - the hand-back beat is beat 0 of a record, 0 while ``hb_valid`` is low
    * - ``hb_data``
      - out
      - 64
@@ -618,27 +617,27 @@ The top takes all three beats without a stall and returns one credit on receivin
 The dispatch and hand-back links of a tile are independent, and both can carry a beat in the same cycle.
 
 The table above is release 1.1's link. ECO 1 (release 1.2) keeps it and adds a follow-up grant, with which a tile
-that holds a further finished record sends it with one idle cycle after beat 2:
+that holds a further finished context sends it with one idle cycle after beat 2:
 
 ========== ====================================================================================
 cycle      tile behaviour, ECO 1
 ========== ====================================================================================
 A          ``hb_accept`` and ``hb_request`` high, the grant counts
-A+1        ``hb_request`` high, ``hb_valid`` low, ``hb_first`` high if another finished context waits
+A+1        ``hb_request`` still high
 A+2        beat 0, ``hb_request`` low
 A+3        beat 1
 A+4        beat 2, the context is freed; a follow-up grant has ``hb_accept`` high here
-A+5        ``hb_request`` high if a context waits; with the follow-up grant the tile has taken it
+A+5        ``hb_request`` high if another context waits, and then the follow-up grant counts
 A+6        beat 0 of the follow-up record, which then runs as from A+2
 ========== ====================================================================================
 
-Outside a beat, ``hb_first`` is high when the tile holds a finished context besides the one that it offers next.
-The top may raise ``hb_accept`` in cycle A+4 only if ``hb_first`` was high in A+1, and the tile then always sends
-a record in A+6 to A+8. Cycle A+4 thus acts as the follow-up record's grant cycle, although ``hb_request`` is
-low in it. ``hb_accept`` in cycles A+1 to A+3 breaks the protocol, and the tile ignores it. A grant in A+4 after
-``hb_first`` was low in A+1 is void unless a context has finished since. The top's receiver returns the credit
-when beat 0 arrives, and the pool takes every record in the cycle after beat 2 arrives, so that the follow-up's
-beat 0 finds the port register free.
+The top may raise ``hb_accept`` in cycle A+4 without knowing whether another record waits. The tile takes that
+grant if a context waits at the end of A+4, and then has ``hb_request`` high in A+5 and sends beats in A+6 to A+8.
+Otherwise ``hb_request`` is low in A+5 and the grant is void. Cycle A+4 thus acts as the follow-up record's grant
+cycle, although ``hb_request`` is low in it. ``hb_accept`` in cycles A+1 to A+3, or in the cycle after a follow-up
+grant, breaks the protocol. Outside beats, ``hb_first`` and ``hb_data`` stay 0 as in release 1.1. The top's
+receiver returns the credit when beat 0 arrives, and the pool takes every record in the cycle after beat 2
+arrives, so that a follow-up's beat 0 finds the port register free.
 
 
 Bank interface
@@ -715,7 +714,16 @@ Requests that meet
    * - hand-back with a full pool
      - The top grants ``hb_accept`` to tile t only as an exchange with a pool entry that waits for tile t. That
        entry is dispatched with the credit that the hand-back returns, and the hand-back takes its pool entry.
-       Without such an entry, tile t keeps ``hb_request`` high and waits.
+       Without such an entry, tile t keeps ``hb_request`` high and waits. In ECO 1 the credit returns with beat
+       0, the entry is dispatched in the next cycle ahead of the round-robin, and a second exchange for a follow-up
+       needs a second waiting entry.
+   * - follow-up grant and normal grant in one cycle (ECO 1)
+     - The follow-up wins, and the round-robin over normal requests keeps its turn.
+   * - forced dispatch and the round-robin's pick in one cycle (ECO 1)
+     - The first eligible entry of the forced tile is dispatched, and the round-robin keeps its turn.
+   * - a dispatch of tile t's last waiting entry in the cycle of an exchange grant for tile t
+     - The link control reads the pick a cycle later, so the pick settles that exchange and its entry goes to the
+       exchanged record, not to the spare count.
    * - hand-backs and new queries for one free pool entry
      - Hand-backs win. A new query waits in the ingress while a received hand-back waits for an entry.
    * - several hand-backs for one free pool entry

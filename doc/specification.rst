@@ -761,75 +761,88 @@ ECO 1: back-to-back hand-backs
 In release 1.1 a tile hands back at most one record every 7 cycles, because it raises ``hb_request`` for its next
 record only after beat 2 and the top grants a tile again only once the pool has taken that tile's last record.
 Streams whose consecutive queries bunch on one tile then fall short of the rate target: the model gives 6.19
-cycles a result on the 64-point coarse set and 7.39 on a raster query order. ECO 1 lets a tile with another
-finished context send it with one idle cycle after beat 2 of the record before, so that a busy tile hands back a
-record every 4 cycles. It is made as a functional ECO of both levels on release 1.1's routed layouts and released
-as 1.2. No port is added, removed or renamed, and the tile keeps its outline, pins and pin order.
+cycles a result on the 64-point coarse set and 5.62 on a raster order over the sustained workload's coarse set.
+ECO 1 lets a tile with another finished context send it with one idle cycle after beat 2 of the record before, so
+that a busy tile hands back a record every 4 cycles. It is made as a functional ECO of both levels on release
+1.1's routed layouts and released as 1.2. No port is added, removed or renamed, and the tile keeps its outline,
+pins and pin order.
 
-The link's cycle tables for both releases are in the interface document, section "Hand-back link". The ECO's RTL
-and test changes are the patches in ``eco/eco1/``, which make applies to a copy of the tree.
+The link's cycle tables for both releases are in the interface document, section "Hand-back link". The ECO's RTL,
+test and model changes are the patches in ``eco/eco1/``, which make applies to a copy of the tree.
 
 Rate
 ----
 
-The model's rate estimate (``model/rate_estimate.py``) replays each stream with the link of each release. Release
-1.1 has grants 6 cycles apart in the model, ECO 1 has records 4 cycles apart, exchanges dispatched ahead of other
-entries, and credits returned with beat 0.
+The model's rate estimate (``model/rate_estimate.py`` in the patched tree) replays each stream with the link of
+each release. Release 1.1 has grants 6 cycles apart in the model. ECO 1 grants a tile again 4 cycles after a grant
+when another of its contexts has finished by then, returns credits with beat 0, dispatches exchanged entries ahead
+of other entries, and allows two exchanges pending for a tile.
 
-=================================== ================ ================ ================================
-stream, 8 contexts, pool of 24      release 1.1      ECO 1            target
-=================================== ================ ================ ================================
-sustained workload                  4.21             4.02             5.0
-64-point coarse set (``n64``)       6.19             4.31             5.0
-raster order, sustained coarse set  see `Rate`_      see `Rate`_      recorded
-=================================== ================ ================ ================================
+=========================================== ================ ================ ================================
+stream, 8 contexts, pool of 24              release 1.1      ECO 1            target
+=========================================== ================ ================ ================================
+sustained workload                          4.21             4.03             5.0
+64-point coarse set (``n64``)               6.19             4.38             5.0
+raster order, sustained workload's set      5.62             4.98             recorded
+=========================================== ================ ================ ================================
 
-The RTL was 0.40 cycles a result slower than the model on the sustained workload in release 1.1, because its
-walks take 3 and 8 cycles against the model's 2. The 64-point figure therefore leaves about 0.7 cycles to the
-target.
+The raster order runs lines along x at eight values of y over the sustained set's ground plane (z = 400), 256
+queries a line. The RTL was 0.40 cycles a result slower than the model on the sustained workload in release 1.1,
+because its walks take 3 and 8 cycles against the model's 2 and its normal grants are 7 cycles apart against 6.
+Applied to the 64-point set, that leaves about 0.2 cycles to the target, which the ECO's ``rates`` run measures.
 
 The tile
 --------
 
-Outside a hand-back beat, ``hb_first`` now tells the top whether the tile holds a further finished context
-besides the record that it offers next. The tile's transmitter gains one state, FOLLOW, which it enters after
-beat 2 when a context waits. In FOLLOW it raises ``hb_request`` as in OFFER. A grant that the tile sampled in the
-cycle of beat 2 then counts, although ``hb_request`` was low in that cycle, and the next record's beat 0 leaves
-in the cycle after FOLLOW. Without that grant the tile moves on to OFFER and waits for a grant as in release 1.1.
-A grant in the cycle of beat 0 or beat 1 is a protocol error, which an assertion in the transmitter reports. The
-tile adds no register, because the phase register already has three bits.
+The tile's transmitter keeps its states and its outputs. One register changes: ``request_seen``, which decides
+whether a sampled grant counts. In release 1.1 it holds ``hb_request`` of the cycle in which the grant was sampled.
+In ECO 1 it is also set when the grant was sampled in the cycle of beat 2 and another context waits. The
+transmitter then enters OFFER with ``hb_request`` high, exactly as in release 1.1, takes the grant and sends the
+next record's beat 0 in the cycle after. A grant in the cycle of beat 2 with no context waiting is ignored. The
+tile adds no register.
+
+The release 1.1 tile testbench never raises ``hb_accept`` between a grant and its beat 2, so it sees the tile
+behave exactly as before, with ``hb_first`` and ``hb_data`` at 0 outside beats. A grant in the cycle after a
+grant, in the cycle of beat 0 or beat 1, or in the cycle after a follow-up grant, breaks the protocol, and an
+assertion in the transmitter reports it.
 
 The top
 -------
 
-Each hand-back receiver registers ``hb_first`` of the cycles in which ``hb_valid`` is low. In the cycle in which
-beat 0 of a record reaches its port register, the receiver asks the link control for a follow-up grant if the
-tile flagged a further record in the cycle before beat 0. The link control gives a follow-up grant ahead of the
-round-robin over the normal requests, against a spare pool entry or as an exchange. Because every grant is
-answered with beat 0 exactly two cycles after ``hb_accept``, beat 0 of a granted record reaches the top exactly
-three cycles after the grant is decided, and at most one receiver asks for a follow-up grant in any cycle.
+A tile's ports carry no sign of a further record until beat 2 has gone, so the top grants the follow-up without
+knowing whether one waits. In the cycle in which beat 0 of a record reaches the receiver's port register, the
+receiver asks the link control for a follow-up grant. The link control gives it ahead of the round-robin over the
+normal requests, against a spare pool entry or as an exchange. Because every grant is answered with beat 0 exactly
+two cycles after ``hb_accept``, beat 0 of a granted record reaches the top exactly three cycles after the grant
+is decided, and at most one receiver asks for a follow-up grant in any cycle.
 
-The receiver counts the grants whose records the pool has not taken, up to two. A normal grant still needs a
+In the cycle after the pool takes the record before it, the receiver reads ``hb_request`` of the cycle after the
+follow-up grant. High, the tile has taken the grant and its record follows. Low, the grant is void. A void
+follow-up returns what it claimed: a spare entry, or its exchange, or, if a dispatch has settled that exchange
+already, the entry that the dispatch freed, which then counts as spare. The receiver counts the grants whose
+records the pool has not taken, up to two, and a void follow-up leaves the count. A normal grant still needs a
 count of 0, so a tile has at most one record on the link and one granted behind it.
 
 The credit for a handed-back context now returns when beat 0 reaches the receiver, two cycles earlier than in
 release 1.1. The tile frees the context at the end of the cycle of beat 2. A dispatch with that credit is picked
-one cycle after the credit returns at the earliest and its beat 0 reaches the tile's receiver register two cycles
-after the pick, so the context is free a cycle before the tile writes it.
+one cycle after the credit returns at the earliest, and its beat 0 reaches the tile's pins two cycles after the
+pick, a cycle after the context is free.
 
 With the pool full, a hand-back from tile t is still granted only as an exchange with an entry that waits for
 tile t. Up to two exchanges may now be pending for one tile, one for the record on the link and one for a
 follow-up, and each needs an entry of its own: an exchange is granted only while more entries wait for the tile
 than exchanges are pending for it. In the cycle after a credit returns to a tile with a pending exchange, the pool
 dispatches an entry that waits for that tile ahead of the round-robin. A dispatch to the tile in either of the two
-cycles before blocks that pick, but that dispatch has settled the exchange itself. Either way the entry that the
-exchanged record takes is free two cycles before the record's beat 2 reaches the receiver.
+cycles before blocks that pick, but that dispatch has settled the exchange itself. The dispatch frees its entry
+at the edge that ends its cycle, which is the edge before the record's beat 2 reaches the receiver, and the pool's
+take reads the free entries of the current cycle.
 
 Every record is therefore taken by the pool in the cycle in which its beat 2 reaches the port register: at most
 one record arrives in a cycle, a normal grant has claimed a free entry, and an exchange has been settled. This
 matters only for a record with a follow-up grant behind it, whose beat 0 lands in the port register two cycles
-later. The receiver keeps the release 1.1 hold of a record that the pool has not taken, and an assertion reports a
-record with a follow-up grant behind it that is not taken at once, and a beat that arrives while a record is held.
+later. The receiver keeps the release 1.1 hold of a record that the pool has not taken. Assertions report a record
+with a follow-up grant behind it that is not taken at once, a beat that arrives while a record is held, two
+follow-up requests or two void follow-ups in one cycle, and a credit above ``CONTEXTS``.
 
 Cycle by cycle
 --------------
@@ -841,17 +854,16 @@ in the next one.
 ========= ===================================================== ===================================================
 cycle     tile                                                  top
 ========= ===================================================== ===================================================
-A+1       ``hb_first`` high with ``hb_valid`` low: another      
-          record waits
-A+2       beat 0, ``hb_request`` low                            port registers take the flag at the end
+A+2       beat 0, ``hb_request`` low                            port registers take beat 0 at the end
 A+3       beat 1                                                beat 0 in the port register, tag and coordinates
                                                                 taken, credit returned, follow-up grant decided
                                                                 and loaded into ``hb_accept``
-A+4       beat 2, ``hb_accept`` high, the context is freed at   an exchanged record's tile is dispatched ahead of
-          the end                                               the round-robin
-A+5       FOLLOW, ``hb_request`` high, ``hb_valid`` low,        beat 2 in the port register, the pool takes the
-          ``hb_first`` flags a third record                     record
-A+6       beat 0 of the next record                             port register free, beat 0 lands at the end
+A+4       beat 2, ``hb_accept`` high, ``request_seen`` set if   an exchanged record's tile is dispatched ahead of
+          a context waits; the context is freed at the end      the round-robin, and the entry is freed at the end
+A+5       OFFER, ``hb_request`` high, the grant counts          beat 2 in the port register, the pool takes the
+                                                                record
+A+6       beat 0 of the next record                             ``hb_request`` of A+5 read: the follow-up is
+                                                                confirmed, or void and its claim returned
 A+7       beat 1                                                next record's beat 0 in the port register, next
                                                                 follow-up grant decided
 ========= ===================================================== ===================================================
@@ -861,28 +873,32 @@ Cases that meet
 
 * Two records back to back with the pool full: both are exchanges. The first is settled by the dispatch in A+4,
   which the credit returned in A+3 pays for, and the follow-up needs a second waiting entry. With one waiting
-  entry the follow-up is not granted, the tile moves from FOLLOW to OFFER, and it is granted in the normal way
-  once the pool has taken the first record.
+  entry the follow-up is not granted, and the tile's second record is granted in the normal way once the pool has
+  taken the first.
+* A dispatch that picks a tile's last waiting entry in the cycle of an exchange grant that counts on it: the link
+  control reads the pick from its register a cycle later, so the pick settles that exchange, and its entry goes to
+  the exchanged record rather than to the spare count, as in release 1.1.
 * A grant in the cycle in which the pool takes the last record: a normal grant reads the receiver's registered
-  count, so it comes one cycle after the take, as in release 1.1. Only a follow-up grant can overlap a record
-  that the pool has not yet taken.
-* Reset in the middle of a record or between two records granted back to back: a reset clears the count, the
-  flag, the pending exchanges and the returned-credit register together with the rest of the link state, and the
-  tiles' reset clears FOLLOW. Both records are lost on both sides, as every transfer in flight is in release 1.1.
-  A record finished in the first cycle after the reset is offered and granted as in release 1.1.
-* A follow-up grant that finds no spare entry and no second waiting entry is not given. The tile's FOLLOW cycle
-  then passes with ``hb_request`` high, and the normal grant follows.
-* Scan shift: the top's new registers are scan flops stitched into the top's chains by the ECO. ``hb_first``
-  outside a beat is ignored in ``shift`` as every link input is.
+  count, so it comes one cycle after the take, as in release 1.1. Only a follow-up grant can overlap a record that
+  the pool has not yet taken.
+* A follow-up and a normal grant for different tiles in one cycle: the follow-up wins, and the round-robin keeps
+  its turn.
+* A void follow-up: the tile had no context waiting in the cycle of beat 2. A context that finishes later raises
+  ``hb_request`` and is granted normally once the count is 0.
+* Reset in the middle of a record or between two records granted back to back: a reset clears the counts, the
+  follow-up state, the pending exchanges and the returned-credit register together with the rest of the link
+  state, and both records are lost on both sides, as every transfer in flight is in release 1.1. After a reset
+  the tile's contexts are free, so the first hand-back is that of the first query dispatched after the next COMMIT,
+  and it is granted in the normal way.
+* Scan shift: the top's new registers are scan flops that the ECO adds to the top's chains.
 
 Size
 ----
 
-Synthesis of the patched RTL changes the tile's transmitter alone: its phase register's next state and the
-``hb_first`` register. At the top the ECO adds the receiver's flag and second count bit, the second bit of each
-tile's exchange count and the returned-credit register, 32 flops, with the dispatch priority and the grant logic.
-Both changes stay well under 1% of each level's cells, and the figures of the ECO run are in
-``runs/eco1.rst``.
+Synthesis of the patched RTL changes the tile's ``request_seen`` register alone. At the top the ECO adds, for each
+tile, the receiver's follow-up and confirmation registers, the second bit of the exchange count, the kind of the
+last follow-up and the returned-credit register, 40 flops, with the follow-up grant, the void return and the
+pool's dispatch priority. The cells that each ECO adds and removes are in ``runs/eco1.rst``.
 
 Verification
 ------------
@@ -897,17 +913,17 @@ tile ``spacing``             every context finished before the first grant, each
                              follow-up granted in the cycle of beat 2, printing ``FIGURE handback_spacing_cycles``,
                              the mean cycles between beat 0 of one record and the next; appended to ``protocol``
 top ``rates``                the ``n64`` case timed from the first query taken to the last result, printing
-                             ``FIGURE n64_cycles_per_result``, and a raster order of 2,048 queries over the
-                             sustained workload's coarse set, lines along x at eight (y, z) positions, checked
-                             against the testbench's reference, printing ``FIGURE raster_cycles_per_result``
+                             ``FIGURE n64_cycles_per_result``, and the raster order of section `Rate`_ over the
+                             sustained workload's coarse set, checked against the testbench's reference, printing
+                             ``FIGURE raster_cycles_per_result``
 top ``handbacks``            back-to-back hand-backs with the pool full and every context of one tile live, a reset
-                             in the middle of a back-to-back pair, and a query accepted in the first cycle after
-                             the reset
+                             in the middle of a back-to-back pair, and the first query after the next COMMIT
+                             accepted in the first cycle in which ``s_query_tready`` is high
 ============================ ========================================================================================
 
 The RTL's assertions cover the tile's grant timing, the take of a record with a follow-up grant behind it, the
-receiver's beats and the credit limit. ``make bench-assert ECO=eco1`` runs every run of the ECO's benches with
-them.
+receiver's beats, the follow-up requests and the credit limit. ``make eco-bench-assert`` runs every run of the
+ECO's benches and of the release 1.1 benches on the patched RTL with them.
 
 
 Implementation status
