@@ -6,8 +6,9 @@ Each row is a fault that was shown with a concrete case. Rows R1 to R12 come fro
 architecture and rows S1 to S5 from a second one, both before the RTL. Rows D1 to D14 were found while the
 specification was written, D15 by the model's rate estimate, and D16 to D35 by the runs of the implementation.
 Rows C1 to C7 come from a review of the top's clock tree of release 1.1 before it was built, which worked cases
-through the specification's section on it, and D36 on from the runs of release 1.1. Each row names the run or
-record that shows it fixed.
+through the specification's section on it, and D36 on from the runs of release 1.1. Rows E1 to E6 come from a
+review of the specification's section on ECO 1 before its RTL, which worked the link's cases through it cycle by
+cycle, and E7 from the first RTL patch. Each row names the run or record that shows it fixed.
 
 .. list-table::
    :header-rows: 1
@@ -494,3 +495,59 @@ record that shows it fixed.
        paths keep 45 ps of setup at SS on the global routes and their hold slack. At 30 ps the routed setup
        fell to +15.3 ps (run K2), under release 1.0's +16.6 ps, so the margin is a figure of two runs.
      - runs K0 to K3 (``runs/top_power_latency.rst``) and the release run
+   * - E1
+     - Two contexts have finished, and a grant in A is followed by ``hb_accept`` in A+4, the cycle of beat 2, with
+       ``hb_request`` low. Release 1.1 ignores that pulse, the ECO tile would start a record that a release 1.1
+       testbench never granted.
+     - high
+     - Release 1.1's tile testbench holds ``hb_accept`` low from a grant until it has checked beat 2, so it never
+       raises it in A+1 to A+4. The ECO tile counts a grant in A+4 only when a context waits, and a grant in A+1
+       to A+3 or in the cycle after a follow-up is a protocol error that an assertion reports.
+     - release 1.1's tile testbench as an extra bench of the ECO's tile configuration, with the RTL's assertions
+       (``make eco-bench-assert``)
+   * - E2
+     - The section gave 0.7 cycles a result of margin on the 64-point set. With the RTL 0.40 slower than the model
+       on the sustained workload, 4.31 in the model leaves about 0.3.
+     - medium
+     - The text gives the margin from the model's figure for the final link (4.38) and the RTL's offset, and the
+       ECO's ``rates`` run measures the RTL.
+     - top run ``rates``, goal ``n64_cycles_per_result_at_8_contexts``
+   * - E3
+     - The forced dispatch is picked in A+4 and frees its entry at the end of A+4, the edge before the exchanged
+       record's beat 2 is in the port register, not two cycles before as the section said.
+     - medium
+     - The text states that the pick frees the entry at its own edge and that the take reads the current free
+       entries. An assertion reports a record with a follow-up behind it that is not taken at once.
+     - top run ``handbacks`` with the RTL's assertions
+   * - E4
+     - The pool is full and one entry waits for tile t. In the cycle in which the round-robin picks it, an exchange
+       grant for tile t still counts on it. The section did not say which way this resolves, and "Requests that
+       meet" lacked the ECO's collisions.
+     - medium
+     - The link control reads the pick from its register a cycle later, so the pick settles that exchange and
+       returns no spare, as in release 1.1. The interface document lists the follow-up against a normal grant, the
+       forced dispatch against the round-robin's pick, and this case.
+     - top runs ``handbacks`` and ``backpressure`` with the pool's waiting-count assertion
+   * - E5
+     - The section asked for a query accepted, and a record finished, in the first cycle after a reset, but
+       ``s_query_tready`` stays low until a COMMIT and a reset frees every context.
+     - low
+     - The reset case is the first query after the next COMMIT, accepted in the first cycle in which
+       ``s_query_tready`` is high, and its hand-back.
+     - top run ``handbacks``
+   * - E6
+     - After a follow-up grant in A+4 the tile's ``hb_request`` is high in A+5, and the text allowed a second grant
+       there without saying what the tile does with it.
+     - low
+     - A grant in the cycle after a follow-up grant is a protocol error, which the transmitter's assertion
+       reports.
+     - tile run ``spacing`` with the RTL's assertions
+   * - E7
+     - The first RTL patch flagged a further record on ``hb_first`` while ``hb_valid`` was low. Release 1.1's tile
+       testbench fails any cycle with ``hb_first`` or ``hb_data`` not 0 outside a beat, so all 12 of its runs
+       failed.
+     - high
+     - The top grants the follow-up in A+4 without the flag, and reads ``hb_request`` of A+5, which the tile
+       raises only if it has taken the grant. A void follow-up returns its spare entry or exchange. The tile then
+       changes only ``request_seen`` and keeps release 1.1's outputs.
+     - release 1.1's tile testbench on the patched RTL, 12 of 12 runs, and top run ``handbacks``
