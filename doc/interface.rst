@@ -719,8 +719,8 @@ Requests that meet
        needs a second waiting entry.
    * - follow-up grant and normal grant in one cycle (ECO 1)
      - The follow-up wins, and the round-robin over normal requests keeps its turn.
-   * - forced dispatch and the round-robin's pick in one cycle (ECO 1)
-     - The first eligible entry of the forced tile is dispatched, and the round-robin keeps its turn.
+   * - forced dispatch and other tiles' entries in one cycle (ECO 1)
+     - Every other tile is closed for that cycle, so the round-robin picks an entry that waits for the forced tile.
    * - a dispatch of tile t's last waiting entry in the cycle of an exchange grant for tile t
      - The link control reads the pick a cycle later, so the pick settles that exchange and its entry goes to the
        exchanged record, not to the spare count.

@@ -829,13 +829,14 @@ one cycle after the credit returns at the earliest, and its beat 0 reaches the t
 pick, a cycle after the context is free.
 
 With the pool full, a hand-back from tile t is still granted only as an exchange with an entry that waits for
-tile t. Up to two exchanges may now be pending for one tile, one for the record on the link and one for a
-follow-up, and each needs an entry of its own: an exchange is granted only while more entries wait for the tile
-than exchanges are pending for it. In the cycle after a credit returns to a tile with a pending exchange, the pool
-dispatches an entry that waits for that tile ahead of the round-robin. A dispatch to the tile in either of the two
-cycles before blocks that pick, but that dispatch has settled the exchange itself. The dispatch frees its entry
-at the edge that ends its cycle, which is the edge before the record's beat 2 reaches the receiver, and the pool's
-take reads the free entries of the current cycle.
+tile t. A normal grant keeps release 1.1's rule, no exchange pending for the tile. A follow-up may add a second
+exchange for the record behind the one on the link, and each needs an entry of its own, so a follow-up exchange is
+granted only while more entries wait for the tile than exchanges are pending for it. In the cycle after a credit
+returns to a tile with a pending exchange, the pool dispatches to that tile alone: the register that closes a tile
+in the cycle after its pick closes every other tile for that cycle, so the round-robin can only pick an entry that
+waits for tile t. A dispatch to tile t in either of the two cycles before closes it instead, but that dispatch has
+settled the exchange itself. The dispatch frees its entry at the edge that ends its cycle, which is the edge before
+the record's beat 2 reaches the receiver, and the pool's take reads the free entries of the current cycle.
 
 Every record is therefore taken by the pool in the cycle in which its beat 2 reaches the port register: at most
 one record arrives in a cycle, a normal grant has claimed a free entry, and an exchange has been settled. This
@@ -882,7 +883,7 @@ Cases that meet
   count, so it comes one cycle after the take, as in release 1.1. Only a follow-up grant can overlap a record that
   the pool has not yet taken.
 * A follow-up and a normal grant for different tiles in one cycle: the follow-up wins, and the round-robin keeps
-  its turn.
+  its turn. A forced dispatch closes the other tiles for one cycle, and the pool's round-robin keeps its turn.
 * A void follow-up: the tile had no context waiting in the cycle of beat 2. A context that finishes later raises
   ``hb_request`` and is granted normally once the count is 0.
 * Reset in the middle of a record or between two records granted back to back: a reset clears the counts, the
@@ -895,10 +896,12 @@ Cases that meet
 Size
 ----
 
-Synthesis of the patched RTL changes the tile's ``request_seen`` register alone. At the top the ECO adds, for each
-tile, the receiver's follow-up and confirmation registers, the second bit of the exchange count, the kind of the
-last follow-up and the returned-credit register, 40 flops, with the follow-up grant, the void return and the
-pool's dispatch priority. The cells that each ECO adds and removes are in ``runs/eco1.rst``.
+Synthesis of the patched RTL changes the tile's ``request_seen`` register alone, one gate. At the top the ECO adds,
+for each tile, the receiver's follow-up and confirmation registers, the second bit of the exchange count and the
+kind of the last follow-up, 32 flops, with the follow-up grant, the void return, the credit's earlier return and
+the closing of the other tiles. The ECO's edit copies 468 gates into the top, 0.7% of its cells, because the
+copied cones end on nets that the routed database already has wherever their functions agree. The cells that each
+ECO adds, removes and moves are in ``runs/eco1.rst``.
 
 Verification
 ------------
