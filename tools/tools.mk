@@ -29,3 +29,6 @@ EQUIVALENCE := eqcheck --config
 
 # Versions, which count among every stage's inputs
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1 | tail -1)
+
+# Settings of the router's own for the ECO stage, which flow/eco1.tcl sources
+ECO_LAYOUT_SETTINGS := tools/eco1_layout.tcl
