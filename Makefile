@@ -258,6 +258,139 @@ $(ECO_TREE)/applied: build/eco1/tree.sum
 	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -s -p1 -d $(ECO_TREE) < $$patch || exit 1; done
 	@touch $@
 
+# ECO 1 layouts, each level's from release 1.1's routed database
+# Each ECO level is named after its base level, whose settings, constraints and stage scripts it uses. The top's
+# ECO reads the ECO'd tile's views and GDS.
+ECO_LEVELS := fpi_tile_eco1 fpi_top_eco1
+eco_base = $(patsubst %_eco1,%,$(1))
+ECO_RTL_fpi_tile_eco1 := $(addprefix $(ECO_TREE)/,$(RTL_fpi_tile))
+ECO_RTL_fpi_top_eco1 := $(addprefix $(ECO_TREE)/,$(RTL_fpi_top))
+BLOCKS_fpi_tile_eco1 :=
+BLOCKS_fpi_top_eco1 := fpi_tile_eco1
+ECO_STAGES := eco1 eco antenna fill final
+ECO_CELL_LIBS = $(foreach flavour,RVT LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+  $(foreach group,SIMPLE AO OA,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_211120.lib.gz) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib)
+eco_level_files = $(foreach level,$(ECO_LEVELS),$(BUILD)/$(level)/$(1))
+
+# Synthesis of the patched RTL
+# The top's is synthesized against release 1.1's tile views, which have the same ports, so that it need not
+# wait for the tile's ECO.
+$(call eco_level_files,synth/inputs.sum): $(BUILD)/%/synth/inputs.sum: $(ECO_TREE)/applied $$(call block_libs,$$(call eco_base,$$*)) FORCE
+	$(call update_sum,$(ECO_RTL_$*) constraints/$(call eco_base,$*)_flow.sdc $(SYNTHESIS_SCRIPT) flow/asap7.tcl $(call block_libs,$(call eco_base,$*)),$(SYNTHESIS_EFFORT) $(SYNTHESIS_LEAK_PRICE))
+
+$(call eco_level_files,synth/netlist.v): $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth/inputs.sum
+	@echo "synthesis of $* from the patched RTL"
+	LEVEL=$(call eco_base,$*) OUT=$(@D) RTL="$(ECO_RTL_$*)" SDC=constraints/$(call eco_base,$*)_flow.sdc PARAMETERS= \
+	BLOCK_LIBS="$(call block_libs,$(call eco_base,$*))" THREADS=$(SYNTHESIS_THREADS) EFFORT=$(SYNTHESIS_EFFORT) \
+	LEAK_PRICE=$(SYNTHESIS_LEAK_PRICE) $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	python3 flow/cell_mix.py $@ --lef $(CELL_LEFS) | tee $(@D)/cell_mix.txt
+
+# Edits that give release 1.1's routed database the patched RTL's function, from the netlist written from that
+# database and the patched RTL's synthesized netlist
+$(call eco_level_files,eco1/patch.tcl): $(BUILD)/%/eco1/patch.tcl: $(BUILD)/%/synth/netlist.v flow/eco_patch.py \
+                                         $$(BUILD)/$$(call eco_base,$$*)/final/layout.odb
+	@mkdir -p $(@D)
+	python3 flow/eco_patch.py --database $(BUILD)/$(call eco_base,$*)/final/netlist.v --new $< --lib $(ECO_CELL_LIBS) \
+	--lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
+	$(call block_lefs,$(call eco_base,$*)) --inserted 'scan_out*' --out $@ --report $(@D)/patch.txt
+
+# ECO stages: the edit with its placement, repair and route, then the base level's ECO, antenna, fill and final
+# stages, whose ECO repairs setup and hold on the routed layout
+eco_script = $(if $(filter eco1,$(1)),flow/eco1.tcl,$(call script_of,$(call eco_base,$(2))/$(1)))
+eco_before = $(if $(filter eco,$(1)),eco1,$(before_$(1)))
+eco_input = $(strip $(if $(filter eco1,$(call stage_of,$(1))),$(BUILD)/$(call eco_base,$(call level_of,$(1)))/final/layout.odb,\
+            $(BUILD)/$(call level_of,$(1))/$(call eco_before,$(call stage_of,$(1)))/layout.odb))
+eco_files = $(call eco_input,$(1)) $(call eco_script,$(call stage_of,$(1)),$(call level_of,$(1))) flow/open.tcl \
+            flow/open_corners.tcl flow/asap7.tcl flow/$(call eco_base,$(call level_of,$(1))).tcl \
+            constraints/$(call eco_base,$(call level_of,$(1)))_flow.sdc constraints/$(call eco_base,$(call level_of,$(1)))_func.sdc \
+            $(call block_libs,$(call level_of,$(1))) $(call block_lefs,$(call level_of,$(1))) $(call block_corner_libs,$(call level_of,$(1))) \
+            $(LAYOUT_SETTINGS_$(call eco_base,$(call level_of,$(1)))) \
+            $(if $(filter eco1,$(call stage_of,$(1))),$(BUILD)/$(call level_of,$(1))/eco1/patch.tcl $(ECO_LAYOUT_SETTINGS))
+eco_stage_paths = $(foreach level,$(ECO_LEVELS),$(foreach stage,$(ECO_STAGES),$(BUILD)/$(level)/$(stage)/$(1)))
+
+$(call eco_stage_paths,inputs.sum): $(BUILD)/%/inputs.sum: $$(call eco_input,$$*) $$(call block_libs,$$(call level_of,$$*)) \
+                                    $$(if $$(filter eco1,$$(call stage_of,$$*)),$$(BUILD)/$$(call level_of,$$*)/eco1/patch.tcl) FORCE
+	$(call update_sum,$(call eco_files,$*))
+
+$(call eco_stage_paths,layout.odb): $(BUILD)/%/layout.odb: $(BUILD)/%/inputs.sum
+	@echo "$(call stage_of,$*) of $(call level_of,$*)"
+	LEVEL=$(call eco_base,$(call level_of,$*)) OUT=$(@D) SDC=constraints/$(call eco_base,$(call level_of,$*))_flow.sdc NETLIST= \
+	IN_DB=$(call eco_input,$*) ECO_PATCH=$(BUILD)/$(call level_of,$*)/eco1/patch.tcl ECO_SETTINGS=$(ECO_LAYOUT_SETTINGS) \
+	BLOCK_LIBS="$(call block_libs,$(call level_of,$*))" BLOCK_LEFS="$(call block_lefs,$(call level_of,$*))" \
+	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS_$(call eco_base,$(call level_of,$*))) \
+	$(LAYOUT) -log $(@D)/stage.log $(call eco_script,$(call stage_of,$*),$(call level_of,$*)) > /dev/null 2>&1 || (tail -30 $(@D)/stage.log; false)
+	@test -f $@
+
+# Views and GDS of the ECO'd tile, and GDS of the ECO'd top
+$(BUILD)/fpi_tile_eco1/views/inputs.sum: $(BUILD)/fpi_tile_eco1/final/layout.odb FORCE
+	$(call update_sum,$< flow/views.tcl flow/open_corners.tcl flow/asap7.tcl flow/fpi_tile.tcl constraints/fpi_tile_flow.sdc)
+$(BUILD)/fpi_tile_eco1/views/SS.lib: $(BUILD)/fpi_tile_eco1/views/inputs.sum
+	@echo "views of fpi_tile_eco1"
+	grep -v '^set_driving_cell' constraints/fpi_tile_flow.sdc > $(@D)/views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  LEVEL=fpi_tile OUT=$(@D) SDC=$(@D)/views.sdc NETLIST= IN_DB=$(BUILD)/fpi_tile_eco1/final/layout.odb \
+	  BLOCK_LIBS= BLOCK_LEFS= CORNERS=$$corner \
+	  $(LAYOUT) -log $(@D)/$$corner.log flow/views.tcl > /dev/null 2>&1 || (tail -30 $(@D)/$$corner.log; false) || exit 1; \
+	done
+	@test -f $@
+$(BUILD)/fpi_tile_eco1/views/abstract.lef $(BUILD)/fpi_tile_eco1/views/TT.lib $(BUILD)/fpi_tile_eco1/views/FF.lib: $(BUILD)/fpi_tile_eco1/views/SS.lib
+	@test -f $@
+
+$(call eco_level_files,final/layout.gds): $(BUILD)/%/final/layout.gds: $(BUILD)/%/final/layout.odb flow/stream_gds.py \
+                                         $$(call block_gds,$$*)
+	DEF=$(BUILD)/$*/final/layout.def GDS=$@ BLOCK_LEFS="$(call block_lefs,$*)" BLOCK_GDS="$(call block_gds,$*)" \
+	klayout -zz -r flow/stream_gds.py > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; false)
+
+.PHONY: eco-tile eco-top
+eco-tile: $(BUILD)/fpi_tile_eco1/final/layout.gds $(BUILD)/fpi_tile_eco1/views/SS.lib
+eco-top: $(BUILD)/fpi_top_eco1/final/layout.gds
+
+# Frozen-layout exceptions of each ECO, which its sign-off configuration includes from signoff/
+# eco-frozen fails when a build's list differs from the committed one, and eco-frozen-update copies it there.
+$(call eco_level_files,final/frozen.toml): $(BUILD)/%/final/frozen.toml: $(BUILD)/%/final/layout.odb flow/eco_frozen.py
+	python3 flow/eco_frozen.py --start $(BUILD)/$(call eco_base,$*)/final/layout.def --final $(BUILD)/$*/final/layout.def --out $@
+.PHONY: eco-frozen eco-frozen-update
+eco-frozen: $(call eco_level_files,final/frozen.toml)
+	@for level in $(ECO_LEVELS); do \
+	  cmp -s $(BUILD)/$$level/final/frozen.toml signoff/$${level}_frozen.toml || \
+	  { echo "eco-frozen: $(BUILD)/$$level/final/frozen.toml differs from signoff/$${level}_frozen.toml"; exit 1; }; \
+	done; echo "eco-frozen: both lists match the committed ones"
+eco-frozen-update: $(call eco_level_files,final/frozen.toml)
+	for level in $(ECO_LEVELS); do cp $(BUILD)/$$level/final/frozen.toml signoff/$${level}_frozen.toml; done
+
+# Netlists of the ECO'd layouts, with their scan chains
+$(call eco_level_files,netlist/netlist.v): $(BUILD)/%/netlist/netlist.v: $(BUILD)/%/final/layout.odb flow/netlist.tcl
+	@mkdir -p $(@D)
+	LEVEL=$(call eco_base,$*) OUT=$(@D) SDC=constraints/$(call eco_base,$*)_flow.sdc NETLIST= IN_DB=$< \
+	BLOCK_LIBS="$(call block_libs,$*)" BLOCK_LEFS="$(call block_lefs,$*)" \
+	$(LAYOUT) -log $(@D)/netlist.log flow/netlist.tcl > /dev/null 2>&1 || (tail -20 $(@D)/netlist.log; false)
+	@test -f $@
+
+# The project's own scripts on the ECO'd levels
+FLAT_OUT ?= build/flat_timing
+ECO_FLAT_OUT := build/flat_timing_eco1
+.PHONY: eco-scan-shift eco-reset-x eco-flat-timing eco-targets eco-bench-assert
+eco-scan-shift: $(call eco_level_files,netlist/netlist.v)
+	SIMULATE="$(SIMULATE)" python3 scripts/scan_shift.py fpi_tile --netlist $(BUILD)/fpi_tile_eco1/netlist/netlist.v \
+	--out $(BUILD)/fpi_tile_eco1/scan-shift
+	SIMULATE="$(SIMULATE)" python3 scripts/scan_shift.py fpi_top --netlist $(BUILD)/fpi_top_eco1/netlist/netlist.v \
+	--block $(BUILD)/fpi_tile_eco1/netlist/netlist.v --out $(BUILD)/fpi_top_eco1/scan-shift
+eco-reset-x: $(call eco_level_files,synth/netlist.v) $(BUILD)/fpi_tile_eco1/netlist/netlist.v
+	SIMULATE="$(SIMULATE)" python3 scripts/reset_four_state.py fpi_tile --netlist $(BUILD)/fpi_tile_eco1/synth/netlist.v \
+	--out $(BUILD)/fpi_tile_eco1/reset-x
+	SIMULATE="$(SIMULATE)" python3 scripts/reset_four_state.py fpi_top --netlist $(BUILD)/fpi_top_eco1/synth/netlist.v \
+	--block $(BUILD)/fpi_tile_eco1/netlist/netlist.v --out $(BUILD)/fpi_top_eco1/reset-x
+eco-flat-timing:
+	$(MAKE) flat-timing FLAT_TILE_DB=$(BUILD)/fpi_tile_eco1/final/layout.odb FLAT_TOP_DB=$(BUILD)/fpi_top_eco1/final/layout.odb \
+	FLAT_OUT=$(ECO_FLAT_OUT)
+eco-targets:
+	$(MAKE) targets FLAT_TILE_DB=$(BUILD)/fpi_tile_eco1/final/layout.odb FLAT_TOP_DB=$(BUILD)/fpi_top_eco1/final/layout.odb \
+	TARGETS_ABSTRACT=$(BUILD)/fpi_tile_eco1/views/abstract.lef FLAT_OUT=$(ECO_FLAT_OUT)
+eco-bench-assert: $(ECO_TREE)/applied
+	BENCH_SIMULATE="$(BENCH_SIMULATE)" python3 scripts/bench_assertions.py --suffix _eco1 --jobs $(BENCH_ASSERT_JOBS) \
+	--out $(BENCH_ASSERT_OUT)
+
 FORCE:
 
 # Tests of the continuous integration
@@ -354,7 +487,7 @@ FLAT_TILE_SPEF ?=
 FLAT_TOP_SPEF ?=
 .PHONY: flat-timing
 flat-timing:
-	python3 scripts/flat_timing.py --layout "$(LAYOUT)" --out build/flat_timing \
+	python3 scripts/flat_timing.py --layout "$(LAYOUT)" --out $(FLAT_OUT) \
 	--tile-db "$(FLAT_TILE_DB)" --top-db "$(FLAT_TOP_DB)" \
 	--tile-netlist "$(FLAT_TILE_NETLIST)" --top-netlist "$(FLAT_TOP_NETLIST)" \
 	--tile-spef $(FLAT_TILE_SPEF) --top-spef $(FLAT_TOP_SPEF)
@@ -365,7 +498,7 @@ TARGETS_TILE_FLOORPLAN_DB ?= $(BUILD)/fpi_tile/floorplan/layout.odb
 TARGETS_ABSTRACT ?= $(BUILD)/fpi_tile/views/abstract.lef
 .PHONY: targets
 targets:
-	python3 scripts/check_targets.py --layout "$(LAYOUT)" --out build/flat_timing/targets \
+	python3 scripts/check_targets.py --layout "$(LAYOUT)" --out $(FLAT_OUT)/targets \
 	--tile-floorplan-db "$(TARGETS_TILE_FLOORPLAN_DB)" --tile-db "$(FLAT_TILE_DB)" --top-db "$(FLAT_TOP_DB)" \
 	--abstract "$(TARGETS_ABSTRACT)" --tile-netlist "$(FLAT_TILE_NETLIST)" --top-netlist "$(FLAT_TOP_NETLIST)"
 

@@ -37,28 +37,31 @@ def expand(root, patterns):
     return files
 
 
-def read_level(root, level):
-    with open(os.path.join(root, "signoff", f"{level}.toml"), "rb") as file:
-        design_path = tomllib.load(file)["design"]
-    with open(os.path.join(root, design_path)) as file:
+def read_level(root, config):
+    """Each bench of a sign-off configuration: the design's, then its extra benches, with their sources and runs"""
+    with open(os.path.join(root, "signoff", f"{config}.toml"), "rb") as file:
+        settings = tomllib.load(file)
+    with open(os.path.join(root, settings["design"])) as file:
         design = json.load(file)
-    bench = design["bench"]
     models = [pattern for macro in design.get("macros") or [] for pattern in [macro.get("model")] if pattern]
     sources = expand(root, design["files"])
     sources += [path for path in expand(root, models) if path not in sources]
-    sources += expand(root, bench["files"])
     period = design["clocks"][0]["period_ns"]
-    runs = []
-    for plusargs in bench["plusargs"]:
-        words = plusargs.split()
-        name = ",".join(word.lstrip("+") for word in words)
-        runs.append((name, words + [f"+period_ns={period:g}"]))
-    return bench["top"], sources, runs
+    benches = []
+    for bench in [design["bench"]] + settings.get("extra_bench", []):
+        runs = []
+        for plusargs in bench["plusargs"]:
+            words = plusargs.split()
+            name = ",".join(word.lstrip("+") for word in words)
+            runs.append((name, words + [f"+period_ns={period:g}"]))
+        benches.append((bench["top"], sources + expand(root, bench["files"]), runs))
+    return benches
 
 
 # The top's power-virus run again, with a monitor beside the bench that reads each tile's fetches, free contexts
 # and lane registers, which the sign-off bench may not reach
 MONITOR_TOP = "fpi_top_virus_harness"
+MONITOR_BENCH = "fpi_top_tb"
 MONITOR_FILES = ["tb/top/fpi_top_virus_monitor.sv", "tb/top/fpi_top_virus_harness.sv"]
 MONITOR_PLUSARGS = ["+test=virus"]
 
@@ -108,6 +111,7 @@ def main():
     parser.add_argument("--out", default="build/bench-assert")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--level", action="append", choices=LEVELS, help="run only this level's bench")
+    parser.add_argument("--suffix", default="", help="configuration of each level, for example _eco1 for signoff/fpi_tile_eco1.toml")
     arguments = parser.parse_args()
     root = os.path.abspath(arguments.root)
     out = os.path.abspath(arguments.out)
@@ -124,26 +128,28 @@ def main():
     # Write each level's file lists and queue its runs
     jobs = []
     for level in arguments.level or LEVELS:
-        top, sources, runs = read_level(root, level)
-        os.makedirs(os.path.join(out, level), exist_ok=True)
-        sources_file = os.path.join(out, level, "sources.txt")
-        libraries_file = os.path.join(out, level, "libraries.txt")
-        with open(sources_file, "w") as file:
-            file.write("".join(path + "\n" for path in sources))
-        with open(libraries_file, "w") as file:
-            file.write("".join(path + "\n" for path in KIT_CELL_MODELS))
-        print(f"bench-assert: {level}, bench {top}, {len(sources)} sources, {len(runs)} runs", flush=True)
-        for name, plusargs in runs:
-            jobs.append((level, top, sources_file, libraries_file, name, plusargs))
+        config = level + arguments.suffix
+        for top, sources, runs in read_level(root, config):
+            folder = os.path.join(out, config, top)
+            os.makedirs(folder, exist_ok=True)
+            sources_file = os.path.join(folder, "sources.txt")
+            libraries_file = os.path.join(folder, "libraries.txt")
+            with open(sources_file, "w") as file:
+                file.write("".join(path + "\n" for path in sources))
+            with open(libraries_file, "w") as file:
+                file.write("".join(path + "\n" for path in KIT_CELL_MODELS))
+            print(f"bench-assert: {config}, bench {top}, {len(sources)} sources, {len(runs)} runs", flush=True)
+            for name, plusargs in runs:
+                jobs.append((f"{config}/{top}", top, sources_file, libraries_file, name, plusargs))
 
-        # Queue the monitored virus run with the top's sources and the monitor
-        if level == "fpi_top":
-            monitor_sources = os.path.join(out, level, "monitor_sources.txt")
-            with open(monitor_sources, "w") as file:
-                file.write("".join(path + "\n" for path in sources + expand(root, MONITOR_FILES)))
-            period = [word for word in runs[0][1] if word.startswith("+period_ns=")]
-            jobs.append((level, MONITOR_TOP, monitor_sources, libraries_file, "virus_monitor",
-                         MONITOR_PLUSARGS + period, ("BENCH PASS", "MONITOR PASS")))
+            # Queue the monitored virus run with the top's sources and the monitor
+            if top == MONITOR_BENCH:
+                monitor_sources = os.path.join(folder, "monitor_sources.txt")
+                with open(monitor_sources, "w") as file:
+                    file.write("".join(path + "\n" for path in sources + expand(root, MONITOR_FILES)))
+                period = [word for word in runs[0][1] if word.startswith("+period_ns=")]
+                jobs.append((f"{config}/{top}", MONITOR_TOP, monitor_sources, libraries_file, "virus_monitor",
+                             MONITOR_PLUSARGS + period, ("BENCH PASS", "MONITOR PASS")))
 
     # Run them, a few at a time
     start = time.time()

@@ -9,7 +9,7 @@ import subprocess
 import sys
 import time
 
-LEVELS = ["fpi_tile", "fpi_top"]
+LEVELS = ["fpi_tile", "fpi_top", "fpi_tile_eco1", "fpi_top_eco1"]
 PENDING = "signoff/pending"
 
 
@@ -35,6 +35,20 @@ def steps_of(args):
         ("flat-timing", make + ["flat-timing"], ["build-fpi_top"]),
         ("targets", make + ["targets"], ["build-fpi_top"]),
         ("bench-assert", make + ["bench-assert", f"BENCH_ASSERT_OUT={os.path.join(args.out, 'bench-assert')}"], []),
+
+        # ECO 1 on the routed levels of release 1.1, and the same scripts on its layouts
+        ("build-fpi_tile_eco1", make + ["eco-tile"], ["build-fpi_tile"]),
+        ("build-fpi_top_eco1", make + ["eco-top"], ["build-fpi_top", "build-fpi_tile_eco1"]),
+        ("eco-frozen", make + ["eco-frozen"], ["build-fpi_tile_eco1", "build-fpi_top_eco1"]),
+        ("signoff-fpi_tile_eco1", signoff + ["signoff/fpi_tile_eco1.toml", "--out", level_out(args, "fpi_tile_eco1")],
+         ["build-fpi_tile_eco1", "eco-frozen"]),
+        ("signoff-fpi_top_eco1", signoff + ["-D", f"signoff={args.out}", "signoff/fpi_top_eco1.toml",
+                                            "--out", level_out(args, "fpi_top_eco1")], ["build-fpi_top_eco1", "eco-frozen"]),
+        ("scan-shift-eco1", make + ["eco-scan-shift"], ["build-fpi_top_eco1"]),
+        ("reset-x-eco1", make + ["eco-reset-x"], ["build-fpi_top_eco1"]),
+        ("flat-timing-eco1", make + ["eco-flat-timing"], ["build-fpi_top_eco1"]),
+        ("targets-eco1", make + ["eco-targets"], ["build-fpi_top_eco1"]),
+        ("bench-assert-eco1", make + ["eco-bench-assert", f"BENCH_ASSERT_OUT={os.path.join(args.out, 'bench-assert-eco1')}"], []),
     ]
 
 

@@ -1,4 +1,4 @@
-include = ["signoff/fpi_tile_eco1.limits.toml", "signoff/fpi_tile_feeds.toml"]
+include = ["signoff/fpi_tile_eco1.limits.toml", "signoff/fpi_tile_feeds.toml", "signoff/fpi_tile_eco1_frozen.toml"]
 design = "designs/fpi_tile_eco1.json"
 
 # Mission mode, scan enable held low
@@ -72,3 +72,11 @@ reason = "bits 255 to 253 of a bank row are reserved and ignored by the tile, as
 [[retimed]]
 registers = ["u_merge.ahead_q*"]
 reason = "synthesis restructures the comparisons that feed the merge's pairwise registers, so their next states cannot be paired with the RTL's one by one"
+
+# Release 1.1's routed tile, which the ECO edits
+# The cells that the edit removes or that the legalizer moves, and the flops that it adds, are listed under
+# except in signoff/fpi_tile_eco1_frozen.toml, which flow/eco_frozen.py writes from the two layouts.
+[frozen]
+start = "$build/fpi_tile/final/layout.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the ECO removes the gates of the old cones that drive nothing, repair may resize or remove a buffer and the legalizer may move a resized cell, and an added flop joins the clock tree"

@@ -1,0 +1,1 @@
+# Cells that ECO 1 removes or moves and flops that it adds, written by flow/eco_frozen.py
