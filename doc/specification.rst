@@ -786,8 +786,8 @@ sustained workload                          4.21             4.03             5.
 raster order, sustained workload's set      5.62             4.98             recorded
 =========================================== ================ ================ ================================
 
-The raster order runs lines along x at eight values of y over the sustained set's ground plane (z = 400), 256
-queries a line. The RTL was 0.40 cycles a result slower than the model on the sustained workload in release 1.1,
+The raster order runs 256 queries a line along x, at x = 512 + 12k for k from 0 to 255, on eight lines at
+y = 1000 + 280 l for l from 0 to 7, over the sustained set's ground plane at z = 400. The RTL was 0.40 cycles a result slower than the model on the sustained workload in release 1.1,
 because its walks take 3 and 8 cycles against the model's 2 and its normal grants are 7 cycles apart against 6.
 Applied to the 64-point set, that leaves about 0.2 cycles to the target, which the ECO's ``rates`` run measures.
 

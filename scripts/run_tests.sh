@@ -54,11 +54,21 @@ signoff_lane() {
   fi
 }
 
-# Reference model and both benches with the RTL's assertions, then the tile's sign-off subsets
+# Reference model and both benches with the RTL's assertions, then the tile's sign-off subsets, then the lock,
+# design and bench checks of both ECO 1 configurations on the patched tree
 tile_lane() {
   step model python3 model/selftest.py
   step bench_assert make bench-assert BENCH_ASSERT_OUT="$OUT/bench-assert"
   signoff_lane fpi_tile "$TILE_JOBS"
+  if step eco_tree make eco-tree; then
+    step function_fpi_tile_eco1 signoff run signoff/fpi_tile_eco1.toml --only lock,design,bench -j "$TILE_JOBS" \
+      --out "$OUT/signoff-fpi_tile_eco1"
+    step function_fpi_top_eco1 signoff run signoff/fpi_top_eco1.toml --only lock,design,bench -j "$TILE_JOBS" \
+      --out "$OUT/signoff-fpi_top_eco1"
+  else
+    not_run function_fpi_tile_eco1 "the patched tree was not written"
+    not_run function_fpi_top_eco1 "the patched tree was not written"
+  fi
 }
 
 # Tile flow through placement and its checks, then the top's synthesis on the tile's routed views
@@ -83,6 +93,7 @@ wait
 
 # Count every step, and a step that left no result as failed
 steps=(model function_fpi_tile mutants_fpi_tile function_fpi_top mutants_fpi_top bench_assert
+       eco_tree function_fpi_tile_eco1 function_fpi_top_eco1
        flow_fpi_tile floorplan_fpi_tile equivalence_fpi_tile early_fpi_tile scan_shift_fpi_tile reset_x_fpi_tile
        views_fpi_tile synth_fpi_top early_fpi_top reset_x_fpi_top)
 passed=0

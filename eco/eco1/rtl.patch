@@ -146,7 +146,7 @@ index cd22b6e..03c9d34 100644
 +
  endmodule
 diff --git a/rtl/top/fpi_link_control.sv b/rtl/top/fpi_link_control.sv
-index dce1de9..5cbdb21 100644
+index dce1de9..d4e0ec4 100644
 --- a/rtl/top/fpi_link_control.sv
 +++ b/rtl/top/fpi_link_control.sv
 @@ -4,25 +4,38 @@ module fpi_link_control (
@@ -189,7 +189,7 @@ index dce1de9..5cbdb21 100644
  
    always_comb begin
      for (int tile = 0; tile < fpi_pkg::TILES; tile++) begin
-@@ -48,37 +61,86 @@ module fpi_link_control (
+@@ -48,37 +61,90 @@ module fpi_link_control (
    end
  
    // Grant a hand-back against a spare pool entry, or, with the pool full, as an
@@ -243,12 +243,16 @@ index dce1de9..5cbdb21 100644
 +    logic [1:0] count_next;
 +    logic       void_exchange;
 +
++    // A void follow-up never meets a grant to its own tile, whose receiver still counts the follow-up, so its
++    // return reads the count without this cycle's grant
 +    assign count = {exchange_second[tile], exchange_pending[tile] & ~exchange_second[tile]};
 +    assign total = count + 2'(exchange_grant[tile]);
 +    assign remaining = total - 2'(dispatched[tile] && total != 2'd0);
 +    assign void_exchange = follow_void[tile] & follow_exchange[tile];
 +    assign count_next = remaining - 2'(void_exchange && remaining != 2'd0);
-+    assign void_return[tile] = follow_void[tile] & (~follow_exchange[tile] | remaining == 2'd0);
++    assign void_return[tile] = follow_void[tile] & (~follow_exchange[tile] | count == 2'd0 | (count == 2'd1 && dispatched[tile]));
++
++    void_alone : assert property (@(posedge clk) disable iff (reset) !(follow_void[tile] && exchange_grant[tile]));
 +
 +    assign pending_next[tile] = count_next != 2'd0;
 +    assign second_next[tile] = count_next == 2'd2;
@@ -259,26 +263,26 @@ index dce1de9..5cbdb21 100644
        exchange_pending <= '0;
 +      exchange_second <= '0;
 +      follow_exchange <= '0;
-     end else begin
--      exchange_pending <= (exchange_pending | exchange_grant) & ~dispatched;
++    end else begin
 +      exchange_pending <= pending_next;
 +      exchange_second <= second_next;
 +      if (follow_any) begin
 +        follow_exchange <= (follow_exchange & ~grant) | (grant & {8{~spare}});
 +      end
-     end
-   end
- 
++    end
++  end
++
 +  // Return a void follow-up's entry to the spare count a cycle later, which keeps the dispatch and the count's
 +  // adder apart. Follow-ups are granted one a cycle, so at most one is void in a cycle.
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      void_spare <= 1'b0;
-+    end else begin
+     end else begin
+-      exchange_pending <= (exchange_pending | exchange_grant) & ~dispatched;
 +      void_spare <= |void_return;
-+    end
-+  end
-+
+     end
+   end
+ 
 +  single_void : assert property (@(posedge clk) disable iff (reset) $onehot0(follow_void));
 +
 +  // Dispatch only to a tile with a pending exchange in the cycle after its credit returns, so that the entry
