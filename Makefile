@@ -296,7 +296,7 @@ $(call eco_level_files,eco1/patch.tcl): $(BUILD)/%/eco1/patch.tcl: $(BUILD)/%/sy
 	$(call block_lefs,$(call eco_base,$*)) --inserted 'scan_out*' --out $@ --report $(@D)/patch.txt
 
 # ECO stages: the edit with its placement, repair and route, then the base level's ECO, antenna, fill and final
-# stages, whose ECO repairs setup and hold on the routed layout
+# stages. The ECO stage repairs what still misses on the routed layout.
 eco_script = $(if $(filter eco1,$(1)),flow/eco1.tcl,$(call script_of,$(call eco_base,$(2))/$(1)))
 eco_before = $(if $(filter eco,$(1)),eco1,$(before_$(1)))
 eco_input = $(strip $(if $(filter eco1,$(call stage_of,$(1))),$(BUILD)/$(call eco_base,$(call level_of,$(1)))/final/layout.odb,\
@@ -337,6 +337,22 @@ $(BUILD)/fpi_tile_eco1/views/SS.lib: $(BUILD)/fpi_tile_eco1/views/inputs.sum
 $(BUILD)/fpi_tile_eco1/views/abstract.lef $(BUILD)/fpi_tile_eco1/views/TT.lib $(BUILD)/fpi_tile_eco1/views/FF.lib: $(BUILD)/fpi_tile_eco1/views/SS.lib
 	@test -f $@
 
+$(BUILD)/fpi_top_eco1/views/inputs.sum: $(BUILD)/fpi_top_eco1/final/layout.odb $(BUILD)/fpi_tile_eco1/views/SS.lib FORCE
+	$(call update_sum,$< flow/views.tcl flow/open_corners.tcl flow/asap7.tcl flow/fpi_top.tcl constraints/fpi_top_flow.sdc \
+	  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/fpi_tile_eco1/views/$(corner).lib) $(BUILD)/fpi_tile_eco1/views/abstract.lef)
+$(BUILD)/fpi_top_eco1/views/SS.lib: $(BUILD)/fpi_top_eco1/views/inputs.sum
+	@echo "views of fpi_top_eco1"
+	grep -v '^set_driving_cell' constraints/fpi_top_flow.sdc > $(@D)/views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  LEVEL=fpi_top OUT=$(@D) SDC=$(@D)/views.sdc NETLIST= IN_DB=$(BUILD)/fpi_top_eco1/final/layout.odb \
+	  BLOCK_LIBS="$(BUILD)/fpi_tile_eco1/views/$$corner.lib" BLOCK_LEFS="$(BUILD)/fpi_tile_eco1/views/abstract.lef" \
+	  CORNERS=$$corner \
+	  $(LAYOUT) -log $(@D)/$$corner.log flow/views.tcl > /dev/null 2>&1 || (tail -30 $(@D)/$$corner.log; false) || exit 1; \
+	done
+	@test -f $@
+$(BUILD)/fpi_top_eco1/views/abstract.lef $(BUILD)/fpi_top_eco1/views/TT.lib $(BUILD)/fpi_top_eco1/views/FF.lib: $(BUILD)/fpi_top_eco1/views/SS.lib
+	@test -f $@
+
 $(call eco_level_files,final/layout.gds): $(BUILD)/%/final/layout.gds: $(BUILD)/%/final/layout.odb flow/stream_gds.py \
                                          $$(call block_gds,$$*)
 	DEF=$(BUILD)/$*/final/layout.def GDS=$@ BLOCK_LEFS="$(call block_lefs,$*)" BLOCK_GDS="$(call block_gds,$*)" \
@@ -345,6 +361,16 @@ $(call eco_level_files,final/layout.gds): $(BUILD)/%/final/layout.gds: $(BUILD)/
 .PHONY: eco-tile eco-top
 eco-tile: $(BUILD)/fpi_tile_eco1/final/layout.gds $(BUILD)/fpi_tile_eco1/views/SS.lib
 eco-top: $(BUILD)/fpi_top_eco1/final/layout.gds
+
+# Pictures of the ECO'd top and of where each ECO's cells landed: added red, resized orange, moved blue, removed black
+.PHONY: eco-pictures
+eco-pictures: $(BUILD)/fpi_top_eco1/final/layout.png $(call eco_level_files,final/eco_cells.png)
+$(BUILD)/fpi_top_eco1/final/layout.png: $(BUILD)/fpi_top_eco1/final/layout.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/fpi_top_eco1/final/layout.def IMAGE=$@ BLOCK_LEFS="$(call block_lefs,fpi_top_eco1)" \
+	openroad -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; false)
+$(call eco_level_files,final/eco_cells.png): $(BUILD)/%/final/eco_cells.png: $(BUILD)/%/final/layout.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py --start $(BUILD)/$(call eco_base,$*)/final/layout.def --final $(BUILD)/$*/final/layout.def \
+	--lef $(call block_lefs,$*) $(foreach name,fakeram7_64x256 fakeram7_256x256,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef) --out $@
 
 # Frozen-layout exceptions of each ECO, which its sign-off configuration includes from signoff/
 # eco-frozen fails when a build's list differs from the committed one, and eco-frozen-update copies it there.
@@ -520,6 +546,10 @@ stage_files += $(if $(filter views,$(call stage_of,$(1))),$(foreach block,$(BLOC
 HANDOFF ?= $(patsubst %/,%,$(dir $(BUILD)))/handoff
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_MODES := func shift
+# Levels of the hand-off: release 1.1's, or with HANDOFF_SUFFIX=_eco1 the ECO'd ones under the same names
+HANDOFF_SUFFIX ?=
+HANDOFF_LEVELS = $(addsuffix $(HANDOFF_SUFFIX),$(LEVELS))
+handoff_level_files = $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/$(1))
 handoff_spef = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(corner).spef)
 handoff_signoff = $(call handoff_spef,$(1)) $(HANDOFF_SIGNOFF)/$(1)/report.json
 define require_signoff
@@ -530,18 +560,18 @@ endef
 # They are resolved in the timer that sign-off runs, on the DEF that it reads, because the register nearest
 # the mean clock arrival can change with the last digit of an arrival.
 HANDOFF_TIMER ?= openroad -threads 4 -no_splash -exit
-handoff_sdc_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/handoff/sdc/$(1)_$(mode)_$(corner).sdc))
+handoff_sdc_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/handoff/sdc/$(call eco_base,$(1))_$(mode)_$(corner).sdc))
 handoff_sdc_inputs = $(BUILD)/$(1)/final/layout.def $(call handoff_spef,$(1)) \
-                     $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) scripts/handoff_sdc.py scripts/handoff_sdc.tcl \
+                     $(foreach mode,$(HANDOFF_MODES),constraints/$(call eco_base,$(1))_$(mode).sdc) scripts/handoff_sdc.py scripts/handoff_sdc.tcl \
                      flow/asap7.tcl $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/abstract.lef \
                      $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(block)/views/$(corner).lib))
 
-$(call level_files,handoff/sdc/inputs.sum): $(BUILD)/%/handoff/sdc/inputs.sum: $(BUILD)/%/final/layout.odb $$(call block_libs,$$*) FORCE
+$(call handoff_level_files,handoff/sdc/inputs.sum): $(BUILD)/%/handoff/sdc/inputs.sum: $(BUILD)/%/final/layout.odb $$(call block_libs,$$*) FORCE
 	$(call require_signoff,$(call handoff_spef,$*),$*)
 	$(call update_sum,$(call handoff_sdc_inputs,$*),$(HANDOFF_TIMER))
 
-$(call level_files,handoff/sdc/done): $(BUILD)/%/handoff/sdc/done: $(BUILD)/%/handoff/sdc/inputs.sum
-	python3 scripts/handoff_sdc.py $* --timer "$(HANDOFF_TIMER)" --def $(BUILD)/$*/final/layout.def \
+$(call handoff_level_files,handoff/sdc/done): $(BUILD)/%/handoff/sdc/done: $(BUILD)/%/handoff/sdc/inputs.sum
+	python3 scripts/handoff_sdc.py $(call eco_base,$*) --timer "$(HANDOFF_TIMER)" --def $(BUILD)/$*/final/layout.def \
 	--spef $(HANDOFF_SIGNOFF)/$*/parasitics/CORNER.spef \
 	$(foreach block,$(BLOCKS_$*),--block-lib $(BUILD)/$(block)/views/CORNER.lib --block-lef $(BUILD)/$(block)/views/abstract.lef) \
 	--modes $(HANDOFF_MODES) --corners $(VIEW_CORNERS) --work $(@D)/work --out $(@D)
@@ -552,16 +582,23 @@ handoff_files = $(BUILD)/$(1)/final/layout.odb $(BUILD)/$(1)/final/layout.gds $(
                 $(BUILD)/$(1)/views/abstract.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(corner).lib) \
                 $(call handoff_spef,$(1)) $(call handoff_sdc_files,$(1))
 
-$(call level_files,handoff/inputs.sum): $(BUILD)/%/handoff/inputs.sum: $(BUILD)/%/final/layout.gds $(BUILD)/%/views/SS.lib \
+$(call handoff_level_files,handoff/inputs.sum): $(BUILD)/%/handoff/inputs.sum: $(BUILD)/%/final/layout.gds $(BUILD)/%/views/SS.lib \
                                         $(BUILD)/%/handoff/sdc/done FORCE
 	$(call require_signoff,$(call handoff_signoff,$*),$*)
 	$(call update_sum,$(call handoff_files,$*) $(call handoff_signoff,$*) scripts/handoff.sh)
 
-$(foreach level,$(LEVELS),$(HANDOFF)/$(level)/SHA256SUMS): $(HANDOFF)/%/SHA256SUMS: $(BUILD)/%/handoff/inputs.sum
-	bash scripts/handoff.sh $* $(@D) $(HANDOFF_SIGNOFF)/$* $(call handoff_files,$*)
+$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(call eco_base,$(level))/SHA256SUMS): $(HANDOFF)/%/SHA256SUMS: \
+  $(BUILD)/%$(HANDOFF_SUFFIX)/handoff/inputs.sum
+	bash scripts/handoff.sh $* $(@D) $(HANDOFF_SIGNOFF)/$*$(HANDOFF_SUFFIX) $(call handoff_files,$*$(HANDOFF_SUFFIX))
 
-.PHONY: handoff views-handoff
-handoff views-handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/SHA256SUMS)
+.PHONY: handoff views-handoff handoff-eco1 handoff-check-eco1
+handoff views-handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(call eco_base,$(level))/SHA256SUMS)
+
+# Hand-off of release 1.2 from the ECO'd levels, under the design's level names
+handoff-eco1:
+	$(MAKE) handoff HANDOFF_SUFFIX=_eco1 HANDOFF=$(HANDOFF)_eco1
+handoff-check-eco1:
+	$(MAKE) handoff-check HANDOFF_SUFFIX=_eco1 HANDOFF=$(HANDOFF)_eco1 HANDOFF_CHECK_OUT=$(HANDOFF_CHECK_OUT)_eco1
 
 # Port slacks that the timer finds from the hand-off folders alone, against the sign-off runs' own reports
 # Every port path at SS and FF in both modes must lie within 1 ps of sign-off's.
@@ -569,7 +606,7 @@ HANDOFF_CHECK_OUT ?= $(patsubst %/,%,$(dir $(BUILD)))/handoff-check
 .PHONY: handoff-check
 handoff-check:
 	python3 scripts/handoff_check.py --timer "sta -no_splash -exit" --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) \
-	--out $(HANDOFF_CHECK_OUT)
+	--signoff-suffix "$(HANDOFF_SUFFIX)" --out $(HANDOFF_CHECK_OUT)
 
 # Whole sign-off of both levels from a clean checkout, and the project's own scripts
 # It takes about two hours and runs outside the continuous integration. Each step's log and result stay in

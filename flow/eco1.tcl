@@ -19,6 +19,11 @@ set eco1_reroute_all [dict get {fpi_tile 0 fpi_top 1} $level]
 set eco1_setup_margin [dict get {fpi_tile 5 fpi_top 5} $level]
 set eco1_hold_margin [dict get {fpi_tile 5 fpi_top 10} $level]
 
+# Repair targets on the global routes of a level that is routed anew, in ps, as the top's global-route stage
+# sets them, with more setup to allow for the wires that the edit crowds
+set eco1_route_setup_margin 20
+set eco1_route_hold_margin 15
+
 # Each cell's master, place, status and nets before the edit
 proc record_cells {} {
   set old {}
@@ -123,8 +128,32 @@ proc route_changes {old reroute_all} {
   }
   global_route -end_incremental -allow_congestion -congestion_report_file $::out/congestion.rpt
   if {$reroute_all} {
-    # Route every net globally anew, which reaches far less overflow than rerouting them one by one
+    # Route every net globally anew, which reaches far less overflow than rerouting them one by one, and repair
+    # on the global routes as the level's own global-route stage does, so that the wires are drawn once
     global_route -allow_congestion -congestion_report_file $::out/congestion.rpt
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set_dont_use [get_lib_cells */HB*]
+    repair_design
+    repair_timing -setup -setup_margin $::eco1_route_setup_margin -skip_pin_swap
+    unset_dont_use [get_lib_cells */HB*]
+    repair_timing -hold -hold_margin $::eco1_route_hold_margin
+    foreach inst [$::block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $old $name] && [lindex [dict get $old $name] 0] eq [[$inst getMaster] getName] &&
+          [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    detailed_placement
+    foreach inst [$::block getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $old [$inst getName]] &&
+          [lindex [dict get $old [$inst getName]] 2] eq "PLACED"} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+    check_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $::out/congestion_repaired.rpt
   }
   detailed_route -output_drc $::out/drc.rpt -verbose 1
   return [format "new or resized cells %d, moved cells %d, removed cells %d, nets routed again %d" \

@@ -134,6 +134,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="sign-off run folder with one folder a level")
     parser.add_argument("--out", required=True)
     parser.add_argument("--levels", nargs="+", default=LEVELS)
+    parser.add_argument("--signoff-suffix", default="", help="suffix of each level's sign-off folder, for example _eco1")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--jobs", type=int, default=2)
@@ -150,7 +151,7 @@ def main():
             name = f"{level} {mode} {corner}"
             try:
                 report, seconds = future.result()
-                expected = read_report(os.path.join(arguments.signoff, level, "timing", mode, corner, "sta.tsv"), True)
+                expected = read_report(os.path.join(arguments.signoff, level + arguments.signoff_suffix, "timing", mode, corner, "sta.tsv"), True)
                 found = read_report(report, False)
                 faults, summary = compare(level, mode, corner, expected, found)
             except ReportError as error:
