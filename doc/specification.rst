@@ -898,10 +898,14 @@ Size
 
 Synthesis of the patched RTL changes the tile's ``request_seen`` register alone, one gate. At the top the ECO adds,
 for each tile, the receiver's follow-up and confirmation registers, the second bit of the exchange count and the
-kind of the last follow-up, 32 flops, with the follow-up grant, the void return, the credit's earlier return and
-the closing of the other tiles. The ECO's edit copies 468 gates into the top, 0.7% of its cells, because the
-copied cones end on nets that the routed database already has wherever their functions agree. The cells that each
-ECO adds, removes and moves are in ``runs/eco1.rst``.
+kind of the last follow-up, and one register for the void return, 33 flops, with the follow-up grant, the void
+return, the credit's earlier return and the closing of the other tiles. The edit copies 770 gates into the top,
+about 1.2% of its 63,000 cells, more than the 1% at which an ECO starts to cost more than it saves. It still
+serves: the tile, which is eight of the block's nine placements, keeps its layout but for one gate and keeps its
+outline, pins and abstract, and the top keeps its floorplan, pins, macros, power grid and clock tree, so the
+chip's integration views change only at the top's netlist, parasitics and timing. A rebuilt top would be placed
+and clocked anew and would need its closure of release 1.1 again. The top's repair after the edit sizes far more
+cells than the edit adds, and the record of the ECO gives both (``runs/eco1.rst``).
 
 Verification
 ------------

@@ -19,9 +19,10 @@ set eco1_reroute_all [dict get {fpi_tile 0 fpi_top 1} $level]
 set eco1_setup_margin [dict get {fpi_tile 5 fpi_top 5} $level]
 set eco1_hold_margin [dict get {fpi_tile 5 fpi_top 10} $level]
 
-# Repair targets on the global routes of a level that is routed anew, in ps, as the top's global-route stage
-# sets them, with more setup to allow for the wires that the edit crowds
-set eco1_route_setup_margin 20
+# Repair targets on the global routes of a level that is routed anew, in ps. The setup margin is the top's
+# global-route margin and 25 ps more, because run P5 lost 40 ps from its global routes to the routed wires where
+# the edit crowds the spine's centre.
+set eco1_route_setup_margin 35
 set eco1_route_hold_margin 15
 
 # Each cell's master, place, status and nets before the edit
@@ -156,6 +157,29 @@ proc route_changes {old reroute_all} {
     global_route -end_incremental -allow_congestion -congestion_report_file $::out/congestion_repaired.rpt
   }
   detailed_route -output_drc $::out/drc.rpt -verbose 1
+
+  # Route the nets of any fault that is left again, with their wires taken off, as the ECO stage does
+  for {set round 1} {$round <= 2} {incr round} {
+    set report [open $::out/drc.rpt]
+    set faulty {}
+    foreach source [lsort -unique [regexp -all -inline {net:[^\s]+} [read $report]]] {
+      set net [$::block findNet [string range $source 4 end]]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend faulty $net
+      }
+    }
+    close $report
+    if {[llength $faulty] == 0} break
+    puts "router faults left on [llength $faulty] nets, routing them again"
+    global_route -start_incremental
+    foreach net $faulty {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $::out/congestion.rpt
+    detailed_route -output_drc $::out/drc.rpt -verbose 1
+  }
   return [format "new or resized cells %d, moved cells %d, removed cells %d, nets routed again %d" \
     [llength $changed] $moved $removed [llength $nets]]
 }
@@ -265,7 +289,7 @@ foreach register $eco_new_registers {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $twins $base]$suffix] $name]
   foreach {pin spec} $pins {
     if {[lindex $spec 0] eq "register"} {
-      set output [odb::dbNet_create $block "${prefix}_[string map {. _ [ _ ] _} $name]_$pin"]
+      set output [odb::dbNet_create $block "${prefix}_[string map {. _ [ _ ] _ $ _} $name]_$pin"]
       dict set register_nets [lindex $spec 1] $output
       [$inst findITerm $pin] connect $output
     } else {

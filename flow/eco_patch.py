@@ -14,8 +14,8 @@ PATTERN_BITS = 4096
 
 # A cut onto an existing net needs a signature that random values reach both ways often enough, because rare
 # functions such as a wide equality all look constant
-CUT_LOW = 8
-CUT_HIGH = PATTERN_BITS - CUT_LOW
+CUT_LOW = 32
+CUT_ROUNDS = 6
 
 
 def read_text(path):
@@ -361,6 +361,66 @@ def choose_neighbour(register, clock, kept, database, new):
     return database.sequential[best]
 
 
+def verify(database, new, library, gates, names, changed, new_sinks, added_registers, target):
+    """Sinks whose function in the patched database differs from the new netlist's, on fresh random values."""
+    generator = random.Random(2)
+    mask = (1 << PATTERN_BITS) - 1
+    patterns = {}
+
+    def leaf_values(leaf):
+        key = "/".join(str(part) for part in leaf)
+        if key not in patterns:
+            patterns[key] = generator.getrandbits(PATTERN_BITS)
+        return patterns[key]
+
+    def net_of(net):
+        spec = target(net)
+        kind, _, name = spec.partition(" ")
+        name = name.strip("{}")
+        if kind == "const":
+            return "const" + name
+        if kind == "register":
+            return "eco_register:" + name
+        return name
+
+    patched = Netlist.__new__(Netlist)
+    patched.inputs = database.netlist.inputs
+    patched.outputs = database.netlist.outputs
+    patched.widths = database.netlist.widths
+    patched.alias = dict(database.netlist.alias)
+    patched.instances = dict(database.netlist.instances)
+    for name in gates:
+        cell, pins = new.netlist.instances[name]
+        patched.instances["eco:" + name] = (cell, {pin: net_of(net) for pin, net in pins.items()})
+    for register in added_registers:
+        name = new.sequential[register]
+        cell, pins = new.netlist.instances[name]
+        connections = {}
+        for pin, net in pins.items():
+            if library.directions[cell].get(pin) == "output":
+                connections[pin] = "eco_register:" + new.net(net)
+            elif pin != "CLK":
+                connections[pin] = net_of(net)
+        patched.instances[name] = (cell, connections)
+    for key in changed:
+        if key[0] == "pin" and key[1] in database.sequential:
+            name = database.sequential[key[1]]
+            cell, pins = patched.instances[name]
+            pins = dict(pins)
+            pins[key[2]] = net_of(new_sinks[key])
+            patched.instances[name] = (cell, pins)
+        elif key[0] == "port":
+            patched.alias[key[1]] = net_of(new_sinks[key])
+    check = Design(patched, library, leaf_values, mask)
+    fresh = Design(new.netlist, library, leaf_values, mask)
+    check_sinks = check.sinks()
+    mismatches = []
+    for key, net in new_sinks.items():
+        if key not in check_sinks or check.value(check_sinks[key]) != fresh.value(net):
+            mismatches.append(key)
+    return mismatches
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the edits that give a routed database a new netlist's function.")
     parser.add_argument("--database", required=True, help="netlist written from the routed database")
@@ -405,86 +465,121 @@ def main():
     print("%d sinks, %d changed, %d registers added, %d removed" % (
         len(new_sinks), len(changed), len(added_registers), len(removed_registers)), flush=True)
 
-    # Signatures of the database's nets that a new cone may end on
-    cuts = {}
+    # A cone always ends on the database's own net of a register output, port or macro output
+    leaf_cuts = {}
     for net in sorted(set(database.driver) | set(database.netlist.inputs)):
-        signature = database.value(net)
-        if CUT_LOW <= bin(signature).count("1") <= CUT_HIGH and signature not in cuts:
-            cuts[signature] = net
-    for net in ("const0", "const1"):
-        pass
+        leaf = database.leaf(net)
+        if leaf is not None and leaf[0] != "const":
+            leaf_cuts.setdefault(database.value(net), net)
 
-    # Copy each changed sink's cone from the new netlist, down to nets that the database already has
-    gates = []
-    copied = set()
-    ends = {}
+    def copy_cones(cut_low, strict):
+        """The gates to copy, the names of their nets and the database nets that the cones end on."""
+        # Signatures of the database's nets that a new cone may end on
+        cuts = {}
+        for net in sorted(set(database.driver) | set(database.netlist.inputs)):
+            signature = database.value(net)
+            if cut_low <= bin(signature).count("1") <= PATTERN_BITS - cut_low and signature not in cuts:
+                cuts[signature] = net
+
+        # Copy each changed sink's cone from the new netlist, down to nets that the database already has
+        gates = []
+        copied = set()
+        ends = {}
+        added_outputs = {}
+        for register in added_registers:
+            cell, pins = new.netlist.instances[new.sequential[register]]
+            for pin, net in pins.items():
+                if library.directions[cell].get(pin) == "output":
+                    added_outputs[new.net(net)] = (register, pin)
+
+        def end_of(net, exact):
+            """The database net that stands for a new net, or None if its driver must be copied."""
+            net = new.net(net)
+            if net in added_outputs:
+                return None
+            leaf = new.leaf(net)
+            if leaf is not None and leaf[0] == "const":
+                return None
+            signature = new.value(net)
+            if leaf is not None and signature in leaf_cuts:
+                return leaf_cuts[signature]
+            if not exact and signature in cuts:
+                return cuts[signature]
+            if leaf is not None:
+                raise ValueError("the leaf %s of the new netlist has no net in the database" % (leaf,))
+            return None
+
+        # Cones of the sinks that a cut has broken are copied first, down to the leaves alone
+        pending = [(net, True) for key, net in new_sinks.items() if key in changed and key in strict]
+        pending += [(net, False) for key, net in new_sinks.items() if key in changed and key not in strict]
+        for register in added_registers:
+            cell, pins = new.netlist.instances[new.sequential[register]]
+            pending += [(new.net(net), register in strict) for pin, net in pins.items()
+                        if library.directions[cell].get(pin) == "input" and pin not in ("CLK",)]
+        pending.reverse()
+        while pending:
+            net, exact = pending.pop()
+            if net in ends or net in copied:
+                continue
+            end = end_of(net, exact)
+            if end is not None:
+                ends[net] = end
+                continue
+            if net in added_outputs:
+                continue
+            leaf = new.leaf(net)
+            if leaf is not None and leaf[0] == "const":
+                continue
+            name, _ = new.driver[net]
+            cell, pins = new.netlist.instances[name]
+            directions = library.directions[cell]
+            for pin, other in pins.items():
+                if directions.get(pin) == "output":
+                    copied.add(new.net(other))
+                else:
+                    pending.append((new.net(other), exact))
+            gates.append(name)
+
+        # Name each copied net
+        names = {}
+        for index, net in enumerate(sorted(copied), 1):
+            names[net] = "%s_net_%d" % (options.prefix, index)
+
+        def target(net):
+            net = new.net(net)
+            if net in names:
+                return "new {%s}" % names[net]
+            if net in ends:
+                return "old {%s}" % ends[net]
+            if net in added_outputs:
+                return "register {%s}" % net
+            leaf = new.leaf(net)
+            if leaf is not None and leaf[0] == "const":
+                return "const %d" % leaf[1]
+            raise ValueError("the net %s has no source" % net)
+
+        return gates, names, ends, target
+
+    # Copy the cones, then simulate the patched database with other random values against the new netlist, and
+    # copy more of a cone wherever that finds a sink whose function still differs
     added_outputs = {}
     for register in added_registers:
         cell, pins = new.netlist.instances[new.sequential[register]]
         for pin, net in pins.items():
             if library.directions[cell].get(pin) == "output":
                 added_outputs[new.net(net)] = (register, pin)
-
-    def end_of(net):
-        """The database net that stands for a new net, or None if its driver must be copied."""
-        net = new.net(net)
-        if net in added_outputs:
-            return None
-        leaf = new.leaf(net)
-        if leaf is not None and leaf[0] == "const":
-            return None
-        signature = new.value(net)
-        if signature in cuts:
-            return cuts[signature]
-        if leaf is not None:
-            raise ValueError("the leaf %s of the new netlist has no net in the database" % (leaf,))
-        return None
-
-    pending = [net for key, net in new_sinks.items() if key in changed]
-    for register in added_registers:
-        cell, pins = new.netlist.instances[new.sequential[register]]
-        pending += [new.net(net) for pin, net in pins.items() if library.directions[cell].get(pin) == "input"
-                    and pin not in ("CLK",)]
-    while pending:
-        net = pending.pop()
-        if net in ends or net in copied:
-            continue
-        end = end_of(net)
-        if end is not None:
-            ends[net] = end
-            continue
-        if net in added_outputs:
-            continue
-        leaf = new.leaf(net)
-        if leaf is not None and leaf[0] == "const":
-            continue
-        name, _ = new.driver[net]
-        cell, pins = new.netlist.instances[name]
-        directions = library.directions[cell]
-        for pin, other in pins.items():
-            if directions.get(pin) == "output":
-                copied.add(new.net(other))
-            else:
-                pending.append(new.net(other))
-        gates.append(name)
-
-    # Name each copied net
-    names = {}
-    for index, net in enumerate(sorted(copied), 1):
-        names[net] = "%s_net_%d" % (options.prefix, index)
-
-    def target(net):
-        net = new.net(net)
-        if net in names:
-            return "new {%s}" % names[net]
-        if net in ends:
-            return "old {%s}" % ends[net]
-        if net in added_outputs:
-            return "register {%s}" % net
-        leaf = new.leaf(net)
-        if leaf is not None and leaf[0] == "const":
-            return "const %d" % leaf[1]
-        raise ValueError("the net %s has no source" % net)
+    strict = set()
+    for attempt in range(CUT_ROUNDS):
+        gates, names, ends, target = copy_cones(CUT_LOW, strict)
+        mismatches = verify(database, new, library, gates, names, changed, new_sinks, added_registers, target)
+        print("round %d: %d cones copied down to the leaves, %d gates, %d sinks still differ" % (
+            attempt + 1, len(strict), len(gates), len(mismatches)), flush=True)
+        if not mismatches:
+            break
+        strict |= {key[1] if key[0] == "pin" and key[1] in added_registers else key for key in mismatches}
+        strict |= set(mismatches)
+    else:
+        raise ValueError("the patched database still differs at %s" % ", ".join(str(key) for key in mismatches[:10]))
 
     lines = ["# Edits written by flow/eco_patch.py from %s and %s" % (options.database, options.new)]
     lines.append("set eco_nets {%s}" % " ".join("{%s}" % name for name in names.values()))
@@ -505,7 +600,7 @@ def main():
                 connections.append("%s {register {%s}}" % (pin, new.net(net)))
             else:
                 connections.append("%s {%s}" % (pin, target(net)))
-        lines.append("lappend eco_new_registers [list {%s} %s {%s} {%s}]" % (register, cell, " ".join(connections), neighbour))
+        lines.append("lappend eco_new_registers [list {%s} %s {%s} {%s}]" % (name, cell, " ".join(connections), neighbour))
 
     lines.append("set eco_gates {}")
     for index, name in enumerate(sorted(gates), 1):

@@ -101,3 +101,9 @@ release_1_1_l1,fpi_top,flat_timing,15.6,,12.1,,,,,runs/release_1_1.rst
 release_1_1_l2,fpi_tile,signoff,45.2,0.0,11.5,,0,3968.5,24090,runs/release_1_1.rst
 release_1_1_l2,fpi_top,signoff,20.8,0.0,13.4,,0,10221.6,63096,runs/release_1_1.rst
 release_1_1_l2,fpi_top,flat_timing,14.9,,12.1,,,,,runs/release_1_1.rst
+eco1_t1,fpi_tile_eco1,eco1,-251.9,,,,9852,,,runs/eco1.rst
+eco1_t2,fpi_tile_eco1,final,27.6,,12.1,,0,3968.6,,runs/eco1.rst
+eco1_p1,fpi_top_eco1,eco1,,,,4396,61510,,,runs/eco1.rst
+eco1_p2,fpi_top_eco1,eco1,-2427.4,,14.1,1120,8113,,,runs/eco1.rst
+eco1_p3,fpi_top_eco1,eco,-227.5,,14.0,,9,,,runs/eco1.rst
+eco1_p4,fpi_top_eco1,final,41.1,,14.3,,0,,,runs/eco1.rst

@@ -6,16 +6,20 @@ inverse-squared-distance weights and returns the blended 32-channel INT8 feature
 as two levels: the search tile `fpi_tile`, hardened once and placed eight times, and the top `fpi_top`, which holds
 the upper tree, the query pool, the walkers, the weight and blend units and all twelve SRAM macros.
 
-![Routed top of release 1.1 with its eight tiles and twelve SRAM macros, run L2 (runs/release_1_1.rst)](runs/top_release11_l2.png)
+![Routed top of release 1.2, ECO 1 on release 1.1's layout (runs/eco1.rst)](runs/top_eco1.png)
 
-**Both levels are signed off, as release 1.1, commit ecc1f66.** One `make signoff` of that commit from a fresh
-clone with an empty build folder and the lock beside it (run L2, 63 minutes) built both levels from the RTL to GDS
-and gave SIGNOFF PASS at `fpi_tile` (27 checks) and at `fpi_top` (29 checks), and every script of the project's
-own passed: scan shift through all 8 and all 32 chains of the routed netlists, the four-state reset runs, flat
-timing in both modes at SS and FF, the targets and both benches with assertions (`runs/release_1_1.rst`).
-`signoff/pending` is empty. Commit c0fd932 (runs J1 and J2), named release 1.1 until run L2, met every target of
-the specification but missed the job's power aim; it still builds with its own figures. Run L1 of commit ff6db56
-failed the top's electrical check, which ecc1f66 mends.
+**Release 1.2 is ECO 1 of both levels on release 1.1's routed layouts, and is not yet signed off.** ECO 1 lets a
+tile hand back its finished records back to back, one every 4 cycles where release 1.1 needed 7, which the
+specification's section "ECO 1: back-to-back hand-backs" describes. Its RTL, bench and model changes are patches
+in `eco/eco1/` that `make eco-tree` applies to a copy of the tree, and `make eco-tile eco-top` edits release 1.1's
+routed databases (`flow/eco1.tcl`, `runs/eco1.rst`). Release 1.1's RTL, benches, cases, constraints, flow and
+configurations are unchanged, and `make signoff` rebuilds release 1.1 and then both ECOs.
+STATUS_OF_RELEASE_1_2
+
+**Release 1.1 is signed off, commit ecc1f66.** One `make signoff` of that commit from a fresh clone with an
+empty build folder and the lock beside it (run L2, 63 minutes) built both levels from the RTL to GDS and gave
+SIGNOFF PASS at `fpi_tile` (27 checks) and at `fpi_top` (29 checks), and every script of the project's own
+passed (`runs/release_1_1.rst`).
 
 Release 1.1 keeps release 1.0's tile (same GDS checksum) and rebuilds the top: the router's noise cures, which
 buffered every net into or over a tile, are off (`runs/top_place_repair.rst`), and the clock tree is designed
@@ -115,9 +119,14 @@ with their versions and the steps they run. `build/` holds every output and is n
 | `make flat-timing`, `make targets` | flat timing across the hierarchy and the targets that the sign-off command does not measure |
 | `make hold-cells LEVEL=... HOLD_STAGE=...`, `make clock-picture` | a stage's hold cells by the endpoint that they pad, and the top's clock structure over its floorplan |
 | `make bench-assert` | every run of both testbenches in the simulator with the RTL's assertions checked, and the top's virus run with its monitor |
-| `make signoff` | every level rebuilt to GDS, the whole sign-off of the tile and the top with `--record`, and the project's own scripts |
+| `make signoff` | every level rebuilt to GDS, release 1.1's and both ECOs', the whole sign-off of all four configurations with `--record`, and the project's own scripts on both |
 | `make handoff` | after `make signoff`: each level's database, GDS, LEF, netlist, Liberty, sign-off's SPEF by corner, stand-alone SDC by mode and corner, and the power-virus activity, with checksums, in `build/handoff/` |
 | `make handoff-check` | times each hand-off folder alone and compares every port path with the sign-off run, within 1 ps |
+| `make eco-tree` | the copy of the tree with ECO 1's patches applied, in `build/eco1/tree` |
+| `make eco-tile`, `make eco-top` | ECO 1 of each level on release 1.1's routed database, to GDS and views (`build/impl/LEVEL_eco1/`) |
+| `make eco-frozen`, `make eco-frozen-update`, `make eco-pictures` | compare or copy the frozen check's exceptions into `signoff/`, and draw where the ECO's cells landed |
+| `make eco-scan-shift`, `eco-reset-x`, `eco-flat-timing`, `eco-targets`, `eco-bench-assert` | the project's own scripts on the ECO'd levels and the patched RTL |
+| `make handoff-eco1`, `make handoff-check-eco1` | release 1.2's hand-off from the ECO'd levels under the design's level names, and its check |
 | `python3 model/generate_cases.py` | regenerates the cases in `tests/cases/` |
 
 CI runs `bash .ci/run`, which installs its packages and runs `make test`. Its 16 steps run in three lanes side by
