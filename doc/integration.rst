@@ -75,6 +75,12 @@ cycles. Coarse sets of 64 points, whose upper tree has one leaf a tile, miss the
 estimate (6.19 cycles), because a tile hands back at most one query every 6 cycles there and every 7 in the block
 (see the specification, section "Rate").
 
+Release 1.2 (ECO 1) hands back a busy tile's records every 4 cycles. It gives 4.14 cycles a result on the
+sustained workload, 4.73 on the 64-point set and 5.42 on a raster order over the sustained workload's coarse set,
+in the ECO's testbench on the patched RTL (specification, section "ECO 1: back-to-back hand-backs"). Its ports,
+pins, outline, floorplan, clock tree and power grid are release 1.1's, so only the top's netlist, parasitics,
+timing views and GDS change for integration.
+
 
 Scan
 ====
@@ -139,7 +145,8 @@ static drop from the bumps is 0.993% on VDD and 1.116% on VSS, and each tile add
 Hand-off
 ========
 
-``make handoff`` writes one folder for each level, ``build/handoff/fpi_top/`` and ``build/handoff/fpi_tile/``.
+``make handoff`` writes one folder for each level, ``build/handoff/fpi_top/`` and ``build/handoff/fpi_tile/``, for
+release 1.1, and ``make handoff-eco1`` writes release 1.2's under the same level names into ``build/handoff_eco1/``.
 You integrate the top. The tile's folder gives the tile's views, which a timer needs to read the top with its tiles
 as macros.
 

@@ -19,10 +19,9 @@ set eco1_reroute_all [dict get {fpi_tile 0 fpi_top 1} $level]
 set eco1_setup_margin [dict get {fpi_tile 5 fpi_top 5} $level]
 set eco1_hold_margin [dict get {fpi_tile 5 fpi_top 10} $level]
 
-# Repair targets on the global routes of a level that is routed anew, in ps. The setup margin is the top's
-# global-route margin and 25 ps more, because run P5 lost 40 ps from its global routes to the routed wires where
-# the edit crowds the spine's centre.
-set eco1_route_setup_margin 35
+# Repair targets on the global routes of a level that is routed anew, in ps, as the top's global-route stage
+# sets them, with more setup to allow for the wires that the edit crowds
+set eco1_route_setup_margin 20
 set eco1_route_hold_margin 15
 
 # Each cell's master, place, status and nets before the edit
@@ -157,29 +156,6 @@ proc route_changes {old reroute_all} {
     global_route -end_incremental -allow_congestion -congestion_report_file $::out/congestion_repaired.rpt
   }
   detailed_route -output_drc $::out/drc.rpt -verbose 1
-
-  # Route the nets of any fault that is left again, with their wires taken off, as the ECO stage does
-  for {set round 1} {$round <= 2} {incr round} {
-    set report [open $::out/drc.rpt]
-    set faulty {}
-    foreach source [lsort -unique [regexp -all -inline {net:[^\s]+} [read $report]]] {
-      set net [$::block findNet [string range $source 4 end]]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend faulty $net
-      }
-    }
-    close $report
-    if {[llength $faulty] == 0} break
-    puts "router faults left on [llength $faulty] nets, routing them again"
-    global_route -start_incremental
-    foreach net $faulty {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental -allow_congestion -congestion_report_file $::out/congestion.rpt
-    detailed_route -output_drc $::out/drc.rpt -verbose 1
-  }
   return [format "new or resized cells %d, moved cells %d, removed cells %d, nets routed again %d" \
     [llength $changed] $moved $removed [llength $nets]]
 }
