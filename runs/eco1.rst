@@ -44,8 +44,14 @@ P4      void follow-up returned from a register, off the  461        +41.1 ps   
         grant path; repair on the global routes                                    hold +14.3 ps at FF, but
                                                                                    ``equiv`` found 61 registers
                                                                                    that differ
-P5      each edit checked by a second simulation, and     770        see below    see below
-        the added flops named as synthesis names them
+P5      each edit checked by a second simulation, and     770        -12.5 ps     the stage's route left 14,049
+        the added flops named as synthesis names them                              violations near bank 6; the ECO
+                                                                                   stage routed their 3,103 nets
+                                                                                   clean, and its repair ended at
+                                                                                   -12.5 ps on two pool entries
+P6      P5 with 35 ps of setup margin on the global       770        not routed   8,674 cells resized, overflow
+        routes and the faults routed again in the stage                            3,896; 10,487 violations left
+                                                                                   after two more rounds; stopped
 ======= ================================================= ========== ============ ==================================
 
 T1 made the tile's ``hb_data`` register take beat 0 in the new state as well, so all 64 of its bits changed
@@ -89,6 +95,16 @@ that still differs down to the register outputs alone, until none differs:
    20615 sinks, 125 changed, 33 registers added, 0 removed
    round 1: 0 cones copied down to the leaves, 470 gates, 28 sinks still differ
    round 2: 35 cones copied down to the leaves, 770 gates, 0 sinks still differ
+
+P5's edit is larger than P4's, and the stage's own detailed route no longer closed: the router rested with
+14,049 violations, most over bank 6 beside the spine's centre. The level's ECO stage found the faults' 3,103 nets,
+took their wires off and routed them again, which closed with no violation but cost the setup that the global
+route repair had bought (+27.3 ps after the stage, -13.1 ps after the reroute). Its repair then ended at -12.5 ps
+on ``u_pool.g_entry[20].u_entry.coords[13]`` and one more endpoint of the same path, TNS -21.6 ps. P6 gave the
+global-route repair 35 ps of margin to pay for that loss, but the repair resized 8,674 cells, left an overflow of
+3,896 gcell tracks, and the detailed route closed neither in one call nor in two more on the faults' nets, since
+the router rests once a call has not closed. P6 was stopped and the stage reverted to P5's, which run M2 builds
+and signs off.
 
 The global-route repair of P4 resized 7,189 cells of the top for its 20 ps margin, and the legalizer moved 2,296 of
 them, so the ECO touches far more of the top's placement than its 461 gates. Those cells are listed under the

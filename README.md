@@ -14,7 +14,12 @@ specification's section "ECO 1: back-to-back hand-backs" describes. Its RTL, ben
 in `eco/eco1/` that `make eco-tree` applies to a copy of the tree, and `make eco-tile eco-top` edits release 1.1's
 routed databases (`flow/eco1.tcl`, `runs/eco1.rst`). Release 1.1's RTL, benches, cases, constraints, flow and
 configurations are unchanged, and `make signoff` rebuilds release 1.1 and then both ECOs.
-STATUS_OF_RELEASE_1_2
+
+At commit ec322ee the tile's ECO is one gate, and its partial sign-off in the working build passed 28 checks
+(all but `record`, which a `--record` run writes). The top's ECO copies 770 gates and adds 33 scan flops; its
+layout routes clean, but its flow timing ends at -12.5 ps of setup at SS on two pool entries (run P5). Run M2, a
+clean `make signoff` of ec322ee with all four configurations, is the release candidate's build; its result is
+in `runs/eco1.rst` once it has run. Until then release 1.2 is not signed off.
 
 **Release 1.1 is signed off, commit ecc1f66.** One `make signoff` of that commit from a fresh clone with an
 empty build folder and the lock beside it (run L2, 63 minutes) built both levels from the RTL to GDS and gave
@@ -83,11 +88,34 @@ Open, the one aim of release 1.1 that run L2 missed after the three attempts tha
   repeater on wires of twice the width (run K1), which was slower once routed because the trunk's time is in its
   buffers (`runs/top_power_latency.rst`). A register tree in LVT was not tried.
 
+Open in release 1.2 (ECO 1, `runs/eco1.rst`):
+
+- The ECO'd top's setup: the edit's layout routes clean, but the flow's timing ends at -12.5 ps at SS (TNS
+  -21.6 ps) on one path into two pool entries, which the full reroute lengthened (run P5). Six layouts were
+  tried (P1 to P6); the attempts that decided were the placement beside the driven cells with repair before
+  routing (P3), the repair on the global routes (P4, +41.1 ps, but functionally wrong), and more margin on the
+  global routes (P6, which did not route).
+- Release 1.2's `--release` runs, hand-off (`make handoff-eco1`, `make handoff-check-eco1`) and IR maps of the
+  ECO'd top have not been run.
+
+Weaknesses of ECO 1:
+
+- The ECO at the top routes every signal net anew and resizes about 3,500 cells, so although no start cell is
+  removed or moved but those listed, the top's wires and much of its sizing are new; its timing is not release
+  1.1's plus the edit.
+- The edit ends copied cones on nets of the database whose simulated signature matches; a second simulation on
+  other values then sends every sink that still differs back to the register outputs, and the sign-off command's
+  `equiv` check is the proof. 35 of 125 changed sinks needed that in run P5.
+- The top's `handbacks` run does not reliably reach a follow-up granted with only one entry waiting for the
+  tile, and a mutant that keeps `follow_outstanding` through reset cannot be seen by any run, because the next
+  grant clears it.
+- The raster stream's coordinates are the project's choice, on the sustained workload's ground plane.
+
 Weaknesses, not misses of a target:
 
-- Hand-back grants to one tile are 7 cycles apart, so a 64-point coarse set runs near 6.2 cycles a result and a
-  raster query order near 7.4 in the model (design review D15, `runs/model_rate_estimate.rst`); neither is the
-  specification's workload.
+- In release 1.1, hand-back grants to one tile are 7 cycles apart, so a 64-point coarse set runs near 6.2 cycles
+  a result and a raster query order near 7.4 in the model (design review D15, `runs/model_rate_estimate.rst`);
+  ECO 1 is the change for this.
 - The flops given back after global route keep 45 ps of setup on the global routes, a margin taken from two runs
   (K2 at 30 ps ended at +15.3 ps at sign-off, K3 at 45 ps at +21.3 ps), not from a proof (design review D40).
   Release 1.1's top setup, +20.8 ps, is 11.3 ps under run J1's for 0.31 mW.
