@@ -19,7 +19,12 @@ At commit ec322ee the tile's ECO is one gate, and its partial sign-off in the wo
 (all but `record`, which a `--record` run writes). The top's ECO copies 770 gates and adds 33 scan flops; its
 layout routes clean, but its flow timing ends at -12.5 ps of setup at SS on two pool entries (run P5). Run M2, a
 clean `make signoff` of ec322ee with all four configurations, is the release candidate's build; its result is
-in `runs/eco1.rst` once it has run. Until then release 1.2 is not signed off.
+in `runs/eco1.rst` once it has run. Until then release 1.2 is not signed off. In the working build, which
+reproduced run P5 to the picosecond, the project's own scripts on the ECO'd levels gave: scan shift through all 8
+and 32 chains PASS, the four-state reset runs PASS, 47 of 47 bench runs with assertions PASS (the ECO's benches,
+release 1.1's benches on the patched RTL and the virus monitor), and flat timing FAIL on setup alone, -12.5 ps at
+SS, with hold at +22.7 ps (SS) and +12.1 ps (FF). `.ci/run` in a fresh clone of commit 186fb00 with an empty HOME
+passed all 19 steps, the ECO configurations' lock, design and bench checks among them, in 12.8 minutes.
 
 **Release 1.1 is signed off, commit ecc1f66.** One `make signoff` of that commit from a fresh clone with an
 empty build folder and the lock beside it (run L2, 63 minutes) built both levels from the RTL to GDS and gave
@@ -157,7 +162,7 @@ with their versions and the steps they run. `build/` holds every output and is n
 | `make handoff-eco1`, `make handoff-check-eco1` | release 1.2's hand-off from the ECO'd levels under the design's level names, and its check |
 | `python3 model/generate_cases.py` | regenerates the cases in `tests/cases/` |
 
-CI runs `bash .ci/run`, which installs its packages and runs `make test`. Its 16 steps run in three lanes side by
+CI runs `bash .ci/run`, which installs its packages and runs `make test`. Its 19 steps (16 before ECO 1) run in three lanes side by
 side on the machine's 15 cores. In a fresh clone of commit f3b5a04 with an empty HOME, on an otherwise idle
 machine, all 16 passed in 11.3 minutes, and the top's mutants (9.7 minutes) set that time. Earlier timings under
 load were 15.8 minutes at commit ba4b88b and 19.5 minutes at e385008.
