@@ -32,3 +32,6 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1 | tail -1
 
 # Settings of the router's own for the ECO stage, which flow/eco1.tcl sources
 ECO_LAYOUT_SETTINGS := tools/eco1_layout.tcl
+
+# Settings of the router's own for the ECO's repair stage, which flow/eco1_repair.tcl sources
+ECO_REPAIR_SETTINGS := tools/eco1_repair.tcl
