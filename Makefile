@@ -267,7 +267,7 @@ ECO_RTL_fpi_tile_eco1 := $(addprefix $(ECO_TREE)/,$(RTL_fpi_tile))
 ECO_RTL_fpi_top_eco1 := $(addprefix $(ECO_TREE)/,$(RTL_fpi_top))
 BLOCKS_fpi_tile_eco1 :=
 BLOCKS_fpi_top_eco1 := fpi_tile_eco1
-ECO_STAGES := eco1 eco antenna fill final
+ECO_STAGES := eco1 eco repair antenna fill final
 ECO_CELL_LIBS = $(foreach flavour,RVT LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
   $(foreach group,SIMPLE AO OA,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_211120.lib.gz) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib)
@@ -296,9 +296,10 @@ $(call eco_level_files,eco1/patch.tcl): $(BUILD)/%/eco1/patch.tcl: $(BUILD)/%/sy
 	$(call block_lefs,$(call eco_base,$*)) --inserted 'scan_out*' --out $@ --report $(@D)/patch.txt
 
 # ECO stages: the edit with its placement, repair and route, then the base level's ECO, antenna, fill and final
-# stages. The ECO stage repairs what still misses on the routed layout.
-eco_script = $(if $(filter eco1,$(1)),flow/eco1.tcl,$(call script_of,$(call eco_base,$(2))/$(1)))
-eco_before = $(if $(filter eco,$(1)),eco1,$(before_$(1)))
+# stages. The ECO stage repairs what still misses on the routed layout, and the repair stage goes on where the
+# ECO stage's repair stopped short.
+eco_script = $(if $(filter eco1,$(1)),flow/eco1.tcl,$(if $(filter repair,$(1)),flow/eco1_repair.tcl,$(call script_of,$(call eco_base,$(2))/$(1))))
+eco_before = $(if $(filter eco,$(1)),eco1,$(if $(filter repair,$(1)),eco,$(if $(filter antenna,$(1)),repair,$(before_$(1)))))
 eco_input = $(strip $(if $(filter eco1,$(call stage_of,$(1))),$(BUILD)/$(call eco_base,$(call level_of,$(1)))/final/layout.odb,\
             $(BUILD)/$(call level_of,$(1))/$(call eco_before,$(call stage_of,$(1)))/layout.odb))
 eco_files = $(call eco_input,$(1)) $(call eco_script,$(call stage_of,$(1)),$(call level_of,$(1))) flow/open.tcl \
@@ -306,7 +307,8 @@ eco_files = $(call eco_input,$(1)) $(call eco_script,$(call stage_of,$(1)),$(cal
             constraints/$(call eco_base,$(call level_of,$(1)))_flow.sdc constraints/$(call eco_base,$(call level_of,$(1)))_func.sdc \
             $(call block_libs,$(call level_of,$(1))) $(call block_lefs,$(call level_of,$(1))) $(call block_corner_libs,$(call level_of,$(1))) \
             $(LAYOUT_SETTINGS_$(call eco_base,$(call level_of,$(1)))) \
-            $(if $(filter eco1,$(call stage_of,$(1))),$(BUILD)/$(call level_of,$(1))/eco1/patch.tcl $(ECO_LAYOUT_SETTINGS))
+            $(if $(filter eco1,$(call stage_of,$(1))),$(BUILD)/$(call level_of,$(1))/eco1/patch.tcl $(ECO_LAYOUT_SETTINGS)) \
+            $(if $(filter repair,$(call stage_of,$(1))),$(ECO_REPAIR_SETTINGS))
 eco_stage_paths = $(foreach level,$(ECO_LEVELS),$(foreach stage,$(ECO_STAGES),$(BUILD)/$(level)/$(stage)/$(1)))
 
 $(call eco_stage_paths,inputs.sum): $(BUILD)/%/inputs.sum: $$(call eco_input,$$*) $$(call block_libs,$$(call level_of,$$*)) \
@@ -316,7 +318,7 @@ $(call eco_stage_paths,inputs.sum): $(BUILD)/%/inputs.sum: $$(call eco_input,$$*
 $(call eco_stage_paths,layout.odb): $(BUILD)/%/layout.odb: $(BUILD)/%/inputs.sum
 	@echo "$(call stage_of,$*) of $(call level_of,$*)"
 	LEVEL=$(call eco_base,$(call level_of,$*)) OUT=$(@D) SDC=constraints/$(call eco_base,$(call level_of,$*))_flow.sdc NETLIST= \
-	IN_DB=$(call eco_input,$*) ECO_PATCH=$(BUILD)/$(call level_of,$*)/eco1/patch.tcl ECO_SETTINGS=$(ECO_LAYOUT_SETTINGS) \
+	IN_DB=$(call eco_input,$*) ECO_PATCH=$(BUILD)/$(call level_of,$*)/eco1/patch.tcl ECO_SETTINGS=$(if $(filter repair,$(call stage_of,$*)),$(ECO_REPAIR_SETTINGS),$(ECO_LAYOUT_SETTINGS)) \
 	BLOCK_LIBS="$(call block_libs,$(call level_of,$*))" BLOCK_LEFS="$(call block_lefs,$(call level_of,$*))" \
 	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS_$(call eco_base,$(call level_of,$*))) \
 	$(LAYOUT) -log $(@D)/stage.log $(call eco_script,$(call stage_of,$*),$(call level_of,$*)) > /dev/null 2>&1 || (tail -30 $(@D)/stage.log; false)
