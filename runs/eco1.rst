@@ -52,6 +52,9 @@ P5      each edit checked by a second simulation, and     770        -12.5 ps   
 P6      P5 with 35 ps of setup margin on the global       770        not routed   8,674 cells resized, overflow
         routes and the faults routed again in the stage                            3,896; 10,487 violations left
                                                                                    after two more rounds; stopped
+P7      P5 and a repair stage on its routed layout, with  770        +9.5 ps      75 new or resized cells, 1,116
+        the router's setting that lets sizing go on                                nets routed again, no fault,
+                                                                                   hold +14.3 ps at FF
 ======= ================================================= ========== ============ ==================================
 
 T1 made the tile's ``hb_data`` register take beat 0 in the new state as well, so all 64 of its bits changed
@@ -105,6 +108,20 @@ global-route repair 35 ps of margin to pay for that loss, but the repair resized
 3,896 gcell tracks, and the detailed route closed neither in one call nor in two more on the faults' nets, since
 the router rests once a call has not closed. P6 was stopped and the stage reverted to P5's, which run M2 builds
 and signs off.
+
+The ECO stage's repair on P5 had stopped with the message that further sizing gained less than it cost in area.
+P7 adds a stage after it (``flow/eco1_repair.tcl``) that repairs on the routed layout again with the router's
+setting that weighs area less (``tools/eco1_repair.tcl``), 10 ps of setup margin and 10 ps of hold margin, and
+fails if its route leaves a fault. It sized 9 cells and added 66, and routed their 1,116 nets clean:
+
+.. code-block:: text
+
+   P7, build/impl/fpi_top_eco1/repair/repair.txt
+   before SS -12.49 33.77 FF 182.64 14.33
+   new or resized cells 75, moved cells 1, removed cells 0, nets routed again 1116
+   after SS 9.45 33.74 FF 183.69 14.34
+
+P7 is commit 7437255. Run M2 builds commit ec322ee, which has no repair stage, so its top ECO is P5's layout.
 
 The global-route repair of P4 resized 7,189 cells of the top for its 20 ps margin, and the legalizer moved 2,296 of
 them, so the ECO touches far more of the top's placement than its 461 gates. Those cells are listed under the

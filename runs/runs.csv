@@ -109,3 +109,4 @@ eco1_p3,fpi_top_eco1,eco,-227.5,,14.0,,9,,,runs/eco1.rst
 eco1_p4,fpi_top_eco1,final,41.1,,14.3,,0,,,runs/eco1.rst
 eco1_p5,fpi_top_eco1,final,-12.5,-21.6,14.3,,0,,,runs/eco1.rst
 eco1_p6,fpi_top_eco1,eco1,,,,3896,10487,,,runs/eco1.rst
+eco1_p7,fpi_top_eco1,final,9.5,0.0,14.3,,0,,,runs/eco1.rst

@@ -95,11 +95,10 @@ Open, the one aim of release 1.1 that run L2 missed after the three attempts tha
 
 Open in release 1.2 (ECO 1, `runs/eco1.rst`):
 
-- The ECO'd top's setup: the edit's layout routes clean, but the flow's timing ends at -12.5 ps at SS (TNS
-  -21.6 ps) on one path into two pool entries, which the full reroute lengthened (run P5). Six layouts were
-  tried (P1 to P6); the attempts that decided were the placement beside the driven cells with repair before
-  routing (P3), the repair on the global routes (P4, +41.1 ps, but functionally wrong), and more margin on the
-  global routes (P6, which did not route).
+- The ECO'd top's setup in run M2's commit ec322ee: the edit's layout routes clean, but the flow's timing ends at
+  -12.5 ps at SS (TNS -21.6 ps) on one path into two pool entries, which the full reroute lengthened (run P5).
+  Commit 7437255 adds a repair stage that takes it to +9.5 ps with 75 cells and no router fault (run P7), in the
+  working build; a clean `make signoff` of that commit has not been run.
 - Release 1.2's `--release` runs, hand-off (`make handoff-eco1`, `make handoff-check-eco1`) and IR maps of the
   ECO'd top have not been run.
 
