@@ -140,3 +140,65 @@ the pool in the spine's centre, and the global-route repair's buffers and sizes 
 .. image:: top_eco1_cells.png
 
 .. image:: top_eco1.png
+
+Run M2, the clean build of commit ec322ee
+-----------------------------------------
+
+Run M2 is one ``make signoff`` of commit ``ec322ee`` from a fresh clone with an empty build folder and the lock
+beside it, at ``-j 15``, with ``--record``. It rebuilt release 1.1 and gave SIGNOFF PASS at ``fpi_tile`` and
+``fpi_top`` with every own script of release 1.1 passing, built both ECOs, whose frozen lists matched the
+committed ones (the ECOs repeat to the cell), and gave SIGNOFF PASS at ``fpi_tile_eco1``:
+
+.. code-block:: text
+
+   signoff-fpi_tile SIGNOFF PASS, signed off, 8.8 min
+   signoff-fpi_top SIGNOFF PASS, signed off, 34.9 min
+   eco-frozen passed, 0.2 min
+   signoff-fpi_tile_eco1 SIGNOFF PASS, signed off, 6.3 min
+   SIGNOFF PASS fpi_tile_eco1: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+The tile's ECO keeps release 1.1's setup (+45.2 ps at SS) and loses 1.2 ps of hold at FF (+10.4 ps against
++11.5 ps). Both runs' worst hold path is the same port path, ``disp_data[7]`` into ``u_dispatch.beat[7]``, through
+the same cells; the cause of the 1.2 ps was not traced. ``handback_spacing_cycles`` is 4.0 (bound 4.0), its
+power 9.23 mW and its drop 0.317%, both as in release 1.1. Added 1 cell, removed, resized and moved none, and 11
+nets rerouted.
+
+The top's ECO failed sign-off:
+
+.. code-block:: text
+
+   FAIL  equiv        6 of 14338 registers' next states differ from the synthesised netlist:
+                      g_link[1].u_handback.follow_check, g_link[1].u_handback.outstanding, ... (tiles 1, 5, 7)
+   FAIL  gatesim      0 of 24: fpi_tile_handback_tx.sv:146: Assertion failed ... grant_spacing
+   FAIL  parasitics   96 of 72356 loaded nets have no or partial parasitics
+   FAIL  electrical   slew/func/SS: 24 pins over; worst u_pool.beat2_data[33]$_DFF_P_/SI 0.4604 ns (at most 0.32)
+   ERROR power, ir    the parasitics do not fit the layout (net g_link\[2\].u_handback.follow_check$_SDFF_PP0_
+                      not found)
+   FAIL  rtl          the same 6 registers
+   PASS  slack        36 of 36
+
+Against release 1.1 (run L2) the top's ECO in M2 has setup +9.9 ps at SS (+20.8 ps), which the full reroute
+cost, and is read with 96 nets lacking parasitics, hold +13.4 ps at FF (+13.4 ps), skew over its registers
+60.0 ps (37.0 ps) and mean latency 499.2 ps (487.5 ps), because the ECO stage routed some clock nets again among
+its faults' nets. The frozen check counts 3,510 cells added, 648 removed, 4,351 resized, 2,553 moved and 53,537
+nets rerouted; 65,958 cells are placed (63,096). The bench's rates: 4.141 cycles a result on the sustained
+workload (goal 5.0), 4.7266 on the 64-point set (goal 5.0), 5.4209 on the raster order.
+
+Three causes were found, and one was not:
+
+* The stage created the added flops under names with plain brackets (``g_link[0].u_handback.follow_check...``),
+  where the database holds every name read from a netlist with its brackets escaped (``g_link\[0\]...``). The DEF,
+  netlist and parasitics written from the database then read ``g_link[0]`` as a bus bit, which explains the
+  power and drop checks' error and, by the count of the nets that touch the 33 flops, the 96 nets without
+  parasitics. The fix escapes the brackets (``flow/eco1.tcl``).
+* The tile's new assertion ``grant_spacing`` fired in every gate-level run of the top, where the tiles are
+  simulated as RTL and the top's ``hb_accept`` registers start from random values: its ``disable iff`` on the
+  tile's reset cannot tell a random 0 before the first reset from the end of one. The assertion is removed from
+  the RTL patch; the tile bench's ``spacing`` run checks the same rule at the pins.
+* The slew misses are on scan-input nets that the full reroute lengthened; the repair stage of run P7 runs no
+  ``repair_design``, so they stay open.
+* The 6 registers that differ in ``equiv`` and ``rtl``: the project's own simulation of the routed netlist against
+  the patched RTL's synthesized netlist, at 4,096 and at 65,536 random values, finds no sink that differs. The
+  bracket names are the likely cause, since only the flops added under such names and the registers that read
+  them differ, but that is not shown.
+

@@ -110,3 +110,5 @@ eco1_p4,fpi_top_eco1,final,41.1,,14.3,,0,,,runs/eco1.rst
 eco1_p5,fpi_top_eco1,final,-12.5,-21.6,14.3,,0,,,runs/eco1.rst
 eco1_p6,fpi_top_eco1,eco1,,,,3896,10487,,,runs/eco1.rst
 eco1_p7,fpi_top_eco1,final,9.5,0.0,14.3,,0,,,runs/eco1.rst
+eco1_m2,fpi_tile_eco1,signoff,45.2,0.0,10.4,,0,3968.6,24091,runs/eco1.rst
+eco1_m2,fpi_top_eco1,signoff,9.9,,13.4,,,,65958,runs/eco1.rst

@@ -15,16 +15,22 @@ in `eco/eco1/` that `make eco-tree` applies to a copy of the tree, and `make eco
 routed databases (`flow/eco1.tcl`, `runs/eco1.rst`). Release 1.1's RTL, benches, cases, constraints, flow and
 configurations are unchanged, and `make signoff` rebuilds release 1.1 and then both ECOs.
 
-At commit ec322ee the tile's ECO is one gate, and its partial sign-off in the working build passed 28 checks
-(all but `record`, which a `--record` run writes). The top's ECO copies 770 gates and adds 33 scan flops; its
-layout routes clean, but its flow timing ends at -12.5 ps of setup at SS on two pool entries (run P5). Run M2, a
-clean `make signoff` of ec322ee with all four configurations, is the release candidate's build; its result is
-in `runs/eco1.rst` once it has run. Until then release 1.2 is not signed off. In the working build, which
-reproduced run P5 to the picosecond, the project's own scripts on the ECO'd levels gave: scan shift through all 8
-and 32 chains PASS, the four-state reset runs PASS, 47 of 47 bench runs with assertions PASS (the ECO's benches,
-release 1.1's benches on the patched RTL and the virus monitor), and flat timing FAIL on setup alone, -12.5 ps at
-SS, with hold at +22.7 ps (SS) and +12.1 ps (FF). `.ci/run` in a fresh clone of commit 186fb00 with an empty HOME
-passed all 19 steps, the ECO configurations' lock, design and bench checks among them, in 12.8 minutes.
+Run M2, a clean `make signoff` of commit ec322ee with the lock beside it, rebuilt release 1.1 with SIGNOFF PASS
+at `fpi_tile` and `fpi_top` and every own script passing, built both ECOs (their frozen lists matched the
+committed ones), and gave **SIGNOFF PASS at `fpi_tile_eco1`** (28 checks) and **SIGNOFF FAIL at `fpi_top_eco1`**
+(23 passed; failed: gatesim, equiv, rtl, power, ir, parasitics, electrical), with the ECO's flat timing failing on
+setup (-12.5 ps) and its other own scripts passing (`runs/eco1.rst`). The causes found are the added flops' names,
+created with plain brackets that the netlists and parasitics then read as bus bits, the tile's new assertion,
+which fires in gate-level runs from random states, and slews on rerouted scan inputs; commits after ec322ee fix
+the first two and add a repair stage that takes the flow's setup to +9.5 ps (run P7). No clean run of those
+commits has been made, so release 1.2 is not signed off and has no release commit.
+
+| stream, 8 contexts | specification | release 1.1, RTL (run L2) | release 1.2, patched RTL (run M2, not signed off) | model, 1.1 / 1.2 |
+|---|---|---|---|---|
+| sustained workload | at most 5.0 cycles a result | 4.61 | 4.14 | 4.21 / 4.03 |
+| 64-point coarse set | at most 5.0 (ECO 1's target) | 7.13 (release 1.1 RTL in the ECO's bench, working build) | 4.73 | 6.19 / 4.38 |
+| raster order, sustained set | recorded | not measured | 5.42 | 5.62 / 4.98 |
+| hand-back spacing, tile bench | at most 4.0 (ECO 1's target) | 6 | 4.0 | |
 
 **Release 1.1 is signed off, commit ecc1f66.** One `make signoff` of that commit from a fresh clone with an
 empty build folder and the lock beside it (run L2, 63 minutes) built both levels from the RTL to GDS and gave
