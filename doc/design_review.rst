@@ -502,7 +502,7 @@ cycle, and E7 from the first RTL patch. Each row names the run or record that sh
      - high
      - Release 1.1's tile testbench holds ``hb_accept`` low from a grant until it has checked beat 2, so it never
        raises it in A+1 to A+4. The ECO tile counts a grant in A+4 only when a context waits, and a grant in A+1
-       to A+3 or in the cycle after a follow-up is a protocol error that an assertion reports.
+       to A+3 or in the cycle after a follow-up is a protocol error, which the tile bench's ``spacing`` run checks.
      - release 1.1's tile testbench as an extra bench of the ECO's tile configuration, with the RTL's assertions
        (``make eco-bench-assert``)
    * - E2
@@ -539,9 +539,8 @@ cycle, and E7 from the first RTL patch. Each row names the run or record that sh
      - After a follow-up grant in A+4 the tile's ``hb_request`` is high in A+5, and the text allowed a second grant
        there without saying what the tile does with it.
      - low
-     - A grant in the cycle after a follow-up grant is a protocol error, which the transmitter's assertion
-       reports.
-     - tile run ``spacing`` with the RTL's assertions
+     - A grant in the cycle after a follow-up grant is a protocol error, which the tile bench checks.
+     - tile run ``spacing``
    * - E7
      - The first RTL patch flagged a further record on ``hb_first`` while ``hb_valid`` was low. Release 1.1's tile
        testbench fails any cycle with ``hb_first`` or ``hb_data`` not 0 outside a beat, so all 12 of its runs

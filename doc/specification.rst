@@ -803,8 +803,9 @@ tile adds no register.
 
 The release 1.1 tile testbench never raises ``hb_accept`` between a grant and its beat 2, so it sees the tile
 behave exactly as before, with ``hb_first`` and ``hb_data`` at 0 outside beats. A grant in the cycle after a
-grant, in the cycle of beat 0 or beat 1, or in the cycle after a follow-up grant, breaks the protocol, and an
-assertion in the transmitter reports it.
+grant, in the cycle of beat 0 or beat 1, or in the cycle after a follow-up grant, breaks the protocol, which the
+tile bench's ``spacing`` run checks at the pins. An assertion in the transmitter was dropped, because it fired in
+the top's gate-level runs, which start the top's registers from random values before the tiles' reset.
 
 The top
 -------
@@ -928,8 +929,8 @@ top ``handbacks``            back-to-back hand-backs with the pool full and ever
                              accepted in the first cycle in which ``s_query_tready`` is high
 ============================ ========================================================================================
 
-The RTL's assertions cover the tile's grant timing, the take of a record with a follow-up grant behind it, the
-receiver's beats, the follow-up requests and the credit limit. ``make eco-bench-assert`` runs every run of the
+The RTL's assertions cover the take of a record with a follow-up grant behind it, the receiver's beats, the
+follow-up requests, the void returns and the credit limit. ``make eco-bench-assert`` runs every run of the
 ECO's benches and of the release 1.1 benches on the patched RTL with them.
 
 

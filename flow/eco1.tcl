@@ -262,7 +262,10 @@ foreach register $eco_new_registers {
     error "no scan twin for $cell of $name"
   }
   set beside [$block findInst $neighbour]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $twins $base]$suffix] $name]
+  # Escape the brackets of the register's name as the database holds those of the netlist it was read from, or
+  # the netlists and parasitics written from it take them for bus bits
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $twins $base]$suffix] \
+    [string map {[ \\[ ] \\]} $name]]
   foreach {pin spec} $pins {
     if {[lindex $spec 0] eq "register"} {
       set output [odb::dbNet_create $block "${prefix}_[string map {. _ [ _ ] _ $ _} $name]_$pin"]

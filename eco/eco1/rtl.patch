@@ -1,5 +1,5 @@
 diff --git a/rtl/tile/fpi_tile_handback_tx.sv b/rtl/tile/fpi_tile_handback_tx.sv
-index 5591238..315fc8b 100644
+index 5591238..10772a7 100644
 --- a/rtl/tile/fpi_tile_handback_tx.sv
 +++ b/rtl/tile/fpi_tile_handback_tx.sv
 @@ -50,11 +50,13 @@ module fpi_tile_handback_tx
@@ -17,17 +17,6 @@ index 5591238..315fc8b 100644
      end
    end
  
-@@ -138,4 +140,10 @@ module fpi_tile_handback_tx
-     end
-   end
- 
-+  // Flag a grant in the cycles after a grant that come before its beat 2, and in the cycle after a follow-up.
-+  // The check is also off while the reset register is still unknown after power-up, because inside the top
-+  // hb_accept is unknown then too.
-+  grant_spacing : assert property (@(posedge clk) disable iff (reset !== 1'b0)
-+    !(hb_accept && (granted || phase == PHASE_BEAT0 || phase == PHASE_BEAT1)));
-+
- endmodule
 diff --git a/rtl/top/fpi_handback_rx.sv b/rtl/top/fpi_handback_rx.sv
 index cd22b6e..03c9d34 100644
 --- a/rtl/top/fpi_handback_rx.sv
