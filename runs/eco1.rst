@@ -202,3 +202,31 @@ Three causes were found, and one was not:
   bracket names are the likely cause, since only the flops added under such names and the registers that read
   them differ, but that is not shown.
 
+The working build after M2
+--------------------------
+
+The two fixes of commit ``f366300`` (escaped bracket names, assertion dropped) and the repair stage of run P7 were
+built in the working build, not in a clean run, and the failed checks were run on it with the sign-off command
+(``--only``, so not a verdict):
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  power        3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  frozen       7 of 7 items passed
+   FAIL  equiv        6 of 14338 registers' next states differ: g_link[1].u_handback.follow_check,
+                      g_link[1].u_handback.outstanding, ... (tiles 1, 5, 7)
+   FAIL  rtl          the same 6 registers
+   FAIL  electrical   slews on rerouted scan-input nets
+
+So the names caused the parasitics and power errors and the assertion the gate-level failures, but not the
+``equiv`` difference, which stays open with its cause unknown: the project's own simulation finds the routed
+netlist equal to the patched RTL's netlist at every sink on 65,536 random values, while the equivalence check
+finds the next states of those 6 registers different. Both registers read ``taken`` and ``grant`` of their tile.
+The ``ir`` check had not ended when this was written, and DRC and LVS were not run on this layout.
+
+Next steps: find the 6 registers' difference with the equivalence check's counterexample or a directed
+simulation of tiles 1, 5 and 7, add ``repair_design`` to the repair stage for the scan-input slews, then one clean
+``make signoff`` of the result, the two ``--release`` runs, ``make handoff-eco1`` and ``make handoff-check-eco1``.

@@ -22,8 +22,9 @@ committed ones), and gave **SIGNOFF PASS at `fpi_tile_eco1`** (28 checks) and **
 setup (-12.5 ps) and its other own scripts passing (`runs/eco1.rst`). The causes found are the added flops' names,
 created with plain brackets that the netlists and parasitics then read as bus bits, the tile's new assertion,
 which fires in gate-level runs from random states, and slews on rerouted scan inputs; commits after ec322ee fix
-the first two and add a repair stage that takes the flow's setup to +9.5 ps (run P7). No clean run of those
-commits has been made, so release 1.2 is not signed off and has no release commit.
+the first two and add a repair stage that takes the flow's setup to +9.5 ps (run P7). In the working build those fixes pass gatesim, parasitics,
+power and slack, but `equiv` and `rtl` still find 6 registers of tiles 1, 5 and 7 different and the slews stay.
+No clean run of those commits has been made, so release 1.2 is not signed off and has no release commit.
 
 | stream, 8 contexts | specification | release 1.1, RTL (run L2) | release 1.2, patched RTL (run M2, not signed off) | model, 1.1 / 1.2 |
 |---|---|---|---|---|
@@ -105,6 +106,9 @@ Open in release 1.2 (ECO 1, `runs/eco1.rst`):
   -12.5 ps at SS (TNS -21.6 ps) on one path into two pool entries, which the full reroute lengthened (run P5).
   Commit 7437255 adds a repair stage that takes it to +9.5 ps with 75 cells and no router fault (run P7), in the
   working build; a clean `make signoff` of that commit has not been run.
+- The ECO'd top's equivalence: 6 registers (`follow_check` and `outstanding` of tiles 1, 5 and 7) differ from the
+  patched RTL in `equiv` and `rtl`, cause unknown, and 24 scan-input pins miss the 320 ps slew limit after the
+  full reroute (`runs/eco1.rst`).
 - Release 1.2's `--release` runs, hand-off (`make handoff-eco1`, `make handoff-check-eco1`) and IR maps of the
   ECO'd top have not been run.
 
