@@ -305,6 +305,34 @@ class Design:
             sinks[("port", port)] = self.net(port)
         return sinks
 
+    def support(self, net):
+        """The leaves that a net's cone reads."""
+        net = self.net(net)
+        if not hasattr(self, "supports"):
+            self.supports = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                self.supports[current] = frozenset() if leaf[0] == "const" else frozenset([leaf])
+                stack.pop()
+                continue
+            name, _ = self.driver[current]
+            cell, pins = self.netlist.instances[name]
+            directions = self.library.directions[cell]
+            inputs = [self.net(other) for pin, other in pins.items() if directions.get(pin) == "input"]
+            missing = [other for other in inputs if other not in self.supports]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.supports[current] = frozenset().union(*[self.supports[other] for other in inputs])
+            stack.pop()
+        return self.supports[net]
+
     def value(self, net):
         """Signature of a net over the random leaf values."""
         net = self.net(net)
@@ -503,7 +531,8 @@ def main():
             signature = new.value(net)
             if leaf is not None and signature in leaf_cuts:
                 return leaf_cuts[signature]
-            if not exact and signature in cuts:
+            # A matching signature also needs the same leaves, because a rare difference hides from random values
+            if not exact and signature in cuts and database.support(cuts[signature]) == new.support(net):
                 return cuts[signature]
             if leaf is not None:
                 raise ValueError("the leaf %s of the new netlist has no net in the database" % (leaf,))

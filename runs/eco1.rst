@@ -230,3 +230,11 @@ The ``ir`` check had not ended when this was written, and DRC and LVS were not r
 Next steps: find the 6 registers' difference with the equivalence check's counterexample or a directed
 simulation of tiles 1, 5 and 7, add ``repair_design`` to the repair stage for the scan-input slews, then one clean
 ``make signoff`` of the result, the two ``--release`` runs, ``make handoff-eco1`` and ``make handoff-check-eco1``.
+
+A cause of the 6 registers was then found. In the routed netlist the cone of ``g_link[1].u_handback.follow_check``
+reads 50 register outputs where the patched RTL's netlist reads 74: one of its cones ended on a net of the
+database whose signature matched on every random value tried but which leaves out a rare condition of the
+hand-back take's arbitration. ``flow/eco_patch.py`` now ends a cone on a database net only when both nets also read
+the same register outputs. With that check the edit copies 477 gates and its second simulation finds no sink that
+differs in the first round (it needed a second round and 770 gates before). The layout of this edit had not been
+built and checked when this record was written.
