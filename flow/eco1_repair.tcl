@@ -149,35 +149,49 @@ proc route_changes {old reroute_all} {
     [llength $changed] $moved $removed [llength $nets]]
 }
 
-# Repair setup and hold where the ECO stage's repair stopped short
+# Repair setup, hold and slew where the ECO stage's repair stopped short
 # In run P5 the level's ECO stage left -12.5 ps at SS on two pool entries, where its repair judged further
-# sizing not worth the area; the router's setting in the stage's settings lets this repair go on.
-extract_parasitics -ext_model_file $rcx_rules -for_timing
-set before {}
-foreach corner $corners {
-  lappend before $corner [corner_slack $corner max] [corner_slack $corner min]
+# sizing not worth the area; the router's setting in the stage's settings lets this repair go on. After run M2
+# the top's layout had 25 pins over the slew limit at SS (scan inputs behind hold buffers on rerouted nets),
+# which repair_timing does not look at: each round repairs slew first, on the extracted wires. A round that
+# leaves a miss is followed by another, up to three.
+set eco1_repair_slew_margin 5
+set eco1_repair_rounds 3
+proc measure {} {
+  set result {}
+  foreach corner $::corners {
+    lappend result $corner [corner_slack $corner max] [corner_slack $corner min]
+  }
+  return [list $result [sta::max_slew_violation_count]]
 }
-puts $file "before $before"
-set needed 0
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+lassign [measure] before slews
+puts $file "before $before, pins over the slew limit $slews"
 foreach {corner setup hold} $before {
   if {$setup eq "NaN" || $hold eq "NaN"} {
     error "no slack at $corner on the routed layout"
   }
+}
+set needed [expr {$slews > 0}]
+foreach {corner setup hold} $before {
   if {$setup < 0 || $hold < 8} {
     set needed 1
   }
 }
-if {$needed} {
+set round 0
+while {$needed} {
+  incr round
   set old [record_cells]
   global_route -start_incremental
   if {[llength [info procs eco1_repair_settings]]} {
     eco1_repair_settings
   }
+  repair_design -slew_margin $eco1_repair_slew_margin
   set_dont_use [get_lib_cells */HB*]
   repair_timing -setup -setup_margin $eco1_repair_setup_margin -skip_pin_swap
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin $eco1_repair_hold_margin
-  puts $file [route_changes $old 0]
+  puts $file "round $round: [route_changes $old 0]"
   set report [open $out/drc.rpt]
   set faults [regexp -all {violation type} [read $report]]
   close $report
@@ -185,14 +199,22 @@ if {$needed} {
     error "the repair's route left $faults router faults"
   }
   extract_parasitics -ext_model_file $rcx_rules -for_timing
-  set after {}
-  foreach corner $corners {
-    lappend after $corner [corner_slack $corner max] [corner_slack $corner min]
+  lassign [measure] after slews
+  puts $file "after round $round $after, pins over the slew limit $slews"
+  puts "extracted slack after repair round $round (corner, setup, hold in ps): $after; pins over the slew limit $slews"
+  set needed [expr {$slews > 0}]
+  foreach {corner setup hold} $after {
+    if {$setup < 0 || $hold < 0} {
+      set needed 1
+    }
   }
-  puts $file "after $after"
-  puts "extracted slack after the repair (corner, setup, hold in ps): $after"
-} else {
-  puts $file "no endpoint under 0 ps of setup or 8 ps of hold"
+  if {$needed && $round >= $eco1_repair_rounds} {
+    puts $file "misses left after $round rounds; sign-off judges them"
+    break
+  }
+}
+if {$round == 0} {
+  puts $file "no endpoint under 0 ps of setup or 8 ps of hold, and no pin over the slew limit"
 }
 close $file
 report_corners extracted
