@@ -144,9 +144,22 @@ proc route_changes {old reroute_all} {
     check_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $::out/congestion_repaired.rpt
   }
-  detailed_route -output_drc $::out/drc.rpt -verbose 1
-  return [format "new or resized cells %d, moved cells %d, removed cells %d, nets routed again %d" \
-    [llength $changed] $moved $removed [llength $nets]]
+  # A call that leaves faults is followed by another, which goes on from its wires: in the working build after
+  # run M2 the repair's 50 cells drew 2,292 nets into the incremental route around the congestion over the
+  # SRAMs, and the first call ended with 52 faults
+  set calls 0
+  while {1} {
+    incr calls
+    detailed_route -output_drc $::out/drc.rpt -verbose 1
+    set report [open $::out/drc.rpt]
+    set faults [regexp -all {violation type} [read $report]]
+    close $report
+    if {$faults == 0 || $calls >= $::eco1_route_calls} {
+      break
+    }
+  }
+  return [format "new or resized cells %d, moved cells %d, removed cells %d, nets routed again %d, detailed routes %d" \
+    [llength $changed] $moved $removed [llength $nets] $calls]
 }
 
 # Repair setup, hold and slew where the ECO stage's repair stopped short
@@ -157,6 +170,7 @@ proc route_changes {old reroute_all} {
 # leaves a miss is followed by another, up to three.
 set eco1_repair_slew_margin 5
 set eco1_repair_rounds 3
+set eco1_route_calls 4
 proc measure {} {
   set result {}
   foreach corner $::corners {
@@ -186,11 +200,29 @@ while {$needed} {
   if {[llength [info procs eco1_repair_settings]]} {
     eco1_repair_settings
   }
-  repair_design -slew_margin $eco1_repair_slew_margin
-  set_dont_use [get_lib_cells */HB*]
-  repair_timing -setup -setup_margin $eco1_repair_setup_margin -skip_pin_swap
-  unset_dont_use [get_lib_cells */HB*]
-  repair_timing -hold -hold_margin $eco1_repair_hold_margin
+  # Each repair runs only where its side misses: the router pads hold on endpoints that meet it narrowly, and
+  # every added cell draws nets around it into the incremental route
+  set setup_miss 0
+  set hold_miss 0
+  foreach {corner setup hold} $before {
+    if {$setup < 0} {
+      set setup_miss 1
+    }
+    if {$hold < 8} {
+      set hold_miss 1
+    }
+  }
+  if {$slews > 0} {
+    repair_design -slew_margin $eco1_repair_slew_margin
+  }
+  if {$setup_miss} {
+    set_dont_use [get_lib_cells */HB*]
+    repair_timing -setup -setup_margin $eco1_repair_setup_margin -skip_pin_swap
+    unset_dont_use [get_lib_cells */HB*]
+  }
+  if {$hold_miss} {
+    repair_timing -hold -hold_margin $eco1_repair_hold_margin
+  }
   puts $file "round $round: [route_changes $old 0]"
   set report [open $out/drc.rpt]
   set faults [regexp -all {violation type} [read $report]]
@@ -200,6 +232,7 @@ while {$needed} {
   }
   extract_parasitics -ext_model_file $rcx_rules -for_timing
   lassign [measure] after slews
+  set before $after
   puts $file "after round $round $after, pins over the slew limit $slews"
   puts "extracted slack after repair round $round (corner, setup, hold in ps): $after; pins over the slew limit $slews"
   set needed [expr {$slews > 0}]
