@@ -366,7 +366,7 @@ eco-top: $(BUILD)/fpi_top_eco1/final/layout.gds
 
 # Pictures of the ECO'd top and of where each ECO's cells landed: added red, resized orange, moved blue, removed black
 .PHONY: eco-pictures
-eco-pictures: $(BUILD)/fpi_top_eco1/final/layout.png $(call eco_level_files,final/eco_cells.png)
+eco-pictures: $(BUILD)/fpi_top_eco1/final/layout.png $(BUILD)/fpi_tile_eco1/final/layout.png $(call eco_level_files,final/eco_cells.png)
 $(BUILD)/fpi_top_eco1/final/layout.png: $(BUILD)/fpi_top_eco1/final/layout.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/fpi_top_eco1/final/layout.def IMAGE=$@ BLOCK_LEFS="$(call block_lefs,fpi_top_eco1)" \
 	openroad -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; false)

@@ -238,3 +238,55 @@ hand-back take's arbitration. ``flow/eco_patch.py`` now ends a cone on a databas
 the same register outputs. With that check the edit copies 477 gates and its second simulation finds no sink that
 differs in the first round (it needed a second round and 770 gates before). The layout of this edit had not been
 built and checked when this record was written.
+
+Runs P8 and R1 to R3: the edit of commit 903a885 and the repair stage
+---------------------------------------------------------------------
+
+These runs are of the working build, not of a clean run. P8 is the ECO stages on the edit of commit ``903a885``
+(equal leaf support for every cut): 477 gates copied, 223 dead gates removed, 33 flops added. The ``eco1``
+stage's detailed route ran 21 rounds in 1,651 s and left 56 violations, where P5's stopped after 8 rounds with
+14,049; after it the flow read +33.2 ps of setup at SS and +14.4 ps of hold at FF. The ``eco`` stage then routed
+the 63 nets with faults, found -7.8 ps of hold at FF, repaired it with 99 cells and routed clean, ending at
++26.0 ps at SS and +14.4 ps at FF, with 17 pins over the slew limit on extracted wires. Those pins are on long
+nets (43 to 129 um) of small drivers: inverters and buffers that earlier repairs had added, such as an INVx3
+driving five loads over 66 um.
+
+R1 to R3 are the repair stage on P8's ``eco`` database:
+
+======= ================================================= ================ =====================================
+run     repair stage                                      cells            outcome
+======= ================================================= ================ =====================================
+R1      commit f1f2e78: the project's repair of slew,     50 new or        the incremental route drew 2,292
+        setup and hold, then an incremental route of      resized          nets around the congestion over the
+        the changed nets                                                   SRAMs; one detailed route left 52
+                                                                           faults after 756 s, and the stage
+                                                                           stopped
+R2      commit e79bc39: each repair only where its side   40               1,090 nets routed again; the router
+        misses, up to four detailed routes                                 judged the layout not to close after
+                                                                           the second call and left 4,064
+                                                                           faults
+R2b     R2 with the router's own mending of markers       40               3,310 faults after four calls, in
+        after each call (a scratch run, not committed)                     the scratch build
+R3      commit 7c1f79d: the router's own repair of a      24 added, 16     0 faults, 0 pins over the slew
+        routed layout, which repairs, routes and extracts resized          limit, +26.7 ps at SS, +14.4 ps
+        each round and takes back a round that does not                   at FF, in under a minute
+        gain (``tools/eco1_repair.tcl``)
+======= ================================================= ================ =====================================
+
+On R3's layout, the checks of the sign-off command that had failed in run M2 and the frozen, power, drop and clock
+checks were run with ``--only`` (not a verdict), with the tile's ECO as its macro:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  power        3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+
+With the support check of commit 903a885 the 6 registers of run M2 no longer differ, and after the router's repair
+no pin is over the slew limit. The clock check had not ended when this was written.
