@@ -289,4 +289,35 @@ checks were run with ``--only`` (not a verdict), with the tile's ECO as its macr
    PASS  ir           2 of 2 items passed
 
 With the support check of commit 903a885 the 6 registers of run M2 no longer differ, and after the router's repair
-no pin is over the slew limit. The clock check had not ended when this was written.
+no pin is over the slew limit. The clock check, which ended later, failed on one pin:
+
+.. code-block:: text
+
+   FAIL  clocks       slew/func/TT 62.812 ps (at most 60), u_pool.g_entry[12].u_entry.best[28]$_SDFF_PP1_/CLK;
+                      1 of 14338 pins over
+
+Release 1.1's worst clock pin at TT is the same one, at 51.3 ps (run M2's ``fpi_top``). Its leaf buffer, a
+BUFx6f, drives three flops, this one 42 um away; the leaf's wire is 118 um against release 1.1's 121 um, but the
+``eco1`` stage's repair on the global routes had sized the flop up from SDFHx1 to SDFHx2, one of 506 flops that
+it sized up, and the larger clock pin slowed the leaf. Release 1.1's global-route stage had left these flops at
+SDFHx1 on purpose, for power (``runs/top_power_latency.rst``).
+
+Run R4, commit ``420c2e6``: the repair stage opens the typical corner beside SS and FF, reads the clock pins over
+a target of 57 ps at TT (3 ps under the limit, for the difference between the flow's timer and sign-off's, 63.2
+against 62.8 ps on that pin), puts each flop that is sized up on such a leaf back to SDFHx1 of its flavour, holds
+it there, and then runs the routed repair, which routes its nets again. One flop went back; the repair added 24
+cells, resized 16 and left no router fault, no slew miss and no clock pin over the target, at +26.0 ps at SS and
++14.4 ps at FF in the flow. Sign-off on that layout (``--only``, not a verdict):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed     setup +38.1 ps at SS, hold +13.5 ps at FF
+   PASS  clocks       10 of 10 items passed     clock slew 41.2 ps at TT on the same pin
+
+The frozen list did not change. In the working build the ECO's own scripts then passed: scan shift, the
+four-state reset run, flat timing (setup +26.0 ps at SS, hold +12.1 ps at FF, no unconstrained endpoint) and the
+targets. The other 505 flops that the ECO sized up stay so; they cost power, which the ``power`` check judges.
