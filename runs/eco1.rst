@@ -321,3 +321,40 @@ cells, resized 16 and left no router fault, no slew miss and no clock pin over t
 The frozen list did not change. In the working build the ECO's own scripts then passed: scan shift, the
 four-state reset run, flat timing (setup +26.0 ps at SS, hold +12.1 ps at FF, no unconstrained endpoint) and the
 targets. The other 505 flops that the ECO sized up stay so; they cost power, which the ``power`` check judges.
+
+Run M3: release 1.2
+-------------------
+
+Run M3 is one ``make signoff`` of commit ``420c2e6`` from a fresh clone with an empty build folder and the lock
+beside it, at ``-j 15``, with ``--record``, in 116 minutes. Its ECO'd top's DEF has the same checksum as run R4's
+in the working build (``009aaa26...``).
+
+.. code-block:: text
+
+   signoff-fpi_tile SIGNOFF PASS, signed off, 4.6 min
+   signoff-fpi_top SIGNOFF PASS, signed off
+   build-fpi_top_eco1 passed, 32.7 min
+   eco-frozen passed, 0.2 min
+   signoff-fpi_tile_eco1 SIGNOFF PASS, signed off, 4.4 min
+   signoff-fpi_top_eco1 SIGNOFF PASS, signed off, 25.2 min
+   SIGNOFF PASS fpi_tile_eco1: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fpi_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   scan-shift-eco1, reset-x-eco1, flat-timing-eco1, targets-eco1, bench-assert-eco1: pass
+   flat timing: SS func setup_wns 26.0 ps, FF func hold_wns 12.1 ps; block skew 54.0 ps (SS), 51.6 ps (FF)
+   targets:     fpi_top SLVT share 11.4% of 65003 cells, fpi_tile 4.5% of 24091 (at most 28%)
+
+Figures of the ECO'd top against release 1.1 (run L2, same figures in M3's ``fpi_top``): setup +38.1 ps at SS
+(+20.8), hold +13.5 ps at FF (+13.4), skew over its registers 51.3 ps (37.0), mean latency 491.9 ps (487.5),
+clock slew 41.2 ps at TT (51.3), port registers within 16.0 ps of the mean (13.3), power 157.70 mW (157.35), its
+own cells 18.30 mW (17.93: clock 3.84, combinational 8.38, sequential 6.07), drop 1.116% on the worse rail
+(1.116%), 65,003 placed cells (63,096). The frozen check counted 2,440 cells added, 533 removed, 4,223 resized,
+2,435 moved (each listed under ``except``) and 44,900 nets rerouted. Skew and latency grew because the full
+reroute and the repairs load the frozen tree's leaves differently; both stay inside their limits. The tile's ECO
+is run M2's: 1 cell added, 11 nets rerouted, setup +45.2 ps, hold +10.4 ps at FF (+11.5; the same port path and
+cells, cause not traced), 9.23 mW, drop 0.317%.
+
+In the same clone ``signoff run --release signoff/fpi_tile_eco1.toml`` gave
+``SIGNOFF PASS fpi_tile_eco1: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults``. The top's
+``--release`` run had not ended when this record was written.
+
+.. image:: tile_eco1.png

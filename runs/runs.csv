@@ -112,3 +112,10 @@ eco1_p6,fpi_top_eco1,eco1,,,,3896,10487,,,runs/eco1.rst
 eco1_p7,fpi_top_eco1,final,9.5,0.0,14.3,,0,,,runs/eco1.rst
 eco1_m2,fpi_tile_eco1,signoff,45.2,0.0,10.4,,0,3968.6,24091,runs/eco1.rst
 eco1_m2,fpi_top_eco1,signoff,9.9,,13.4,,,,65958,runs/eco1.rst
+eco1_p8,fpi_top_eco1,eco,26.0,0.0,14.4,,0,,,runs/eco1.rst
+eco1_r1,fpi_top_eco1,repair,,,,,52,,,runs/eco1.rst
+eco1_r2,fpi_top_eco1,repair,,,,,4064,,,runs/eco1.rst
+eco1_r3,fpi_top_eco1,repair,26.7,0.0,14.4,,0,,,runs/eco1.rst
+eco1_r4,fpi_top_eco1,repair,26.0,0.0,14.4,,0,,,runs/eco1.rst
+eco1_m3,fpi_tile_eco1,signoff,45.2,0.0,10.4,,0,3968.6,24091,runs/eco1.rst
+eco1_m3,fpi_top_eco1,signoff,38.1,0.0,13.5,,0,10376.9,65003,runs/eco1.rst

@@ -104,17 +104,18 @@ fpi_top_eco1,bench_virus_query_bits_toggled,36
 fpi_top_eco1,bench_virus_query_toggles,31.17
 fpi_top_eco1,bench_virus_start_ns,1896.5
 fpi_top_eco1,bench_virus_weight_busy,0.9908
-fpi_top_eco1,cell_area_um2,10442.4
+fpi_top_eco1,cell_area_um2,10376.9
 fpi_top_eco1,core_area_um2,119272
 fpi_top_eco1,cycles_per_result_at_8_contexts,4.141
 fpi_top_eco1,die_area_um2,119272
 fpi_top_eco1,excepted_endpoints,0
 fpi_top_eco1,exceptions,2
-fpi_top_eco1,hold_slack_ns,0.013352
+fpi_top_eco1,hold_slack_ns,0.013506
 fpi_top_eco1,n64_cycles_per_result_at_8_contexts,4.7266
 fpi_top_eco1,period_ns,1
+fpi_top_eco1,power_mw,157.699
 fpi_top_eco1,raster_cycles_per_result_at_8_contexts,5.4209
-fpi_top_eco1,setup_slack_ns,0.009926
+fpi_top_eco1,setup_slack_ns,0.038085
 fpi_top_eco1,synth_cells,49611
 fpi_top_eco1,timed_endpoints,69820
-fpi_top_eco1,wire_length_um,1.17224e+06
+fpi_top_eco1,wire_length_um,1.15583e+06

@@ -6,32 +6,53 @@ inverse-squared-distance weights and returns the blended 32-channel INT8 feature
 as two levels: the search tile `fpi_tile`, hardened once and placed eight times, and the top `fpi_top`, which holds
 the upper tree, the query pool, the walkers, the weight and blend units and all twelve SRAM macros.
 
-![Routed top of release 1.2, ECO 1 on release 1.1's layout (runs/eco1.rst)](runs/top_eco1.png)
+![Routed top of release 1.2, ECO 1 on release 1.1's layout, run M3 (runs/eco1.rst)](runs/top_eco1.png)
 
-**Release 1.2 is ECO 1 of both levels on release 1.1's routed layouts, and is not yet signed off.** ECO 1 lets a
-tile hand back its finished records back to back, one every 4 cycles where release 1.1 needed 7, which the
-specification's section "ECO 1: back-to-back hand-backs" describes. Its RTL, bench and model changes are patches
-in `eco/eco1/` that `make eco-tree` applies to a copy of the tree, and `make eco-tile eco-top` edits release 1.1's
-routed databases (`flow/eco1.tcl`, `runs/eco1.rst`). Release 1.1's RTL, benches, cases, constraints, flow and
-configurations are unchanged, and `make signoff` rebuilds release 1.1 and then both ECOs.
+**Release 1.2 is ECO 1 of both levels on release 1.1's routed layouts, signed off in run M3 of commit 420c2e6.**
+ECO 1 lets a tile hand back its finished records back to back, one every 4 cycles where release 1.1 needed 7,
+which the specification's section "ECO 1: back-to-back hand-backs" describes. Its RTL, bench and model changes are
+patches in `eco/eco1/` that `make eco-tree` applies to a copy of the tree, and `make eco-tile eco-top` edits release
+1.1's routed databases (`flow/eco1.tcl`, `flow/eco1_repair.tcl`, `runs/eco1.rst`). Release 1.1's RTL, benches,
+cases, constraints, flow and configurations are unchanged, and `make signoff` rebuilds release 1.1 and then both
+ECOs. Commits after 420c2e6 add records, documents and the tile's ECO picture rule only.
 
-Run M2, a clean `make signoff` of commit ec322ee with the lock beside it, rebuilt release 1.1 with SIGNOFF PASS
-at `fpi_tile` and `fpi_top` and every own script passing, built both ECOs (their frozen lists matched the
-committed ones), and gave **SIGNOFF PASS at `fpi_tile_eco1`** (28 checks) and **SIGNOFF FAIL at `fpi_top_eco1`**
-(23 passed; failed: gatesim, equiv, rtl, power, ir, parasitics, electrical), with the ECO's flat timing failing on
-setup (-12.5 ps) and its other own scripts passing (`runs/eco1.rst`). The causes found are the added flops' names,
-created with plain brackets that the netlists and parasitics then read as bus bits, the tile's new assertion,
-which fires in gate-level runs from random states, and slews on rerouted scan inputs; commits after ec322ee fix
-the first two and add a repair stage that takes the flow's setup to +9.5 ps (run P7). In the working build those fixes pass gatesim, parasitics,
-power and slack, but `equiv` and `rtl` still find 6 registers of tiles 1, 5 and 7 different and the slews stay.
-No clean run of those commits has been made, so release 1.2 is not signed off and has no release commit.
+Run M3, one `make signoff` of commit 420c2e6 from a fresh clone with an empty build folder and the lock beside
+it, at `-j 15`, in 116 minutes, rebuilt release 1.1 and both ECOs (their frozen lists matched the committed ones)
+and gave SIGNOFF PASS at all four configurations, with every own script of both releases passing
+(`runs/eco1.rst`):
 
-| stream, 8 contexts | specification | release 1.1, RTL (run L2) | release 1.2, patched RTL (run M2, not signed off) | model, 1.1 / 1.2 |
+    SIGNOFF PASS fpi_tile_eco1: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fpi_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    fpi_tile, fpi_top: SIGNOFF PASS, signed off (release 1.1 rebuilt)
+    eco-frozen, scan-shift-eco1, reset-x-eco1, flat-timing-eco1, targets-eco1, bench-assert-eco1: pass
+    signoff: signed off
+
+In the same clone `signoff run --release signoff/fpi_tile_eco1.toml` gave SIGNOFF PASS (29 passed, `record`
+among them); the top's `--release` run, `make handoff-eco1`, `make handoff-check-eco1` and the ECO'd top's IR maps
+are listed under the open items below until their results are recorded.
+
+| stream, 8 contexts | specification | release 1.1, RTL (run L2) | release 1.2 (run M3) | model, 1.1 / 1.2 |
 |---|---|---|---|---|
-| sustained workload | at most 5.0 cycles a result | 4.61 | 4.14 | 4.21 / 4.03 |
-| 64-point coarse set | at most 5.0 (ECO 1's target) | 7.13 (release 1.1 RTL in the ECO's bench, working build) | 4.73 | 6.19 / 4.38 |
-| raster order, sustained set | recorded | not measured | 5.42 | 5.62 / 4.98 |
+| sustained workload | at most 5.0 cycles a result | 4.61 | 4.141 | 4.21 / 4.03 |
+| 64-point coarse set | at most 5.0 (ECO 1's target) | 7.13 (release 1.1 RTL in the ECO's bench, working build) | 4.7266 | 6.19 / 4.38 |
+| raster order, sustained set | recorded | not measured | 5.4209 | 5.62 / 4.98 |
 | hand-back spacing, tile bench | at most 4.0 (ECO 1's target) | 6 | 4.0 | |
+
+Release 1.2 against release 1.1, both from clean runs (M3 and L2; sign-off figures unless named flat):
+
+| figure | release 1.1 (L2) | release 1.2 (M3) | cause of a loss |
+|---|---|---|---|
+| tile setup at SS, hold at FF | +45.2 ps, +11.5 ps | +45.2 ps, +10.4 ps | hold: same port path and cells, 1.1 ps, not traced |
+| top setup at SS, hold at FF | +20.8 ps, +13.4 ps | +38.1 ps, +13.5 ps | none |
+| flat setup at SS, hold at FF | +14.9 ps, +12.1 ps | +26.0 ps, +12.1 ps | none |
+| skew over the top's registers; across the block, flat, SS and FF | 37.0 ps; 43.7, 37.9 ps | 51.3 ps; 54.0, 51.6 ps | the ECO's full reroute and resizing load the frozen tree's leaves (limit 100 ps) |
+| mean clock latency at the top's registers, SS | 487.5 ps | 491.9 ps | as above |
+| clock slew at TT (limit 60 ps) | 51.3 ps | 41.2 ps | none |
+| port registers from the mean | 13.3 ps | 16.0 ps | within 50 ps |
+| power on the virus run, TT | top 157.3 mW, own cells 17.93 mW | top 157.7 mW, own cells 18.30 mW | the ECO's repairs: 505 flops left sized up, 4,223 cells resized, 2,440 added |
+| static drop VSS, top | 1.116% | 1.116% | |
+| SLVT share, tile and top | 4.5%, 10.0% | 4.5%, 11.4% | the ECO's repairs (limit 28%) |
+| placed cells, top | 63,096 | 65,003 | 2,440 added, 533 removed |
 
 **Release 1.1 is signed off, commit ecc1f66.** One `make signoff` of that commit from a fresh clone with an
 empty build folder and the lock beside it (run L2, 63 minutes) built both levels from the RTL to GDS and gave
@@ -102,21 +123,22 @@ Open, the one aim of release 1.1 that run L2 missed after the three attempts tha
 
 Open in release 1.2 (ECO 1, `runs/eco1.rst`):
 
-- The ECO'd top's setup in run M2's commit ec322ee: the edit's layout routes clean, but the flow's timing ends at
-  -12.5 ps at SS (TNS -21.6 ps) on one path into two pool entries, which the full reroute lengthened (run P5).
-  Commit 7437255 adds a repair stage that takes it to +9.5 ps with 75 cells and no router fault (run P7), in the
-  working build; a clean `make signoff` of that commit has not been run.
-- The ECO'd top's equivalence: 6 registers (`follow_check` and `outstanding` of tiles 1, 5 and 7) differ from the
-  patched RTL in `equiv` and `rtl`, cause unknown, and 24 scan-input pins miss the 320 ps slew limit after the
-  full reroute (`runs/eco1.rst`).
-- Release 1.2's `--release` runs, hand-off (`make handoff-eco1`, `make handoff-check-eco1`) and IR maps of the
-  ECO'd top have not been run.
+- The top's `--release` run of ECO 1 was running in run M3's clone when this was written; its result, the
+  hand-off (`make handoff-eco1`, `make handoff-check-eco1`) and the IR maps of the ECO'd top are not recorded.
+  A dry run of `make handoff-eco1` in the working build made the tile's constraints and stopped, as it should,
+  on a sign-off run that had read an older layout.
 
 Weaknesses of ECO 1:
 
-- The ECO at the top routes every signal net anew and resizes about 3,500 cells, so although no start cell is
-  removed or moved but those listed, the top's wires and much of its sizing are new; its timing is not release
-  1.1's plus the edit.
+- The ECO at the top routes every signal net anew and its repairs resize 4,223 cells and add 2,440 (run M3's
+  frozen figures), so although no start cell is removed or moved but those listed, the top's wires and much of its
+  sizing are new; its timing is not release 1.1's plus the edit. 505 flops stay sized up from release 1.1's
+  SDFHx1; with the other resized and added cells they raise the top's own power by 0.37 mW, to 18.30 mW
+  against the 18.0 mW aim that release 1.1 met (a job aim, not a limit).
+- The `eco1` stage's detailed route leaves about 56 faults that the `eco` stage mends, and the repair stage uses
+  the router's own repair of a routed layout, because the project's repair with an incremental route did not close
+  (runs R1 and R2). The clock-slew target of 57 ps at TT in the repair stage leaves 3 ps for the timers'
+  difference, measured on one pin.
 - The edit ends copied cones on nets of the database whose simulated signature matches; a second simulation on
   other values then sends every sink that still differs back to the register outputs, and the sign-off command's
   `equiv` check is the proof. 35 of 125 changed sinks needed that in run P5.
