@@ -193,10 +193,10 @@ with their versions and the steps they run. `build/` holds every output and is n
 | `make handoff-eco1`, `make handoff-check-eco1` | release 1.2's hand-off from the ECO'd levels under the design's level names, and its check |
 | `python3 model/generate_cases.py` | regenerates the cases in `tests/cases/` |
 
-CI runs `bash .ci/run`, which installs its packages and runs `make test`. Its 19 steps (16 before ECO 1) run in three lanes side by
-side on the machine's 15 cores. In a fresh clone of commit f3b5a04 with an empty HOME, on an otherwise idle
-machine, all 16 passed in 11.3 minutes, and the top's mutants (9.7 minutes) set that time. Earlier timings under
-load were 15.8 minutes at commit ba4b88b and 19.5 minutes at e385008.
+CI runs `bash .ci/run`, which installs its packages and runs `make test`. Its 19 steps (16 before ECO 1) run in
+three lanes side by side on the machine's 15 cores. In a fresh clone of commit 420c2e6 with an empty HOME all 19
+passed in 9.8 minutes (588 s), beside run M3's release-1.1 build on the same machine; the top's mutants (534 s) set
+that time. Earlier: 16 steps in 11.3 minutes at f3b5a04, 15.8 at ba4b88b and 19.5 at e385008, under other load.
 
 The top's whole sign-off reads the tile's own run under `build/signoff/fpi_tile` for its `levels` check, so run
 the tile's first (`make signoff` does). Run J1 took 111 minutes at `-j 15`: 31 to build both levels, 12 for the
@@ -220,6 +220,11 @@ tile's sign-off, 65 for the top's and 4 for the own scripts.
 | `runs/` | table of runs (`runs/runs.csv`), sign-off figures (`runs/signoff.csv`) and a record of each run that decided something |
 
 ## Release
+
+Release 1.2 is commit 420c2e6, the commit of run M3, built from a clean checkout and an empty build folder with
+the lock beside it; it is release 1.1's layouts with ECO 1, and `make signoff` of it also rebuilds release 1.1
+(`runs/eco1.rst`, and the top of this file for its figures). Its four verdicts are SIGNOFF PASS, and the tile
+ECO's `--release` run passed; the open items above say what was still running.
 
 Release 1.1 is commit ecc1f66, the commit of run L2, built from a clean checkout and an empty build folder with
 the lock beside it (`runs/release_1_1.rst`):
