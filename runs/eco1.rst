@@ -358,3 +358,11 @@ In the same clone ``signoff run --release signoff/fpi_tile_eco1.toml`` gave
 ``--release`` run had not ended when this record was written.
 
 .. image:: tile_eco1.png
+
+The IR maps of both rails of the ECO'd top from run M3, drawn by ``scripts/ir_map.py`` from its ``ir`` folder as
+in ``ir_final.rst`` (the top's limit of 1.6%, 11.2 mV): the worst cells drop 6.95 mV on VDD and 7.81 mV on VSS,
+at the same places and by the same amounts as release 1.1's in run L2, since the drop is set by the tiles.
+
+.. image:: ir_top_vdd_eco1.png
+
+.. image:: ir_top_vss_eco1.png

@@ -28,7 +28,7 @@ and gave SIGNOFF PASS at all four configurations, with every own script of both 
     signoff: signed off
 
 In the same clone `signoff run --release signoff/fpi_tile_eco1.toml` gave SIGNOFF PASS (29 passed, `record`
-among them); the top's `--release` run, `make handoff-eco1`, `make handoff-check-eco1` and the ECO'd top's IR maps
+among them); the top's `--release` run, `make handoff-eco1` and `make handoff-check-eco1`
 are listed under the open items below until their results are recorded.
 
 | stream, 8 contexts | specification | release 1.1, RTL (run L2) | release 1.2 (run M3) | model, 1.1 / 1.2 |
@@ -124,7 +124,8 @@ Open, the one aim of release 1.1 that run L2 missed after the three attempts tha
 Open in release 1.2 (ECO 1, `runs/eco1.rst`):
 
 - The top's `--release` run of ECO 1 was running in run M3's clone when this was written; its result, the
-  hand-off (`make handoff-eco1`, `make handoff-check-eco1`) and the IR maps of the ECO'd top are not recorded.
+  hand-off (`make handoff-eco1`, `make handoff-check-eco1`) are not recorded. The IR maps of both rails are in
+  `runs/eco1.rst` (6.95 mV on VDD, 7.81 mV on VSS, as in release 1.1).
   A dry run of `make handoff-eco1` in the working build made the tile's constraints and stopped, as it should,
   on a sign-off run that had read an older layout.
 
