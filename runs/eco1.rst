@@ -354,8 +354,9 @@ is run M2's: 1 cell added, 11 nets rerouted, setup +45.2 ps, hold +10.4 ps at FF
 cells, cause not traced), 9.23 mW, drop 0.317%.
 
 In the same clone ``signoff run --release signoff/fpi_tile_eco1.toml`` gave
-``SIGNOFF PASS fpi_tile_eco1: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults``. The top's
-``--release`` run had not ended when this record was written.
+``SIGNOFF PASS fpi_tile_eco1: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults`` in 4 minutes,
+and ``signoff run --release signoff/fpi_top_eco1.toml`` gave
+``SIGNOFF PASS fpi_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults`` in 28 minutes.
 
 .. image:: tile_eco1.png
 

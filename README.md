@@ -27,9 +27,14 @@ and gave SIGNOFF PASS at all four configurations, with every own script of both 
     eco-frozen, scan-shift-eco1, reset-x-eco1, flat-timing-eco1, targets-eco1, bench-assert-eco1: pass
     signoff: signed off
 
-In the same clone `signoff run --release signoff/fpi_tile_eco1.toml` gave SIGNOFF PASS (29 passed, `record`
-among them); the top's `--release` run, `make handoff-eco1` and `make handoff-check-eco1`
-are listed under the open items below until their results are recorded.
+In the same clone `signoff run signoff/NAME.toml --release` then gave SIGNOFF PASS at both ECO levels, with the
+`record` check among the passed ones:
+
+    SIGNOFF PASS fpi_tile_eco1: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fpi_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+`make handoff-eco1` and `make handoff-check-eco1` are listed under the open items below until their results are
+recorded.
 
 | stream, 8 contexts | specification | release 1.1, RTL (run L2) | release 1.2 (run M3) | model, 1.1 / 1.2 |
 |---|---|---|---|---|
@@ -123,8 +128,7 @@ Open, the one aim of release 1.1 that run L2 missed after the three attempts tha
 
 Open in release 1.2 (ECO 1, `runs/eco1.rst`):
 
-- The top's `--release` run of ECO 1 was running in run M3's clone when this was written; its result, the
-  hand-off (`make handoff-eco1`, `make handoff-check-eco1`) are not recorded. The IR maps of both rails are in
+- The hand-off (`make handoff-eco1`, `make handoff-check-eco1`) are not recorded. The IR maps of both rails are in
   `runs/eco1.rst` (6.95 mV on VDD, 7.81 mV on VSS, as in release 1.1).
   A dry run of `make handoff-eco1` in the working build made the tile's constraints and stopped, as it should,
   on a sign-off run that had read an older layout.
@@ -224,8 +228,8 @@ tile's sign-off, 65 for the top's and 4 for the own scripts.
 
 Release 1.2 is commit 420c2e6, the commit of run M3, built from a clean checkout and an empty build folder with
 the lock beside it; it is release 1.1's layouts with ECO 1, and `make signoff` of it also rebuilds release 1.1
-(`runs/eco1.rst`, and the top of this file for its figures). Its four verdicts are SIGNOFF PASS, and the tile
-ECO's `--release` run passed; the open items above say what was still running.
+(`runs/eco1.rst`, and the top of this file for its figures). Its four verdicts are SIGNOFF PASS, and both ECO
+levels' `--release` runs passed (29 and 31 checks); the open items above say what was still running.
 
 Release 1.1 is commit ecc1f66, the commit of run L2, built from a clean checkout and an empty build folder with
 the lock beside it (`runs/release_1_1.rst`):
