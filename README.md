@@ -128,7 +128,7 @@ Open, the one aim of release 1.1 that run L2 missed after the three attempts tha
 
 Open in release 1.2 (ECO 1, `runs/eco1.rst`):
 
-- The hand-off (`make handoff-eco1`, `make handoff-check-eco1`) are not recorded. The IR maps of both rails are in
+- The hand-off (`make handoff-eco1`, `make handoff-check-eco1`) is not recorded. The IR maps of both rails are in
   `runs/eco1.rst` (6.95 mV on VDD, 7.81 mV on VSS, as in release 1.1).
   A dry run of `make handoff-eco1` in the working build made the tile's constraints and stopped, as it should,
   on a sign-off run that had read an older layout.
