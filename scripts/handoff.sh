@@ -34,7 +34,8 @@ done
 [ "$missing" -eq 0 ] || exit 1
 
 # Take parasitics and activity only from a sign-off run of this layout
-# The run's report keeps the checksum of the DEF that it read, and the DEF lies beside the GDS.
+# The run's report keeps the checksum of the DEF that it read, and the DEF lies beside the GDS. The DEF is found
+# by its build folder, since an ECO's run also reads the start layout of the level of the same name.
 for file in "$@"; do
   case $file in */final/layout.gds) def=$(dirname "$file")/layout.def ;; esac
 done
@@ -43,7 +44,7 @@ read_sum=$(python3 -c '
 import json, sys
 inputs = json.load(open(sys.argv[1]))["inputs"]
 print(" ".join(value for key, value in inputs.items() if key.endswith(sys.argv[2])))
-' "$signoff/report.json" "$level/final/layout.def")
+' "$signoff/report.json" "$(basename "$(dirname "$(dirname "$def")")")/final/layout.def")
 if [ "$read_sum" != "$def_sum" ]; then
   echo "handoff: the sign-off run in $signoff read another layout than $def (sha256 ${read_sum:-none} against $def_sum)" >&2
   exit 1
