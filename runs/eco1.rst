@@ -358,6 +358,18 @@ In the same clone ``signoff run --release signoff/fpi_tile_eco1.toml`` gave
 and ``signoff run --release signoff/fpi_top_eco1.toml`` gave
 ``SIGNOFF PASS fpi_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults`` in 28 minutes.
 
+``make handoff-eco1`` first stopped: the hand-off script took the checksum of the DEF that the sign-off run read by
+the level's name, and an ECO's run reads release 1.1's layout of the same name too, for its frozen check. Commit
+``aacfbc6`` finds it by the build folder; the clone was fast-forwarded to it (no file that the layouts or the
+sign-off read changed), and then:
+
+.. code-block:: text
+
+   handoff: fpi_tile complete, 18 views in build/handoff_eco1/fpi_tile
+   handoff: fpi_top complete, 18 views in build/handoff_eco1/fpi_top
+   PASS  fpi_top func SS: 1342 port paths in sign-off, 1342 from the hand-off, largest difference 0.001 ps
+   handoff_check: all 8 runs within 1 ps of sign-off at every port path
+
 .. image:: tile_eco1.png
 
 The IR maps of both rails of the ECO'd top from run M3, drawn by ``scripts/ir_map.py`` from its ``ir`` folder as
