@@ -1,6 +1,13 @@
 # Agadir-FPI implementation
 
 LEVELS := fpi_tile fpi_top
+
+# Levels of the 1.1 GHz grade, which lay out release 1.2's RTL anew with the base level's scripts
+GRADE := 1100
+GRADE_LEVELS := fpi_tile_$(GRADE) fpi_top_$(GRADE)
+LAYOUT_LEVELS := $(LEVELS) $(GRADE_LEVELS)
+base_of = $(patsubst %_$(GRADE),%,$(patsubst %_eco1,%,$(1)))
+grade_level = $(filter $(GRADE_LEVELS),$(1))
 LEVEL ?= fpi_tile
 BUILD := build/impl
 FLOW_HOME ?= /opt/orfs/flow
@@ -103,7 +110,7 @@ script_place_fpi_top := flow/top_place.tcl
 script_cts_fpi_top := flow/top_cts.tcl
 script_global_route_fpi_top := flow/top_global_route.tcl
 script_final_fpi_top := flow/top_final.tcl
-script_of = $(or $(script_$(call stage_of,$(1))_$(call level_of,$(1))),$(script_$(call stage_of,$(1))))
+script_of = $(or $(script_$(call stage_of,$(1))_$(call base_of,$(call level_of,$(1)))),$(script_$(call stage_of,$(1))))
 
 level_of = $(word 1,$(subst /, ,$(1)))
 stage_of = $(word 2,$(subst /, ,$(1)))
@@ -112,22 +119,24 @@ stage_files = $(call stage_input,$(1)) $(call script_of,$(1)) flow/open.tcl flow
               flow/$(call level_of,$(1)).tcl constraints/$(call level_of,$(1))_flow.sdc \
               $(call block_libs,$(call level_of,$(1))) $(call block_lefs,$(call level_of,$(1))) \
               $(if $(setup_$(call stage_of,$(1))),$(call block_corner_libs,$(call level_of,$(1)))) \
-              $(setup_$(call stage_of,$(1))) $(LAYOUT_SETTINGS_$(call level_of,$(1)))
+              $(setup_$(call stage_of,$(1))) $(LAYOUT_SETTINGS_$(call level_of,$(1))) \
+              $(if $(call grade_level,$(call level_of,$(1))),$(call grade_base_files,$(call level_of,$(1))))
 
 # Each level's stage files are named in static rules, because make takes no pattern rule twice in one chain,
 # and the top's chain runs through the tile's stages to its views.
-stage_paths = $(foreach level,$(LEVELS),$(foreach stage,$(1),$(BUILD)/$(level)/$(stage)/$(2)))
+stage_paths = $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(1),$(BUILD)/$(level)/$(stage)/$(2)))
 
-$(call stage_paths,$(STAGES) views,inputs.sum): $(BUILD)/%/inputs.sum: $$(call stage_input,$$*) $$(call block_libs,$$(call level_of,$$*)) FORCE
+$(call stage_paths,$(STAGES) views,inputs.sum): $(BUILD)/%/inputs.sum: $$(call stage_input,$$*) $$(call block_libs,$$(call level_of,$$*)) \
+                                                 $$(call layout_settings,$$(call grade_level,$$(call level_of,$$*))) FORCE
 	$(call update_sum,$(call stage_files,$*))
 
 $(call stage_paths,$(STAGES),layout.odb): $(BUILD)/%/layout.odb: $(BUILD)/%/inputs.sum
 	@echo "$(call stage_of,$*) of $(call level_of,$*)"
-	LEVEL=$(call level_of,$*) OUT=$(@D) SDC=constraints/$(call level_of,$*)_flow.sdc \
+	LEVEL=$(call base_of,$(call level_of,$*)) OUT=$(@D) SDC=constraints/$(call level_of,$*)_flow.sdc \
 	NETLIST=$(BUILD)/$(call level_of,$*)/synth/netlist.v \
 	IN_DB=$(if $(before_$(call stage_of,$*)),$(call stage_input,$*)) \
 	BLOCK_LIBS="$(call block_libs,$(call level_of,$*))" BLOCK_LEFS="$(call block_lefs,$(call level_of,$*))" \
-	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS_$(call level_of,$*)) \
+	LAYOUT_SETTINGS=$(call layout_settings,$(call level_of,$*)) \
 	$(LAYOUT) -log $(@D)/stage.log $(call script_of,$*) > /dev/null 2>&1 || (tail -30 $(@D)/stage.log; false)
 	@test -f $@
 
@@ -418,6 +427,66 @@ eco-targets:
 eco-bench-assert: $(ECO_TREE)/applied
 	BENCH_SIMULATE="$(BENCH_SIMULATE)" python3 scripts/bench_assertions.py --suffix _eco1 --jobs $(BENCH_ASSERT_JOBS) \
 	--out $(BENCH_ASSERT_OUT)
+
+# The 1.1 GHz grade
+# Release 1.2's RTL, from the patched tree, is laid out anew at both levels with the base level's stage
+# scripts. Its constraints (constraints/LEVEL_1100_*.sdc) source the base level's and redefine the core clock,
+# and its settings (flow/LEVEL_1100.tcl) hold only what differs from the base level's, each with its reason.
+RTL_fpi_tile_1100 := $(addprefix $(ECO_TREE)/,$(RTL_fpi_tile))
+RTL_fpi_top_1100 := $(addprefix $(ECO_TREE)/,$(RTL_fpi_top))
+BLOCKS_fpi_tile_1100 :=
+BLOCKS_fpi_top_1100 := fpi_tile_1100
+grade_level_files = $(foreach level,$(GRADE_LEVELS),$(BUILD)/$(level)/$(1))
+
+# Files of the base level that a grade's stages read as well
+grade_base_files = flow/$(call base_of,$(1)).tcl constraints/$(call base_of,$(1))_flow.sdc \
+                   constraints/$(call base_of,$(1))_func.sdc $(LAYOUT_SETTINGS_$(call base_of,$(1)))
+
+# Settings that a level's stages source once the design is read: the router's own for a base level, and for a
+# grade level its own settings, then the router's own of its base level
+layout_settings = $(if $(call grade_level,$(1)),$(BUILD)/$(1)/settings.tcl,$(LAYOUT_SETTINGS_$(1)))
+$(call grade_level_files,settings.tcl): $(BUILD)/%/settings.tcl: flow/%.tcl $$(LAYOUT_SETTINGS_$$(call base_of,$$*))
+	@mkdir -p $(@D)
+	printf 'source %s\n' $^ > $@
+
+# A grade's constraints with the base level's file in place of the line that sources it, for the steps that
+# copy the constraints elsewhere
+define grade_constraints
+awk '/^source \[file join \[file dirname \[info script\]\]/ { \
+  file = "constraints/" $$NF; sub(/\]$$/, "", file); \
+  while ((status = (getline line < file)) > 0) print line; \
+  if (status < 0) { print "cannot read " file > "/dev/stderr"; exit 1 }; next } { print }' $(1)
+endef
+
+# Synthesis of the patched RTL at the grade's clock
+$(call grade_level_files,synth/inputs.sum): $(BUILD)/%/synth/inputs.sum: $(ECO_TREE)/applied $$(call block_libs,$$*) FORCE
+	$(call update_sum,$(RTL_$*) constraints/$*_flow.sdc $(call grade_base_files,$*) $(SYNTHESIS_SCRIPT) flow/asap7.tcl \
+	  $(call block_libs,$*),$(SYNTHESIS_EFFORT) $(call synthesis_leak_price,$*))
+
+$(call grade_level_files,synth/netlist.v): $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth/inputs.sum
+	@echo "synthesis of $* from the patched RTL"
+	$(call grade_constraints,constraints/$*_flow.sdc) > $(@D)/flow.sdc
+	LEVEL=$(call base_of,$*) OUT=$(@D) RTL="$(RTL_$*)" SDC=$(@D)/flow.sdc PARAMETERS= \
+	BLOCK_LIBS="$(call block_libs,$*)" THREADS=$(SYNTHESIS_THREADS) EFFORT=$(SYNTHESIS_EFFORT) \
+	LEAK_PRICE=$(call synthesis_leak_price,$*) $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	python3 flow/cell_mix.py $@ --lef $(CELL_LEFS) | tee $(@D)/cell_mix.txt
+synthesis_leak_price = $(or $(SYNTHESIS_LEAK_PRICE_$(1)),$(SYNTHESIS_LEAK_PRICE))
+
+# Views of a grade level, as the base level's are written
+$(call grade_level_files,views/SS.lib): $(BUILD)/%/views/SS.lib: $(BUILD)/%/views/inputs.sum
+	@echo "views of $*"
+	$(call grade_constraints,constraints/$*_flow.sdc) | grep -v '^set_driving_cell' > $(@D)/views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  LEVEL=$(call base_of,$*) OUT=$(@D) SDC=$(@D)/views.sdc NETLIST= IN_DB=$(BUILD)/$*/$(VIEWS_FROM)/layout.odb \
+	  BLOCK_LIBS="$(foreach block,$(BLOCKS_$*),$(BUILD)/$(block)/views/$$corner.lib)" BLOCK_LEFS="$(call block_lefs,$*)" \
+	  CORNERS=$$corner \
+	  $(LAYOUT) -log $(@D)/$$corner.log flow/views.tcl > /dev/null 2>&1 || (tail -30 $(@D)/$$corner.log; false) || exit 1; \
+	done
+	@test -f $@
+
+.PHONY: grade-tile grade-top
+grade-tile: $(BUILD)/fpi_tile_$(GRADE)/final/layout.gds $(BUILD)/fpi_tile_$(GRADE)/views/SS.lib
+grade-top: $(BUILD)/fpi_top_$(GRADE)/final/layout.gds
 
 FORCE:
 

@@ -15,20 +15,26 @@ foreach inst [$block getInsts] {
 }
 puts "cell area at scan size: [format %.1f $cell_area] um2"
 
-# Outline of k steps of 2 rows by 15 sites, which is 1.5:1, nearest to the utilization
-set step_height [expr {2 * $row_height}]
-set step_width [expr {$aspect * $step_height}]
-set best {}
-for {set k 10} {$k < 2000} {incr k} {
-  set die_width [expr {$k * $step_width}]
-  set die_height [expr {$k * $step_height}]
-  set core [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
-  set error [expr {abs($cell_area / $core - $utilization)}]
-  if {$best eq "" || $error < [lindex $best 0]} {
-    set best [list $error $die_width $die_height $core]
+# Outline of k steps of 2 rows by 15 sites, which is 1.5:1, nearest to the utilization, unless the settings
+# fix the die
+if {[info exists die_size]} {
+  lassign $die_size die_width die_height
+  set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
+} else {
+  set step_height [expr {2 * $row_height}]
+  set step_width [expr {$aspect * $step_height}]
+  set best {}
+  for {set k 10} {$k < 2000} {incr k} {
+    set die_width [expr {$k * $step_width}]
+    set die_height [expr {$k * $step_height}]
+    set core [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
+    set error [expr {abs($cell_area / $core - $utilization)}]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $die_width $die_height $core]
+    }
   }
+  lassign $best error die_width die_height core_area
 }
-lassign $best error die_width die_height core_area
 puts [format "outline %.3f x %.3f um, core %.1f um2, starting utilization %.1f%%" \
   $die_width $die_height $core_area [expr {100.0 * $cell_area / $core_area}]]
 initialize_floorplan -site $site \

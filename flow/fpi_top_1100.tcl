@@ -1,0 +1,1 @@
+# Top settings of the 1.1 GHz grade
