@@ -474,7 +474,7 @@ tile ``clk`` pins, clock-tree stage                233 to 236 ps    154 to 157 p
 tiles' registers, mean, clock-tree stage           466 ps
 top's registers, mean, clock-tree stage            406 ps           255 ps
 SRAM clock pins against their aim                  -16 to +6 ps     -3 to +7 ps
-scan hops between leaves in the top's shares       2,074 (9,228 as stitched)
+scan hops between leaves, re-ordered (stitched)    2,074 (9,228)
 ================================================== ================ ================
 
 The derates of 5% on cells and nets widen each register's arrival by 5% of its latency on either side. A path
@@ -932,6 +932,124 @@ top ``handbacks``            back-to-back hand-backs with the pool full and ever
 The RTL's assertions cover the take of a record with a follow-up grant behind it, the receiver's beats, the
 follow-up requests, the void returns and the credit limit. ``make eco-bench-assert`` runs every run of the
 ECO's benches and of the release 1.1 benches on the patched RTL with them.
+
+
+The 1.1 GHz grade
+=================
+
+The 1.1 GHz grade is release 1.2's design for a faster product: the same RTL (release 1.1's with ECO 1's patch),
+the same ports, tile outline, pins and pin order, top outline, port positions, macro placement and spine
+floorplan, laid out anew at both levels with the core clock at 0.909 ns. It drops into the same slot of the chip.
+The corner (SS, 0.63 V, 100 C), the 5% OCV, the uncertainties (30 ps setup, 8 ps hold), hold at FF, the external
+delays at the top's ports, scan shift at 100 MHz and every other target stay those of the 1.0 GHz design. Release
+1.2 itself stays as built. Its sign-off at SS left +45.2 ps in the tile, +38.1 ps in the top and +26.0 ps flat (run
+M3), so it would run at about 1.05 GHz, and every path class below loses 91 ps of a whole cycle or 45.5 ps of a
+half cycle at the grade's clock.
+
+The grade's levels are ``fpi_tile_1100`` and ``fpi_top_1100``. Their constraints read the 1.0 GHz ones and redefine
+only the core clock (and in the tile the half-cycle port budgets), and their layout settings hold only what differs
+from the 1.0 GHz level's, each with its reason. Their limits are the 1.0 GHz design's with the period at 0.909 ns.
+
+Budgets at 0.909 ns
+-------------------
+
+A tile's ports keep half a cycle on each side of the boundary, 454.5 ps. The top's port paths keep the external
+delays, so the time inside the block shrinks by the whole 91 ps.
+
+============================================ ========== ============ =========================================
+path                                         1.0 GHz    1.1 GHz      at 1.1 GHz, after 30 ps of uncertainty
+                                                                     and 5% OCV on the port register's latency
+============================================ ========== ============ =========================================
+tile port, inside the tile                   500 ps     454.5 ps     about 413 ps (latency about 220 ps)
+load stream into the top (500 ps outside)    500 ps     409 ps       about 354 ps (latency about 490 ps)
+query stream into the top (400 ps outside)   600 ps     509 ps       about 454 ps
+result stream out of the top (450 ps)        550 ps     459 ps       about 404 ps
+reset, status and scan ports (500 ps)        500 ps     409 ps       about 354 ps
+============================================ ========== ============ =========================================
+
+The reset, status and scan ports keep the 500 ps outside that the 1.0 GHz design gives them, because the grade's
+limits keep it.
+
+The node fetch keeps its three cycles from the request register to the lanes (section `Fetch pipeline`_), 2.73 ns
+against the architecture's bound of five cycles (4.55 ns). Its two boundary crossings each give half a cycle to the
+top. With the bank's view (218 ps clock-to-output, 50 ps setup and hold) and the 10% derate of a macro with only a
+typical view, the wires and the write mux at the top keep:
+
+================================================ ============ ============ ============ ============
+path outside the tile                            request      read data    request      read data
+                                                 1.0 GHz      1.0 GHz      1.1 GHz      1.1 GHz
+================================================ ============ ============ ============ ============
+half a cycle                                     500 ps       500 ps       454.5 ps     454.5 ps
+setup uncertainty                                30 ps        30 ps        30 ps        30 ps
+macro setup, derated                             55 ps        -            55 ps        -
+macro clock-to-output, derated                   -            240 ps       -            240 ps
+SRAM clocked before the tile's registers, SS     50 ps        -50 ps       50 ps        -50 ps
+derates on the uncommon clock paths, SS          50 ps        50 ps        50 ps        50 ps
+left for wires and the write mux                 315 ps       230 ps       269.5 ps     184.5 ps
+================================================ ============ ============ ============ ============
+
+The derates on the clock paths do not shrink with the period. A path between the top's registers or an SRAM and a
+tile's registers has no common clock path below the root buffer, and both ends sit about 490 ps from ``clk`` at
+SS, so 5% on each side costs about 50 ps, 5.5% of the grade's period against 5% of release 1.2's. Inside a tile
+the common path reaches the leaf buffers' parents, and the derates cost about 10 ps.
+
+The feature macros' read data reaches the blend's registers in a whole cycle: 909 ps less 30 ps of uncertainty,
+240 ps of derated clock-to-output and about 25 ps of OCV, plus the macro's 50 ps lead, leaves about 664 ps of
+wire and logic (755 ps at 1.0 GHz).
+
+The prune decision stays one cycle (cycle t of the fetch pipeline), in which the scheduler picks a context, the
+context compares its top stack entry's 26-bit bound against its third-best distance, and the request register
+loads. Cycle 5 of the resume walker makes the same compare inside a four-term difference. Both must meet 879 ps
+with the flops' clock-to-output and setup.
+
+Hold stays at FF with 8 ps of uncertainty. The grade's trees are built anew, so release 1.2's hold figures (tile
++10.4 ps, top +13.5 ps, flat +12.1 ps at FF) do not carry over. Each level repairs hold at SS and FF with the 1.0
+GHz margins (10 ps at the clock-tree stage, 15 ps at global route), and the tile keeps its margin because hold
+inside a tile reads 4 to 6 ps worse in flat timing than alone. The SRAMs' 50 ps of hold at every corner is met, as
+in release 1.2, mostly by the taps that clock each SRAM before the top's registers.
+
+Power and drop
+--------------
+
+Dynamic power follows the clock, and leakage does not. On the power-virus window at TT release 1.2 drew 9.23 mW in
+the tile and 157.7 mW in the whole block (run M3). Leakage was 0.2% of the tile's power at TT in its first routed
+run, with 3% SLVT cells, and an SLVT cell leaks much more than an RVT one, so even with several times the SLVT
+cells it stays a few percent. The grade is therefore expected at about 10.2 mW a tile and 174 mW for the block. The
+static drop is linear in the current, so the tile's worst rail goes from 0.317% to about 0.35% of its 0.8% share
+and the top's from 1.116% to about 1.23% of its 1.6% share. No change to the grid or the bumps is planned.
+
+Implementation plan
+-------------------
+
+Both levels run the 1.0 GHz flow's stages, with the differences below. Placed timing at SS, with scan flops, clock
+gates, OCV and uncertainty in, must come within about 5% of the period (45 ps) at each level, and in flat timing,
+before a level goes on to its clock tree and routing.
+
+============================= ============================================== ==============================================
+item                          tile                                           top
+============================= ============================================== ==============================================
+synthesis                     patched RTL at 0.909 ns, the 1.0 GHz effort     patched RTL at 0.909 ns against the grade
+                              and leakage price                               tile's views, the same settings
+outline                       release 1.2's 98.82 x 65.88 um, fixed in the    unchanged (the floorplan script fixes the die,
+                              settings, since the floorplan would otherwise   ports, macros and spine)
+                              size it from the grade's synthesized area
+SLVT cells                    spent by the repairs on the missing paths       the same, on top of the clock trees' SLVT
+                              only; aim at most 20% after routing             buffers (11.4% in release 1.2); aim at most
+                                                                              22% after routing
+clock tree                    the 1.0 GHz tree, skew aim 40 ps, latency       the same four parts; the tiles' insertion
+                              about 220 ps at SS                              comes from the grade tile's views, and the
+                                                                              stage aligns the top's registers to it
+placement and repair margins  density 0.66; setup margin 10 ps; hold 10 ps    the 1.0 GHz top's
+                              at the tree stage and 15 ps at global route
+============================= ============================================== ==============================================
+
+The SLVT share is counted after each stage by the flow's cell-mix report and held to 28% of cells at each level by
+``make targets``. If a level passes its aim, the repairs' threshold swaps are limited before the flow goes on.
+Synthesis at 0.909 ns left the tile's carry chain of the distance lanes' 26-bit add and the merge's comparisons
+behind the 108-load select of ``lane_context`` as its worst paths (-41.5 ps and -38.7 ps against synthesis's own
+wire estimate), and release 1.2's routed tile has its worst setup endpoints on ``u_merge.ahead_q``. These two
+classes are the first to read after placement. A path that the implementation cannot close is recorded with the
+RTL change that would close it, for a later release, since the grade changes no RTL.
 
 
 Implementation status

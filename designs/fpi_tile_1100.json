@@ -1,0 +1,72 @@
+{
+  "top": "fpi_tile",
+  "files": [
+    "build/eco1/tree/rtl/common/fpi_pkg.sv",
+    "build/eco1/tree/rtl/common/fpi_clock_gate.sv",
+    "build/eco1/tree/rtl/tile/fpi_tile_squarer.sv",
+    "build/eco1/tree/rtl/tile/fpi_tile_distance_lane.sv",
+    "build/eco1/tree/rtl/tile/fpi_tile_merge.sv",
+    "build/eco1/tree/rtl/tile/fpi_tile_descent.sv",
+    "build/eco1/tree/rtl/tile/fpi_tile_context.sv",
+    "build/eco1/tree/rtl/tile/fpi_tile_context_table.sv",
+    "build/eco1/tree/rtl/tile/fpi_tile_scheduler.sv",
+    "build/eco1/tree/rtl/tile/fpi_tile_fetch_port.sv",
+    "build/eco1/tree/rtl/tile/fpi_tile_dispatch_rx.sv",
+    "build/eco1/tree/rtl/tile/fpi_tile_handback_tx.sv",
+    "build/eco1/tree/rtl/tile/fpi_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "fpi_tile_eco1_tb",
+    "files": [
+      "build/eco1/tree/tb/tile/fpi_tile_eco1_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/tile"
+    ],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=virus",
+      "+test=search",
+      "+test=few",
+      "+test=deep",
+      "+test=edges",
+      "+test=err_overflow",
+      "+test=err_loop",
+      "+test=err_row63",
+      "+test=reset_idle",
+      "+test=reset_traffic",
+      "+test=reset_pulse",
+      "+test=protocol"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco1/tree/model/generate_cases.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fpi_tile_1100.tcl",
+    "sdc": [
+      "constraints/fpi_tile_1100_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
