@@ -488,6 +488,38 @@ $(call grade_level_files,views/SS.lib): $(BUILD)/%/views/SS.lib: $(BUILD)/%/view
 grade-tile: $(BUILD)/fpi_tile_$(GRADE)/final/layout.gds $(BUILD)/fpi_tile_$(GRADE)/views/SS.lib
 grade-top: $(BUILD)/fpi_top_$(GRADE)/final/layout.gds
 
+# Netlists of the grade's routed levels, with their scan chains
+$(call grade_level_files,netlist/netlist.v): $(BUILD)/%/netlist/netlist.v: $(BUILD)/%/final/layout.odb flow/netlist.tcl \
+                                              $(BUILD)/%/settings.tcl
+	@mkdir -p $(@D)
+	LEVEL=$(call base_of,$*) OUT=$(@D) SDC=constraints/$*_flow.sdc NETLIST= IN_DB=$< \
+	BLOCK_LIBS="$(call block_libs,$*)" BLOCK_LEFS="$(call block_lefs,$*)" LAYOUT_SETTINGS=$(call layout_settings,$*) \
+	$(LAYOUT) -log $(@D)/netlist.log flow/netlist.tcl > /dev/null 2>&1 || (tail -20 $(@D)/netlist.log; false)
+	@test -f $@
+
+# The project's own scripts on the grade
+GRADE_FLAT_OUT := build/flat_timing_$(GRADE)
+grade_tile := $(BUILD)/fpi_tile_$(GRADE)
+grade_top := $(BUILD)/fpi_top_$(GRADE)
+.PHONY: grade-scan-shift grade-reset-x grade-flat-timing grade-targets grade-bench-assert
+grade-scan-shift: $(call grade_level_files,netlist/netlist.v)
+	SIMULATE="$(SIMULATE)" python3 scripts/scan_shift.py fpi_tile --netlist $(grade_tile)/netlist/netlist.v \
+	--out $(grade_tile)/scan-shift
+	SIMULATE="$(SIMULATE)" python3 scripts/scan_shift.py fpi_top --netlist $(grade_top)/netlist/netlist.v \
+	--block $(grade_tile)/netlist/netlist.v --out $(grade_top)/scan-shift
+grade-reset-x: $(call grade_level_files,synth/netlist.v) $(grade_tile)/netlist/netlist.v
+	SIMULATE="$(SIMULATE)" python3 scripts/reset_four_state.py fpi_tile --netlist $(grade_tile)/synth/netlist.v \
+	--out $(grade_tile)/reset-x
+	SIMULATE="$(SIMULATE)" python3 scripts/reset_four_state.py fpi_top --netlist $(grade_top)/synth/netlist.v \
+	--block $(grade_tile)/netlist/netlist.v --out $(grade_top)/reset-x
+grade-flat-timing:
+	$(MAKE) flat-timing FLAT_TILE_DB=$(grade_tile)/final/layout.odb FLAT_TOP_DB=$(grade_top)/final/layout.odb \
+	FLAT_OUT=$(GRADE_FLAT_OUT) FLAT_GRADE=_$(GRADE)
+grade-targets:
+	$(MAKE) targets FLAT_TILE_DB=$(grade_tile)/final/layout.odb FLAT_TOP_DB=$(grade_top)/final/layout.odb \
+	TARGETS_TILE_FLOORPLAN_DB=$(grade_tile)/floorplan/layout.odb TARGETS_ABSTRACT=$(grade_tile)/views/abstract.lef \
+	FLAT_OUT=$(GRADE_FLAT_OUT)
+
 FORCE:
 
 # Tests of the continuous integration
@@ -587,7 +619,7 @@ flat-timing:
 	python3 scripts/flat_timing.py --layout "$(LAYOUT)" --out $(FLAT_OUT) \
 	--tile-db "$(FLAT_TILE_DB)" --top-db "$(FLAT_TOP_DB)" \
 	--tile-netlist "$(FLAT_TILE_NETLIST)" --top-netlist "$(FLAT_TOP_NETLIST)" \
-	--tile-spef $(FLAT_TILE_SPEF) --top-spef $(FLAT_TOP_SPEF)
+	--tile-spef $(FLAT_TILE_SPEF) --top-spef $(FLAT_TOP_SPEF) $(if $(FLAT_GRADE),--grade $(FLAT_GRADE))
 
 # Floorplan and cell targets that sign-off does not measure
 # The levels' databases and netlists are those of the flat timing, the outline is the tile's floorplan.
@@ -680,8 +712,9 @@ handoff-check:
 	--signoff-suffix "$(HANDOFF_SUFFIX)" --out $(HANDOFF_CHECK_OUT)
 
 # Whole sign-off of both levels from a clean checkout, and the project's own scripts
-# It takes about two hours and runs outside the continuous integration. Each step's log and result stay in
-# SIGNOFF_OUT, and SIGNOFF_STEPS reruns some of them, for example SIGNOFF_STEPS="flat-timing targets".
+# make signoff builds release 1.3, the 1.1 GHz grade, and make signoff-1.2 releases 1.1 and 1.2 at 1.0 GHz with
+# ECO 1. Each takes about two hours and runs outside the continuous integration. Each step's log and result stay
+# in SIGNOFF_OUT, and SIGNOFF_STEPS reruns some of them, for example SIGNOFF_STEPS="flat-timing-1100".
 # SIGNOFF_CHECKS limits the sign-off command to some checks, which never gives a level a full verdict.
 SIGNOFF_OUT ?= build/signoff
 # The top's DRC runs one window a core, and at 4 cores its 249 windows ran one or two at a time; at 14 the
@@ -689,9 +722,12 @@ SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= $(shell nproc)
 SIGNOFF_STEPS ?=
 SIGNOFF_CHECKS ?=
-.PHONY: signoff signoff-summary
+SIGNOFF_RELEASE ?= 1.3
+.PHONY: signoff signoff-1.2 signoff-summary
 signoff:
-	python3 scripts/signoff_all.py --build $(BUILD) --out $(SIGNOFF_OUT) --jobs $(SIGNOFF_JOBS) \
+	python3 scripts/signoff_all.py --release $(SIGNOFF_RELEASE) --build $(BUILD) --out $(SIGNOFF_OUT) --jobs $(SIGNOFF_JOBS) \
 	$(if $(SIGNOFF_STEPS),--only $(SIGNOFF_STEPS)) $(if $(SIGNOFF_CHECKS),--checks $(SIGNOFF_CHECKS))
+signoff-1.2:
+	$(MAKE) signoff SIGNOFF_RELEASE=1.2
 signoff-summary:
-	python3 scripts/signoff_all.py --build $(BUILD) --out $(SIGNOFF_OUT) --summary
+	python3 scripts/signoff_all.py --release $(SIGNOFF_RELEASE) --build $(BUILD) --out $(SIGNOFF_OUT) --summary

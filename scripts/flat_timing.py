@@ -132,8 +132,19 @@ def main():
     parser.add_argument("--top-spef", nargs="*", default=[], metavar="CORNER=FILE")
     parser.add_argument("--corners", nargs="*", default=CORNERS)
     parser.add_argument("--modes", nargs="*", default=MODES)
+    parser.add_argument("--grade", default="", help="suffix of a grade's constraints, such as _1100")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
+
+    # A grade's own constraints of the core clock, while scan shift keeps the base design's
+    global TILE_SDC
+    if args.grade:
+        MODE_SDC["func"] = f"constraints/fpi_top{args.grade}_func.sdc"
+        MODE_SDC["scan_core"] = f"constraints/fpi_top{args.grade}_flow.sdc"
+        TILE_SDC = f"constraints/fpi_tile{args.grade}_func.sdc"
+        for path in (MODE_SDC["func"], MODE_SDC["scan_core"], TILE_SDC):
+            if not os.path.isfile(path):
+                raise SystemExit(f"grade {args.grade}: no constraints {path}")
 
     # Netlists and parasitics of both levels
     tile = prepare_level(args, "fpi_tile", args.tile_db, args.tile_netlist, dict(entry.split("=", 1) for entry in args.tile_spef))

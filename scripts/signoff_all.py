@@ -9,7 +9,11 @@ import subprocess
 import sys
 import time
 
-LEVELS = ["fpi_tile", "fpi_top", "fpi_tile_eco1", "fpi_top_eco1"]
+# Levels of each release that the run builds and signs off
+RELEASE_LEVELS = {
+    "1.3": ["fpi_tile_1100", "fpi_top_1100"],
+    "1.2": ["fpi_tile", "fpi_top", "fpi_tile_eco1", "fpi_top_eco1"],
+}
 PENDING = "signoff/pending"
 
 
@@ -22,6 +26,8 @@ def steps_of(args):
     else:
         # Record each whole run in runs/signoff.csv, as the project's history of verdicts
         signoff += ["--record"]
+    if args.release == "1.3":
+        return grade_steps(args, make, signoff)
     final = ["NETLIST_STAGE=final"]
     return [
         ("build-fpi_tile", make + ["route-tile"], []),
@@ -52,12 +58,34 @@ def steps_of(args):
     ]
 
 
+def grade_steps(args, make, signoff):
+    """Release 1.3: the 1.1 GHz grade of release 1.2's RTL, laid out anew at both levels"""
+    return [
+        ("build-fpi_tile_1100", make + ["grade-tile"], []),
+        ("build-fpi_top_1100", make + ["grade-top"], ["build-fpi_tile_1100"]),
+        ("signoff-fpi_tile_1100", signoff + ["signoff/fpi_tile_1100.toml", "--out", level_out(args, "fpi_tile_1100")],
+         ["build-fpi_tile_1100"]),
+        ("signoff-fpi_top_1100", signoff + ["-D", f"signoff={args.out}", "signoff/fpi_top_1100.toml",
+                                            "--out", level_out(args, "fpi_top_1100")], ["build-fpi_top_1100"]),
+        ("scan-shift-1100", make + ["grade-scan-shift"], ["build-fpi_top_1100"]),
+        ("reset-x-1100", make + ["grade-reset-x"], ["build-fpi_top_1100"]),
+        ("flat-timing-1100", make + ["grade-flat-timing"], ["build-fpi_top_1100"]),
+        ("targets-1100", make + ["grade-targets"], ["build-fpi_top_1100"]),
+        ("bench-assert-1100", make + ["grade-bench-assert", f"BENCH_ASSERT_OUT={os.path.join(args.out, 'bench-assert-1100')}"], []),
+    ]
+
+
 def level_out(args, level):
     return os.path.join(args.out, level)
 
 
+def books(args, name):
+    """Folder or file of the run's own bookkeeping, apart for each release"""
+    return os.path.join(args.out, name if args.release == "1.3" else f"{name}-{args.release}")
+
+
 def status_path(args, name):
-    return os.path.join(args.out, "steps", f"{name}.json")
+    return os.path.join(books(args, "steps"), f"{name}.json")
 
 
 def record(args, name, status, seconds, log, reason=""):
@@ -75,8 +103,8 @@ def read_step(args, name):
 
 
 def run_steps(args, steps):
-    os.makedirs(os.path.join(args.out, "steps"), exist_ok=True)
-    os.makedirs(os.path.join(args.out, "logs"), exist_ok=True)
+    os.makedirs(books(args, "steps"), exist_ok=True)
+    os.makedirs(books(args, "logs"), exist_ok=True)
     passed = set()
     for name, command, needs in steps:
         if args.only and name not in args.only:
@@ -84,7 +112,7 @@ def run_steps(args, steps):
             if step and step["status"] == "pass":
                 passed.add(name)
             continue
-        log = os.path.join(args.out, "logs", f"{name}.log")
+        log = os.path.join(books(args, "logs"), f"{name}.log")
 
         # Fail a step whose inputs did not build, without running it on stale files
         missing = [need for need in needs if need not in passed]
@@ -157,7 +185,7 @@ def summary(args, steps):
     lines = ["sign-off summary"]
     holds = True
     signed = True
-    for level in LEVELS:
+    for level in RELEASE_LEVELS[args.release]:
         verdict, held, text = level_verdict(args, level)
         holds = holds and held
         signed = signed and verdict == "PASS"
@@ -189,7 +217,7 @@ def summary(args, steps):
 
     lines.append("signoff: signed off" if signed else "signoff: not signed off")
     os.makedirs(args.out, exist_ok=True)
-    with open(os.path.join(args.out, "summary.txt"), "w") as file:
+    with open(books(args, "summary") + ".txt", "w") as file:
         file.write("\n".join(lines) + "\n")
     print()
     print("\n".join(lines))
@@ -205,6 +233,8 @@ def main():
     parser.add_argument("--only", nargs="*", help="run these steps alone and keep the others' last results")
     parser.add_argument("--checks", help="sign-off checks to run, which leaves each level's verdict partial")
     parser.add_argument("--summary", action="store_true", help="summarize the last results without running")
+    parser.add_argument("--release", choices=sorted(RELEASE_LEVELS), default="1.3",
+                        help="1.3 builds the 1.1 GHz grade, 1.2 releases 1.1 and 1.2 at 1.0 GHz")
     args = parser.parse_args()
     steps = steps_of(args)
     names = [name for name, _, _ in steps]
