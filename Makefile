@@ -519,6 +519,9 @@ grade-targets:
 	$(MAKE) targets FLAT_TILE_DB=$(grade_tile)/final/layout.odb FLAT_TOP_DB=$(grade_top)/final/layout.odb \
 	TARGETS_TILE_FLOORPLAN_DB=$(grade_tile)/floorplan/layout.odb TARGETS_ABSTRACT=$(grade_tile)/views/abstract.lef \
 	FLAT_OUT=$(GRADE_FLAT_OUT)
+grade-bench-assert: $(ECO_TREE)/applied
+	BENCH_SIMULATE="$(BENCH_SIMULATE)" python3 scripts/bench_assertions.py --suffix _eco1 --jobs $(BENCH_ASSERT_JOBS) \
+	--out $(BENCH_ASSERT_OUT)
 
 FORCE:
 
