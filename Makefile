@@ -652,8 +652,9 @@ stage_files += $(if $(filter views,$(call stage_of,$(1))),$(foreach block,$(BLOC
 HANDOFF ?= $(patsubst %/,%,$(dir $(BUILD)))/handoff
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_MODES := func shift
-# Levels of the hand-off: release 1.1's, or with HANDOFF_SUFFIX=_eco1 the ECO'd ones under the same names
-HANDOFF_SUFFIX ?=
+# Levels of the hand-off: the 1.1 GHz grade's, or with HANDOFF_SUFFIX=_eco1 release 1.2's ECO'd levels and with
+# an empty HANDOFF_SUFFIX release 1.1's, each under the design's level names
+HANDOFF_SUFFIX ?= _$(GRADE)
 HANDOFF_LEVELS = $(addsuffix $(HANDOFF_SUFFIX),$(LEVELS))
 handoff_level_files = $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/$(1))
 handoff_spef = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(corner).spef)
@@ -666,9 +667,9 @@ endef
 # They are resolved in the timer that sign-off runs, on the DEF that it reads, because the register nearest
 # the mean clock arrival can change with the last digit of an arrival.
 HANDOFF_TIMER ?= openroad -threads 4 -no_splash -exit
-handoff_sdc_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/handoff/sdc/$(call eco_base,$(1))_$(mode)_$(corner).sdc))
-handoff_sdc_inputs = $(BUILD)/$(1)/final/layout.def $(call handoff_spef,$(1)) \
-                     $(foreach mode,$(HANDOFF_MODES),constraints/$(call eco_base,$(1))_$(mode).sdc) scripts/handoff_sdc.py scripts/handoff_sdc.tcl \
+handoff_sdc_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/handoff/sdc/$(call base_of,$(1))_$(mode)_$(corner).sdc))
+handoff_sdc_inputs = $(BUILD)/$(1)/final/layout.def $(call handoff_spef,$(1)) $(if $(call grade_level,$(1)),constraints/$(1)_func.sdc) \
+                     $(foreach mode,$(HANDOFF_MODES),constraints/$(call base_of,$(1))_$(mode).sdc) scripts/handoff_sdc.py scripts/handoff_sdc.tcl \
                      flow/asap7.tcl $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/abstract.lef \
                      $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(block)/views/$(corner).lib))
 
@@ -677,7 +678,8 @@ $(call handoff_level_files,handoff/sdc/inputs.sum): $(BUILD)/%/handoff/sdc/input
 	$(call update_sum,$(call handoff_sdc_inputs,$*),$(HANDOFF_TIMER))
 
 $(call handoff_level_files,handoff/sdc/done): $(BUILD)/%/handoff/sdc/done: $(BUILD)/%/handoff/sdc/inputs.sum
-	python3 scripts/handoff_sdc.py $(call eco_base,$*) --timer "$(HANDOFF_TIMER)" --def $(BUILD)/$*/final/layout.def \
+	python3 scripts/handoff_sdc.py $(call base_of,$*) --timer "$(HANDOFF_TIMER)" --def $(BUILD)/$*/final/layout.def \
+	$(if $(call grade_level,$*),--constraints func=constraints/$*_func.sdc) \
 	--spef $(HANDOFF_SIGNOFF)/$*/parasitics/CORNER.spef \
 	$(foreach block,$(BLOCKS_$*),--block-lib $(BUILD)/$(block)/views/CORNER.lib --block-lef $(BUILD)/$(block)/views/abstract.lef) \
 	--modes $(HANDOFF_MODES) --corners $(VIEW_CORNERS) --work $(@D)/work --out $(@D)
@@ -693,12 +695,18 @@ $(call handoff_level_files,handoff/inputs.sum): $(BUILD)/%/handoff/inputs.sum: $
 	$(call require_signoff,$(call handoff_signoff,$*),$*)
 	$(call update_sum,$(call handoff_files,$*) $(call handoff_signoff,$*) scripts/handoff.sh)
 
-$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(call eco_base,$(level))/SHA256SUMS): $(HANDOFF)/%/SHA256SUMS: \
+$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(call base_of,$(level))/SHA256SUMS): $(HANDOFF)/%/SHA256SUMS: \
   $(BUILD)/%$(HANDOFF_SUFFIX)/handoff/inputs.sum
 	bash scripts/handoff.sh $* $(@D) $(HANDOFF_SIGNOFF)/$*$(HANDOFF_SUFFIX) $(call handoff_files,$*$(HANDOFF_SUFFIX))
 
-.PHONY: handoff views-handoff handoff-eco1 handoff-check-eco1
-handoff views-handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(call eco_base,$(level))/SHA256SUMS)
+.PHONY: handoff views-handoff handoff-eco1 handoff-check-eco1 handoff-1.1 handoff-check-1.1
+handoff views-handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(call base_of,$(level))/SHA256SUMS)
+
+# Hand-off of release 1.1
+handoff-1.1:
+	$(MAKE) handoff HANDOFF_SUFFIX= HANDOFF=$(HANDOFF)_1.1
+handoff-check-1.1:
+	$(MAKE) handoff-check HANDOFF_SUFFIX= HANDOFF=$(HANDOFF)_1.1 HANDOFF_CHECK_OUT=$(HANDOFF_CHECK_OUT)_1.1
 
 # Hand-off of release 1.2 from the ECO'd levels, under the design's level names
 handoff-eco1:

@@ -15,6 +15,7 @@ TITLES = {"fpi_tile": "Search tile", "fpi_top": "Top"}
 MODE_NAMES = {"func": "functional mode", "shift": "scan shift mode"}
 
 SOURCE_LINE = re.compile(r"^\s*source\s+(\S+)\s*$")
+BESIDE_LINE = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$")
 ARRIVAL_LINE = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 BUDGET_LINE = re.compile(r"^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\S+)\s+(.+)$")
 CLOCK_LINE = re.compile(r"^\s*create_clock\s.*-name\s+(\w+)\s")
@@ -25,14 +26,47 @@ class ConstraintError(Exception):
     pass
 
 
-def parse(path):
-    """Split the mode's SDC into plain lines and port budgets that count from a clock arrival."""
+def expand(path):
+    """The SDC's lines with each file that it sources from its own folder put in place, as (where, line)."""
     with open(path) as file:
         lines = file.read().splitlines()
+    expanded = []
+    for number, line in enumerate(lines, 1):
+        beside = BESIDE_LINE.match(line)
+        if beside:
+            expanded += expand(os.path.join(os.path.dirname(path), beside.group(1)))
+        else:
+            expanded.append((f"{path}:{number}", line))
+    return expanded
+
+
+def merge_clocks(lines):
+    """Keep one definition of a clock that a grade's SDC defines anew, the last one, in the first one's place."""
+    last = {}
+    for index, (where, line) in enumerate(lines):
+        clock = CLOCK_LINE.match(line)
+        if clock and "-add" not in line.split():
+            last[clock.group(1)] = index
+    merged = []
+    placed = set()
+    for index, (where, line) in enumerate(lines):
+        clock = CLOCK_LINE.match(line)
+        if clock and "-add" not in line.split():
+            name = clock.group(1)
+            if name in placed:
+                continue
+            placed.add(name)
+            where, line = lines[last[name]]
+        merged.append((where, line))
+    return merged
+
+
+def parse(path):
+    """Split the mode's SDC into plain lines and port budgets that count from a clock arrival."""
+    lines = merge_clocks(expand(path))
     arrivals = {}
     entries = []
-    for number, line in enumerate(lines, 1):
-        where = f"{path}:{number}"
+    for where, line in lines:
         source = SOURCE_LINE.match(line)
         if source:
             if os.path.basename(source.group(1)) != "sdc.tcl":
@@ -172,6 +206,8 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the timer's runs")
     parser.add_argument("--out", required=True, help="folder for the constraints")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--constraints", action="append", default=[], metavar="MODE=FILE",
+                        help="a mode's constraints in place of constraints/LEVEL_MODE.sdc, such as a grade's")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)
@@ -184,8 +220,9 @@ def main():
     # Read each mode's own constraints
     sources = {}
     try:
+        given = dict(entry.split("=", 1) for entry in arguments.constraints)
         for mode in arguments.modes:
-            path = f"constraints/{arguments.level}_{mode}.sdc"
+            path = given.get(mode, f"constraints/{arguments.level}_{mode}.sdc")
             sources[mode] = (path, parse(path))
     except (ConstraintError, OSError) as error:
         sys.exit(f"handoff_sdc: {error}")
