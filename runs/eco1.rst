@@ -268,9 +268,9 @@ R2      commit e79bc39: each repair only where its side   40               1,090
 R2b     R2 with the router's own mending of markers       40               3,310 faults after four calls, in
         after each call (a scratch run, not committed)                     the scratch build
 R3      commit 7c1f79d: the router's own repair of a      24 added, 16     0 faults, 0 pins over the slew
-        routed layout, which repairs, routes and extracts resized          limit, +26.7 ps at SS, +14.4 ps
-        each round and takes back a round that does not                   at FF, in under a minute
-        gain (``tools/eco1_repair.tcl``)
+        routed layout, which repairs, routes and          resized          limit, +26.7 ps at SS, +14.4 ps
+        extracts each round and takes back a round                         at FF, in under a minute
+        that does not gain (``tools/eco1_repair.tcl``)
 ======= ================================================= ================ =====================================
 
 On R3's layout, the checks of the sign-off command that had failed in run M2 and the frozen, power, drop and clock
@@ -351,7 +351,8 @@ own cells 18.30 mW (17.93: clock 3.84, combinational 8.38, sequential 6.07), dro
 2,435 moved (each listed under ``except``) and 44,900 nets rerouted. Skew and latency grew because the full
 reroute and the repairs load the frozen tree's leaves differently; both stay inside their limits. The tile's ECO
 is run M2's: 1 cell added, 11 nets rerouted, setup +45.2 ps, hold +10.4 ps at FF (+11.5; the same port path and
-cells, cause not traced), 9.23 mW, drop 0.317%.
+cells, traced below), 9.23 mW, drop 0.317%. The worst setup paths through ECO 1's own logic at sign-off were not
+recorded in run M3; the 1.1 GHz grade's record names them for that grade (``runs/grade_1100.rst``).
 
 In the same clone ``signoff run --release signoff/fpi_tile_eco1.toml`` gave
 ``SIGNOFF PASS fpi_tile_eco1: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults`` in 4 minutes,
@@ -379,3 +380,31 @@ at the same places and by the same amounts as release 1.1's in run L2, since the
 .. image:: ir_top_vdd_eco1.png
 
 .. image:: ir_top_vss_eco1.png
+
+
+Hold loss of the tile's ECO
+---------------------------
+
+Run N1, a rebuild of releases 1.1 and 1.2 from commit ``9757373`` in a fresh clone (``runs/grade_1100.rst``),
+reproduces both figures. Sign-off's timing group on release 1.1's tile (``signoff run -j 2 signoff/fpi_tile.toml
+--only timing``) gives +11.545 ps of hold at FF and on release 1.2's tile +10.368 ps, both on ``disp_data[7]`` into
+``u_dispatch.beat[7]``. The path itself is the same in both: the port driver (19.190 ps), the hold buffer
+``hold2530`` (21.823 ps), the wire to the D pin (0.032 ps) and the capture clock at ``u_dispatch.beat[7]``
+(131.018 ps through ``clkbuf_leaf_17``, ``23`` and ``35``), none of them on a net that the ECO rerouted or whose
+extraction changed. The loss comes from the port budget's reference register, the register nearest the mean
+clock arrival, midway between early and late. In release 1.1's run that was
+``u_contexts.g_context[5].u_context.depth[3]``, 1.03 fs from the mean of 123.7134 ps, with
+``g_lane[0].u_lane.g_square[2].u_squarer.cross_product[9]`` second at 1.65 fs. The ECO rerouted ``net1126``,
+which runs beside ``clknet_leaf_19_clk``, the clock net that feeds ``depth[3]`` through ``clkbuf_leaf_27`` and
+context 5's clock gate. Their coupling fell from 32.3 to 3.9 aF in sign-off's extraction, the net's capacitance
+from 4.3032 to 4.2908 fF, and the midway arrival at ``depth[3]`` by 4.8 fs. ``cross_product[9]`` then became the
+nearest register (1.22 fs) and the reference pin of every port budget at FF. The two registers agree in their
+midway arrival to within 0.6 fs but not in their early arrival (113.841 against 112.664 ps), because their early
+and late arrivals lie 19.7 and 22.1 ps apart. A minimum input delay starts at the reference register's early
+arrival, so ``disp_data[7]`` arrives 1.177 ps earlier and its hold slack falls by exactly that. At SS both runs keep
+the same reference register (``g_lane[1].u_lane.offset[15]``) and the same hold slack (+21.344 ps). The two runs'
+hold reports of the path, their register lists with clock arrivals, the reference pins in the constraints as
+sign-off read them, both DEFs and both of sign-off's SPEFs were compared, and the mean and the nearest register
+were recomputed in one timer session for each run. A femtosecond change of one register's clock can thus move a
+port's hold budget by the spread between early and late arrivals of two registers, about 1 ps here.
+
