@@ -49,8 +49,9 @@ top, query input                                             +6.9 ps      509 ps
 top, result output                                           +48.5 ps     459 ps inside
 top, bank read data to a tile's ``bank_row``                 +410.7 ps
 top, a tile's request to its bank                            +144.7 ps
-flat, SS setup and boundary setup                            -65.0, -11.4 ps
-flat, hold at FF and skew across the block                   +12.1 ps, 51.6 ps
+flat, setup at SS                                            -65.0 ps
+flat, boundary setup at SS                                   -11.4 ps     ``scan_in[3]`` into tile 0
+flat, hold at FF                                             +12.1 ps     skew across the block 51.6 ps
 ============================================================ ============ ==============================
 
 On the tile's two worst classes the capture register's clock arrives 42 to 48 ps before the launch register's
