@@ -520,8 +520,13 @@ grade-targets:
 	TARGETS_TILE_FLOORPLAN_DB=$(grade_tile)/floorplan/layout.odb TARGETS_ABSTRACT=$(grade_tile)/views/abstract.lef \
 	FLAT_OUT=$(GRADE_FLAT_OUT)
 grade-bench-assert: $(ECO_TREE)/applied
-	BENCH_SIMULATE="$(BENCH_SIMULATE)" python3 scripts/bench_assertions.py --suffix _eco1 --jobs $(BENCH_ASSERT_JOBS) \
+	BENCH_SIMULATE="$(BENCH_SIMULATE)" python3 scripts/bench_assertions.py --suffix _$(GRADE) --jobs $(BENCH_ASSERT_JOBS) \
 	--out $(BENCH_ASSERT_OUT)
+
+# Proof that a follow-up count kept through reset is never seen at the top, with two controls that must fail
+.PHONY: handback-proof
+handback-proof: $(ECO_TREE)/applied
+	python3 scripts/handback_reset_proof.py --tree $(ECO_TREE) --out $(patsubst %/,%,$(dir $(BUILD)))/handback-proof
 
 FORCE:
 

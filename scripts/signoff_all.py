@@ -72,6 +72,7 @@ def grade_steps(args, make, signoff):
         ("flat-timing-1100", make + ["grade-flat-timing"], ["build-fpi_top_1100"]),
         ("targets-1100", make + ["grade-targets"], ["build-fpi_top_1100"]),
         ("bench-assert-1100", make + ["grade-bench-assert", f"BENCH_ASSERT_OUT={os.path.join(args.out, 'bench-assert-1100')}"], []),
+        ("handback-proof", make + ["handback-proof"], []),
     ]
 
 

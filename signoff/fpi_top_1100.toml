@@ -59,6 +59,14 @@ plusargs = ["+test=workload", "+test=virus", "+test=resets +seed=2", "+test=rese
             "+test=malformed +seed=5", "+test=small +seed=6", "+test=shapes +seed=7", "+test=backpressure +seed=8",
             "+test=stalls +seed=9"]
 
+# Follow-up grants with exactly one pool entry waiting for the tile, reached in every trial
+[[extra_bench]]
+top = "fpi_top_followup_tb"
+files = ["build/eco1/tree/tb/top/fpi_tb_stream_source.sv", "build/eco1/tree/tb/top/fpi_tb_result_sink.sv",
+         "build/eco1/tree/tb/top/fpi_tb_scoreboard.sv", "build/eco1/tree/tb/top/fpi_tb_reference.sv",
+         "tb/top/fpi_top_followup_tb.sv"]
+plusargs = ["+test=followup +seed=1", "+test=followup +seed=2"]
+
 # Scan chains
 [[inserted]]
 hold = { scan_en = 0 }
