@@ -8,7 +8,9 @@ specification was written, D15 by the model's rate estimate, and D16 to D35 by t
 Rows C1 to C7 come from a review of the top's clock tree of release 1.1 before it was built, which worked cases
 through the specification's section on it, and D36 on from the runs of release 1.1. Rows E1 to E6 come from a
 review of the specification's section on ECO 1 before its RTL, which worked the link's cases through it cycle by
-cycle, and E7 from the first RTL patch. Each row names the run or record that shows it fixed.
+cycle, and E7 from the first RTL patch. Rows G1 to G8 come from a review of the specification's section on the
+1.1 GHz grade before its first layout, which worked release 1.2's layouts at 0.909 ns through it (run N1). Each
+row names the run or record that shows it fixed.
 
 .. list-table::
    :header-rows: 1
@@ -550,3 +552,98 @@ cycle, and E7 from the first RTL patch. Each row names the run or record that sh
        raises only if it has taken the grant. A void follow-up returns its spare entry or exchange. The tile then
        changes only ``request_seen`` and keeps release 1.1's outputs.
      - release 1.1's tile testbench on the patched RTL, 12 of 12 runs, and top run ``handbacks``
+   * - G1
+     - The table gives the top's input ports about 354 ps (load, reset, scan), 454 ps (query) and 404 ps (result
+       ready) inside the block after 30 ps of uncertainty and 5% of one 490 ps latency. An input delay counts from
+       the reference register's arrival, which the timer takes late, while the port register's arrival is taken
+       early and no common clock path is credited, so the derates alone cost about 49 ps, and the port register's
+       distance from the mean comes on top. Release 1.2's top at 0.909 ns (flow extraction) loses 82.0 ps to the
+       clock from ``s_load_tvalid`` to ``u_stream_arbiter.s_load_tready`` (reference 539.3 ps late, register
+       457.3 ps early) and misses by 25.7 ps. ``rst_n`` to ``u_result_path.port_rst_n`` misses by 31.5 ps with
+       88.7 ps of clock and 284.8 ps across the die, and ``m_result_tready`` to ``u_result_path.u_egress.count[1]``
+       by 27.3 ps with 85.7 ps of clock. In the tile, ``hb_accept`` loses 43.9 ps to the clock against the 11 ps
+       that the tile's row implies, though every tile port keeps 105 ps or more.
+     - high
+     - The table counts the derate on both latencies for input ports, which leaves about 330, 430 and 380 ps, and
+       names the input port registers as a class to read. The plan clocks those registers later where their
+       outputs have room (``port_rst_n`` drives ``m_result_tvalid`` with +48.5 ps, ``s_load_tready`` its port with
+       +131.8 ps) and gives back hold cells that their hold slack does not need.
+     - sign-off of ``fpi_top_1100`` (port budgets) and flat timing of the grade
+   * - G2
+     - The section has the prune compare and the resume walker's cycle 5 meet 879 ps with the flops'
+       clock-to-output and setup, which leaves out the clock skew and derates. Release 1.2's tile at 0.909 ns
+       misses from ``u_contexts.g_context[7].u_context.best2[11]`` through the compare and the grant to
+       ``u_fetch.bank_addr[1]`` by 40.4 ps, with 888.7 ps from clock to setup and 30.7 ps of clock (launch
+       251.5 ps late, capture 209.6 ps early, 11.2 ps credited). At the top, ``u_resume_walker.product_third[0]``
+       to ``choose_qualify[4]`` takes 874.0 ps, inside the 879 ps, and still misses by 29.3 ps with 34.4 ps of
+       clock. Neither class is among those that the plan reads first.
+     - high
+     - The budget is 909 ps less 30 ps of uncertainty and about 35 ps of clock, about 845 ps from clock to setup.
+       ``u_fetch.bank_addr`` and ``u_resume_walker.choose_qualify`` join the merge and the lanes as the first
+       classes to read after placement. An RTL change recorded for a later release keeps the decision in one
+       cycle, as the requirements fix it.
+     - the grade tile's trial placement, sign-off of ``fpi_tile_1100`` and ``fpi_top_1100``
+   * - G3
+     - The gate lets a level go on to its clock tree with placed slack down to -45 ps, timed with ideal clocks,
+       but both levels lost slack after placement. The rebuilt release 1.1 tile went from +41.4 ps placed to
+       +27.6 ps routed and its top from +45.5 to +19.7 ps (flow figures at 1.0 GHz). Timed with ideal clocks,
+       release 1.2's routed top at 0.909 ns shows ``rst_n`` to ``port_rst_n`` at +49.8 ps, ``s_load_tready`` at
+       +44.6 ps, ``count[1]`` at +49.9 ps and the resume walker's prune test at +11.0 ps, which miss by 31.5,
+       25.7, 27.3 and 29.3 ps once the clock is propagated. A level at the gate would end about 59 ps (tile) to
+       71 ps (top) short, and no recorded run gained more than about 3 ps between placement and route.
+     - high
+     - The gate asks for placed slack with ideal clocks of at least the loss seen from placement to route, about
+       +15 ps in the tile and +30 ps at the top, and times input ports with the derate of both latencies. It is
+       read again after the clock-tree stage, where the port and skew losses appear.
+     - the grade tile's and top's trial placements and clock-tree stages, with their figures in the run record
+   * - G4
+     - The plan spends SLVT cells on the missing paths but does not say how much they miss or what else can
+       close them. At 0.909 ns release 1.2 misses by 63.4 ps in the tile (flow extraction, about 45.8 ps at
+       sign-off, 23 endpoints, -781 ps in total), by 65.0 ps at the top (about 52.9 ps at sign-off, 527
+       endpoints, -12,818 ps) and by 65.0 ps flat (-18,973 ps). The tile's worst path, ``lane_context[3][1]`` to
+       ``u_merge.ahead_q[1][7]``, has 22 of its 28 cells SLVT already, and the other six (276 ps) would gain
+       about 60 ps as SLVT, while 36.5 ps of its loss is the clock (launch 251.6 ps late, capture 203.9 ps
+       early). The top's worst path, ``g_link[7].u_handback.beat_first`` to
+       ``u_pool.g_entry[10].u_entry.coords[3]``, carries four hold cells (114.2 ps) although its endpoint keeps
+       +104.8 ps of hold at FF and +265.9 ps at SS. The load and result-ready port paths carry 139.3 and 61.0 ps
+       of hold cells.
+     - medium
+     - The plan gives each level's miss and its sources: hold cells given back after every hold repair where the
+       hold slack allows, useful skew at the merge's capture registers and the top's input port registers, and
+       SLVT cells for the rest. The aims leave room (release 1.2 has 4.5% SLVT cells in the tile and 11.4% at
+       the top).
+     - the grade's trial placements and sign-off of ``fpi_tile_1100`` and ``fpi_top_1100``
+   * - G5
+     - A scan input runs from the top's port into the tile with no register between, but the tile's constraint
+       gives it 454.5 ps inside with a minimum delay of 0 at the pin, while the top gives the port 500 ps
+       outside and spends about 130 ps from the port to the pin. Release 1.2's layouts at 0.909 ns miss in flat
+       timing from ``scan_in[3]`` to ``u_tile0/u_fetch.row[209]`` by 11.4 ps (9 endpoints), whose path holds
+       three of the tile's hold cells (147.2 ps), and at the top with the tile's view by 16.7 ps. The flat hold
+       of the scan hops into the tiles is +35.2 ps at FF.
+     - medium
+     - The tile's scan inputs take the top's figures: 500 ps plus the top's port-to-pin delay outside, and the
+       top's earliest arrival at the pin at FF as the minimum, so that the tile's hold repair adds fewer cells.
+       The section's scan-port row names this path.
+     - flat timing of the grade and sign-off of ``fpi_top_1100``
+   * - G6
+     - The section leaves about 664 ps for the feature macros' read data with 25 ps of OCV and a 50 ps lead. In
+       release 1.2's top, macro 0 is clocked 13.7 ps ahead of ``u_result_path.u_store.g_row[1].row_data[254]``
+       at nominal (485.3 ps late against 452.1 ps early), and the derates less the 8.6 ps credited cost 38.3 ps,
+       which leaves about 614 ps. The path still meets with +325.3 ps at 0.909 ns.
+     - low
+     - About 614 ps, from the lead over the capturing registers and the derates on both clock paths.
+     - sign-off of ``fpi_top_1100``
+   * - G7
+     - The section says that release 1.2 would run at about 1.05 GHz, but its flat timing left +26.0 ps (run
+       M3), a period of 974 ps or about 1.03 GHz, and at 0.909 ns the flat timing misses by 65.0 ps, more than
+       the tile's 45.8 ps.
+     - low
+     - About 1.03 GHz, set by the flat timing.
+     - the specification's section on the grade
+   * - G8
+     - The plan calls 11.4% the SLVT share of the top's clock trees, but 11.4% is every SLVT cell of release
+       1.2's top (7,389 of 65,003), of which about 1,200 are clock buffers, so the top's aim of 22% would allow
+       about 10% of cells for the repairs, not 22% on top of the trees.
+     - low
+     - The aim reads 22% of all the top's cells, with 11.4% taken in release 1.2.
+     - ``make targets`` on the grade's top

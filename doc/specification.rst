@@ -942,9 +942,9 @@ the same ports, tile outline, pins and pin order, top outline, port positions, m
 floorplan, laid out anew at both levels with the core clock at 0.909 ns. It drops into the same slot of the chip.
 The corner (SS, 0.63 V, 100 C), the 5% OCV, the uncertainties (30 ps setup, 8 ps hold), hold at FF, the external
 delays at the top's ports, scan shift at 100 MHz and every other target stay those of the 1.0 GHz design. Release
-1.2 itself stays as built. Its sign-off at SS left +45.2 ps in the tile, +38.1 ps in the top and +26.0 ps flat (run
-M3), so it would run at about 1.05 GHz, and every path class below loses 91 ps of a whole cycle or 45.5 ps of a
-half cycle at the grade's clock.
+1.2 itself stays as built. Its sign-off at SS left +45.2 ps in the tile and +38.1 ps in the top, and its flat timing
++26.0 ps (run M3), so it would run at about 1.03 GHz, set by the flat timing. Every path class below loses 91 ps
+of a whole cycle or 45.5 ps of a half cycle at the grade's clock.
 
 The grade's levels are ``fpi_tile_1100`` and ``fpi_top_1100``. Their constraints read the 1.0 GHz ones and redefine
 only the core clock (and in the tile the half-cycle port budgets), and their layout settings hold only what differs
@@ -954,21 +954,27 @@ Budgets at 0.909 ns
 -------------------
 
 A tile's ports keep half a cycle on each side of the boundary, 454.5 ps. The top's port paths keep the external
-delays, so the time inside the block shrinks by the whole 91 ps.
+delays, so the time inside the block shrinks by the whole 91 ps. An input's delay counts from the reference
+register's clock arrival, which the timer takes late, while the port register's arrival is taken early, with no
+common path credited. The derates therefore cost 5% of both latencies, about 49 ps at the top and 22 ps in the
+tile, and the port register's distance from the mean arrival comes on top.
 
 ============================================ ========== ============ =========================================
 path                                         1.0 GHz    1.1 GHz      at 1.1 GHz, after 30 ps of uncertainty
-                                                                     and 5% OCV on the port register's latency
+                                                                     and 5% OCV on both latencies
 ============================================ ========== ============ =========================================
-tile port, inside the tile                   500 ps     454.5 ps     about 413 ps (latency about 220 ps)
-load stream into the top (500 ps outside)    500 ps     409 ps       about 354 ps (latency about 490 ps)
-query stream into the top (400 ps outside)   600 ps     509 ps       about 454 ps
-result stream out of the top (450 ps)        550 ps     459 ps       about 404 ps
-reset, status and scan ports (500 ps)        500 ps     409 ps       about 354 ps
+tile port, inside the tile                   500 ps     454.5 ps     about 402 ps (latencies about 220 ps)
+load stream into the top (500 ps outside)    500 ps     409 ps       about 330 ps (latencies about 490 ps)
+query stream into the top (400 ps outside)   600 ps     509 ps       about 430 ps
+result stream, ``m_result_tready`` (450 ps)  550 ps     459 ps       about 380 ps
+reset, status and scan ports (500 ps)        500 ps     409 ps       about 330 ps
 ============================================ ========== ============ =========================================
 
 The reset, status and scan ports keep the 500 ps outside that the 1.0 GHz design gives them, because the grade's
-limits keep it.
+limits keep it. A scan input runs from the top's port into its tile with no register between, so the tile's
+half cycle and the top's 500 ps overlap on it. Its setup is judged by the flat timing. Its hold at the tile's pin
+is set by the top's wire and buffers, about 130 ps, which the tile's own constraints count as 0 ps, so the tile's
+hold repair puts cells on it that its setup then pays for (three cells, 147 ps, in release 1.2's tile).
 
 The node fetch keeps its three cycles from the request register to the lanes (section `Fetch pipeline`_), 2.73 ns
 against the architecture's bound of five cycles (4.55 ns). Its two boundary crossings each give half a cycle to the
@@ -994,18 +1000,20 @@ SS, so 5% on each side costs about 50 ps, 5.5% of the grade's period against 5% 
 the common path reaches the leaf buffers' parents, and the derates cost about 10 ps.
 
 The feature macros' read data reaches the blend's registers in a whole cycle: 909 ps less 30 ps of uncertainty,
-240 ps of derated clock-to-output and about 25 ps of OCV, plus the macro's 50 ps lead, leaves about 664 ps of
-wire and logic (755 ps at 1.0 GHz).
+240 ps of derated clock-to-output and about 38 ps of derates on both clock paths, plus the macro's lead over the
+capturing registers, about 14 ps, leaves about 614 ps of wire and logic (705 ps at 1.0 GHz).
 
 The prune decision stays one cycle (cycle t of the fetch pipeline), in which the scheduler picks a context, the
 context compares its top stack entry's 26-bit bound against its third-best distance, and the request register
-loads. Cycle 5 of the resume walker makes the same compare inside a four-term difference. Both must meet 879 ps
-with the flops' clock-to-output and setup.
+loads. Cycle 5 of the resume walker makes the same compare inside a four-term difference. Both must meet 909 ps
+less 30 ps of uncertainty and about 35 ps of clock skew and derates, about 845 ps from the clock to the setup
+of the capturing register. The RTL keeps the decision in one cycle, as the architecture fixes it.
 
 Hold stays at FF with 8 ps of uncertainty. The grade's trees are built anew, so release 1.2's hold figures (tile
 +10.4 ps, top +13.5 ps, flat +12.1 ps at FF) do not carry over. Each level repairs hold at SS and FF with the 1.0
-GHz margins (10 ps at the clock-tree stage, 15 ps at global route), and the tile keeps its margin because hold
-inside a tile reads 4 to 6 ps worse in flat timing than alone. The SRAMs' 50 ps of hold at every corner is met, as
+GHz margins (10 ps at the clock-tree stage, 15 ps at global route). The tile keeps its margin because hold inside
+a tile read 4 to 6 ps worse in flat timing than alone in the closure of release 1.0, though release 1.2's read the
+same (+12.1 ps). The SRAMs' 50 ps of hold at every corner is met, as
 in release 1.2, mostly by the taps that clock each SRAM before the top's registers.
 
 Power and drop
@@ -1021,9 +1029,37 @@ and the top's from 1.116% to about 1.23% of its 1.6% share. No change to the gri
 Implementation plan
 -------------------
 
-Both levels run the 1.0 GHz flow's stages, with the differences below. Placed timing at SS, with scan flops, clock
-gates, OCV and uncertainty in, must come within about 5% of the period (45 ps) at each level, and in flat timing,
-before a level goes on to its clock tree and routing.
+Both levels run the 1.0 GHz flow's stages, with the differences below. Release 1.2's layouts at 0.909 ns (run N1,
+flow extraction) show what must be gained.
+
+====================== ========================================== ============ ===============================
+level                  worst path at SS, 0.909 ns                 miss         where it is lost
+====================== ========================================== ============ ===============================
+tile                   ``lane_context`` to ``u_merge.ahead_q``    63.4 ps      36.5 ps of clock, the launch
+                                                                  (about 46    behind a context's clock gate
+                                                                  at sign-off) and the capture on a free
+                                                                               branch; 276 ps in six cells
+                                                                               that are not SLVT
+tile                   a context's ``best2`` to                   40.4 ps      30.7 ps of clock, 888.7 ps of
+                       ``u_fetch.bank_addr`` (prune decision)                  logic and setup
+top                    hand-back beat to a pool entry's           65.0 ps      four hold cells (114 ps) on a
+                       ``coords``                                 (about 53    register with 105 ps of hold
+                                                                  at sign-off) slack at FF
+top                    blend sums, the reciprocal, the walkers    46 to 58 ps  adder ripples
+top                    ``rst_n``, ``s_load_tvalid``,              25.7 to      82 to 89 ps of clock on each,
+                       ``m_result_tready`` into their registers   31.5 ps      and hold cells
+flat                   the top's worst, and ``scan_in`` into a    65.0 and     as above, and the tile's hold
+                       tile                                       11.4 ps      cells on the scan input
+====================== ========================================== ============ ===============================
+
+Placed timing at SS, with scan flops, clock gates, OCV and uncertainty in, must come within 5% of the period (45
+ps) at each level and in flat timing, before a level goes on to its clock tree and routing. That alone is not
+enough, because placement times ideal clocks, and at 1.0 GHz the tile lost 14 ps and the top 26 ps from
+placement to route. The plan therefore aims at a placed slack of at least +15 ps in the tile and +30 ps at the
+top, and reads every level again after its clock-tree stage, where the skew on the worst paths and the clock on
+the port paths appear. The classes read first after placement are the merge's comparisons, the prune decision
+into ``u_fetch.bank_addr``, the lanes' squarers and adders, the resume walker's cycle 5 (``choose_qualify``), the
+pool's entries and the input ports' registers.
 
 ============================= ============================================== ==============================================
 item                          tile                                           top
@@ -1033,9 +1069,9 @@ synthesis                     patched RTL at 0.909 ns, the 1.0 GHz effort     pa
 outline                       release 1.2's 98.82 x 65.88 um, fixed in the    unchanged (the floorplan script fixes the die,
                               settings, since the floorplan would otherwise   ports, macros and spine)
                               size it from the grade's synthesized area
-SLVT cells                    spent by the repairs on the missing paths       the same, on top of the clock trees' SLVT
-                              only; aim at most 20% after routing             buffers (11.4% in release 1.2); aim at most
-                                                                              22% after routing
+SLVT cells                    spent by the repairs on the missing paths       the same; aim at most 22% of all the top's
+                              only; aim at most 20% after routing (4.5% in    cells after routing (11.4% in release 1.2,
+                              release 1.2)                                    about 1,200 of them clock buffers)
 clock tree                    the 1.0 GHz tree, skew aim 40 ps, latency       the same four parts; the tiles' insertion
                               about 220 ps at SS                              comes from the grade tile's views, and the
                                                                               stage aligns the top's registers to it
@@ -1047,9 +1083,15 @@ The SLVT share is counted after each stage by the flow's cell-mix report and hel
 ``make targets``. If a level passes its aim, the repairs' threshold swaps are limited before the flow goes on.
 Synthesis at 0.909 ns left the tile's carry chain of the distance lanes' 26-bit add and the merge's comparisons
 behind the 108-load select of ``lane_context`` as its worst paths (-41.5 ps and -38.7 ps against synthesis's own
-wire estimate), and release 1.2's routed tile has its worst setup endpoints on ``u_merge.ahead_q``. These two
-classes are the first to read after placement. A path that the implementation cannot close is recorded with the
-RTL change that would close it, for a later release, since the grade changes no RTL.
+wire estimate).
+
+The misses are closed at their causes, in this order. Hold cells are given back after each hold repair where the
+hold slack allows, above all on a pool entry's data and on the input ports. Registers that capture a missing
+path on a free clock branch, the merge's ``ahead_q`` and the fetch's ``bank_addr`` in the tile and the input
+ports' registers at the top, are clocked later where their own outputs have room (useful skew). The tile's scan
+inputs take the top's wire as their minimum input delay, so that its hold repair adds no cells that setup pays
+for. SLVT cells take the rest. A path that the implementation cannot close is recorded with the RTL change that
+would close it, for a later release, since the grade changes no RTL.
 
 
 Implementation status
