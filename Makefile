@@ -673,8 +673,10 @@ endef
 # the mean clock arrival can change with the last digit of an arrival.
 HANDOFF_TIMER ?= openroad -threads 4 -no_splash -exit
 handoff_sdc_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/handoff/sdc/$(call base_of,$(1))_$(mode)_$(corner).sdc))
-handoff_sdc_inputs = $(BUILD)/$(1)/final/layout.def $(call handoff_spef,$(1)) $(if $(call grade_level,$(1)),constraints/$(1)_func.sdc) \
-                     $(foreach mode,$(HANDOFF_MODES),constraints/$(call base_of,$(1))_$(mode).sdc) scripts/handoff_sdc.py scripts/handoff_sdc.tcl \
+handoff_mode_sdc = $(firstword $(wildcard constraints/$(1)_$(2).sdc) constraints/$(call base_of,$(1))_$(2).sdc)
+handoff_sdc_inputs = $(BUILD)/$(1)/final/layout.def $(call handoff_spef,$(1)) \
+                     $(foreach mode,$(HANDOFF_MODES),$(call handoff_mode_sdc,$(1),$(mode)) constraints/$(call base_of,$(1))_$(mode).sdc) \
+                     scripts/handoff_sdc.py scripts/handoff_sdc.tcl \
                      flow/asap7.tcl $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/abstract.lef \
                      $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(block)/views/$(corner).lib))
 
@@ -684,7 +686,7 @@ $(call handoff_level_files,handoff/sdc/inputs.sum): $(BUILD)/%/handoff/sdc/input
 
 $(call handoff_level_files,handoff/sdc/done): $(BUILD)/%/handoff/sdc/done: $(BUILD)/%/handoff/sdc/inputs.sum
 	python3 scripts/handoff_sdc.py $(call base_of,$*) --timer "$(HANDOFF_TIMER)" --def $(BUILD)/$*/final/layout.def \
-	$(if $(call grade_level,$*),--constraints func=constraints/$*_func.sdc) \
+	$(foreach mode,$(HANDOFF_MODES),--constraints $(mode)=$(call handoff_mode_sdc,$*,$(mode))) \
 	--spef $(HANDOFF_SIGNOFF)/$*/parasitics/CORNER.spef \
 	$(foreach block,$(BLOCKS_$*),--block-lib $(BUILD)/$(block)/views/CORNER.lib --block-lef $(BUILD)/$(block)/views/abstract.lef) \
 	--modes $(HANDOFF_MODES) --corners $(VIEW_CORNERS) --work $(@D)/work --out $(@D)

@@ -9,21 +9,33 @@ sdc = ["constraints/fpi_tile_1100_func.sdc"]
 # Scan shift on the test clock, scan enable held high
 [[mode]]
 name = "shift"
-sdc = ["constraints/fpi_tile_shift.sdc"]
+sdc = ["constraints/fpi_tile_1100_shift.sdc"]
 
 # Links and bank port, half a cycle outside the tile on each side
+# The scan inputs that the top drives from its own ports take 50 ps as their shortest delay outside, which the
+# top's buffer and wire give (at least 57 ps at FF), and every other input 0.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.4545]
+input_ns = [0.05, 0.4545]
 output_ns = [0.0, 0.4545]
 
-# Every port in scan shift
+[[timing.port]]
+name = ["rst_n", "scan_en", "disp_*", "hb_accept", "bank_row*", "scan_in[1]", "scan_in[3]", "scan_in[5]", "scan_in[7]"]
+modes = ["func"]
+input_ns = [0.0, 0.4545]
+
+# Every port in scan shift, with the same shortest delay on the scan inputs from the top's ports
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [0.05, 3.0]
 output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["rst_n", "scan_en", "disp_*", "hb_accept", "bank_row*", "scan_in[1]", "scan_in[3]", "scan_in[5]", "scan_in[7]"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
 
 # Drivers and loads at every port, the clock too
 [[timing.port]]
