@@ -58,3 +58,77 @@ On the tile's two worst classes the capture register's clock arrives 42 to 48 ps
 (``lane_context`` at 251.6 ps against ``ahead_q`` at 203.9 ps), because the launch registers sit behind the
 contexts' clock gates and the capture registers on free branches. The merge's data path is 885 ps through 27
 cells, a ripple of AO332 and OA332 gates that compares the eight entries' 26-bit distances.
+
+Run T1: both levels at the grade's clock with the 1.0 GHz settings
+-------------------------------------------------------------------
+
+Run T1 builds both grade levels from commit ``782f14e``, the first after the review, in the working build with
+the 1.0 GHz flow's settings and only the tile's outline fixed (``make place``, then ``make grade-tile`` and, once
+the placements had met the gate, ``make grade-top``).
+
+============================================ ================= ================= =========================
+stage, SS setup / FF hold (flow)             tile              top               flat
+============================================ ================= ================= =========================
+synthesis, 0.909 ns                          -41.5 ps          (estimate only)
+placement, ideal clocks                      +26.4 ps          +26.2 ps          +13.2 ps (tile routed)
+clock tree                                   +27.2 / +10.0 ps  -44.4 / +10.0 ps
+global route                                 +22.4 / +15.0 ps  -60.8 / -2.9 ps
+routed and extracted, before the ECO         +28.3 / +8.2 ps   -62.9 / +6.2 ps
+final                                        +28.3 / +8.2 ps   -23.6 / +13.8 ps
+============================================ ================= ================= =========================
+
+Both placements met the gate of 5% of the period (-45 ps) with room, and the tile the review's aim of +15 ps.
+The top came 4 ps short of its aim of +30 ps and went on, to read its clock-tree stage. The tile closed at once:
+synthesis at 0.909 ns and the tree built at the grade's clock took the merge's paths from release 1.2's -63.4 ps
+at 0.909 ns to +28.3 ps, so the class of row G4 closed without useful skew. Its sign-off run (``signoff run -j 6
+signoff/fpi_tile_1100.toml``, not recorded) passed 27 checks with setup +34.4 ps at SS and hold +8.8 ps at FF,
+and failed only ``record``, which needs a run with ``--record``.
+
+The top lost 70 ps from placement to its clock tree. Its worst paths after the ECO were the scan inputs into the
+tiles (``scan_in[0]`` into tile 0 at -23.6 ps, 11 of the 15 failing endpoints), the class of row G5: the tile's
+view carries its hold cells between the pin and the first flop of each chain (three cells, 164.5 ps at SS on
+``scan_in[0]``), which the tile had added against a shortest delay of 0 ps outside. At FF the top's port, buffer
+and wire give at least 57.7 ps (``scan_in[0]`` into tile 0: 26.1, 29.1 and 2.4 ps), and a tile's odd scan inputs
+are its own scan outputs. The next were ``status_busy`` (-3.4 ps) and the blend's sums (-2.4 ps).
+
+Run T2: the scan inputs' shortest delay
+---------------------------------------
+
+Run T2 (commit ``81a260c``) gives the four scan inputs that the top drives from its ports a shortest delay of
+50 ps outside the tile in its functional, flow and shift constraints, and the tile's port budgets take the same,
+every other input keeping 0. Both levels were built again (``make grade-top``).
+
+============================================ ================= ================= =========================
+stage, SS setup / FF hold (flow)             tile              top
+============================================ ================= ================= =========================
+placement, ideal clocks                      +26.4 ps          +23.5 ps
+clock tree                                   +27.2 / +10.0 ps  -8.7 / +10.0 ps
+global route                                 +23.6 / +15.0 ps  +5.2 / -9.5 ps
+routed and extracted, before the ECO         +31.0 / +8.9 ps   -26.7 / -4.6 ps
+final                                        +31.0 / +8.9 ps   -18.8 / +13.5 ps
+============================================ ================= ================= =========================
+
+The scan-input class closed at the top: no scan input is among its failing endpoints. The top's clock-tree
+stage lost 32 ps instead of 70. What is left is the class of row G1, the input ports' registers: ``rst_n`` into
+``u_result_path.port_rst_n`` (-18.8 ps), ``s_load_tvalid`` into ``u_stream_arbiter.s_load_tready`` (-6.6 ps),
+``rst_n`` into ``u_reset.tile_rst_n`` (-6.2 ps), ``m_result_tready`` into ``u_result_path.u_egress.count[1]``
+(-3.8 ps) and ``s_query_tvalid`` into its ready register (-0.3 ps). ``rst_n`` reaches ``port_rst_n`` beside the
+result port across the die: 43 ps of port, 63 ps of port buffer and ten inverters (187 ps), after the reference
+register's late arrival of 530 ps, against the register's early arrival of 456 ps.
+
+The tile's sign-off run on T2 (``signoff run -j 8 signoff/fpi_tile_1100.toml``, not recorded) passed 27 checks
+and failed only ``record``:
+
+.. code-block:: text
+
+   PASS  slack        setup/func/SS 0.038201 ns, g_lane[1].u_lane.candidate[3]$_DFF_P_/QN to u_merge.ahead_q[4][6]$_DFF_P_/D
+                      hold/func/FF 0.00929 ns
+   PASS  clocks       skew 22.4 ps, latency 236.9 ps, port registers within 7.0 ps of the mean, slew 31.4 ps at TT
+   PASS  ir           drop/VDD 0.29929 %, drop/VSS 0.31714 % (at most 0.8)
+   PASS  power        10.10 mW on the run test=virus, mode func, corner TT (leakage 0.020 mW)
+   PASS  mutants      30 of 30 caught
+   ERROR record       runs/signoff.csv has no row for fpi_tile_1100: run once with --record, and commit it
+
+.. image:: fpi_tile_1100_route.png
+
+.. image:: fpi_top_1100_route.png

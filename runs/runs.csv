@@ -119,3 +119,11 @@ eco1_r3,fpi_top_eco1,repair,26.7,0.0,14.4,,0,,,runs/eco1.rst
 eco1_r4,fpi_top_eco1,repair,26.0,0.0,14.4,,0,,,runs/eco1.rst
 eco1_m3,fpi_tile_eco1,signoff,45.2,0.0,10.4,,0,3968.6,24091,runs/eco1.rst
 eco1_m3,fpi_top_eco1,signoff,38.1,0.0,13.5,,0,10376.9,65003,runs/eco1.rst
+grade_n1,fpi_tile_eco1,route,-63.4,-781.2,,,,,,runs/grade_1100.rst
+grade_n1,fpi_top_eco1,route,-65.0,-12817.7,,,,,,runs/grade_1100.rst
+grade_t1,fpi_tile_1100,place,26.4,0.0,,,,3762.8,,runs/grade_1100.rst
+grade_t1,fpi_top_1100,place,26.2,0.0,,,,,,runs/grade_1100.rst
+grade_t1,fpi_tile_1100,signoff,34.4,0.0,8.8,,0,3975.8,24105,runs/grade_1100.rst
+grade_t1,fpi_top_1100,final,-23.6,-130.1,13.8,,,,,runs/grade_1100.rst
+grade_t2,fpi_tile_1100,signoff,38.2,0.0,9.3,,0,3971.4,24038,runs/grade_1100.rst
+grade_t2,fpi_top_1100,final,-18.8,-38.0,13.5,,,,63959,runs/grade_1100.rst
