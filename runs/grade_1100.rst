@@ -129,6 +129,133 @@ and failed only ``record``:
    PASS  mutants      30 of 30 caught
    ERROR record       runs/signoff.csv has no row for fpi_tile_1100: run once with --record, and commit it
 
+Run T2's top at sign-off
+------------------------
+
+The top's sign-off run on T2 (``signoff run -j 12 signoff/fpi_top_1100.toml``, not recorded) failed four checks:
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/SS: -0.016486 ns, rst_n to u_result_path.port_rst_n$_DFF_P_/D; 4 of 34605 endpoints miss, by 0.02502 ns in all
+   FAIL  routing      rules/Lef58EolKeepOut/M5: 16, _014413_ and inst:u_tile1 at 122.964 65.680 um, _014491_ and inst:u_tile0 at 13.380 65.680 um, ...
+   FAIL  levels       fpi_tile: build/signoff/fpi_tile_1100/report.json says FAIL
+   ERROR record       runs/signoff.csv has no row for fpi_top_1100
+
+``levels`` and ``record`` fail until both levels' runs are recorded, which only ``make signoff`` does. The 16
+end-of-line faults on M5 lie at the inner edge of every tile, 13.4 to 17.6 um from its west end, two or three a
+tile, between a net of the top and the tile; release 1.2's top had none. The tile's abstract has no M5 shape
+within 1 um of those places, so the cause is not known yet. The slack miss was the ECO stage's port buffer on
+``rst_n``, an RVT BUFx2 of 63 ps at the start of the wire across the die.
+
+Run T3: faster port buffers at the top
+--------------------------------------
+
+Run T3 (commit ``b0b947c``) makes the top's port buffers SLVT BUFx4f, in the grade's settings, and builds the top
+again in a build folder of its own from the same tile (its DEF is T2's, to the byte).
+
+============================================ ================= =========================
+stage, SS setup / FF hold (flow)             top               flat
+============================================ ================= =========================
+clock tree                                   -2.5 / +10.0 ps
+global route                                 +13.6 / -6.8 ps
+routed and extracted, before the ECO         +21.0 / -2.0 ps
+final                                        +18.8 / +14.3 ps  +15.7 / -5.7 ps
+============================================ ================= =========================
+
+The top now meets setup and hold in the flow with 64,152 cells, 17.0% of them SLVT. The input ports' class is
+closed there: the worst endpoints are the load unit's ``beat_data`` at +18.8 ps. Flat timing (``make flat-timing
+FLAT_GRADE=_1100`` on T3's layouts) meets setup (+15.7 ps at SS, boundary +67.1 ps) but misses hold at FF by 5.7
+ps (-35.2 ps in all), on the load stream's paths from ``s_load_tdata`` into ``u_load_unit.beat_data`` (the five worst
+reported). In flat timing the reference
+register is the block's, and the skew across the block grew from release 1.2's 54.0 ps to 84.1 ps at SS (81.8 ps
+at FF), between the pool's registers (latest) and the tiles' (earliest), so the reference arrives about 80 ps
+before the load unit's registers at FF. The top's clock-tree stage aligned its registers 6 delay cells later
+than the tiles' (mean 481.6 ps at SS); the grade tile's insertion (236.9 ps at SS) is about 17 ps over release
+1.2's. The next run moves the top's register tree back towards the tiles, which is the same fix as release 1.1's
+``register_clock_lead`` (section "Clock tree of the top" of the specification).
+
+The top's sign-off run on T3 (``signoff run -j 14 -D build=BUILD signoff/fpi_top_1100.toml``, not recorded) passed
+27 checks and failed three:
+
+.. code-block:: text
+
+   PASS  slack        setup/func/SS 0.017299 ns, s_load_tdata[57] to u_load_unit.beat_data[57]$_DFF_P_/D; hold 0.014127 ns at FF
+   PASS  clocks       skew 36.4 ps, latency 496.2 ps, port registers within 12.0 ps of the mean, slew 34.5 ps at TT
+   PASS  ir           drop/VDD 1.0876 %, drop/VSS 1.2174 % (at most 1.6)
+   PASS  power        170.11 mW on the run test=virus at TT (the top's own cells 20.43 mW, leakage 1.71 mW)
+   FAIL  routing      rules/Lef58EolKeepOut/M5: 18, _014413_ and inst:u_tile1 at 122.964 65.680 um, ...
+   FAIL  levels       fpi_tile: build/signoff/fpi_tile_1100/report.json says FAIL
+   ERROR record       runs/signoff.csv has no row for fpi_top_1100
+
+Setup and hold now pass at sign-off. The M5 end-of-line faults at the tiles' inner edges are the same places as
+T2's (18 against 16), so the faster port buffers did not cause them. Still open after T3: those faults, the flat
+hold at FF on the load stream's inputs, and a recorded ``make signoff`` of both levels.
+
+Figures of the grade against release 1.2
+----------------------------------------
+
+Release 1.2's figures are run M3's sign-off (``runs/eco1.rst``) and, where M3 did not record them, run N1's
+sign-off timing and power runs on the same layouts. The grade's are T2's tile and T3's top, from their sign-off
+runs above, which were not recorded. Flow figures are marked.
+
+============================================== ============================ ============================
+figure                                         release 1.2, 1.0 GHz         grade, 0.909 ns
+============================================== ============================ ============================
+tile setup WNS at SS, TNS                      +45.2 ps, 0                  +38.2 ps, 0
+tile hold WNS at FF                            +10.4 ps                     +9.3 ps
+top setup WNS at SS, TNS                       +38.1 ps, 0                  +17.3 ps, 0
+top hold WNS at FF                             +13.5 ps                     +14.1 ps
+flat setup at SS, hold at FF                   +26.0 ps, +12.1 ps           +15.7 ps, -5.7 ps (T3)
+SLVT share, tile and top                       4.5%, 11.4%                  5.0%, 17.0%
+placed cells, tile and top                     24,091, 65,003               24,038, 64,152
+tile starting utilization, kept outline        57.7%                        57.8%
+power on the virus run at TT, tile             9.23 mW, leakage 0.24%       10.10 mW, leakage 0.20%
+power on the virus run at TT, block            157.7 mW, leakage 1.1%       170.1 mW, leakage 1.0%
+static drop, tile VDD and VSS                  0.300%, 0.317%               0.299%, 0.317%
+static drop, top VDD and VSS                   0.993%, 1.116%               1.088%, 1.217%
+skew within the tile, across the block (flat)  18.1 ps (N1), 54.0 ps        22.4 ps, 84.1 ps (T3)
+mean clock latency, tile and top, SS           225.5 ps (N1), 491.9 ps      236.9 ps, 496.2 ps
+clock slew at TT, tile and top                 31.6 ps (N1), 41.2 ps        31.4 ps, 34.5 ps
+============================================== ============================ ============================
+
+The tile's figures for release 1.2 marked N1 come from run N1's sign-off timing of ``fpi_tile_eco1``. Setup
+margins are smaller at the grade's clock, as planned, and every one of them is positive at each level. The flat
+hold and the skew across the block got worse, which is the open item above. Power rose 10% in the tile and 8% in
+the block, about the clock's ratio, and the drop with it. The tile's latency grew by 11.4 ps and its skew by 4.3
+ps, and the skew across the block by 30 ps, which is the open item above.
+
+The five worst setup paths at SS, timed in one timer session on each level's sign-off parasitics (``-fields
+input_pins``; a pin's wire delay is its input pin's delay, and the wires' load is in the cell delays):
+
+.. code-block:: text
+
+   grade tile (T2)                                            slack  cells  cell / wire delay
+   g_lane[4].u_lane.candidate[3] -> u_merge.ahead_q[5][7]     +34.3   24    793 / 3 ps
+   g_lane[3].u_lane.candidate[3] -> u_merge.ahead_q[5][6]     +42.3   24    784 / 2 ps
+   lane_context[3][2] -> u_merge.ahead_q[1][3]                +44.8   24    761 / 14 ps
+   lane_context[3][2] -> u_merge.ahead_q[2][4]                +46.9   24    772 / 13 ps
+   g_lane[1].u_lane.offset[21] -> ...u_squarer.cross_product[10] +46.9 16   764 / 3 ps
+
+   release 1.2 tile (N1, 1.0 GHz)
+   g_lane[2].u_lane.candidate[3] -> u_merge.ahead_q[5][7]     +36.3   26    874 / 3 ps
+   lane_context[3][1] -> u_merge.ahead_q[1][7]                +37.4   28    871 / 5 ps
+   lane_context[3][0] -> u_merge.ahead_q[1][2]                +43.3   28    869 / 8 ps
+   lane_context[3][2] -> u_merge.ahead_q[2][3]                +46.6   27    862 / 13 ps
+   lane_context[3][1] -> u_merge.ahead_q[1][4]                +51.8   27    857 / 5 ps
+
+   release 1.2 top (N1, 1.0 GHz)
+   u_store.g_row[1].row_data[216] -> u_blend.g_channel[3].sum1[13]          +37.6  23  880 / 2 ps
+   u_reciprocal.g_stage[2].normal[1] -> g_stage[3].remainder[15]            +41.4  22  900 / 2 ps
+   u_blend.g_channel[5].select1[0] -> g_channel[5].sum1[13]                 +41.4  22  874 / 4 ps
+   u_blend.g_channel[1].select1[3] -> g_channel[1].sum1[23]                 +41.7  24  872 / 4 ps
+   u_blend.g_channel[5].select1[0] -> g_channel[5].sum1[23]                 +44.0  23  871 / 4 ps
+
+The session reads release 1.2's tile up to 8 ps below its sign-off (+37.4 against +45.2 on the same path) and the
+grade's within 0.1 ps, which was not traced. The grade top's five worst paths at sign-off run from the load
+stream's inputs into ``u_load_unit.beat_data`` (+17.3 ps); its paths through ECO 1's logic, the hand-back
+receivers' follow-up registers and the pool's exchange counts, are not among the paths that its report lists,
+and were not timed separately yet, so they are still to be named.
+
 .. image:: fpi_tile_1100_route.png
 
 .. image:: fpi_top_1100_route.png

@@ -127,3 +127,7 @@ grade_t1,fpi_tile_1100,signoff,34.4,0.0,8.8,,0,3975.8,24105,runs/grade_1100.rst
 grade_t1,fpi_top_1100,final,-23.6,-130.1,13.8,,,,,runs/grade_1100.rst
 grade_t2,fpi_tile_1100,signoff,38.2,0.0,9.3,,0,3971.4,24038,runs/grade_1100.rst
 grade_t2,fpi_top_1100,final,-18.8,-38.0,13.5,,,,63959,runs/grade_1100.rst
+grade_t2,fpi_top_1100,signoff,-16.5,-25.0,,,16,,,runs/grade_1100.rst
+grade_t3,fpi_top_1100,final,18.8,0.0,14.3,,,,64152,runs/grade_1100.rst
+grade_t3,fpi_top_1100,signoff,17.3,0.0,14.1,,18,10374.3,64152,runs/grade_1100.rst
+grade_t3,flat,flat,15.7,0.0,-5.7,,,,,runs/grade_1100.rst
