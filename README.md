@@ -7,47 +7,53 @@ levels: the search tile `fpi_tile`, hardened once and placed eight times, and th
 upper tree, the query pool, the walkers, the weight and blend units and all twelve SRAM macros. Releases 1.0 to
 1.2 run at 1.0 GHz, and release 1.3 is a 1.1 GHz grade of release 1.2, laid out anew in the same outlines.
 
-![Routed top of release 1.0, run G2 of commit bdaad7d](runs/top_signoff_closure_small.png)
+![Routed top of the 1.1 GHz grade, run T2](runs/fpi_top_1100_small.png)
 
-| target | limit | release 1.2 (1.0 GHz, run M3) | release 1.3 (1.1 GHz) |
+| target | limit | release 1.2 (1.0 GHz, run M3) | release 1.3 candidate (1.1 GHz, runs T2 and T3) |
 |---|---|---|---|
-| setup WNS at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 | tile +45.2 ps, top +38.1 ps, flat +26.0 ps | — |
-| hold WNS at FF, 8 ps uncertainty | at least 0 | tile +10.4 ps, top +13.5 ps, flat +12.1 ps | — |
-| skew within a tile | at most 80 ps | not recorded in M3 (18.1 ps in run L2) | — |
-| skew across the block, flat, SS and FF | at most 100 ps | 54.0 ps, 51.6 ps | — |
-| SLVT share of cells | at most 28% at each level | tile 4.5%, top 11.4% | — |
-| tile outline | 1.5:1 at 58% starting utilization | 98.82 x 65.88 um at 57.7% (run G2, tile unchanged since) | — |
-| power on the virus run, TT | recorded | tile 9.23 mW, top 157.7 mW with tiles and SRAMs | — |
-| static drop, worst rail | tile 0.8%, top 1.6% | tile 0.317%, top 1.116% | — |
-| sustained rate, 8 contexts | at most 5.0 cycles a result | 4.141 | — |
-| time per result at that rate | recorded | 4.141 ns | — |
+| setup WNS at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 | tile +45.2 ps, top +38.1 ps, flat +26.0 ps | tile +38.2 ps (T2), top +17.3 ps (T3), flat +15.7 ps (T3) |
+| hold WNS at FF, 8 ps uncertainty | at least 0 | tile +10.4 ps, top +13.5 ps, flat +12.1 ps | tile +9.3 ps (T2), top +14.1 ps (T3), flat **-5.7 ps** (T3) |
+| skew within a tile | at most 80 ps | 18.1 ps (run N1, same layout) | 22.4 ps (T2) |
+| skew across the block, flat, SS and FF | at most 100 ps | 54.0 ps, 51.6 ps | 84.1 ps, 81.8 ps (T3) |
+| SLVT share of cells | at most 28% at each level | tile 4.5%, top 11.4% | tile 5.0% (T2), top 17.0% (T3) |
+| tile outline | 1.5:1 at 58% starting utilization | 98.82 x 65.88 um at 57.7% | the same outline at 57.8% (T2) |
+| power on the virus run, TT | recorded | tile 9.23 mW, block 157.7 mW | tile 10.10 mW (T2), block 170.1 mW (T3) |
+| static drop, worst rail | tile 0.8%, top 1.6% | tile 0.317%, top 1.116% | tile 0.317% (T2), top 1.217% (T3) |
+| routing faults judged | 0 | 0 | tile 0 (T2), top **18** (T3) |
+| sustained rate, 8 contexts | at most 5.0 cycles a result | 4.141 | 4.141 (bench at 0.909 ns) |
+| time per result at that rate | recorded | 4.141 ns | 3.764 ns |
 
 Release 1.2's figures come from run M3 (`runs/eco1.rst`), a clean `make signoff` of commit 420c2e6, and are the
-sign-off command's unless named flat. The drop limits are each level's share of 3% of supply at 1.25 times the
-power-virus power.
+sign-off command's unless named flat. Release 1.3's come from the sign-off runs of the grade's runs T2 (tile,
+commit 81a260c) and T3 (top, commit b0b947c) and from their flat timing (`runs/grade_1100.rst`); those runs
+were not recorded. The drop limits are each level's share of 3% of supply at 1.25 times the power-virus power.
 
 ## Status
 
 Releases 1.0, 1.1 and 1.2 are signed off, each by one clean `make signoff` that gave SIGNOFF PASS at every level
-with every script of the project's own passing. The specification, interface, integration notes, design review,
-reference model and cases are complete. The RTL of both levels is frozen at commit 38edcee with 100% line and
-branch coverage, and release 1.2 changes it only through ECO 1's patches in `eco/eco1/`.
+with every script of the project's own passing. The RTL of both levels is frozen at commit 38edcee with 100%
+line and branch coverage, and releases 1.2 and 1.3 change it only through ECO 1's patches in `eco/eco1/`.
 
-Open:
+Release 1.3, the 1.1 GHz grade, is not signed off. Its section of the specification, its design review (rows G1
+to G8) and its configurations have landed. At its latest runs the tile passed every check of its sign-off but
+`record`, and the top every check but `routing`, `levels` and `record`; `levels` and `record` need a recorded
+`make signoff`. Open, each in `signoff/pending` where it belongs:
 
-- Release 1.3 is being built and has no figures yet. Its budgets and plan are in the specification's section
-  "The 1.1 GHz grade".
-- Three findings of release 1.2 are open for now:
-  - A mutant that keeps `follow_outstanding` through reset cannot be seen by any run, because the next grant
-    clears it.
-  - The top's `handbacks` run does not reliably reach a follow-up granted with only one entry waiting for the
-    tile.
-  - The tile ECO holds +10.4 ps at FF against release 1.1's +11.5 ps, on the same port path and cells, and the
-    cause was not traced.
-- The top's mean clock latency at SS (491.9 ps in run M3) stays over the job's aim of 400 ps, which release 1.1
-  missed after three attempts.
+- 18 M5 end-of-line faults between the top's nets and the tiles' inner edges (run T3), cause not found yet.
+- Flat hold at FF misses by 5.7 ps on the load stream's inputs, with the skew across the block grown to 84 ps.
+- No recorded `make signoff` of the grade, no `--release` run, hand-off or IR maps of the grade yet.
+- Releases 1.1 and 1.2 rebuilt with run M3's top DEF at commit 9757373 (run N1); the Makefile changed after
+  that, so the rebuild is to be repeated at the release commit.
+- The paths through ECO 1's logic at the grade's sign-off are still to be named.
 
-The weaknesses of each release are listed in `doc/release_notes.rst`.
+Closed in this job: the mutant that keeps `follow_outstanding` through reset is proved never seen at the top's
+ports (`make handback-proof`, `runs/eco1_handback_checks.rst`); a directed bench reaches a follow-up grant with
+exactly one entry waiting in all 8 trials of every run (`tb/top/fpi_top_followup_tb.sv`); and the tile ECO's hold
+loss of 1.2 ps is traced to the port budget's reference register (`runs/eco1.rst`).
+
+The top's mean clock latency at SS (491.9 ps in release 1.2, 496.2 ps in run T3) stays over the job's aim of
+400 ps, which release 1.1 missed after three attempts. The weaknesses of each release are listed in
+`doc/release_notes.rst`.
 
 ## Building
 
@@ -75,17 +81,13 @@ These take release 1.3's levels, while `make handoff-eco1` and `make handoff-che
 
 | target | what it does |
 |---|---|
-| `make test` | model self-check, function checks and mutants of both levels, both benches with assertions, the tile's flow through placement with its checks, the top's synthesis with its checks, and the lock, design and bench checks of the ECO and grade configurations |
 | `make grade-tile`, `make grade-top` | a level of release 1.3 from RTL to GDS and views |
-| `make grade-scan-shift`, `grade-reset-x`, `grade-flat-timing`, `grade-targets`, `grade-bench-assert` | the project's own scripts on release 1.3 |
-| `make route-tile`, `make route-top`, `make STAGE LEVEL=...` | a level of release 1.1 to GDS, or one layout stage and those before it (the `eco` stage mends bare input ports, late port-register clocks, router faults and timing on the routed layout) |
-| `make scan-shift`, `reset-x`, `flat-timing`, `targets`, `bench-assert` | the project's own scripts on release 1.1: scan shift through every chain, the four-state reset run, flat timing, the targets that sign-off does not measure, and every bench run with the RTL's assertions and the virus monitor |
+| `make grade-scan-shift`, `grade-reset-x`, `grade-flat-timing`, `grade-targets`, `grade-bench-assert`, `handback-proof` | the project's own scripts on release 1.3 |
 | `make eco-tree`, `make eco-tile`, `make eco-top` | ECO 1's patched tree and its edits of release 1.1's routed levels (release 1.2) |
-| `python3 model/generate_cases.py` | regenerates the cases in `tests/cases/` |
 
 ## Releases
 
-- 1.3, the 1.1 GHz grade: not yet released.
+- 1.3, the 1.1 GHz grade: not yet released; runs T1 to T3 in `runs/grade_1100.rst`.
 - 1.2, commit 420c2e6: ECO 1 on release 1.1's layouts, signed off in run M3.
 - 1.1, commit ecc1f66: release 1.0's tile with a rebuilt top, signed off in run L2.
 - 1.0, commit bdaad7d: signed off in run G2.
@@ -104,7 +106,5 @@ Each release's sign-off, figures, hand-off, weaknesses and CI times are in `doc/
 - `runs/*.rst`: a record of each run that decided something, such as `runs/eco1.rst` (run M3),
   `runs/release_1_1.rst` (run L2) and `runs/signoff_closure.rst` (run G2)
 
-The sources are in `rtl/`, the benches in `tb/`, the SRAM and clock-gate simulation models in `sim/`, the
-reference model in `model/` with its generated cases in `tests/cases/`, the constraints in `constraints/`, the
-layout stages and settings in `flow/`, the sign-off configurations in `signoff/` and `designs/`, the ECO patches
-in `eco/`, the project's own checks in `scripts/`, and everything that names a tool in `tools/`.
+The sources are in `rtl/`, the benches in `tb/`, the constraints in `constraints/`, the layout stages in
+`flow/`, the sign-off configurations in `signoff/` and `designs/`, and everything that names a tool in `tools/`.
