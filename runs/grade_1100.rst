@@ -143,8 +143,8 @@ The top's sign-off run on T2 (``signoff run -j 12 signoff/fpi_top_1100.toml``, n
 
 ``levels`` and ``record`` fail until both levels' runs are recorded, which only ``make signoff`` does. The 16
 end-of-line faults on M5 lie at the inner edge of every tile, 13.4 to 17.6 um from its west end, two or three a
-tile, between a net of the top and the tile; release 1.2's top had none. The tile's abstract has no M5 shape
-within 1 um of those places, so the cause is not known yet. The slack miss was the ECO stage's port buffer on
+tile, between a net of the top and the tile; release 1.2's top had none. Their cause is the tile's pins (see
+"Pins and macros against release 1.2" below). The slack miss was the ECO stage's port buffer on
 ``rst_n``, an RVT BUFx2 of 63 ps at the start of the wire across the die.
 
 Run T3: faster port buffers at the top
@@ -188,8 +188,8 @@ The top's sign-off run on T3 (``signoff run -j 14 -D build=BUILD signoff/fpi_top
    ERROR record       runs/signoff.csv has no row for fpi_top_1100
 
 Setup and hold now pass at sign-off. The M5 end-of-line faults at the tiles' inner edges are the same places as
-T2's (18 against 16), so the faster port buffers did not cause them. Still open after T3: those faults, the flat
-hold at FF on the load stream's inputs, and a recorded ``make signoff`` of both levels.
+T2's (18 against 16), so the faster port buffers did not cause them. Still open after T3: those faults and the pins
+that cause them, the flat hold at FF on the load stream's inputs, and a recorded ``make signoff`` of both levels.
 
 Figures of the grade against release 1.2
 ----------------------------------------
@@ -255,6 +255,29 @@ grade's within 0.1 ps, which was not traced. The grade top's five worst paths at
 stream's inputs into ``u_load_unit.beat_data`` (+17.3 ps); its paths through ECO 1's logic, the hand-back
 receivers' follow-up registers and the pool's exchange counts, are not among the paths that its report lists,
 and were not timed separately yet, so they are still to be named.
+
+Pins and macros against release 1.2
+-----------------------------------
+
+A comparison of the final DEFs of run N1 (release 1.2) and of T2's tile and T3's top, after T3's sign-off, found
+that the grade does not keep release 1.2's pins:
+
+.. code-block:: text
+
+   tile pins      418, of which 406 differ in place or layer (bank_addr[0]: M3 at x 44.505 um, grade 44.433 um)
+   top ports      672, of which 638 differ (clk: M4 at y 120.732 um, grade 115.164 um)
+   SRAM macros    20, of which the 8 banks differ, by 54 to 108 nm in x (centred under the tile's bank pins)
+   die            537.408 x 221.940 um in both
+
+The floorplan stage places the pins anew from each netlist, so the grade's synthesis gave another pin order
+along the same edges. It also put four of the tile's pins on M5 in the west part of its edge (``scan_in[1]``,
+``disp_data[35]``, ``disp_data[36]`` and ``disp_data[63]``, 13.3 to 17.6 um from the tile's west end), where
+release 1.2 has M3 pins, and those are the places of T2's and T3's M5 end-of-line faults. Both misses therefore
+have one cause. The fix is to place the grade's tile pins and top ports from release 1.2's layout rather than
+anew, which the next run does; the banks then follow the tile's bank pins as before. The outline check of this
+job, which the ``frozen`` check of a configuration could make with release 1.2's DEF as its start (``keep =
+["ports", "pins", "pin_order", "outline"]``), was not in the grade's configurations, so their sign-off runs did
+not see it.
 
 .. image:: fpi_tile_1100_route.png
 

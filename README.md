@@ -39,7 +39,9 @@ to G8) and its configurations have landed. At its latest runs the tile passed ev
 `record`, and the top every check but `routing`, `levels` and `record`; `levels` and `record` need a recorded
 `make signoff`. Open, each in `signoff/pending` where it belongs:
 
-- 18 M5 end-of-line faults between the top's nets and the tiles' inner edges (run T3), cause not found yet.
+- The grade's floorplan placed the pins anew: 406 of the tile's 418 pins, 638 of the top's 672 ports and the 8
+  banks differ from release 1.2's, against the job's rule, and four tile pins on M5 cause the top's 18 M5
+  end-of-line faults (run T3). The pins are to be placed from release 1.2's layout.
 - Flat hold at FF misses by 5.7 ps on the load stream's inputs, with the skew across the block grown to 84 ps.
 - No recorded `make signoff` of the grade, no `--release` run, hand-off or IR maps of the grade yet.
 - Releases 1.1 and 1.2 rebuilt with run M3's top DEF at commit 9757373 (run N1); the Makefile changed after
@@ -52,8 +54,7 @@ exactly one entry waiting in all 8 trials of every run (`tb/top/fpi_top_followup
 loss of 1.2 ps is traced to the port budget's reference register (`runs/eco1.rst`).
 
 The top's mean clock latency at SS (491.9 ps in release 1.2, 496.2 ps in run T3) stays over the job's aim of
-400 ps, which release 1.1 missed after three attempts. The weaknesses of each release are listed in
-`doc/release_notes.rst`.
+400 ps, which release 1.1 missed after three attempts.
 
 ## Building
 
