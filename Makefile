@@ -439,7 +439,7 @@ BLOCKS_fpi_top_1100 := fpi_tile_1100
 grade_level_files = $(foreach level,$(GRADE_LEVELS),$(BUILD)/$(level)/$(1))
 
 # Files of the base level that a grade's stages read as well
-grade_base_files = flow/$(call base_of,$(1)).tcl constraints/$(call base_of,$(1))_flow.sdc \
+grade_base_files = flow/$(call base_of,$(1)).tcl constraints/$(call base_of,$(1))_flow.sdc $(wildcard flow/$(1)_pins.tcl) \
                    constraints/$(call base_of,$(1))_func.sdc $(LAYOUT_SETTINGS_$(call base_of,$(1)))
 
 # Settings that a level's stages source once the design is read: the router's own for a base level, and for a
@@ -522,6 +522,14 @@ grade-targets:
 grade-bench-assert: $(ECO_TREE)/applied
 	BENCH_SIMULATE="$(BENCH_SIMULATE)" python3 scripts/bench_assertions.py --suffix _$(GRADE) --jobs $(BENCH_ASSERT_JOBS) \
 	--out $(BENCH_ASSERT_OUT)
+
+# Pin places of the grade's levels, written from release 1.2's routed levels (make eco-tile eco-top)
+.PHONY: grade-pin-places
+grade-pin-places: $(BUILD)/fpi_tile_eco1/final/layout.def $(BUILD)/fpi_top_eco1/final/layout.def
+	python3 scripts/pin_places.py $(BUILD)/fpi_tile_eco1/final/layout.def --title "Search tile pins of release 1.2" \
+	--source "release 1.2's routed tile (make eco-tile, run N1, the layout of run M3)" --out flow/fpi_tile_1100_pins.tcl
+	python3 scripts/pin_places.py $(BUILD)/fpi_top_eco1/final/layout.def --title "Top ports of release 1.2" \
+	--source "release 1.2's routed top (make eco-top, run N1, DEF sha256 009aaa26...)" --out flow/fpi_top_1100_pins.tcl
 
 # Proof that a follow-up count kept through reset is never seen at the top, with two controls that must fail
 .PHONY: handback-proof

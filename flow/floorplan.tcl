@@ -78,6 +78,10 @@ set_io_pin_constraint -region $pin_edge:* -pin_names $other_names
 # Pins reach deep enough into the level that a via from the next layer's track lands on each with room
 # to spare before the level's own metal
 set_pin_length -hor_length $pin_length -ver_length $pin_length
-place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance 1 -min_distance_in_tracks
+if {[info exists pin_places]} {
+  source $pin_places
+} else {
+  place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance 1 -min_distance_in_tracks
+}
 
 save_stage

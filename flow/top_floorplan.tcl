@@ -224,8 +224,13 @@ foreach tile $tiles {
   }
 }
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks \
-  {*}$closed_stretches
+# Place the rest by the pin placer, unless the settings give every port's place
+if {[info exists pin_places]} {
+  source $pin_places
+} else {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks \
+    {*}$closed_stretches
+}
 puts "[llength $west_names] pins on the west edge, [llength $east_names] on the east edge"
 
 save_stage
