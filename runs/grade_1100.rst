@@ -279,6 +279,41 @@ job, which the ``frozen`` check of a configuration could make with release 1.2's
 ["ports", "pins", "pin_order", "outline"]``), was not in the grade's configurations, so their sign-off runs did
 not see it.
 
+Run T4: release 1.2's pins
+--------------------------
+
+Run T4 (commit ``0a01a19``) places every pin of both grade levels from release 1.2's routed layouts
+(``flow/fpi_tile_1100_pins.tcl`` and ``flow/fpi_top_1100_pins.tcl``, written by ``scripts/pin_places.py`` from run
+N1's ``fpi_tile_eco1`` and ``fpi_top_eco1``) and builds both levels again in T3's build folder.
+
+.. code-block:: text
+
+   tile signal pins   416, all equal to release 1.2's in layer, place and shape
+   SRAM macros        20, all equal to release 1.2's
+   top ports          670, 394 equal; the 276 east-edge M6 ports 70 nm wide for release 1.2's 69 nm and
+                      0.5 nm east, 1 nm past the die, because the pin command keeps a shape symmetric about its
+                      place (run T5 writes the shapes through the database instead)
+
+============================================ ================= ================= =========================
+stage, SS setup / FF hold (flow)             tile              top               flat
+============================================ ================= ================= =========================
+placement, ideal clocks                      +20.1 ps          +0.7 ps
+clock tree                                   +25.2 / +10.1 ps  +22.6 / +10.1 ps
+global route                                 +19.9 / +15.0 ps  +16.6 / +1.8 ps
+final                                        +30.5 / +11.0 ps  +35.2 / +14.7 ps  +1.2 / -0.2 ps
+============================================ ================= ================= =========================
+
+The top's placement came in under the review's aim of +30 ps (+0.7 ps, inside the 5% gate), and its clock-tree
+stage gained 22 ps on it, because the input port registers' class that placement's ideal clocks showed closed
+once the tree was built. The tile has 24,197 cells with 5.3% SLVT and the top 63,653 with 15.0%. With release
+1.2's pins, the tiles' pins and the banks sit where the top's floorplan expects them, and the skew across the block
+fell from T3's 84.1 to 60.4 ps at SS (55.1 ps at FF). Flat timing meets setup (+1.2 ps) and misses hold at FF by
+0.2 ps on one endpoint, ``s_load_tdata[253]`` into ``u_load_unit.beat_data[253]``, the class of T3's flat miss.
+
+The tile's sign-off run on T4 (``signoff run -j 10 -D build=BUILD signoff/fpi_tile_1100.toml``, not recorded)
+passed 27 checks and failed only ``record``: setup +38.8 ps at SS, hold +11.3 ps at FF, skew 18.6 ps, latency
+219.8 ps, clock slew 34.6 ps, drop 0.286% on the worse rail, 9.96 mW on the virus run.
+
 .. image:: fpi_tile_1100_route.png
 
 .. image:: fpi_top_1100_route.png

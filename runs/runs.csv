@@ -131,3 +131,6 @@ grade_t2,fpi_top_1100,signoff,-16.5,-25.0,,,16,,,runs/grade_1100.rst
 grade_t3,fpi_top_1100,final,18.8,0.0,14.3,,,,64152,runs/grade_1100.rst
 grade_t3,fpi_top_1100,signoff,17.3,0.0,14.1,,18,10374.3,64152,runs/grade_1100.rst
 grade_t3,flat,flat,15.7,0.0,-5.7,,,,,runs/grade_1100.rst
+grade_t4,fpi_tile_1100,signoff,38.8,0.0,11.3,,0,3962.1,24197,runs/grade_1100.rst
+grade_t4,fpi_top_1100,final,35.2,0.0,14.7,,,,63653,runs/grade_1100.rst
+grade_t4,flat,flat,1.2,0.0,-0.2,,,,,runs/grade_1100.rst
