@@ -314,6 +314,33 @@ The tile's sign-off run on T4 (``signoff run -j 10 -D build=BUILD signoff/fpi_ti
 passed 27 checks and failed only ``record``: setup +38.8 ps at SS, hold +11.3 ps at FF, skew 18.6 ps, latency
 219.8 ps, clock slew 34.6 ps, drop 0.286% on the worse rail, 9.96 mW on the virus run.
 
+Run T5: release 1.2's pin shapes to the nanometre
+-------------------------------------------------
+
+Run T5 (commit ``b33311e``) writes each pin's shape through the database, so that the shapes are release 1.2's to
+the nanometre, and builds both levels in a build folder of its own. Every one of the tile's 416 signal pins, the
+top's 670 ports and the 20 SRAM macros equals release 1.2's (final DEFs of run N1 and T5 compared), and the
+outlines are the same.
+
+============================================ ================= ================= =========================
+stage, SS setup / FF hold (flow)             tile              top               flat
+============================================ ================= ================= =========================
+placement, ideal clocks                      +20.1 ps          +30.5 ps
+clock tree                                   +25.2 / +10.1 ps  +13.4 / +10.0 ps
+global route                                 +19.9 / +15.0 ps  -87.1 / -2.3 ps
+routed and extracted, before the ECO         +30.5 / +11.0 ps  -9.4 / -3.8 ps
+final                                        +30.5 / +11.0 ps  +6.5 / +13.2 ps   +6.5 / +2.4 ps
+============================================ ================= ================= =========================
+
+The top's placement met the review's aim of +30 ps. Its global route read -87.1 ps on estimated wires, which the
+detailed route took back to -9.4 ps and the ECO stage to +6.5 ps; the worst endpoints are now the dispatch
+links' data registers (``g_link[7].u_dispatch.disp_data[14]``) and the pool's ``done_tag``. The top has 66,088
+cells with 13.0% SLVT. Flat timing passes every check (``make flat-timing FLAT_GRADE=_1100``): setup +6.5 ps at
+SS, hold +2.4 ps at FF, boundary setup +33.8 ps and hold +13.1 ps, skew within each tile 23.6 ps and across the
+block 88.1 ps at SS and 73.6 ps at FF. The skew across the block is larger than release 1.2's 54.0 ps, because
+the top's clock-tree stage aligns its registers to the grade tile's insertion, which differs from release
+1.2's by the tile's new tree; it stays inside the 100 ps limit.
+
 .. image:: fpi_tile_1100_route.png
 
 .. image:: fpi_top_1100_route.png
