@@ -341,6 +341,12 @@ block 88.1 ps at SS and 73.6 ps at FF. The skew across the block is larger than 
 the top's clock-tree stage aligns its registers to the grade tile's insertion, which differs from release
 1.2's by the tile's new tree; it stays inside the 100 ps limit.
 
+The tile's sign-off run on T5 (``signoff run -j 10 -D build=BUILD signoff/fpi_tile_1100.toml``, not recorded)
+gave T4's figures and failed only ``record``. Its mutant check passed at 29 of 30, where T2's run caught 30 of
+30 with one other mutant proved equivalent: mutant 12, bit 2 of ``rank[i]`` in ``fpi_tile_merge`` stuck at 0,
+survived, and no proof of its equivalence finished in that run, which shared the machine with a layout run and
+a flat timing run. Whether it is equivalent or needs a better test is open.
+
 .. image:: fpi_tile_1100_route.png
 
 .. image:: fpi_top_1100_route.png

@@ -7,26 +7,26 @@ levels: the search tile `fpi_tile`, hardened once and placed eight times, and th
 upper tree, the query pool, the walkers, the weight and blend units and all twelve SRAM macros. Releases 1.0 to
 1.2 run at 1.0 GHz, and release 1.3 is a 1.1 GHz grade of release 1.2, laid out anew in the same outlines.
 
-![Routed top of the 1.1 GHz grade, run T2](runs/fpi_top_1100_small.png)
+![Routed top of the 1.1 GHz grade, run T5](runs/fpi_top_1100_small.png)
 
-| target | limit | release 1.2 (1.0 GHz, run M3) | release 1.3 candidate (1.1 GHz, runs T2 and T3) |
+| target | limit | release 1.2 (1.0 GHz, run M3) | release 1.3 candidate (1.1 GHz, run T5) |
 |---|---|---|---|
-| setup WNS at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 | tile +45.2 ps, top +38.1 ps, flat +26.0 ps | tile +38.2 ps (T2), top +17.3 ps (T3), flat +15.7 ps (T3) |
-| hold WNS at FF, 8 ps uncertainty | at least 0 | tile +10.4 ps, top +13.5 ps, flat +12.1 ps | tile +9.3 ps (T2), top +14.1 ps (T3), flat **-5.7 ps** (T3) |
-| skew within a tile | at most 80 ps | 18.1 ps (run N1, same layout) | 22.4 ps (T2) |
-| skew across the block, flat, SS and FF | at most 100 ps | 54.0 ps, 51.6 ps | 84.1 ps, 81.8 ps (T3) |
-| SLVT share of cells | at most 28% at each level | tile 4.5%, top 11.4% | tile 5.0% (T2), top 17.0% (T3) |
-| tile outline | 1.5:1 at 58% starting utilization | 98.82 x 65.88 um at 57.7% | the same outline at 57.8% (T2) |
-| power on the virus run, TT | recorded | tile 9.23 mW, block 157.7 mW | tile 10.10 mW (T2), block 170.1 mW (T3) |
-| static drop, worst rail | tile 0.8%, top 1.6% | tile 0.317%, top 1.116% | tile 0.317% (T2), top 1.217% (T3) |
-| routing faults judged | 0 | 0 | tile 0 (T2), top **18** (T3) |
+| setup WNS at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 | tile +45.2 ps, top +38.1 ps, flat +26.0 ps | tile +38.8 ps, top +6.5 ps (flow), flat +6.5 ps |
+| hold WNS at FF, 8 ps uncertainty | at least 0 | tile +10.4 ps, top +13.5 ps, flat +12.1 ps | tile +11.3 ps, top +13.2 ps (flow), flat +2.4 ps |
+| skew within a tile | at most 80 ps | 18.1 ps (run N1, same layout) | 18.6 ps |
+| skew across the block, flat, SS and FF | at most 100 ps | 54.0 ps, 51.6 ps | 88.1 ps, 73.6 ps |
+| SLVT share of cells | at most 28% at each level | tile 4.5%, top 11.4% | tile 5.3%, top 13.0% |
+| tile outline, pins, top ports, macros | release 1.2's | 98.82 x 65.88 um at 57.7% | all equal to release 1.2's, 57.8% |
+| power on the virus run, TT | recorded | tile 9.23 mW, block 157.7 mW | tile 9.96 mW, block 170.1 mW (T3) |
+| static drop, worst rail | tile 0.8%, top 1.6% | tile 0.317%, top 1.116% | tile 0.286%, top 1.217% (T3) |
 | sustained rate, 8 contexts | at most 5.0 cycles a result | 4.141 | 4.141 (bench at 0.909 ns) |
 | time per result at that rate | recorded | 4.141 ns | 3.764 ns |
 
 Release 1.2's figures come from run M3 (`runs/eco1.rst`), a clean `make signoff` of commit 420c2e6, and are the
-sign-off command's unless named flat. Release 1.3's come from the sign-off runs of the grade's runs T2 (tile,
-commit 81a260c) and T3 (top, commit b0b947c) and from their flat timing (`runs/grade_1100.rst`); those runs
-were not recorded. The drop limits are each level's share of 3% of supply at 1.25 times the power-virus power.
+sign-off command's unless named flat. Release 1.3's come from run T5 (commit b33311e, `runs/grade_1100.rst`):
+the tile's sign-off run, the top's flow extraction where marked, and flat timing; block power and the top's drop
+are run T3's sign-off. None of these runs was recorded. Drop limits are each level's share of 3% at 1.25 times
+the power-virus power.
 
 ## Status
 
@@ -35,18 +35,17 @@ with every script of the project's own passing. The RTL of both levels is frozen
 line and branch coverage, and releases 1.2 and 1.3 change it only through ECO 1's patches in `eco/eco1/`.
 
 Release 1.3, the 1.1 GHz grade, is not signed off. Its section of the specification, its design review (rows G1
-to G8) and its configurations have landed. At its latest runs the tile passed every check of its sign-off but
-`record`, and the top every check but `routing`, `levels` and `record`; `levels` and `record` need a recorded
-`make signoff`. Open, each in `signoff/pending` where it belongs:
+to G8) and its configurations have landed. In run T5 both levels keep release 1.2's pins, ports and macros, the
+tile passed every check of its sign-off but `record`, and flat timing passes at 0.909 ns. Open:
 
-- The grade's floorplan placed the pins anew: 406 of the tile's 418 pins, 638 of the top's 672 ports and the 8
-  banks differ from release 1.2's, against the job's rule, and four tile pins on M5 cause the top's 18 M5
-  end-of-line faults (run T3). The pins are to be placed from release 1.2's layout.
-- Flat hold at FF misses by 5.7 ps on the load stream's inputs, with the skew across the block grown to 84 ps.
-- No recorded `make signoff` of the grade, no `--release` run, hand-off or IR maps of the grade yet.
-- Releases 1.1 and 1.2 rebuilt with run M3's top DEF at commit 9757373 (run N1); the Makefile changed after
-  that, so the rebuild is to be repeated at the release commit.
+- The top's sign-off of run T5. Run T3's top met setup (+17.3 ps) and hold (+14.1 ps) at sign-off and failed
+  `routing` on 18 M5 end-of-line faults at four tile pins that the grade had placed on M5; T5 takes release
+  1.2's pins, which is to clear them (`signoff/pending`).
+- A recorded `make signoff` of the grade, then `--release`, hand-off and IR maps.
+- Releases 1.1 and 1.2 rebuilt with run M3's top DEF at commit 9757373 (run N1); the Makefile and the floorplan
+  scripts changed after that, so the rebuild is to be repeated at the release commit.
 - The paths through ECO 1's logic at the grade's sign-off are still to be named.
+- One tile mutant (bit 2 of a merge rank stuck at 0) survived T5's sign-off run, caught in T2's.
 
 Closed in this job: the mutant that keeps `follow_outstanding` through reset is proved never seen at the top's
 ports (`make handback-proof`, `runs/eco1_handback_checks.rst`); a directed bench reaches a follow-up grant with
