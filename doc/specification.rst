@@ -1102,10 +1102,10 @@ and passed every check of its sign-off but ``record`` (setup +38.2 ps at SS, hol
 from the 1.0 GHz design followed from the runs: the tile's four scan inputs that the top drives from its ports
 take 50 ps as their shortest delay outside (row G5), and the top's port buffers are SLVT BUFx4f, because the ECO
 stage's RVT BUFx2 on ``rst_n`` cost 63 ps across the die. The top then met setup (+17.3 ps) and hold (+14.1 ps)
-at sign-off. Still open: the floorplan placed the grade's pins anew, so they differ from release 1.2's, and four tile pins on
-M5 cause 18 end-of-line faults at the top, which pins taken from release 1.2's layout will close; the flat hold at
-FF on the load stream's inputs (-5.7 ps) with 84 ps of skew across the block; and a recorded sign-off of both
-levels.
+at sign-off. Run T5 places every pin of both levels from release 1.2's layouts, so the pins, ports and macros are release
+1.2's. Both levels then meet setup and hold at sign-off (tile +38.8 and +11.3 ps, top +25.3 and +13.2 ps) and flat
+timing passes (+6.5 ps setup, +2.4 ps hold). Still open are 14 end-of-line faults on M5 at the tiles' inner edges
+in the top's routing, whose cause is not traced, and a recorded sign-off of both levels.
 
 Implementation status
 =====================

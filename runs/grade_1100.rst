@@ -143,8 +143,7 @@ The top's sign-off run on T2 (``signoff run -j 12 signoff/fpi_top_1100.toml``, n
 
 ``levels`` and ``record`` fail until both levels' runs are recorded, which only ``make signoff`` does. The 16
 end-of-line faults on M5 lie at the inner edge of every tile, 13.4 to 17.6 um from its west end, two or three a
-tile, between a net of the top and the tile; release 1.2's top had none. Their cause is the tile's pins (see
-"Pins and macros against release 1.2" below). The slack miss was the ECO stage's port buffer on
+tile, between a net of the top and the tile; release 1.2's top had none. Their cause is not known (see run T5 below). The slack miss was the ECO stage's port buffer on
 ``rst_n``, an RVT BUFx2 of 63 ps at the start of the wire across the die.
 
 Run T3: faster port buffers at the top
@@ -270,10 +269,9 @@ that the grade does not keep release 1.2's pins:
    die            537.408 x 221.940 um in both
 
 The floorplan stage places the pins anew from each netlist, so the grade's synthesis gave another pin order
-along the same edges. It also put four of the tile's pins on M5 in the west part of its edge (``scan_in[1]``,
-``disp_data[35]``, ``disp_data[36]`` and ``disp_data[63]``, 13.3 to 17.6 um from the tile's west end), where
-release 1.2 has M3 pins, and those are the places of T2's and T3's M5 end-of-line faults. Both misses therefore
-have one cause. The fix is to place the grade's tile pins and top ports from release 1.2's layout rather than
+along the same edges. Four of the grade tile's M5 pins (``scan_in[1]``, ``disp_data[35]``, ``disp_data[36]`` and
+``disp_data[63]``, 13.3 to 17.6 um from the tile's west end) lie at the places of T2's and T3's M5 end-of-line
+faults, which was first taken as their cause; run T5 showed that it was not (below). The fix is to place the grade's tile pins and top ports from release 1.2's layout rather than
 anew, which the next run does; the banks then follow the tile's bank pins as before. The outline check of this
 job, which the ``frozen`` check of a configuration could make with release 1.2's DEF as its start (``keep =
 ["ports", "pins", "pin_order", "outline"]``), was not in the grade's configurations, so their sign-off runs did
@@ -346,6 +344,25 @@ gave T4's figures and failed only ``record``. Its mutant check passed at 29 of 3
 30 with one other mutant proved equivalent: mutant 12, bit 2 of ``rank[i]`` in ``fpi_tile_merge`` stuck at 0,
 survived, and no proof of its equivalence finished in that run, which shared the machine with a layout run and
 a flat timing run. Whether it is equivalent or needs a better test is open.
+
+The top's sign-off run on T5 (``signoff run -j 14 -D build=BUILD signoff/fpi_top_1100.toml``, not recorded)
+passed 27 checks, failed ``levels`` and ``record`` (which need a recorded run of both levels) and left
+``routing`` open on its pending row:
+
+.. code-block:: text
+
+   PASS  slack        setup/func/SS 0.02531 ns, m_result_tready to u_result_path.u_egress.count[1]$_SDFF_PP0_/D; hold 0.01318 ns at FF
+   PASS  clocks       skew 55.0 ps, latency 491.5 ps, port registers within 16.7 ps of the mean, slew 30.3 ps at TT
+   OPEN  routing      rules/Lef58EolKeepOut/M5: 14, _014409_ and inst:u_tile1 at 121.860 65.680 um, ...
+   FAIL  levels       fpi_tile: build/signoff/fpi_tile_1100/report.json says FAIL
+   ERROR record       runs/signoff.csv has no row for fpi_top_1100
+
+With release 1.2's pins the top still has 14 M5 end-of-line faults at the tiles' inner edges, between 8.1 and
+13.3 um from a tile's west end, so the grade's pins were not their cause. Release 1.2's tile has the same M5 pins
+there (``scan_in[1]`` at 13.356 um) and its top routed clean, so the difference lies in how the grade's top
+routes the nets beside those pins, which is not traced yet. This session's ``power`` check of the top read
+89.7 mW, against T3's 170.1 mW, with the tiles taken from the tile's report in both; that difference was not
+traced either, so the README keeps T3's block power and drop.
 
 .. image:: fpi_tile_1100_route.png
 

@@ -136,3 +136,5 @@ grade_t4,fpi_top_1100,final,35.2,0.0,14.7,,,,63653,runs/grade_1100.rst
 grade_t4,flat,flat,1.2,0.0,-0.2,,,,,runs/grade_1100.rst
 grade_t5,fpi_top_1100,final,6.5,0.0,13.2,,,,66088,runs/grade_1100.rst
 grade_t5,flat,flat,6.5,0.0,2.4,,,,,runs/grade_1100.rst
+grade_t5,fpi_tile_1100,signoff,38.8,0.0,11.3,,0,3962.1,24197,runs/grade_1100.rst
+grade_t5,fpi_top_1100,signoff,25.3,0.0,13.2,,14,,66088,runs/grade_1100.rst

@@ -11,8 +11,8 @@ upper tree, the query pool, the walkers, the weight and blend units and all twel
 
 | target | limit | release 1.2 (1.0 GHz, run M3) | release 1.3 candidate (1.1 GHz, run T5) |
 |---|---|---|---|
-| setup WNS at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 | tile +45.2 ps, top +38.1 ps, flat +26.0 ps | tile +38.8 ps, top +6.5 ps (flow), flat +6.5 ps |
-| hold WNS at FF, 8 ps uncertainty | at least 0 | tile +10.4 ps, top +13.5 ps, flat +12.1 ps | tile +11.3 ps, top +13.2 ps (flow), flat +2.4 ps |
+| setup WNS at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 | tile +45.2 ps, top +38.1 ps, flat +26.0 ps | tile +38.8 ps, top +25.3 ps, flat +6.5 ps |
+| hold WNS at FF, 8 ps uncertainty | at least 0 | tile +10.4 ps, top +13.5 ps, flat +12.1 ps | tile +11.3 ps, top +13.2 ps, flat +2.4 ps |
 | skew within a tile | at most 80 ps | 18.1 ps (run N1, same layout) | 18.6 ps |
 | skew across the block, flat, SS and FF | at most 100 ps | 54.0 ps, 51.6 ps | 88.1 ps, 73.6 ps |
 | SLVT share of cells | at most 28% at each level | tile 4.5%, top 11.4% | tile 5.3%, top 13.0% |
@@ -24,7 +24,7 @@ upper tree, the query pool, the walkers, the weight and blend units and all twel
 
 Release 1.2's figures come from run M3 (`runs/eco1.rst`), a clean `make signoff` of commit 420c2e6, and are the
 sign-off command's unless named flat. Release 1.3's come from run T5 (commit b33311e, `runs/grade_1100.rst`):
-the tile's sign-off run, the top's flow extraction where marked, and flat timing; block power and the top's drop
+the sign-off runs of both levels and flat timing; block power and the top's drop
 are run T3's sign-off. None of these runs was recorded. Drop limits are each level's share of 3% at 1.25 times
 the power-virus power.
 
@@ -38,9 +38,9 @@ Release 1.3, the 1.1 GHz grade, is not signed off. Its section of the specificat
 to G8) and its configurations have landed. In run T5 both levels keep release 1.2's pins, ports and macros, the
 tile passed every check of its sign-off but `record`, and flat timing passes at 0.909 ns. Open:
 
-- The top's sign-off of run T5. Run T3's top met setup (+17.3 ps) and hold (+14.1 ps) at sign-off and failed
-  `routing` on 18 M5 end-of-line faults at four tile pins that the grade had placed on M5; T5 takes release
-  1.2's pins, which is to clear them (`signoff/pending`).
+- The top's `routing` check: 14 M5 end-of-line faults at the tiles' inner edges in run T5 (18 in T3), whose
+  cause is not traced; release 1.2's top with the same tile pins had none (`signoff/pending`). The top's T5
+  sign-off passed every other check but `levels` and `record`.
 - A recorded `make signoff` of the grade, then `--release`, hand-off and IR maps.
 - Releases 1.1 and 1.2 rebuilt with run M3's top DEF at commit 9757373 (run N1); the Makefile and the floorplan
   scripts changed after that, so the rebuild is to be repeated at the release commit.
