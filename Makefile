@@ -2,11 +2,11 @@
 
 LEVELS := fpi_tile fpi_top
 
-# Levels of the 1.1 GHz grade, which lay out release 1.2's RTL anew with the base level's scripts
+# Levels of the 1.1 GHz grade, which lay out the RTL anew with the base level's scripts
 GRADE := 1100
 GRADE_LEVELS := fpi_tile_$(GRADE) fpi_top_$(GRADE)
 LAYOUT_LEVELS := $(LEVELS) $(GRADE_LEVELS)
-base_of = $(patsubst %_$(GRADE),%,$(patsubst %_eco1,%,$(1)))
+base_of = $(patsubst %_$(GRADE),%,$(1))
 grade_level = $(filter $(GRADE_LEVELS),$(1))
 LEVEL ?= fpi_tile
 BUILD := build/impl
@@ -248,192 +248,32 @@ $(BUILD)/fpi_top/place/density.png: $(BUILD)/fpi_top/place/layout.odb flow/top_p
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/fpi_top/place/layout.def IMAGE=$@ BLOCK_LEFS="$(call block_lefs,fpi_top)" \
 	openroad -no_splash -exit flow/top_picture.tcl > $(@D)/density.log 2>&1 || (tail -20 $(@D)/density.log; false)
 
-# ECO 1: a copy of the tree with the ECO's patches applied, in build/eco1/tree
-# The RTL, benches, cases and model of release 1.1 stay as they are, so that make still rebuilds its layouts.
+# ECO 1's benches, from its bench patch, in build/eco1/tree
+# The patch adds patched copies of the release 1.1 benches, which are kept as they are. ECO 1's RTL and model
+# patches and its layout scripts are in the design now or ran on release 1.1's layouts, and no rule runs them.
 ECO_TREE := build/eco1/tree
-ECO_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
-ECO_COPIED := rtl tb tests model sim
+ECO_PATCHES := eco/eco1/tests.patch
+ECO_COPIED := tb
 .PHONY: eco-tree
 eco-tree: $(ECO_TREE)/applied
 
 build/eco1/tree.sum: FORCE
-	$(call update_sum,$(ECO_PATCHES) $(sort $(shell find $(ECO_COPIED) -type f -not -name '*.pyc')))
+	$(call update_sum,$(ECO_PATCHES) $(sort $(shell find $(ECO_COPIED) -type f)))
 
 $(ECO_TREE)/applied: build/eco1/tree.sum
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)
 	cp -r $(ECO_COPIED) $(ECO_TREE)/
-	find $(ECO_TREE) -name __pycache__ -prune -exec rm -rf {} +
 	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -s -p1 -d $(ECO_TREE) < $$patch || exit 1; done
 	@touch $@
 
-# ECO 1 layouts, each level's from release 1.1's routed database
-# Each ECO level is named after its base level, whose settings, constraints and stage scripts it uses. The top's
-# ECO reads the ECO'd tile's views and GDS.
-ECO_LEVELS := fpi_tile_eco1 fpi_top_eco1
-eco_base = $(patsubst %_eco1,%,$(1))
-ECO_RTL_fpi_tile_eco1 := $(addprefix $(ECO_TREE)/,$(RTL_fpi_tile))
-ECO_RTL_fpi_top_eco1 := $(addprefix $(ECO_TREE)/,$(RTL_fpi_top))
-BLOCKS_fpi_tile_eco1 :=
-BLOCKS_fpi_top_eco1 := fpi_tile_eco1
-ECO_STAGES := eco1 eco repair antenna fill final
-ECO_CELL_LIBS = $(foreach flavour,RVT LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
-  $(foreach group,SIMPLE AO OA,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_211120.lib.gz) \
-  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib)
-eco_level_files = $(foreach level,$(ECO_LEVELS),$(BUILD)/$(level)/$(1))
-
-# Synthesis of the patched RTL
-# The top's is synthesized against release 1.1's tile views, which have the same ports, so that it need not
-# wait for the tile's ECO.
-$(call eco_level_files,synth/inputs.sum): $(BUILD)/%/synth/inputs.sum: $(ECO_TREE)/applied $$(call block_libs,$$(call eco_base,$$*)) FORCE
-	$(call update_sum,$(ECO_RTL_$*) constraints/$(call eco_base,$*)_flow.sdc $(SYNTHESIS_SCRIPT) flow/asap7.tcl $(call block_libs,$(call eco_base,$*)),$(SYNTHESIS_EFFORT) $(SYNTHESIS_LEAK_PRICE))
-
-$(call eco_level_files,synth/netlist.v): $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth/inputs.sum
-	@echo "synthesis of $* from the patched RTL"
-	LEVEL=$(call eco_base,$*) OUT=$(@D) RTL="$(ECO_RTL_$*)" SDC=constraints/$(call eco_base,$*)_flow.sdc PARAMETERS= \
-	BLOCK_LIBS="$(call block_libs,$(call eco_base,$*))" THREADS=$(SYNTHESIS_THREADS) EFFORT=$(SYNTHESIS_EFFORT) \
-	LEAK_PRICE=$(SYNTHESIS_LEAK_PRICE) $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
-	python3 flow/cell_mix.py $@ --lef $(CELL_LEFS) | tee $(@D)/cell_mix.txt
-
-# Edits that give release 1.1's routed database the patched RTL's function, from the netlist written from that
-# database and the patched RTL's synthesized netlist
-$(call eco_level_files,eco1/patch.tcl): $(BUILD)/%/eco1/patch.tcl: $(BUILD)/%/synth/netlist.v flow/eco_patch.py \
-                                         $$(BUILD)/$$(call eco_base,$$*)/final/layout.odb
-	@mkdir -p $(@D)
-	python3 flow/eco_patch.py --database $(BUILD)/$(call eco_base,$*)/final/netlist.v --new $< --lib $(ECO_CELL_LIBS) \
-	--lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
-	$(call block_lefs,$(call eco_base,$*)) --inserted 'scan_out*' --out $@ --report $(@D)/patch.txt
-
-# ECO stages: the edit with its placement, repair and route, then the base level's ECO, antenna, fill and final
-# stages. The ECO stage repairs what still misses on the routed layout, and the repair stage goes on where the
-# ECO stage's repair stopped short.
-eco_script = $(if $(filter eco1,$(1)),flow/eco1.tcl,$(if $(filter repair,$(1)),flow/eco1_repair.tcl,$(call script_of,$(call eco_base,$(2))/$(1))))
-eco_before = $(if $(filter eco,$(1)),eco1,$(if $(filter repair,$(1)),eco,$(if $(filter antenna,$(1)),repair,$(before_$(1)))))
-eco_input = $(strip $(if $(filter eco1,$(call stage_of,$(1))),$(BUILD)/$(call eco_base,$(call level_of,$(1)))/final/layout.odb,\
-            $(BUILD)/$(call level_of,$(1))/$(call eco_before,$(call stage_of,$(1)))/layout.odb))
-eco_files = $(call eco_input,$(1)) $(call eco_script,$(call stage_of,$(1)),$(call level_of,$(1))) flow/open.tcl \
-            flow/open_corners.tcl flow/asap7.tcl flow/$(call eco_base,$(call level_of,$(1))).tcl \
-            constraints/$(call eco_base,$(call level_of,$(1)))_flow.sdc constraints/$(call eco_base,$(call level_of,$(1)))_func.sdc \
-            $(call block_libs,$(call level_of,$(1))) $(call block_lefs,$(call level_of,$(1))) $(call block_corner_libs,$(call level_of,$(1))) \
-            $(LAYOUT_SETTINGS_$(call eco_base,$(call level_of,$(1)))) \
-            $(if $(filter eco1,$(call stage_of,$(1))),$(BUILD)/$(call level_of,$(1))/eco1/patch.tcl $(ECO_LAYOUT_SETTINGS)) \
-            $(if $(filter repair,$(call stage_of,$(1))),$(ECO_REPAIR_SETTINGS))
-eco_stage_paths = $(foreach level,$(ECO_LEVELS),$(foreach stage,$(ECO_STAGES),$(BUILD)/$(level)/$(stage)/$(1)))
-
-$(call eco_stage_paths,inputs.sum): $(BUILD)/%/inputs.sum: $$(call eco_input,$$*) $$(call block_libs,$$(call level_of,$$*)) \
-                                    $$(if $$(filter eco1,$$(call stage_of,$$*)),$$(BUILD)/$$(call level_of,$$*)/eco1/patch.tcl) FORCE
-	$(call update_sum,$(call eco_files,$*))
-
-$(call eco_stage_paths,layout.odb): $(BUILD)/%/layout.odb: $(BUILD)/%/inputs.sum
-	@echo "$(call stage_of,$*) of $(call level_of,$*)"
-	LEVEL=$(call eco_base,$(call level_of,$*)) OUT=$(@D) SDC=constraints/$(call eco_base,$(call level_of,$*))_flow.sdc NETLIST= \
-	IN_DB=$(call eco_input,$*) ECO_PATCH=$(BUILD)/$(call level_of,$*)/eco1/patch.tcl ECO_SETTINGS=$(if $(filter repair,$(call stage_of,$*)),$(ECO_REPAIR_SETTINGS),$(ECO_LAYOUT_SETTINGS)) \
-	BLOCK_LIBS="$(call block_libs,$(call level_of,$*))" BLOCK_LEFS="$(call block_lefs,$(call level_of,$*))" \
-	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS_$(call eco_base,$(call level_of,$*))) \
-	$(LAYOUT) -log $(@D)/stage.log $(call eco_script,$(call stage_of,$*),$(call level_of,$*)) > /dev/null 2>&1 || (tail -30 $(@D)/stage.log; false)
-	@test -f $@
-
-# Views and GDS of the ECO'd tile, and GDS of the ECO'd top
-$(BUILD)/fpi_tile_eco1/views/inputs.sum: $(BUILD)/fpi_tile_eco1/final/layout.odb FORCE
-	$(call update_sum,$< flow/views.tcl flow/open_corners.tcl flow/asap7.tcl flow/fpi_tile.tcl constraints/fpi_tile_flow.sdc)
-$(BUILD)/fpi_tile_eco1/views/SS.lib: $(BUILD)/fpi_tile_eco1/views/inputs.sum
-	@echo "views of fpi_tile_eco1"
-	grep -v '^set_driving_cell' constraints/fpi_tile_flow.sdc > $(@D)/views.sdc
-	for corner in $(VIEW_CORNERS); do \
-	  LEVEL=fpi_tile OUT=$(@D) SDC=$(@D)/views.sdc NETLIST= IN_DB=$(BUILD)/fpi_tile_eco1/final/layout.odb \
-	  BLOCK_LIBS= BLOCK_LEFS= CORNERS=$$corner \
-	  $(LAYOUT) -log $(@D)/$$corner.log flow/views.tcl > /dev/null 2>&1 || (tail -30 $(@D)/$$corner.log; false) || exit 1; \
-	done
-	@test -f $@
-$(BUILD)/fpi_tile_eco1/views/abstract.lef $(BUILD)/fpi_tile_eco1/views/TT.lib $(BUILD)/fpi_tile_eco1/views/FF.lib: $(BUILD)/fpi_tile_eco1/views/SS.lib
-	@test -f $@
-
-$(BUILD)/fpi_top_eco1/views/inputs.sum: $(BUILD)/fpi_top_eco1/final/layout.odb $(BUILD)/fpi_tile_eco1/views/SS.lib FORCE
-	$(call update_sum,$< flow/views.tcl flow/open_corners.tcl flow/asap7.tcl flow/fpi_top.tcl constraints/fpi_top_flow.sdc \
-	  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/fpi_tile_eco1/views/$(corner).lib) $(BUILD)/fpi_tile_eco1/views/abstract.lef)
-$(BUILD)/fpi_top_eco1/views/SS.lib: $(BUILD)/fpi_top_eco1/views/inputs.sum
-	@echo "views of fpi_top_eco1"
-	grep -v '^set_driving_cell' constraints/fpi_top_flow.sdc > $(@D)/views.sdc
-	for corner in $(VIEW_CORNERS); do \
-	  LEVEL=fpi_top OUT=$(@D) SDC=$(@D)/views.sdc NETLIST= IN_DB=$(BUILD)/fpi_top_eco1/final/layout.odb \
-	  BLOCK_LIBS="$(BUILD)/fpi_tile_eco1/views/$$corner.lib" BLOCK_LEFS="$(BUILD)/fpi_tile_eco1/views/abstract.lef" \
-	  CORNERS=$$corner \
-	  $(LAYOUT) -log $(@D)/$$corner.log flow/views.tcl > /dev/null 2>&1 || (tail -30 $(@D)/$$corner.log; false) || exit 1; \
-	done
-	@test -f $@
-$(BUILD)/fpi_top_eco1/views/abstract.lef $(BUILD)/fpi_top_eco1/views/TT.lib $(BUILD)/fpi_top_eco1/views/FF.lib: $(BUILD)/fpi_top_eco1/views/SS.lib
-	@test -f $@
-
-$(call eco_level_files,final/layout.gds): $(BUILD)/%/final/layout.gds: $(BUILD)/%/final/layout.odb flow/stream_gds.py \
-                                         $$(call block_gds,$$*)
-	DEF=$(BUILD)/$*/final/layout.def GDS=$@ BLOCK_LEFS="$(call block_lefs,$*)" BLOCK_GDS="$(call block_gds,$*)" \
-	klayout -zz -r flow/stream_gds.py > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; false)
-
-.PHONY: eco-tile eco-top
-eco-tile: $(BUILD)/fpi_tile_eco1/final/layout.gds $(BUILD)/fpi_tile_eco1/views/SS.lib
-eco-top: $(BUILD)/fpi_top_eco1/final/layout.gds
-
-# Pictures of the ECO'd top and of where each ECO's cells landed: added red, resized orange, moved blue, removed black
-.PHONY: eco-pictures
-eco-pictures: $(BUILD)/fpi_top_eco1/final/layout.png $(BUILD)/fpi_tile_eco1/final/layout.png $(call eco_level_files,final/eco_cells.png)
-$(BUILD)/fpi_top_eco1/final/layout.png: $(BUILD)/fpi_top_eco1/final/layout.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/fpi_top_eco1/final/layout.def IMAGE=$@ BLOCK_LEFS="$(call block_lefs,fpi_top_eco1)" \
-	openroad -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; false)
-$(call eco_level_files,final/eco_cells.png): $(BUILD)/%/final/eco_cells.png: $(BUILD)/%/final/layout.odb scripts/eco_picture.py
-	python3 scripts/eco_picture.py --start $(BUILD)/$(call eco_base,$*)/final/layout.def --final $(BUILD)/$*/final/layout.def \
-	--lef $(call block_lefs,$*) $(foreach name,fakeram7_64x256 fakeram7_256x256,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef) --out $@
-
-# Frozen-layout exceptions of each ECO, which its sign-off configuration includes from signoff/
-# eco-frozen fails when a build's list differs from the committed one, and eco-frozen-update copies it there.
-$(call eco_level_files,final/frozen.toml): $(BUILD)/%/final/frozen.toml: $(BUILD)/%/final/layout.odb flow/eco_frozen.py
-	python3 flow/eco_frozen.py --start $(BUILD)/$(call eco_base,$*)/final/layout.def --final $(BUILD)/$*/final/layout.def --out $@
-.PHONY: eco-frozen eco-frozen-update
-eco-frozen: $(call eco_level_files,final/frozen.toml)
-	@for level in $(ECO_LEVELS); do \
-	  cmp -s $(BUILD)/$$level/final/frozen.toml signoff/$${level}_frozen.toml || \
-	  { echo "eco-frozen: $(BUILD)/$$level/final/frozen.toml differs from signoff/$${level}_frozen.toml"; exit 1; }; \
-	done; echo "eco-frozen: both lists match the committed ones"
-eco-frozen-update: $(call eco_level_files,final/frozen.toml)
-	for level in $(ECO_LEVELS); do cp $(BUILD)/$$level/final/frozen.toml signoff/$${level}_frozen.toml; done
-
-# Netlists of the ECO'd layouts, with their scan chains
-$(call eco_level_files,netlist/netlist.v): $(BUILD)/%/netlist/netlist.v: $(BUILD)/%/final/layout.odb flow/netlist.tcl
-	@mkdir -p $(@D)
-	LEVEL=$(call eco_base,$*) OUT=$(@D) SDC=constraints/$(call eco_base,$*)_flow.sdc NETLIST= IN_DB=$< \
-	BLOCK_LIBS="$(call block_libs,$*)" BLOCK_LEFS="$(call block_lefs,$*)" \
-	$(LAYOUT) -log $(@D)/netlist.log flow/netlist.tcl > /dev/null 2>&1 || (tail -20 $(@D)/netlist.log; false)
-	@test -f $@
-
-# The project's own scripts on the ECO'd levels
 FLAT_OUT ?= build/flat_timing
-ECO_FLAT_OUT := build/flat_timing_eco1
-.PHONY: eco-scan-shift eco-reset-x eco-flat-timing eco-targets eco-bench-assert
-eco-scan-shift: $(call eco_level_files,netlist/netlist.v)
-	SIMULATE="$(SIMULATE)" python3 scripts/scan_shift.py fpi_tile --netlist $(BUILD)/fpi_tile_eco1/netlist/netlist.v \
-	--out $(BUILD)/fpi_tile_eco1/scan-shift
-	SIMULATE="$(SIMULATE)" python3 scripts/scan_shift.py fpi_top --netlist $(BUILD)/fpi_top_eco1/netlist/netlist.v \
-	--block $(BUILD)/fpi_tile_eco1/netlist/netlist.v --out $(BUILD)/fpi_top_eco1/scan-shift
-eco-reset-x: $(call eco_level_files,synth/netlist.v) $(BUILD)/fpi_tile_eco1/netlist/netlist.v
-	SIMULATE="$(SIMULATE)" python3 scripts/reset_four_state.py fpi_tile --netlist $(BUILD)/fpi_tile_eco1/synth/netlist.v \
-	--out $(BUILD)/fpi_tile_eco1/reset-x
-	SIMULATE="$(SIMULATE)" python3 scripts/reset_four_state.py fpi_top --netlist $(BUILD)/fpi_top_eco1/synth/netlist.v \
-	--block $(BUILD)/fpi_tile_eco1/netlist/netlist.v --out $(BUILD)/fpi_top_eco1/reset-x
-eco-flat-timing:
-	$(MAKE) flat-timing FLAT_TILE_DB=$(BUILD)/fpi_tile_eco1/final/layout.odb FLAT_TOP_DB=$(BUILD)/fpi_top_eco1/final/layout.odb \
-	FLAT_OUT=$(ECO_FLAT_OUT)
-eco-targets:
-	$(MAKE) targets FLAT_TILE_DB=$(BUILD)/fpi_tile_eco1/final/layout.odb FLAT_TOP_DB=$(BUILD)/fpi_top_eco1/final/layout.odb \
-	TARGETS_ABSTRACT=$(BUILD)/fpi_tile_eco1/views/abstract.lef FLAT_OUT=$(ECO_FLAT_OUT)
-eco-bench-assert: $(ECO_TREE)/applied
-	BENCH_SIMULATE="$(BENCH_SIMULATE)" python3 scripts/bench_assertions.py --suffix _eco1 --jobs $(BENCH_ASSERT_JOBS) \
-	--out $(BENCH_ASSERT_OUT)
 
 # The 1.1 GHz grade
-# Release 1.2's RTL, from the patched tree, is laid out anew at both levels with the base level's stage
-# scripts. Its constraints (constraints/LEVEL_1100_*.sdc) source the base level's and redefine the core clock,
+# The RTL is laid out anew at both levels with the base level's stage scripts. Its constraints (constraints/LEVEL_1100_*.sdc) source the base level's and redefine the core clock,
 # and its settings (flow/LEVEL_1100.tcl) hold only what differs from the base level's, each with its reason.
-RTL_fpi_tile_1100 := $(addprefix $(ECO_TREE)/,$(RTL_fpi_tile))
-RTL_fpi_top_1100 := $(addprefix $(ECO_TREE)/,$(RTL_fpi_top))
+RTL_fpi_tile_1100 := $(RTL_fpi_tile)
+RTL_fpi_top_1100 := $(RTL_fpi_top)
 BLOCKS_fpi_tile_1100 :=
 BLOCKS_fpi_top_1100 := fpi_tile_1100
 grade_level_files = $(foreach level,$(GRADE_LEVELS),$(BUILD)/$(level)/$(1))
@@ -458,13 +298,13 @@ awk '/^source \[file join \[file dirname \[info script\]\]/ { \
   if (status < 0) { print "cannot read " file > "/dev/stderr"; exit 1 }; next } { print }' $(1)
 endef
 
-# Synthesis of the patched RTL at the grade's clock
-$(call grade_level_files,synth/inputs.sum): $(BUILD)/%/synth/inputs.sum: $(ECO_TREE)/applied $$(call block_libs,$$*) FORCE
+# Synthesis at the grade's clock
+$(call grade_level_files,synth/inputs.sum): $(BUILD)/%/synth/inputs.sum: $$(call block_libs,$$*) FORCE
 	$(call update_sum,$(RTL_$*) constraints/$*_flow.sdc $(call grade_base_files,$*) $(SYNTHESIS_SCRIPT) flow/asap7.tcl \
 	  $(call block_libs,$*),$(SYNTHESIS_EFFORT) $(call synthesis_leak_price,$*))
 
 $(call grade_level_files,synth/netlist.v): $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth/inputs.sum
-	@echo "synthesis of $* from the patched RTL"
+	@echo "synthesis of $*"
 	$(call grade_constraints,constraints/$*_flow.sdc) > $(@D)/flow.sdc
 	LEVEL=$(call base_of,$*) OUT=$(@D) RTL="$(RTL_$*)" SDC=$(@D)/flow.sdc PARAMETERS= \
 	BLOCK_LIBS="$(call block_libs,$*)" THREADS=$(SYNTHESIS_THREADS) EFFORT=$(SYNTHESIS_EFFORT) \
@@ -523,18 +363,20 @@ grade-bench-assert: $(ECO_TREE)/applied
 	BENCH_SIMULATE="$(BENCH_SIMULATE)" python3 scripts/bench_assertions.py --suffix _$(GRADE) --jobs $(BENCH_ASSERT_JOBS) \
 	--out $(BENCH_ASSERT_OUT)
 
-# Pin places of the grade's levels, written from release 1.2's routed levels (make eco-tile eco-top)
+# Pin places of the grade's levels, written from release 1.2's routed levels, which a build of commit 420c2e6
+# holds (PIN_SOURCE=that build folder)
+PIN_SOURCE ?= $(BUILD)
 .PHONY: grade-pin-places
-grade-pin-places: $(BUILD)/fpi_tile_eco1/final/layout.def $(BUILD)/fpi_top_eco1/final/layout.def
-	python3 scripts/pin_places.py $(BUILD)/fpi_tile_eco1/final/layout.def --title "Search tile pins of release 1.2" \
+grade-pin-places:
+	python3 scripts/pin_places.py $(PIN_SOURCE)/fpi_tile_eco1/final/layout.def --title "Search tile pins of release 1.2" \
 	--source "release 1.2's routed tile (make eco-tile, run N1, the layout of run M3)" --out flow/fpi_tile_1100_pins.tcl
-	python3 scripts/pin_places.py $(BUILD)/fpi_top_eco1/final/layout.def --title "Top ports of release 1.2" \
+	python3 scripts/pin_places.py $(PIN_SOURCE)/fpi_top_eco1/final/layout.def --title "Top ports of release 1.2" \
 	--source "release 1.2's routed top (make eco-top, run N1, DEF sha256 009aaa26...)" --out flow/fpi_top_1100_pins.tcl
 
 # Proof that a follow-up count kept through reset is never seen at the top, with two controls that must fail
 .PHONY: handback-proof
-handback-proof: $(ECO_TREE)/applied
-	python3 scripts/handback_reset_proof.py --tree $(ECO_TREE) --out $(patsubst %/,%,$(dir $(BUILD)))/handback-proof
+handback-proof:
+	python3 scripts/handback_reset_proof.py --tree . --out $(patsubst %/,%,$(dir $(BUILD)))/handback-proof
 
 FORCE:
 
@@ -650,7 +492,7 @@ targets:
 # Both testbenches in the simulator with the RTL's assertions checked
 BENCH_ASSERT_OUT ?= build/bench-assert
 .PHONY: bench-assert
-bench-assert:
+bench-assert: $(ECO_TREE)/applied
 	BENCH_SIMULATE="$(BENCH_SIMULATE)" python3 scripts/bench_assertions.py --jobs $(BENCH_ASSERT_JOBS) \
 	--out $(BENCH_ASSERT_OUT)
 
@@ -665,9 +507,9 @@ stage_files += $(if $(filter views,$(call stage_of,$(1))),$(foreach block,$(BLOC
 HANDOFF ?= $(patsubst %/,%,$(dir $(BUILD)))/handoff
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_MODES := func shift
-# Levels of the hand-off: the 1.1 GHz grade's, or with HANDOFF_SUFFIX=_eco1 release 1.2's ECO'd levels and with
-# an empty HANDOFF_SUFFIX release 1.1's, each under the design's level names
-HANDOFF_SUFFIX ?= _$(GRADE)
+# Levels of the hand-off: the base levels, or with HANDOFF_SUFFIX=_1100 the 1.1 GHz grade's, each under the
+# design's level names
+HANDOFF_SUFFIX ?=
 HANDOFF_LEVELS = $(addsuffix $(HANDOFF_SUFFIX),$(LEVELS))
 handoff_level_files = $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/$(1))
 handoff_spef = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(corner).spef)
@@ -714,20 +556,14 @@ $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(call base_of,$(level))/SHA256SUMS
   $(BUILD)/%$(HANDOFF_SUFFIX)/handoff/inputs.sum
 	bash scripts/handoff.sh $* $(@D) $(HANDOFF_SIGNOFF)/$*$(HANDOFF_SUFFIX) $(call handoff_files,$*$(HANDOFF_SUFFIX))
 
-.PHONY: handoff views-handoff handoff-eco1 handoff-check-eco1 handoff-1.1 handoff-check-1.1
+.PHONY: handoff views-handoff handoff-grade handoff-check-grade
 handoff views-handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(call base_of,$(level))/SHA256SUMS)
 
-# Hand-off of release 1.1
-handoff-1.1:
-	$(MAKE) handoff HANDOFF_SUFFIX= HANDOFF=$(HANDOFF)_1.1
-handoff-check-1.1:
-	$(MAKE) handoff-check HANDOFF_SUFFIX= HANDOFF=$(HANDOFF)_1.1 HANDOFF_CHECK_OUT=$(HANDOFF_CHECK_OUT)_1.1
-
-# Hand-off of release 1.2 from the ECO'd levels, under the design's level names
-handoff-eco1:
-	$(MAKE) handoff HANDOFF_SUFFIX=_eco1 HANDOFF=$(HANDOFF)_eco1
-handoff-check-eco1:
-	$(MAKE) handoff-check HANDOFF_SUFFIX=_eco1 HANDOFF=$(HANDOFF)_eco1 HANDOFF_CHECK_OUT=$(HANDOFF_CHECK_OUT)_eco1
+# Hand-off of the 1.1 GHz grade, under the design's level names
+handoff-grade:
+	$(MAKE) handoff HANDOFF_SUFFIX=_$(GRADE) HANDOFF=$(HANDOFF)_$(GRADE)
+handoff-check-grade:
+	$(MAKE) handoff-check HANDOFF_SUFFIX=_$(GRADE) HANDOFF=$(HANDOFF)_$(GRADE) HANDOFF_CHECK_OUT=$(HANDOFF_CHECK_OUT)_$(GRADE)
 
 # Port slacks that the timer finds from the hand-off folders alone, against the sign-off runs' own reports
 # Every port path at SS and FF in both modes must lie within 1 ps of sign-off's.
@@ -738,22 +574,22 @@ handoff-check:
 	--signoff-suffix "$(HANDOFF_SUFFIX)" --out $(HANDOFF_CHECK_OUT)
 
 # Whole sign-off of both levels from a clean checkout, and the project's own scripts
-# make signoff builds release 1.3, the 1.1 GHz grade, and make signoff-1.2 releases 1.1 and 1.2 at 1.0 GHz with
-# ECO 1. Each takes about two hours and runs outside the continuous integration. Each step's log and result stay
-# in SIGNOFF_OUT, and SIGNOFF_STEPS reruns some of them, for example SIGNOFF_STEPS="flat-timing-1100".
-# SIGNOFF_CHECKS limits the sign-off command to some checks, which never gives a level a full verdict.
+# make signoff builds the design at 1.0 GHz, and make signoff-grade its 1.1 GHz grade. Each takes about two hours
+# and runs outside the continuous integration. Each step's log and result stay in SIGNOFF_OUT, and SIGNOFF_STEPS
+# reruns some of them, for example SIGNOFF_STEPS="flat-timing". SIGNOFF_CHECKS limits the sign-off command to
+# some checks, which never gives a level a full verdict.
 SIGNOFF_OUT ?= build/signoff
 # The top's DRC runs one window a core, and at 4 cores its 249 windows ran one or two at a time; at 14 the
 # whole run of the top took 79 minutes in about 22 GB.
 SIGNOFF_JOBS ?= $(shell nproc)
 SIGNOFF_STEPS ?=
 SIGNOFF_CHECKS ?=
-SIGNOFF_RELEASE ?= 1.3
-.PHONY: signoff signoff-1.2 signoff-summary
+SIGNOFF_RELEASE ?= base
+.PHONY: signoff signoff-grade signoff-summary
 signoff:
 	python3 scripts/signoff_all.py --release $(SIGNOFF_RELEASE) --build $(BUILD) --out $(SIGNOFF_OUT) --jobs $(SIGNOFF_JOBS) \
 	$(if $(SIGNOFF_STEPS),--only $(SIGNOFF_STEPS)) $(if $(SIGNOFF_CHECKS),--checks $(SIGNOFF_CHECKS))
-signoff-1.2:
-	$(MAKE) signoff SIGNOFF_RELEASE=1.2
+signoff-grade:
+	$(MAKE) signoff SIGNOFF_RELEASE=grade
 signoff-summary:
 	python3 scripts/signoff_all.py --release $(SIGNOFF_RELEASE) --build $(BUILD) --out $(SIGNOFF_OUT) --summary

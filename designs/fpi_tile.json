@@ -29,9 +29,9 @@
     "sync": true
   },
   "bench": {
-    "top": "fpi_tile_tb",
+    "top": "fpi_tile_eco1_tb",
     "files": [
-      "tb/tile/fpi_tile_tb.sv"
+      "build/eco1/tree/tb/tile/fpi_tile_eco1_tb.sv"
     ],
     "inc": [],
     "data": [

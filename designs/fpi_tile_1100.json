@@ -1,19 +1,19 @@
 {
   "top": "fpi_tile",
   "files": [
-    "build/eco1/tree/rtl/common/fpi_pkg.sv",
-    "build/eco1/tree/rtl/common/fpi_clock_gate.sv",
-    "build/eco1/tree/rtl/tile/fpi_tile_squarer.sv",
-    "build/eco1/tree/rtl/tile/fpi_tile_distance_lane.sv",
-    "build/eco1/tree/rtl/tile/fpi_tile_merge.sv",
-    "build/eco1/tree/rtl/tile/fpi_tile_descent.sv",
-    "build/eco1/tree/rtl/tile/fpi_tile_context.sv",
-    "build/eco1/tree/rtl/tile/fpi_tile_context_table.sv",
-    "build/eco1/tree/rtl/tile/fpi_tile_scheduler.sv",
-    "build/eco1/tree/rtl/tile/fpi_tile_fetch_port.sv",
-    "build/eco1/tree/rtl/tile/fpi_tile_dispatch_rx.sv",
-    "build/eco1/tree/rtl/tile/fpi_tile_handback_tx.sv",
-    "build/eco1/tree/rtl/tile/fpi_tile.sv"
+    "rtl/common/fpi_pkg.sv",
+    "rtl/common/fpi_clock_gate.sv",
+    "rtl/tile/fpi_tile_squarer.sv",
+    "rtl/tile/fpi_tile_distance_lane.sv",
+    "rtl/tile/fpi_tile_merge.sv",
+    "rtl/tile/fpi_tile_descent.sv",
+    "rtl/tile/fpi_tile_context.sv",
+    "rtl/tile/fpi_tile_context_table.sv",
+    "rtl/tile/fpi_tile_scheduler.sv",
+    "rtl/tile/fpi_tile_fetch_port.sv",
+    "rtl/tile/fpi_tile_dispatch_rx.sv",
+    "rtl/tile/fpi_tile_handback_tx.sv",
+    "rtl/tile/fpi_tile.sv"
   ],
   "inc": [],
   "clocks": [
@@ -55,7 +55,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco1/tree/model/generate_cases.py",
+  "model": "model/generate_cases.py",
   "macros": [],
   "platform": "asap7",
   "flow": {

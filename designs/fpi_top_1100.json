@@ -1,10 +1,10 @@
 {
   "top": "fpi_top",
   "files": [
-    "build/eco1/tree/rtl/common/fpi_pkg.sv",
-    "build/eco1/tree/rtl/common/fpi_clock_gate.sv",
-    "build/eco1/tree/rtl/tile/*.sv",
-    "build/eco1/tree/rtl/top/*.sv"
+    "rtl/common/fpi_pkg.sv",
+    "rtl/common/fpi_clock_gate.sv",
+    "rtl/tile/*.sv",
+    "rtl/top/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -49,7 +49,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco1/tree/model/generate_cases.py",
+  "model": "model/generate_cases.py",
   "macros": [
     {
       "name": "fakeram7_64x256",
@@ -63,7 +63,7 @@
     },
     {
       "name": "fpi_tile",
-      "model": "build/eco1/tree/rtl/tile/*.sv",
+      "model": "rtl/tile/*.sv",
       "instances": "u_tile0 to u_tile7, hardened and simulated as their RTL"
     }
   ],

@@ -55,25 +55,15 @@ signoff_lane() {
 }
 
 # Reference model and both benches with the RTL's assertions, then the tile's sign-off subsets, then the lock,
-# design and bench checks of both ECO 1 configurations and both 1.1 GHz grade configurations on the patched tree
+# design and bench checks of both 1.1 GHz grade configurations
 tile_lane() {
   step model python3 model/selftest.py
   step bench_assert make bench-assert BENCH_ASSERT_OUT="$OUT/bench-assert"
   signoff_lane fpi_tile "$TILE_JOBS"
-  if step eco_tree make eco-tree; then
-    step function_fpi_tile_eco1 signoff run signoff/fpi_tile_eco1.toml --only lock,design,bench -j "$TILE_JOBS" \
-      --out "$OUT/signoff-fpi_tile_eco1"
-    step function_fpi_top_eco1 signoff run signoff/fpi_top_eco1.toml --only lock,design,bench -j "$TILE_JOBS" \
-      --out "$OUT/signoff-fpi_top_eco1"
-    step function_fpi_tile_1100 signoff run signoff/fpi_tile_1100.toml --only lock,design,bench -j "$TILE_JOBS" \
-      --out "$OUT/signoff-fpi_tile_1100"
-    step function_fpi_top_1100 signoff run signoff/fpi_top_1100.toml --only lock,design,bench -j "$TILE_JOBS" \
-      --out "$OUT/signoff-fpi_top_1100"
-  else
-    for name in function_fpi_tile_eco1 function_fpi_top_eco1 function_fpi_tile_1100 function_fpi_top_1100; do
-      not_run $name "the patched tree was not written"
-    done
-  fi
+  step function_fpi_tile_1100 signoff run signoff/fpi_tile_1100.toml --only lock,design,bench -j "$TILE_JOBS" \
+    --out "$OUT/signoff-fpi_tile_1100"
+  step function_fpi_top_1100 signoff run signoff/fpi_top_1100.toml --only lock,design,bench -j "$TILE_JOBS" \
+    --out "$OUT/signoff-fpi_top_1100"
 }
 
 # Tile flow through placement and its checks, then the top's synthesis on the tile's routed views
@@ -90,7 +80,8 @@ flow_lane() {
   step reset_x_fpi_top make reset-x LEVEL=fpi_top BUILD="$BUILD"
 }
 
-# Run the three lanes side by side
+# Write ECO 1's benches, which both levels' benches include, then run the three lanes side by side
+step eco_tree make eco-tree
 signoff_lane fpi_top "$TOP_JOBS" &
 tile_lane &
 flow_lane &
@@ -98,7 +89,7 @@ wait
 
 # Count every step, and a step that left no result as failed
 steps=(model function_fpi_tile mutants_fpi_tile function_fpi_top mutants_fpi_top bench_assert
-       eco_tree function_fpi_tile_eco1 function_fpi_top_eco1 function_fpi_tile_1100 function_fpi_top_1100
+       eco_tree function_fpi_tile_1100 function_fpi_top_1100
        flow_fpi_tile floorplan_fpi_tile equivalence_fpi_tile early_fpi_tile scan_shift_fpi_tile reset_x_fpi_tile
        views_fpi_tile synth_fpi_top early_fpi_top reset_x_fpi_top)
 passed=0

@@ -9,10 +9,10 @@ import subprocess
 import sys
 import time
 
-# Levels of each release that the run builds and signs off
+# Levels that each kind of run builds and signs off
 RELEASE_LEVELS = {
-    "1.3": ["fpi_tile_1100", "fpi_top_1100"],
-    "1.2": ["fpi_tile", "fpi_top", "fpi_tile_eco1", "fpi_top_eco1"],
+    "base": ["fpi_tile", "fpi_top"],
+    "grade": ["fpi_tile_1100", "fpi_top_1100"],
 }
 PENDING = "signoff/pending"
 
@@ -26,14 +26,17 @@ def steps_of(args):
     else:
         # Record each whole run in runs/signoff.csv, as the project's history of verdicts
         signoff += ["--record"]
-    if args.release == "1.3":
+    if args.release == "grade":
         return grade_steps(args, make, signoff)
     final = ["NETLIST_STAGE=final"]
     return [
+        ("build-benches", make + ["eco-tree"], []),
         ("build-fpi_tile", make + ["route-tile"], []),
         ("build-fpi_top", make + ["gds", "LEVEL=fpi_top"], ["build-fpi_tile"]),
-        ("signoff-fpi_tile", signoff + ["signoff/fpi_tile.toml", "--out", level_out(args, "fpi_tile")], ["build-fpi_tile"]),
-        ("signoff-fpi_top", signoff + ["signoff/fpi_top.toml", "--out", level_out(args, "fpi_top")], ["build-fpi_top"]),
+        ("signoff-fpi_tile", signoff + ["signoff/fpi_tile.toml", "--out", level_out(args, "fpi_tile")],
+         ["build-fpi_tile", "build-benches"]),
+        ("signoff-fpi_top", signoff + ["-D", f"signoff={args.out}", "signoff/fpi_top.toml", "--out", level_out(args, "fpi_top")],
+         ["build-fpi_top", "build-benches"]),
         ("scan-shift-fpi_tile", make + ["scan-shift", "LEVEL=fpi_tile"] + final, ["build-fpi_tile"]),
         ("scan-shift-fpi_top", make + ["scan-shift", "LEVEL=fpi_top"] + final, ["build-fpi_top"]),
         ("reset-x-fpi_tile", make + ["reset-x", "LEVEL=fpi_tile"] + final, ["build-fpi_tile"]),
@@ -41,25 +44,12 @@ def steps_of(args):
         ("flat-timing", make + ["flat-timing"], ["build-fpi_top"]),
         ("targets", make + ["targets"], ["build-fpi_top"]),
         ("bench-assert", make + ["bench-assert", f"BENCH_ASSERT_OUT={os.path.join(args.out, 'bench-assert')}"], []),
-
-        # ECO 1 on the routed levels of release 1.1, and the same scripts on its layouts
-        ("build-fpi_tile_eco1", make + ["eco-tile"], ["build-fpi_tile"]),
-        ("build-fpi_top_eco1", make + ["eco-top"], ["build-fpi_top", "build-fpi_tile_eco1"]),
-        ("eco-frozen", make + ["eco-frozen"], ["build-fpi_tile_eco1", "build-fpi_top_eco1"]),
-        ("signoff-fpi_tile_eco1", signoff + ["signoff/fpi_tile_eco1.toml", "--out", level_out(args, "fpi_tile_eco1")],
-         ["build-fpi_tile_eco1", "eco-frozen"]),
-        ("signoff-fpi_top_eco1", signoff + ["-D", f"signoff={args.out}", "signoff/fpi_top_eco1.toml",
-                                            "--out", level_out(args, "fpi_top_eco1")], ["build-fpi_top_eco1", "eco-frozen"]),
-        ("scan-shift-eco1", make + ["eco-scan-shift"], ["build-fpi_top_eco1"]),
-        ("reset-x-eco1", make + ["eco-reset-x"], ["build-fpi_top_eco1"]),
-        ("flat-timing-eco1", make + ["eco-flat-timing"], ["build-fpi_top_eco1"]),
-        ("targets-eco1", make + ["eco-targets"], ["build-fpi_top_eco1"]),
-        ("bench-assert-eco1", make + ["eco-bench-assert", f"BENCH_ASSERT_OUT={os.path.join(args.out, 'bench-assert-eco1')}"], []),
+        ("handback-proof", make + ["handback-proof"], []),
     ]
 
 
 def grade_steps(args, make, signoff):
-    """Release 1.3: the 1.1 GHz grade of release 1.2's RTL, laid out anew at both levels"""
+    """The 1.1 GHz grade, laid out anew at both levels"""
     return [
         ("build-fpi_tile_1100", make + ["grade-tile"], []),
         ("build-fpi_top_1100", make + ["grade-top"], ["build-fpi_tile_1100"]),
@@ -82,7 +72,7 @@ def level_out(args, level):
 
 def books(args, name):
     """Folder or file of the run's own bookkeeping, apart for each release"""
-    return os.path.join(args.out, name if args.release == "1.3" else f"{name}-{args.release}")
+    return os.path.join(args.out, name if args.release == "base" else f"{name}-{args.release}")
 
 
 def status_path(args, name):
@@ -234,8 +224,8 @@ def main():
     parser.add_argument("--only", nargs="*", help="run these steps alone and keep the others' last results")
     parser.add_argument("--checks", help="sign-off checks to run, which leaves each level's verdict partial")
     parser.add_argument("--summary", action="store_true", help="summarize the last results without running")
-    parser.add_argument("--release", choices=sorted(RELEASE_LEVELS), default="1.3",
-                        help="1.3 builds the 1.1 GHz grade, 1.2 releases 1.1 and 1.2 at 1.0 GHz")
+    parser.add_argument("--release", choices=sorted(RELEASE_LEVELS), default="base",
+                        help="base builds the design at 1.0 GHz, grade its 1.1 GHz grade")
     args = parser.parse_args()
     steps = steps_of(args)
     names = [name for name, _, _ in steps]

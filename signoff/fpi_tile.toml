@@ -41,6 +41,21 @@ synth = "$build/fpi_tile/synth/netlist.v"
 def = "$build/fpi_tile/final/layout.def"
 gds = "$build/fpi_tile/final/layout.gds"
 
+# Release 1.1's tile bench, which ECO 1's bench extends
+[[extra_bench]]
+top = "fpi_tile_tb"
+files = ["tb/tile/fpi_tile_tb.sv"]
+plusargs = ["+test=virus", "+test=search", "+test=few", "+test=deep", "+test=edges", "+test=err_overflow",
+            "+test=err_loop", "+test=err_row63", "+test=reset_idle", "+test=reset_traffic", "+test=reset_pulse",
+            "+test=protocol"]
+
+# Hand-back spacing with records waiting and every request granted at once: at most one idle cycle between
+# records of three beats, as ECO 1 specifies
+[[goal]]
+figure = "handback_spacing_cycles"
+value = "bench_handback_spacing_cycles"
+max = 4.0
+
 # Scan chains
 [[inserted]]
 hold = { scan_en = 0 }

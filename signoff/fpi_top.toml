@@ -28,6 +28,7 @@ name = "fpi_tile"
 lef = "$build/fpi_tile/views/abstract.lef"
 gds = "$build/fpi_tile/final/layout.gds"
 lib = { slow = "$build/fpi_tile/views/SS.lib", typical = "$build/fpi_tile/views/TT.lib", fast = "$build/fpi_tile/views/FF.lib" }
+report = "$signoff/fpi_tile/report.json"
 
 # Scan ports in the functional mode
 # They carry no data there, yet stay timed, so they get half a cycle outside like the reset. Each scan input
@@ -38,15 +39,45 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
-# Build folder, which a private build can replace with -D build=FOLDER
+# Build and sign-off folders, which a private build can replace with -D build=FOLDER -D signoff=FOLDER
 [vars]
 build = "build/impl"
+signoff = "build/signoff"
 
 # Synthesized netlist and the routed layout, with the tiles' GDS merged in
 [files]
 synth = "$build/fpi_top/synth/netlist.v"
 def = "$build/fpi_top/final/layout.def"
 gds = "$build/fpi_top/final/layout.gds"
+
+# Release 1.1's top bench, which ECO 1's bench extends
+[[extra_bench]]
+top = "fpi_top_tb"
+files = ["tb/top/fpi_tb_stream_source.sv", "tb/top/fpi_tb_result_sink.sv", "tb/top/fpi_tb_scoreboard.sv",
+         "tb/top/fpi_tb_reference.sv", "tb/top/fpi_top_tb.sv"]
+plusargs = ["+test=workload", "+test=virus", "+test=resets +seed=2", "+test=reset_load +seed=3", "+test=frames +seed=4",
+            "+test=malformed +seed=5", "+test=small +seed=6", "+test=shapes +seed=7", "+test=backpressure +seed=8",
+            "+test=stalls +seed=9"]
+
+# Follow-up grants with exactly one pool entry waiting for the tile, reached in every trial
+[[extra_bench]]
+top = "fpi_top_followup_tb"
+files = ["build/eco1/tree/tb/top/fpi_tb_stream_source.sv", "build/eco1/tree/tb/top/fpi_tb_result_sink.sv",
+         "build/eco1/tree/tb/top/fpi_tb_scoreboard.sv", "build/eco1/tree/tb/top/fpi_tb_reference.sv",
+         "tb/top/fpi_top_followup_tb.sv"]
+plusargs = ["+test=followup +seed=1", "+test=followup +seed=2"]
+
+# Sustained rate on the 64-point coarse set, whose upper tree has one leaf a tile, so consecutive queries
+# bunch on one tile
+[[goal]]
+figure = "n64_cycles_per_result_at_8_contexts"
+value = "bench_n64_cycles_per_result * bench_contexts / 8"
+max = 5.0
+
+# Rate on a raster query order over the sustained workload's coarse set, recorded
+[[goal]]
+figure = "raster_cycles_per_result_at_8_contexts"
+value = "bench_raster_cycles_per_result * bench_contexts / 8"
 
 # Scan chains
 [[inserted]]

@@ -29,6 +29,26 @@ class PipelinedHandback(Timing):
     handback_gap = 3
 
 
+class FollowUpHandback(Timing):
+    """ECO 1 link, with follow-up grants and the credit returned with beat 0.
+
+    A tile that flags another finished context in the cycle after a grant is
+    granted again 4 cycles later. The credit returns two cycles before the last
+    beat lands, and an exchanged entry then leaves the pool and is dispatched ahead
+    of the tile's other waiting entries. At most two exchanges are pending for a
+    tile, each with an entry of its own.
+
+    Like the release 1.1 timing, it grants any number of tiles in one cycle, keeps
+    normal grants 6 cycles apart where the RTL has 7, and walks in 2 cycles. An
+    exchanged entry is dispatched in the cycle its credit returns, not the next,
+    and the pool always takes a record as it lands.
+    """
+
+    followup_gap = 4
+    credit_lead = 2
+    exchanges = 2
+
+
 def leaf_tile_rotated(heap):
     """A trial mapping that folds each upper split level onto a different tile bit."""
     upper = (heap >> 3) & 7
@@ -83,6 +103,7 @@ class Tile:
         self.pointer = 0
         self.dispatch_free = 0
         self.handback_free = 0
+        self.followup = None
         self.decisions = 0
         self.fetches = 0
         self.drops = 0
@@ -120,12 +141,16 @@ def simulate(traces, contexts=8, pool_entries=24, timing=Timing, limit=2_000_000
     pool = []
     reserved = 0
     landings = []
+    credits = []
     releases = []
     pending = deque(range(len(traces)))
     results = []
     stats = {"new_walks": 0, "resume_walks": 0, "pool_sum": 0, "pool_full": 0, "pool_max": 0}
     blend_free = 0
     cycle = 0
+    followup_gap = getattr(timing, "followup_gap", None)
+    credit_lead = getattr(timing, "credit_lead", 0)
+    exchanges = getattr(timing, "exchanges", None)
 
     def advance(entry, now):
         legs = entry.trace["legs"]
@@ -144,23 +169,28 @@ def simulate(traces, contexts=8, pool_entries=24, timing=Timing, limit=2_000_000
         # Free pool entries whose dispatch has sent its last beat
         reserved -= releases.count(cycle)
 
+        # Return credits and release exchanged entries
+        for credit in [item for item in credits if item[0] == cycle]:
+            credits.remove(credit)
+            _, tile_number, swap = credit
+            tile = tiles[tile_number]
+            tile.credits += 1
+            if swap is not None:
+                pool.remove(swap)
+                reserved += 1
+                tile.exchange.append(swap)
+
         # Land hand-backs whose last beat arrives now
         for landing in [item for item in landings if item[0] == cycle]:
             landings.remove(landing)
-            _, entry, tile_number, swap = landing
-            tile = tiles[tile_number]
-            tile.credits += 1
-            if swap is None:
-                reserved -= 1
+            _, entry = landing
+            reserved -= 1
             pool.append(entry)
             entry.leg += 1
             if entry.trace["error"] and entry.leg == len(entry.trace["legs"]):
                 entry.state, entry.ready = "complete", cycle
             else:
                 entry.state, entry.ready = "resume", cycle
-            if swap is not None:
-                pool.remove(swap)
-                tile.exchange.append(swap)
 
         for tile in tiles:
             tile.step(cycle, timing)
@@ -168,7 +198,7 @@ def simulate(traces, contexts=8, pool_entries=24, timing=Timing, limit=2_000_000
         # Grant hand-backs: free entries first, then exchanges with a full pool
         free = pool_entries - len(pool) - reserved
         for tile_number, tile in enumerate(tiles):
-            if tile.handback_free > cycle:
+            if tile.handback_free > cycle and tile.followup != cycle:
                 continue
             done = [(context.finished, slot) for slot, context in enumerate(tile.slots)
                     if context is not None and context.finished is not None
@@ -180,6 +210,10 @@ def simulate(traces, contexts=8, pool_entries=24, timing=Timing, limit=2_000_000
                 waiting = [e for e in pool if e.state == "dispatch" and e.tile == tile_number and not e.exchange]
                 if not waiting:
                     continue
+                if exchanges is not None:
+                    outstanding = len(tile.exchange) + sum(e.exchange and e.tile == tile_number for e in pool)
+                    if outstanding >= exchanges:
+                        continue
                 swap = min(waiting, key=lambda e: (e.ready, e.number))
                 swap.exchange = True
             else:
@@ -190,7 +224,17 @@ def simulate(traces, contexts=8, pool_entries=24, timing=Timing, limit=2_000_000
             tile.slots[slot] = None
             landing = cycle + timing.handback_accept + timing.link_beats + timing.link_register
             tile.handback_free = cycle + timing.handback_gap
-            landings.append((landing, entry, tile_number, swap))
+            landings.append((landing, entry))
+            credits.append((landing - credit_lead, tile_number, swap))
+
+            # Flag a further finished context for a follow-up grant
+            tile.followup = None
+            if followup_gap is not None:
+                flagged = any(context is not None and context.finished is not None
+                              and context.finished + timing.handback_request <= cycle + 1
+                              for context in tile.slots)
+                if flagged:
+                    tile.followup = cycle + followup_gap
 
         # Dispatch exchanged entries first, then the oldest entry waiting for the tile
         for tile_number, tile in enumerate(tiles):

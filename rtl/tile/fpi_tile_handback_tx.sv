@@ -50,11 +50,13 @@ module fpi_tile_handback_tx
     accept_seen <= hb_accept;
   end
 
+  // A grant sampled in the cycle of beat 2 is a follow-up. It counts when another context waits, because the
+  // tile then raises hb_request in the next cycle, which the top reads to confirm it.
   always_ff @(posedge clk) begin
     if (reset) begin
       request_seen <= 1'b0;
     end else begin
-      request_seen <= hb_request;
+      request_seen <= hb_request | (phase == PHASE_BEAT2 && any_waiting);
     end
   end
 

@@ -12,6 +12,8 @@ module fpi_handback_rx (
   input  logic         grant,
   input  logic         taken,
   output logic         request,
+  output logic         follow,
+  output logic         follow_void,
   output logic         idle,
   output logic         credit_return,
   output logic         complete,
@@ -29,6 +31,8 @@ module fpi_handback_rx (
   logic [1:0]  position;
   logic        pending;
   logic        outstanding;
+  logic        follow_outstanding;
+  logic        follow_check;
   logic [5:0]  heap_low;
   logic [63:1] beat1;
   logic [6:0]  heap;
@@ -36,6 +40,7 @@ module fpi_handback_rx (
   logic        hold;
   logic        take_first;
   logic        take_second;
+  logic        take_third;
   logic        data_clk;
   logic        beat0_clk;
   logic        beat1_clk;
@@ -56,8 +61,15 @@ module fpi_handback_rx (
   // Keep the last beat in the port register until the pool takes the record
   assign take_first = beat_valid & beat_first & ~pending;
   assign take_second = beat_valid & ~beat_first & ~pending & (position == 2'd1);
-  assign credit_return = beat_valid & ~beat_first & ~pending & (position == 2'd2);
-  assign hold = pending | credit_return;
+  assign take_third = beat_valid & ~beat_first & ~pending & (position == 2'd2);
+  assign hold = pending | take_third;
+
+  // Return the credit with beat 0. The tile frees the context at the end of
+  // beat 2, a cycle before the earliest dispatch with this credit reaches it.
+  assign credit_return = take_first;
+
+  // Ask for a follow-up grant as beat 0 of a record arrives. The tile learns of it in the cycle of beat 2.
+  assign follow = take_first;
 
   fpi_clock_gate u_data_gate (
     .clk        (clk),
@@ -81,12 +93,12 @@ module fpi_handback_rx (
         position <= 2'd1;
       end else if (take_second) begin
         position <= 2'd2;
-      end else if (credit_return) begin
+      end else if (take_third) begin
         position <= 2'd0;
       end
       if (taken) begin
         pending <= 1'b0;
-      end else if (credit_return) begin
+      end else if (take_third) begin
         pending <= 1'b1;
       end
     end
@@ -135,25 +147,51 @@ module fpi_handback_rx (
   end
 
   // Offer the record from the cycle that beat 2 sits in the port register
-  assign complete = pending | credit_return;
+  assign complete = pending | take_third;
   assign best = {beat_data[44:0], beat1[63:1]};
   assign error = beat_data[45];
 
-  // Grant one record at a time, and the next once the pool holds the last
+  // Count up to two granted records that the pool does not hold yet, the
+  // second one a follow-up. A normal grant waits until the count is 0.
   always_ff @(posedge clk) begin
     if (reset) begin
       hb_accept <= 1'b0;
       outstanding <= 1'b0;
+      follow_outstanding <= 1'b0;
     end else begin
       hb_accept <= grant;
       if (grant) begin
         outstanding <= 1'b1;
       end else if (taken) begin
+        outstanding <= follow_outstanding;
+      end else if (follow_void) begin
         outstanding <= 1'b0;
+      end
+      if (taken) begin
+        follow_outstanding <= 1'b0;
+      end else if (grant) begin
+        follow_outstanding <= outstanding;
       end
     end
   end
 
+  // Confirm a follow-up grant in the cycle after the pool takes the record before it. The tile raised
+  // hb_request in the cycle after the grant only if it had another record to send, otherwise the grant is void.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      follow_check <= 1'b0;
+    end else begin
+      follow_check <= taken & follow_outstanding;
+    end
+  end
+
+  assign follow_void = follow_check & ~request;
+
   assign idle = ~outstanding;
+
+  // Check that a record with a follow-up behind it is taken at once, because
+  // the follow-up's beat 0 lands two cycles later
+  follow_take : assert property (@(posedge clk) disable iff (reset) !(take_third && follow_outstanding && !taken));
+  held_beat : assert property (@(posedge clk) disable iff (reset) !(hold && hb_valid));
 
 endmodule

@@ -49,9 +49,12 @@ module fpi_pool #(
 
   input  logic [7:0]        tile_ready,
   input  logic [7:0]        exchange_pending,
+  input  logic [7:0]        forced_dispatch,
   input  logic              grant_normal,
   input  logic              exchange_settled,
+  input  logic              void_spare,
   output logic [7:0]        waiting,
+  output logic [7:0]        waiting_two,
   output logic              spare,
   output logic              picked_valid,
   output logic [2:0]        picked_tile,
@@ -338,7 +341,9 @@ module fpi_pool #(
 
   // Pick an entry whose tile has a credit and an idle transmitter. The link
   // control counts a pick from its register, a cycle late, so the tile of the
-  // last pick waits for one cycle.
+  // last pick waits for one cycle. In the cycle after a credit returns to a
+  // tile with a pending exchange, every other tile is closed, so that the
+  // exchanged record finds its entry free when its beat 2 lands.
   assign tile_open = tile_ready & ~picked_tiles;
 
   always_comb begin
@@ -388,6 +393,7 @@ module fpi_pool #(
     end
 
     assign waiting[tile] = count != 5'(left);
+    assign waiting_two[tile] = count > 5'(left) + 5'd1;
 
     // Check the count against the entries' states
     logic [ENTRIES-1:0] members;
@@ -411,7 +417,7 @@ module fpi_pool #(
       picked <= dispatch_grant & {ENTRIES{dispatch_pick}};
       picked_valid <= dispatch_pick;
       picked_tile <= dispatch_tile;
-      picked_tiles <= 8'(dispatch_pick) << dispatch_tile;
+      picked_tiles <= (8'(dispatch_pick) << dispatch_tile) | ({8{|forced_dispatch}} & ~forced_dispatch);
     end
   end
 
@@ -583,7 +589,8 @@ module fpi_pool #(
 
   // Count the entries that no hand-back has claimed. A normal grant and a new
   // query each take one, and a freed entry returns one, except a dispatch that
-  // settles an exchange, whose entry goes to the hand-back that caused it.
+  // settles an exchange, whose entry goes to the hand-back that caused it. A
+  // void follow-up grant gives back what it claimed.
   assign dispatch_spare = picked_valid & ~exchange_pending[picked_tile] & ~exchange_settled;
 
   assign spare = (spare_count != 5'd0);
@@ -592,7 +599,7 @@ module fpi_pool #(
     if (reset) begin
       spare_count <= 5'(ENTRIES);
     end else begin
-      spare_count <= spare_count - 5'(grant_normal) - 5'(ingress_taken) + 5'(dispatch_spare) + 5'(done_load);
+      spare_count <= spare_count - 5'(grant_normal) - 5'(ingress_taken) + 5'(dispatch_spare) + 5'(done_load) + 5'(void_spare);
     end
   end
 

@@ -97,14 +97,19 @@ module fpi_top #(
   logic [7:0][5:0]     handback_path;
   logic [7:0]          handback_taken;
   logic [7:0]          handback_request;
+  logic [7:0]          follow;
+  logic [7:0]          follow_void;
+  logic                void_spare;
   logic [7:0]          receiver_idle;
   logic [7:0]          credit_return;
   logic [7:0]          tile_ready;
   logic [7:0]          exchange_pending;
+  logic [7:0]          forced_dispatch;
   logic [7:0]          grant;
   logic                grant_normal;
   logic                exchange_settled;
   logic [7:0]          waiting;
+  logic [7:0]          waiting_two;
   logic                spare;
   logic                picked_valid;
   logic [2:0]          picked_tile;
@@ -351,9 +356,12 @@ module fpi_top #(
     .walk_error      (walk_error),
     .tile_ready      (tile_ready),
     .exchange_pending(exchange_pending),
+    .forced_dispatch (forced_dispatch),
     .grant_normal    (grant_normal),
     .exchange_settled(exchange_settled),
+    .void_spare      (void_spare),
     .waiting         (waiting),
+    .waiting_two     (waiting_two),
     .spare           (spare),
     .picked_valid    (picked_valid),
     .picked_tile     (picked_tile),
@@ -378,17 +386,22 @@ module fpi_top #(
     .clk             (clk),
     .reset           (reset),
     .handback_request(handback_request),
+    .follow          (follow),
+    .follow_void     (follow_void),
     .receiver_idle   (receiver_idle),
     .credit_return   (credit_return),
     .waiting         (waiting),
+    .waiting_two     (waiting_two),
     .spare           (spare),
     .picked_valid    (picked_valid),
     .picked_tile     (picked_tile),
     .tile_ready      (tile_ready),
     .exchange_pending(exchange_pending),
+    .forced_dispatch (forced_dispatch),
     .grant           (grant),
     .grant_normal    (grant_normal),
-    .exchange_settled(exchange_settled)
+    .exchange_settled(exchange_settled),
+    .void_spare      (void_spare)
   );
 
   // Link ends of each tile
@@ -422,6 +435,8 @@ module fpi_top #(
       .grant        (grant[tile]),
       .taken        (handback_taken[tile]),
       .request      (handback_request[tile]),
+      .follow       (follow[tile]),
+      .follow_void  (follow_void[tile]),
       .idle         (receiver_idle[tile]),
       .credit_return(credit_return[tile]),
       .complete     (handback_pending[tile]),
