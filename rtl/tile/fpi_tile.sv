@@ -279,6 +279,7 @@ module fpi_tile #(
   ) u_hand_back (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .hb_request    (hb_request),
     .hb_accept     (hb_accept),
     .hb_valid      (hb_valid),

@@ -8,6 +8,7 @@ module fpi_tile_handback_tx
 ) (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     scan_en,
 
   // hand-back link
   output logic                     hb_request,
@@ -40,6 +41,7 @@ module fpi_tile_handback_tx
   logic                     request_seen;
   logic                     granted;
   logic [CONTEXT_COUNT-1:0] waiting;
+  logic [CONTEXT_COUNT-1:0] waiting_after;
   logic [CONTEXT_BITS-1:0]  next_context;
   logic                     any_waiting;
   logic [RECORD_BITS-1:0]   record;
@@ -62,7 +64,9 @@ module fpi_tile_handback_tx
 
   assign granted = phase == PHASE_OFFER && accept_seen && request_seen;
 
-  // pick the lowest finished context, leaving out the one being freed
+  // Pick the first finished context after the one handed back last, leaving out the one being freed. The
+  // dispatch receiver fills the lowest free context, so a fixed order here would let the low contexts take
+  // the whole stream while a higher one waits.
   always_comb begin
     waiting = finished;
     if (phase == PHASE_BEAT2) begin
@@ -71,10 +75,23 @@ module fpi_tile_handback_tx
   end
 
   always_comb begin
+    for (int c = 0; c < CONTEXT_COUNT; c++) begin
+      waiting_after[c] = waiting[c] & (CONTEXT_BITS'(c) > send_context);
+    end
+  end
+
+  always_comb begin
     next_context = '0;
     for (int c = CONTEXT_COUNT - 1; c >= 0; c--) begin
       if (waiting[c]) begin
         next_context = CONTEXT_BITS'(c);
+      end
+    end
+    if (|waiting_after) begin
+      for (int c = CONTEXT_COUNT - 1; c >= 0; c--) begin
+        if (waiting_after[c]) begin
+          next_context = CONTEXT_BITS'(c);
+        end
       end
     end
   end
@@ -134,10 +151,27 @@ module fpi_tile_handback_tx
     end
   end
 
+  // Start from the lowest context after a reset
   always_ff @(posedge clk) begin
-    if ((phase == PHASE_IDLE || phase == PHASE_BEAT2) && any_waiting) begin
+    if (reset) begin
+      send_context <= CONTEXT_BITS'(CONTEXT_COUNT - 1);
+    end else if ((phase == PHASE_IDLE || phase == PHASE_BEAT2) && any_waiting) begin
       send_context <= next_context;
     end
   end
+
+  // Check the top's grants against the link's spacing: no hb_accept in the cycles of the grant's registration,
+  // beat 0 and beat 1, or in the cycle after a follow-up grant. The check is armed by the first reset, because
+  // the top's registers hold random values before it.
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      armed <= 1'b1;
+    end
+  end
+
+  grant_spacing : assert property (@(posedge clk) disable iff (!armed || reset || scan_en)
+    !(hb_accept && (granted || phase == PHASE_BEAT0 || phase == PHASE_BEAT1 || $past(hb_accept && phase == PHASE_BEAT2))));
 
 endmodule

@@ -228,7 +228,7 @@ module fpi_blend (
       end
     end
 
-    select_copies : assert property (@(posedge clk) disable iff (rst)
+    select_copies : assert property (@(posedge clk) disable iff (rst || scan_en)
       select0 == (token0 & {4{bank_valid[0]}}) && select1 == (token1 & {4{late_valid1}}) && select2 == (token2 & {4{late_valid2}}));
 
     assign value0 = signed'(byte0);

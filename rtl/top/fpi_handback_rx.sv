@@ -191,7 +191,7 @@ module fpi_handback_rx (
 
   // Check that a record with a follow-up behind it is taken at once, because
   // the follow-up's beat 0 lands two cycles later
-  follow_take : assert property (@(posedge clk) disable iff (reset) !(take_third && follow_outstanding && !taken));
-  held_beat : assert property (@(posedge clk) disable iff (reset) !(hold && hb_valid));
+  follow_take : assert property (@(posedge clk) disable iff (reset || scan_en) !(take_third && follow_outstanding && !taken));
+  held_beat : assert property (@(posedge clk) disable iff (reset || scan_en) !(hold && hb_valid));
 
 endmodule

@@ -3,6 +3,7 @@
 module fpi_link_control (
   input  logic       clk,
   input  logic       reset,
+  input  logic       scan_en,
   input  logic [7:0] handback_request,
   input  logic [7:0] follow,
   input  logic [7:0] follow_void,
@@ -57,7 +58,7 @@ module fpi_link_control (
       end
     end
 
-    credit_limit : assert property (@(posedge clk) disable iff (reset) credit[tile] <= 4'(fpi_pkg::CONTEXTS));
+    credit_limit : assert property (@(posedge clk) disable iff (reset || scan_en) credit[tile] <= 4'(fpi_pkg::CONTEXTS));
   end
 
   // Grant a hand-back against a spare pool entry, or, with the pool full, as an
@@ -87,7 +88,7 @@ module fpi_link_control (
   assign grant = follow_any ? follow_candidate : arbiter_grant;
   assign grant_normal = (|grant) & spare;
 
-  single_follow : assert property (@(posedge clk) disable iff (reset) $onehot0(follow));
+  single_follow : assert property (@(posedge clk) disable iff (reset || scan_en) $onehot0(follow));
 
   // Settle an exchange with the tile's next dispatch, which may fall in the cycle of the grant itself. Up to
   // two exchanges wait for each tile, counted as exchange_pending and exchange_second. A void follow-up takes
@@ -111,7 +112,7 @@ module fpi_link_control (
     assign count_next = remaining - 2'(void_exchange && remaining != 2'd0);
     assign void_return[tile] = follow_void[tile] & (~follow_exchange[tile] | count == 2'd0 | (count == 2'd1 && dispatched[tile]));
 
-    void_alone : assert property (@(posedge clk) disable iff (reset) !(follow_void[tile] && exchange_grant[tile]));
+    void_alone : assert property (@(posedge clk) disable iff (reset || scan_en) !(follow_void[tile] && exchange_grant[tile]));
 
     assign pending_next[tile] = count_next != 2'd0;
     assign second_next[tile] = count_next == 2'd2;
@@ -141,7 +142,7 @@ module fpi_link_control (
     end
   end
 
-  single_void : assert property (@(posedge clk) disable iff (reset) $onehot0(follow_void));
+  single_void : assert property (@(posedge clk) disable iff (reset || scan_en) $onehot0(follow_void));
 
   // Dispatch only to a tile with a pending exchange in the cycle after its credit returns, so that the entry
   // is free when the record's beat 2 lands

@@ -23,12 +23,10 @@ module fpi_load_stage #(
   logic bank_write;
   logic data_clk;
 
+  // Keep a beat moving through a reset, so that every beat taken before the reset reaches its memory. The
+  // load unit issues none while in reset, so the stages are empty when the reset ends.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= in_valid;
-    end
+    out_valid <= in_valid;
   end
 
   fpi_clock_gate u_data_gate (

@@ -31,6 +31,7 @@ module fpi_load_unit (
   load_state_t state;
   load_state_t state_next;
   logic        beat_last;
+  logic        beat_used;
   logic [255:0] beat_data;
   logic        beat_clk;
   logic        loading;
@@ -77,6 +78,9 @@ module fpi_load_unit (
     beat_data <= s_load_tdata;
   end
 
+  // Drop only the beat taken in the cycle before the reset, which the reset discards
+  assign beat_used = beat_valid & ~reset;
+
   // Check a header
   assign packet_type = beat_data[39:32];
   assign packet_target = beat_data[47:40];
@@ -114,7 +118,7 @@ module fpi_load_unit (
     commit = 1'b0;
     command_valid = 1'b0;
 
-    if (beat_valid) begin
+    if (beat_used) begin
       case (state)
         HEADER: begin
           if (!header_ok) begin

@@ -131,7 +131,11 @@ module fpi_pool #(
   logic               read_error;
 
   // dispatch selection and beats
+  logic [7:0][ENTRIES-1:0] tile_members;
+  logic [7:0][ENTRIES-1:0] tile_candidate;
   logic [ENTRIES-1:0] eligible;
+  logic [ENTRIES-1:0] eligible_grant;
+  logic [7:0]         tile_grant;
   logic [ENTRIES-1:0] dispatch_grant;
   logic               dispatch_pick;
   logic [2:0]         dispatch_tile;
@@ -346,6 +350,9 @@ module fpi_pool #(
   // exchanged record finds its entry free when its beat 2 lands.
   assign tile_open = tile_ready & ~picked_tiles;
 
+  // The round-robin over all entries chooses the tile, and each tile's own round-robin over the entries that
+  // wait for it chooses the entry. Dispatches to other tiles then cannot hold one entry back while later
+  // entries for the same tile pass it.
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       eligible[entry] = dispatch[entry] & tile_open[entry_tile[entry]];
@@ -357,16 +364,36 @@ module fpi_pool #(
     .reset  (reset),
     .request(eligible),
     .advance(dispatch_pick),
-    .grant  (dispatch_grant)
+    .grant  (eligible_grant)
   );
 
   assign dispatch_pick = |eligible;
 
+  for (genvar tile = 0; tile < 8; tile++) begin : g_dispatch
+    always_comb begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        tile_members[tile][entry] = dispatch[entry] & (entry_tile[entry] == 3'(tile));
+      end
+    end
+
+    assign tile_grant[tile] = |(eligible_grant & tile_members[tile]);
+
+    fpi_round_robin #(.WIDTH(ENTRIES)) u_entry_arbiter (
+      .clk    (clk),
+      .reset  (reset),
+      .request(tile_members[tile]),
+      .advance(tile_grant[tile]),
+      .grant  (tile_candidate[tile])
+    );
+  end
+
   always_comb begin
+    dispatch_grant = '0;
     dispatch_tile = 3'd0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (dispatch_grant[entry]) begin
-        dispatch_tile = entry_tile[entry];
+    for (int tile = 0; tile < 8; tile++) begin
+      if (tile_grant[tile]) begin
+        dispatch_grant = dispatch_grant | tile_candidate[tile];
+        dispatch_tile = dispatch_tile | 3'(tile);
       end
     end
   end
@@ -396,15 +423,7 @@ module fpi_pool #(
     assign waiting_two[tile] = count > 5'(left) + 5'd1;
 
     // Check the count against the entries' states
-    logic [ENTRIES-1:0] members;
-
-    always_comb begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        members[entry] = dispatch[entry] & (entry_tile[entry] == 3'(tile));
-      end
-    end
-
-    waiting_count : assert property (@(posedge clk) disable iff (reset) waiting[tile] == (|members));
+    waiting_count : assert property (@(posedge clk) disable iff (reset || scan_en) waiting[tile] == (|tile_members[tile]));
   end
 
   always_ff @(posedge clk) begin

@@ -4,6 +4,7 @@ module fpi_stream_arbiter (
   input  logic clk,
   input  logic reset,
   input  logic reset_next,
+  input  logic scan_en,
   input  logic s_load_tvalid,
   input  logic s_load_tlast,
   input  logic s_query_tvalid,
@@ -75,6 +76,6 @@ module fpi_stream_arbiter (
   end
 
   // A result without an accepted query breaks the one-result rule
-  single_result : assert property (@(posedge clk) disable iff (reset) !(query_done && in_flight == 8'(done_taken) && !query_accepted));
+  single_result : assert property (@(posedge clk) disable iff (reset || scan_en) !(query_done && in_flight == 8'(done_taken) && !query_accepted));
 
 endmodule

@@ -251,6 +251,7 @@ module fpi_top #(
     .clk               (clk),
     .reset             (reset),
     .reset_next        (reset_next),
+    .scan_en           (scan_en),
     .s_load_tvalid     (s_load_tvalid),
     .s_load_tlast      (s_load_tlast),
     .s_query_tvalid    (s_query_tvalid),
@@ -385,6 +386,7 @@ module fpi_top #(
   fpi_link_control u_link_control (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .handback_request(handback_request),
     .follow          (follow),
     .follow_void     (follow_void),
