@@ -66,6 +66,23 @@ MONITOR_FILES = ["tb/top/fpi_top_virus_monitor.sv", "tb/top/fpi_top_virus_harnes
 MONITOR_PLUSARGS = ["+test=virus"]
 
 
+# Runs that break a rule which an assertion checks, each of which must fail by that assertion, so that the
+# assertion is seen to fire
+CONTROLS = [
+    ("fpi_tile", "fpi_tile_grant_spacing_tb", ["tb/tile/fpi_tile_grant_spacing_tb.sv"],
+     ["+test=registered", "+test=beat0", "+test=beat1", "+test=after_follow"], "grant_spacing"),
+]
+
+
+def judge_control(status, text, assertion):
+    """Reason why a control run failed to show its assertion, or None when the assertion fired"""
+    if status == 0:
+        return f"{assertion} did not fire"
+    if assertion not in text:
+        return f"exit {status} without {assertion}"
+    return None
+
+
 def judge(status, text, needed=("BENCH PASS",)):
     """Reason why a run failed, or None when it passed"""
     lines = [line.strip() for line in text.splitlines() if line.strip()]
@@ -96,7 +113,12 @@ def run_bench(root, simulator, out, level, top, sources_file, libraries_file, na
     seconds = time.time() - start
     with open(log_path, "w") as file:
         file.write(text)
-    reason = f"no end within {RUN_SECONDS} s" if status == "timeout" else judge(status, text, needed)
+    if status == "timeout":
+        reason = f"no end within {RUN_SECONDS} s"
+    elif isinstance(needed, str):
+        reason = judge_control(status, text, needed)
+    else:
+        reason = judge(status, text, needed)
     verdict = "pass" if reason is None else f"FAIL ({reason})"
     with PRINTING:
         sys.stdout.write(f"bench-assert: {level} {name}: {verdict} in {seconds:.1f} s\n")
@@ -150,6 +172,28 @@ def main():
                 period = [word for word in runs[0][1] if word.startswith("+period_ns=")]
                 jobs.append((f"{config}/{top}", MONITOR_TOP, monitor_sources, libraries_file, "virus_monitor",
                              MONITOR_PLUSARGS + period, ("BENCH PASS", "MONITOR PASS")))
+
+        # Queue the level's controls, with the design's sources of its configuration
+        for control_level, top, files, plusargs_list, assertion in CONTROLS:
+            if control_level != level:
+                continue
+            design_sources = read_level(root, config)[0][1]
+            bench_files = expand(root, files)
+            sources = [path for path in design_sources if path.startswith(os.path.join(root, "rtl"))] + bench_files
+            folder = os.path.join(out, config, top)
+            os.makedirs(folder, exist_ok=True)
+            sources_file = os.path.join(folder, "sources.txt")
+            libraries_file = os.path.join(folder, "libraries.txt")
+            with open(sources_file, "w") as file:
+                file.write("".join(path + "\n" for path in sources))
+            with open(libraries_file, "w") as file:
+                file.write("".join(path + "\n" for path in KIT_CELL_MODELS))
+            print(f"bench-assert: {config}, control {top}, {len(plusargs_list)} runs that {assertion} must stop", flush=True)
+            for plusargs in plusargs_list:
+                words = plusargs.split()
+                name = "control_" + ",".join(word.lstrip("+") for word in words)
+                jobs.append((f"{config}/{top}", top, sources_file, libraries_file, name, words + ["+period_ns=1"],
+                             assertion))
 
     # Run them, a few at a time
     start = time.time()
