@@ -49,6 +49,13 @@ plusargs = ["+test=virus", "+test=search", "+test=few", "+test=deep", "+test=edg
             "+test=err_loop", "+test=err_row63", "+test=reset_idle", "+test=reset_traffic", "+test=reset_pulse",
             "+test=protocol"]
 
+# Hand-back order of contexts that finish faster than they are granted
+[[extra_bench]]
+top = "fpi_tile_wait_tb"
+files = ["tb/tile/fpi_tile_wait_tb.sv"]
+plusargs = ["+test=handback_order +grant=delayed +seed=1", "+test=handback_order +grant=follow +seed=2",
+            "+test=handback_order +grant=prompt +seed=3"]
+
 # Hand-back spacing with records waiting and every request granted at once: at most one idle cycle between
 # records of three beats, as ECO 1 specifies
 [[goal]]

@@ -67,6 +67,13 @@ files = ["build/eco1/tree/tb/top/fpi_tb_stream_source.sv", "build/eco1/tree/tb/t
          "tb/top/fpi_top_followup_tb.sv"]
 plusargs = ["+test=followup +seed=1", "+test=followup +seed=2"]
 
+# Waits of queries whose tile is busy: every upper leaf in one tile, and a stream near one coarse point
+[[extra_bench]]
+top = "fpi_top_wait_tb"
+files = ["tb/top/fpi_tb_stream_source.sv", "tb/top/fpi_tb_result_sink.sv", "tb/top/fpi_tb_scoreboard.sv",
+         "tb/top/fpi_top_wait_tb.sv"]
+plusargs = ["+test=one_tile +seed=1", "+test=one_tile +seed=2", "+test=one_point +seed=3", "+test=one_point +seed=4"]
+
 # Sustained rate on the 64-point coarse set, whose upper tree has one leaf a tile, so consecutive queries
 # bunch on one tile
 [[goal]]
