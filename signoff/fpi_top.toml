@@ -67,6 +67,13 @@ files = ["build/eco1/tree/tb/top/fpi_tb_stream_source.sv", "build/eco1/tree/tb/t
          "tb/top/fpi_top_followup_tb.sv"]
 plusargs = ["+test=followup +seed=1", "+test=followup +seed=2"]
 
+# Load writes through a reset, a reset with a result held, and scan shift with random inputs
+[[extra_bench]]
+top = "fpi_top_reset_tb"
+files = ["tb/top/fpi_tb_stream_source.sv", "tb/top/fpi_tb_result_sink.sv", "tb/top/fpi_tb_scoreboard.sv",
+         "tb/top/fpi_tb_reference.sv", "tb/top/fpi_top_reset_tb.sv"]
+plusargs = ["+test=load_reset +seed=11", "+test=result_reset +seed=12", "+test=shift +seed=13"]
+
 # Waits of queries whose tile is busy: every upper leaf in one tile, and a stream near one coarse point
 [[extra_bench]]
 top = "fpi_top_wait_tb"
