@@ -109,6 +109,19 @@ set box [[lindex [$clock_port getBPins] 0] getBBox]
 set root_place [list [microns [$box xMax]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 set register_loads [loads_of $clock_net]
 set root_net [clock_buffer clock_root $trunk_buffer {*}$root_place $clock_net]
+
+# Hold the root on the legal site nearest its place while the cells around it are legalized
+# The delay cells and the load unit's cells crowd the pin, and the legalizer once pushed the root 10.9 um away.
+set root_inst [$block findInst clock_root]
+set root_row [lindex [lsort -real -index 0 [lmap row [$block getRows] {
+  list [expr {abs([lindex [$row getOrigin] 1] - [to_dbu [lindex $root_place 1]])}] $row
+}]] 0 1]
+lassign [$root_row getOrigin] row_x row_y
+set site_width [[$root_row getSite] getWidth]
+set root_site_x [expr {$row_x + max(0, round(([to_dbu [lindex $root_place 0]] - $row_x) / double($site_width))) * $site_width}]
+$root_inst setOrient [$root_row getOrient]
+$root_inst setLocation $root_site_x $row_y
+$root_inst setPlacementStatus FIRM
 foreach iterm $register_loads {
   $iterm disconnect
   $iterm connect $root_net
@@ -427,6 +440,7 @@ dict for {name place} $planned {
   set moved [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   if {$moved > $trunk_displacement} { error [format "legalizing moved %s by %.1f um" $name $moved] }
 }
+$root_inst setPlacementStatus PLACED
 
 # Re-order the top's share of each chain by clock branch
 # Stitching by place let consecutive flops hop between leaves and gated branches of the tree, where the derates
