@@ -9,8 +9,9 @@ Rows C1 to C7 come from a review of the top's clock tree of release 1.1 before i
 through the specification's section on it, and D36 on from the runs of release 1.1. Rows E1 to E6 come from a
 review of the specification's section on ECO 1 before its RTL, which worked the link's cases through it cycle by
 cycle, and E7 from the first RTL patch. Rows G1 to G8 come from a review of the specification's section on the
-1.1 GHz grade before its first layout, which worked release 1.2's layouts at 0.909 ns through it (run N1). Each
-row names the run or record that shows it fixed.
+1.1 GHz grade before its first layout, which worked release 1.2's layouts at 0.909 ns through it (run N1). Rows F1
+to F4 are faults of release 1.2's RTL that simulation at the ports showed, mended in release 1.2.1. Each row names
+the run or record that shows it fixed.
 
 .. list-table::
    :header-rows: 1
@@ -647,3 +648,38 @@ row names the run or record that shows it fixed.
      - low
      - The aim reads 22% of all the top's cells, with 11.4% taken in release 1.2.
      - ``make targets`` on the grade's top
+   * - F1
+     - A FEATURE packet of one row for point p ends a frame, and its payload beat is taken in cycle n, then COMMIT
+       in n+2, and ``rst_n`` is low at the edge that ends n+2 or n+3. After NOP, BEGIN and COMMIT a query at p
+       blends p's old row. The top's reset cleared the valid bits of the load bus stages, so FEATURE rows taken
+       1 to 3 cycles before cycle a, TREE beats 1 cycle before it and BANK rows of tiles c and c+4 up to c
+       cycles before it were lost.
+     - high
+     - The stages keep their valid bits through a reset, and the load unit decodes no beat while the top is in
+       reset, so only the beat of cycle a is dropped.
+     - top run ``load_reset`` of ``fpi_top_reset_tb``, which fails on release 1.2's RTL
+   * - F2
+     - Queries offered in every cycle to a tree whose upper leaves all belong to one tile, or near one coarse
+       point: a query waits until the stream ends, passed by up to 396 of 400 later queries. The tile offered the
+       lowest finished context while its dispatch receiver fills the lowest free one, and the pool's one
+       round-robin pointer over all entries moved with every tile's dispatches.
+     - medium
+     - The tile hands back the first finished context after the one that it handed back last, and each tile has a
+       round-robin pointer of its own over the pool entries that wait for it.
+     - top runs ``one_tile`` and ``one_point`` of ``fpi_top_wait_tb`` and tile run ``handback_order`` of
+       ``fpi_tile_wait_tb``, which bound every wait and fail on release 1.2's RTL
+   * - F3
+     - Scan shift with random scan and stream inputs and a reset at its end: ``waiting_count`` fails in the second
+       shift cycle, and ``follow_take`` later. ``scan_en`` opens every clock gate, so the registers that an
+       assertion compares drift apart in a legal mode.
+     - low
+     - Every assertion is off in reset and while ``scan_en`` is high.
+     - top run ``shift`` of ``fpi_top_reset_tb`` with the assertions on (``make bench-assert``)
+   * - F4
+     - A top that raises ``hb_accept`` in cycle A+2 of a grant breaks the link, and no simulation saw it, because
+       the tile's check had been dropped after it fired on the random state of gate-level runs before the first
+       reset.
+     - low
+     - The assertion ``grant_spacing`` in the tile's transmitter, armed by the tile's first reset.
+     - the controls of ``fpi_tile_grant_spacing_tb`` in ``make bench-assert``, each of which the assertion must
+       stop, and the top's gate-level runs of sign-off

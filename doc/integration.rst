@@ -7,11 +7,10 @@ tiles (``fpi_tile``) and its twelve SRAM macros. It has one clock, one synchrono
 two status outputs and 32 scan chains, and it takes VDD and VSS from bumps over its whole area. Every port, format
 and rule that you need to drive it is in the interface document (``doc/interface.rst``).
 
-Both levels are signed off as release 1.1, commit ``ecc1f66``: a clean ``make signoff`` of that commit (run L2)
-gave SIGNOFF PASS at the tile and at the top, and the project's own scripts passed (``runs/release_1_1.rst``). Figures below that name run G2 are release 1.0's (``runs/signoff_closure.rst``);
-where release 1.1 changed them, the run record of release 1.1 has the new ones. Figures below name the run
-that made them. The SRAMs have typical timing views only, so every timing figure through them, and the top's
-power and drop, are estimates.
+The block is release 1.2.1, in which both levels are laid out anew from the current RTL. Its sign-off run is
+FIGURE_PENDING, and the release notes give the sign-off of each release. Figures below name the run that made
+them. Runs G2 and L2 are the sign-off runs of releases 1.0 and 1.1, which the same flow built. The SRAMs have
+typical timing views only, so every timing figure through them, and the top's power and drop, are estimates.
 
 
 Clocks and modes
@@ -53,8 +52,8 @@ them all. A frame is loaded as follows.
 2. Send BEGIN. It clears ``status_error`` and opens the load.
 3. Send the BANK packets of the eight tiles, the FEATURE packets and the TREE packet of eight beats, in any order.
 4. Send COMMIT. The query stream opens in the second cycle after it at the earliest.
-5. Check ``status_error``. If it is high, a packet was malformed, the configuration is not committed, and you
-   send the frame again from BEGIN.
+5. Check ``status_error`` before any result of the frame has been taken. If it is high, a packet was malformed,
+   the configuration is not committed, and you send the frame again from BEGIN.
 
 For the next frame you send BEGIN again when you are ready. The load waits until every query of the current frame
 has left, including a result that waits for ``m_result_tready``, so your result sink must keep draining.
@@ -69,17 +68,11 @@ a reset with an unchanged frame you send NOP, BEGIN and COMMIT alone.
 Rate
 ====
 
-On the sustained workload (2,766 queries of one LiDAR sweep in the sensor's order, on 1,024 coarse points) the
-block gives one result every 4.61 cycles, against the specification's 5. It cannot give one faster than every 4
-cycles. Coarse sets of 64 points, whose upper tree has one leaf a tile, miss the target in the reference model's
-estimate (6.19 cycles), because a tile hands back at most one query every 6 cycles there and every 7 in the block
-(see the specification, section "Rate").
-
-Release 1.2 (ECO 1) hands back a busy tile's records every 4 cycles. It gives 4.14 cycles a result on the
-sustained workload, 4.73 on the 64-point set and 5.42 on a raster order over the sustained workload's coarse set,
-in the ECO's testbench on the patched RTL (specification, section "ECO 1: back-to-back hand-backs"). Its ports,
-pins, outline, floorplan, clock tree and power grid are release 1.1's, so only the top's netlist, parasitics,
-timing views and GDS change for integration.
+The specification asks for one result every 5 cycles on the sustained workload (2,766 queries of one LiDAR
+sweep in the sensor's order, on 1,024 coarse points), and the block cannot give one faster than every 4 cycles.
+Streams that bunch on few tiles, such as a 64-point coarse set with one upper leaf a tile, are limited by how
+fast a tile hands back its finished queries. The specification's section "Function" gives release 1.2.1's rates
+on the sustained workload, the 64-point set and a raster order, and its hand-back spacing.
 
 
 Scan
@@ -145,8 +138,7 @@ static drop from the bumps is 0.993% on VDD and 1.116% on VSS, and each tile add
 Hand-off
 ========
 
-``make handoff`` writes one folder for each level, ``build/handoff/fpi_top/`` and ``build/handoff/fpi_tile/``, for
-release 1.1, and ``make handoff-eco1`` writes release 1.2's under the same level names into ``build/handoff_eco1/``.
+``make handoff`` writes one folder for each level, ``build/handoff/fpi_top/`` and ``build/handoff/fpi_tile/``.
 You integrate the top. The tile's folder gives the tile's views, which a timer needs to read the top with its tiles
 as macros.
 

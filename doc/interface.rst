@@ -130,7 +130,8 @@ and every minimum delay is 0. In mode ``shift`` every port has 3.0 ns outside th
 
 The three streams follow AXI4-Stream. A source that raises ``tvalid`` must hold it, with its data unchanged,
 until the transfer happens. The only exception is a reset of the block, which can drop ``m_result_tvalid``
-and discard the result that it offered.
+and discard the result that it offered. In cycle a+1 of that reset (see `Reset`_), ``m_result_tdata``,
+``m_result_tuser`` and ``m_result_tlast`` can still carry the discarded result.
 
 
 Queries and results
@@ -590,8 +591,9 @@ gap. The tile has no ready signal and always takes a record, because it has a fr
 A dispatch without a credit breaks the protocol, and the tile's behaviour is then not defined.
 
 The tile counts beats. A beat with ``disp_first`` high always starts a new record and abandons one in progress.
-A beat with ``disp_first`` low is beat 1 or 2 when it follows beat 0 or 1 of a record in progress, and is
-dropped otherwise. The receiver tolerates idle cycles between beats, although the top never makes them.
+An abandoned record takes no context. A beat with ``disp_first`` low is beat 1 or 2 when it follows beat 0 or 1
+of a record in progress, and is dropped otherwise. The receiver tolerates idle cycles between beats, although the
+top never makes them.
 
 
 Hand-back link
@@ -610,6 +612,8 @@ A+3        beat 1, ``hb_valid`` high
 A+4        beat 2, ``hb_valid`` high, the context is freed
 A+5        ``hb_request`` may be high again for another finished context
 ========== ====================================================================================
+
+The freed context can take a dispatch beat 0 from cycle A+5.
 
 The top takes all three beats without a stall and returns one credit on receiving beat 2. It never raises
 ``hb_accept`` to a tile again before it has received beat 2 of the record that it granted last, so it ignores
@@ -690,8 +694,8 @@ a+2 to b+2     ``hb_request``, ``hb_valid`` and ``bank_read`` low (in cycle a+1 
 b+2            the first cycle in which a dispatch beat 0 is taken
 ============== =======================================================================================
 
-A reset in the middle of a load packet leaves the rows and words that its earlier beats wrote. The load unit
-then discards the rest of the packet up to its ``s_load_tlast`` beat, or, if the source restarts with a new
+A reset in the middle of a load packet leaves the rows and words of every beat taken before cycle a. The load
+unit then discards the rest of the packet up to its ``s_load_tlast`` beat, or, if the source restarts with a new
 packet, that packet up to its last beat. A reset in the middle of a link transfer loses the record on both
 sides.
 
@@ -797,6 +801,8 @@ it. Numbers are hexadecimal, one value a line, with the most significant digit f
      - one line a query beat, 16 digits
    * - ``expect.hex``
      - one line a result in query order, 69 digits, ``{error, tag[15:0], data[255:0]}``
+   * - ``visits.hex``
+     - in the wait cases only, one line a query in query order, the model's count of its upper-leaf visits
 
 .. list-table::
    :header-rows: 1

@@ -2,6 +2,48 @@
 Agadir-FPI release notes
 ========================
 
+Release 1.2.1
+=============
+
+Release 1.2.1 is not yet released. It is release 1.2's RTL, whose ECO 1 changes are now part of the RTL and the
+model, with four mends, laid out anew at both levels at 1.0 GHz. Its sign-off run is FIGURE_PENDING.
+
+* Load writes through a reset. The load bus keeps its beats moving through a reset, and the load unit decodes no
+  beat while the top's logic is in reset. A reset therefore drops only the beat taken in its cycle a (the
+  interface document, section "Reset"), and every earlier beat is written, also in the middle of a packet.
+* Bounded waits. The tile's hand-back transmitter offers its finished contexts in round-robin order, from the
+  first after the one that it handed back last. The pool chooses the tile of a dispatch as before and the entry
+  with a round-robin of that tile's own, so dispatches to other tiles cannot hold one entry back while later
+  entries for the same tile pass it.
+* Assertions. Every assertion of the RTL is disabled while its level's logic is in reset and while ``scan_en`` is
+  high, so scan shift cannot fire one.
+* Grant spacing. The tile's assertion ``grant_spacing`` checks the top's hand-back grants in every simulation of
+  the tile's RTL that runs the assertions. It is armed by the tile's first reset.
+
+The specification gives the mends in its sections "Reset and load path", "Behaviour left open by the
+interface", "Pool and links", "Result path" and "ECO 1: back-to-back hand-backs". The rates of release 1.2.1
+stand beside release 1.2's below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream, 8 contexts
+     - release 1.2 (run M3)
+     - release 1.2.1
+   * - sustained workload, cycles a result
+     - 4.141
+     - FIGURE_PENDING
+   * - 64-point coarse set
+     - 4.7266
+     - FIGURE_PENDING
+   * - raster order, sustained set
+     - 5.4209
+     - FIGURE_PENDING
+   * - hand-back spacing, tile bench, cycles a record
+     - 4.0
+     - FIGURE_PENDING
+
+
 Release 1.2
 ===========
 
@@ -11,7 +53,8 @@ which the specification's section "ECO 1: back-to-back hand-backs" describes. It
 are patches in ``eco/eco1/`` that ``make eco-tree`` applies to a copy of the tree, and ``make eco-tile eco-top``
 edits release 1.1's routed databases (``flow/eco1.tcl``, ``flow/eco1_repair.tcl``, ``runs/eco1.rst``). Release
 1.1's RTL, benches, cases, constraints, flow and configurations are unchanged. At commit ``420c2e6``, ``make
-signoff`` rebuilds release 1.1 and then both ECOs, which ``make signoff-1.2`` does in the current tree. Up to
+signoff`` rebuilds release 1.1 and then both ECOs. Release 1.2.1 lays the patched RTL out anew, so ECO 1's stages
+and its RTL and model patches no longer run in the build, and they run only at commit ``420c2e6``. Up to
 commit ``aa06b33``, the commits after ``420c2e6`` changed only records, pictures, the README and the hand-off
 script (commit ``aacfbc6``).
 
@@ -148,11 +191,16 @@ Nothing of ECO 1's targets or checks is open. The IR maps of both rails of the E
 Weaknesses
 ----------
 
+* The frozen check of release 1.2 bounds nothing, because its exception lists were written from the ECO's own
+  result. ``flow/eco_frozen.py`` compared the start DEF with the ECO's final DEF and listed every start cell that
+  was removed or moved and every flop that was added (at the top 533 removed, 2,435 moved and 33 flops added). The
+  check could therefore fail only when a rebuild differed from the committed run, never for how far the ECO moved
+  from release 1.1's layout. Its keep list leaves out routing, although the ECO routed about 44,900 nets again and
+  resized 4,223 cells.
 * The ECO at the top routes every signal net anew, and its repairs resize 4,223 cells and add 2,440 (run M3's
-  frozen figures). Although no start cell is removed or moved but those listed, the top's wires and much of its
-  sizing are new, so its timing is not release 1.1's plus the edit. 505 flops stay sized up from release 1.1's
-  SDFHx1. With the other resized and added cells they raise the top's own power by 0.37 mW, to 18.30 mW against
-  the 18.0 mW aim that release 1.1 met (a job aim, not a limit).
+  frozen figures). The top's wires and much of its sizing are new, so its timing is not release 1.1's plus the
+  edit. 505 flops stay sized up from release 1.1's SDFHx1. With the other resized and added cells they raise the
+  top's own power by 0.37 mW, to 18.30 mW against the 18.0 mW aim that release 1.1 met (a job aim, not a limit).
 * The ``eco1`` stage's detailed route leaves about 56 faults that the ``eco`` stage mends. The repair stage uses
   the router's own repair of a routed layout, because the project's repair with an incremental route did not close
   (runs R1 and R2). The clock-slew target of 57 ps at TT in the repair stage leaves 3 ps for the timers'
@@ -167,6 +215,8 @@ Weaknesses
 
 Targets of ECO 1
 ----------------
+
+These commands are those of commit ``420c2e6``.
 
 .. list-table::
    :header-rows: 1
@@ -209,9 +259,7 @@ SRAM taps and the scan chains re-ordered by clock branch (``runs/top_clock_tree.
 global-route stage gives back flops that repair sized up where 45 ps of setup stays
 (``runs/top_power_latency.rst``).
 
-The commands below are those of commit ``ecc1f66``. In the current tree ``make signoff-1.2`` rebuilds release 1.1
-together with release 1.2, and ``make handoff-1.1`` and ``make handoff-check-1.1`` write and check its hand-off
-in ``build/handoff_1.1/``.
+The commands below are those of commit ``ecc1f66``.
 
 Sign-off
 --------

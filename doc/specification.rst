@@ -26,7 +26,10 @@ returns one beat on the 256-bit result stream: the 32 blended channels, the tag 
 when software starts the next load, which waits until every query of the frame has left.
 
 The sustained rate target is one result every 5 cycles with 8 contexts a tile, scaled by 8/``CONTEXTS`` for
-another context count. The RTL gives 4.61 cycles a result on the sustained workload (see `Rate`_).
+another context count. Release 1.2.1 gives FIGURE_PENDING cycles a result on the sustained workload,
+FIGURE_PENDING on the 64-point coarse set and FIGURE_PENDING on the raster order of section `ECO 1: back-to-back
+hand-backs`_ (sign-off run FIGURE_PENDING). A tile whose finished queries wait hands them back with one idle cycle
+between three-beat records, one record every 4.0 cycles.
 
 
 Data structures
@@ -98,8 +101,8 @@ descent                 ``fpi_tile_descent``               near and far child, o
 distance lanes          ``fpi_tile_distance_lane``, five   squared distance of one point slot each, four stages
 best three merge        ``fpi_tile_merge``                 eight entries to three by (distance, index), two
                                                            stages
-hand-back transmitter   ``fpi_tile_handback_tx``           offers the lowest finished context and sends its
-                                                           record on a grant
+hand-back transmitter   ``fpi_tile_handback_tx``           offers the first finished context after the one
+                                                           handed back last and sends its record on a grant
 ======================= ================================== ======================================================
 
 
@@ -175,7 +178,8 @@ The interface leaves a few cases free or undefined. The RTL does the following, 
   can cause this.
 * A dispatched list need not be sorted. The root row is always merged before the first pop, and the merge sorts
   all eight entries.
-* Among several finished contexts, the lowest hands back first. Among free contexts, the lowest takes the next
+* Among several finished contexts, the first after the context that was handed back last hands back next, in
+  round-robin order, which starts from context 0 after a reset. Among free contexts, the lowest takes the next
   record.
 
 
@@ -220,9 +224,11 @@ domain, and it keeps the wire from the west end of the spine off the result port
 A load beat passes the port register and is decoded by the load unit in the next cycle. Payload beats then run
 down the load bus, with one register stage in each tile column. The stage of column c writes the banks of tiles c
 and c+4, the stage over column 1 also writes the upper tree, and the stage over column 3 feeds the feature store
-at the east end. The arbiter opens the query stream only once this write pipeline is empty. It closes the load
-stream for one cycle after each beat with ``s_load_tlast``, because the load unit decodes a COMMIT only in the
-cycle after its beat. Loads start only once the unit has drained, so a load write never meets a tile's read.
+at the east end. The stages' valid bits have no reset, and the load unit decodes no beat while the top's logic
+is in reset, so a reset drops only the beat taken in cycle a and every earlier beat reaches its memory. The
+arbiter opens the query stream only once this write pipeline is empty. It closes the load stream for one cycle
+after each beat with ``s_load_tlast``, because the load unit decodes a COMMIT only in the cycle after its beat.
+Loads start only once the unit has drained, so a load write never meets a tile's read.
 
 The query stream opens only for a query already on offer, and at most every other cycle, so that each opening
 knows whether the last one delivered. The block therefore takes at most one query every 2 cycles, half the
@@ -270,14 +276,18 @@ Pool and links
 --------------
 
 A pool entry holds one query that is not inside a tile. It waits for the resume walker, waits for dispatch, is
-complete, or is free, and an entry inside a walker is in none of these states. The pool dispatches by round-robin
-over the entries whose tile has a credit and an idle transmitter. The picked entry is freed, read in the next
-cycle, and its three beats reach the tile on consecutive cycles, so one tile can take a record every 3 cycles.
+complete, or is free, and an entry inside a walker is in none of these states. A round-robin over all the
+entries whose tile has a credit and an idle transmitter chooses the tile of the next dispatch, and a round-robin
+of that tile's own over the entries that wait for it chooses the entry. A tile's round-robin moves only on a
+dispatch to that tile, so dispatches to other tiles cannot hold one entry back while later entries for the same
+tile pass it. The picked entry is freed, read in the next cycle, and its three beats reach the tile on consecutive
+cycles, so one tile can take a record every 3 cycles.
 
-Each tile has a credit counter that starts at ``CONTEXTS``. It falls on the registered pick and rises when beat 2
-of a hand-back reaches the receiver's port register, where the record waits until the pool takes it. The link
-control grants one hand-back a cycle by round-robin. It grants a tile again only after the pool has taken that
-tile's last record, so grants to one tile are at least 7 cycles apart.
+Each tile has a credit counter that starts at ``CONTEXTS``. It falls on the registered pick and rises when beat 0
+of a hand-back reaches the receiver's port register. The record waits there until the pool takes it. The link
+control grants one hand-back a cycle by round-robin. Apart from the follow-up grants of section `ECO 1:
+back-to-back hand-backs`_, it grants a tile again only after the pool has taken that tile's last record, so
+normal grants to one tile are at least 7 cycles apart.
 
 The pool keeps a register count of the entries that wait for each tile. A pick leaves the count from the pick's
 register a cycle late and is taken off again at the count's output, so the grants and the spare count read a
@@ -329,18 +339,29 @@ The result path registers each transfer of an error result beside the port. The 
 unit at the west end, and it follows that register, so ``status_error`` is high from the second cycle after the
 transfer, the latest that the interface allows.
 
-Four assertions check the design in simulation:
+These assertions check the design in simulation:
 
 =================== ======================== =================================================================
 assertion           module                   fails when
 =================== ======================== =================================================================
 ``credit_limit``    ``fpi_link_control``     a credit exceeds ``CONTEXTS``
+``single_follow``   ``fpi_link_control``     two receivers ask for a follow-up grant in one cycle
+``single_void``     ``fpi_link_control``     two follow-up grants are found void in one cycle
+``void_alone``      ``fpi_link_control``     a void follow-up meets an exchange grant to its own tile
+``follow_take``     ``fpi_handback_rx``      a record with a follow-up grant behind it is not taken at once
+``held_beat``       ``fpi_handback_rx``      a hand-back beat arrives while a record is held
 ``single_result``   ``fpi_stream_arbiter``   a query leaves for the result path with no accepted query to match
 ``waiting_count``   ``fpi_pool``             a tile's count and the entries' states disagree on whether an
                                              entry waits for that tile
 ``select_copies``   ``fpi_blend``            a channel's copy of the selects differs from the slice token
                                              masked by the neighbour's valid bit
+``grant_spacing``   ``fpi_tile_handback_tx`` ``hb_accept`` is high in cycles A+1 to A+3 of a grant, or in the
+                                             cycle after a follow-up grant (section `The tile`_)
 =================== ======================== =================================================================
+
+Every assertion is disabled while its level's logic is in reset and while ``scan_en`` is high, because in scan
+shift ``scan_en`` opens every clock gate through its test enable and the registers that an assertion compares
+drift apart.
 
 
 Clocks, modes and test
@@ -731,28 +752,24 @@ leaf visits a query                                 2.06         model
 walks a query                                       3.06         model
 new-query and resume walker busy                    24%, 49%     model
 cycles a result, 8 contexts, 24 pool entries        4.21         model
-cycles a result, 8 contexts, 24 pool entries        4.61         RTL, top testbench ``workload``
 fastest spacing of results                          4.000        RTL, result path
 target                                              5.00         specification
 =================================================== ============ ==================================
 
-The RTL's figure is ``bench_cycles_per_result`` of ``signoff run signoff/fpi_top.toml --only design,bench``,
-2,766 results in 12,758 cycles from the first query taken to the last result. It was 4.61 at the commit where the
-top landed and 4.6124 at commit 2039e2d and with the current RTL (``runs/top_timing_rtl.rst``), which leaves 0.39
-cycles (8%) to the target. The model assumes walks of 2 cycles and hand-back grants 6 cycles apart, where the
-RTL's walkers take 3 and 8 cycles and its grants are 7 apart, and it leaves out the ingress, the egress and the
-weight unit's pipeline.
+The RTL's figure, which section `Function`_ gives, is ``bench_cycles_per_result`` of ``signoff run
+signoff/fpi_top.toml --only design,bench``, counted from the first query taken to the last result. The model
+assumes walks of 2 cycles and hand-back grants 6 cycles apart, where the RTL's walkers take 3 and 8 cycles and its
+normal grants are 7 apart, and it leaves out the ingress, the egress and the weight unit's pipeline.
 
 The blend's floor is 4 cycles a result. The target scales as 5 x 8/``CONTEXTS``, so it is 4.44 cycles at 9
 contexts and 4.0 at 10, which equals the floor. A context count above 8 therefore leaves no margin. The model gives
 4.21 at 10 contexts as well, because the tiles are lightly loaded on this stream (2.3 of 8 contexts live on
 average). ``POOL_ENTRIES`` = 24 is confirmed by the model, which still meets the target with 16 entries.
 
-The hand-back spacing limits streams whose consecutive queries bunch on few tiles, because a tile completes at
-most one visit every 7 cycles. A 64-point coarse set, whose upper tree has one leaf a tile, runs at 6.19 cycles a
-result in the model with grants 6 cycles apart (the ``n64`` stream), against 4.19 if a tile could hand back
-records back to back. The target holds
-for the sustained workload, and the runs at 64 and 256 points check results but not the rate.
+The hand-back spacing limits streams whose consecutive queries bunch on few tiles. A 64-point coarse set, whose
+upper tree has one leaf a tile, runs at 6.19 cycles a result in the model with grants 6 cycles apart (the ``n64``
+stream), against 4.19 if a tile could hand back records back to back, which section `ECO 1: back-to-back
+hand-backs`_ provides.
 
 
 ECO 1: back-to-back hand-backs
@@ -767,16 +784,17 @@ that a busy tile hands back a record every 4 cycles. It is made as a functional 
 1.1's routed layouts and released as 1.2. No port is added, removed or renamed, and the tile keeps its outline,
 pins and pin order.
 
-The link's cycle tables for both releases are in the interface document, section "Hand-back link". The ECO's RTL,
-test and model changes are the patches in ``eco/eco1/``, which make applies to a copy of the tree.
+The link's cycle tables for both releases are in the interface document, section "Hand-back link". The ECO's RTL
+and model changes are part of the RTL and the model, which release 1.2.1 lays out anew at both levels. Its bench
+changes are a patch in ``eco/eco1/``, which make applies to a copy of the tree.
 
 Rate
 ----
 
-The model's rate estimate (``model/rate_estimate.py`` in the patched tree) replays each stream with the link of
-each release. Release 1.1 has grants 6 cycles apart in the model. ECO 1 grants a tile again 4 cycles after a grant
-when another of its contexts has finished by then, returns credits with beat 0, dispatches exchanged entries ahead
-of other entries, and allows two exchanges pending for a tile.
+The model's rate estimate (``model/rate_estimate.py``) replays each stream with the link of each release.
+Release 1.1 has grants 6 cycles apart in the model. ECO 1 grants a tile again 4 cycles after a grant when another
+of its contexts has finished by then, returns credits with beat 0, dispatches exchanged entries ahead of other
+entries, and allows two exchanges pending for a tile.
 
 =========================================== ================ ================ ================================
 stream, 8 contexts, pool of 24              release 1.1      ECO 1            target
@@ -803,9 +821,11 @@ tile adds no register.
 
 The release 1.1 tile testbench never raises ``hb_accept`` between a grant and its beat 2, so it sees the tile
 behave exactly as before, with ``hb_first`` and ``hb_data`` at 0 outside beats. A grant in the cycle after a
-grant, in the cycle of beat 0 or beat 1, or in the cycle after a follow-up grant, breaks the protocol, which the
-tile bench's ``spacing`` run checks at the pins. An assertion in the transmitter was dropped, because it fired in
-the top's gate-level runs, which start the top's registers from random values before the tiles' reset.
+grant, in the cycle of beat 0 or beat 1, or in the cycle after a follow-up grant, breaks the protocol. The
+transmitter's assertion ``grant_spacing`` checks this rule in every simulation of the tile's RTL that runs the
+assertions, the top's simulations included, and the tile bench's ``spacing`` run measures the spacing. The
+assertion is armed by the tile's first reset, so that the random register values of a top's gate-level run before
+its first reset cannot fire it.
 
 The top
 -------
@@ -930,8 +950,8 @@ top ``handbacks``            back-to-back hand-backs with the pool full and ever
 ============================ ========================================================================================
 
 The RTL's assertions cover the take of a record with a follow-up grant behind it, the receiver's beats, the
-follow-up requests, the void returns and the credit limit. ``make eco-bench-assert`` runs every run of the
-ECO's benches and of the release 1.1 benches on the patched RTL with them.
+follow-up requests, the void returns and the credit limit. ``make bench-assert`` runs every run of the ECO's
+benches and of the release 1.1 benches with them.
 
 
 The 1.1 GHz grade
@@ -1160,8 +1180,11 @@ The specification and the reference model come first. The model in ``model/`` co
 bit-exact search, weights and blend, and the case generator, and it writes the cases in ``tests/cases/`` that the
 testbenches read (``model/README.rst``). The top testbench is written from the interface document by someone other
 than the RTL's author. Both testbenches are self-checking against the model's cases, have a watchdog, end in BENCH
-PASS and run in Verilator through the sign-off command. ``design.json`` lists the top's ten runs and
-``designs/fpi_tile.json`` the tile's twelve, each with its plusargs.
+PASS and run in Verilator through the sign-off command. ``design.json`` and ``designs/fpi_tile.json`` list the
+twelve runs of ECO 1's benches, and the sign-off configurations add the release 1.1 benches and the benches
+below as extra benches, each with its plusargs. The last rows of each table below are the
+runs of the reset bench ``fpi_top_reset_tb`` (``load_reset``, ``result_reset`` and ``shift``) and of the wait
+benches ``fpi_top_wait_tb`` and ``fpi_tile_wait_tb``.
 
 ============== =========================================================================================
 top run        content
@@ -1171,8 +1194,11 @@ workload       the sustained workload, printing ``FIGURE cycles_per_result`` and
 virus          the power-virus load of section `Power-virus runs`_: 768 queries, each searching one subtree
                of 31 rows in full, with results always taken, printing its window for power and failing
                below the bounds
-resets         reset while idle, with queries in flight and a result held off, and for one cycle in
-               mid-traffic, with both sources offering through the reset and in its first cycle after
+resets         reset while idle, with queries in flight after 20 cycles of result stall, and for one cycle in
+               mid-traffic, with both sources offering through the reset and in its first cycle after. The
+               stalled searches have not finished at that reset, so no result is offered then, and the
+               scoreboard does not check the result port's data, user and last rules from cycle a+1 to b+5
+               of a reset
 reset_load     a reset at beat 10 of a load packet whose payload looks like headers, once with the source
                continuing and once restarting at a header
 frames         a reload with the first new query and the first load beat offered in the same cycle, a NOP
@@ -1190,6 +1216,18 @@ shapes         queries on coarse points, all points in one tile, uniform and clu
 backpressure   the pool and every context filled under a long result stall (88 queries in flight), then
                drained under random long stalls, twice, and the same case again in bursts
 stalls         the sustained workload and split queries under random long result stalls
+load_reset     load beats taken one to several cycles before a reset, also within a packet, all written,
+               which queries after NOP, BEGIN and COMMIT check
+result_reset   a result offered and held by ``m_result_tready`` low at resets of one and of three cycles,
+               with the result port checked in every cycle from a+1 to b+7 and an access in cycle b+1
+shift          queries, then scan shift at 10 ns with random scan and stream inputs and a reset at its
+               end, with every assertion on, then a reload and queries
+one_tile       160 coarse points in one-row leaves, every upper leaf owned by tile 0, with 400 queries
+               offered every cycle. A query of V upper-leaf visits must leave within (V+1) x 256 + 135
+               cycles of its acceptance, passed by at most 30 x V later queries, because at every visit at
+               most 23 other entries and 7 other contexts can go ahead of it
+one_point      1,024 coarse points and 1,200 queries near a split between leaves of tiles 0 and 1, with the
+               bounds of ``one_tile``
 ============== =========================================================================================
 
 ============== =========================================================================================
@@ -1210,18 +1248,19 @@ reset_traffic  resets with every context live and a hand-back on the link
 reset_pulse    one-cycle resets in each hand-back beat
 protocol       idle beats, stray beats, first-beat restarts, stray grants, and grants held back until every
                context waits to hand back
+handback_order 600 one-row records that finish faster than they are handed back, with grants 12 to 20
+               cycles late, with follow-ups, and prompt. Each record must leave within 22 + 8 x (longest
+               grant wait + 5) cycles of its beat 0, passed by at most 13 later records
 ============== =========================================================================================
 
 Every tile run but ``search`` fills the bank fields that the tile must ignore with noise. Every two-pass tile run
 ends with 16 searches that run alone, whose bank reads must follow the model's row order, with a descent's near
 child read 4 cycles after its parent and a leaf's next kept pop read 9 cycles after it. Each counterexample that a
-run finds stays as a run. Both benches pass every run, with 4.6124 cycles a result in ``workload``
-(``runs/top_timing_rtl.rst``).
+run finds stays as a run. The ``workload`` run gives the sustained figure of section `Function`_.
 
 The sign-off command builds the benches without the RTL's assertions. ``make bench-assert`` runs every run of
-both benches in the simulator with the four assertions of section `Result path`_ checked, and fails a run that
-prints a failed assertion or lacks BENCH PASS. All 22 runs pass (``runs/top_coverage.rst``). The tile's RTL has no
-assertion of its own, so its runs there check only the bench's verdict.
+both benches in the simulator with the assertions of section `Result path`_ checked, and fails a run that prints
+a failed assertion or lacks BENCH PASS. The tile's runs check its ``grant_spacing`` assertion as well.
 
 The sign-off command also runs the benches on both netlists of each level from three random states and from all
 ones, and draws mutants, which the benches must catch. Coverage must reach 90% of lines and branches at both levels

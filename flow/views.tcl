@@ -53,10 +53,11 @@ if {$corner eq "SS"} {
 
   # Clear the obstructions around each signal pin on its own layer
   # The merged obstructions run over the pins at the edge, which the top's router takes as faults. A window
-  # of the layer's spacing around each pin is cut out, because metal of another net can't lie closer. Beyond
-  # each end of a pin the window reaches over the layer's end-of-line keep-out, which the level's own routing
-  # keeps free of other nets. The merged obstruction there is the pin's own wire, or nothing, and a top wire
-  # that ended on the pin had read it as another net inside its keep-out.
+  # of the layer's spacing around each pin is cut out, because metal of another net can't lie closer. At each
+  # end of a pin the window covers the layer's end-of-line keep-out, ahead of the end and back along the pin,
+  # which the level's own routing keeps free of other nets. The merged obstruction there is the pin's own wire,
+  # or nothing, and a top wire that ends on the pin reads it as another net inside its keep-out. Merging can
+  # leave slivers 1 nm wide beside a pin's end, inside the keep-out's back extension.
   set windows {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -68,10 +69,12 @@ if {$corner eq "SS"} {
         set gap [$layer getSpacing]
         set side $gap
         set reach $gap
+        set behind 0
         set rule [odb::dbStringProperty_find $layer LEF58_EOLKEEPOUT]
         if {$rule ne "NULL" && [regexp {EXTENSION\s+(\S+)\s+(\S+)\s+(\S+)} [$rule getValue] -> back lateral ahead]} {
           set side [expr {max($gap, int(ceil($lateral * $dbu)))}]
           set reach [expr {max($gap, int(ceil($ahead * $dbu)) + 1)}]
+          set behind [expr {int(ceil($back * $dbu)) + 1}]
         }
         set x0 [$box xMin]
         set y0 [$box yMin]
@@ -80,11 +83,11 @@ if {$corner eq "SS"} {
         dict lappend windows [$layer getName] [list [expr {$x0 - $gap}] [expr {$y0 - $gap}] \
           [expr {$x1 + $gap}] [expr {$y1 + $gap}]]
         if {$x1 - $x0 < $y1 - $y0} {
-          set ends [list [list [expr {$x0 - $side}] [expr {$y0 - $reach}] [expr {$x1 + $side}] $y0] \
-            [list [expr {$x0 - $side}] $y1 [expr {$x1 + $side}] [expr {$y1 + $reach}]]]
+          set ends [list [list [expr {$x0 - $side}] [expr {$y0 - $reach}] [expr {$x1 + $side}] [expr {min($y1, $y0 + $behind)}]] \
+            [list [expr {$x0 - $side}] [expr {max($y0, $y1 - $behind)}] [expr {$x1 + $side}] [expr {$y1 + $reach}]]]
         } else {
-          set ends [list [list [expr {$x0 - $reach}] [expr {$y0 - $side}] $x0 [expr {$y1 + $side}]] \
-            [list $x1 [expr {$y0 - $side}] [expr {$x1 + $reach}] [expr {$y1 + $side}]]]
+          set ends [list [list [expr {$x0 - $reach}] [expr {$y0 - $side}] [expr {min($x1, $x0 + $behind)}] [expr {$y1 + $side}]] \
+            [list [expr {max($x0, $x1 - $behind)}] [expr {$y0 - $side}] [expr {$x1 + $reach}] [expr {$y1 + $side}]]]
         }
         dict lappend windows [$layer getName] {*}$ends
       }

@@ -74,9 +74,10 @@ registers = ["u_merge.ahead_q*"]
 reason = "synthesis restructures the comparisons that feed the merge's pairwise registers, so their next states cannot be paired with the RTL's one by one"
 
 # Release 1.1's routed tile, which the ECO edits
-# The cells that the edit removes or that the legalizer moves, and the flops that it adds, are listed under
-# except in signoff/fpi_tile_eco1_frozen.toml, which flow/eco_frozen.py writes from the two layouts.
+# flow/eco_frozen.py wrote the exceptions in signoff/fpi_tile_eco1_frozen.toml from the ECO's own result, every
+# start cell that the final layout removed or moved and every flop that it added. The check therefore fails only
+# when a rebuild differs from the committed run, and its keep list leaves out routing.
 [frozen]
 start = "$build/fpi_tile/final/layout.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO removes the gates of the old cones that drive nothing, repair may resize or remove a buffer and the legalizer may move a resized cell, and an added flop joins the clock tree"
+reason = "release 1.2's frozen check bounds nothing, because its exception list was written from the ECO's own result (it came out empty), so it fails only when a rebuild differs from the committed run and never for how far the ECO moved from release 1.1's layout. Routing is not kept. Cells change because the ECO removes the gates of the old cones that drive nothing, repair may resize or remove a buffer and the legalizer may move a resized cell, and an added flop joins the clock tree"

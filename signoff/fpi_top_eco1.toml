@@ -88,9 +88,10 @@ text = ["end else if (beat_valid && beat_first) begin"]
 reason = "at the top every beat 0 comes with a credit, so a tile's dispatch receiver always has a free context; only the tile's bench, which sends records without credits, reaches the branch for a beat 0 with no free context"
 
 # Release 1.1's routed top, which the ECO edits
-# The cells that the edit removes or that the legalizer moves, and the flops that it adds, are listed under
-# except in signoff/fpi_top_eco1_frozen.toml, which flow/eco_frozen.py writes from the two layouts.
+# flow/eco_frozen.py wrote the exceptions in signoff/fpi_top_eco1_frozen.toml from the ECO's own result, every
+# start cell that the final layout removed or moved and every flop that it added. The check therefore fails only
+# when a rebuild differs from the committed run, and its keep list leaves out routing.
 [frozen]
 start = "$build/fpi_top/final/layout.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO removes the gates of the old cones that drive nothing, repair may resize or remove a buffer and the legalizer may move a resized cell, and an added flop joins the clock tree"
+reason = "release 1.2's frozen check bounds nothing, because its exception list was written from the ECO's own result (533 cells removed, 2,435 moved and 33 flops added), so it fails only when a rebuild differs from the committed run and never for how far the ECO moved from release 1.1's layout. Routing is not kept, although the ECO routed about 44,900 nets again and resized 4,223 cells. Cells change because the ECO removes the gates of the old cones that drive nothing, repair may resize or remove a buffer and the legalizer may move a resized cell, and an added flop joins the clock tree"
