@@ -5,8 +5,13 @@ Agadir-FPI release notes
 Release 1.2.1
 =============
 
-Release 1.2.1 is not yet released. It is release 1.2's RTL, whose ECO 1 changes are now part of the RTL and the
-model, with four mends, laid out anew at both levels at 1.0 GHz. Its sign-off run is FIGURE_PENDING.
+Release 1.2.1 is commit ``ed15bd9``. It is release 1.2's RTL, whose ECO 1 changes are now part of the RTL and
+the model, with four mends, laid out anew at both levels at 1.0 GHz. Run C2, a clean ``make signoff`` of that
+commit with ``--record``, gave SIGNOFF PASS at ``fpi_tile`` (28 checks) and ``fpi_top`` (29 checks), and every
+script of the project's own passed (``runs/release_1_2_1.rst``). The tile's setup WNS is +56.0 ps at SS and its
+hold WNS +11.6 ps at FF. The top's are +7.4 ps and +14.1 ps, and flat timing leaves +16.3 ps and +4.1 ps, all
+estimates through the SRAMs' typical-only views. Run C1 of commit ``5bc1387`` failed the top's ``routing`` check
+alone on 13 end-of-line faults, which the tile abstract of ``ed15bd9`` removes.
 
 * Load writes through a reset. The load bus keeps its beats moving through a reset, and the load unit decodes no
   beat while the top's logic is in reset. A reset therefore drops only the beat taken in its cycle a (the
@@ -29,19 +34,19 @@ stand beside release 1.2's below.
 
    * - stream, 8 contexts
      - release 1.2 (run M3)
-     - release 1.2.1
+     - release 1.2.1 (run C2)
    * - sustained workload, cycles a result
      - 4.141
-     - FIGURE_PENDING
+     - 4.180
    * - 64-point coarse set
      - 4.7266
-     - FIGURE_PENDING
+     - 4.8125
    * - raster order, sustained set
      - 5.4209
-     - FIGURE_PENDING
+     - 5.501
    * - hand-back spacing, tile bench, cycles a record
      - 4.0
-     - FIGURE_PENDING
+     - 4.0
 
 
 Release 1.2

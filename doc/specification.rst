@@ -26,9 +26,9 @@ returns one beat on the 256-bit result stream: the 32 blended channels, the tag 
 when software starts the next load, which waits until every query of the frame has left.
 
 The sustained rate target is one result every 5 cycles with 8 contexts a tile, scaled by 8/``CONTEXTS`` for
-another context count. Release 1.2.1 gives FIGURE_PENDING cycles a result on the sustained workload,
-FIGURE_PENDING on the 64-point coarse set and FIGURE_PENDING on the raster order of section `ECO 1: back-to-back
-hand-backs`_ (sign-off run FIGURE_PENDING). A tile whose finished queries wait hands them back with one idle cycle
+another context count. Release 1.2.1 gives 4.180 cycles a result on the sustained workload,
+4.8125 on the 64-point coarse set and 5.501 on the raster order of section `ECO 1: back-to-back
+hand-backs`_ (sign-off run C2). A tile whose finished queries wait hands them back with one idle cycle
 between three-beat records, one record every 4.0 cycles.
 
 
@@ -1130,34 +1130,37 @@ in the top's routing, whose cause is not traced, and a recorded sign-off of both
 Implementation status
 =====================
 
-Both levels are signed off as release 1.1, commit ``ecc1f66``. One ``make signoff`` from a fresh clone of that
-commit with an empty build folder (run L2) built them from the RTL to GDS, gave SIGNOFF PASS at the tile (27
-checks) and at the top (29 checks), and passed every script of the project's own (``runs/release_1_1.rst``). The
-tile is release 1.0's (same GDS checksum). The pending list is empty. Commit ``c0fd932`` (runs J1 and J2), named
-release 1.1 before run L2, has the same tile and drew 0.31 mW more in the top's own cells. Release 1.0's figures,
-commit ``bdaad7d`` and run G2, are in ``runs/signoff_closure.rst``.
+Both levels are signed off as release 1.2.1, commit ``ed15bd9``. One ``make signoff`` from a fresh clone of
+that commit with an empty build folder (run C2) built them from the RTL to GDS, gave SIGNOFF PASS at the tile
+(28 checks) and at the top (29 checks), and passed every script of the project's own
+(``runs/release_1_2_1.rst``). The pending list holds one row, of the 1.1 GHz grade. The figures of earlier
+releases are in the release notes.
 
 ========================================== ============== ============== ==============
-figure, run L2                             tile           top            limit
+figure, run C2                             tile           top            limit
 ========================================== ============== ============== ==============
-setup WNS, ``func`` at SS                  +45.2 ps       +20.8 ps       0
-hold WNS at FF, both modes                 +11.5 ps       +13.4 ps       0
-clock skew over the level's registers      18.1 ps        37.0 ps        80 ps, 100 ps
-skew across the block, flat, SS                           43.7 ps        100 ps
-port registers from the mean arrival, SS   6.9 ps         13.3 ps        50 ps
-power on the virus window, TT              9.23 mW        157.3 mW
-static drop, worst rail                    0.317%         1.116%         0.8%, 1.6%
-DRC violations judged                      0              0
-mutants caught, all                        29 of 30       27 of 30       26 of 30
+setup WNS, ``func`` at SS                  +56.0 ps       +7.4 ps        0
+hold WNS at FF, both modes                 +11.6 ps       +14.1 ps       0
+clock skew over the level's registers      28.2 ps        51.5 ps        80 ps, 100 ps
+skew across the block, flat, SS and FF                    73.7, 80.0 ps  100 ps
+mean clock latency at SS                   235.9 ps       526.2 ps
+power on the virus window, TT              9.13 mW        157.2 mW
+static drop, worst rail                    0.310%         1.104%         0.8%, 1.6%
+placed cells                               24,001         67,453
+SLVT share of cells                        3.3%           10.2%          28%
+mutants caught, all                        30 of 30       27 of 30       26 of 30
 lines and branches covered                 100%           100%           90%
 ========================================== ============== ============== ==============
 
-The ``rtl`` check could not pair 885 registers of the tile, every context's best list and 21 of the merge's 28
-comparison registers, because synthesis restructures the comparisons that feed them. The equivalence checker
-proves the routed netlist equal to the RTL with registers unpaired, so the merge's comparison registers are
-listed as retimed in ``signoff/fpi_tile.toml``. At the top, 1,136 of 49,054 compare points rest on the check's
-random runs, as its note says. The ASAP7 DRC deck ran on 36 of the tile's 70 windows and 249 of the top's 1,242,
-and without an LVS deck the metal was traced to the cells' pins only.
+The top's timing figures, its power and its drop are estimates, because the SRAMs have typical-only views. The
+top's worst setup paths are the budget paths from ``rst_n`` into the reset registers, whose clock arrives about
+75 ps before the mean arrival of the port registers that the budget counts from.
+
+In run C2 the ``rtl`` check proved all 5,529 of the tile's registers equal to the RTL, with the merge's comparison
+registers listed as retimed in ``signoff/fpi_tile.toml`` because synthesis restructures the comparisons that feed
+them. At the top, 844 of 49,729 compare points rest on the check's random runs, as its note says. The ASAP7 DRC
+deck ran on 36 of the tile's 70 windows and 249 of the top's 1,242, and without an LVS deck the metal was traced
+to the cells' pins only.
 
 The top's third layout (``runs/top_route_third.rst``) stitches each chain from its scan input into its tile, with
 the scan inputs on M7 across their tiles, and routes against a tile abstract whose windows clear each pin's
@@ -1168,10 +1171,11 @@ a gate directly and mends one port register whose clock arrived 62 ps after the 
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit ``38edcee``, the last commit that changed ``rtl/``. Both testbenches
-reach 100% of the RTL's lines and branches there (``runs/tile_coverage.rst``, ``runs/top_coverage.rst``), and CI
-checks coverage from this freeze on. After it, an RTL change needs a reason from a report, a review or a failing
-test, and its commit names that reason.
+The RTL of both levels was frozen at commit ``38edcee`` (``runs/tile_coverage.rst``, ``runs/top_coverage.rst``),
+and CI checks coverage from this freeze on. After it, an RTL change needs a reason from a report, a review or a
+failing test, and its commit names that reason. Commit ``8c0d13d`` applies ECO 1's RTL patch, and commit
+``016f015`` mends the faults of design review rows F1 to F4. The benches reach 100% of the RTL's lines and
+branches at release 1.2.1 (run C2).
 
 Verification
 ============

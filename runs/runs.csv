@@ -138,3 +138,13 @@ grade_t5,fpi_top_1100,final,6.5,0.0,13.2,,,,66088,runs/grade_1100.rst
 grade_t5,flat,flat,6.5,0.0,2.4,,,,,runs/grade_1100.rst
 grade_t5,fpi_tile_1100,signoff,38.8,0.0,11.3,,0,3962.1,24197,runs/grade_1100.rst
 grade_t5,fpi_top_1100,signoff,25.3,0.0,13.2,,14,,66088,runs/grade_1100.rst
+release_1_2_1_u1,fpi_tile,final,49.8,0.0,12.1,,0,,,runs/release_1_2_1.rst
+release_1_2_1_u1,fpi_top,cts,,,,,,,,runs/release_1_2_1.rst
+release_1_2_1_u1,fpi_top,final,6.3,0.0,14.6,0,0,,,runs/release_1_2_1.rst
+release_1_2_1_c1,fpi_tile,signoff,56.0,0.0,11.6,,0,3951.8,24001,runs/release_1_2_1.rst
+release_1_2_1_c1,fpi_top,signoff,9.0,0.0,14.1,,13,,67453,runs/release_1_2_1.rst
+release_1_2_1_c1,flat,flat,16.3,0.0,3.4,,,,,runs/release_1_2_1.rst
+release_1_2_1_u2,fpi_top,final,6.3,0.0,14.6,0,0,,,runs/release_1_2_1.rst
+release_1_2_1_c2,fpi_tile,signoff,56.0,0.0,11.6,,0,3951.8,24001,runs/release_1_2_1.rst
+release_1_2_1_c2,fpi_top,signoff,7.4,0.0,14.1,,0,,67453,runs/release_1_2_1.rst
+release_1_2_1_c2,flat,flat,16.3,0.0,4.1,,,,,runs/release_1_2_1.rst

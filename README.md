@@ -2,58 +2,64 @@
 
 Agadir-FPI is the feature-propagation interpolation unit of a point-cloud segmentation accelerator. For every
 fine point it finds the three nearest coarse points in a two-level kd-tree, forms normalized
-inverse-squared-distance weights and returns the blended 32-channel INT8 feature. It is built in ASAP7 as two
-levels: the search tile `fpi_tile`, hardened once and placed eight times, and the top `fpi_top`, which holds the
-upper tree, the query pool, the walkers, the weight and blend units and all twelve SRAM macros. Releases 1.0 to
-1.2 run at 1.0 GHz, and release 1.3 is a 1.1 GHz grade of release 1.2, laid out anew in the same outlines.
+inverse-squared-distance weights and returns the blended 32-channel INT8 feature. It is built in ASAP7 at 1.0 GHz
+as two levels: the search tile `fpi_tile`, hardened once and placed eight times, and the top `fpi_top`, which
+holds the upper tree, the query pool, the walkers, the weight and blend units and all twelve SRAM macros.
 
-![Routed top of the 1.1 GHz grade, run T5](runs/fpi_top_1100_small.png)
+![Routed top of release 1.2.1, run C2](runs/fpi_top_release_1_2_1_small.png)
 
-| target | limit | release 1.2 (1.0 GHz, run M3) | release 1.3 candidate (1.1 GHz, run T5) |
+| target | limit | release 1.2 (run M3) | release 1.2.1 (run C2) |
 |---|---|---|---|
-| setup WNS at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 | tile +45.2 ps, top +38.1 ps, flat +26.0 ps | tile +38.8 ps, top +25.3 ps, flat +6.5 ps |
-| hold WNS at FF, 8 ps uncertainty | at least 0 | tile +10.4 ps, top +13.5 ps, flat +12.1 ps | tile +11.3 ps, top +13.2 ps, flat +2.4 ps |
-| skew within a tile | at most 80 ps | 18.1 ps (run N1, same layout) | 18.6 ps |
-| skew across the block, flat, SS and FF | at most 100 ps | 54.0 ps, 51.6 ps | 88.1 ps, 73.6 ps |
-| SLVT share of cells | at most 28% at each level | tile 4.5%, top 11.4% | tile 5.3%, top 13.0% |
-| tile outline, pins, top ports, macros | release 1.2's | 98.82 x 65.88 um at 57.7% | all equal to release 1.2's, 57.8% |
-| power on the virus run, TT | recorded | tile 9.23 mW, block 157.7 mW | tile 9.96 mW, block 170.1 mW (T3) |
-| static drop, worst rail | tile 0.8%, top 1.6% | tile 0.317%, top 1.116% | tile 0.286%, top 1.217% (T3) |
-| sustained rate, 8 contexts | at most 5.0 cycles a result | 4.141 | 4.141 (bench at 0.909 ns) |
-| time per result at that rate | recorded | 4.141 ns | 3.764 ns |
+| setup WNS at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 | tile +45.2 ps, top +38.1 ps\*, flat +26.0 ps\* | tile +56.0 ps, top +7.4 ps\*, flat +16.3 ps\* |
+| hold WNS at FF, 8 ps uncertainty | at least 0 | tile +10.4 ps, top +13.5 ps\*, flat +12.1 ps\* | tile +11.6 ps, top +14.1 ps\*, flat +4.1 ps\* |
+| skew within a tile, sign-off | at most 80 ps | 18.1 ps | 28.2 ps |
+| skew across the block, flat, SS and FF | at most 100 ps | 54.0 ps, 51.6 ps | 73.7 ps, 80.0 ps |
+| SLVT share of cells | at most 28% at each level | tile 4.5%, top 11.4% | tile 3.3%, top 10.2% |
+| tile outline and starting utilization | 1.5:1 at 58% | 98.82 x 65.88 um, 57.7% | same outline, 57.6% |
+| power on the virus run, TT | recorded | tile 9.23 mW, block 157.7 mW\* | tile 9.13 mW, block 157.2 mW\* |
+| static drop, worst rail | tile 0.8%, top 1.6% | tile 0.317%, top 1.116%\* | tile 0.310%, top 1.104%\* |
+| sustained rate, 8 contexts | at most 5.0 cycles a result | 4.141 | 4.180 |
+| rate on the 64-point set | at most 5.0 | 4.7266 | 4.8125 |
+| hand-back spacing, records waiting | at most 4.0 cycles a record | 4.0 | 4.0 |
 
-Release 1.2's figures come from run M3 (`runs/eco1.rst`), a clean `make signoff` of commit 420c2e6, and are the
-sign-off command's unless named flat. Release 1.3's come from run T5 (commit b33311e, `runs/grade_1100.rst`):
-the sign-off runs of both levels and flat timing; block power and the top's drop
-are run T3's sign-off. None of these runs was recorded. Drop limits are each level's share of 3% at 1.25 times
-the power-virus power.
+Figures are the sign-off command's unless named flat, which is the project's flat timing of both levels. Run M3
+is the clean `make signoff` of commit 420c2e6 (`runs/eco1.rst`), and run C2 that of commit ed15bd9
+(`runs/release_1_2_1.rst`). \* Estimates: the SRAMs have typical-only timing views, so every timing figure of the
+top and the flat block, the block's power and the top's drop rest on them. Drop limits are each level's share of 3%
+at 1.25 times the power-virus power.
 
 ## Status
 
-Releases 1.0, 1.1 and 1.2 are signed off, each by one clean `make signoff` that gave SIGNOFF PASS at every level
-with every script of the project's own passing. The RTL of both levels is frozen at commit 38edcee with 100%
-line and branch coverage, and releases 1.2 and 1.3 change it only through ECO 1's patches in `eco/eco1/`.
+Release 1.2.1 is signed off. One clean `make signoff` of commit ed15bd9 (run C2) gave SIGNOFF PASS at both
+levels, and every script of the project's own passed: scan shift through every chain, the four-state reset run,
+flat timing, the targets that sign-off does not measure, the benches with the RTL's assertions, and the proof
+that a follow-up count kept through reset is never seen at the ports. Release 1.2.1 is release 1.2's RTL, in
+which ECO 1 is now part of the design, with four mends (design review rows F1 to F4), laid out anew at both
+levels:
 
-Release 1.3, the 1.1 GHz grade, is not signed off. Its section of the specification, its design review (rows G1
-to G8) and its configurations have landed. In run T5 both levels keep release 1.2's pins, ports and macros, the
-tile passed every check of its sign-off but `record`, and flat timing passes at 0.909 ns. Open:
+- Load beats taken before a reset are written, and only the beat of the reset's first cycle is dropped.
+- Waits are bounded. The tile hands back its finished contexts in round-robin order, and each tile has a
+  round-robin pointer of its own over the pool entries that wait for it.
+- Every assertion is off in reset and in scan shift, and the tile's `grant_spacing` assertion checks the top's
+  hand-back grants again, armed by the first reset.
 
-- The top's `routing` check: 14 M5 end-of-line faults at the tiles' inner edges in run T5 (18 in T3), whose
-  cause is not traced; release 1.2's top with the same tile pins had none (`signoff/pending`). The top's T5
-  sign-off passed every other check but `levels` and `record`.
-- A recorded `make signoff` of the grade, then `--release`, hand-off and IR maps.
-- Releases 1.1 and 1.2 rebuilt with run M3's top DEF at commit 9757373 (run N1); the Makefile and the floorplan
-  scripts changed after that, so the rebuild is to be repeated at the release commit.
-- The paths through ECO 1's logic at the grade's sign-off are still to be named.
-- One tile mutant (bit 2 of a merge rank stuck at 0) survived T5's sign-off run, caught in T2's.
+Each mend has a test in a bench of its own (`tb/top/fpi_top_reset_tb.sv`, `tb/top/fpi_top_wait_tb.sv`,
+`tb/tile/fpi_tile_wait_tb.sv`, `tb/tile/fpi_tile_grant_spacing_tb.sv`) that fails on release 1.2's RTL. The
+mends cost 0.04 cycles a result on the sustained workload and 0.09 on the 64-point set.
 
-Closed in this job: the mutant that keeps `follow_outstanding` through reset is proved never seen at the top's
-ports (`make handback-proof`, `runs/eco1_handback_checks.rst`); a directed bench reaches a follow-up grant with
-exactly one entry waiting in all 8 trials of every run (`tb/top/fpi_top_followup_tb.sv`); and the tile ECO's hold
-loss of 1.2 ps is traced to the port budget's reference register (`runs/eco1.rst`).
+Open and weak points:
 
-The top's mean clock latency at SS (491.9 ps in release 1.2, 496.2 ps in run T3) stays over the job's aim of
-400 ps, which release 1.1 missed after three attempts.
+- The top's mean clock latency at SS (526.2 ps) stays over the aim of 400 ps, which release 1.1 missed after three
+  attempts.
+- The top's setup margin, +7.4 ps, is on the budget paths from `rst_n` into the reset registers, which are
+  clocked about 75 ps before the mean arrival of the port registers. Flat hold at FF leaves +4.1 ps.
+- The wait benches' bounds are derived from the pool's and the tile's sizes, not proved, and the tile meets its
+  bound at 84% with delayed grants.
+- Release 1.2's frozen check bounded nothing, because its exception list was written from the ECO's result
+  (`doc/release_notes.rst`).
+- The 1.1 GHz grade (`signoff/fpi_tile_1100.toml`, `signoff/fpi_top_1100.toml`, `runs/grade_1100.rst`) is not
+  released. Its top's routing check stays in `signoff/pending` until the grade is laid out again with the
+  corrected tile abstract.
 
 ## Building
 
@@ -66,33 +72,23 @@ which is never committed.
 `make test` is the test command. CI runs `bash .ci/run`, which installs its packages and runs `make test` in
 three lanes side by side on the machine's 15 cores.
 
-`make signoff` builds release 1.3 (`fpi_tile_1100`, `fpi_top_1100`) from the RTL to GDS, runs the sign-off
-command on `signoff/fpi_tile_1100.toml` and `signoff/fpi_top_1100.toml` with `--record`, and runs the project's
-own scripts on both levels. `make signoff-1.2` does the same for releases 1.1 and 1.2, whose four configurations
-are `signoff/fpi_tile.toml`, `signoff/fpi_top.toml` and their `_eco1` versions. Each takes about two hours and
-runs outside CI. The top's sign-off reads the tile's own run under `build/signoff/` for its `levels` check, so
-both targets run the tile's first.
-
-After a sign-off, `make handoff` writes each level's database, GDS, LEF, netlist, Liberty, sign-off SPEF by
-corner, stand-alone SDC by mode and corner and the power-virus activity, with checksums, into `build/handoff/`.
-`make handoff-check` times each folder alone and compares every port path with the sign-off run, within 1 ps.
-These take release 1.3's levels, while `make handoff-eco1` and `make handoff-check-eco1` take release 1.2's and
-`make handoff-1.1` and `make handoff-check-1.1` release 1.1's.
-
-| target | what it does |
-|---|---|
-| `make grade-tile`, `make grade-top` | a level of release 1.3 from RTL to GDS and views |
-| `make grade-scan-shift`, `grade-reset-x`, `grade-flat-timing`, `grade-targets`, `grade-bench-assert`, `handback-proof` | the project's own scripts on release 1.3 |
-| `make eco-tree`, `make eco-tile`, `make eco-top` | ECO 1's patched tree and its edits of release 1.1's routed levels (release 1.2) |
+`make signoff` builds both levels from the RTL to GDS, runs the sign-off command on `signoff/fpi_tile.toml` and
+`signoff/fpi_top.toml` with `--record`, and runs the project's own scripts. It takes about an hour outside CI.
+`make signoff-grade` does the same for the 1.1 GHz grade. After a sign-off, `make handoff` writes each level's
+database, GDS, LEF, netlist, Liberty, sign-off SPEF by corner, stand-alone SDC by mode and corner and the
+power-virus activity, with checksums, into `build/handoff/`, and `make handoff-check` times each folder alone
+against the sign-off run, within 1 ps at every port path.
 
 ## Releases
 
-- 1.3, the 1.1 GHz grade: not yet released; runs T1 to T3 in `runs/grade_1100.rst`.
-- 1.2, commit 420c2e6: ECO 1 on release 1.1's layouts, signed off in run M3.
+- 1.2.1, commit ed15bd9: release 1.2's RTL with four mends, laid out anew, signed off in run C2.
+- 1.2, commit 420c2e6: ECO 1 on release 1.1's layouts, signed off in run M3. ECO 1's stages and its RTL and model
+  patches (`eco/eco1/`, `flow/eco1.tcl`, `flow/eco1_repair.tcl`, `flow/eco_patch.py`, `flow/eco_frozen.py`) run
+  at this commit.
 - 1.1, commit ecc1f66: release 1.0's tile with a rebuilt top, signed off in run L2.
 - 1.0, commit bdaad7d: signed off in run G2.
 
-Each release's sign-off, figures, hand-off, weaknesses and CI times are in `doc/release_notes.rst`.
+Each release's sign-off, figures, hand-off and weaknesses are in `doc/release_notes.rst`.
 
 ## Documents and records
 
@@ -101,10 +97,8 @@ Each release's sign-off, figures, hand-off, weaknesses and CI times are in `doc/
 - `doc/integration.rst`: integration notes
 - `doc/design_review.rst`: the design review
 - `doc/release_notes.rst`: the release notes
-- `runs/runs.csv`: the table of runs
-- `runs/signoff.csv`: the sign-off figures that `--record` writes
-- `runs/*.rst`: a record of each run that decided something, such as `runs/eco1.rst` (run M3),
-  `runs/release_1_1.rst` (run L2) and `runs/signoff_closure.rst` (run G2)
+- `runs/runs.csv` and `runs/signoff.csv`: the table of runs and the figures that `--record` writes
+- `runs/*.rst`: a record of each run that decided something, such as `runs/release_1_2_1.rst` (run C2)
 
 The sources are in `rtl/`, the benches in `tb/`, the constraints in `constraints/`, the layout stages in
 `flow/`, the sign-off configurations in `signoff/` and `designs/`, and everything that names a tool in `tools/`.
