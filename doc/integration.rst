@@ -8,8 +8,8 @@ two status outputs and 32 scan chains, and it takes VDD and VSS from bumps over 
 and rule that you need to drive it is in the interface document (``doc/interface.rst``).
 
 The block is release 1.2.1, in which both levels are laid out anew from the current RTL. Its sign-off run is
-C2, a clean ``make signoff`` of commit ``ed15bd9`` (``runs/release_1_2_1.rst``), and the release notes give the sign-off of each release. Figures below name the run that made
-them. Runs G2 and L2 are the sign-off runs of releases 1.0 and 1.1, which the same flow built. The SRAMs have
+C2, a clean ``make signoff`` of commit ``ed15bd9`` (``runs/release_1_2_1.rst``), and the release notes give the
+sign-off of each release. Figures below name the run that made them. Runs G2 and L2 are the sign-off runs of releases 1.0 and 1.1, which the same flow built. The SRAMs have
 typical timing views only, so every timing figure through them, and the top's power and drop, are estimates.
 
 

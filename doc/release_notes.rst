@@ -11,7 +11,10 @@ commit with ``--record``, gave SIGNOFF PASS at ``fpi_tile`` (28 checks) and ``fp
 script of the project's own passed (``runs/release_1_2_1.rst``). The tile's setup WNS is +56.0 ps at SS and its
 hold WNS +11.6 ps at FF. The top's are +7.4 ps and +14.1 ps, and flat timing leaves +16.3 ps and +4.1 ps, all
 estimates through the SRAMs' typical-only views. Run C1 of commit ``5bc1387`` failed the top's ``routing`` check
-alone on 13 end-of-line faults, which the tile abstract of ``ed15bd9`` removes.
+alone on 13 end-of-line faults, which the tile abstract of ``ed15bd9`` removes. In run C2's clone,
+``signoff run --release`` passed at both levels, ``make handoff`` wrote both levels' views, and ``make
+handoff-check`` found every port path of all 8 runs within 0.001 ps of sign-off. CI of commit ``bb3b3cf`` passed
+19 of 19 steps in 622 s.
 
 * Load writes through a reset. The load bus keeps its beats moving through a reset, and the load unit decodes no
   beat while the top's logic is in reset. A reset therefore drops only the beat taken in its cycle a (the

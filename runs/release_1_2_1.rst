@@ -126,6 +126,26 @@ In the simulator, release 1.2's pool with the new hand-back order gave 4.1627 an
 about 0.02 cycles a result and the pool's pointers the rest. A pool with a round-robin over the open tiles in
 place of the one over all entries gave 4.1786 and 4.8594, and was not kept.
 
+Release runs, hand-off and IR maps
+----------------------------------
+
+In run C2's clone, ``signoff run --release`` gave SIGNOFF PASS at ``fpi_tile`` (28 checks) and ``fpi_top`` (30
+checks). ``make handoff`` wrote 18 views a level into ``build/handoff/``, and ``make handoff-check`` timed each
+folder alone::
+
+    PASS  fpi_top func FF: 1345 port paths in sign-off, 1345 from the hand-off, largest difference 0.001 ps
+    PASS  fpi_top shift FF: 1345 port paths in sign-off, 1345 from the hand-off, largest difference 0.001 ps
+    handoff_check: all 8 runs within 1 ps of sign-off at every port path
+
+The IR maps of both rails of the top, drawn by ``scripts/ir_map.py`` from run C2's ``ir`` folder against the
+top's limit of 1.6% (11.2 mV), give a worst drop of 6.89 mV on VDD and 7.73 mV on VSS.
+
+.. image:: ir_top_vdd_release_1_2_1.png
+
+.. image:: ir_top_vss_release_1_2_1.png
+
+CI (``bash .ci/run`` with no ``HOME``) in a fresh clone of commit ``bb3b3cf``: 19 of 19 steps passed in 622 s.
+
 Not checked
 -----------
 
