@@ -33,7 +33,9 @@ at 1.25 times the power-virus power.
 Release 1.2.1 is signed off. One clean `make signoff` of commit ed15bd9 (run C2) gave SIGNOFF PASS at both
 levels, and every script of the project's own passed: scan shift through every chain, the four-state reset run,
 flat timing, the targets that sign-off does not measure, the benches with the RTL's assertions, and the proof
-that a follow-up count kept through reset is never seen at the ports. Release 1.2.1 is release 1.2's RTL, in
+that a follow-up count kept through reset is never seen at the ports. In the same clone `signoff run --release`
+passed at both levels, and `make handoff-check` found every port path within 0.001 ps of sign-off (records in
+`runs/release_1_2_1.rst`). Release 1.2.1 is release 1.2's RTL, in
 which ECO 1 is now part of the design, with four mends (design review rows F1 to F4), laid out anew at both
 levels:
 
