@@ -1173,7 +1173,7 @@ RTL freeze
 
 The RTL of both levels was frozen at commit ``38edcee`` (``runs/tile_coverage.rst``, ``runs/top_coverage.rst``),
 and CI checks coverage from this freeze on. After it, an RTL change needs a reason from a report, a review or a
-failing test, and its commit names that reason. Commit ``8c0d13d`` applies ECO 1's RTL patch, and commit
+failing test, and its commit names that reason. Commit ``628c2b7`` applies ECO 1's RTL patch, and commit
 ``016f015`` mends the faults of design review rows F1 to F4. The benches reach 100% of the RTL's lines and
 branches at release 1.2.1 (run C2).
 

@@ -1,7 +1,7 @@
 Release 1.2.1 layouts
 =====================
 
-Release 1.2.1 is release 1.2's RTL, with ECO 1's RTL and model patches applied in the tree (commit ``8c0d13d``)
+Release 1.2.1 is release 1.2's RTL, with ECO 1's RTL and model patches applied in the tree (commit ``628c2b7``)
 and the mends of design review rows F1 to F4 (commit ``016f015``), laid out anew at both levels by the base
 flow at 1.0 GHz. Release 1.2 was release 1.1's layouts edited by ECO 1, so no layout of release 1.2 is reused.
 
