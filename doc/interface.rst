@@ -130,8 +130,9 @@ and every minimum delay is 0. In mode ``shift`` every port has 3.0 ns outside th
 
 The three streams follow AXI4-Stream. A source that raises ``tvalid`` must hold it, with its data unchanged,
 until the transfer happens. The only exception is a reset of the block, which can drop ``m_result_tvalid``
-and discard the result that it offered. In cycle a+1 of that reset (see `Reset`_), ``m_result_tdata``,
-``m_result_tuser`` and ``m_result_tlast`` can still carry the discarded result.
+and discard the result that it offered. In cycle a+1 of a reset (see `Reset`_), ``m_result_tdata``,
+``m_result_tuser`` and ``m_result_tlast`` can carry a result that the reset discards, also one that was not
+offered in cycle a.
 
 
 Queries and results
