@@ -1223,7 +1223,10 @@ stalls         the sustained workload and split queries under random long result
 load_reset     load beats taken one to several cycles before a reset, also within a packet, all written,
                which queries after NOP, BEGIN and COMMIT check
 result_reset   a result offered and held by ``m_result_tready`` low at resets of one and of three cycles,
-               with the result port checked in every cycle from a+1 to b+7 and an access in cycle b+1
+               with the result port checked in every cycle from a+1 to b+7 and an access in cycle b+1. In
+               cycle a+1 the port must show the held result with ``m_result_tlast`` high or 0 on all three
+               signals, and later 0 on all three. A control run in ``make bench-assert`` shows the check
+               tdata and tuser 0 with ``m_result_tlast`` high in cycle a+1, and must fail
 shift          queries, then scan shift at 10 ns with random scan and stream inputs and a reset at its
                end, with every assertion on, then a reload and queries
 one_tile       160 coarse points in one-row leaves, every upper leaf owned by tile 0, with 400 queries

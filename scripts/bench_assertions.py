@@ -66,20 +66,26 @@ MONITOR_FILES = ["tb/top/fpi_top_virus_monitor.sv", "tb/top/fpi_top_virus_harnes
 MONITOR_PLUSARGS = ["+test=virus"]
 
 
-# Runs that break a rule which an assertion checks, each of which must fail by that assertion, so that the
-# assertion is seen to fire
+# Runs that break a rule which an assertion or a bench check holds, each of which must fail with that check's
+# message, so that the check is seen to fire. A bench check fails the run by BENCH FAIL, an assertion by the
+# exit status.
 CONTROLS = [
     ("fpi_tile", "fpi_tile_grant_spacing_tb", ["tb/tile/fpi_tile_grant_spacing_tb.sv"],
      ["+test=registered", "+test=beat0", "+test=beat1", "+test=after_follow"], "grant_spacing"),
+    ("fpi_top", "fpi_top_reset_tb",
+     ["tb/top/fpi_tb_stream_source.sv", "tb/top/fpi_tb_result_sink.sv", "tb/top/fpi_tb_scoreboard.sv",
+      "tb/top/fpi_tb_reference.sv", "tb/top/fpi_top_reset_tb.sv"],
+     ["+test=result_reset +seed=12 +control=last_without_result"], "in cycle a+1 the result port carries"),
 ]
 
 
-def judge_control(status, text, assertion):
-    """Reason why a control run failed to show its assertion, or None when the assertion fired"""
-    if status == 0:
-        return f"{assertion} did not fire"
-    if assertion not in text:
-        return f"exit {status} without {assertion}"
+def judge_control(status, text, check):
+    """Reason why a control run failed to show its check, or None when the check fired"""
+    failed = status != 0 or any(line.startswith("BENCH FAIL") for line in text.splitlines())
+    if not failed:
+        return f"{check} did not fire"
+    if check not in text:
+        return f"failed without {check}"
     return None
 
 
@@ -174,26 +180,29 @@ def main():
                              MONITOR_PLUSARGS + period, ("BENCH PASS", "MONITOR PASS")))
 
         # Queue the level's controls, with the design's sources of its configuration
-        for control_level, top, files, plusargs_list, assertion in CONTROLS:
+        for control_level, top, files, plusargs_list, check in CONTROLS:
             if control_level != level:
                 continue
             design_sources = read_level(root, config)[0][1]
             bench_files = expand(root, files)
-            sources = [path for path in design_sources if path.startswith(os.path.join(root, "rtl"))] + bench_files
+            design_files = [path for path in design_sources
+                            if path.startswith(os.path.join(root, "rtl")) or path.startswith(os.path.join(root, "sim"))]
+            sources = design_files + bench_files
             folder = os.path.join(out, config, top)
             os.makedirs(folder, exist_ok=True)
-            sources_file = os.path.join(folder, "sources.txt")
-            libraries_file = os.path.join(folder, "libraries.txt")
+            # A control's lists stand apart from those of the same bench's own runs
+            sources_file = os.path.join(folder, "control_sources.txt")
+            libraries_file = os.path.join(folder, "control_libraries.txt")
             with open(sources_file, "w") as file:
                 file.write("".join(path + "\n" for path in sources))
             with open(libraries_file, "w") as file:
                 file.write("".join(path + "\n" for path in KIT_CELL_MODELS))
-            print(f"bench-assert: {config}, control {top}, {len(plusargs_list)} runs that {assertion} must stop", flush=True)
+            print(f"bench-assert: {config}, control {top}, {len(plusargs_list)} runs that must fail by {check!r}", flush=True)
             for plusargs in plusargs_list:
                 words = plusargs.split()
                 name = "control_" + ",".join(word.lstrip("+") for word in words)
                 jobs.append((f"{config}/{top}", top, sources_file, libraries_file, name, words + ["+period_ns=1"],
-                             assertion))
+                             check))
 
     # Run them, a few at a time
     start = time.time()

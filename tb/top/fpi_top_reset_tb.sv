@@ -146,6 +146,7 @@ module fpi_top_reset_tb;
 
   // Keep the run state
   string test;
+  string control;
   real period_ns;
   real clock_period;
   longint cycle;
@@ -996,24 +997,29 @@ module fpi_top_reset_tb;
   endtask
 
   // Check the ports in one cycle from a+1 to b+7 of a reset that held a result
+  // In cycle a+1 the result port shows either the held result whole, with tlast high, or 0 on all three.
   function automatic void check_reset_cycle(longint reset_first, longint reset_last, logic [255:0] held_data,
-                                            logic [16:0] held_user, inout logic load_opened);
+                                            logic [16:0] held_user, logic [255:0] port_data, logic [16:0] port_user,
+                                            logic port_last, inout logic load_opened);
     string when;
+    logic cleared;
+    logic discarded;
 
     when = cycle <= reset_last + 1 ? $sformatf("cycle a+%0d", cycle - reset_first)
                                    : $sformatf("cycle b+%0d", cycle - reset_last);
     if (m_result_tvalid !== 1'b0) begin
       bench_fail($sformatf("m_result_tvalid is %b in %s of a reset", m_result_tvalid, when));
     end
+    cleared = port_data === '0 && port_user === '0 && port_last === 1'b0;
+    discarded = port_data === held_data && port_user === held_user && port_last === 1'b1;
     if (cycle == reset_first + 1) begin
-      if ((m_result_tdata !== held_data && m_result_tdata !== '0) || (m_result_tuser !== held_user && m_result_tuser !== '0)
-          || $isunknown(m_result_tlast)) begin
+      if (!cleared && !discarded) begin
         bench_fail($sformatf("in %s the result port carries tdata %064h tuser %05h tlast %b, neither the discarded result nor 0",
-                             when, m_result_tdata, m_result_tuser, m_result_tlast));
+                             when, port_data, port_user, port_last));
       end
-    end else if (m_result_tdata !== '0 || m_result_tuser !== '0 || m_result_tlast !== 1'b0) begin
-      bench_fail($sformatf("in %s m_result_tvalid is low but tdata %064h tuser %05h tlast %b", when, m_result_tdata,
-                           m_result_tuser, m_result_tlast));
+    end else if (!cleared) begin
+      bench_fail($sformatf("in %s m_result_tvalid is low but tdata %064h tuser %05h tlast %b", when, port_data,
+                           port_user, port_last));
     end
     if (s_query_tready !== 1'b0) begin
       bench_fail($sformatf("s_query_tready is %b in %s, before any COMMIT", s_query_tready, when));
@@ -1047,6 +1053,9 @@ module fpi_top_reset_tb;
       logic [16:0] held_user;
       logic load_opened;
       string first_cycle;
+      logic [255:0] port_data;
+      logic [16:0] port_user;
+      logic port_last;
 
       // Hold the first result with every query taken
       length = trial % 2 == 0 ? 1 : 3;
@@ -1089,10 +1098,24 @@ module fpi_top_reset_tb;
           query_hold = 1'b0;
         end
         tick();
+        port_data = m_result_tdata;
+        port_user = m_result_tuser;
+        port_last = m_result_tlast;
+
+        // Show the check an end of packet without data in cycle a+1, in the control run
+        if (cycle == reset_first + 1 && control == "last_without_result") begin
+          port_data = '0;
+          port_user = '0;
+          port_last = 1'b1;
+          $display("cycle %0d: control, the check sees tdata 0, tuser 0 and tlast 1 in cycle a+1", cycle);
+        end
         if (cycle == reset_first + 1) begin
           result_stall = 1'b0;
-          first_cycle = "cleared";
-          if (m_result_tdata === held_data && m_result_tuser === held_user) begin
+          first_cycle = "neither the discarded result nor 0";
+          if (port_data === '0 && port_user === '0 && port_last === 1'b0) begin
+            first_cycle = "0";
+          end
+          if (port_data === held_data && port_user === held_user && port_last === 1'b1) begin
             first_cycle = "the discarded result";
           end
         end
@@ -1102,7 +1125,7 @@ module fpi_top_reset_tb;
             bench_fail("testbench: no load beat and query offered in the first cycle after the reset");
           end
         end
-        check_reset_cycle(reset_first, reset_last, held_data, held_user, load_opened);
+        check_reset_cycle(reset_first, reset_last, held_data, held_user, port_data, port_user, port_last, load_opened);
       end
       if (!load_opened) begin
         bench_fail($sformatf("trial %0d: s_load_tready did not rise in cycle b+6 or b+7", trial));
@@ -1262,6 +1285,9 @@ module fpi_top_reset_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if (!$value$plusargs("control=%s", control)) begin
+      control = "";
     end
     draw_state = (seed ^ 32'h7E5E_7B0B) == 0 ? 32'h1 : (seed ^ 32'h7E5E_7B0B);
     $display("test %s, seed %0d", test, seed);
