@@ -115,13 +115,13 @@ set trunk_displacement 10.0
 
 # Alignment of the top's registers with the tiles'
 # The tiles' registers are clocked at their pin's arrival plus the midpoint of the view's insertion delay. A
-# delay stage before the register tree clocks the top's registers register_clock_lead before them once routed,
-# using delay_buffer cells until the rest is under half a cell. The stage sees placement wires, on which the
-# trunk's long nets came out trunk_route_allowance faster than once routed and extracted (run H2). The delay cell
-# is the kit's smallest SLVT delay cell: the 47 BUFx4f that runs J1 and K0 used as delay cells and the BUFx12f SRAM
-# buffers drew 0.38 mW, a tenth of the clock group's power on the virus window (runs/top_power_latency.rst).
+# delay stage before the register tree clocks the top's registers register_clock_lead before them, using
+# delay_buffer cells until the rest is under half a cell. The stage sees placement wires, and once routed the
+# trunk reached the tile pins within 4 ps of its estimate, either way (runs V1 and V2, runs/release_1_2_2.rst),
+# so no allowance is made for routing. The delay cell is the kit's smallest SLVT delay cell: the 47 BUFx4f that
+# runs J1 and K0 used as delay cells and the BUFx12f SRAM buffers drew 0.38 mW, a tenth of the clock group's power
+# on the virus window (runs/top_power_latency.rst).
 set register_clock_lead 0
-set trunk_route_allowance 20
 set delay_buffer HB1xp67_ASAP7_75t_SL
 
 # SRAM taps

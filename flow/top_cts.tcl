@@ -112,15 +112,24 @@ set root_net [clock_buffer clock_root $trunk_buffer {*}$root_place $clock_net]
 
 # Hold the root on the legal site nearest its place while the cells around it are legalized
 # The delay cells and the load unit's cells crowd the pin, and the legalizer once pushed the root 10.9 um away.
+# Rows are cut around the macros and their halos, and the clk pin faces a bank's halo. The nearest site is
+# therefore sought over the whole span of every row.
 set root_inst [$block findInst clock_root]
-set root_row [lindex [lsort -real -index 0 [lmap row [$block getRows] {
-  list [expr {abs([lindex [$row getOrigin] 1] - [to_dbu [lindex $root_place 1]])}] $row
+set place_x [to_dbu [lindex $root_place 0]]
+set place_y [to_dbu [lindex $root_place 1]]
+set root_row [lindex [lsort -integer -index 0 [lmap row [$block getRows] {
+  set box [$row getBBox]
+  set dx [expr {max(0, [$box xMin] - $place_x, $place_x - [$box xMax])}]
+  list [expr {$dx + abs([$box yMin] - $place_y)}] $row
 }]] 0 1]
 lassign [$root_row getOrigin] row_x row_y
 set site_width [[$root_row getSite] getWidth]
-set root_site_x [expr {$row_x + max(0, round(([to_dbu [lindex $root_place 0]] - $row_x) / double($site_width))) * $site_width}]
+set site [expr {min([$root_row getSiteCount] - 1, max(0, round(($place_x - $row_x) / double($site_width))))}]
+set root_site_x [expr {$row_x + $site * $site_width}]
 $root_inst setOrient [$root_row getOrient]
 $root_inst setLocation $root_site_x $row_y
+puts [format "clock root at %.2f %.2f, %.1f um from the clk pin" [microns $root_site_x] [microns $row_y] \
+  [microns [expr {abs($root_site_x - $place_x) + abs($row_y - $place_y)}]]]
 $root_inst setPlacementStatus FIRM
 foreach iterm $register_loads {
   $iterm disconnect
@@ -300,7 +309,7 @@ while {1} {
   estimate_parasitics -placement
   set tiles [tile_register_mean]
   set registers [top_register_mean]
-  set gap [expr {$tiles + $trunk_route_allowance - $register_clock_lead - $registers}]
+  set gap [expr {$tiles - $register_clock_lead - $registers}]
   puts [format "registers of the tiles at %.1f ps and of the top at %.1f ps at SS, %.1f ps to go" $tiles $registers $gap]
   if {abs($gap) < $step_delay / 2} break
   if {$delays >= 12} { error "the delay stage does not converge" }
