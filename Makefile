@@ -358,7 +358,7 @@ grade-flat-timing:
 grade-targets:
 	$(MAKE) targets FLAT_TILE_DB=$(grade_tile)/final/layout.odb FLAT_TOP_DB=$(grade_top)/final/layout.odb \
 	TARGETS_TILE_FLOORPLAN_DB=$(grade_tile)/floorplan/layout.odb TARGETS_ABSTRACT=$(grade_tile)/views/abstract.lef \
-	FLAT_OUT=$(GRADE_FLAT_OUT)
+	TARGETS_TOP_REPORT=$(SIGNOFF_OUT)/fpi_top_1100/report.json FLAT_OUT=$(GRADE_FLAT_OUT)
 grade-bench-assert: $(ECO_TREE)/applied
 	BENCH_SIMULATE="$(BENCH_SIMULATE)" python3 scripts/bench_assertions.py --suffix _$(GRADE) --jobs $(BENCH_ASSERT_JOBS) \
 	--out $(BENCH_ASSERT_OUT)
@@ -483,11 +483,13 @@ flat-timing:
 # The levels' databases and netlists are those of the flat timing, the outline is the tile's floorplan.
 TARGETS_TILE_FLOORPLAN_DB ?= $(BUILD)/fpi_tile/floorplan/layout.odb
 TARGETS_ABSTRACT ?= $(BUILD)/fpi_tile/views/abstract.lef
+TARGETS_TOP_REPORT ?= $(SIGNOFF_OUT)/fpi_top/report.json
 .PHONY: targets
 targets:
 	python3 scripts/check_targets.py --layout "$(LAYOUT)" --out $(FLAT_OUT)/targets \
 	--tile-floorplan-db "$(TARGETS_TILE_FLOORPLAN_DB)" --tile-db "$(FLAT_TILE_DB)" --top-db "$(FLAT_TOP_DB)" \
-	--abstract "$(TARGETS_ABSTRACT)" --tile-netlist "$(FLAT_TILE_NETLIST)" --top-netlist "$(FLAT_TOP_NETLIST)"
+	--abstract "$(TARGETS_ABSTRACT)" --tile-netlist "$(FLAT_TILE_NETLIST)" --top-netlist "$(FLAT_TOP_NETLIST)" \
+	--top-report "$(TARGETS_TOP_REPORT)"
 
 # Both testbenches in the simulator with the RTL's assertions checked
 BENCH_ASSERT_OUT ?= build/bench-assert

@@ -2,6 +2,7 @@
 """Floorplan and cell targets"""
 
 import argparse
+import json
 import os
 import re
 import shlex
@@ -20,6 +21,9 @@ BAND_SHARE = 1.0 / 3.0
 # M6 wire width and spacing from the technology LEF, which keep a track clear of a supply strap
 M6_CLEARANCE_UM = 0.032 / 2 + 0.032
 EDGE_UM = 0.01
+# The aim of 400 ps for the top's mean clock latency at SS is missed and listed with this figure, which no
+# layout may exceed
+LATENCY_LISTED_PS = 491.9
 
 failures = []
 
@@ -182,6 +186,18 @@ def check_top(facts):
                 f"{len(outside)} wires of the top on M6 outside the band")
 
 
+def check_latency(path):
+    try:
+        with open(path) as file:
+            figures = json.load(file)["figures"]
+        latency = 1000.0 * float(figures["clock_latency_ns"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        verdict(False, f"top clock latency not measurable, no figure in {path} ({error})")
+        return
+    verdict(latency <= LATENCY_LISTED_PS,
+            f"top mean clock latency at SS {latency:.1f} ps, sign-off's figure (at most the listed {LATENCY_LISTED_PS} ps)")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--layout", required=True, help="command of the layout tool, without the script")
@@ -192,6 +208,7 @@ def main():
     parser.add_argument("--abstract", required=True, help="the tile's abstract LEF")
     parser.add_argument("--tile-netlist", default="")
     parser.add_argument("--top-netlist", default="")
+    parser.add_argument("--top-report", required=True, help="the sign-off command's report.json of the top")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     for written in ("fpi_tile.v", "fpi_top.v"):
@@ -242,6 +259,9 @@ def main():
     # Tile array, channels, pins and M6 band, from the top
     if top_facts is not None:
         check_top(top_facts)
+
+    # Mean clock latency of the top's registers
+    check_latency(args.top_report)
 
     print(f"targets: {len(failures)} failed" if failures else "targets: every target met")
     return 1 if failures else 0

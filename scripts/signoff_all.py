@@ -42,7 +42,8 @@ def steps_of(args):
         ("reset-x-fpi_tile", make + ["reset-x", "LEVEL=fpi_tile"] + final, ["build-fpi_tile"]),
         ("reset-x-fpi_top", make + ["reset-x", "LEVEL=fpi_top"] + final, ["build-fpi_top"]),
         ("flat-timing", make + ["flat-timing"], ["build-fpi_top"]),
-        ("targets", make + ["targets"], ["build-fpi_top"]),
+        ("targets", make + ["targets", f"TARGETS_TOP_REPORT={os.path.join(level_out(args, 'fpi_top'), 'report.json')}"],
+         ["build-fpi_top"]),
         ("bench-assert", make + ["bench-assert", f"BENCH_ASSERT_OUT={os.path.join(args.out, 'bench-assert')}"], []),
         ("handback-proof", make + ["handback-proof"], []),
     ]
@@ -60,7 +61,7 @@ def grade_steps(args, make, signoff):
         ("scan-shift-1100", make + ["grade-scan-shift"], ["build-fpi_top_1100"]),
         ("reset-x-1100", make + ["grade-reset-x"], ["build-fpi_top_1100"]),
         ("flat-timing-1100", make + ["grade-flat-timing"], ["build-fpi_top_1100"]),
-        ("targets-1100", make + ["grade-targets"], ["build-fpi_top_1100"]),
+        ("targets-1100", make + ["grade-targets", f"SIGNOFF_OUT={args.out}"], ["build-fpi_top_1100"]),
         ("bench-assert-1100", make + ["grade-bench-assert", f"BENCH_ASSERT_OUT={os.path.join(args.out, 'bench-assert-1100')}"], []),
         ("handback-proof", make + ["handback-proof"], []),
     ]
