@@ -148,3 +148,10 @@ release_1_2_1_u2,fpi_top,final,6.3,0.0,14.6,0,0,,,runs/release_1_2_1.rst
 release_1_2_1_c2,fpi_tile,signoff,56.0,0.0,11.6,,0,3951.8,24001,runs/release_1_2_1.rst
 release_1_2_1_c2,fpi_top,signoff,7.4,0.0,14.1,,0,,67453,runs/release_1_2_1.rst
 release_1_2_1_c2,flat,flat,16.3,0.0,4.1,,,,,runs/release_1_2_1.rst
+release_1_2_2_v1,fpi_top,final,6.4,0.0,14.3,0,0,,,runs/release_1_2_2.rst
+release_1_2_2_v1,fpi_top,signoff_partial,15.9,0.0,14.0,,,,,runs/release_1_2_2.rst
+release_1_2_2_v2,fpi_top,final,13.6,0.0,14.4,0,0,,,runs/release_1_2_2.rst
+release_1_2_2_v2,flat,flat,11.6,0.0,12.1,,,,,runs/release_1_2_2.rst
+release_1_2_2_c3,fpi_tile,signoff,56.0,0.0,11.6,,0,3951.8,24001,runs/release_1_2_2.rst
+release_1_2_2_c3,fpi_top,signoff,17.4,0.0,14.3,,0,10587.9,66037,runs/release_1_2_2.rst
+release_1_2_2_c3,flat,flat,11.6,0.0,12.1,,,,,runs/release_1_2_2.rst

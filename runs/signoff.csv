@@ -84,21 +84,21 @@ fpi_top,bench_virus_query_bits_toggled,36
 fpi_top,bench_virus_query_toggles,31.17
 fpi_top,bench_virus_start_ns,1896.5
 fpi_top,bench_virus_weight_busy,0.9882
-fpi_top,cell_area_um2,10663.6
+fpi_top,cell_area_um2,10587.9
 fpi_top,core_area_um2,119272
 fpi_top,cycles_per_result_at_8_contexts,4.18
 fpi_top,die_area_um2,119272
 fpi_top,excepted_endpoints,0
 fpi_top,exceptions,2
-fpi_top,hold_slack_ns,0.014117
+fpi_top,hold_slack_ns,0.014269
 fpi_top,n64_cycles_per_result_at_8_contexts,4.8125
 fpi_top,period_ns,1
-fpi_top,power_mw,157.169
+fpi_top,power_mw,157.065
 fpi_top,raster_cycles_per_result_at_8_contexts,5.501
-fpi_top,setup_slack_ns,0.007365
+fpi_top,setup_slack_ns,0.017402
 fpi_top,synth_cells,52152
 fpi_top,timed_endpoints,70588
-fpi_top,wire_length_um,1.12801e+06
+fpi_top,wire_length_um,1.13478e+06
 fpi_top_eco1,bench_contexts,8
 fpi_top_eco1,bench_cycles_per_result,4.141
 fpi_top_eco1,bench_n64_cycles_per_result,4.7266
