@@ -7,8 +7,8 @@ tiles (``fpi_tile``) and its twelve SRAM macros. It has one clock, one synchrono
 two status outputs and 32 scan chains, and it takes VDD and VSS from bumps over its whole area. Every port, format
 and rule that you need to drive it is in the interface document (``doc/interface.rst``).
 
-The block is release 1.2.1, in which both levels are laid out anew from the current RTL. Its sign-off run is
-C2, a clean ``make signoff`` of commit ``ed15bd9`` (``runs/release_1_2_1.rst``), and the release notes give the
+The block is release 1.2.2, release 1.2.1's tile with the top laid out again. Its sign-off run is C3, a clean
+``make signoff`` of commit ``c85bd65`` (``runs/release_1_2_2.rst``), and the release notes give the
 sign-off of each release. Figures below name the run that made them. Runs G2 and L2 are the sign-off runs of releases 1.0 and 1.1, which the same flow built. The SRAMs have
 typical timing views only, so every timing figure through them, and the top's power and drop, are estimates.
 
@@ -28,12 +28,12 @@ clocks must never be live together. ``core_clk`` is timed at SS (0.63 V, 100 C) 
 uncertainty, and hold at SS and FF with 8 ps. Skew inside the block is held to 100 ps. The block's port budgets
 count from the mean clock arrival at its registers.
 
-The clock reaches the top's registers 487.5 ps after the ``clk`` port on average at SS (sign-off run L2,
-``runs/release_1_1.rst``). A matched trunk reaches the tiles' clock pins 233.0 to 235.9 ps after the port at SS
-and 153.3 to 156.2 ps at FF on the clock-tree stage's placement wires (about 20 ps later once routed), and each
-tile's own tree adds 226 ps at SS and 124 ps at FF behind its pin (the tile's sign-off). The top's registers are
-aligned with the tiles' (the specification's section "Clock tree of the top"), and the block's skew is 43.7 ps
-at SS and 37.9 ps at FF (flat timing of run L2).
+The clock reaches the top's registers 471.3 ps after the ``clk`` port on average at SS and 296.1 ps at FF
+(sign-off run C3). A matched trunk reaches the tiles' clock pins 217.9 to 252.7 ps after the port at SS and
+139.8 to 163.2 ps at FF, early and late arrivals on the flow's extraction of run C3, and each tile's own tree
+adds 235.9 ps at SS and 125.7 ps at FF behind its pin (the tile's sign-off). The top's registers are aligned with
+the tiles' (the specification's section "Clock tree of the top"), and the block's skew is 42.2 ps at SS and
+42.8 ps at FF (flat timing of run C3).
 
 
 Reset and start-up
@@ -71,7 +71,7 @@ Rate
 The specification asks for one result every 5 cycles on the sustained workload (2,766 queries of one LiDAR
 sweep in the sensor's order, on 1,024 coarse points), and the block cannot give one faster than every 4 cycles.
 Streams that bunch on few tiles, such as a 64-point coarse set with one upper leaf a tile, are limited by how
-fast a tile hands back its finished queries. The specification's section "Function" gives release 1.2.1's rates
+fast a tile hands back its finished queries. The specification's section "Function" gives release 1.2.2's rates
 on the sustained workload, the 64-point set and a raster order, and its hand-back spacing.
 
 
@@ -129,10 +129,10 @@ whole block, with VDD and VSS alternating in a checkerboard, 22 bumps for each r
 inside the block's lower left corner, and ``signoff/fpi_top_bumps.toml`` lists the points at which the analysis
 feeds each bump. The static IR drop is held to 3% of supply per rail at 1.25 times the power-virus power, counted
 from the bumps, so the package and bump resistance lie outside the block's budget. The macros are counted at
-2.0 mW for each bank and 3.5 mW for each feature macro. On the power-virus run the routed block draws 157.3 mW
-at TT in its sign-off (run L2), about 225 mA on each rail at 0.7 V, of which each tile draws 9.23 mW. Its worst
-static drop from the bumps is 0.993% on VDD and 1.116% on VSS, and each tile adds at most 0.317% of its own
-(``runs/ir_final.rst``).
+2.0 mW for each bank and 3.5 mW for each feature macro. On the power-virus run the routed block draws 157.1 mW
+at TT in its sign-off (run C3), about 224 mA on each rail at 0.7 V, of which each tile draws 9.13 mW. Its worst
+static drop from the bumps is 0.984% on VDD and 1.104% on VSS, and each tile adds at most 0.310% of its own
+(``runs/release_1_2_2.rst``).
 
 
 Hand-off
@@ -284,7 +284,7 @@ the layout on unchanged. It also buffers an input port that meets a gate directl
 of the detailed route, and mends a port register whose clock arrives over 40 ps after the registers' mean at SS.
 In run G2 it buffered ``m_result_tready`` and mended one port register, and repaired no timing.
 
-``make signoff`` runs outside the continuous integration and took 106 minutes at ``-j 15`` in run G2. It builds the tile with its views
+``make signoff`` runs outside the continuous integration and took 57 minutes at ``-j 15`` in run C3. It builds the tile with its views
 and then the top to GDS, runs the sign-off command on the tile and then on the top, and then the project's own
 checks: the scan shift and the four-state reset of each level on its final netlist, the flat timing, the targets
 and both testbenches with assertions. A level that does not build is not signed off on older files, and its

@@ -2,6 +2,33 @@
 Agadir-FPI release notes
 ========================
 
+Release 1.2.2
+=============
+
+Release 1.2.2 is commit ``c85bd65``. It keeps release 1.2.1's RTL and tile (the same GDS) and lays out the top
+again with a mended clock-tree stage. Run C3, a clean ``make signoff`` of that commit with ``--record``, gave
+SIGNOFF PASS at ``fpi_tile`` (28 checks) and ``fpi_top`` (29 checks), and every script of the project's own passed
+(``runs/release_1_2_2.rst``). The top's setup WNS is +17.4 ps at SS and its hold WNS +14.3 ps at FF, and flat
+timing leaves +11.6 ps and +12.1 ps, all estimates through the SRAMs' typical-only views.
+In run C3's clone, ``signoff run --release`` passed at both levels (28 and 30 checks), ``make handoff`` wrote
+both levels' views, and ``make handoff-check`` found every port path of all 8 runs within 0.007 ps of sign-off.
+
+* Clock root. The root buffer of the top's tree stands on the legal site nearest the ``clk`` pin, 10.9 um from
+  it. Release 1.2.1's stage took the root's row by its height alone, and the row segment that it chose, cut
+  around bank 0's halo, started 92 um east of the pin.
+* Alignment. The delay stage aims the top's registers at the tiles' estimated arrival itself. The 20 ps that it
+  added for the trunk's routed wires made the routed top's registers lag the tiles' by about 16 ps.
+* Latency. The top's mean clock latency at SS is 471.3 ps (526.2 ps in release 1.2.1), and the targets script
+  holds it to the 491.9 ps with which the missed aim of 400 ps is listed. The block's skew fell from 80.0 ps to
+  42.8 ps at FF.
+* Reset bench. In cycle a+1 of a reset the ``result_reset`` run accepts only the held result with
+  ``m_result_tlast`` high or 0 on data, user and last, and ``make bench-assert`` runs a control that the check
+  must fail.
+
+The interface document, section "Top ports", now states that in cycle a+1 of a reset the result port can also
+carry a result that was not offered in cycle a. The RTL is unchanged, so the rates are release 1.2.1's.
+
+
 Release 1.2.1
 =============
 

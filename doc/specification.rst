@@ -26,9 +26,9 @@ returns one beat on the 256-bit result stream: the 32 blended channels, the tag 
 when software starts the next load, which waits until every query of the frame has left.
 
 The sustained rate target is one result every 5 cycles with 8 contexts a tile, scaled by 8/``CONTEXTS`` for
-another context count. Release 1.2.1 gives 4.180 cycles a result on the sustained workload,
+another context count. Release 1.2.2 gives 4.180 cycles a result on the sustained workload,
 4.8125 on the 64-point coarse set and 5.501 on the raster order of section `ECO 1: back-to-back
-hand-backs`_ (sign-off run C2). A tile whose finished queries wait hands them back with one idle cycle
+hand-backs`_ (sign-off run C3). A tile whose finished queries wait hands them back with one idle cycle
 between three-beat records, one record every 4.0 cycles.
 
 
@@ -421,7 +421,7 @@ stage (``flow/top_cts.tcl``):
 ============== ============================================================ ===============================
 part           structure                                                    sinks
 ============== ============================================================ ===============================
-root           one buffer beside the ``clk`` pin                            tile trunk, register tree
+root           one buffer on the legal site nearest the ``clk`` pin         tile trunk, register tree
 tile trunk     matched H tree on the spine's centre line: repeaters at most  the eight tile ``clk`` pins
                120 um apart to the centre of the column nodes, one buffer
                for each half (columns 0 and 1, 2 and 3) at the mean of its
@@ -448,9 +448,10 @@ clock group (``runs/top_power_latency.rst``).
 The register tree is built first, with the tile and SRAM pins off the net. The stage then measures the mean
 arrival at the tiles' registers (each pin's arrival plus the midpoint of the view's insertion at the pin's slew)
 and at a sample of every seventh register of the top, both at SS, and puts delay cells ahead of the earlier
-side's input until the two are aligned to within half a cell (about 8 ps). The stage sees placement wires, on
-which the trunk's long nets come out about 20 ps faster than once routed (run H2), so it aims the top's
-registers that much later (``trunk_route_allowance``). The top's registers are clocked with the tiles' registers
+side's input until the two are aligned to within half a cell (about 8 ps). The stage sees placement wires, and
+the routed trunk reaches the tile pins within about 4 ps of the stage's estimate, so no allowance is made for
+routing. The ``clk`` pin faces the halo of bank 0, so the root stands on the nearest legal site, 10.9 um from the
+pin, where the register tree's delay cells stand too. The top's registers are clocked with the tiles' registers
 (``register_clock_lead`` 0), as in release 1.0, for three reasons found in run H2, whose top's registers led by
 about 80 ps once routed:
 
@@ -462,9 +463,9 @@ about 80 ps once routed:
   23.2 ps there. A chip team that times the block flat would see the same.
 * Every path into a tile loses the lead from its hold at FF.
 
-The top's registers therefore arrive at about 490 ps at SS, set by the tiles: their own insertion of 220 ps and
-about 270 ps from ``clk`` on the west edge to the farthest tile pin, 440 um of routed wire through five SLVT
-buffers. The aim of 400 ps is missed by about 90 ps. Reaching it would take a tile trunk about 90 ps faster, or a
+The top's registers therefore arrive at 471.3 ps at SS (run C3), set by the tiles: their own insertion of
+235.9 ps and about 235 ps from ``clk`` on the west edge to their pins, 440 um of routed wire through five SLVT
+buffers. The aim of 400 ps is missed by 71.3 ps. Reaching it would take a tile trunk about 70 ps faster, or a
 clock pin nearer the middle of the tiles, which the floorplan's pin plan rules out. A trunk without its feed
 repeater, with BUFx16f buffers and wires of twice the width and spacing (run K1), was slower once routed: its time
 is in its five buffers, 25 to 30 ps each at SS, and its one 212 um net reached the centre at a slew of 212 ps.
@@ -785,7 +786,7 @@ that a busy tile hands back a record every 4 cycles. It is made as a functional 
 pins and pin order.
 
 The link's cycle tables for both releases are in the interface document, section "Hand-back link". The ECO's RTL
-and model changes are part of the RTL and the model, which release 1.2.1 lays out anew at both levels. Its bench
+and model changes are part of the RTL and the model, which release 1.2.1 laid out anew at both levels. Its bench
 changes are a patch in ``eco/eco1/``, which make applies to a copy of the tree.
 
 Rate
@@ -1130,35 +1131,35 @@ in the top's routing, whose cause is not traced, and a recorded sign-off of both
 Implementation status
 =====================
 
-Both levels are signed off as release 1.2.1, commit ``ed15bd9``. One ``make signoff`` from a fresh clone of
-that commit with an empty build folder (run C2) built them from the RTL to GDS, gave SIGNOFF PASS at the tile
+Both levels are signed off as release 1.2.2, commit ``c85bd65``. One ``make signoff`` from a fresh clone of
+that commit with an empty build folder (run C3) built them from the RTL to GDS, gave SIGNOFF PASS at the tile
 (28 checks) and at the top (29 checks), and passed every script of the project's own
-(``runs/release_1_2_1.rst``). The pending list holds one row, of the 1.1 GHz grade. The figures of earlier
+(``runs/release_1_2_2.rst``). The tile's GDS is that of release 1.2.1. The pending list holds one row, of the 1.1 GHz grade. The figures of earlier
 releases are in the release notes.
 
 ========================================== ============== ============== ==============
-figure, run C2                             tile           top            limit
+figure, run C3                             tile           top            limit
 ========================================== ============== ============== ==============
-setup WNS, ``func`` at SS                  +56.0 ps       +7.4 ps        0
-hold WNS at FF, both modes                 +11.6 ps       +14.1 ps       0
-clock skew over the level's registers      28.2 ps        51.5 ps        80 ps, 100 ps
-skew across the block, flat, SS and FF                    73.7, 80.0 ps  100 ps
-mean clock latency at SS                   235.9 ps       526.2 ps
-power on the virus window, TT              9.13 mW        157.2 mW
+setup WNS, ``func`` at SS                  +56.0 ps       +17.4 ps       0
+hold WNS at FF, both modes                 +11.6 ps       +14.3 ps       0
+clock skew over the level's registers      28.2 ps        42.4 ps        80 ps, 100 ps
+skew across the block, flat, SS and FF                    42.2, 42.8 ps  100 ps
+mean clock latency at SS                   235.9 ps       471.3 ps
+power on the virus window, TT              9.13 mW        157.1 mW
 static drop, worst rail                    0.310%         1.104%         0.8%, 1.6%
-placed cells                               24,001         67,453
-SLVT share of cells                        3.3%           10.2%          28%
+placed cells                               24,001         66,037
+SLVT share of cells                        3.3%           7.9%           28%
 mutants caught, all                        30 of 30       27 of 30       26 of 30
 lines and branches covered                 100%           100%           90%
 ========================================== ============== ============== ==============
 
 The top's timing figures, its power and its drop are estimates, because the SRAMs have typical-only views. The
-top's worst setup paths are the budget paths from ``rst_n`` into the reset registers, whose clock arrives about
-75 ps before the mean arrival of the port registers that the budget counts from.
+top's worst setup path, at the top and in the flat timing, is the budget path from ``rst_n`` into the reset
+register ``u_reset.hold[1]``.
 
-In run C2 the ``rtl`` check proved all 5,529 of the tile's registers equal to the RTL, with the merge's comparison
+In run C3 the ``rtl`` check proved all 5,529 of the tile's registers equal to the RTL, with the merge's comparison
 registers listed as retimed in ``signoff/fpi_tile.toml`` because synthesis restructures the comparisons that feed
-them. At the top, 844 of 49,729 compare points rest on the check's random runs, as its note says. The ASAP7 DRC
+them. At the top, 1,225 of 49,729 compare points rest on the check's random runs, as its note says. The ASAP7 DRC
 deck ran on 36 of the tile's 70 windows and 249 of the top's 1,242, and without an LVS deck the metal was traced
 to the cells' pins only.
 
@@ -1175,7 +1176,7 @@ The RTL of both levels was frozen at commit ``38edcee`` (``runs/tile_coverage.rs
 and CI checks coverage from this freeze on. After it, an RTL change needs a reason from a report, a review or a
 failing test, and its commit names that reason. Commit ``628c2b7`` applies ECO 1's RTL patch, and commit
 ``016f015`` mends the faults of design review rows F1 to F4. The benches reach 100% of the RTL's lines and
-branches at release 1.2.1 (run C2).
+branches at release 1.2.2 (run C3).
 
 Verification
 ============

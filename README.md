@@ -6,62 +6,67 @@ inverse-squared-distance weights and returns the blended 32-channel INT8 feature
 as two levels: the search tile `fpi_tile`, hardened once and placed eight times, and the top `fpi_top`, which
 holds the upper tree, the query pool, the walkers, the weight and blend units and all twelve SRAM macros.
 
-![Routed top of release 1.2.1, run C2](runs/fpi_top_release_1_2_1_small.png)
+![Routed top of release 1.2.2, run C3](runs/fpi_top_release_1_2_2_small.png)
 
-| target | limit | release 1.2 (run M3) | release 1.2.1 (run C2) |
+| target | limit | release 1.2.1 (run C2) | release 1.2.2 (run C3) |
 |---|---|---|---|
-| setup WNS at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 | tile +45.2 ps, top +38.1 ps\*, flat +26.0 ps\* | tile +56.0 ps, top +7.4 ps\*, flat +16.3 ps\* |
-| hold WNS at FF, 8 ps uncertainty | at least 0 | tile +10.4 ps, top +13.5 ps\*, flat +12.1 ps\* | tile +11.6 ps, top +14.1 ps\*, flat +4.1 ps\* |
-| skew within a tile, sign-off | at most 80 ps | 18.1 ps | 28.2 ps |
-| skew across the block, flat, SS and FF | at most 100 ps | 54.0 ps, 51.6 ps | 73.7 ps, 80.0 ps |
-| SLVT share of cells | at most 28% at each level | tile 4.5%, top 11.4% | tile 3.3%, top 10.2% |
-| tile outline and starting utilization | 1.5:1 at 58% | 98.82 x 65.88 um, 57.7% | same outline, 57.6% |
-| power on the virus run, TT | recorded | tile 9.23 mW, block 157.7 mW\* | tile 9.13 mW, block 157.2 mW\* |
-| static drop, worst rail | tile 0.8%, top 1.6% | tile 0.317%, top 1.116%\* | tile 0.310%, top 1.104%\* |
-| sustained rate, 8 contexts | at most 5.0 cycles a result | 4.141 | 4.180 |
-| rate on the 64-point set | at most 5.0 | 4.7266 | 4.8125 |
+| setup WNS at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 | tile +56.0 ps, top +7.4 ps\*, flat +16.3 ps\* | tile +56.0 ps, top +17.4 ps\*, flat +11.6 ps\* |
+| hold WNS at FF, 8 ps uncertainty | at least 0 | tile +11.6 ps, top +14.1 ps\*, flat +4.1 ps\* | tile +11.6 ps, top +14.3 ps\*, flat +12.1 ps\* |
+| skew within a tile, sign-off | at most 80 ps | 28.2 ps | 28.2 ps |
+| skew across the block, flat, SS and FF | at most 100 ps | 73.7 ps, 80.0 ps | 42.2 ps, 42.8 ps |
+| mean clock latency at the top's registers, SS | aim 400 ps, missed and listed at 491.9 ps | 526.2 ps | 471.3 ps |
+| SLVT share of cells | at most 28% at each level | tile 3.3%, top 10.2% | tile 3.3%, top 7.9% |
+| tile outline and starting utilization | 1.5:1 at 58% | 98.82 x 65.88 um, 57.6% | same tile |
+| power on the virus run, TT | recorded | tile 9.13 mW, block 157.2 mW\* | tile 9.13 mW, block 157.1 mW\* |
+| static drop, worst rail | tile 0.8%, top 1.6% | tile 0.310%, top 1.104%\* | tile 0.310%, top 1.104%\* |
+| sustained rate, 8 contexts | at most 5.0 cycles a result | 4.180 | 4.180 |
+| rate on the 64-point set | at most 5.0 | 4.8125 | 4.8125 |
 | hand-back spacing, records waiting | at most 4.0 cycles a record | 4.0 | 4.0 |
 
-Figures are the sign-off command's unless named flat, which is the project's flat timing of both levels. Run M3
-is the clean `make signoff` of commit 420c2e6 (`runs/eco1.rst`), and run C2 that of commit ed15bd9
-(`runs/release_1_2_1.rst`). \* Estimates: the SRAMs have typical-only timing views, so every timing figure of the
+Figures are the sign-off command's unless named flat, which is the project's flat timing of both levels. Run C2
+is the clean `make signoff` of commit ed15bd9 (`runs/release_1_2_1.rst`), and run C3 that of commit c85bd65
+(`runs/release_1_2_2.rst`). \* Estimates: the SRAMs have typical-only timing views, so every timing figure of the
 top and the flat block, the block's power and the top's drop rest on them. Drop limits are each level's share of 3%
 at 1.25 times the power-virus power.
 
 ## Status
 
-Release 1.2.1 is signed off. One clean `make signoff` of commit ed15bd9 (run C2) gave SIGNOFF PASS at both
+Release 1.2.2 is signed off. One clean `make signoff` of commit c85bd65 (run C3) gave SIGNOFF PASS at both
 levels, and every script of the project's own passed: scan shift through every chain, the four-state reset run,
-flat timing, the targets that sign-off does not measure, the benches with the RTL's assertions, and the proof
-that a follow-up count kept through reset is never seen at the ports. In the same clone `signoff run --release`
-passed at both levels, and `make handoff-check` found every port path within 0.001 ps of sign-off (records in
-`runs/release_1_2_1.rst`). Release 1.2.1 is release 1.2's RTL, in
-which ECO 1 is now part of the design, with four mends (design review rows F1 to F4), laid out anew at both
-levels:
+flat timing, the targets that sign-off does not measure, the benches with the RTL's assertions and their control
+runs, and the proof that a follow-up count kept through reset is never seen at the ports.
+In the same clone `signoff run --release` passed at both levels, and `make handoff-check` found every port path
+within 0.007 ps of sign-off (records in `runs/release_1_2_2.rst`).
 
-- Load beats taken before a reset are written, and only the beat of the reset's first cycle is dropped.
-- Waits are bounded. The tile hands back its finished contexts in round-robin order, and each tile has a
-  round-robin pointer of its own over the pool entries that wait for it.
-- Every assertion is off in reset and in scan shift, and the tile's `grant_spacing` assertion checks the top's
-  hand-back grants again, armed by the first reset.
+Release 1.2.2 is release 1.2.1's RTL and tile, with the top laid out again. The top's clock-tree stage put the
+root buffer 92 um from the `clk` pin, because it took the root's row by its height alone and the rows there are
+cut around a bank's halo. The root now stands on the nearest legal site, 10.9 um from the pin, and the alignment
+of the top's registers with the tiles' no longer adds 20 ps for routing, which the routed trunk does not need.
+The top's mean clock latency at SS fell from 526.2 ps to 471.3 ps, and `make targets` holds it to the listed
+491.9 ps. The top reset bench's check of cycle a+1 of a reset is tightened, with a control run in
+`make bench-assert` that it must fail.
 
-Each mend has a test in a bench of its own (`tb/top/fpi_top_reset_tb.sv`, `tb/top/fpi_top_wait_tb.sv`,
-`tb/tile/fpi_tile_wait_tb.sv`, `tb/tile/fpi_tile_grant_spacing_tb.sv`) that fails on release 1.2's RTL. The
-mends cost 0.04 cycles a result on the sustained workload and 0.09 on the 64-point set.
+Release 1.2.1 is release 1.2's RTL, in which ECO 1 is part of the design, with four mends (design review rows F1
+to F4): load beats taken before a reset are written, waits are bounded by round-robin hand-backs and pool
+pointers of each tile's own, and every assertion is off in reset and in scan shift, with the tile's
+`grant_spacing` assertion checking the top's grants again. Each mend has a test in a bench of its own
+(`tb/top/fpi_top_reset_tb.sv`, `tb/top/fpi_top_wait_tb.sv`, `tb/tile/fpi_tile_wait_tb.sv`,
+`tb/tile/fpi_tile_grant_spacing_tb.sv`) that fails on release 1.2's RTL.
 
 Open and weak points:
 
-- The top's mean clock latency at SS (526.2 ps) stays over the aim of 400 ps, which release 1.1 missed after three
-  attempts.
-- The top's setup margin, +7.4 ps, is on the budget paths from `rst_n` into the reset registers, which are
-  clocked about 75 ps before the mean arrival of the port registers. Flat hold at FF leaves +4.1 ps.
+- The top's mean clock latency at SS (471.3 ps) stays over the aim of 400 ps, which release 1.1 missed after three
+  attempts. The tiles set it (the specification's section "Clock tree of the top").
+- The top's setup margin, +17.4 ps, and the flat setup margin, +11.6 ps, are on the budget path from `rst_n` into
+  the reset register `u_reset.hold[1]`, whose place in the tree was not traced further.
 - The wait benches' bounds are derived from the pool's and the tile's sizes, not proved, and the tile meets its
   bound at 84% with delayed grants.
 - Release 1.2's frozen check bounded nothing, because its exception list was written from the ECO's result
   (`doc/release_notes.rst`).
 - The 1.1 GHz grade (`signoff/fpi_tile_1100.toml`, `signoff/fpi_top_1100.toml`, `runs/grade_1100.rst`) is not
-  released. Its top's routing check stays in `signoff/pending` until the grade is laid out again with the
-  corrected tile abstract.
+  released and not laid out with the mended clock-tree stage. Its top's routing check stays in `signoff/pending`
+  until it is laid out again with the corrected tile abstract, and its targets step now fails on its latency
+  (496.2 ps in run T5) against the listed 491.9 ps.
 
 ## Building
 
@@ -83,6 +88,7 @@ against the sign-off run, within 1 ps at every port path.
 
 ## Releases
 
+- 1.2.2, commit c85bd65: release 1.2.1's RTL and tile with the top laid out again, signed off in run C3.
 - 1.2.1, commit ed15bd9: release 1.2's RTL with four mends, laid out anew, signed off in run C2.
 - 1.2, commit 420c2e6: ECO 1 on release 1.1's layouts, signed off in run M3. ECO 1's stages and its RTL and model
   patches (`eco/eco1/`, `flow/eco1.tcl`, `flow/eco1_repair.tcl`, `flow/eco_patch.py`, `flow/eco_frozen.py`) run
@@ -100,7 +106,7 @@ Each release's sign-off, figures, hand-off and weaknesses are in `doc/release_no
 - `doc/design_review.rst`: the design review
 - `doc/release_notes.rst`: the release notes
 - `runs/runs.csv` and `runs/signoff.csv`: the table of runs and the figures that `--record` writes
-- `runs/*.rst`: a record of each run that decided something, such as `runs/release_1_2_1.rst` (run C2)
+- `runs/*.rst`: a record of each run that decided something, such as `runs/release_1_2_2.rst` (run C3)
 
 The sources are in `rtl/`, the benches in `tb/`, the constraints in `constraints/`, the layout stages in
 `flow/`, the sign-off configurations in `signoff/` and `designs/`, and everything that names a tool in `tools/`.
