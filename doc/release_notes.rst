@@ -12,6 +12,7 @@ SIGNOFF PASS at ``fpi_tile`` (28 checks) and ``fpi_top`` (29 checks), and every 
 timing leaves +11.6 ps and +12.1 ps, all estimates through the SRAMs' typical-only views.
 In run C3's clone, ``signoff run --release`` passed at both levels (28 and 30 checks), ``make handoff`` wrote
 both levels' views, and ``make handoff-check`` found every port path of all 8 runs within 0.007 ps of sign-off.
+CI of commit ``25c4c60`` passed 19 of 19 steps in 672 s.
 
 * Clock root. The root buffer of the top's tree stands on the legal site nearest the ``clk`` pin, 10.9 um from
   it. Release 1.2.1's stage took the root's row by its height alone, and the row segment that it chose, cut

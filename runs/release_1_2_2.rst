@@ -157,6 +157,8 @@ top's limit of 1.6% (11.2 mV), give a worst drop of 6.89 mV on VDD and 7.73 mV o
 
 .. image:: ir_top_vss_release_1_2_2.png
 
+CI (``bash .ci/run`` with no ``HOME``) in a fresh clone of commit ``25c4c60``: 19 of 19 steps passed in 672 s.
+
 Not checked
 -----------
 

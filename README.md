@@ -38,13 +38,11 @@ runs, and the proof that a follow-up count kept through reset is never seen at t
 In the same clone `signoff run --release` passed at both levels, and `make handoff-check` found every port path
 within 0.007 ps of sign-off (records in `runs/release_1_2_2.rst`).
 
-Release 1.2.2 is release 1.2.1's RTL and tile, with the top laid out again. The top's clock-tree stage put the
-root buffer 92 um from the `clk` pin, because it took the root's row by its height alone and the rows there are
-cut around a bank's halo. The root now stands on the nearest legal site, 10.9 um from the pin, and the alignment
-of the top's registers with the tiles' no longer adds 20 ps for routing, which the routed trunk does not need.
-The top's mean clock latency at SS fell from 526.2 ps to 471.3 ps, and `make targets` holds it to the listed
-491.9 ps. The top reset bench's check of cycle a+1 of a reset is tightened, with a control run in
-`make bench-assert` that it must fail.
+Release 1.2.2 is release 1.2.1's RTL and tile, with the top laid out again. The root of the top's clock tree
+stands on the legal site nearest the `clk` pin, 10.9 um from it, and the top's registers are aligned with the
+tiles' once routed. Their mean clock latency at SS is 471.3 ps, which `make targets` holds to the listed 491.9 ps.
+In cycle a+1 of a reset the top reset bench accepts only the held result with `m_result_tlast` high or 0 on data,
+user and last, and a control run in `make bench-assert` must fail that check.
 
 Release 1.2.1 is release 1.2's RTL, in which ECO 1 is part of the design, with four mends (design review rows F1
 to F4): load beats taken before a reset are written, waits are bounded by round-robin hand-backs and pool
